@@ -287,7 +287,7 @@ module cut_array import gt_pkg::*; (
   end
 
   // unit controls, decoded once
-  logic [3:0]              vec_shift, coll_capture;
+  logic [3:0]              vec_write, vec_index, coll_capture;
   logic [NUM_REMOVALS-1:0] mask_bits;
   logic [NUM_COLL-1:0]     good;
   logic [7:0]              conf_any;
@@ -295,10 +295,10 @@ module cut_array import gt_pkg::*; (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      vec_shift[s]    <= ctl[DELAY - 1].active
-                         && (ctl[DELAY - 1].pass == 3'(s) || ctl[DELAY - 1].pass == 3'd4);
+      vec_write[s]    <= ctl[DELAY - 1].active && ctl[DELAY - 1].pass == 3'(s);
       coll_capture[s] <= ctl[DELAY - 1].active && ctl[DELAY - 1].pass == 3'(s);
     end
+    vec_index <= ctl[DELAY - 1].index;
     for (int r = 0; r < NUM_REMOVALS; r++)
       mask_bits[r] <= red_mask[r][ctl[DELAY - 2].index];
     good <= ctl[DELAY - 2].active && ctl[DELAY - 2].pass == 3'd4 ? red_good : '0;
@@ -311,7 +311,7 @@ module cut_array import gt_pkg::*; (
   // register copy of the controls, to keep the nets short.
   for (genvar g = 0; g < NUM_CUTS / CONF_UNITS; g++) begin : g_group
     logic [11:0]              set_load;
-    logic [3:0]               group_shift, group_capture;
+    logic [3:0]               group_write, group_index, group_capture;
     logic [NUM_REMOVALS-1:0]  group_mask;
     logic [NUM_COLL-1:0]      group_good;
     logic [31:0]              conf_load;
@@ -325,7 +325,8 @@ module cut_array import gt_pkg::*; (
       clear         <= count_clear;
       update        <= red_delay[COND_AFTER-2];
       ok            <= red_ok;
-      group_shift   <= vec_shift;
+      group_write   <= vec_write;
+      group_index   <= vec_index;
       group_capture <= coll_capture;
       group_mask    <= mask_bits;
       group_good    <= good;
@@ -344,7 +345,8 @@ module cut_array import gt_pkg::*; (
         .set_copy     (copy),
         .obj_first    (obj[FIRST]),
         .obj_second   (obj[SECOND]),
-        .vec_shift    (group_shift),
+        .vec_write    (group_write),
+        .vec_index    (group_index),
         .coll_capture (group_capture),
         .mask_bits    (group_mask),
         .good_first   (group_good[FIRST]),

@@ -3,10 +3,10 @@
 // The unit cuts one object per cycle against the threshold set of the
 // current pass, held in a working register that is filled from a shadow
 // register at each pass boundary, while the shadow loads the next set from
-// block RAM. Sets 0 to 3 leave 12-bit pass vectors. During pass 4 the
-// vectors are shifted out in step with the set 4 results, and the combiner
-// counts, one object per cycle, how many objects meet each of the 15 leg
-// subsets.
+// block RAM. Sets 0 to 3 leave their pass bits in a 16x4 LUT RAM, one word
+// per object. During pass 4 each object's word is read in step with its set
+// 4 result, and the combiner counts, one object per cycle, how many objects
+// meet each of the 15 leg subsets.
 module cut_unit import gt_pkg::*; (
   input  logic        clk, rst,
 
@@ -20,7 +20,8 @@ module cut_unit import gt_pkg::*; (
   input  object_t     obj_second,
 
   // flag stage, with the removal masks and link flags one cycle ahead
-  input  logic [3:0]  vec_shift,
+  input  logic [3:0]  vec_write,
+  input  logic [3:0]  vec_index,
   input  logic [3:0]  coll_capture,
   input  logic [NUM_REMOVALS-1:0] mask_bits,
   input  logic        good_first,
@@ -112,16 +113,24 @@ module cut_unit import gt_pkg::*; (
   assign pass_bit = others_ok && !range_flags[5] && range_flags[4] && range_flags[3] && !range_flags[2]
                     && phi_ok;
 
-  // pass vectors of sets 0 to 3, object 0 at the tail
-  logic [3:0][11:0] vector;
-  logic [3:0]       vector_coll;
+  // pass bits of sets 0 to 3, one word per object
+  // Pass s rewrites bit s of each object's word and keeps the other three,
+  // because the RAM has one write enable for all four bits.
+  logic [3:0] vector [12];
+  logic [3:0] vector_word, vector_next;
+  logic [3:0] vector_coll;
+
+  assign vector_word = vector[vec_index];
 
   for (genvar s = 0; s < 4; s++) begin : g_vector
-    always_ff @(posedge clk) begin
-      if (vec_shift[s]) vector[s] <= {vector[s][10:0], pass_bit};
+    assign vector_next[s] = vec_write[s] ? pass_bit : vector_word[s];
+
+    always_ff @(posedge clk)
       if (coll_capture[s]) vector_coll[s] <= coll;
-    end
   end
+
+  always_ff @(posedge clk)
+    if (|vec_write) vector[vec_index] <= vector_next;
 
   // combiner word
   logic [3:0][2:0] leg_set;
@@ -153,7 +162,7 @@ module cut_unit import gt_pkg::*; (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      set_bit[s]  = vector[s][11];
+      set_bit[s]  = vector_word[s];
       set_coll[s] = vector_coll[s];
     end
     set_bit[4]  = pass_bit;
