@@ -42,7 +42,7 @@ $(BUILD)/pnr/$(TOP).config: $(BUILD)/synth/$(TOP).json $(LPF)
 	mkdir -p $(BUILD)/pnr
 	$(NEXTPNR) --json $< --seed $(SEED) --report $(BUILD)/pnr/report.json \
 	  --textcfg $(BUILD)/pnr/$(TOP).config.tmp -l $(BUILD)/pnr/nextpnr.log > /dev/null 2>&1 || status=$$?; \
-	  python3 scripts/pnr_report.py $(BUILD)/pnr/report.json $(BUILD)/pnr/nextpnr.log \
+	  python3 scripts/pnr_report.py $(BUILD)/pnr/report.json $(BUILD)/pnr/nextpnr.log --require-hold \
 	    $(addprefix --clock ,$(CLOCKS)) | tee $(BUILD)/pnr/summary.txt; \
 	  test $${status:-0} -eq 0
 	mv $(BUILD)/pnr/$(TOP).config.tmp $@

@@ -8,6 +8,7 @@ import sys
 
 UTILIZATION = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
                "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "DCCA", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC"]
+HOLD_COUNT = re.compile(r"([0-9]+) Hold/min time violations")
 LOG_FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 
 
@@ -18,7 +19,7 @@ def main():
     parser.add_argument("--clock", action="append", default=[], metavar="REGEX",
                         help="a clock that must be in the report, matched against its net name")
     parser.add_argument("--require-hold", action="store_true",
-                        help="fail unless the log carries a hold analysis")
+                        help="fail on a hold violation or on a log without the final timing report")
     parser.add_argument("--routed-only", action="store_true",
                         help="pass a routed run whose only errors are missed clocks, and list them")
     args = parser.parse_args()
@@ -77,10 +78,20 @@ def main():
     if "FAIL at" in log and not failures:
         failures.append("log reports a failing clock")
 
-    if re.search(r"\bhold\b.*\b(slack|violation)", log, re.IGNORECASE) is None:
-        print("\nhold: not analysed by nextpnr-ecp5")
+    # nextpnr's final timing report lists hold violations only, so a clean run
+    # has no hold line at all, and the report's presence shows that it ran
+    hold = HOLD_COUNT.search(log)
+    if hold or "Hold/min time violation" in log:
+        count = hold.group(1) if hold else "some"
+        print(f"\nhold: {count} violations in nextpnr's final timing report")
         if args.require_hold:
-            failures.append("no hold analysis in the log")
+            failures.append(f"{count} hold violations")
+    elif "Critical path report for clock" not in log:
+        print("\nhold: no final timing report in the log")
+        if args.require_hold:
+            failures.append("no final timing report, so hold was not analysed")
+    else:
+        print("\nhold: no violation in nextpnr's final timing report")
 
     if args.routed_only:
         other_errors = [line for line in log.splitlines()
