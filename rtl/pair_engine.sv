@@ -28,6 +28,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   logic [13:0] desc_eta_a [16];
   logic [31:0] desc_leg_b [16];
   logic [13:0] desc_eta_b [16];
+  logic [15:0] desc_select [16];
 
   // register bus
   logic       bus_accept, bus_refused, bus_write;
@@ -58,7 +59,10 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk)
     if (bus_write)
       case (bus_word)
-        3'd0: desc_op[bus_slot]    <= reg_req.wdata[20:0];
+        3'd0: begin
+          desc_op[bus_slot]     <= reg_req.wdata[20:0];
+          desc_select[bus_slot] <= {8'(1) << reg_req.wdata[5:3], 8'(1) << reg_req.wdata[2:0]};
+        end
         3'd1: desc_lo[bus_slot]    <= reg_req.wdata[28:0];
         3'd2: desc_hi[bus_slot]    <= reg_req.wdata[28:0];
         3'd3: desc_leg_a[bus_slot] <= reg_req.wdata;
@@ -68,18 +72,34 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
         default: ;
       endcase
 
-  // Broadcast register at the engine edge
-  bcast_ctl_t    bc_1;
-  object_t [7:0] obj_1;
+  // Broadcast register at the engine edge. Collections A and B are picked
+  // on the way in, so that only two objects are registered. The select is
+  // a one-hot copy of the op word's collection fields, read with the
+  // incoming pass and bank.
+  bcast_ctl_t  bc_1;
+  logic [15:0] select_0;
+  object_t     pick_a_0, pick_b_0, obj_a_1, obj_b_1;
+
+  assign select_0 = desc_select[{bc_ctl.bank, bc_ctl.pass}];
+
+  always_comb begin
+    pick_a_0 = '0;
+    pick_b_0 = '0;
+    for (int c = 0; c < NUM_COLL; c++) begin
+      if (select_0[c])     pick_a_0 = pick_a_0 | bc_obj[c];
+      if (select_0[8 + c]) pick_b_0 = pick_b_0 | bc_obj[c];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    bc_1  <= bc_ctl;
-    obj_1 <= bc_obj;
+    bc_1    <= bc_ctl;
+    obj_a_1 <= pick_a_0;
+    obj_b_1 <= pick_b_0;
     if (rst)
       bc_1.active <= 1'b0;
   end
 
-  // Descriptor read and collection select
+  // Descriptor read
   logic [3:0]  read_slot;
   logic [20:0] op_word_1;
 
@@ -88,8 +108,6 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
 
   typedef struct packed {
     logic [20:0] op_word;
-    logic [28:0] lo;
-    logic [28:0] hi;
     logic [31:0] leg_a;
     logic [13:0] eta_a;
     logic [31:0] leg_b;
@@ -99,6 +117,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   logic       latch_2;
   logic [2:0] pass_2;
   logic [3:0] index_2;
+  logic       bank_2;
   logic [1:0] tag_2;
   op_desc_t   desc_2;
   object_t    obj_a_2, obj_b_2;
@@ -107,20 +126,24 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
     latch_2 <= bc_1.active && bc_1.pass < 3'(OPS) && bc_1.index < 4'(LANES);
     pass_2  <= bc_1.pass;
     index_2 <= bc_1.index;
+    bank_2  <= bc_1.bank;
     tag_2   <= bc_1.tag;
-    desc_2  <= '{op_word_1, desc_lo[read_slot], desc_hi[read_slot], desc_leg_a[read_slot],
-                 desc_eta_a[read_slot], desc_leg_b[read_slot], desc_eta_b[read_slot]};
-    obj_a_2 <= obj_1[op_word_1[2:0]];
-    obj_b_2 <= obj_1[op_word_1[5:3]];
+    desc_2  <= '{op_word_1, desc_leg_a[read_slot], desc_eta_a[read_slot],
+                 desc_leg_b[read_slot], desc_eta_b[read_slot]};
+    obj_a_2 <= obj_a_1;
+    obj_b_2 <= obj_b_1;
     if (rst)
       latch_2 <= 1'b0;
   end
 
   // Leg cuts, evaluated as the objects are latched
   function automatic logic leg_pass(object_t o, logic [31:0] leg, logic [13:0] eta_max);
-    logic [13:0] abs_eta;
-    abs_eta = o.eta[13] ? 14'(-o.eta) : 14'(o.eta);
-    return o.valid && o.pt >= leg[15:0] && abs_eta <= eta_max && leg[16 + o.quality];
+    logic signed [15:0] limit, eta;
+    limit = $signed({2'b00, eta_max});
+    eta   = 16'(o.eta);
+    // |eta| <= eta_max as two carry chains, without the absolute value
+    return o.valid && o.pt >= leg[15:0] && limit >= eta && limit + eta >= 0
+           && leg[16 + o.quality];
   endfunction
 
   logic leg_a_2, leg_b_2;
@@ -129,13 +152,21 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   assign leg_b_2 = leg_pass(obj_b_2, desc_2.leg_b, desc_2.eta_b);
 
   // pT normalized for the lanes, so that their first product needs no
-  // normalizer of its own
+  // normalizer of its own. A zero pT comes out as zero with shift 15.
   function automatic logic [19:0] normalize_pt(logic [15:0] pt);
-    logic [3:0] shift;
-    shift = 4'd15;
-    for (int k = 0; k < 16; k++)
-      if (pt[k]) shift = 4'(15 - k);
-    return {shift, pt << shift};
+    logic [3:0]  shift;
+    logic [15:0] value;
+
+    value    = pt;
+    shift[3] = value[15:8] == 0;
+    if (shift[3]) value = value << 8;
+    shift[2] = value[15:12] == 0;
+    if (shift[2]) value = value << 4;
+    shift[1] = value[15:14] == 0;
+    if (shift[1]) value = value << 2;
+    shift[0] = !value[15];
+    if (shift[0]) value = value << 1;
+    return {shift, value};
   endfunction
 
   object_t    norm_a_2, norm_b_2;
@@ -190,43 +221,50 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   assign on_2      = mode_2 != 2'd0;
   assign dr2_2     = removal_2 || mode_2 == 2'd1;
 
-  // Held results and what the reduction needs of each op, per event buffer
+  // What the reduction needs of each op. Ops 0 and 1 of the next event are
+  // latched before this event's reduction at t = 88, so they are copied
+  // aside at the transfer of op 2, which comes again only at t = 100.
   typedef struct packed {
     logic       valid;
     logic [1:0] tag;
-    logic [2:0] coll_a;
-    logic [2:0] coll_b;
+    logic [7:0] colls;
     logic [3:0] clean_a;
     logic [3:0] clean_b;
     logic       counts;
   } op_meta_t;
 
-  op_meta_t meta [2][OPS];
+  op_meta_t meta [OPS];
+  op_meta_t meta_held [2];
+  logic [7:0] colls_2;
 
-  always_ff @(posedge clk)
-    for (int e = 0; e < 2; e++)
+  assign colls_2 = 8'(1) << coll_a_2 | 8'(1) << coll_b_2;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < OPS; p++)
+      if (transfer && pass_2 == 3'(p))
+        meta[p] <= '{1'b1, tag_2, colls_2, desc_2.op_word[14:11], desc_2.op_word[18:15],
+                     on_2 && !removal_2};
+    if (transfer && pass_2 == 3'd2)
+      meta_held <= meta[0:1];
+    if (rst)
       for (int p = 0; p < OPS; p++) begin
-        if (transfer && tag_2[0] == e[0] && pass_2 == 3'(p))
-          meta[e][p] <= '{1'b1, tag_2, coll_a_2, coll_b_2,
-                          desc_2.op_word[14:11], desc_2.op_word[18:15],
-                          on_2 && !removal_2};
-        if (rst)
-          meta[e][p].valid <= 1'b0;
+        meta[p].valid <= 1'b0;
+        if (p < 2)
+          meta_held[p].valid <= 1'b0;
       end
+  end
 
   // Per-op constants for the later stages, alternating between two sets
-  // so that an op keeps its window while the next one enters stage 0
+  // so that an op keeps them while the next one enters stage 0
   logic        set_0;
-  logic [28:0] window_lo [2];
-  logic [28:0] window_hi [2];
+  logic        op_bank [2];
   logic [1:0]  op_tag [2];
   logic [1:0]  op_removal_index [2];
   logic [2:0]  op_coll_b [2];
 
   always_ff @(posedge clk)
     if (transfer) begin
-      window_lo[!set_0]        <= desc_2.lo;
-      window_hi[!set_0]        <= desc_2.hi;
+      op_bank[!set_0]          <= bank_2;
       op_tag[!set_0]           <= tag_2;
       op_removal_index[!set_0] <= desc_2.op_word[10:9];
       op_coll_b[!set_0]        <= coll_b_2;
@@ -235,7 +273,6 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   // Stream, stage 0
   logic                run_0;
   logic [3:0]          column_0;
-  logic                buffer_0;
   logic [2:0]          op_0;
   logic                on_0, dr2_0, mt_0, same_0, removal_0;
   logic [1:0]          charge_rule_0;
@@ -245,7 +282,6 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
       run_0         <= 1'b1;
       column_0      <= '0;
       set_0         <= !set_0;
-      buffer_0      <= tag_2[0];
       op_0          <= pass_2;
       on_0          <= on_2;
       dr2_0         <= dr2_2;
@@ -270,7 +306,6 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
     logic       run;
     logic [3:0] column;
     logic       set;
-    logic       buffer;
     logic [2:0] op;
     logic       dr2;
     logic       mt;
@@ -280,7 +315,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   stage_ctl_t ctl_0;
   stage_ctl_t ctl [1:9];
 
-  assign ctl_0 = '{run_0, column_0, set_0, buffer_0, op_0, dr2_0, mt_0, removal_0};
+  assign ctl_0 = '{run_0, column_0, set_0, op_0, dr2_0, mt_0, removal_0};
 
   always_ff @(posedge clk) begin
     ctl[1] <= ctl_0;
@@ -291,11 +326,27 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
         ctl[s].run <= 1'b0;
   end
 
+  // The window is read from the descriptor as the first column of an op
+  // enters stage 9, and held for its twelve columns. The bank of a running
+  // op is never writable, so it reads the same as at the transfer.
+  logic [3:0]  window_slot;
   logic [28:0] lo_9, hi_9;
 
+  assign window_slot = {op_bank[ctl[8].set], ctl[8].op};
+
+  always_ff @(posedge clk)
+    if (ctl[8].run && ctl[8].column == 0) begin
+      lo_9 <= desc_lo[window_slot];
+      hi_9 <= desc_hi[window_slot];
+    end
+
+  // Delay line address for the lanes
+  logic [2:0] delay_write;
+
   always_ff @(posedge clk) begin
-    lo_9 <= window_lo[ctl[8].set];
-    hi_9 <= window_hi[ctl[8].set];
+    delay_write <= delay_write + 3'd1;
+    if (rst)
+      delay_write <= '0;
   end
 
   // Lanes and their tables
@@ -311,7 +362,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
       .a_shift_in(load_shift_a[i]),
       .a_leg_in(load_leg_a[i]),
       .b(line_b[0]),
-      .b_shift(line_shift_b[0]),
+      .b_base(6'd46 - 6'(line_shift_b[0])),
       .b_leg(line_leg_b[0]),
       .b_index(column_0),
       .on_0(run_0 && on_0),
@@ -323,6 +374,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
       .dr2_8(ctl[8].dr2),
       .lo_9,
       .hi_9,
+      .delay_write,
       .tc_addr(tc_addr[i]),
       .td_addr(td_addr[i]),
       .tc_data(tc_data[i]),
@@ -346,22 +398,37 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
     );
   end
 
-  // Pass matrix, one row of 12 columns per lane, shifted in column order
-  logic [LANES-1:0] rows [2][OPS][LANES];
+  // Pass matrix, one row of 12 columns per lane, shifted in column order.
+  // The next event's op 0 is evaluated while this event is reduced at
+  // t = 88, so op 0 is shifted into its own line and copied with its last
+  // column. Ops 1 to 4 of the next event come from t = 98 on.
+  logic [LANES-1:0] line_0 [LANES];
+  logic [LANES-1:0] rows [OPS][LANES];
   logic [LANES-1:0] mask_acc;
   logic             last_9;
+  logic [OPS-1:0][LANES-1:0] clear_1;
 
   assign last_9 = ctl[9].column == 4'(LANES - 1);
 
-  // Only op 0 needs both buffers: the next event's op 0 is evaluated while
-  // this event is reduced at t = 88, but its ops 1 to 4 come from t = 98 on,
-  // so they share buffer 0 with this event's.
-  always_ff @(posedge clk)
-    for (int e = 0; e < 2; e++)
-      for (int p = 0; p < OPS; p++)
-        if (ctl[9].run && ctl[9].op == 3'(p) && (p == 0 ? ctl[9].buffer == e[0] : e == 0))
-          for (int i = 0; i < LANES; i++)
-            rows[e][p][i] <= {hit[i], rows[e][p][i][LANES-1:1]};
+  // Columns removed by a B mask are cleared one cycle after the reduction
+  // context arrives, which leaves a plain OR per row.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (ctl[9].run && ctl[9].op == 3'd0)
+        line_0[i] <= {hit[i], line_0[i][LANES-1:1]};
+      if (ctl[9].run && ctl[9].op == 3'd0 && last_9)
+        rows[0][i] <= {hit[i], line_0[i][LANES-1:1]};
+    end
+    for (int p = 1; p < OPS; p++)
+      if (ctl[9].run && ctl[9].op == 3'(p))
+        for (int i = 0; i < LANES; i++)
+          rows[p][i] <= {hit[i], rows[p][i][LANES-1:1]};
+    for (int p = 0; p < OPS; p++)
+      for (int i = 0; i < LANES; i++)
+        for (int j = 0; j < LANES; j++)
+          if (clear_1[p][j])
+            rows[p][i][j] <= 1'b0;
+  end
 
   // Removal mask, sent with the last column
   always_ff @(posedge clk) begin
@@ -385,48 +452,47 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
 
   always_ff @(posedge clk) begin
     red_1 <= red;
+    // The masks are kept for the start cycle only, so that they clear the
+    // pass matrix once.
+    if (!red.start || rst)
+      red_1.mask <= '0;
     if (rst)
       red_1.start <= 1'b0;
   end
 
   logic                        start_2, start_3;
-  logic                        buffer_2;
   logic [OPS-1:0]              counts_1, counts_2, counts_3;
-  logic [OPS-1:0][LANES-1:0]   removed_a_1, removed_b_1;
-  logic [OPS-1:0][LANES-1:0]   removed_a_2, removed_b_2, removed_a_3;
+  logic [OPS-1:0][LANES-1:0]   removed_a_1, removed_b_1, removed_a_2;
   logic [OPS-1:0][LANES-1:0]   row_any_3;
 
   always_comb
     for (int p = 0; p < OPS; p++) begin
       op_meta_t m;
-      m = meta[red_1.tag[0]][p];
-      counts_1[p] = m.valid && m.tag == red_1.tag && m.counts
-                    && red_1.coll_good[m.coll_a] && red_1.coll_good[m.coll_b];
+      m = p < 2 ? meta_held[p] : meta[p];
+      counts_1[p] = m.valid && m.tag == red_1.tag && m.counts && (m.colls & ~red_1.coll_good) == 0;
       removed_a_1[p] = '0;
       removed_b_1[p] = '0;
       for (int r = 0; r < NUM_REMOVALS; r++) begin
         if (m.clean_a[r]) removed_a_1[p] = removed_a_1[p] | red_1.mask[r];
         if (m.clean_b[r]) removed_b_1[p] = removed_b_1[p] | red_1.mask[r];
       end
+      clear_1[p] = removed_b_1[p];
     end
 
   always_ff @(posedge clk) begin
     start_2     <= red_1.start;
-    buffer_2    <= red_1.tag[0];
     counts_2    <= counts_1;
     removed_a_2 <= removed_a_1;
-    removed_b_2 <= removed_b_1;
     if (rst)
       start_2 <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    start_3     <= start_2;
-    counts_3    <= counts_2;
-    removed_a_3 <= removed_a_2;
+    start_3  <= start_2;
+    counts_3 <= counts_2;
     for (int p = 0; p < OPS; p++)
       for (int i = 0; i < LANES; i++)
-        row_any_3[p][i] <= |(rows[p == 0 ? buffer_2 : 1'b0][p][i] & ~removed_b_2[p]);
+        row_any_3[p][i] <= removed_a_2[p][i] ? 1'b0 : |rows[p][i];
     if (rst)
       start_3 <= 1'b0;
   end
@@ -434,7 +500,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     if (start_3)
       for (int p = 0; p < OPS; p++)
-        cond[p] <= counts_3[p] && |(row_any_3[p] & ~removed_a_3[p]);
+        cond[p] <= counts_3[p] && |row_any_3[p];
     if (rst)
       cond <= '0;
   end

@@ -13,7 +13,7 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
 
   // stream, stage 0
   input  object_t            b,
-  input  logic [3:0]         b_shift,
+  input  logic [5:0]         b_base,
   input  logic               b_leg,
   input  logic [3:0]         b_index,
   input  logic               on_0,
@@ -28,6 +28,9 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
   input  logic [28:0]        lo_9,
   input  logic [28:0]        hi_9,
 
+  // delay line write address, counted by the engine
+  input  logic [2:0]         delay_write,
+
   // table ports, address in stage 1, data in stage 2
   output logic [9:0]         tc_addr,
   output logic [9:0]         td_addr,
@@ -37,13 +40,22 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
   output logic               hit
 );
 
-  // Logarithmic table index, exact below 128
+  // Logarithmic table index, exact below 128. The leading one is brought to
+  // bit 7 in three shift steps of 4, 2 and 1, which need fewer LUTs than a
+  // priority select of seven octaves.
   function automatic logic [9:0] table_index(input logic [13:0] v);
-    logic [9:0] index;
-    index = {3'd0, v[6:0]};
-    for (int k = 7; k < 14; k++)
-      if (v[k]) index = {3'(k - 6), 7'(v >> (k - 7))};
-    return index;
+    logic        by_4, by_2, by_1;
+    logic [10:0] step_4;
+    logic [8:0]  step_2;
+    logic [7:0]  step_1;
+
+    by_4   = v[13:11] != 0;
+    step_4 = by_4 ? {1'b0, v[13:4]} : v[10:0];
+    by_2   = step_4[10:9] != 0;
+    step_2 = by_2 ? step_4[10:2] : step_4[8:0];
+    by_1   = step_2[8];
+    step_1 = by_1 ? step_2[8:1] : step_2[7:0];
+    return {step_1[7] ? 3'({by_4, by_2, by_1}) + 3'd1 : 3'd0, step_1[6:0]};
   endfunction
 
   // A object
@@ -63,10 +75,10 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
   logic signed [12:0] dphi;
   logic        [13:0] ve_1, ve_2, ve_3, ve_4, ve_5;
   logic        [12:0] vp_1;
-  logic               pre_1;
+  logic               pre_1, pre_2, pre_3;
   logic               charge_ok;
-  logic        [4:0]  shift_1, shift_2, shift_3;
-  logic               zero_1, zero_2, zero_3, zero_4;
+  logic        [5:0]  base_1, base_2, base_3;
+  logic               zero_1, zero_2, zero_3;
 
   assign deta = {a.eta[13], a.eta} - {b.eta[13], b.eta};
   assign dphi = a.phi - b.phi;
@@ -78,16 +90,21 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
       default: charge_ok = 1'b1;
     endcase
 
+  // The product exponent starts from b_base = 46 - b_shift, so one
+  // subtraction here and one addition in stage 3 replace the shift sum and
+  // the two exponent adders of stage 4.
   always_ff @(posedge clk) begin
-    ve_1  <= deta[14] ? 14'(-deta) : 14'(deta);
-    vp_1  <= dphi[12] ? 13'(-dphi) : 13'(dphi);
-    pre_1 <= on_0 && a_leg && b_leg && charge_ok && !(same_0 && b_index == 4'(LANE));
-    shift_1 <= 5'(a_shift) + 5'(b_shift);
-    zero_1  <= !a.pt[15] || !b.pt[15];
-    shift_2 <= shift_1;
-    shift_3 <= shift_2;
-    zero_2  <= zero_1;
-    zero_3  <= zero_2;
+    ve_1   <= deta[14] ? 14'(-deta) : 14'(deta);
+    vp_1   <= dphi[12] ? 13'(-dphi) : 13'(dphi);
+    pre_1  <= on_0 && a_leg && b_leg && charge_ok && !(same_0 && b_index == 4'(LANE));
+    base_1 <= b_base - 6'(a_shift);
+    zero_1 <= !a.pt[15] || !b.pt[15];
+    base_2 <= base_1;
+    base_3 <= base_2;
+    zero_2 <= zero_1;
+    zero_3 <= zero_2;
+    pre_2  <= pre_1;
+    pre_3  <= pre_2;
   end
 
   // Both pT arrive normalized from the engine (top bit set unless zero). In
@@ -121,86 +138,81 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
   // but the key comes out the same, because the longer second product makes
   // up for the extra left shift. The second product then always has 32 to 34
   // bits, so its normalization is a 3-way select, and the 32 is already
-  // added into the product exponent here.
-  logic [5:0]        ec, ed;
-  logic              c_on, d_on;
-  logic [12:0]       big_4, small_4;
-  logic [4:0]        shift_4;
-  logic [5:0]        se_4;
-  logic [16:0]       pm_4;
-  logic signed [7:0] ep_4;
-  logic [24:0]       square_4;
-
-  logic [6:0] ec_minus_ed, ed_minus_ec;
-  logic [5:0] distance;
+  // added into the exponent base.
+  //
+  // An entry is off when its exponent is 0, and the cosh entry also in
+  // transverse mode. The larger exponent leads, and an off entry never does
+  // unless both are off, which the zero flag covers.
+  logic [5:0]  ec, ed, se_3;
+  logic        c_first, small_on;
+  logic [6:0]  ec_minus_ed, ed_minus_ec;
+  logic [5:0]  distance;
+  logic [6:0]  x_3;
+  logic        zero_4;
+  logic [11:0] big_4, small_4;
+  logic [4:0]  shift_4;
+  logic [16:0] pm_4;
 
   assign ec          = tc_3[17:12];
   assign ed          = td_3[17:12];
-  assign c_on        = ec != 0 && !mt_3;
-  assign d_on        = ed != 0;
   assign ec_minus_ed = {1'b0, ec} - {1'b0, ed};
   assign ed_minus_ec = {1'b0, ed} - {1'b0, ec};
   assign distance    = ec_minus_ed[6] ? ed_minus_ec[5:0] : ec_minus_ed[5:0];
+  assign c_first     = !mt_3 && !ec_minus_ed[6];
+  assign small_on    = !mt_3 && ec != 0 && ed != 0;
+  assign se_3        = c_first ? ec : ed;
+  // the key keeps seven exponent bits, so x_3 is formed modulo 128
+  assign x_3         = 7'(base_3) + 7'(se_3) + 7'(product_3[31]);
+  assign zero_4      = zero_3 || se_3 == 0;
 
-  // shift_4[4] set means a distance of 16 or more, which clears the term
+  // shift_4[4] set means a distance of 16 or more or no second term
   always_ff @(posedge clk) begin
-    big_4   <= '0;
-    small_4 <= '0;
-    shift_4 <= {distance[5:4] != 0, distance[3:0]};
-    se_4    <= '0;
-    if (c_on && d_on) begin
-      if (!ec_minus_ed[6]) begin
-        big_4   <= {1'b1, tc_3[11:0]};
-        small_4 <= {1'b1, td_3[11:0]};
-        se_4    <= ec;
-      end else begin
-        big_4   <= {1'b1, td_3[11:0]};
-        small_4 <= {1'b1, tc_3[11:0]};
-        se_4    <= ed;
-      end
-    end else if (c_on) begin
-      big_4 <= {1'b1, tc_3[11:0]};
-      se_4  <= ec;
-    end else if (d_on) begin
-      big_4 <= {1'b1, td_3[11:0]};
-      se_4  <= ed;
-    end
+    big_4   <= c_first ? tc_3[11:0] : td_3[11:0];
+    small_4 <= c_first ? td_3[11:0] : tc_3[11:0];
+    shift_4 <= {distance[5:4] != 0 || !small_on, distance[3:0]};
+    pm_4    <= product_3[31] ? product_3[31:15] : product_3[30:14];
+  end
 
-    pm_4     <= product_3[31] ? product_3[31:15] : product_3[30:14];
-    ep_4     <= (product_3[31] ? 8'sd47 : 8'sd46) - 8'(shift_3);
-    zero_4   <= zero_3;
-    square_4 <= product_3[24:0];
+  // Stage 4 to 8 delay line in a block RAM. The square of Δφ, the key
+  // exponent, the zero flag and the pair qualifier are written as stage 4
+  // and read back as stage 8, from the address written four cycles before.
+  // Yosys puts eight entries in LUT RAM unless told otherwise, so the block
+  // RAM is forced.
+  typedef struct packed {
+    logic        pre;
+    logic        zero;
+    logic [6:0]  x;
+    logic [24:0] square;
+  } delayed_t;
+
+  (* ram_style = "block" *) delayed_t delay_line [8];
+  delayed_t delayed_8;
+
+  always_ff @(posedge clk) begin
+    delay_line[delay_write] <= '{pre_3, zero_4, x_3, product_3[24:0]};
+    delayed_8 <= delay_line[delay_write ^ 3'd4];
   end
 
   // stage 5: alignment
-  logic [15:0]       big_5, small_5;
-  logic [16:0]       pm_5;
-  logic [24:0]       square_5;
-  logic signed [7:0] x_5;
-  logic              zero_5;
+  logic [15:0] big_5, small_5;
+  logic [16:0] pm_5;
 
   always_ff @(posedge clk) begin
-    big_5    <= {big_4, 3'b000};
-    small_5  <= shift_4[4] ? 16'd0 : {small_4, 3'b000} >> shift_4[3:0];
-    pm_5     <= pm_4;
-    square_5 <= square_4;
-    x_5      <= ep_4 + 8'(se_4);
-    zero_5   <= zero_4 || big_4 == 0;
-    ve_2     <= ve_1;
-    ve_3     <= ve_2;
-    ve_4     <= ve_3;
-    ve_5     <= ve_4;
+    big_5   <= {1'b1, big_4, 3'b000};
+    small_5 <= shift_4[4] ? 16'd0 : {1'b1, small_4, 3'b000} >> shift_4[3:0];
+    pm_5    <= pm_4;
+    ve_2    <= ve_1;
+    ve_3    <= ve_2;
+    ve_4    <= ve_3;
+    ve_5    <= ve_4;
   end
 
   // stage 6 to 8: second product. Its input register sits inside the
   // multiplier, so the sum feeds it directly. In ΔR² mode it squares Δη and
-  // Δφ² waits beside it.
-  logic [16:0]       sum_5;
-  logic [17:0]       mult2_a, mult2_b;
-  logic [35:0]       product_8;
-  logic [24:0]       square_6, square_7, square_8;
-  logic signed [7:0] x_6, x_7, x_8;
-  logic              zero_6, zero_7, zero_8;
+  // Δφ² waits in the delay line.
+  logic [16:0] sum_5;
+  logic [17:0] mult2_a, mult2_b;
+  logic [35:0] product_8;
 
   assign sum_5   = 17'(big_5) + 17'(small_5);
   assign mult2_a = dr2_5 ? 18'(ve_5) : 18'(pm_5);
@@ -208,41 +220,28 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
 
   engine_mult mult2 (.clk, .a(mult2_a), .b(mult2_b), .p(product_8));
 
-  always_ff @(posedge clk) begin
-    square_6 <= square_5;
-    square_7 <= square_6;
-    square_8 <= square_7;
-    x_6      <= x_5;
-    x_7      <= x_6;
-    x_8      <= x_7;
-    zero_6   <= zero_5;
-    zero_7   <= zero_6;
-    zero_8   <= zero_7;
-  end
-
   // stage 9: ΔR² sum or mass key
-  logic [33:0]       q;
-  logic [16:0]       key_mantissa;
-  logic signed [7:0] key_exponent;
-  logic [28:0]       value_9;
+  logic [33:0] q;
+  logic [16:0] key_mantissa;
+  logic [6:0]  key_exponent;
+  logic [28:0] value_9;
+  logic        pre_9;
 
   assign q = product_8[33:0];
 
   assign key_mantissa = q[33] ? q[33:17] : q[32] ? q[32:16] : q[31:15];
-  assign key_exponent = x_8 + {6'd0, q[33], q[32] && !q[33]};
+  assign key_exponent = delayed_8.x + {5'd0, q[33], q[32] && !q[33]};
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (dr2_8)
-      value_9 <= 29'(square_8) + 29'(product_8[27:0]);
+      value_9 <= 29'(delayed_8.square) + 29'(product_8[27:0]);
     else
-      value_9 <= zero_8 ? 29'd0 : {6'd0, key_exponent[6:0], key_mantissa[15:0]};
+      value_9 <= delayed_8.zero ? 29'd0 : {6'd0, key_exponent, key_mantissa[15:0]};
+    pre_9 <= delayed_8.pre;
+  end
 
-  // qualifiers follow the data
-  logic [9:2] pre_pipe;
-
-  always_ff @(posedge clk)
-    pre_pipe <= {pre_pipe[8:2], pre_1};
-
-  assign hit = pre_pipe[9] && value_9 >= lo_9 && value_9 <= hi_9;
+  // Both compares are written as "greater or equal", which yosys maps to a
+  // bare carry chain. A "less or equal" also builds a zero detect in LUTs.
+  assign hit = pre_9 && value_9 >= lo_9 && hi_9 >= value_9;
 
 endmodule

@@ -1,6 +1,7 @@
-// Read-only model of the ECP5 DP16KD in 1K x 18 mode without output
-// register, for the netlist simulation of the pair engine only. The block
-// model that yosys ships is a black box.
+// Model of the ECP5 DP16KD without output register in the two modes that
+// the pair engine uses, for its netlist simulation only: a 1K x 18 table
+// read on both ports, and a 512 x 36 delay line written on port A and read
+// on port B. The block model that yosys ships is a black box.
 `timescale 1ps/1ps
 module DP16KD #(
   parameter INITVAL_00 = 320'h0,
@@ -168,12 +169,41 @@ module DP16KD #(
     for (k = 0; k < 1024; k = k + 1)
       contents[k] = init[20*k +: 18];
 
+  wire wide = DATA_WIDTH_A == 36;
+  wire [9:0] address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4};
+  wire [9:0] address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4};
+  wire [35:0] write_data = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+                            DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+                            DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+                            DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
+  wire [3:0] byte_enable = {ADA3, ADA2, ADA1, ADA0};
+
+  // 512 x 36: entry n is held in words 2n (bits 17:0) and 2n + 1 (35:18),
+  // and ADA3 to ADA0 enable the four 9-bit bytes
+  integer b;
   always @(posedge CLKA)
-    if (CEA) out_a <= contents[{ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4}];
+    if (wide) begin
+      if (CEA && WEA)
+        for (b = 0; b < 4; b = b + 1)
+          if (byte_enable[b])
+            if (b < 2)
+              contents[{address_a[9:1], 1'b0}][9*b +: 9] <= write_data[9*b +: 9];
+            else
+              contents[{address_a[9:1], 1'b1}][9*(b-2) +: 9] <= write_data[9*b +: 9];
+    end else if (CEA)
+      out_a <= contents[address_a];
+
+  reg [17:0] out_low = 18'd0;
 
   always @(posedge CLKB)
-    if (CEB) out_b <= contents[{ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4}];
+    if (wide) begin
+      if (CEB) begin
+        out_low <= contents[{address_b[9:1], 1'b0}];
+        out_b   <= contents[{address_b[9:1], 1'b1}];
+      end
+    end else if (CEB)
+      out_b <= contents[address_b];
 
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = wide ? out_low : out_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
 endmodule

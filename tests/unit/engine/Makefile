@@ -36,7 +36,7 @@ test: $(BUILD)/obj/tb_pair_engine
 # compared, because the netlist has no pass matrix to read.
 $(BUILD)/gate/pair_engine_net.v: $(RTL)
 	mkdir -p $(BUILD)/gate
-	yosys -q -l $(BUILD)/gate/yosys.log -p "read_slang -v $(CELLS)/cells_bb.v $(RTL) --top pair_engine -G ENGINE=2; synth_ecp5 -top pair_engine; write_verilog -noattr $@"
+	yosys -q -l $(BUILD)/gate/yosys.log -p "read_slang -v $(CELLS)/cells_bb.v $(RTL) --top pair_engine -G ENGINE=2; synth_ecp5 -nowidelut -top pair_engine; write_verilog -noattr $@"
 
 $(BUILD)/gate/obj/tb_gate: $(BUILD)/gate/pair_engine_net.v sim/ecp5/MULT18X18D.v $(HERE)/DP16KD_rom.v $(HERE)/tb_pair_engine.sv
 	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style +define+GATE --top-module tb_pair_engine \
@@ -51,7 +51,7 @@ netlist: $(BUILD)/gate/obj/tb_gate
 
 ooc: $(RTL)
 	mkdir -p $(BUILD)/ooc$(RUN)
-	yosys -q -l $(BUILD)/ooc$(RUN)/yosys.log -p "read_slang -v $(CELLS)/cells_bb.v $(RTL) --top pair_engine; synth_ecp5 -top pair_engine -json $(BUILD)/ooc$(RUN)/pair_engine.json; tee -q -o $(BUILD)/ooc$(RUN)/synth_stat.txt stat"
+	yosys -q -l $(BUILD)/ooc$(RUN)/yosys.log -p "read_slang -v $(CELLS)/cells_bb.v $(RTL) --top pair_engine; synth_ecp5 -nowidelut -top pair_engine -json $(BUILD)/ooc$(RUN)/pair_engine.json; tee -q -o $(BUILD)/ooc$(RUN)/synth_stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 93 --placer $(PLACER) --seed $(SEED) \
 	  --json $(BUILD)/ooc$(RUN)/pair_engine.json --report $(BUILD)/ooc$(RUN)/report.json \
 	  --placed-svg $(BUILD)/ooc$(RUN)/placed.svg -l $(BUILD)/ooc$(RUN)/nextpnr.log

@@ -120,7 +120,7 @@ module tb_pair_engine;
         g = event_count + (c - 87) / 63;
         for (int p = 0; p < 5; p++)
           for (int i = 0; i < 12; i++)
-            $fdisplay(log_file, "M %0d %0d %0d %03x", g, p, i, dut.rows[p == 0 ? g % 2 : 0][p][i]);
+            $fdisplay(log_file, "M %0d %0d %0d %03x", g, p, i, dut.rows[p][i]);
       end
 `endif
 
