@@ -104,20 +104,29 @@ Algorithm lanes
 
 Lane ``l`` holds algorithms ``8g + l``. Its algorithm words sit in three
 DP16KD, 128 rows of 99 bits (bank and group), in 9-bit byte lanes so that a
-host write changes one register word. The prescale accumulators of both
-prescales are 25 bits each in distributed RAM (36 by 50 bits per lane). They
-are read in stage C and written back in stage F, once per frame, so no bypass
-is needed. START and the first frame after a reset read them as zero. The
-accumulator step saturates at 2^25 - 1, which only matters for a prescale of
-zero or below 1.0.
+host write changes one register word. The word is kept in two memories: the
+literals (bits 35 to 0) are read in stage A and the trigger types and
+prescales (bits 98 to 36) in stage R, where they are needed. The prescale
+accumulators of both prescales are 25 bits each. The accumulators of all
+eight lanes share one block RAM of 36 rows of 400 bits (12 DP16KD), one row
+per group, read in stage B and written back in stage F, once per frame.
+Markers come at least six output cycles apart, so the write of one frame
+always lands before the read of the next and no bypass is needed. START and
+the first frame after a reset read them as zero. The accumulator step
+saturates at 2^25 - 1, which only matters for a prescale of zero or below
+1.0.
 
 Rate counters
 ~~~~~~~~~~~~~
 
 Every event adds up to four counts to each algorithm (fired, accepted, preview
-accepted, accepted outside dead time). They collect in 3-bit pre-counters in
-distributed RAM, two sets of 36 by 12 bits per lane. Stage E reads the entry
-of its group and stage F writes it back with the new counts. A flush engine
+accepted, accepted outside dead time). They collect in 3-bit pre-counters,
+two sets of 36 entries of 12 bits per lane, which the eight lanes share in
+one block RAM of 72 rows of 96 bits (3 DP16KD). Stage E reads the entry of
+its group and stage F writes it back with the new counts. The block is read
+two cycles before stage E or a fetch uses the entry, so the two writes made
+in between are compared with its address, and a lane takes the written value
+where one of them hit the entry. A flush engine
 takes one pre-counter entry (all four kinds of one algorithm) per fetch and
 adds the four values into 32-bit counters in the lane's counter DP16KD, one
 read-modify-write per cycle.
@@ -127,9 +136,9 @@ It loads the entry into a register in every lane and writes zero back in its
 place. The entry waits there until the adder buffer is free, so the next entry
 is ready when the four updates of the current one end. The pre-counter RAM has
 one read and one write port, and stages E and F use them in frame cycles 5
-to 41, so no fetch is made in those cycles. The lanes register the fetch
-address one cycle early, so no fetch is made in the cycle after a section end
-either, because the section end moves the address.
+to 41, so no fetch is made in those cycles. The fetch address is formed
+ahead of the fetch for the block, so no fetch is made in the cycle after a
+section end either, because the section end moves the address.
 
 Each counter block has three sections of 144 counters: counting, draining and
 readout. At a section end the lanes switch to the other pre-counter set, the

@@ -3,10 +3,11 @@
 // The frame starts at the output marker from the machine domain. In frame
 // cycle 0 the core's event result is captured, group g of eight algorithms
 // enters the lanes in cycle g and leaves them in cycle 6 + g, just in time
-// for its record byte. Rate counts collect in small pre-counters in the lanes.
-// A flush engine fetches them one algorithm at a time, one entry ahead of the
-// entry it is adding, into 32-bit counters in block RAM that is divided into
-// three sections: counting, draining and readout.
+// for its record byte. The prescale accumulators and rate pre-counters of
+// all eight lanes sit here in block RAM, one row per group or entry. A flush
+// engine fetches the pre-counts one algorithm at a time, one entry ahead of
+// the entry it is adding, into 32-bit counters in block RAM that is divided
+// into three sections: counting, draining and readout.
 module algo_unit
   import gt_pkg::*;
 (
@@ -146,6 +147,9 @@ module algo_unit
   logic [LANES-1:0]       accepted, preview_accepted, pre_overflow;
   logic [LANES-1:0][7:0]  lane_types;
   logic [LANES-1:0][11:0] flush_value;
+  logic [LANES-1:0][49:0] accumulator_read, accumulator_write;
+  logic [LANES-1:0][11:0] pre_read, pre_write;
+  logic [1:0]             pre_bypass, pre_bypass_update;
 
   logic        word_we;
   logic [6:0]  word_addr;
@@ -171,17 +175,32 @@ module algo_unit
       .fresh              (fresh_q),
       .clear_accumulators (clear_q),
       .dead               (dead_q),
+      .accumulator_read   (accumulator_read[l]),
+      .accumulator_write  (accumulator_write[l]),
       .accepted           (accepted[l]),
       .preview_accepted   (preview_accepted[l]),
       .trigger_types      (lane_types[l]),
-      .count_set          (live_set),
+      .pre_read           (pre_read[l]),
+      .pre_bypass,
+      .pre_bypass_update,
+      .pre_write          (pre_write[l]),
       .count_old_valid    (count_valid),
       .flush_read         (fetch),
-      .flush_entry        (fetch_entry),
-      .flush_set          (fetch_set),
       .flush_value        (flush_value[l]),
       .pre_overflow       (pre_overflow[l])
     );
+  end
+
+  // prescale accumulators of all lanes, one row per group
+  // A row is read in stage B and written in stage F. Markers come at least
+  // two machine periods (six output cycles) apart, so the write of one frame
+  // always lands before the read of the next and no bypass is needed.
+  (* no_rw_check, ram_style = "block" *) logic [LANES-1:0][49:0] accumulator_mem [GROUPS];
+
+  always_ff @(posedge out_clk) begin
+    accumulator_read <= accumulator_mem[stage_group[0]];
+    if (stage_f)
+      accumulator_mem[group_f] <= accumulator_write;
   end
 
   // record summary
@@ -301,13 +320,14 @@ module algo_unit
   wire issue       = kinds_left != '0 && !host_read_issue;
   wire buffer_free = kinds_left == '0 || (kinds_left == 3'd1 && issue);
   wire last_entry  = fetch_entry == 6'(GROUPS - 1);
-  wire [5:0] following_entry = last_entry ? '0 : fetch_entry + 6'd1;
+  logic [5:0] following_entry;
   wire drain_done  = draining && round_done && !held && kinds_left == '0;
 
   // The fetch is decided a cycle ahead so that it comes straight from a
-  // register. The lanes share the pre-counter ports with stages E and F, so
-  // no fetch is made while either is valid. The lanes register the fetch
-  // address a cycle early, so no fetch follows a section end, which moves it.
+  // register. The flush shares the pre-counter ports with stages E and F, so
+  // no fetch is made while either is valid. The pre-counter block takes the
+  // fetch address ahead of the fetch, so no fetch follows a section end,
+  // which moves it.
   always_ff @(posedge out_clk)
     fetch <= !out_rst && !stage_valid[3] && !stage_valid[4] && !fetch
              && (!held || buffer_free) && !(draining && round_done)
@@ -369,9 +389,12 @@ module algo_unit
     host_data <= host_valid ? counter_3[host_lane] : '0;
   end
 
+  // drain and section ends
+  wire drain_end   = drain_done && !update_1 && !update_2 && !update_3;
+  wire section_end = marker && section_sample && !draining;
+
   always_ff @(posedge out_clk) begin
     if (out_rst) begin
-      live_set        <= 1'b0;
       count_section   <= 2'd0;
       drain_section   <= 2'd0;
       readout_section <= 2'd2;
@@ -379,8 +402,6 @@ module algo_unit
       round_done      <= 1'b0;
       drain_mark      <= '0;
       drain_all       <= 1'b0;
-      fetch_entry     <= '0;
-      fetch_set       <= 1'b0;
       fetch_section   <= 2'd0;
       held            <= 1'b0;
       kinds_left      <= '0;
@@ -411,35 +432,29 @@ module algo_unit
         held_valid  <= set_clean[fetch_set];
         held_first  <= draining ? !drain_all && fetch_entry >= drain_mark : !round_done;
         held_row    <= counter_row(fetch_section, fetch_entry);
-        fetch_entry <= following_entry;
         if (last_entry)
           round_done <= 1'b1;
       end
 
       // the readout moves once the drained section is complete in the block
-      if (drain_done && !update_1 && !update_2 && !update_3) begin
+      if (drain_end) begin
         draining        <= 1'b0;
         round_done      <= 1'b0;
         readout_section <= drain_section;
         readout_valid   <= 1'b1;
         sections_done   <= sections_done + 32'd1;
-        fetch_set       <= live_set;
         fetch_section   <= count_section;
-        fetch_entry     <= '0;
       end
 
       // luminosity section end, taken with the frame marker
-      if (marker && section_sample && !draining) begin
-        live_set      <= !live_set;
+      if (section_end) begin
         count_section <= next_section(count_section);
         draining      <= 1'b1;
         drain_section <= count_section;
         drain_mark    <= fetch ? following_entry : fetch_entry;
         drain_all     <= round_done || (fetch && last_entry);
         round_done    <= 1'b0;
-        fetch_set     <= live_set;
         fetch_section <= count_section;
-        fetch_entry   <= '0;
       end
     end
   end
@@ -478,6 +493,94 @@ module algo_unit
 
   always_ff @(posedge out_clk)
     move <= held_next && (kinds_next == '0 || (kinds_next == 3'd1 && !read_next));
+
+  // section and drain ends, registered a cycle ahead for the pre-counter address
+  // The block address depends on both ends in the same cycle, so they are
+  // formed again from the next values of the state they depend on. Their
+  // own registers can then sit beside the block. The section end takes
+  // out_frame and out_ls_end through logic before its register, which the
+  // locked machine and output clocks allow.
+  logic next_draining, next_round_done;
+  logic section_end_early, drain_end_early;
+
+  assign next_draining   = !out_rst && (section_end || (draining && !drain_end));
+  assign next_round_done = !out_rst && !section_end && !drain_end && (round_done || (fetch && last_entry));
+
+  always_ff @(posedge out_clk) begin
+    section_end_early <= !out_rst && out_frame && !frame_sample && out_ls_end && !next_draining;
+    drain_end_early   <= next_draining && next_round_done && !held_next && kinds_next == '0
+                         && !issue && !update_1 && !update_2 && !out_rst;
+  end
+
+  // fetch address and live set
+  // They are formed here from their next values, because the pre-counter
+  // block is addressed two cycles ahead of its use.
+  logic [5:0] next_entry;
+  logic       next_fetch_set, next_live_set;
+
+  always_comb begin
+    next_entry     = fetch ? following_entry : fetch_entry;
+    next_fetch_set = fetch_set;
+    next_live_set  = live_set;
+    if (drain_end_early || section_end_early) begin
+      next_entry     = '0;
+      next_fetch_set = live_set;
+    end
+    if (section_end_early)
+      next_live_set = !live_set;
+    if (out_rst) begin
+      next_entry     = '0;
+      next_fetch_set = 1'b0;
+      next_live_set  = 1'b0;
+    end
+  end
+
+  // The entry after the fetch address is registered as well, to keep the
+  // increment off the block address.
+  always_ff @(posedge out_clk) begin
+    fetch_entry     <= next_entry;
+    following_entry <= next_entry == 6'(GROUPS - 1) ? '0 : next_entry + 6'd1;
+    fetch_set       <= next_fetch_set;
+    live_set        <= next_live_set;
+  end
+
+  // pre-counters of all lanes, entry {group, set}
+  // The read port is shared between the flush and stage E, and the write port
+  // between stage F and the flush, which clears the entry it takes. The flush
+  // is kept out of every cycle where stage E or F is valid. An entry is
+  // latched in the block two cycles before it is used and registered once
+  // beside it. The two writes in between are not in the block output, so the
+  // lanes are told when either of them hits the entry and take the written
+  // value instead.
+  (* no_rw_check, ram_style = "block" *) logic [LANES-1:0][11:0] pre_mem [2 * GROUPS];
+  logic [LANES-1:0][11:0] pre_latched;
+  logic [6:0] pre_read_address, pre_next_address;
+  logic [6:0] pre_write_address, pre_written_address;
+  logic       pre_written, pre_written_update;
+
+  // the address that stage E or a fetch reads two cycles later
+  assign pre_read_address = stage_valid[2] ? {stage_group[2], next_live_set}
+                                           : {next_entry, next_fetch_set};
+
+  always_ff @(posedge out_clk) begin
+    pre_write_address <= stage_valid[4] ? {stage_group[4], live_set} : {fetch_entry, fetch_set};
+    pre_latched       <= pre_mem[pre_read_address];
+    pre_read          <= pre_latched;
+    if (stage_f || fetch)
+      pre_mem[pre_write_address] <= stage_f ? pre_write : '0;
+  end
+
+  // writes that the block output does not show yet
+  always_ff @(posedge out_clk) begin
+    pre_next_address    <= pre_read_address;
+    pre_written_address <= pre_write_address;
+    pre_written         <= stage_f || fetch;
+    pre_written_update  <= stage_f;
+    pre_bypass[0]        <= (stage_f || fetch) && pre_write_address == pre_next_address;
+    pre_bypass_update[0] <= stage_f;
+    pre_bypass[1]        <= pre_written && pre_written_address == pre_next_address;
+    pre_bypass_update[1] <= pre_written_update;
+  end
 
   // the read address is formed when the request arrives
   always_ff @(posedge out_clk) begin
