@@ -1,7 +1,7 @@
 // Single-object cut array: 64 cut units, their set and combiner memories,
 // the object delay line and the register port.
 //
-// Objects reach the units 16 cycles after the broadcast, through a block RAM
+// Objects reach the units 16 cycles after the broadcast, through a LUT RAM
 // delay line, because the bank of an event is known only with its first
 // object and the threshold sets of a pass take 12 cycles to read. The set of
 // pass p is read while the broadcast of pass p is in the delay line, and the
@@ -50,7 +50,9 @@ module cut_array import gt_pkg::*; (
     return o;
   endfunction
 
-  (* ram_style = "block" *) logic [8*OBJ_BITS-1:0] line [16];
+  // The line is 16 deep, so it goes to LUT RAM, which keeps twelve block
+  // RAMs free for the units that need their depth.
+  (* ram_style = "distributed" *) logic [8*OBJ_BITS-1:0] line [16];
 
   logic [8*OBJ_BITS-1:0] line_in, line_out, line_stage;
 
