@@ -492,7 +492,9 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
     counts_3 <= counts_2;
     for (int p = 0; p < OPS; p++)
       for (int i = 0; i < LANES; i++)
-        row_any_3[p][i] <= removed_a_2[p][i] ? 1'b0 : |rows[p][i];
+        // written as an AND, which keeps yosys from making the mask a
+        // reset of its own, as every flip-flop of a tile shares one LSR
+        row_any_3[p][i] <= |rows[p][i] && !removed_a_2[p][i];
     if (rst)
       start_3 <= 1'b0;
   end

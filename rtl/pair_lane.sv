@@ -95,7 +95,9 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
   // the two exponent adders of stage 4.
   always_ff @(posedge clk) begin
     ve_1   <= deta[14] ? 14'(-deta) : 14'(deta);
-    vp_1   <= dphi[12] ? 13'(-dphi) : 13'(dphi);
+    // The top bits of vp_1 and pm_4 are spelled out, so that yosys does not
+    // turn them into a set or reset of their own (a tile shares one LSR).
+    vp_1   <= {dphi[12] && dphi[11:0] == 0, dphi[12] ? 12'(-dphi) : 12'(dphi)};
     pre_1  <= on_0 && a_leg && b_leg && charge_ok && !(same_0 && b_index == 4'(LANE));
     base_1 <= b_base - 6'(a_shift);
     zero_1 <= !a.pt[15] || !b.pt[15];
@@ -170,7 +172,7 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
     big_4   <= c_first ? tc_3[11:0] : td_3[11:0];
     small_4 <= c_first ? td_3[11:0] : tc_3[11:0];
     shift_4 <= {distance[5:4] != 0 || !small_on, distance[3:0]};
-    pm_4    <= product_3[31] ? product_3[31:15] : product_3[30:14];
+    pm_4    <= {product_3[31] || product_3[30], product_3[31] ? product_3[30:15] : product_3[29:14]};
   end
 
   // Stage 4 to 8 delay line in a block RAM. The square of Δφ, the key
