@@ -269,3 +269,160 @@ design itself with the smoke set: an expected record with one algorithm bit
 flipped, a bit flipped as it is sampled from the output pins, and one
 event's ``L`` moved by a period. Last come the three planted host
 expectations of the host protocol case, each of which must fail.
+
+Netlist runs
+------------
+
+Two runs take the synthesized design in place of the RTL. Both are outside
+CI and read the same netlist: Yosys writes ``build/gate/gt_top_net.v``
+(``write_verilog -noattr``) from ``build/synth/gt_top.json``, and the root
+``synth`` target is called first, so the JSON is remade whenever the RTL is
+newer than it. ``build/gate/rtl_state.txt`` records the commit and any
+uncommitted ``rtl/`` change at the time the netlist was written, since other
+work may change the RTL between a synthesis and a run.
+
+================================  ==================================================
+Command                           Result
+================================  ==================================================
+``make -C tests/tb dp16kd``       the block RAM model against Yosys-mapped memories
+                                  and their RTL, in Icarus and Verilator
+``make -C tests/tb gate``         ``dp16kd``, then the ``smoke`` runs on the netlist
+                                  in Verilator, against the model as for the RTL
+``make -C tests/tb fourstate``    a four-state power-up run of the netlist in Icarus
+================================  ==================================================
+
+Cell models
+~~~~~~~~~~~
+
+``gate_cells.py`` builds the cell library of both runs. The Yosys library
+(``ecp5/cells_sim.v``) is kept wherever it has a working model, and our own
+model from ``sim/ecp5/`` comes in for a cell that it lacks or leaves as a
+black box. The resolution is written to ``build/gate/cells_cells.txt``.
+
+==========================================  ===============================================
+Cells                                       Model
+==========================================  ===============================================
+LUT4, PFUMX, L6MUX21, TRELLIS_FF,           Yosys library
+TRELLIS_DPR16X4, CCU2C
+DP16KD                                      ``sim/ecp5/DP16KD.v`` (Yosys has a black box)
+EHXPLLL, MULT18X18D, IDDRX1F, IDDRX2F,      ``sim/ecp5/``, not in the Yosys library
+ODDRX1F, DELAYF, CLKDIVF, ECLKSYNCB
+==========================================  ===============================================
+
+CCU2C is in both, and the Yosys one is used because it defines the carry
+cells that Yosys itself maps. The two agree on every input for 64 random
+INIT pairs in all four INJECT1 settings. The RTL builds glob ``sim/ecp5/*.v``
+and so also read ``DP16KD.v``, but the RTL instantiates no DP16KD, and the
+lint output and generated model of the RTL are the same with and without it.
+
+The DP16KD model covers the settings that the Yosys ECP5 memory mapping
+produces: widths 1, 2, 4, 9 and 18 on either port and 36 (A writes, B reads),
+byte enables on the low address pins at 18 and 36 bits, the three write
+modes, synchronous and asynchronous output reset, and the INITVAL layout.
+REGMODE OUTREG and CSDECODE are modelled as well, although Yosys sets
+neither. A 9-bit word is one half of an 18-bit word, and 1, 2 and 4-bit words
+lie in the low eight bits of a half. The output latches start at zero, as
+after configuration, or at x when ``DP16KD_START_X`` is defined.
+
+``make dp16kd`` synthesizes ``tests/tb/dp16kd/rams.v``, thirteen memories of
+every width and mode, and compares each against its own RTL on every clock
+edge for 24,384 cycles of random and sequential accesses on two clocks. The
+ROMs read back every address, so a wrong INITVAL layout shows. A block driven
+directly checks OUTREG, OCE, chip select and one array read at 18 and 9 bits.
+``check_modes.py`` then lists the DP16KD settings of the design's netlist
+and fails if one of them is not in the reference set. Cross-port access to
+one word on the same edge is not compared, because the block does not define
+it. The model returns the old data there.
+
+Smoke case on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb_top`` reaches into the design for the core clock, the domain resets and
+the register bus. ``gate_top.py`` wraps the netlist in ``gate_top``, which
+gives these names again, and the testbench is built with
+``-DTB_DUT=gate_top``. A forced synchronizer chain or link reset request is
+passed on by forcing the flip-flop outputs behind it, which the script finds
+by following the netlist's alias assigns (``build/gate/gate_names.txt``).
+The register bus is watched only, so ``+host=force`` and the ``resets`` case
+cannot run on the netlist, and a force of the bus stops the run. The
+serializer reset chain is removed in synthesis, because its output is unused,
+and a force of it stops the run too.
+
+The runs, vector sets, checks and ``RESULT`` lines are those of ``smoke``,
+with vectors and logs in ``build/gate/``. Verilator takes about 11 minutes
+and 5.5 GB to turn the netlist into C++. By default it groups the C++ into
+one file per build job, and gcc then spent over 45 minutes on each of the
+four, so the build asks for 64 groups (``GATE_OUTPUT_GROUPS``).
+
+Four-state run
+~~~~~~~~~~~~~~
+
+Icarus cannot parse the RTL, so ``tb_fourstate.v`` drives the netlist on its
+own: the testbench's clocks (machine clock from 20 ns, the 25 MHz oscillator,
+the PHY's receive clock and four forwarded link clocks at their own phases),
+idle data on every input and the board's pull-up on ``eth_mdio``. There is no
+reset pin. Each domain reset comes out of its synchronizer once the PLLs
+lock, and a link reset once the core sees the link clock. The run goes on
+until every one of the eight resets (machine, core, output frame, Ethernet
+and four links) is a known 0, and then for 3 us more, or fails at
+``FOURSTATE_LIMIT_US`` (100 us). Every output pin is checked at each change
+and each nanosecond from the end of its domain's reset, and is a failure
+when it is x or z.
+
+===========================================  ====================================
+Pins                                         Checked from the end of
+===========================================  ====================================
+``out_data``, ``out_clk``                    output frame reset
+``eth_txc``, ``eth_tx_ctl``, ``eth_txd``,    Ethernet reset
+``eth_rst_n``, ``eth_mdc``, ``eth_mdio``,
+``flash_*``, ``reconfig_n``
+===========================================  ====================================
+
+The device loads every flip-flop with its REGSET value at configuration, and
+Yosys puts an RTL initial value there. The library's ``TRELLIS_FF`` models
+this with an initial value, and it takes the known branch when a clock
+enable or reset is x. The run uses ``fourstate_ff.v`` in its place, which
+keeps x wherever an unknown clock enable, reset or clock edge could change
+the state. ``FOURSTATE_START`` chooses what starts unknown.
+
+==========================  ======================================================
+``FOURSTATE_START``         Starts at x
+==========================  ======================================================
+``x`` (default)             every flip-flop and every DP16KD output latch and
+                            register
+``device``                  nothing, flip-flops start at REGSET and DP16KD
+                            outputs at zero, as after configuration
+==========================  ======================================================
+
+In both settings the block RAM and LUT RAM contents start at their INITVAL,
+which the bitstream sets, and the registers inside our IDDRX2F, CLKDIVF,
+DELAYF, ECLKSYNCB and MULT18X18D models start at zero. The run covers
+power-up only, with no traffic and no register access, so an x that only a
+packet or a bus access can bring out is not seen. Icarus takes 5 minutes and
+6.2 GB to compile the netlist and simulates about 1 us of it per minute.
+
+The first runs on commit ``e2686c6`` gave these results. The smoke case on
+the netlist has not been run yet.
+
+=============================  ======  ==================================================
+Run                            Result  Evidence
+=============================  ======  ==================================================
+``dp16kd``                     pass    349,008 comparisons, no mismatch, in Icarus and
+                                       in Verilator
+``fourstate``, ``device``      fail    every reset ended by 1.574 us, ``eth_mdio`` x
+                                       from 724 ns to the end, ``out_data`` x in 119
+                                       and 133 samples between 1.99 and 4.18 us
+``fourstate``, ``x``           fail    ``eth_mdio``, ``out_data``, ``eth_txd`` and
+                                       ``eth_tx_ctl`` x from the end of their resets to
+                                       the end, the link resets never leave x (8 us)
+=============================  ======  ==================================================
+
+``eth_mdio`` is x in the netlist itself. Yosys demotes the inout to an output
+and writes ``assign eth_mdio = 1'hx`` for the RTL's ``1'bz``, so the pin is
+driven rather than released. In the strict setting the link resets stay x
+because each link's heartbeat counter has no reset and counts on from x, and
+the core's clock detector reads it. The ``out_data`` x that remain with
+every flip-flop at its REGSET value, and the Ethernet x of the strict
+setting, are not traced yet. Besides the reset chains, at least twelve RTL
+registers rely on an initial value as the heartbeat does (the host port's
+clock-crossing toggles and the link aligner's kept settings among them).

@@ -77,3 +77,5 @@ selftest: $(SIM_LOOP) $(SIM)
 
 clean:
 	rm -rf $(BUILD)
+
+include gate.mk
