@@ -44,7 +44,7 @@ transmit, data and ``eth_tx_ctl`` leave through ODDRX1F cells on ``eth_clk``,
 and ``eth_txc`` comes from an ODDRX1F on ``eth_clk90``, the Ethernet PLL's
 copy a quarter period (2 ns) later. The PHY's internal TX delay must
 therefore be off. The PHY management pins are not driven (``eth_mdc`` low,
-``eth_mdio`` released), and ``eth_rst_n`` follows the Ethernet domain reset.
+``eth_mdio`` an input that nothing reads), and ``eth_rst_n`` follows the Ethernet domain reset.
 
 A received frame is kept when it has a good FCS, no receive error, at least
 64 bytes including the FCS, and fits the 2047-byte buffer. The transmitter

@@ -180,7 +180,7 @@ the true ball is in the constraints. Buses list their bits from bit 0.
      - Ethernet
      - PHY management clock
    * - ``eth_mdio``
-     - inout
+     - input
      - 1
      - LVCMOS25, pull-up
      - B10

@@ -417,9 +417,10 @@ Run                            Result  Evidence
                                        the end, the link resets never leave x (8 us)
 =============================  ======  ==================================================
 
-``eth_mdio`` is x in the netlist itself. Yosys demotes the inout to an output
-and writes ``assign eth_mdio = 1'hx`` for the RTL's ``1'bz``, so the pin is
-driven rather than released. In the strict setting the link resets stay x
+``eth_mdio`` was x in the netlist itself. Yosys demoted the inout to an
+output and wrote ``assign eth_mdio = 1'hx`` for the RTL's ``1'bz``, so the
+pin was driven rather than released. The pin is now an input, since the PHY
+management is not built, and the four-state run has not been repeated since. In the strict setting the link resets stay x
 because each link's heartbeat counter has no reset and counts on from x, and
 the core's clock detector reads it. The ``out_data`` x that remain with
 every flip-flop at its REGSET value, and the Ethernet x of the strict

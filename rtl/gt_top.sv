@@ -28,7 +28,7 @@ module gt_top
   input  logic       eth_rx_ctl,
   input  logic [3:0] eth_rxd,
   output logic       eth_mdc,
-  inout  wire        eth_mdio,
+  input  wire        eth_mdio,
   output logic       eth_rst_n,
 
   input  logic       osc25,

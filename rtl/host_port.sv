@@ -28,7 +28,7 @@ module host_port
   input  logic       eth_rx_ctl,
   input  logic [3:0] eth_rxd,
   output logic       eth_mdc,
-  inout  wire        eth_mdio,
+  input  wire        eth_mdio,
   output logic       eth_rst_n,
 
   output logic       flash_cs_n,
@@ -154,8 +154,9 @@ module host_port
   end
 
   // PHY management not used, PHY held in reset with the Ethernet domain
+  // MDIO is an input that nothing reads, because Yosys turns a constant
+  // 1'bz on an inout into a driven x.
   assign eth_mdc   = 1'b0;
-  assign eth_mdio  = 1'bz;
   assign eth_rst_n = !eth_rst;
 
   // flash deselected, no reconfiguration request
