@@ -71,7 +71,7 @@ Check              Files in ``rtl/``                                    Command
 =================  ===================================================  ===============================
 ``engine``         ``pair_lane``, ``pair_engine``, ``engine_mult``,     unit test ``engine``
                    ``engine_rom``
-``cuts``           ``cut_unit``, ``cut_combiner``, ``cut_array``        unit test ``cuts``
+``cuts``           ``cut_unit``, ``cut_chain``, ``cut_array``           unit test ``cuts``
 ``link``           ``link_fifo``, ``link_align``, ``link_deframe``,     unit test ``link`` (link 0)
                    ``link_rx``
 ``output``         ``algo_lane``, ``algo_unit``, ``out_link``,          unit test ``output``

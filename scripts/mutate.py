@@ -43,7 +43,7 @@ FILE_CHECKS = {
     "rtl/engine_mult.sv": "engine",
     "rtl/engine_rom.sv": "engine",
     "rtl/cut_unit.sv": "cuts",
-    "rtl/cut_combiner.sv": "cuts",
+    "rtl/cut_chain.sv": "cuts",
     "rtl/cut_array.sv": "cuts",
     "rtl/link_fifo.sv": "link",
     "rtl/link_align.sv": "link",
