@@ -30,7 +30,8 @@ writable, which means that it is not the active bank and no swap is pending.
 The menu regions are write-only, and a read there answers ``err``. A write to
 an unused word of a menu region is accepted and has no effect, so a program
 image can fill every word of a bank. An
-address that no unit decodes answers ``err``.
+address that no unit decodes answers ``err``. A bit that a register's field
+list does not name reads as 0.
 
 Address map
 -----------
