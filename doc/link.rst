@@ -108,7 +108,8 @@ Resets, loss of clock and rejoin
 
 The link side counts its clock with a free-running 3-bit heartbeat, whose
 top bit toggles every 33 ns. The core side synchronizes it and declares the
-clock missing after 8 core cycles (114 ns) without an edge. It declares the
+clock missing after 8 core cycles (114 ns) without an edge, so the registered
+flag falls on the ninth core edge after the last edge it saw. It declares the
 clock present again after 32 edges in a row (1.07 us). The core's link
 reset request is asserted while the clock is missing and during the core
 reset. It resets the core side at once and the link side asynchronously,
@@ -251,7 +252,10 @@ expectation and runs these cases:
 * packets with a bad CRC field, a flipped object bit and a wrong link
   number, which must end with ``crc_ok`` 0, and two absent packets
 * the clock stopped at packet beat 60 for three event periods, with the
-  rejoin counted and the DELAYS register compared before and after
+  rejoin counted, the DELAYS register compared before and after, and the
+  clock-missing flag and reset request checked to fall and rise exactly
+  nine core edges after the last heartbeat edge
+* every register read with its unnamed bits at 0
 * a core reset at packet beat 50, with register accesses in the first cycle
   after it
 * a retrain from CONTROL, followed by steady traffic

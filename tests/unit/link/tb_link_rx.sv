@@ -219,6 +219,44 @@ module tb_link_rx;
     reset_taken <= core_rst;
   end
 
+  // clock loss timing
+  // The core registers its last heartbeat edge when heartbeat_sync and
+  // heartbeat_last differ. Eight cycles without an edge bring gap to 8, and the
+  // next core edge registers clock_present low and the reset request high, so
+  // both must change exactly 9 core edges after the last heartbeat edge.
+  localparam int LOSS_CYCLES = 9;
+
+  longint cycle = 0, last_edge = -1;
+  logic   present_before = 1'b0, request_before = 1'b1, reset_before = 1'b1;
+  bit     reset_done = 1'b0;
+  int     losses = 0, loss_cycles = -1;
+
+  always @(posedge core_clk) begin
+    logic present, request;
+    cycle++;
+    present = dut.clock_present;
+    request = dut.link_reset_request;
+
+    // values read here were registered by the previous core edge
+    if (!reset_before && present_before === 1'b1 && present === 1'b0) begin
+      losses++;
+      loss_cycles = int'(cycle - 1 - last_edge);
+      $display("clock loss declared %0d core cycles after the last heartbeat edge", loss_cycles);
+      if (loss_cycles != LOSS_CYCLES)
+        fail($sformatf("clock loss declared after %0d core cycles, expected %0d", loss_cycles, LOSS_CYCLES));
+    end
+    if (!reset_before && request_before === 1'b0 && request === 1'b1 && cycle - 1 - last_edge != LOSS_CYCLES)
+      fail($sformatf("link reset requested %0d core cycles after the last heartbeat edge", cycle - 1 - last_edge));
+    if (reset_done && present === 1'b0 && request !== 1'b1)
+      fail("link reset request low while the clock is missing");
+
+    if (dut.heartbeat_sync !== dut.heartbeat_last) last_edge = cycle;
+    present_before = present;
+    request_before = request;
+    reset_before   = core_rst;
+    if (core_rst) reset_done = 1'b1;
+  end
+
   // register bus
   task automatic access(input bit write, input logic [5:0] offset, input logic [31:0] data,
                         output logic [31:0] rdata, output bit err);
@@ -237,10 +275,25 @@ module tb_link_rx;
     reg_req.req <= 1'b0;
   endtask
 
+  // bits that no field names, which must read 0
+  function automatic logic [31:0] unnamed_bits(input logic [5:0] offset);
+    case (offset)
+      6'h0:       return 32'hFFFF_FFF8;
+      6'h1:       return 32'hFFFF_FFC0;
+      6'h3, 6'h4: return 32'hFFFF_FFFF;
+      6'h5:       return 32'hF000_0000;
+      6'h6:       return 32'hFFFF_FFFE;
+      6'h7:       return 32'hFFFF_FF80;
+      default:    return 32'h0000_0000;
+    endcase
+  endfunction
+
   task automatic expect_read(input logic [5:0] offset, input bit want_err, output logic [31:0] rdata);
     bit err;
     access(1'b0, offset, '0, rdata, err);
     if (err != want_err) fail($sformatf("read at offset %0d answered err %0d", offset, err));
+    if (!err && (rdata & unnamed_bits(offset)) !== 32'd0)
+      fail($sformatf("read at offset %0d gave %h, unnamed bits set", offset, rdata));
   endtask
 
   task automatic wait_frame(input int frame, input int beat);
@@ -280,6 +333,12 @@ module tb_link_rx;
     if (value !== 32'd17) fail("ARRIVAL register");
     expect_read(6'h3, 1'b0, value);
     if (value !== 0) fail("LATE register");
+    expect_read(6'h4, 1'b0, value);
+    if (value !== 0) fail("MISMATCH register");
+    expect_read(6'h6, 1'b0, value);
+    if (value !== 0) fail("CONTROL shows a sweep after training");
+    expect_read(6'h0, 1'b0, value);
+    if (value[1:0] !== 2'b11) fail($sformatf("STATUS %h while healthy", value));
     $display("settings %h %h", kept_low, kept_high);
 
     // clock stopped in mid-packet
@@ -292,6 +351,8 @@ module tb_link_rx;
     restart_healthy = frame_now();
     expect_read(6'h5, 1'b0, value);
     if (value !== kept_low) fail("settings not kept across the link reset");
+    expect_read(6'h0, 1'b0, value);
+    expect_read(6'h7, 1'b0, value);
 
     // core reset in mid-packet, then an access in the first cycle after it
     wait_frame(RESET_FRAME, 24 + 50);
@@ -313,6 +374,7 @@ module tb_link_rx;
     wait (!healthy);
     wait (healthy);
     retrain_healthy = frame_now();
+    expect_read(6'h0, 1'b0, value);
     $display("retrained and healthy in frame %0d", retrain_healthy);
 
     wait_frame(EVENTS, 0);
@@ -352,6 +414,7 @@ module tb_link_rx;
       if (after_reset - RESET_FRAME > REJOIN_LIMIT) fail("rejoin after core reset too slow");
       require_all(after_reset, RETRAIN_FRAME, "after core reset");
     end
+    if (losses != 1) fail($sformatf("%0d timed clock losses, expected 1", losses));
     if (after_retrain < 0) fail("no good event after the retrain");
     else require_all(after_retrain, EVENTS - 2, "after retrain");
     for (int f = 0; f < EVENTS; f++) if (absent[f] && started[f]) fail("absent event delivered");
