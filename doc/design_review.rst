@@ -162,3 +162,36 @@ Second reading
        at once while in reset, and the register decoder bounds an access
        to 64 core cycles while the core runs.
      - ``murphi:host_replay``, ``unit:host``, ``tb:resets``
+
+Changes after the review
+------------------------
+
+The area work that made the design fit changed how the pair engines hold
+their results. These changes have not been through a review of their own.
+Each is listed with the case that would break it and the test that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Case that would break it
+     - Covered by
+   * - Ops 1 to 4 keep one pass matrix and op 0 is copied aside with its
+       last column, and the descriptors of ops 0 and 1 at the op 2 transfer.
+     - The next event's op 0 ending, or its op 2 being latched, before this
+       event's reduction at ``t = 88``. In the schedule they come at about
+       ``t = 97`` and ``t = 100``, and a late broadcast only delays them.
+     - ``unit:engine`` (broadcast 0, 1 and 2 cycles late), every ``tb:``
+       case
+   * - The pair window is read from the descriptor at stage 9.
+     - A write to the bank of an op still in flight. A bank is writable only
+       when it is not active and no swap is pending, and a swap completes
+       only after the last event of the old bank has left.
+     - ``tb:swap``, ``murphi:slot_control``
+   * - B masks clear matrix columns through the flip-flops' reset in the
+       cycle after the reduction context arrives.
+     - A context arriving while a matrix of the same event is still being
+       shifted. Every op ends by ``t = 87``.
+     - ``unit:engine``, ``tb:cleaned``

@@ -14,6 +14,7 @@ faizabad-gt global event correlator
    clocks
    resets
    pins
+   floorplan
    io-timing
    link
    output
