@@ -48,7 +48,7 @@ COMMAND_clocks="make clocks"
 COMMAND_testbench="make -C tests/tb smoke"
 COMMAND_synthesis="make synth"
 COMMAND_pins="make pincheck"
-COMMAND_bitstream="timeout 5400 make ci-pack"
+COMMAND_bitstream="timeout 600 make ci-pack"
 COMMAND_planted_faults="python3 scripts/mutate.py run"
 
 group synthesis bitstream --

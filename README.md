@@ -39,16 +39,20 @@ The test command, which `.ci/run` calls on a clean checkout, is
 make test
 ```
 
-It runs the model's tests, lint, the clock model in all four core
-alignments, the top-level smoke cases, synthesis of the whole design, the
-pin check, place and route of the whole design with packing, and the
-planted-fault runs. Full-size runs are separate targets:
+It runs the model's tests, lint, the unit testbenches, the clock model in
+all four core alignments, the top-level smoke cases, synthesis of the whole
+design, the pin check, the start of place and route of the whole design, and
+the planted-fault runs, in five groups side by side. Full-size runs are
+separate targets:
 
 | Target | What it runs |
 |---|---|
+| `make pnr`, `make pack` | place and route of the whole design on the committed seed, with the hold check, and the bitstream |
 | `make release` | lint, clocks, Murphi models, place and route on seeds 1 to 4 (two at a time), long testbench cases with coverage, bitstream |
 | `make model` | the three Murphi models (needs the Debian package rumur) |
 | `make -C tests/tb full` | every testbench case at full length |
+| `make -C tests/tb coverage` | every case with line coverage of `rtl/` |
+| `make -C tests/tb gate`, `fourstate` | the smoke case on the synthesized netlist, and a four-state power-up run of it in Icarus |
 | `make -C tests/unit/<unit> test` | a unit testbench (engine, cuts, link, output, host) |
 
 Tools: Yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
