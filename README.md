@@ -69,81 +69,100 @@ names the run or command that made it.
 | Model tests (format, semantics, budgets, image, mass error) | 151 pass | `make test` |
 | Mass error of the lane arithmetic | 0.65% worst for pT from 3 GeV, M from 1 GeV, abs(Δη) up to 5; 1.23% up to 10 | `doc/model.rst` |
 | Murphi models (store slots, slot control, host replay) | 3 pass, 17 counterexample runs stop on their errors | `runs/model-1.md` to `model-3.md` |
-| Top-level testbench, every case at full length, registers reached over Ethernet | 26 of 26 runs pass, 1,000 reference events bit for bit | `make -C tests/tb coverage` |
+| Top-level testbench, every case at full length, registers reached over Ethernet | 26 of 26 runs pass at commit `1a583e5`, 1,000 reference events bit for bit | `make -C tests/tb coverage` |
 | Latency L | 78 machine periods on every event, every case, five arrival phases, four core alignments (limit 80) | testbench, `doc/schedule.rst` |
-| Line coverage of `rtl/` | 92.8% (2,244 of 2,418 lines) against 90% | `make -C tests/tb coverage` |
+| Line coverage of `rtl/` | 93.0% (2,299 of 2,471 lines) against 90%, commit `1a583e5` | `make -C tests/tb coverage` |
 | Unit testbenches (engine, cuts, link, output, host) | pass, each seen failing on a planted wrong expectation | `make units` |
-| Planted faults | 7 of 7 caught | `python3 scripts/mutate.py run` |
-| Out-of-context timing of the units (each against a third over its clock) | engine 118-120 MHz before its pass matrices were single-buffered (target 93), cut array 83 MHz as placed, not routed (target 93), link 181-185 MHz (160), output frame 140-148 MHz (160), host port 147-149 MHz (167) | `runs/engine-ooc-3.md`, `runs/cutslean-1.md`, `runs/link-2.md`, `runs/output-2.md`, `doc/host.rst` |
-| Whole design on the device | **does not place**: 94% of the logic and 90% of the flip-flops; no routing, so no clock is met on the device yet | `runs/top-5.md` |
+| Planted faults | 10 of 10 caught (M008 and M009 only after the link testbench was extended) | `python3 scripts/mutate.py run` |
+| `make test` from a clean clone | 8 passed, 0 failed, the bitstream check a listed miss, 20 min 46 s, commit `0cbb9d7` | `make test` |
+| Out-of-context timing of the units (each against a third over its clock) | engine 110.1 and 112.9 MHz (target 93), cut array 83 MHz as placed, not routed (target 93), link 181-185 MHz (160), output frame 138.7-143.8 MHz (160), host port 147-149 MHz (167) | `runs/engine-ooc-4.md`, `runs/cutslean-1.md`, `runs/link-2.md`, `runs/output-3.md`, `doc/host.rst` |
+| Whole design on the device | **places, routing not finished**: 85% of the logic, 75% of the flip-flops, 89% of the block RAM; router2 still congested after three iterations; placer's estimate for the core clock 40.9 MHz against 70 | `runs/top-6.md`, `runs/top-7.md` |
+| Four-state power-up run of the netlist | **fails** (x on `out_data` and, from an all-x start, on the link resets and the Ethernet transmit pins) | `doc/verification.rst`, `make -C tests/tb fourstate` |
+| Smoke case on the synthesized netlist | not run: the Verilator build of the netlist did not finish | `doc/verification.rst` |
 
 
 ## Known issues
 
 Each entry gives its reason. Targets stay as the requirements set them.
 
-1. **The whole design does not fit, so no clock is closed on the device.**
-   With every unit real, the netlist takes 79,140 of 83,640 logic positions
-   (94%) and 75,484 flip-flops (90%); the heap placer finds no legal
-   position for a flip-flop and the static placer's legalisation did not
-   finish in 45 minutes (`runs/top-5.md`). The cause is area in the two
-   largest units: the pair engines (about 37,000 flip-flops in lane
-   pipelines and held matrices) and the cut array (two copies of every
-   threshold set). The attempts so far are the lean cut array (51,000 to
-   13,100 logic positions, `runs/cutslean-1.md`) and single-buffered pass
-   matrices (2,300 flip-flops); the next steps are in `runs/top-5.md`.
-   Because of this, the bitstream check of `make test` is a listed miss
-   (`tests/known_misses.txt`); the pin check still places, routes and packs
-   the clock and I/O skeleton with every PLL and edge clock.
-2. **Hold timing is not checked.** nextpnr-ecp5 reports no hold analysis,
-   so the release check (`make release-pnr --require-hold`) cannot pass and
-   the hold part of the sign-off is open.
-3. **Release runs not done.** Only seed 1 and 2 of the four release seeds
-   were run; the gate-level smoke test of the whole synthesized netlist
-   and the four-state Icarus run after reset were not run (the engine has a
-   netlist test of its own in `tests/unit/engine`).
-4. **Output rating.** The DDRX1 output rating of speed grade 7 at 240 MHz
+1. **No clock is closed on the device, because routing has not finished.**
+   The area work (pair engines 9,304 to 6,669 flip-flops each, the
+   algorithm unit's LUT RAM moved to block RAM, the cut units' pass bits in
+   LUT RAM) made the design place at 85% of the logic. Placement took hours
+   until the LSR nets were found to be the cause (`runs/top-6.md`), and now
+   takes about 45 minutes. Router1 was too slow and router2 removes about a
+   tenth of the overused wires per 5-minute iteration (`runs/top-7.md`), so
+   no routed run exists yet. The placer's estimate for the core clock is
+   40.9 MHz against 70 MHz, so timing work on the broadcast and the cut
+   array will be needed once the critical paths can be read.
+2. **CI does not build the bitstream.** Place and route of the whole design
+   takes over an hour, so `make test` stops the bitstream check after ten
+   minutes and lists it as a known miss (`tests/known_misses.txt`). The pin
+   check still places, routes and packs the clock and I/O skeleton with
+   every PLL and edge clock.
+3. **Hold.** nextpnr-ecp5 0.11.1 lists hold violations in its final timing
+   report, and `pnr_report.py --require-hold` fails on any of them or when
+   the report is missing (seen failing on a log with violations added). No
+   routed whole-design run exists yet to read.
+4. **Release runs not done.** No seed has been routed. The smoke case on the
+   netlist has not run, because its Verilator build did not finish. The
+   four-state run fails: with every flip-flop at its configuration value,
+   `out_data` shows x between 2.0 and 4.2 us, and with every flip-flop at x
+   the link resets never leave x, because the links' heartbeat counters
+   have no reset, and the Ethernet transmit pins stay x. `eth_mdio`, which
+   Yosys drove as x, is now an input (`doc/verification.rst`).
+5. **Output rating.** The DDRX1 output rating of speed grade 7 at 240 MHz
    (480 Mb/s) was not found in the data sheet and is assumed to be 500 Mb/s
    (`doc/output.rst`, `doc/io-timing.rst`); the fallback of four pairs at
    240 Mb/s is described there.
-5. **Not built:** the SPI flash master with its refusals, the
+6. **Not built:** the SPI flash master with its refusals, the
    reconfiguration hold until the flash is idle, the confirmation watchdog
-   (DR-3, and the second reading's reconfiguration case), and the spy and
-   playback memories (DR-8). `doc/host.rst` holds their rules.
-6. **Unit timing margins.** Out of context the output frame logic reaches
-   140-148 MHz and the host port 147-149 MHz, against a third over their
-   clocks (160 and 167 MHz); both meet their own clocks. Their worst paths
-   start at block RAM reads without the output register.
-7. **Bank plan.** Links 0 and 1 share bank 7 and links 2 and 3 share
+   (DR-3, and the second reading's reconfiguration case), PHY management
+   (MDIO) and the spy and playback memories (DR-8). `doc/host.rst` holds
+   their rules.
+7. **Unit timing margins.** Out of context the output frame logic reaches
+   138.7-143.8 MHz (`runs/output-3.md`) and the host port 147-149 MHz,
+   against a third over their clocks (160 and 167 MHz); both meet their own
+   clocks. Their worst paths start at block RAM reads without the output
+   register. The engine's worst path now starts at its delay-line block RAM
+   (`runs/engine-ooc-4.md`). The cut array was last placed but not routed
+   out of context, before its pass bits moved to LUT RAM.
+8. **Bank plan.** Links 0 and 1 share bank 7 and links 2 and 3 share
    bank 2, instead of one link per bank as planned, because nextpnr 0.11.1
    gives the first edge clock of every bank divider index 0
    (`runs/top-1.md`).
-8. **Cut evaluations.** A condition has at most four legs from its unit's
+9. **Cut evaluations.** A condition has at most four legs from its unit's
    five sets, so at most 256 of the 320 evaluations per event reach a
    condition.
-9. **Swap completion.** The slot control completes a menu swap three slot
-   starts after it takes effect and after a record of the new bank has
-   left; the slot-control model checked a per-bank count of records in
-   flight instead. The two agree while the latency is fixed, but the form
-   in the RTL was not model-checked.
-10. **Simulation models.** The ECP5 primitive models in `sim/ecp5/` are
+10. **Swap completion.** The slot control completes a menu swap three slot
+    starts after it takes effect and after a record of the new bank has
+    left; the slot-control model checked a per-bank count of records in
+    flight instead. The two agree while the latency is fixed, but the form
+    in the RTL was not model-checked.
+11. **Engine schedule reliance.** The pair engines now keep one pass matrix
+    for ops 1 to 4 and copy op 0 aside, which relies on the next event's
+    op 0 ending and op 2 being latched after this event's reduction
+    (`doc/design_review.rst`, changes after the review). The unit and
+    top-level testbenches cover it; no model check or review was done.
+12. **Simulation models.** The ECP5 primitive models in `sim/ecp5/` are
     written from the documentation (DELAYF step of 25 ps assumed) and are
     not checked against silicon; PLL phase settings are unverified on a
-    board.
-11. **Testbench reach.** The top-level testbench reaches the registers over
+    board. The DP16KD model is checked against Yosys-mapped memories only.
+13. **Testbench reach.** The top-level testbench reaches the registers over
     the RGMII pins, except for the probe in the first core cycle after a
     reset, which no Ethernet request can hit and which still forces the
     bus. Flash and reconfiguration pins are not driven. A machine reset
     loses the bunch-crossing count until the next BC0, and the testbench
     allows that.
-12. **Planted-fault table.** Its first seven rows were run before the table
-    was committed.
-13. **CI time.** `make test` took 38 minutes from a clean checkout (8
-    checks passed, the bitstream a listed miss), against the twenty minutes
-    aimed at: the top-level smoke runs load their menus over Ethernet and
-    synthesis of the whole design takes about 9 minutes.
-14. **Unit sizes.** Every unit is above the customer's estimate (engine
-    about 10,000 LUTs against 5,500, link 2,260 against 1,800, output 9,979
-    against 7,000); the estimates are not targets, but the total leaves the
-    device nearly full.
-
+14. **Planted-fault table.** Its first seven rows were run before the table
+    was committed. Rows M008 to M010 were committed before their first run,
+    which found M008 and M009 uncaught; the link testbench was then
+    extended from the specification and catches both.
+15. **CI time.** `make test` took 20 min 46 s from a clean clone with its
+    checks side by side, most of it synthesis (11 min) followed by the ten
+    minutes of the stopped bitstream check.
+16. **Unit sizes.** The pair engines and the link receivers are above the
+    customer's estimate (an engine 8,177 logic positions against 5,500
+    LUTs, a link about 2,000 against 1,800), and the algorithm unit is now
+    below it (6,178 against 7,000 with the output link). The estimates are
+    not targets, but the total leaves the device 85% full.

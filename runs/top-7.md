@@ -1,0 +1,77 @@
+# Whole design, netlist 3: placed, routing not finished
+
+Netlist 3 of run 6 (commit `5200b5f`, `make synth`) places with the static
+placer on every seed tried. Its strict legalisation now takes 8 to 20
+minutes instead of hours, and a whole placement about 45 minutes. Routing
+did not finish in this session: router1 was too slow to be useful and
+router2 was still removing overused wires when the runs were stopped. So
+no clock is met on the device yet, and the figures below are the placer's
+estimates, not routed timing.
+
+| Resource | Used | Device | Share |
+|---|---|---|---|
+| TRELLIS_COMB | 70,866 | 83,640 | 85% |
+| TRELLIS_FF | 62,936 | 83,640 | 75% |
+| TRELLIS_RAMW | 460 | 10,455 | 4% |
+| DP16KD | 185 | 208 | 89% |
+| MULT18X18D | 97 | 156 | 62% |
+| EHXPLLL | 3 | 4 | |
+
+![Device utilisation](top-7-utilization.png)
+
+## Placement
+
+| Seed | Strict legalisation | Annealing refinement | Router |
+|---|---|---|---|
+| 1 | about 8 min | 1,477 s | router1 |
+| 2 | about 20 min | 1,213 s | router2 |
+| 3 | about 20 min | 1,129 s | router2 |
+| 4 | under 10 min | | router2, stopped at iteration 2 |
+| 5 | under 10 min | 1,119 s | router2 |
+
+The placer's timing estimate after placement, seed 2:
+
+| Clock | Target MHz | Estimate MHz |
+|---|---|---|
+| core_clk | 70.00 | 40.92 |
+| out_frame_clk | 120.00 | 62.82 |
+| link 0 to 3 | 120.02 | 86.30 to 108.54 |
+| eth_clk | 125.00 | 71.81 |
+| eth_rxc | 125.00 | 169.43 |
+| machine_clk | 40.00 | 80.88 |
+| out_serial_clk | 240.04 | 371.75 |
+
+Seed 1 gave much the same (core 40.10 MHz). The estimate of a placement is
+usually pessimistic against the routed result, but the core clock is far
+below its target. The critical paths are only printed after routing, so
+their start and end points are not known yet.
+
+## Routing
+
+Router1 (the default, used on seed 1) had 334,223 arcs to route and after
+23 minutes still had 280,311 of them left, so it was stopped. Router2 works
+on all nets at once and reports the wires that more than one net uses:
+
+```
+Info:     iter=1 wires=1456035 overused=147276 overuse=182686 archfail=NA
+Info:     iter=2 wires=1531649 overused=123151 overuse=138749 archfail=NA
+Info:     iter=3 wires=1572442 overused=115396 overuse=125779 archfail=NA
+```
+
+Each iteration took 5 to 6 minutes and removed about a tenth of the
+overuse, so the routing is heavily congested. The likely sources are the
+broadcast of all eight collections from the object store to the four
+engines and the cut array, where 64 units each take the objects of two
+collections, and the engines' lane inputs around their block RAM rows.
+
+## Next
+
+1. Route one of these placements to the end with router2 and read the
+   critical paths and the congestion map (`--router2-heatmap`).
+2. Register the broadcast once more at the cut array's unit groups and at
+   each engine, so the cross-die nets leave one cycle for themselves, and
+   check what the core clock's worst path is once it is routed.
+3. Region constraints for the engines around their block RAM and
+   multiplier rows.
+
+Not run: routing to completion, timing of any clock after routing, hold.
