@@ -76,7 +76,7 @@ names the run or command that made it.
 | Planted faults | 10 of 10 caught (M008 and M009 only after the link testbench was extended) | `python3 scripts/mutate.py run` |
 | `make test` from a clean clone | 8 passed, 0 failed, the bitstream check a listed miss, 20 min 46 s, commit `0cbb9d7` | `make test` |
 | Out-of-context timing of the units (each against a third over its clock) | engine 110.1 and 112.9 MHz (target 93), cut array 83 MHz as placed, not routed (target 93), link 181-185 MHz (160), output frame 138.7-143.8 MHz (160), host port 147-149 MHz (167) | `runs/engine-ooc-4.md`, `runs/cutslean-1.md`, `runs/link-2.md`, `runs/output-3.md`, `doc/host.rst` |
-| Whole design on the device | **places, routing not finished**: 85% of the logic, 75% of the flip-flops, 89% of the block RAM; router2 still congested after three iterations; placer's estimate for the core clock 40.9 MHz against 70 | `runs/top-6.md`, `runs/top-7.md` |
+| Whole design on the device | **places, routing not finished**: 85% of the logic, 75% of the flip-flops, 89% of the block RAM; router2 held at 115,000 to 125,000 overused wires after five iterations; placer's estimate for the core clock 40.9 MHz against 70 | `runs/top-6.md`, `runs/top-7.md` |
 | Four-state power-up run of the netlist | **fails** (x on `out_data` and, from an all-x start, on the link resets and the Ethernet transmit pins) | `doc/verification.rst`, `make -C tests/tb fourstate` |
 | Smoke case on the synthesized netlist | not run: the Verilator build of the netlist did not finish | `doc/verification.rst` |
 
@@ -90,9 +90,10 @@ Each entry gives its reason. Targets stay as the requirements set them.
    algorithm unit's LUT RAM moved to block RAM, the cut units' pass bits in
    LUT RAM) made the design place at 85% of the logic. Placement took hours
    until the LSR nets were found to be the cause (`runs/top-6.md`), and now
-   takes about 45 minutes. Router1 was too slow and router2 removes about a
-   tenth of the overused wires per 5-minute iteration (`runs/top-7.md`), so
-   no routed run exists yet. The placer's estimate for the core clock is
+   takes about 45 minutes. Router1 was too slow, and router2 stopped
+   improving at about 120,000 overused wires after five 5-minute iterations
+   (`runs/top-7.md`), so no routed run exists yet and the routing congestion
+   must be found and relieved first. The placer's estimate for the core clock is
    40.9 MHz against 70 MHz, so timing work on the broadcast and the cut
    array will be needed once the critical paths can be read.
 2. **CI does not build the bitstream.** Place and route of the whole design

@@ -4,7 +4,7 @@ Netlist 3 of run 6 (commit `5200b5f`, `make synth`) places with the static
 placer on every seed tried. Its strict legalisation now takes 8 to 20
 minutes instead of hours, and a whole placement about 45 minutes. Routing
 did not finish in this session: router1 was too slow to be useful and
-router2 was still removing overused wires when the runs were stopped. So
+router2 stopped removing overused wires after a few iterations. So
 no clock is met on the device yet, and the figures below are the placer's
 estimates, not routed timing.
 
@@ -56,10 +56,14 @@ on all nets at once and reports the wires that more than one net uses:
 Info:     iter=1 wires=1456035 overused=147276 overuse=182686 archfail=NA
 Info:     iter=2 wires=1531649 overused=123151 overuse=138749 archfail=NA
 Info:     iter=3 wires=1572442 overused=115396 overuse=125779 archfail=NA
+Info:     iter=4 wires=1609001 overused=117804 overuse=127690 archfail=NA
+Info:     iter=5 wires=1636884 overused=124966 overuse=135193 archfail=NA
 ```
 
-Each iteration took 5 to 6 minutes and removed about a tenth of the
-overuse, so the routing is heavily congested. The likely sources are the
+Each iteration took 5 to 6 minutes. The overuse fell by about a tenth per
+iteration for three iterations and then rose again on seeds 2, 3 and 5
+alike (115,000 to 125,000 overused wires at iteration 5), so the routing is
+heavily congested and may not close with the placement as it is. The likely sources are the
 broadcast of all eight collections from the object store to the four
 engines and the cut array, where 64 units each take the objects of two
 collections, and the engines' lane inputs around their block RAM rows.
