@@ -22,7 +22,7 @@ UNITS = [
     ("u_host", (240, 100, 180)),
 ]
 OTHER = (60, 60, 60)
-EMPTY = (235, 235, 235)
+EMPTY = (255, 255, 255)
 SCALE = 5
 DEVICE = (126, 95)
 
@@ -66,8 +66,10 @@ def main(json_path, png_path):
     for x, y, site, rgb in points:
         if site.startswith("SLICE"):
             dx, dy = corners.get(site[-1], (2, 2))
-            dot(x * SCALE + dx, y * SCALE + dy, rgb)
-        elif site.startswith(("DP16KD", "MULT18")):
+            for ox in (-1, 0):
+                for oy in (-1, 0):
+                    dot(x * SCALE + dx + ox, y * SCALE + dy + oy, rgb)
+        elif site.startswith(("EBR", "DP16KD", "MULT18")):
             for dx in range(SCALE):
                 for dy in range(SCALE):
                     dot(x * SCALE + dx, y * SCALE + dy, rgb)

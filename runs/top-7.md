@@ -46,6 +46,16 @@ usually pessimistic against the routed result, but the core clock is far
 below its target. The critical paths are only printed after routing, so
 their start and end points are not known yet.
 
+![Placement of seed 1, by unit](top-7.png)
+
+The picture shows the placement of seed 1 (a run with `--no-route` and
+the same settings). Red, orange, yellow and purple are engines 0 to 3,
+blue the cut array, teal the object store, brown the algorithm unit and
+output link, green the link receivers, pink the host port and grey the
+rest of the core. The full-width blocks are block RAMs and multipliers.
+The engines take the left half around the multiplier rows, and the cut
+array spreads over most of the right half.
+
 ## Routing
 
 Router1 (the default, used on seed 1) had 334,223 arcs to route and after
@@ -68,13 +78,32 @@ broadcast of all eight collections from the object store to the four
 engines and the cut array, where 64 units each take the objects of two
 collections, and the engines' lane inputs around their block RAM rows.
 
+The same placement was then routed on its own with router2 on 12 threads
+and its congestion maps written (`--router2-heatmap`). The overuse per
+net after iteration 2, summed by unit:
+
+| Unit | Overuse | Share |
+|---|---|---|
+| Pair engines | 132,118 | 42% |
+| Cut array units | 44,575 | 14% |
+| Cut array object line | 24,519 | 8% |
+| Algorithm lanes | 16,027 | 5% |
+| Everything else | 95,521 | 31% |
+
+The worst single nets are the constant nets of the packer (792 and 561),
+each engine's `transfer` (679, the load enable of every lane's A object),
+the store's `current_slot` (528 and 462), `core_rst` (400) and the cut
+array's group `copy` enables (up to 336). So most of the congestion is in
+the engines, around the control nets that reach all twelve lanes.
+
 ## Next
 
 1. Route one of these placements to the end with router2 and read the
    critical paths and the congestion map (`--router2-heatmap`).
-2. Register the broadcast once more at the cut array's unit groups and at
-   each engine, so the cross-die nets leave one cycle for themselves, and
-   check what the core clock's worst path is once it is routed.
+2. Give each engine lane its own copy of the wide controls (`transfer`,
+   the stage controls) and register the broadcast once more at the cut
+   array's unit groups and at each engine, then check what the core
+   clock's worst path is once a run is routed.
 3. Region constraints for the engines around their block RAM and
    multiplier rows.
 
