@@ -423,7 +423,12 @@ pin was driven rather than released. The pin is now an input, since the PHY
 management is not built, and the four-state run has not been repeated since. In the strict setting the link resets stay x
 because each link's heartbeat counter has no reset and counts on from x, and
 the core's clock detector reads it. The ``out_data`` x that remain with
-every flip-flop at its REGSET value, and the Ethernet x of the strict
-setting, are not traced yet. Besides the reset chains, at least twelve RTL
+every flip-flop at its REGSET value come from LUT RAMs that the RTL never
+initializes (the engines' descriptor memories and the store's event numbers
+per slot), whose INITVAL Yosys leaves at x, and which the device loads at
+configuration. One of the two paths was also a real fault: after a core
+reset the first record carried an event number from before the reset with
+acquired 0, and the store now passes on an event number only when it is
+acquired. The Ethernet x of the strict setting are not traced yet. Besides the reset chains, at least twelve RTL
 registers rely on an initial value as the heartbeat does (the host port's
 clock-crossing toggles and the link aligner's kept settings among them).

@@ -528,7 +528,9 @@ module object_store
       if (reduce) begin
         red                   <= red_now;
         red_info              <= '0;
-        red_info.event_number <= verdict_event[prev_slot];
+        // The event numbers are not cleared by a core reset, so only an
+        // acquired one is passed on, as the record carries 0 otherwise.
+        red_info.event_number <= verdict_acquired[prev_slot] ? verdict_event[prev_slot] : '0;
         red_info.bank         <= slot_bank[prev_slot];
         red_info.link_good    <= verdict_good[prev_slot];
         for (int n = 0; n < NUM_LINKS; n++)

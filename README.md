@@ -108,10 +108,14 @@ Each entry gives its reason. Targets stay as the requirements set them.
 4. **Release runs not done.** No seed has been routed. The smoke case on the
    netlist has not run, because its Verilator build did not finish. The
    four-state run fails: with every flip-flop at its configuration value,
-   `out_data` shows x between 2.0 and 4.2 us, and with every flip-flop at x
-   the link resets never leave x, because the links' heartbeat counters
-   have no reset, and the Ethernet transmit pins stay x. `eth_mdio`, which
-   Yosys drove as x, is now an input (`doc/verification.rst`).
+   `out_data` shows x from about 2 us, traced to LUT RAMs whose INITVAL
+   Yosys leaves at x (the device loads them at configuration, which the run
+   does not model), and with every flip-flop at x the link resets never
+   leave x, because the links' heartbeat counters have no reset, and the
+   Ethernet transmit pins stay x. The trace also found a real fault, a
+   stale event number in the first record after a core reset, which is
+   fixed. `eth_mdio`, which Yosys drove as x, is now an input
+   (`doc/verification.rst`). The run has not been repeated since.
 5. **Output rating.** The DDRX1 output rating of speed grade 7 at 240 MHz
    (480 Mb/s) was not found in the data sheet and is assumed to be 500 Mb/s
    (`doc/output.rst`, `doc/io-timing.rst`); the fallback of four pairs at
