@@ -31,16 +31,16 @@ test: $(BUILD)/obj/tb_pair_engine
 	done
 
 # The synthesized engine (ENGINE = 2, as in the testbench) with the yosys
-# cell models, our multiplier model and a read-only DP16KD model, since the
-# yosys one is a black box. Only conditions, masks and register answers are
+# cell models and our multiplier and DP16KD models, since the yosys DP16KD is
+# a black box. Only conditions, masks and register answers are
 # compared, because the netlist has no pass matrix to read.
 $(BUILD)/gate/pair_engine_net.v: $(RTL)
 	mkdir -p $(BUILD)/gate
 	yosys -q -l $(BUILD)/gate/yosys.log -p "read_slang -v $(CELLS)/cells_bb.v $(RTL) --top pair_engine -G ENGINE=2; synth_ecp5 -nowidelut -top pair_engine; write_verilog -noattr $@"
 
-$(BUILD)/gate/obj/tb_gate: $(BUILD)/gate/pair_engine_net.v sim/ecp5/MULT18X18D.v $(HERE)/DP16KD_rom.v $(HERE)/tb_pair_engine.sv
+$(BUILD)/gate/obj/tb_gate: $(BUILD)/gate/pair_engine_net.v sim/ecp5/MULT18X18D.v sim/ecp5/DP16KD.v $(HERE)/tb_pair_engine.sv
 	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style +define+GATE --top-module tb_pair_engine \
-	  -j 4 -Mdir $(BUILD)/gate/obj -o tb_gate -I$(CELLS) rtl/gt_pkg.sv $(HERE)/DP16KD_rom.v -v $(CELLS)/cells_sim.v \
+	  -j 4 -Mdir $(BUILD)/gate/obj -o tb_gate -I$(CELLS) rtl/gt_pkg.sv sim/ecp5/DP16KD.v -v $(CELLS)/cells_sim.v \
 	  $(BUILD)/gate/pair_engine_net.v sim/ecp5/MULT18X18D.v $(HERE)/tb_pair_engine.sv
 
 netlist: $(BUILD)/gate/obj/tb_gate
