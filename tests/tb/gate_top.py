@@ -108,13 +108,17 @@ def main():
     lines += ["", "  gt_top u_net (.*);", ""]
 
     # clock and resets that tb_top reads
-    for signal in ["core_clk"] + [f"{d}_rst" for d in DOMAINS]:
-        if net.has(signal):
-            lines.append(f"  wire {signal} = u_net.{escaped(signal)};")
-            report.append(f"{signal:34s} u_net.{signal}")
+    # a netlist signal under a testbench name, or 0 where synthesis removed it
+    def alias(target, name):
+        if net.has(name):
+            lines.append(f"  {target} = u_net.{escaped(name)};")
+            report.append(f"{name:34s} u_net.{name}")
         else:
-            lines.append(f"  wire {signal} = 1'b0;")
-            report.append(f"{signal:34s} not in the netlist, reads 0")
+            lines.append(f"  {target} = 1'b0;")
+            report.append(f"{name:34s} not in the netlist, reads 0")
+
+    for signal in ["core_clk"] + [f"{d}_rst" for d in DOMAINS]:
+        alias(f"wire {signal}", signal)
     lines.append("")
 
     # domain resets: a forced chain sets every flop of the synchronizer
@@ -145,13 +149,7 @@ def main():
     lines.append(f"  logic [{LINKS - 1}:0] link_request;")
     lines.append(f"  logic [{LINKS - 1}:0] link_rst;")
     for link in range(LINKS):
-        name = f"g_link[{link}].u_link.link_rst"
-        if net.has(name):
-            lines.append(f"  assign link_rst[{link}] = u_net.{escaped(name)};")
-            report.append(f"{name:34s} u_net.{name}")
-        else:
-            lines.append(f"  assign link_rst[{link}] = 1'b0;")
-            report.append(f"{name:34s} not in the netlist, reads 0")
+        alias(f"assign link_rst[{link}]", f"g_link[{link}].u_link.link_rst")
     lines += [
         "",
         f"  for (genvar n = 0; n < {LINKS}; n++) begin : g_link",
