@@ -16,7 +16,7 @@ NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --place
 CLOCKS := core_clk machine_clk out_frame_clk out_serial_clk eth_clk \
           'g_link\[0\]' 'g_link\[1\]' 'g_link\[2\]' 'g_link\[3\]'
 
-.PHONY: all lint synth pnr pack ci-pack sim model pincheck clocks units test release release-pnr clean
+.PHONY: all lint synth floorplan pnr pack ci-pack sim model pincheck clocks units test release release-pnr clean
 
 all: pack
 
@@ -35,10 +35,16 @@ $(BUILD)/synth/$(TOP).json: $(RTL) scripts/synth.tcl
 	  yosys -q -l $(BUILD)/synth/yosys.log -c scripts/synth.tcl
 	python3 scripts/synth_summary.py $(BUILD)/synth/$(TOP).stat
 
+# engine block RAMs and multipliers on their sites
+floorplan: $(BUILD)/synth/$(TOP)_fp.json
+
+$(BUILD)/synth/$(TOP)_fp.json: $(BUILD)/synth/$(TOP).json scripts/floorplan.py
+	python3 scripts/floorplan.py $< $@
+
 # place and route on the committed seed
 pnr: $(BUILD)/pnr/$(TOP).config
 
-$(BUILD)/pnr/$(TOP).config: $(BUILD)/synth/$(TOP).json $(LPF)
+$(BUILD)/pnr/$(TOP).config: $(BUILD)/synth/$(TOP)_fp.json $(LPF)
 	mkdir -p $(BUILD)/pnr
 	$(NEXTPNR) --json $< --seed $(SEED) --report $(BUILD)/pnr/report.json --write $(BUILD)/pnr/$(TOP).routed.json \
 	  --textcfg $(BUILD)/pnr/$(TOP).config.tmp -l $(BUILD)/pnr/nextpnr.log > /dev/null 2>&1 || status=$$?; \
@@ -95,7 +101,7 @@ model:
 # release. A run that fails to place or route still fails. The whole design
 # takes longer to place and route than CI allows, so make test stops this
 # target after a time limit and lists it as a known miss.
-ci-pack: $(BUILD)/synth/$(TOP).json $(LPF)
+ci-pack: $(BUILD)/synth/$(TOP)_fp.json $(LPF)
 	mkdir -p $(BUILD)/pnr/ci
 	$(NEXTPNR) --json $< --seed $(SEED) --report $(BUILD)/pnr/ci/report.json \
 	  --textcfg $(BUILD)/pnr/ci/$(TOP).config -l $(BUILD)/pnr/ci/nextpnr.log > /dev/null 2>&1 || true
@@ -119,7 +125,7 @@ test:
 # release: four seeds side by side, two at a time
 RELEASE_SEEDS := 1 2 3 4
 
-release-pnr: $(BUILD)/synth/$(TOP).json
+release-pnr: $(BUILD)/synth/$(TOP)_fp.json
 	for seed in $(RELEASE_SEEDS); do mkdir -p $(BUILD)/pnr/seed$$seed; done
 	printf '%s\n' $(RELEASE_SEEDS) | xargs -P 2 -I{} sh -c \
 	  '$(NEXTPNR) --json $< --seed {} --report $(BUILD)/pnr/seed{}/report.json \

@@ -1,0 +1,123 @@
+#!/usr/bin/env python3
+"""Block RAM and multiplier sites of the engines, cut array, store and host port."""
+import argparse
+import json
+import sys
+
+# Multiplier rows and block RAM rows of the LFE5U-85F, columns in order
+MULT_X = [4, 5, 8, 9, 13, 14, 17, 18, 22, 23, 26, 27, 31, 32, 35, 36, 40, 41, 44, 45,
+          49, 50, 53, 54, 58, 59, 62, 63, 69, 70, 73, 74, 78, 79, 82, 83, 87, 88, 91, 92,
+          96, 97, 100, 101, 105, 106, 109, 110, 114, 115, 118, 119]
+EBR_X = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46,
+         49, 51, 53, 55, 58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93,
+         96, 98, 100, 102, 105, 107, 109, 111, 114, 116, 118, 120]
+LANES = 12
+
+# engine: multiplier row, block RAM row, left or right half
+ENGINE_SITES = {
+    0: (10, 22, 'left'),
+    1: (10, 22, 'right'),
+    2: (58, 70, 'left'),
+    3: (58, 70, 'right'),
+}
+
+
+def mult_bel(x, y):
+    return 'X%d/Y%d/MULT18_%d' % (x, y, [0, 1, 4, 5][MULT_X.index(x) % 4])
+
+
+def ebr_bel(x, y):
+    return 'X%d/Y%d/EBR%d' % (x, y, EBR_X.index(x) % 4)
+
+
+def half(columns, side):
+    left = [x for x in columns if x < 66]
+    right = [x for x in columns if x > 66]
+    return left[-2 * LANES:] if side == 'left' else right[:2 * LANES]
+
+
+def engine_sites(engine):
+    """Site of every block RAM and multiplier of one engine, by cell suffix."""
+    mult_y, ebr_y, side = ENGINE_SITES[engine]
+    mults = half(MULT_X, side)
+    ebrs = half(EBR_X, side)
+    sites = {}
+    for lane in range(LANES):
+        prefix = 'g_lane[%d].lane.' % lane
+        sites[prefix + 'mult1.multiplier'] = mult_bel(mults[2 * lane], mult_y)
+        sites[prefix + 'mult2.multiplier'] = mult_bel(mults[2 * lane + 1], mult_y)
+    # lanes 2t and 2t+1 share tables t
+    for table in range(LANES // 2):
+        base = 4 * table
+        sites['g_lane[%d].lane.delay_line.0.0' % (2 * table)] = ebr_bel(ebrs[base], ebr_y)
+        sites['g_table[%d].tc.table_data.0.0' % table] = ebr_bel(ebrs[base + 1], ebr_y)
+        sites['g_table[%d].td.table_data.0.0' % table] = ebr_bel(ebrs[base + 2], ebr_y)
+        sites['g_lane[%d].lane.delay_line.0.0' % (2 * table + 1)] = ebr_bel(ebrs[base + 3], ebr_y)
+    return sites
+
+
+def middle_sites():
+    """Cut array and object store block RAMs along the middle row, host port at the top."""
+    row = 46
+    sites = {}
+    # cut array group g: set memories 2g and 2g+1 either side of combiner memory g
+    cut_slots = list(range(2, 14)) + list(range(38, 50))
+    for group in range(8):
+        first, conf, second = cut_slots[3 * group:3 * group + 3]
+        sites['u_core.u_cuts.g_set_mem[%d].memory.0.0' % (2 * group)] = ebr_bel(EBR_X[first], row)
+        sites['u_core.u_cuts.g_conf_mem[%d].memory.0.0' % group] = ebr_bel(EBR_X[conf], row)
+        sites['u_core.u_cuts.g_set_mem[%d].memory.0.0' % (2 * group + 1)] = ebr_bel(EBR_X[second], row)
+    # object store in the middle, between the two halves of the cut array
+    for memory in range(8):
+        for part in range(2):
+            slot = 18 + 2 * memory + part
+            sites['u_core.u_store.g_memory[%d].memory.0.%d' % (memory, part)] = ebr_bel(EBR_X[slot], row)
+    sites['u_host.u_rx.buffer.0.0'] = ebr_bel(4, 22)
+    sites['u_host.u_engine.tx_buffer.0.0'] = ebr_bel(6, 22)
+    return sites
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('input')
+    parser.add_argument('output')
+    parser.add_argument('--top', default='gt_top')
+    parser.add_argument('--engine-only', type=int, default=None,
+                        help='netlist of one engine, placed on the sites of engine E')
+    parser.add_argument('--engines-only', action='store_true',
+                        help='fix the engines only and leave the other block RAMs to the placer')
+    args = parser.parse_args()
+
+    with open(args.input) as f:
+        netlist = json.load(f)
+    cells = netlist['modules'][args.top]['cells']
+
+    wanted = {}
+    if args.engine_only is not None:
+        for suffix, bel in engine_sites(args.engine_only).items():
+            wanted[suffix] = bel
+    else:
+        for engine in ENGINE_SITES:
+            for suffix, bel in engine_sites(engine).items():
+                wanted['u_core.g_engine[%d].u_engine.%s' % (engine, suffix)] = bel
+        if not args.engines_only:
+            wanted.update(middle_sites())
+
+    found = 0
+    for name, cell in cells.items():
+        if name in wanted:
+            cell['attributes']['BEL'] = wanted[name]
+            found += 1
+    missing = sorted(set(wanted) - set(cells))
+    if missing:
+        sys.exit('floorplan: %d cells not in the netlist, first %s' % (len(missing), missing[0]))
+    if len(set(wanted.values())) != len(wanted):
+        sys.exit('floorplan: two cells on one site')
+
+    with open(args.output, 'w') as f:
+        json.dump(netlist, f)
+    print('floorplan: %d cells fixed' % found)
+
+
+if __name__ == '__main__':
+    main()
