@@ -54,7 +54,7 @@ module cut_array import gt_pkg::*; (
   // RAMs free for the units that need their depth.
   (* ram_style = "distributed" *) logic [8*OBJ_BITS-1:0] line [16];
 
-  logic [8*OBJ_BITS-1:0] line_in, line_out;
+  logic [8*OBJ_BITS-1:0] line_in, line_out, line_stage;
 
   always_comb
     for (int c = 0; c < NUM_COLL; c++)
@@ -71,37 +71,14 @@ module cut_array import gt_pkg::*; (
     end
     line[line_wr] <= line_in;
     line_out      <= line[line_rd];
+    line_stage    <= line_out;
   end
 
-  // Physical order of the units. The eight units of a group share a
-  // combiner memory, and each group holds units whose collection pairs lie
-  // within four or five collections, so that a group takes its own copy of
-  // those collections only and its units can be placed close together.
-  localparam int UNIT_AT [NUM_CUTS] = '{
-     0,  1,  2,  8,  9, 16, 35, 42,    // collections 0 to 3
-    43, 49, 50, 51, 56, 57, 58, 63,    // 0 to 3 and 7
-     4,  5,  6, 12, 13, 20, 39, 46,    // 4 to 7
-    47, 53, 54, 55, 60, 61, 62, 59,    // 3 to 7
-    17, 21, 24, 25, 28, 29, 32, 36,    // 0, 1, 4, 5
-     7, 14, 15, 22, 33, 40, 41, 48,    // 0, 1, 6, 7
-     3, 10, 11, 18, 37, 44, 45, 52,    // 2, 3, 4, 5
-    19, 23, 26, 27, 30, 31, 34, 38     // 2, 3, 6, 7
-  };
+  object_t [7:0] obj;
 
-  function automatic logic [5:0] slot_of(logic [5:0] unit);
-    for (int p = 0; p < NUM_CUTS; p++)
-      if (UNIT_AT[p] == int'(unit)) return 6'(p);
-    return 6'd0;
-  endfunction
-
-  function automatic logic [NUM_COLL-1:0] group_colls(int group);
-    logic [NUM_COLL-1:0] colls = '0;
-    for (int q = 0; q < 8; q++) begin
-      colls[cut_first(UNIT_AT[8 * group + q])]  = 1'b1;
-      colls[cut_second(UNIT_AT[8 * group + q])] = 1'b1;
-    end
-    return colls;
-  endfunction
+  for (genvar c = 0; c < NUM_COLL; c++) begin : g_obj
+    assign obj[c] = unpack(line_stage[c * OBJ_BITS +: OBJ_BITS]);
+  end
 
   // register port
   logic        in_sets, in_combiner, req_bank, effective;
@@ -119,7 +96,7 @@ module cut_array import gt_pkg::*; (
 
   logic        writing, wr_combiner, wr_bank;
   logic [1:0]  wr_step, wr_word;
-  logic [5:0]  wr_slot;
+  logic [5:0]  wr_unit;
   logic [2:0]  wr_set;
   logic [31:0] wr_data;
 
@@ -148,7 +125,7 @@ module cut_array import gt_pkg::*; (
         wr_step     <= 2'd0;
         wr_combiner <= in_combiner;
         wr_bank     <= req_bank;
-        wr_slot     <= slot_of(req_unit);
+        wr_unit     <= req_unit;
         wr_set      <= req_set;
         wr_word     <= req_word;
         wr_data     <= reg_req.wdata;
@@ -163,7 +140,7 @@ module cut_array import gt_pkg::*; (
     set_wdata = {4'd0, wr_data};
     if (wr_word == 2'd2)
       set_wdata[31:30] = {1'b0, $signed(wr_data[12:0]) > $signed(wr_data[25:13])};
-    set_waddr = {wr_bank, wr_slot[1:0], wr_set, wr_word};
+    set_waddr = {wr_bank, wr_unit[1:0], wr_set, wr_word};
   end
 
   // Combiner memory words, one per load step n = 0 to 3 and in 9-bit lanes
@@ -218,7 +195,7 @@ module cut_array import gt_pkg::*; (
         conf_lanes      = 4'b0010;
       end
     endcase
-    conf_waddr = {wr_bank, wr_slot[2:0], wr_step};
+    conf_waddr = {wr_bank, wr_unit[2:0], wr_step};
   end
 
   // set reads, word w of unit q of a memory at object index 3q + w
@@ -266,7 +243,7 @@ module cut_array import gt_pkg::*; (
     logic [35:0] memory [256];
 
     always_ff @(posedge clk) begin
-      if (writing && !wr_combiner && wr_slot[5:2] == 4'(m))
+      if (writing && !wr_combiner && wr_unit[5:2] == 4'(m))
         memory[set_waddr] <= set_wdata;
       set_data[m] <= memory[set_raddr];
     end
@@ -277,7 +254,7 @@ module cut_array import gt_pkg::*; (
 
     always_ff @(posedge clk) begin
       for (int lane = 0; lane < 4; lane++)
-        if (writing && wr_combiner && wr_slot[5:3] == 3'(m) && conf_lanes[lane])
+        if (writing && wr_combiner && wr_unit[5:3] == 3'(m) && conf_lanes[lane])
           memory[conf_waddr][9 * lane +: 9] <= conf_wdata[9 * lane +: 9];
       conf_data[m] <= memory[conf_raddr];
     end
@@ -335,9 +312,6 @@ module cut_array import gt_pkg::*; (
   // Each group of eight units, those of one combiner memory, takes its own
   // register copy of the controls, to keep the nets short.
   for (genvar g = 0; g < NUM_CUTS / CONF_UNITS; g++) begin : g_group
-    localparam logic [NUM_COLL-1:0] COLLS = group_colls(g);
-
-    object_t [NUM_COLL-1:0]   obj;
     logic [11:0]              set_load;
     logic [3:0]               group_write, group_index, group_capture;
     logic [NUM_REMOVALS-1:0]  group_mask;
@@ -361,25 +335,10 @@ module cut_array import gt_pkg::*; (
       copy          <= set_copy;
     end
 
-    // group copy of the object line, its collections only
-    for (genvar c = 0; c < NUM_COLL; c++) begin : g_obj
-      if (COLLS[c]) begin : g_used
-        (* keep *) logic [OBJ_BITS-1:0] stage;
-
-        (* keep *) always_ff @(posedge clk)
-          stage <= line_out[c * OBJ_BITS +: OBJ_BITS];
-
-        assign obj[c] = unpack(stage);
-      end else begin : g_unused
-        assign obj[c] = '0;
-      end
-    end
-
     for (genvar q = 0; q < CONF_UNITS; q++) begin : g_unit
       localparam int U      = CONF_UNITS * g + q;
-      localparam int L      = UNIT_AT[U];
-      localparam int FIRST  = cut_first(L);
-      localparam int SECOND = cut_second(L);
+      localparam int FIRST  = cut_first(U);
+      localparam int SECOND = cut_second(U);
 
       cut_unit unit_i (
         .clk, .rst,
@@ -400,7 +359,7 @@ module cut_array import gt_pkg::*; (
         .count_clear  (clear),
         .red_ok       (ok),
         .cond_update  (update),
-        .cond         (cond[L])
+        .cond         (cond[U])
       );
     end
   end
