@@ -1,12 +1,13 @@
 Floorplan
 =========
 
-The design is placed without region constraints. The fixed parts of the
-floorplan are the pins, the PLLs and the edge clocks, which the pin plan
-sets, and the block RAM and multiplier rows of the LFE5U-85F, which decide
-where the RAM-heavy units land. Everything else is left to the placer, and
-the placement of the routed run is shown in the run record of the whole
-design (``runs/top-7.md``).
+The block RAMs and multipliers of the pair engines, the cut array, the
+object store and the host port are fixed on their sites by
+``scripts/floorplan.py``, which the place and route targets run on the
+synthesized netlist. The logic is left to the placer, which pulls it
+towards the fixed blocks. The pins, the PLLs and the edge clocks are set by
+the pin plan. The placement of the latest whole-design run is shown in its
+run record (``runs/top-8.md``).
 
 Fixed resources
 ---------------
@@ -29,25 +30,38 @@ port on the top (``doc/pins.rst``).
 Block RAM and multipliers
 -------------------------
 
-The design uses 185 of the 208 block RAMs and 97 of the 156 multipliers,
-so the units that hold them are drawn towards the RAM and DSP rows.
+The design uses 185 of the 208 block RAMs and 97 of the 156 multipliers.
+The LFE5U-85F has its multipliers in three rows (Y10, Y34 and Y58) and its
+block RAMs in four (Y22, Y46, Y70 and Y82), 52 sites each.
 
-======================  =======  ===========  =========================================
-Unit                    DP16KD   MULT18X18D   Contents
-======================  =======  ===========  =========================================
-Pair engines (4)        96       96           lane tables, lane delay lines
-Algorithm unit          47       0            algorithm words, accumulators,
-                                              pre-counters, rate counters
-Cut array               24       1            threshold sets, combiner words
-Object store            16       0            event slots of the eight collections
-Host port               2        0            receive and transmit buffers
-======================  =======  ===========  =========================================
+======================  =======  ===========  ===================================
+Unit                    DP16KD   MULT18X18D   Sites
+======================  =======  ===========  ===================================
+Pair engine 0           24       24           Y10 and Y22, left half
+Pair engine 1           24       24           Y10 and Y22, right half
+Pair engine 2           24       24           Y58 and Y70, left half
+Pair engine 3           24       24           Y58 and Y70, right half
+Cut array               24       1            Y46, outer quarters
+Object store            16       0            Y46, centre
+Host port               2        0            Y22, left end
+Algorithm unit          47       0            chosen by the placer
+======================  =======  ===========  ===================================
 
-Each engine lane has its own delay-line block and shares a table block with
-its neighbour, so an engine is placed around the 24 blocks and 24
-multipliers it owns. The engines read the broadcast from the object store
-and send their conditions and masks back to it, so the store and the cut
-array end up between them.
+An engine takes the 24 multiplier sites of its half row nearest the centre
+of the die, and lane k takes sites 2k and 2k+1 counted from the left, so
+that the lanes run in order along the row. The block RAMs of
+lanes 2t and 2t+1 follow in the order delay line 2t, table tc t, table
+td t, delay line 2t+1, so that each lane pair sits above or below its
+multipliers. The placer puts most of the lane logic in the twelve rows between the
+multiplier row and the block RAM row. The cut array's memories of group g (set
+memories 2g and 2g+1 and combiner memory g) sit next to each other, groups
+0 to 3 on the left and 4 to 7 on the right of the store, whose memories
+take the centre of the row, where the broadcast starts.
+
+With the engines fixed, the placer's wirelength estimate of the whole
+design fell by a quarter (``runs/top-8.md``). The multiplier outputs, whose
+nets measured 33 to 36 tiles on average as placed before (a spanning tree
+over the placed pins), now measure 12 to 15.
 
 Packing rules that shape the placement
 --------------------------------------

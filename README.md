@@ -47,6 +47,7 @@ separate targets:
 
 | Target | What it runs |
 |---|---|
+| `make floorplan` | the synthesized netlist with the block RAM and multiplier sites of `doc/floorplan.rst`, which the place and route targets use |
 | `make pnr`, `make pack` | place and route of the whole design on the committed seed, with the hold check, and the bitstream |
 | `make release` | lint, clocks, Murphi models, place and route on seeds 1 to 4 (two at a time), long testbench cases with coverage, bitstream |
 | `make model` | the three Murphi models (needs the Debian package rumur) |
@@ -76,7 +77,7 @@ names the run or command that made it.
 | Planted faults | 10 of 10 caught (M008 and M009 only after the link testbench was extended) | `python3 scripts/mutate.py run` |
 | `make test` from a clean clone | 8 passed, 0 failed, the bitstream check a listed miss, 20 min 46 s, commit `0cbb9d7` | `make test` |
 | Out-of-context timing of the units (each against a third over its clock) | engine 110.1 and 112.9 MHz (target 93), cut array 83 MHz as placed, not routed (target 93), link 181-185 MHz (160), output frame 138.7-143.8 MHz (160), host port 147-149 MHz (167) | `runs/engine-ooc-4.md`, `runs/cutslean-1.md`, `runs/link-2.md`, `runs/output-3.md`, `doc/host.rst` |
-| Whole design on the device | **places, routing not finished**: 85% of the logic, 75% of the flip-flops, 89% of the block RAM; router2 held at 115,000 to 125,000 overused wires after five iterations; placer's estimate for the core clock 40.9 MHz against 70 | `runs/top-6.md`, `runs/top-7.md` |
+| Whole design on the device | **places, routing not converged**: 85% of the logic, 75% of the flip-flops, 89% of the block RAM; with the engine floorplan router2 stops improving at 67,000 to 86,000 overused wires (run 7: 115,000 to 125,000); placer's estimate for the core clock 40 to 46 MHz against 70 | `runs/top-6.md`, `runs/top-7.md`, `runs/top-8.md` |
 | Four-state power-up run of the netlist | **fails** (x on `out_data` and, from an all-x start, on the link resets and the Ethernet transmit pins) | `doc/verification.rst`, `make -C tests/tb fourstate` |
 | Smoke case on the synthesized netlist | not run: the Verilator build of the netlist did not finish | `doc/verification.rst` |
 
@@ -85,20 +86,24 @@ names the run or command that made it.
 
 Each entry gives its reason. Targets stay as the requirements set them.
 
-1. **No clock is closed on the device, because routing has not finished.**
-   The area work (pair engines 9,304 to 6,669 flip-flops each, the
-   algorithm unit's LUT RAM moved to block RAM, the cut units' pass bits in
-   LUT RAM) made the design place at 85% of the logic. Placement took hours
-   until the LSR nets were found to be the cause (`runs/top-6.md`), and now
-   takes about 45 minutes. Router1 was too slow, and router2 stopped
-   improving at about 120,000 overused wires after five 5-minute iterations
-   (`runs/top-7.md`), so no routed run exists yet and the routing congestion
-   must be found and relieved first. The placer's estimate for the core clock is
-   40.9 MHz against 70 MHz, so timing work on the broadcast and the cut
-   array will be needed once the critical paths can be read.
+1. **No clock is closed on the device, because routing does not converge.**
+   The design places in about 30 minutes at 85% of the logic
+   (`runs/top-6.md`). Router2 stopped improving at about 120,000 overused
+   wires on the unconstrained placement (`runs/top-7.md`). With the engines'
+   block RAMs and multipliers fixed next to their lanes the estimated
+   wirelength fell by a quarter and router2 reaches 67,000 to 86,000
+   overused wires, and then stops improving on every seed, with the
+   alternate router weights, with the cut array spread over the middle of
+   the die and with its units grouped by collections (reverted). The
+   overuse is spread over the whole die, 8 to 16 wires a tile even where
+   the logic is half full, so the design needs fewer long wires than it
+   has now, first in the pair engines and the cut array (`runs/top-8.md`).
+   Router1 routes too slowly to finish. The placer's estimate for the core
+   clock is 40 to 46 MHz against 70 MHz, so timing work on the broadcast
+   and the cut array will follow once the critical paths can be read.
 2. **CI does not build the bitstream.** Place and route of the whole design
-   takes over an hour, so `make test` stops the bitstream check after ten
-   minutes and lists it as a known miss (`tests/known_misses.txt`). The pin
+   does not finish (issue 1), so `make test` stops the bitstream check after
+   ten minutes and lists it as a known miss (`tests/known_misses.txt`). The pin
    check still places, routes and packs the clock and I/O skeleton with
    every PLL and edge clock.
 3. **Hold.** nextpnr-ecp5 0.11.1 lists hold violations in its final timing
