@@ -20,7 +20,7 @@ unless noted, and router2 on the written placement (`--no-pack --no-place`).
 ## What the router is short of
 
 A placement can be measured before routing by a spanning tree over each
-net's placed pins. On the run 7 placement that sum was 1,072,000 tiles, 48%
+net's placed pins (`scripts/wire_estimate.py`). On the run 7 placement that sum was 1,072,000 tiles, 48%
 of it in the pair engines, whose multiplier outputs measured 33 to 36 tiles
 per net, because the placer had spread each engine's 24 multipliers over
 all three multiplier rows and its block RAMs over three block RAM rows.
@@ -38,7 +38,8 @@ The router2 congestion map of the floorplanned placement, after its third
 iteration, puts a third of the overuse in the cut array (units 17%, the
 object line 11%, the set memory outputs 4%), a third in the engines and 11%
 in the algorithm unit. Its hottest part is the cut array, but the overuse is
-spread over the whole die. Counted in blocks of 4 x 4 tiles, blocks whose
+spread over the whole die. Counted in blocks of 4 x 4 tiles (`scripts/wire_estimate.py
+--heatmap`), blocks whose
 logic is 50 to 60% full still carry 8 to 11 overused wires per tile, and
 blocks at 90 to 100% carry 16:
 
@@ -64,7 +65,7 @@ the die, and 7,552 of the 10,455 logic tiles hold seven or eight LUTs.
 | fp1, seed 2 | 3 | engines | static, router2 | 725,176 | 100,792 | 79,290 (5) |
 | fp2, seed 1 | head | engines | static, router2 | 747,090 | 103,989 | 85,708 (4) |
 | fp2, seed 3 | head | engines | static, router2 | 678,320 | 97,052 | 72,492 (5) |
-| fp2, heap | head | engines | heap, `--placer-heap-beta 0.8`, router2 | 796,365 | | 141,680 (1) |
+| fp2, heap | head | engines | heap, `--placer-heap-beta 0.8`, router2 | 796,365 | stopped | 141,680 (1) |
 | fp3, seed 1 | head | engines, cut, store | static, router2 | 681,123 | 99,166 | 76,997 (4) |
 | fp3, seed 2 | head | engines, cut, store | static, router2 | 691,872 | 99,438 | 76,705 (4) |
 | fp4, seed 1 | 4 | engines, cut, store | static, router2 | 742,476 | 100,532 | |
@@ -80,9 +81,11 @@ collections each, and gave each group its own register copy of those
 collections, so that the 432-bit object line no longer reaches all 64
 units. It added 1,399 flip-flops, raised the wirelength estimate by 9%, and
 left the overuse after two iterations where it was (99,433 and 100,532
-against 99,166 and 99,438), so it was reverted. Each router2 iteration took 2 to 10 minutes. After the lowest
-point the overuse of the default weights rose again, and the alternate
-weights kept falling by about 1% an iteration. Router1 on the fp1 seed 1
+against 99,166 and 99,438), so it was reverted.
+
+Each router2 iteration took 2 to 10 minutes. After the lowest point the
+overuse of the default weights rose again, and the alternate weights kept
+falling by about 1% an iteration. Router1 on the fp1 seed 1
 placement still had 253,472 of its 334,056 arcs to route after 40 minutes
 and was stopped, as in run 7.
 
@@ -102,8 +105,8 @@ link receivers (green) at the sides.
 
 The engine floorplan removed the long multiplier nets and a quarter of the
 wire, and spreading the cut array or changing the router's weights moved
-the overuse by a few per cent only. The design needs fewer long wires than
-the device offers, which at 85% of the logic it does not have. The next
+the overuse by a few per cent only. The design asks for more wires across
+the die than the device has with 85% of its logic in use. The next
 steps, in order of the wire they save:
 
 1. Bring the pair engine towards the customer's estimate (8,177 logic
