@@ -68,11 +68,14 @@ the die, and 7,552 of the 10,455 logic tiles hold seven or eight LUTs.
 | fp2, heap | head | engines | heap, `--placer-heap-beta 0.8`, router2 | 796,365 | stopped | 141,680 (1) |
 | fp3, seed 1 | head | engines, cut, store | static, router2 | 681,123 | 99,166 | 76,997 (4) |
 | fp3, seed 2 | head | engines, cut, store | static, router2 | 691,872 | 99,438 | 76,705 (4) |
+| fp3, seed 1 | head | engines, cut, store | static with `--parallel-refine`, router2 alternate weights | 681,123 | 86,170 | |
 | fp4, seed 1 | 4 | engines, cut, store | static, router2 | 742,476 | 100,532 | |
 | fp4, seed 3 | 4 | engines, cut, store | static, router2 | 730,346 | 99,433 | |
 
 Wirelength is the static placer's figure after its last refinement
-iteration, and the lowest overuse is given with its iteration. Runs marked
+iteration, and the lowest overuse is given with its iteration. With
+`--parallel-refine` the static placer ended on the same wirelength as
+without it, 681,123. Runs marked
 without a lowest figure were stopped after the iterations shown, when they
 matched the runs before them.
 
