@@ -113,12 +113,18 @@ the die than the device has with 85% of its logic in use. The next
 steps, in order of the wire they save:
 
 1. Bring the pair engine towards the customer's estimate (8,177 logic
-   positions against 5,500), in particular its internal broadcasts of the
-   reduction context (`red_1`, 39 loads a bit), the mass window (`lo_9`,
-   `hi_9`) and the object lines (`line_a`, `line_b`, `rows`).
+   positions against 5,500), in particular its lane arithmetic, its mass
+   window (`lo_9`, `hi_9`, 12 loads a bit) and its object lines (`line_a`,
+   `line_b`, `rows`).
 2. Reduce the cut array's 21,300 flip-flops, two thirds of which are the
    working and shadow threshold registers, and its 432-bit object line.
-3. Move the constant nets (`$PACKER_VCC_NET` drives 2,111 pins from one
+3. Give each engine its own input registers. Synthesis of the whole
+   design merges the registers that the four engines load from the same
+   broadcast (in the netlist `bc_1` and `red_1` exist only under engine 3),
+   so one register drives all four engines, which the floorplan puts at the
+   top and the bottom of the die. This is a timing fix and costs a few
+   hundred flip-flops, not a wire saving.
+4. Move the constant nets (`$PACKER_VCC_NET` drives 2,111 pins from one
    LUT, including 96 multipliers' clock enables and sign inputs) and the
    core reset to local drivers or the global network.
 
