@@ -35,7 +35,7 @@ $(BUILD)/synth/$(TOP).json: $(RTL) scripts/synth.tcl
 	  yosys -q -l $(BUILD)/synth/yosys.log -c scripts/synth.tcl
 	python3 scripts/synth_summary.py $(BUILD)/synth/$(TOP).stat
 
-# engine block RAMs and multipliers on their sites
+# block RAM and multiplier sites of doc/floorplan.rst
 floorplan: $(BUILD)/synth/$(TOP)_fp.json
 
 $(BUILD)/synth/$(TOP)_fp.json: $(BUILD)/synth/$(TOP).json scripts/floorplan.py

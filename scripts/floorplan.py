@@ -82,8 +82,6 @@ def main():
     parser.add_argument('input')
     parser.add_argument('output')
     parser.add_argument('--top', default='gt_top')
-    parser.add_argument('--engine-only', type=int, default=None,
-                        help='netlist of one engine, placed on the sites of engine E')
     parser.add_argument('--engines-only', action='store_true',
                         help='fix the engines only and leave the other block RAMs to the placer')
     args = parser.parse_args()
@@ -93,15 +91,11 @@ def main():
     cells = netlist['modules'][args.top]['cells']
 
     wanted = {}
-    if args.engine_only is not None:
-        for suffix, bel in engine_sites(args.engine_only).items():
-            wanted[suffix] = bel
-    else:
-        for engine in ENGINE_SITES:
-            for suffix, bel in engine_sites(engine).items():
-                wanted['u_core.g_engine[%d].u_engine.%s' % (engine, suffix)] = bel
-        if not args.engines_only:
-            wanted.update(middle_sites())
+    for engine in ENGINE_SITES:
+        for suffix, bel in engine_sites(engine).items():
+            wanted['u_core.g_engine[%d].u_engine.%s' % (engine, suffix)] = bel
+    if not args.engines_only:
+        wanted.update(middle_sites())
 
     found = 0
     for name, cell in cells.items():

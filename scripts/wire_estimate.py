@@ -83,9 +83,10 @@ def main():
             continue
         length = tree_length(points)
         total += length
+        family = family_of(name)
         by_unit[unit_of(name)] += length
-        by_family[family_of(name)] += length
-        nets[family_of(name)] += 1
+        by_family[family] += length
+        nets[family] += 1
 
     print('total %d' % total)
     for unit, length in by_unit.most_common(20):

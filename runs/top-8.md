@@ -8,7 +8,9 @@ result. The estimated wirelength fell by a quarter and the overuse by about
 40%, but router2 still stops improving at 67,000 to 86,000 overused wires
 on every placement, so no run finished routing and no clock is met.
 
-All runs used nextpnr-ecp5 0.11.1 with the committed LPF, the static placer
+The floorplan "engines" below is `scripts/floorplan.py --engines-only`, and
+"engines, cut, store" is the default that `make floorplan` writes. All runs
+used nextpnr-ecp5 0.11.1 with the committed LPF, the static placer
 unless noted, and router2 on the written placement (`--no-pack --no-place`).
 
 | Netlist | Commit | LUT4 | CCU2C | TRELLIS_FF | DP16KD | MULT18X18D |
