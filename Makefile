@@ -35,11 +35,14 @@ $(BUILD)/synth/$(TOP).json: $(RTL) scripts/synth.tcl
 	  yosys -q -l $(BUILD)/synth/yosys.log -c scripts/synth.tcl
 	python3 scripts/synth_summary.py $(BUILD)/synth/$(TOP).stat
 
-# block RAM and multiplier sites of doc/floorplan.rst
+# netlist for place and route, with the block RAM and multiplier sites of
+# doc/floorplan.rst and carry chains that need no feed cells in nextpnr
 floorplan: $(BUILD)/synth/$(TOP)_fp.json
 
-$(BUILD)/synth/$(TOP)_fp.json: $(BUILD)/synth/$(TOP).json scripts/floorplan.py
-	python3 scripts/floorplan.py $< $@
+$(BUILD)/synth/$(TOP)_fp.json: $(BUILD)/synth/$(TOP).json scripts/floorplan.py scripts/carry_chains.py
+	python3 scripts/floorplan.py $< $@.tmp
+	python3 scripts/carry_chains.py $@.tmp | tee $(BUILD)/synth/carry_chains.txt
+	mv $@.tmp $@
 
 # place and route on the committed seed
 pnr: $(BUILD)/pnr/$(TOP).config
@@ -112,6 +115,7 @@ ci-pack: $(BUILD)/synth/$(TOP)_fp.json $(LPF)
 
 # unit testbenches, each against its own reference
 units:
+	$(MAKE) -C tests/unit/carry test test-bad
 	$(MAKE) -f tests/unit/engine/Makefile test
 	$(MAKE) -C tests/unit/cuts test
 	$(MAKE) -C tests/unit/link test-all

@@ -74,3 +74,33 @@ flip-flop sites. The design keeps such registers rare, because the
 placer's legalisation slows down sharply once few tiles are free of
 flip-flops (``runs/top-6.md``). In the RTL this means writing a masked
 register as an AND term rather than as ``cond ? 0 : x``.
+
+Carry chains
+------------
+
+nextpnr-ecp5 adds a whole CCU2C in front of every carry chain whose CIN has
+a net, even a constant one, and another behind every chain whose last COUT
+has a net, even one that nothing reads. The Yosys map gives every chain
+both, so the synthesized design of 9,457 CCU2C took 11,636 after packing,
+and 1,041 of the added cells hung on the constant nets.
+
+``scripts/carry_chains.py`` rebuilds each chain of the netlist before it
+goes to nextpnr. The chain gets a first half that makes the carry in from
+its A input (LUT4 = 0 and LUT2 = A, with B, C and D tied high), the halves
+above the last sum that is read are dropped, and a carry that is read
+leaves through a last half with LUT4 = 0, whose S is then the carry. A carry
+read in the middle of a chain comes out on the S of a half that passes it
+on (LUT4 = 1), so it is inverted, and the LUTs that read it get that input
+inverted in their INIT. The rebuilt chain has neither a CIN nor a last COUT
+net. For example, the 9-bit compare ``c >= d`` takes four CCU2C from Yosys
+and two feed cells from nextpnr, and five CCU2C after the rebuild.
+
+Each rebuilt chain is simulated against the original with 258 input
+vectors before it replaces it, and the script stops on any difference.
+``make -C tests/unit/carry test`` synthesizes a set of adders and compares
+(``tests/cases/carry_cases.sv``) and the cut unit's chain, rebuilds them and
+proves each rebuilt netlist equal to the synthesized one with the Yosys SAT
+solver, over every value of the inputs that the rebuild leaves without a
+net. ``test-bad`` makes the carry-in halves pass their CIN on and must see
+the proof fail. On the whole design the rebuild brings the packed CCU2C
+from 11,636 to 9,987 and the logic use from 84.8% to 80.9%.
