@@ -8,7 +8,7 @@ SEED  ?= 1
 BUILD := build
 
 PKG      := rtl/gt_pkg.sv
-RTL      := $(PKG) $(filter-out $(PKG),$(sort $(wildcard rtl/*.sv)))
+RTL      := $(PKG) $(sort $(wildcard rtl/gen/*.sv)) $(filter-out $(PKG),$(sort $(wildcard rtl/*.sv)))
 SIM_LIB  := $(sort $(wildcard sim/ecp5/*.v))
 LPF      := constraints/gt.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --placer static --router router2
@@ -26,8 +26,9 @@ lint:
 	verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module $(TOP) \
 	  scripts/lint_waivers.vlt $(RTL) $(SIM_LIB) 2>&1 | tee $(BUILD)/lint/verilator.log
 
-# synthesis
+# synthesis, and the check that no register is shared between pair engines
 synth: $(BUILD)/synth/$(TOP).json
+	python3 scripts/check_engine_registers.py --top $(TOP) $<
 
 $(BUILD)/synth/$(TOP).json: $(RTL) scripts/synth.tcl
 	mkdir -p $(BUILD)/synth

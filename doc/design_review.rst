@@ -167,9 +167,9 @@ Changes after the review
 ------------------------
 
 The area work that made the design fit changed how the pair engines hold
-their results. These changes have not been through a review of their own.
-Each is listed with the case that would break it and the test that covers
-it.
+their results, and later work to cut wire demand shortened the lane
+pipeline. These changes have not been through a review of their own. Each
+is listed with the case that would break it and the test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ it.
        ``t = 97`` and ``t = 100``, and a late broadcast only delays them.
      - ``unit:engine`` (broadcast 0, 1 and 2 cycles late), every ``tb:``
        case
-   * - The pair window is read from the descriptor at stage 9.
+   * - The pair window is read from the descriptor at stage 8.
      - A write to the bank of an op still in flight. A bank is writable only
        when it is not active and no swap is pending, and a swap completes
        only after the last event of the old bank has left.
@@ -195,3 +195,21 @@ it.
      - A context arriving while a matrix of the same event is still being
        shifted. Every op ends by ``t = 87``.
      - ``unit:engine``, ``tb:cleaned``
+   * - In ΔR² mode ``|Δη|`` reaches the second multiplier through the
+       product mantissa register ``pm_4``, which that mode leaves idle.
+     - A mass op next to a ΔR² op, where a mode tap one stage off would
+       square the wrong operand for the columns at the boundary.
+     - ``unit:engine``, ``tb:lowmass``
+   * - The table entries are registered inside the DP16KD (``REGMODE
+       "OUTREG"``), the two terms are compared, selected and aligned in one
+       stage, and the lane registers its pass bit.
+     - A wrong INITVAL layout, or a one-cycle slip between the tables, the
+       delay line (read three cycles after it is written) and the window,
+       which would move the pass bits, masks and conditions off their
+       cycles.
+     - ``unit:engine`` (pass rows, mask writes and conditions with their
+       cycles), ``make -C tests/tb dp16kd``
+   * - Each engine keeps its own input registers ``bc_1`` and ``red_1``.
+     - Synthesis merging the four engines' copies into one register with
+       loads across the die.
+     - ``make synth`` (``check_engine_registers.py``)

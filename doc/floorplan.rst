@@ -74,3 +74,19 @@ flip-flop sites. The design keeps such registers rare, because the
 placer's legalisation slows down sharply once few tiles are free of
 flip-flops (``runs/top-6.md``). In the RTL this means writing a masked
 register as an AND term rather than as ``cond ? 0 : x``.
+
+Registers kept apart
+--------------------
+
+Yosys merges registers that have the same inputs. The four pair engines
+take the broadcast and the reduction context from the same registers, so
+their first registers (``bc_1`` and ``red_1``), and the registers behind
+them that see nothing else, would be one copy with its loads in all four
+engines across the die. The processes that load ``bc_1`` and ``red_1``
+therefore carry ``(* keep *)``. Without it 130 register bits are shared,
+55 of them in ``red_1``, 27 in the control pipeline and 11 in ``bc_1``.
+
+``make synth`` runs ``scripts/check_engine_registers.py`` on the netlist.
+It fails when the output of a flip-flop carries RTL names from two engines.
+The engine inputs themselves are left out, because they come from registers
+outside the engines that feed all four.

@@ -133,6 +133,34 @@ relative error of the mass, measured by the model over the menu's range, is
 stated in the model section below and decides that one block per lane is
 enough.
 
+Lane pipeline
+~~~~~~~~~~~~~
+
+Stage ``k`` of a lane is the register set loaded ``k`` cycles after the
+stream register (stage 0) takes object ``j`` of collection B. Each mode
+control is taken from the engine's control pipeline at the stage that uses
+it. The pass bit of pair ``(i, j)`` leaves the lane as stage 9, and the
+pass matrix, the removal masks and the condition bits are formed from it on
+fixed cycles.
+
+=====  ======================================================================
+Stage  Contents
+=====  ======================================================================
+1      ``ve``, ``vp``, pair qualifier, exponent base, first multiplier input
+       (``a.pt`` and ``b.pt``, or ``dphi`` twice in ΔR² mode)
+2      table read, and the first product in the multiplier's pipeline
+3      table entries in the DP16KD output register, product ``P``
+4      exponents compared, larger term and shifted smaller term, ``P_m``
+       (``ve`` in ΔR² mode), delay line written with ``vp*vp``, ``X`` and
+       the flags
+5      second multiplier input, ``P_m`` and the sum ``S_m`` (``ve`` twice in
+       ΔR² mode)
+6      second product in the multiplier's pipeline
+7      second product ``Q``, delay line read back
+8      ``r2`` or the key ``K``
+9      window compare, the pass bit
+=====  ======================================================================
+
 Overlap removal
 ~~~~~~~~~~~~~~~
 

@@ -311,28 +311,32 @@ ODDRX1F, DELAYF, CLKDIVF, ECLKSYNCB
 
 CCU2C is in both, and the Yosys one is used because it defines the carry
 cells that Yosys itself maps. The two agree on every input for 64 random
-INIT pairs in all four INJECT1 settings. The RTL builds glob ``sim/ecp5/*.v``
-and so also read ``DP16KD.v``, but the RTL instantiates no DP16KD, and the
-lint output and generated model of the RTL are the same with and without it.
+INIT pairs in all four INJECT1 settings. The RTL instantiates DP16KD itself
+for the lane tables, whose output register (``REGMODE "OUTREG"``) is stage 3
+of the lane, so every RTL build reads ``DP16KD.v``. Synthesis takes the
+block's ports and parameters from the empty module in
+``scripts/dp16kd_box.sv`` instead, because the Yosys black-box library
+(``ecp5/cells_bb.v``) has no DP16KD.
 
 The DP16KD model covers the settings that the Yosys ECP5 memory mapping
 produces: widths 1, 2, 4, 9 and 18 on either port and 36 (A writes, B reads),
 byte enables on the low address pins at 18 and 36 bits, the three write
 modes, synchronous and asynchronous output reset, and the INITVAL layout.
-REGMODE OUTREG and CSDECODE are modelled as well, although Yosys sets
-neither. A 9-bit word is one half of an 18-bit word, and 1, 2 and 4-bit words
-lie in the low eight bits of a half. The output latches start at zero, as
+REGMODE OUTREG, which the lane tables use, and CSDECODE are modelled as
+well, although Yosys sets neither. A 9-bit word is one half of an 18-bit
+word, and 1, 2 and 4-bit words lie in the low eight bits of a half. The output latches start at zero, as
 after configuration, or at x when ``DP16KD_START_X`` is defined.
 
 ``make dp16kd`` synthesizes ``tests/tb/dp16kd/rams.v``, thirteen memories of
 every width and mode, and compares each against its own RTL on every clock
 edge for 24,384 cycles of random and sequential accesses on two clocks. The
 ROMs read back every address, so a wrong INITVAL layout shows. A block driven
-directly checks OUTREG, OCE, chip select and one array read at 18 and 9 bits.
-``check_modes.py`` then lists the DP16KD settings of the design's netlist
-and fails if one of them is not in the reference set. Cross-port access to
-one word on the same edge is not compared, because the block does not define
-it. The model returns the old data there.
+directly checks OUTREG on both ports, OCE, chip select and one array read at
+18 and 9 bits. ``check_modes.py`` then lists the DP16KD settings of the
+design's netlist and fails if one of them is in neither the synthesized
+memories nor that block. Cross-port access to one word on the same edge is
+not compared, because the block does not define it. The model returns the
+old data there.
 
 Smoke case on the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 // Lane table, one DP16KD in 1K x 18 mode with a read port per lane
-module engine_rom #(parameter string FILE = "rtl/gen/lane_tc.mem") (
+module engine_rom #(parameter logic [20479:0] INIT = '0) (
   input  logic        clk,
   input  logic [9:0]  addr0,
   input  logic [9:0]  addr1,
@@ -7,13 +7,105 @@ module engine_rom #(parameter string FILE = "rtl/gen/lane_tc.mem") (
   output logic [17:0] data1
 );
 
-  logic [17:0] table_data [1024];
+  // Instantiated by hand, because Yosys never sets REGMODE OUTREG. The
+  // output register is stage 3 of the lane.
+  DP16KD #(
+    .DATA_WIDTH_A(18), .DATA_WIDTH_B(18),
+    .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
+    .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+    .RESETMODE("SYNC"), .GSR("DISABLED"),
+    .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+    .INITVAL_00(INIT[0 +: 320]),
+    .INITVAL_01(INIT[320 +: 320]),
+    .INITVAL_02(INIT[640 +: 320]),
+    .INITVAL_03(INIT[960 +: 320]),
+    .INITVAL_04(INIT[1280 +: 320]),
+    .INITVAL_05(INIT[1600 +: 320]),
+    .INITVAL_06(INIT[1920 +: 320]),
+    .INITVAL_07(INIT[2240 +: 320]),
+    .INITVAL_08(INIT[2560 +: 320]),
+    .INITVAL_09(INIT[2880 +: 320]),
+    .INITVAL_0A(INIT[3200 +: 320]),
+    .INITVAL_0B(INIT[3520 +: 320]),
+    .INITVAL_0C(INIT[3840 +: 320]),
+    .INITVAL_0D(INIT[4160 +: 320]),
+    .INITVAL_0E(INIT[4480 +: 320]),
+    .INITVAL_0F(INIT[4800 +: 320]),
+    .INITVAL_10(INIT[5120 +: 320]),
+    .INITVAL_11(INIT[5440 +: 320]),
+    .INITVAL_12(INIT[5760 +: 320]),
+    .INITVAL_13(INIT[6080 +: 320]),
+    .INITVAL_14(INIT[6400 +: 320]),
+    .INITVAL_15(INIT[6720 +: 320]),
+    .INITVAL_16(INIT[7040 +: 320]),
+    .INITVAL_17(INIT[7360 +: 320]),
+    .INITVAL_18(INIT[7680 +: 320]),
+    .INITVAL_19(INIT[8000 +: 320]),
+    .INITVAL_1A(INIT[8320 +: 320]),
+    .INITVAL_1B(INIT[8640 +: 320]),
+    .INITVAL_1C(INIT[8960 +: 320]),
+    .INITVAL_1D(INIT[9280 +: 320]),
+    .INITVAL_1E(INIT[9600 +: 320]),
+    .INITVAL_1F(INIT[9920 +: 320]),
+    .INITVAL_20(INIT[10240 +: 320]),
+    .INITVAL_21(INIT[10560 +: 320]),
+    .INITVAL_22(INIT[10880 +: 320]),
+    .INITVAL_23(INIT[11200 +: 320]),
+    .INITVAL_24(INIT[11520 +: 320]),
+    .INITVAL_25(INIT[11840 +: 320]),
+    .INITVAL_26(INIT[12160 +: 320]),
+    .INITVAL_27(INIT[12480 +: 320]),
+    .INITVAL_28(INIT[12800 +: 320]),
+    .INITVAL_29(INIT[13120 +: 320]),
+    .INITVAL_2A(INIT[13440 +: 320]),
+    .INITVAL_2B(INIT[13760 +: 320]),
+    .INITVAL_2C(INIT[14080 +: 320]),
+    .INITVAL_2D(INIT[14400 +: 320]),
+    .INITVAL_2E(INIT[14720 +: 320]),
+    .INITVAL_2F(INIT[15040 +: 320]),
+    .INITVAL_30(INIT[15360 +: 320]),
+    .INITVAL_31(INIT[15680 +: 320]),
+    .INITVAL_32(INIT[16000 +: 320]),
+    .INITVAL_33(INIT[16320 +: 320]),
+    .INITVAL_34(INIT[16640 +: 320]),
+    .INITVAL_35(INIT[16960 +: 320]),
+    .INITVAL_36(INIT[17280 +: 320]),
+    .INITVAL_37(INIT[17600 +: 320]),
+    .INITVAL_38(INIT[17920 +: 320]),
+    .INITVAL_39(INIT[18240 +: 320]),
+    .INITVAL_3A(INIT[18560 +: 320]),
+    .INITVAL_3B(INIT[18880 +: 320]),
+    .INITVAL_3C(INIT[19200 +: 320]),
+    .INITVAL_3D(INIT[19520 +: 320]),
+    .INITVAL_3E(INIT[19840 +: 320]),
+    .INITVAL_3F(INIT[20160 +: 320])
+  ) ram (
+    .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(1'b0), .RSTA(1'b0),
+    .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+    .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+    .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
 
-  initial $readmemh(FILE, table_data);
-
-  always_ff @(posedge clk) begin
-    data0 <= table_data[addr0];
-    data1 <= table_data[addr1];
-  end
+    // 18-bit words take address bits 13 to 4
+    .ADA0(1'b0), .ADA1(1'b0), .ADA2(1'b0), .ADA3(1'b0), .ADA4(addr0[0]), .ADA5(addr0[1]),
+    .ADA6(addr0[2]), .ADA7(addr0[3]), .ADA8(addr0[4]), .ADA9(addr0[5]), .ADA10(addr0[6]),
+    .ADA11(addr0[7]), .ADA12(addr0[8]), .ADA13(addr0[9]),
+    .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0), .ADB3(1'b0), .ADB4(addr1[0]), .ADB5(addr1[1]),
+    .ADB6(addr1[2]), .ADB7(addr1[3]), .ADB8(addr1[4]), .ADB9(addr1[5]), .ADB10(addr1[6]),
+    .ADB11(addr1[7]), .ADB12(addr1[8]), .ADB13(addr1[9]),
+    .DIA0(1'b0), .DIA1(1'b0), .DIA2(1'b0), .DIA3(1'b0), .DIA4(1'b0), .DIA5(1'b0), .DIA6(1'b0),
+    .DIA7(1'b0), .DIA8(1'b0), .DIA9(1'b0), .DIA10(1'b0), .DIA11(1'b0), .DIA12(1'b0), .DIA13(1'b0),
+    .DIA14(1'b0), .DIA15(1'b0), .DIA16(1'b0), .DIA17(1'b0),
+    .DIB0(1'b0), .DIB1(1'b0), .DIB2(1'b0), .DIB3(1'b0), .DIB4(1'b0), .DIB5(1'b0), .DIB6(1'b0),
+    .DIB7(1'b0), .DIB8(1'b0), .DIB9(1'b0), .DIB10(1'b0), .DIB11(1'b0), .DIB12(1'b0), .DIB13(1'b0),
+    .DIB14(1'b0), .DIB15(1'b0), .DIB16(1'b0), .DIB17(1'b0),
+    .DOA0(data0[0]), .DOA1(data0[1]), .DOA2(data0[2]), .DOA3(data0[3]), .DOA4(data0[4]),
+    .DOA5(data0[5]), .DOA6(data0[6]), .DOA7(data0[7]), .DOA8(data0[8]), .DOA9(data0[9]),
+    .DOA10(data0[10]), .DOA11(data0[11]), .DOA12(data0[12]), .DOA13(data0[13]), .DOA14(data0[14]),
+    .DOA15(data0[15]), .DOA16(data0[16]), .DOA17(data0[17]),
+    .DOB0(data1[0]), .DOB1(data1[1]), .DOB2(data1[2]), .DOB3(data1[3]), .DOB4(data1[4]),
+    .DOB5(data1[5]), .DOB6(data1[6]), .DOB7(data1[7]), .DOB8(data1[8]), .DOB9(data1[9]),
+    .DOB10(data1[10]), .DOB11(data1[11]), .DOB12(data1[12]), .DOB13(data1[13]), .DOB14(data1[14]),
+    .DOB15(data1[15]), .DOB16(data1[16]), .DOB17(data1[17])
+  );
 
 endmodule

@@ -91,12 +91,19 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
     end
   end
 
+  // bc_1 and red_1 are kept, because synthesis of the whole design would
+  // otherwise merge the four engines' copies into one register with loads
+  // across the die.
+  (* keep *)
   always_ff @(posedge clk) begin
-    bc_1    <= bc_ctl;
-    obj_a_1 <= pick_a_0;
-    obj_b_1 <= pick_b_0;
+    bc_1 <= bc_ctl;
     if (rst)
       bc_1.active <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    obj_a_1 <= pick_a_0;
+    obj_b_1 <= pick_b_0;
   end
 
   // Descriptor read
@@ -327,17 +334,17 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   end
 
   // The window is read from the descriptor as the first column of an op
-  // enters stage 9, and held for its twelve columns. The bank of a running
+  // enters stage 8, and held for its twelve columns. The bank of a running
   // op is never writable, so it reads the same as at the transfer.
   logic [3:0]  window_slot;
-  logic [28:0] lo_9, hi_9;
+  logic [28:0] lo_8, hi_8;
 
-  assign window_slot = {op_bank[ctl[8].set], ctl[8].op};
+  assign window_slot = {op_bank[ctl[7].set], ctl[7].op};
 
   always_ff @(posedge clk)
-    if (ctl[8].run && ctl[8].column == 0) begin
-      lo_9 <= desc_lo[window_slot];
-      hi_9 <= desc_hi[window_slot];
+    if (ctl[7].run && ctl[7].column == 0) begin
+      lo_8 <= desc_lo[window_slot];
+      hi_8 <= desc_hi[window_slot];
     end
 
   // Delay line address for the lanes
@@ -370,10 +377,11 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
       .same_0,
       .charge_rule_0,
       .mt_3(ctl[3].mt),
-      .dr2_5(ctl[5].dr2),
-      .dr2_8(ctl[8].dr2),
-      .lo_9,
-      .hi_9,
+      .dr2_3(ctl[3].dr2),
+      .dr2_4(ctl[4].dr2),
+      .dr2_7(ctl[7].dr2),
+      .lo_8,
+      .hi_8,
       .delay_write,
       .tc_addr(tc_addr[i]),
       .td_addr(td_addr[i]),
@@ -383,15 +391,14 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
     );
   end
 
-  // Each table block serves two lanes. The files are opened relative to the
-  // working directory of the tool, which must be the repository root.
+  // Each table block serves two lanes
   for (genvar k = 0; k < LANES / 2; k++) begin : g_table
-    engine_rom #(.FILE("rtl/gen/lane_tc.mem")) tc (
+    engine_rom #(.INIT(lane_tables_pkg::TC_INIT)) tc (
       .clk,
       .addr0(tc_addr[2*k]), .addr1(tc_addr[2*k+1]),
       .data0(tc_data[2*k]), .data1(tc_data[2*k+1])
     );
-    engine_rom #(.FILE("rtl/gen/lane_td.mem")) td (
+    engine_rom #(.INIT(lane_tables_pkg::TD_INIT)) td (
       .clk,
       .addr0(td_addr[2*k]), .addr1(td_addr[2*k+1]),
       .data0(td_data[2*k]), .data1(td_data[2*k+1])
@@ -450,6 +457,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   // Reduction
   red_ctx_t red_1;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     red_1 <= red;
     // The masks are kept for the start cycle only, so that they clear the

@@ -23,15 +23,16 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
 
   // later stage controls
   input  logic               mt_3,
-  input  logic               dr2_5,
-  input  logic               dr2_8,
-  input  logic [28:0]        lo_9,
-  input  logic [28:0]        hi_9,
+  input  logic               dr2_3,
+  input  logic               dr2_4,
+  input  logic               dr2_7,
+  input  logic [28:0]        lo_8,
+  input  logic [28:0]        hi_8,
 
   // delay line write address, counted by the engine
   input  logic [2:0]         delay_write,
 
-  // table ports, address in stage 1, data in stage 2
+  // table ports, address from stage 1, data as stage 3
   output logic [9:0]         tc_addr,
   output logic [9:0]         td_addr,
   input  logic [17:0]        tc_data,
@@ -73,7 +74,7 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
   // stage 1: deltas, pair qualifiers, first product
   logic signed [14:0] deta;
   logic signed [12:0] dphi;
-  logic        [13:0] ve_1, ve_2, ve_3, ve_4, ve_5;
+  logic        [13:0] ve_1, ve_2, ve_3;
   logic        [12:0] vp_1;
   logic               pre_1, pre_2, pre_3;
   logic               charge_ok;
@@ -107,6 +108,8 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
     zero_3 <= zero_2;
     pre_2  <= pre_1;
     pre_3  <= pre_2;
+    ve_2   <= ve_1;
+    ve_3   <= ve_2;
   end
 
   // Both pT arrive normalized from the engine (top bit set unless zero). In
@@ -120,19 +123,15 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
 
   engine_mult mult1 (.clk, .a(mult1_a), .b(mult1_b), .p(product_3));
 
-  // stage 2: table lookup
-  assign tc_addr = table_index(ve_1);
-  assign td_addr = table_index(14'(vp_1));
-
-  // stage 3: table entries
+  // stages 2 and 3: table lookup, registered twice inside the block
   logic [17:0] tc_3, td_3;
 
-  always_ff @(posedge clk) begin
-    tc_3 <= tc_data;
-    td_3 <= td_data;
-  end
+  assign tc_addr = table_index(ve_1);
+  assign td_addr = table_index(14'(vp_1));
+  assign tc_3    = tc_data;
+  assign td_3    = td_data;
 
-  // stage 4: exponent compare, product mantissa
+  // stage 4: exponent compare, alignment, product mantissa
   //
   // The product of the two normalized pT has 31 or 32 bits, and its top 17
   // bits are what the model gets by shifting the plain product right. Where
@@ -140,7 +139,8 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
   // but the key comes out the same, because the longer second product makes
   // up for the extra left shift. The second product then always has 32 to 34
   // bits, so its normalization is a 3-way select, and the 32 is already
-  // added into the exponent base.
+  // added into the exponent base. In ΔR² mode pm_4 carries |Δη| instead, and
+  // the second multiplier squares it.
   //
   // An entry is off when its exponent is 0, and the cosh entry also in
   // transverse mode. The larger exponent leads, and an off entry never does
@@ -150,9 +150,9 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
   logic [6:0]  ec_minus_ed, ed_minus_ec;
   logic [5:0]  distance;
   logic [6:0]  x_3;
-  logic        zero_4;
-  logic [11:0] big_4, small_4;
-  logic [4:0]  shift_4;
+  logic        zero_4, small_off;
+  logic [11:0] small_3, big_4;
+  logic [15:0] small_4;
   logic [16:0] pm_4;
 
   assign ec          = tc_3[17:12];
@@ -166,18 +166,20 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
   // the key keeps seven exponent bits, so x_3 is formed modulo 128
   assign x_3         = 7'(base_3) + 7'(se_3) + 7'(product_3[31]);
   assign zero_4      = zero_3 || se_3 == 0;
+  assign small_3     = c_first ? td_3[11:0] : tc_3[11:0];
+  assign small_off   = distance[5:4] != 0 || !small_on;
 
-  // shift_4[4] set means a distance of 16 or more or no second term
   always_ff @(posedge clk) begin
     big_4   <= c_first ? tc_3[11:0] : td_3[11:0];
-    small_4 <= c_first ? td_3[11:0] : tc_3[11:0];
-    shift_4 <= {distance[5:4] != 0 || !small_on, distance[3:0]};
-    pm_4    <= {product_3[31] || product_3[30], product_3[31] ? product_3[30:15] : product_3[29:14]};
+    small_4 <= small_off ? 16'd0 : {1'b1, small_3, 3'b000} >> distance[3:0];
+    pm_4    <= {!dr2_3 && (product_3[31] || product_3[30]),
+                {2{!dr2_3}} & (product_3[31] ? product_3[30:29] : product_3[29:28]),
+                dr2_3 ? ve_3 : product_3[31] ? product_3[28:15] : product_3[27:14]};
   end
 
-  // Stage 4 to 8 delay line in a block RAM. The square of Δφ, the key
+  // Stage 4 to 7 delay line in a block RAM. The square of Δφ, the key
   // exponent, the zero flag and the pair qualifier are written as stage 4
-  // and read back as stage 8, from the address written four cycles before.
+  // and read back as stage 7, from the address written three cycles before.
   // Yosys puts eight entries in LUT RAM unless told otherwise, so the block
   // RAM is forced.
   typedef struct packed {
@@ -188,62 +190,51 @@ module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
   } delayed_t;
 
   (* ram_style = "block" *) delayed_t delay_line [8];
-  delayed_t delayed_8;
+  delayed_t delayed_7;
 
   always_ff @(posedge clk) begin
     delay_line[delay_write] <= '{pre_3, zero_4, x_3, product_3[24:0]};
-    delayed_8 <= delay_line[delay_write ^ 3'd4];
+    delayed_7 <= delay_line[delay_write + 3'd5];
   end
 
-  // stage 5: alignment
-  logic [15:0] big_5, small_5;
-  logic [16:0] pm_5;
-
-  always_ff @(posedge clk) begin
-    big_5   <= {1'b1, big_4, 3'b000};
-    small_5 <= shift_4[4] ? 16'd0 : {1'b1, small_4, 3'b000} >> shift_4[3:0];
-    pm_5    <= pm_4;
-    ve_2    <= ve_1;
-    ve_3    <= ve_2;
-    ve_4    <= ve_3;
-    ve_5    <= ve_4;
-  end
-
-  // stage 6 to 8: second product. Its input register sits inside the
+  // stages 5 to 7: second product. Its input register sits inside the
   // multiplier, so the sum feeds it directly. In ΔR² mode it squares Δη and
   // Δφ² waits in the delay line.
-  logic [16:0] sum_5;
+  logic [16:0] sum_4;
   logic [17:0] mult2_a, mult2_b;
-  logic [35:0] product_8;
+  logic [35:0] product_7;
 
-  assign sum_5   = 17'(big_5) + 17'(small_5);
-  assign mult2_a = dr2_5 ? 18'(ve_5) : 18'(pm_5);
-  assign mult2_b = dr2_5 ? 18'(ve_5) : 18'(sum_5);
+  assign sum_4   = 17'({1'b1, big_4, 3'b000}) + 17'(small_4);
+  assign mult2_a = 18'(pm_4);
+  assign mult2_b = dr2_4 ? 18'(pm_4) : 18'(sum_4);
 
-  engine_mult mult2 (.clk, .a(mult2_a), .b(mult2_b), .p(product_8));
+  engine_mult mult2 (.clk, .a(mult2_a), .b(mult2_b), .p(product_7));
 
-  // stage 9: ΔR² sum or mass key
+  // stage 8: ΔR² sum or mass key
   logic [33:0] q;
   logic [16:0] key_mantissa;
   logic [6:0]  key_exponent;
-  logic [28:0] value_9;
-  logic        pre_9;
+  logic [28:0] value_8;
+  logic        pre_8;
 
-  assign q = product_8[33:0];
+  assign q = product_7[33:0];
 
   assign key_mantissa = q[33] ? q[33:17] : q[32] ? q[32:16] : q[31:15];
-  assign key_exponent = delayed_8.x + {5'd0, q[33], q[32] && !q[33]};
+  assign key_exponent = delayed_7.x + {5'd0, q[33], q[32] && !q[33]};
 
   always_ff @(posedge clk) begin
-    if (dr2_8)
-      value_9 <= 29'(delayed_8.square) + 29'(product_8[27:0]);
+    if (dr2_7)
+      value_8 <= 29'(delayed_7.square) + 29'(product_7[27:0]);
     else
-      value_9 <= delayed_8.zero ? 29'd0 : {6'd0, key_exponent, key_mantissa[15:0]};
-    pre_9 <= delayed_8.pre;
+      value_8 <= delayed_7.zero ? 29'd0 : {6'd0, key_exponent, key_mantissa[15:0]};
+    pre_8 <= delayed_7.pre;
   end
 
+  // stage 9: window
+  //
   // Both compares are written as "greater or equal", which yosys maps to a
   // bare carry chain. A "less or equal" also builds a zero detect in LUTs.
-  assign hit = pre_9 && value_9 >= lo_9 && hi_9 >= value_9;
+  always_ff @(posedge clk)
+    hit <= pre_8 && value_8 >= lo_8 && hi_8 >= value_8;
 
 endmodule

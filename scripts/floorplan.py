@@ -50,8 +50,8 @@ def engine_sites(engine):
     for table in range(LANES // 2):
         base = 4 * table
         sites['g_lane[%d].lane.delay_line.0.0' % (2 * table)] = ebr_bel(ebrs[base], ebr_y)
-        sites['g_table[%d].tc.table_data.0.0' % table] = ebr_bel(ebrs[base + 1], ebr_y)
-        sites['g_table[%d].td.table_data.0.0' % table] = ebr_bel(ebrs[base + 2], ebr_y)
+        sites['g_table[%d].tc.ram' % table] = ebr_bel(ebrs[base + 1], ebr_y)
+        sites['g_table[%d].td.ram' % table] = ebr_bel(ebrs[base + 2], ebr_y)
         sites['g_lane[%d].lane.delay_line.0.0' % (2 * table + 1)] = ebr_bel(ebrs[base + 3], ebr_y)
     return sites
 

@@ -490,8 +490,8 @@ def candidates(name):
 def builds(tree, row):
     if not row["file"].endswith(".sv"):
         return True, ""
-    rtl = ["rtl/gt_pkg.sv"] + sorted(str(p.relative_to(tree)) for p in (tree / "rtl").glob("*.sv")
-                                     if p.name != "gt_pkg.sv")
+    rtl = ["rtl/gt_pkg.sv"] + sorted(str(p.relative_to(tree)) for p in (tree / "rtl/gen").glob("*.sv"))
+    rtl += sorted(str(p.relative_to(tree)) for p in (tree / "rtl").glob("*.sv") if p.name != "gt_pkg.sv")
     library = sorted(str(p.relative_to(tree)) for p in (tree / "sim/ecp5").glob("*.v"))
     command = ["verilator", "--lint-only", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--top-module", "gt_top", "scripts/lint_waivers.vlt"] + rtl + library

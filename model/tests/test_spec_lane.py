@@ -1,11 +1,13 @@
 """Lane arithmetic against doc/processing.rst and the mass error bound of doc/model.rst."""
 import math
+import os
+import re
 from fractions import Fraction
 
 import numpy as np
 import pytest
 
-from conftest import (ANGLE_LSB, PT_LSB, TC, TD, deltas, gev, key_for, key_half_m2, mass_key,
+from conftest import (ANGLE_LSB, PT_LSB, ROOT, TC, TD, deltas, gev, key_for, key_half_m2, mass_key,
                       mass_keys, rad, table_index)
 from gtmodel import emulator, lane
 
@@ -27,6 +29,18 @@ def test_tables_match_the_definition():
     assert list(cosh_table) == TC
     assert list(cos_table) == TD
     assert TC[0] == 0 and TD[0] == 0
+
+
+def test_block_ram_contents_match_the_tables():
+    # 16 entries per INITVAL, each in a 20-bit slot with two zero bits on top
+    with open(os.path.join(ROOT, "rtl", "gen", "lane_tables_pkg.sv")) as handle:
+        text = handle.read()
+    for name, table in (("TC_INIT", TC), ("TD_INIT", TD)):
+        body = text.split(f"{name} = {{")[1].split("};")[0]
+        values = [int(digits, 16) for digits in re.findall(r"320'h([0-9a-f]{80})", body)]
+        assert len(values) == 64
+        words = [value >> (20 * k) & 0xFFFFF for value in reversed(values) for k in range(16)]
+        assert words == table
 
 
 def test_delta_phi_wraps_at_pi():

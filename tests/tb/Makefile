@@ -8,7 +8,7 @@ BUILD ?= $(ROOT)/build/tb
 JOBS  ?= 3
 
 PKG     := $(ROOT)/rtl/gt_pkg.sv
-RTL     := $(PKG) $(filter-out $(PKG),$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+RTL     := $(PKG) $(sort $(wildcard $(ROOT)/rtl/gen/*.sv)) $(filter-out $(PKG),$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 SIM_LIB := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
 WAIVERS := $(ROOT)/scripts/lint_waivers.vlt
 TB      := tb_pkg.sv tb_link_tx.sv tb_ttc.sv tb_out_rx.sv tb_host.sv tb_top.sv

@@ -42,7 +42,7 @@ $(DP16KD_BUILD)/ram_set_net.v: dp16kd/rams.v
 	mv $@.tmp $@
 
 dp16kd: $(DP16KD_BUILD)/ram_set_net.v $(GATE_BUILD)/cells.f dp16kd/tb_dp16kd.v
-	python3 dp16kd/check_modes.py $(DP16KD_BUILD)/ram_set_net.v $(NETLIST)
+	python3 dp16kd/check_modes.py $(DP16KD_BUILD)/ram_set_net.v --direct dp16kd/tb_dp16kd.v $(NETLIST)
 	iverilog -g2012 -o $(DP16KD_BUILD)/tb.vvp -s tb_dp16kd -f $(GATE_BUILD)/cells.f dp16kd/rams.v $< dp16kd/tb_dp16kd.v
 	timeout 600 vvp -n $(DP16KD_BUILD)/tb.vvp > $(DP16KD_BUILD)/icarus.log 2>&1 || { tail -20 $(DP16KD_BUILD)/icarus.log; exit 1; }
 	grep -q '^RESULT PASS' $(DP16KD_BUILD)/icarus.log

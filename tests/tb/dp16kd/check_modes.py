@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Lists the DP16KD settings in netlists and fails if the reference set lacks one that the design uses."""
+import argparse
 import re
 import sys
 from collections import Counter
@@ -18,7 +19,7 @@ def blocks(path):
         values = dict(DEFAULTS)
         for name, value in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(1)):
             if name in values:
-                values[name] = re.sub(r"^\d+'d", "", value.strip().strip('"'))
+                values[name] = re.sub(r"^\d+'s?d", "", value.strip().strip('"'))
         pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
         # byte enables are driven when the low address pins of an 18 or 36-bit port are not constant
         values["byte enables"] = "yes" if any(
@@ -30,9 +31,20 @@ def blocks(path):
 
 
 def main():
-    reference = blocks(sys.argv[1])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reference", help="Yosys-mapped memories, each compared with its RTL")
+    parser.add_argument("design", nargs="*")
+    parser.add_argument("--direct", help="testbench whose directly driven blocks are checked by hand")
+    args = parser.parse_intermixed_args()
+
+    reference = blocks(args.reference)
     if not reference:
-        raise SystemExit(f"FAIL: no DP16KD in {sys.argv[1]}")
+        raise SystemExit(f"FAIL: no DP16KD in {args.reference}")
+    if args.direct:
+        direct = blocks(args.direct)
+        if not direct:
+            raise SystemExit(f"FAIL: no DP16KD in {args.direct}")
+        reference += direct
     seen = {key: Counter(b[key] for b in reference) for key in reference[0]}
     for key, counts in seen.items():
         print(f"reference {key:14s} " + ", ".join(f"{v} x{n}" for v, n in sorted(counts.items())))
@@ -41,7 +53,7 @@ def main():
                 "READBEFOREWRITE"}, "RESETMODE": {"SYNC", "ASYNC"}, "byte enables": {"yes"}}
     missing = [f"{key} {value}" for key, values in required.items() for value in values - set(seen[key])]
 
-    for path in sys.argv[2:]:
+    for path in args.design:
         design = blocks(path)
         for key in seen:
             for value, count in sorted(Counter(b[key] for b in design).items()):

@@ -89,8 +89,8 @@ module tb_dp16kd;
     pick = ($random & 1) ? ($random & 14'h001F) : $random;
   endfunction
 
-  // Settings Yosys never sets, on one block driven directly: an output
-  // register and chip select on A at 18 bits, and B at 9 bits on the same
+  // Settings Yosys never sets, on one block driven directly: output
+  // registers and chip select, A at 18 bits and B at 9 bits on the same
   // words, so the two widths must agree on where each half lies.
   reg         direct_clk = 1'b0;
   reg  [17:0] direct_din = 18'd0;
@@ -101,7 +101,7 @@ module tb_dp16kd;
   integer     direct_errors = 0;
 
   DP16KD #(
-    .DATA_WIDTH_A(18), .DATA_WIDTH_B(9), .REGMODE_A("OUTREG"), .REGMODE_B("NOREG"),
+    .DATA_WIDTH_A(18), .DATA_WIDTH_B(9), .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
     .CSDECODE_A("0b101"), .CSDECODE_B("0b011"), .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
     .RESETMODE("SYNC"), .INITVAL_00(320'h0)
   ) direct (
@@ -182,16 +182,18 @@ module tb_dp16kd;
       direct_tick;
       direct_expect(direct_doa, 18'h0, "A word 6 never written");
 
-      // B reads the two halves of word 5, and nothing when not selected
+      // B reads the two halves of word 5 through its register, and nothing
+      // when not selected
       direct_cs_b = 3'b011;
       direct_addr_b = 14'd5 << 4;
       direct_tick;
-      direct_expect(direct_dob, {9'd0, 9'h1C3}, "B low half");
       direct_addr_b = 14'd5 << 4 | 14'b1000;
       direct_tick;
-      direct_expect(direct_dob, {9'd0, 9'h152}, "B high half");
+      direct_expect(direct_dob, {9'd0, 9'h1C3}, "B low half");
       direct_cs_b = 3'b111;
       direct_addr_b = 14'd5 << 4;
+      direct_tick;
+      direct_expect(direct_dob, {9'd0, 9'h152}, "B high half");
       direct_tick;
       direct_expect(direct_dob, {9'd0, 9'h152}, "B held when not selected");
     end

@@ -6,20 +6,22 @@
 
 BUILD  := build/engine
 HERE   := tests/unit/engine
-RTL    := rtl/gt_pkg.sv rtl/engine_rom.sv rtl/engine_mult.sv rtl/pair_lane.sv rtl/pair_engine.sv
+RTL    := rtl/gt_pkg.sv rtl/gen/lane_tables_pkg.sv rtl/engine_rom.sv rtl/engine_mult.sv rtl/pair_lane.sv \
+          rtl/pair_engine.sv
 SEEDS  := 1 2 3
 RUN    ?= 0
 PLACER ?= static
 SEED   ?= 1
 
 CELLS  := $(shell yosys-config --datdir)/ecp5
+BOXES  := scripts/dp16kd_box.sv
 
 .PHONY: test netlist ooc
 
-$(BUILD)/obj/tb_pair_engine: $(RTL) sim/ecp5/MULT18X18D.v $(HERE)/tb_pair_engine.sv
+$(BUILD)/obj/tb_pair_engine: $(RTL) sim/ecp5/DP16KD.v sim/ecp5/MULT18X18D.v $(HERE)/tb_pair_engine.sv
 	mkdir -p $(BUILD)/obj
 	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_pair_engine \
-	  -Mdir $(BUILD)/obj -o tb_pair_engine $(RTL) sim/ecp5/MULT18X18D.v $(HERE)/tb_pair_engine.sv
+	  -Mdir $(BUILD)/obj -o tb_pair_engine $(RTL) sim/ecp5/DP16KD.v sim/ecp5/MULT18X18D.v $(HERE)/tb_pair_engine.sv
 
 # Each seed runs with the broadcast 0, 1 and 2 cycles late at the engine.
 test: $(BUILD)/obj/tb_pair_engine
@@ -34,9 +36,9 @@ test: $(BUILD)/obj/tb_pair_engine
 # cell models and our multiplier and DP16KD models, since the yosys DP16KD is
 # a black box. Only conditions, masks and register answers are
 # compared, because the netlist has no pass matrix to read.
-$(BUILD)/gate/pair_engine_net.v: $(RTL)
+$(BUILD)/gate/pair_engine_net.v: $(RTL) $(BOXES)
 	mkdir -p $(BUILD)/gate
-	yosys -q -l $(BUILD)/gate/yosys.log -p "read_slang -v $(CELLS)/cells_bb.v $(RTL) --top pair_engine -G ENGINE=2; synth_ecp5 -nowidelut -top pair_engine; write_verilog -noattr $@"
+	yosys -q -l $(BUILD)/gate/yosys.log -p "read_slang -v $(CELLS)/cells_bb.v $(addprefix -v ,$(BOXES)) --empty-blackboxes $(RTL) --top pair_engine -G ENGINE=2; synth_ecp5 -nowidelut -top pair_engine; write_verilog -noattr $@"
 
 $(BUILD)/gate/obj/tb_gate: $(BUILD)/gate/pair_engine_net.v sim/ecp5/MULT18X18D.v sim/ecp5/DP16KD.v $(HERE)/tb_pair_engine.sv
 	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style +define+GATE --top-module tb_pair_engine \
@@ -49,9 +51,9 @@ netlist: $(BUILD)/gate/obj/tb_gate
 	$(BUILD)/gate/obj/tb_gate +stim=$$out/stimulus.txt +log=$$out/engine.log +delay=2 > $$out/sim.txt; \
 	python3 $(HERE)/engine_check.py check --netlist --out $$out
 
-ooc: $(RTL)
+ooc: $(RTL) $(BOXES)
 	mkdir -p $(BUILD)/ooc$(RUN)
-	yosys -q -l $(BUILD)/ooc$(RUN)/yosys.log -p "read_slang -v $(CELLS)/cells_bb.v $(RTL) --top pair_engine; synth_ecp5 -nowidelut -top pair_engine -json $(BUILD)/ooc$(RUN)/pair_engine.json; tee -q -o $(BUILD)/ooc$(RUN)/synth_stat.txt stat"
+	yosys -q -l $(BUILD)/ooc$(RUN)/yosys.log -p "read_slang -v $(CELLS)/cells_bb.v $(addprefix -v ,$(BOXES)) --empty-blackboxes $(RTL) --top pair_engine; synth_ecp5 -nowidelut -top pair_engine -json $(BUILD)/ooc$(RUN)/pair_engine.json; tee -q -o $(BUILD)/ooc$(RUN)/synth_stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 93 --placer $(PLACER) --seed $(SEED) \
 	  --json $(BUILD)/ooc$(RUN)/pair_engine.json --report $(BUILD)/ooc$(RUN)/report.json \
 	  --placed-svg $(BUILD)/ooc$(RUN)/placed.svg -l $(BUILD)/ooc$(RUN)/nextpnr.log

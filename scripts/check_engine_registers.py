@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Fails when synthesis has merged a register of one pair engine into another."""
+import argparse
+import collections
+import json
+import re
+import sys
+
+ENGINE = re.compile(r'^u_core\.g_engine\[(\d+)\]\.u_engine\.(\w+)')
+FLIP_FLOPS = {'TRELLIS_FF'}
+
+# Inputs of pair_engine. Their nets come from registers outside the engines,
+# which may well feed all four.
+INPUTS = {'clk', 'rst', 'bc_ctl', 'bc_obj', 'red', 'bank_writable', 'reg_req'}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('netlist')
+    parser.add_argument('--top', default='gt_top')
+    args = parser.parse_args()
+
+    with open(args.netlist) as f:
+        module = json.load(f)['modules'][args.top]
+
+    # Engines that name each net bit as one of their own signals. Names that
+    # Yosys makes up in its cell mapping are left out, because each is taken
+    # from one cell port and can span unrelated bits.
+    owners = collections.defaultdict(set)
+    names = collections.defaultdict(list)
+    for name, net in module['netnames'].items():
+        match = ENGINE.match(name)
+        source = net.get('attributes', {}).get('src', '')
+        if not match or match.group(2) in INPUTS or '/yosys/' in source:
+            continue
+        for bit in net['bits']:
+            if isinstance(bit, int):
+                owners[bit].add(int(match.group(1)))
+                names[bit].append(name)
+
+    engines = set()
+    shared = collections.Counter()
+    for cell in module['cells'].values():
+        if cell['type'] not in FLIP_FLOPS:
+            continue
+        for bit in cell['connections']['Q']:
+            engines.update(owners.get(bit, ()))
+            if len(owners.get(bit, ())) > 1:
+                signal = min(names[bit], key=len)
+                shared[re.sub(r'\[\d+\]', '[]', ENGINE.sub(r'\2', signal))] += 1
+
+    if not engines:
+        sys.exit('FAIL: no pair engine register in %s' % args.netlist)
+    if shared:
+        for signal, count in shared.most_common():
+            print('shared  %5d bits  %s' % (count, signal))
+        sys.exit('FAIL: %d register bits are shared between pair engines' % sum(shared.values()))
+    print('pair engine registers: none shared between the %d engines' % len(engines))
+
+
+if __name__ == '__main__':
+    main()
