@@ -146,18 +146,24 @@ module gt_core
     .reg_rsp          (global_rsp)
   );
 
-  // The broadcast is registered once more here on its way across the die.
-  // The contexts are not, so that consumers see them one cycle earlier
-  // against their broadcast, at t = 60 and t = 88 of their own count.
-  bcast_ctl_t    unit_ctl;
-  object_t [7:0] unit_obj;
+  // The broadcast is registered once more here on its way across the die,
+  // in one copy for each engine and one for the cut array. The copies are
+  // kept, because synthesis would merge them into one register whose nets
+  // crowd the middle of the die. The contexts are not registered, so that
+  // consumers see them one cycle earlier against their broadcast, at t = 60
+  // and t = 88 of their own count.
+  for (genvar u = 0; u <= NUM_ENGINES; u++) begin : g_unit
+    bcast_ctl_t    ctl;
+    object_t [7:0] objects;
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      unit_ctl <= '0;
-    else
-      unit_ctl <= store_ctl;
-    unit_obj <= store_obj;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        ctl <= '0;
+      else
+        ctl <= store_ctl;
+      objects <= store_obj;
+    end
   end
 
   // engines
@@ -167,8 +173,8 @@ module gt_core
     pair_engine #(.ENGINE (e)) u_engine (
       .clk           (clk),
       .rst           (rst),
-      .bc_ctl        (unit_ctl),
-      .bc_obj        (unit_obj),
+      .bc_ctl        (g_unit[e].ctl),
+      .bc_obj        (g_unit[e].objects),
       .red           (store_red),
       .bank_writable (bank_writable),
       .reg_req       (engine_req[e]),
@@ -186,8 +192,8 @@ module gt_core
   cut_array u_cuts (
     .clk           (clk),
     .rst           (rst),
-    .bc_ctl        (unit_ctl),
-    .bc_obj        (unit_obj),
+    .bc_ctl        (g_unit[NUM_ENGINES].ctl),
+    .bc_obj        (g_unit[NUM_ENGINES].objects),
     .red           (store_clean),
     .bank_writable (bank_writable),
     .reg_req       (cut_req),
