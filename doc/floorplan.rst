@@ -91,6 +91,11 @@ It fails when the output of a flip-flop carries RTL names from two engines.
 The engine inputs themselves are left out, because they come from registers
 outside the engines that feed all four.
 
+The broadcast register in ``gt_core`` (``g_unit``) is kept in five copies,
+one for each engine and one for the cut array. With one copy, the router
+left its last overused wires around that register and the engines' pick
+multiplexers in the middle of the die (``runs/top-9.md``).
+
 Carry chains
 ------------
 

@@ -47,14 +47,14 @@ separate targets:
 
 | Target | What it runs |
 |---|---|
-| `make floorplan` | the synthesized netlist with the block RAM and multiplier sites of `doc/floorplan.rst`, which the place and route targets use |
+| `make floorplan` | the synthesized netlist with the block RAM and multiplier sites of `doc/floorplan.rst` and its carry chains rebuilt for nextpnr, which the place and route targets use |
 | `make pnr`, `make pack` | place and route of the whole design on the committed seed, with the hold check, and the bitstream |
 | `make release` | lint, clocks, Murphi models, place and route on seeds 1 to 4 (two at a time), long testbench cases with coverage, bitstream |
 | `make model` | the three Murphi models (needs the Debian package rumur) |
 | `make -C tests/tb full` | every testbench case at full length |
 | `make -C tests/tb coverage` | every case with line coverage of `rtl/` |
 | `make -C tests/tb gate`, `fourstate` | the smoke case on the synthesized netlist, and a four-state power-up run of it in Icarus |
-| `make -C tests/unit/<unit> test` | a unit testbench (engine, cuts, link, output, host) |
+| `make -C tests/unit/<unit> test` | a unit testbench (engine, cuts, link, output, host), or the carry chain proof (carry) |
 
 Tools: Yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Python 3.11 with PyYAML, NumPy and pytest.
@@ -67,17 +67,17 @@ names the run or command that made it.
 | Item | State | Source |
 |---|---|---|
 | Specification, review table, model, protocol models | written | `doc/`, `model/` |
-| Model tests (format, semantics, budgets, image, mass error) | 151 pass | `make test` |
+| Model tests (format, semantics, budgets, image, mass error, table INITVAL) | 152 pass | `make test` |
 | Mass error of the lane arithmetic | 0.65% worst for pT from 3 GeV, M from 1 GeV, abs(Δη) up to 5; 1.23% up to 10 | `doc/model.rst` |
 | Murphi models (store slots, slot control, host replay) | 3 pass, 17 counterexample runs stop on their errors | `runs/model-1.md` to `model-3.md` |
 | Top-level testbench, every case at full length, registers reached over Ethernet | 26 of 26 runs pass at commit `1a583e5`, 1,000 reference events bit for bit | `make -C tests/tb coverage` |
 | Latency L | 78 machine periods on every event, every case, five arrival phases, four core alignments (limit 80) | testbench, `doc/schedule.rst` |
 | Line coverage of `rtl/` | 93.0% (2,299 of 2,471 lines) against 90%, commit `1a583e5` | `make -C tests/tb coverage` |
-| Unit testbenches (engine, cuts, link, output, host) | pass, each seen failing on a planted wrong expectation | `make units` |
+| Unit testbenches (engine, cuts, link, output, host) and the carry chain proof | pass, each seen failing on a planted wrong expectation or a corrupted netlist | `make units` |
 | Planted faults | 10 of 10 caught (M008 and M009 only after the link testbench was extended) | `python3 scripts/mutate.py run` |
 | `make test` from a clean clone | 8 passed, 0 failed, the bitstream check a listed miss, 20 min 19 s, commit `0758b84` | `make test` |
-| Out-of-context timing of the units (each against a third over its clock) | engine 110.1 and 112.9 MHz (target 93), cut array 83 MHz as placed, not routed (target 93), link 181-185 MHz (160), output frame 138.7-143.8 MHz (160), host port 147-149 MHz (167) | `runs/engine-ooc-4.md`, `runs/cutslean-1.md`, `runs/link-2.md`, `runs/output-3.md`, `doc/host.rst` |
-| Whole design on the device | **places, routing not converged**: 85% of the logic, 75% of the flip-flops, 89% of the block RAM; with the engine floorplan router2 stops improving at 67,000 to 86,000 overused wires (run 7: 115,000 to 125,000); placer's estimate for the core clock 40 to 46 MHz against 70 | `runs/top-6.md`, `runs/top-7.md`, `runs/top-8.md` |
+| Out-of-context timing of the units (each against a third over its clock) | engine 104.77 MHz on seed 1 after the table and alignment changes (target 93), cut array 83 MHz as placed, not routed (target 93), link 181-185 MHz (160), output frame 138.7-143.8 MHz (160), host port 147-149 MHz (167) | `runs/engine-ooc-5.md`, `runs/cutslean-1.md`, `runs/link-2.md`, `runs/output-3.md`, `doc/host.rst` |
+| Whole design on the device | **places, routing not converged**: 81% of the logic, 69% to 72% of the flip-flops, 89% of the block RAM; router2 stops improving near 68,000 overused wires (run 8: 67,000 to 86,000); without the cut array (a diagnostic) it reaches 2,486; placer's estimate for the core clock 40.3 MHz against 70 | `runs/top-7.md`, `runs/top-8.md`, `runs/top-9.md` |
 | Four-state power-up run of the netlist | **fails** (x on `out_data` and, from an all-x start, on the link resets and the Ethernet transmit pins) | `doc/verification.rst`, `make -C tests/tb fourstate` |
 | Smoke case on the synthesized netlist | not run: the Verilator build of the netlist did not finish | `doc/verification.rst` |
 
@@ -87,20 +87,20 @@ names the run or command that made it.
 Each entry gives its reason. Targets stay as the requirements set them.
 
 1. **No clock is closed on the device, because routing does not converge.**
-   The design places in about 30 minutes at 85% of the logic
-   (`runs/top-6.md`). Router2 stopped improving at about 120,000 overused
-   wires on the unconstrained placement (`runs/top-7.md`). With the engines'
-   block RAMs and multipliers fixed next to their lanes the estimated
-   wirelength fell by a quarter and router2 reaches 67,000 to 86,000
-   overused wires, and then stops improving on every seed, with the
-   alternate router weights, with the cut array spread over the middle of
-   the die and with its units grouped by collections (reverted). The
-   overuse is spread over the whole die, 8 to 16 wires a tile even where
-   the logic is half full, so the design needs fewer long wires than it
-   has now, first in the pair engines and the cut array (`runs/top-8.md`).
-   Router1 routes too slowly to finish. The placer's estimate for the core
-   clock is 40 to 46 MHz against 70 MHz, so timing work on the broadcast
-   and the cut array will follow once the critical paths can be read.
+   The design places in about 20 minutes at 81% of the logic. With the
+   engines' block RAMs and multipliers fixed next to their lanes
+   (`runs/top-8.md`), the carry chains rebuilt so that nextpnr adds no feed
+   cells, 4,830 fewer engine flip-flops and a broadcast register per
+   consumer (`runs/top-9.md`), router2 stops improving near 68,000
+   overused wires on every seed and setting tried. The same design with
+   its cut array replaced by a stand-in (a diagnostic, not a result) comes
+   down to 2,486, so the cut array is the main part of the shortage: its
+   units are spread over most of the die, and holding each group of eight
+   units in a region failed in both placers' legalisation because of the
+   units' many clock enables and resets. The next step is a cut array
+   layout with fewer control sets that a region per group can hold. Router1
+   routes too slowly to finish. The placer's estimate for the core clock is
+   40.3 MHz against 70 MHz.
 2. **CI does not build the bitstream.** Place and route of the whole design
    does not finish (issue 1), so `make test` stops the bitstream check after
    ten minutes and lists it as a known miss (`tests/known_misses.txt`). The pin
@@ -172,7 +172,7 @@ Each entry gives its reason. Targets stay as the requirements set them.
     checks side by side, most of it synthesis (10 min) followed by the ten
     minutes of the stopped bitstream check.
 16. **Unit sizes.** The pair engines and the link receivers are above the
-    customer's estimate (an engine 8,177 logic positions against 5,500
+    customer's estimate (an engine 8,148 logic positions against 5,500
     LUTs, a link about 2,000 against 1,800), and the algorithm unit is now
     below it (6,178 against 7,000 with the output link). The estimates are
-    not targets, but the total leaves the device 85% full.
+    not targets, but the total leaves the device 81% full.
