@@ -34,12 +34,13 @@ engine and the cut array its own register of the eight collections.
 | cc1, seed 1 | carry chains | 717,797 | 132,569 / 99,383 / 84,503 / 79,357 / 79,194 | 79,194 (5) |
 | cc1, seed 2 | carry chains | 696,240 | 131,529 / 98,737 / 82,532 / 76,858 / 76,895 | 76,858 (4) |
 | cc1, seed 3 | carry chains | 691,659 | 132,583 / 100,027 / 84,271 / 78,077 / 77,451 | 77,451 (5) |
-| m1, seed 1 | engine flip-flops | 665,035 | 128,566 / 94,877 / 78,356 / 70,114 / 68,909 | |
-| m1, seed 2 | engine flip-flops | 666,701 | 128,483 / 95,176 / 78,071 / 70,410 / 68,268 | |
+| m1, seed 1 | engine flip-flops | 665,035 | 128,566 / 94,877 / 78,356 / 70,114 / 68,909 | 68,909 (5) |
+| m1, seed 2 | engine flip-flops | 666,701 | 128,483 / 95,176 / 78,071 / 70,410 / 68,268 | 68,268 (5) |
 | u1, seed 1 | broadcast copies | 692,231 | 129,955 / 96,155 / 79,089 / 70,561 / 69,440 | |
 | nocut1, seed 1 | carry chains, cut array replaced | 381,517 | 76,888 / 45,374 / 27,707 / 16,852 / 11,423 | 2,486 (17) |
 
-Wirelength is the static placer's last figure. The spanning-tree estimate
+Wirelength is the static placer's last figure. The m1 runs rose again at
+iteration 6 (69,754 and 69,277) and were stopped there. The spanning-tree estimate
 of `scripts/wire_estimate.py` fell from 823,927 tiles (cc1, seed 3) to
 792,209 (m1, seed 1), 292,028 of it in the engines against 326,643.
 
