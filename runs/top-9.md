@@ -38,6 +38,7 @@ engine and the cut array its own register of the eight collections.
 | m1, seed 2 | engine flip-flops | 666,701 | 128,483 / 95,176 / 78,071 / 70,410 / 68,268 | 68,268 (5) |
 | u1, seed 1 | broadcast copies | 692,231 | 129,955 / 96,155 / 79,089 / 70,561 / 69,440 | |
 | nocut1, seed 1 | carry chains, cut array replaced | 381,517 | 76,888 / 45,374 / 27,707 / 16,852 / 11,423 | 2,486 (17) |
+| nocut2, seed 1 | broadcast copies, cut array replaced | 389,466 | 75,805 / 44,250 / 26,323 / 15,335 / 9,648 | 138 (54) |
 
 Wirelength is the static placer's last figure. The m1 runs rose again at
 iteration 6 (69,754 and 69,277) and were stopped there. The spanning-tree estimate
@@ -52,10 +53,11 @@ where it was.
 
 ## The design without its cut array
 
-For `nocut1` the cut array was replaced in a scratch copy by a 64-bit LFSR
-that keeps its ports, so the design had 42,061 flip-flops and 54,128 logic
-positions (65%). This is a diagnostic only, it is not a result of the
-design. Router2 went down to 2,486 overused wires after 17 iterations and
+For `nocut1` and `nocut2` the cut array was replaced in a scratch copy by
+a 64-bit LFSR that keeps its ports, so the design had 42,061 flip-flops and
+54,128 logic positions (65%) in `nocut1`. This is a diagnostic only, it is
+not a result of the design, and only the engines were fixed by the
+floorplan (`--engines-only`). Router2 went down to 2,486 overused wires after 17 iterations and
 then rose again, to 5,963 at iteration 44, when it was stopped:
 
 ```
@@ -68,8 +70,19 @@ middle of the die (X 59 to 71, Y 35 to 47), on the broadcast register
 `unit_obj` (926 of 4,688), the engines' pick multiplexers `pick_a_0` and
 `pick_b_0` (1,112) and the store's read data. That register fed the pick
 multiplexers of all four engines from one place, which is why the
-broadcast now has a copy per consumer. So the rest of the design is close
-to routable, and the cut array is the main part of the shortage.
+broadcast now has a copy per consumer. With the copies and the engine
+changes (`nocut2`, 38,967 flip-flops) router2 came down to 138 overused
+wires after 54 iterations, then rose again to 904 by iteration 110 and was
+stopped:
+
+```
+Info:     iter=54 wires=1049540 overused=138 overuse=138 archfail=NA
+Info:     iter=110 wires=1064923 overused=904 overuse=906 archfail=NA
+```
+
+So the rest of the design is close to routable, and the cut array is the
+main part of the shortage. The copies do not change the full design's
+overuse, which the cut array dominates.
 
 ## Where the cut array goes
 
