@@ -105,6 +105,7 @@ band, with its three memories on row Y46 inside it:
 | heap, u1 | 13 x 32 tiles a group | no legal site for a `g_multi.count` flip-flop after 10,001 attempts |
 | heap, u1 | 25 x 39 tiles a group, overlapping | no legal site for a `working` flip-flop after 10,001 attempts |
 | static, u1 | 25 x 39 tiles a group, overlapping | strict legalisation still running after 55 minutes, stopped |
+| heap, u1 | 15 or 16 x 39 tiles a group, tiling the band | no legal site for a `vector_coll` flip-flop after 10,001 attempts |
 
 The smaller box has 3,100 flip-flop sites for a group's 2,300 flip-flops
 and the larger one more than twice as many, but a unit's flip-flops use many
