@@ -80,8 +80,11 @@ Info:     iter=54 wires=1049540 overused=138 overuse=138 archfail=NA
 Info:     iter=110 wires=1064923 overused=904 overuse=906 archfail=NA
 ```
 
-So the rest of the design is close to routable, and the cut array is the
-main part of the shortage. The copies do not change the full design's
+A second router2 run on the same placement, with the congestion map on,
+came down to 11 overused wires at iteration 144 and then rose to 510 by
+iteration 293, when it was stopped. Its last overused wires were again in
+the middle of the die (X 60 to 73, Y 36 to 54). So the rest of the design
+is close to routable, and the cut array is the main part of the shortage. The copies do not change the full design's
 overuse, which the cut array dominates.
 
 ## Where the cut array goes
