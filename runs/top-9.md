@@ -100,7 +100,8 @@ to 57. On m1, seed 1, the largest families of the estimate are the object line
 themselves (82,666).
 
 We tried to hold each group of eight units in a rectangle of the middle
-band, with its three memories on row Y46 inside it:
+band, with its three memories on row Y46 inside it and the store's memories
+on the free sites of that row nearest the centre:
 
 | Attempt | Regions | Result |
 |---|---|---|
@@ -109,6 +110,22 @@ band, with its three memories on row Y46 inside it:
 | heap, u1 | 25 x 39 tiles a group, overlapping | no legal site for a `working` flip-flop after 10,001 attempts |
 | static, u1 | 25 x 39 tiles a group, overlapping | strict legalisation still running after 55 minutes, stopped |
 | heap, u1 | 15 or 16 x 39 tiles a group, tiling the band | no legal site for a `vector_coll` flip-flop after 10,001 attempts |
+| static, u1 (u1c1) | 25 x 39 tiles a group, overlapping, logic cells only | placed in 31 minutes, wirelength 673,021, overuse lower (below) |
+
+With only the groups' logic cells (LUTs and carry chains) held in the
+regions and their flip-flops left free (`scripts/cut_regions.py` on the
+netlist of `make floorplan`, then nextpnr with `--pre-place` on the script
+it writes; not yet part of `make floorplan`), the static placer legalised, and
+router2 went lower than on any other full run:
+
+| Run | Overused after iterations 1 to 5 |
+|---|---|
+| u1, seed 1, no regions | 129,955 / 96,155 / 79,089 / 70,561 / 69,440 |
+| u1c1, seed 1, logic cells in regions | 127,426 / 91,209 / 72,768 / 64,441 / 61,809 |
+
+The groups then stay in their boxes (group 0 at X 7 to 29, group 7 at X 97
+to 120), but a unit's flip-flops still spread over its group's box and
+beyond (unit 0 of group 0 spans Y 17 to 71).
 
 The smaller box has 3,100 flip-flop sites for a group's 2,300 flip-flops
 and the larger one more than twice as many, but a unit's flip-flops use many
@@ -132,9 +149,10 @@ both of its collections from one 432-bit object line and its thresholds
 from block RAMs on one row, and their flip-flops need many control sets.
 The next steps:
 
-1. Count the control sets of a unit (clock enable and reset of every
-   flip-flop) in the netlist and bring them down to what a compact region
-   can legalise, then hold each group, with its memories, in a region.
+1. Hold each cut group in a region of the middle band, as in u1c1, and
+   bring the units' control sets (a unit has 296 flip-flops on 27 clock
+   enable and 3 reset nets) down to what a region can legalise with the
+   flip-flops inside it too. The regions then go into `make floorplan`.
 2. Feed the object line to the units group by group through a register
    copy per group inside its region, once the groups hold together.
 3. Then route the floorplanned design and read its critical paths; the
