@@ -77,7 +77,7 @@ names the run or command that made it.
 | Planted faults | 10 of 10 caught (M008 and M009 only after the link testbench was extended) | `python3 scripts/mutate.py run` |
 | `make test` from a clean clone | 8 passed, 0 failed, the bitstream check a listed miss, 20 min 58 s, commit `70771bd` | `make test` |
 | Out-of-context timing of the units (each against a third over its clock) | engine 104.77 MHz on seed 1 after the table and alignment changes (target 93), cut array 83 MHz as placed, not routed (target 93), link 181-185 MHz (160), output frame 138.7-143.8 MHz (160), host port 147-149 MHz (167) | `runs/engine-ooc-5.md`, `runs/cutslean-1.md`, `runs/link-2.md`, `runs/output-3.md`, `doc/host.rst` |
-| Whole design on the device | **places, routing not converged**: 81% of the logic, 72% of the flip-flops and 89% of the block RAM at `1476394`; router2 stops improving near 68,000 overused wires (run 8: 67,000 to 86,000); without the cut array (a diagnostic) it reaches 11 and 138 on two router runs but does not finish; placer's estimate for the core clock 40.3 MHz against 70 | `runs/top-7.md`, `runs/top-8.md`, `runs/top-9.md` |
+| Whole design on the device | **places, routing not converged**: 81% of the logic, 72% of the flip-flops and 89% of the block RAM at `1476394`; router2 stops improving near 68,000 overused wires, 61,809 with the cut groups' logic held in regions (run 8: 67,000 to 86,000); without the cut array (a diagnostic) it reaches 11 and 138 on two router runs but does not finish; placer's estimate for the core clock 40.3 MHz against 70 | `runs/top-7.md`, `runs/top-8.md`, `runs/top-9.md` |
 | Four-state power-up run of the netlist | **fails** (x on `out_data` and, from an all-x start, on the link resets and the Ethernet transmit pins) | `doc/verification.rst`, `make -C tests/tb fourstate` |
 | Smoke case on the synthesized netlist | not run: the Verilator build of the netlist did not finish | `doc/verification.rst` |
 
@@ -96,10 +96,13 @@ Each entry gives its reason. Targets stay as the requirements set them.
    its cut array replaced by a stand-in (a diagnostic, not a result) comes
    down to 11 and 138 overused wires on two router runs, so the cut array is
    the main part of the shortage: its
-   units are spread over most of the die, and holding each group of eight
-   units in a region failed in both placers' legalisation because of the
-   units' many clock enables and resets. The next step is a cut array
-   layout with fewer control sets that a region per group can hold. Router1
+   units are spread over most of the die. Holding each group's logic cells
+   in a region of the middle band (`scripts/cut_regions.py`) brought the
+   overuse after five iterations from 69,440 to 61,809, the lowest so far,
+   while holding their flip-flops too failed in both placers' legalisation
+   because of the units' many clock enables and resets. The next step is a
+   cut array with fewer control sets, so that a region per group can hold
+   all of it, and the regions in `make floorplan`. Router1
    routes too slowly to finish. The placer's estimate for the core clock is
    40.3 MHz against 70 MHz.
 2. **CI does not build the bitstream.** Place and route of the whole design
