@@ -123,7 +123,8 @@ router2 went lower than on any other full run:
 | u1, seed 1, no regions | 129,955 / 96,155 / 79,089 / 70,561 / 69,440 |
 | u1c1, seed 1, logic cells in regions | 127,426 / 91,209 / 72,768 / 64,441 / 61,809 |
 
-The groups then stay in their boxes (group 0 at X 7 to 29, group 7 at X 97
+Its lowest was 61,664 after iteration 6, and it rose to 64,583 at
+iteration 7, when it was stopped. The groups then stay in their boxes (group 0 at X 7 to 29, group 7 at X 97
 to 120), but a unit's flip-flops still spread over its group's box and
 beyond (unit 0 of group 0 spans Y 17 to 71).
 
