@@ -128,6 +128,11 @@ iteration 7, when it was stopped. The groups then stay in their boxes (group 0 a
 to 120), but a unit's flip-flops still spread over its group's box and
 beyond (unit 0 of group 0 spans Y 17 to 71).
 
+![Placement of u1c1, seed 1, with the cut groups' logic in regions](top-9-regions.png)
+
+In u1c1 the cut array (blue) fills the middle band between the engines
+instead of reaching the right edge and the bottom.
+
 The smaller box has 3,100 flip-flop sites for a group's 2,300 flip-flops
 and the larger one more than twice as many, but a unit's flip-flops use many
 clock enables and resets (set loads, copy, count clear), and a slice's two
