@@ -130,8 +130,8 @@ beyond (unit 0 of group 0 spans Y 17 to 71).
 
 ![Placement of u1c1, seed 1, with the cut groups' logic in regions](top-9-regions.png)
 
-In u1c1 the cut array (blue) fills the middle band between the engines
-instead of reaching the right edge and the bottom.
+In u1c1 the cut array (blue) stays in the middle band between the engines,
+across the full width of the die.
 
 The smaller box has 3,100 flip-flop sites for a group's 2,300 flip-flops
 and the larger one more than twice as many, but a unit's flip-flops use many
