@@ -58,6 +58,15 @@ memories 2g and 2g+1 and combiner memory g) sit next to each other, groups
 0 to 3 on the left and 4 to 7 on the right of the store, whose memories
 take the centre of the row, where the broadcast starts.
 
+The 64 cut units sit in slots, eight to a group, in the order of the
+slot table that ``scripts/cut_slots.py`` writes into ``rtl/cut_array.sv``.
+The table groups the units so that each group reads only four of the eight
+collections, and each group takes its own copy of the last stage of the
+object line for those four. The register port maps a unit number to its
+slot, so the register map and the model keep the unit numbers of
+``doc/processing.rst``. The copies carry ``(* keep *)``, because Yosys
+would otherwise merge the copies of one collection back into one register.
+
 With the engines fixed, the placer's wirelength estimate of the whole
 design fell by a quarter (``runs/top-8.md``). The multiplier outputs, whose
 nets measured 33 to 36 tiles on average as placed before (a spanning tree
