@@ -77,7 +77,7 @@ names the run or command that made it.
 | Planted faults | 10 of 10 caught (M008 and M009 only after the link testbench was extended) | `python3 scripts/mutate.py run` |
 | `make test` from a clean clone | 8 passed, 0 failed, the bitstream check a listed miss, 21 min 15 s, commit `e425480` | `make test` |
 | Out-of-context timing of the units (each against a third over its clock) | engine 104.77 MHz on seed 1 after the table and alignment changes (target 93), cut array 83 MHz as placed, not routed (target 93), link 181-185 MHz (160), output frame 138.7-143.8 MHz (160), host port 147-149 MHz (167) | `runs/engine-ooc-5.md`, `runs/cutslean-1.md`, `runs/link-2.md`, `runs/output-3.md`, `doc/host.rst` |
-| Whole design on the device | **places, routing not converged**: 81% of the logic, 72% of the flip-flops and 89% of the block RAM at `1476394`; router2 stops improving near 68,000 overused wires, 61,809 with the cut groups' logic held in regions (run 8: 67,000 to 86,000); without the cut array (a diagnostic) it reaches 11 and 138 on two router runs but does not finish; placer's estimate for the core clock 40.3 MHz against 70 | `runs/top-7.md`, `runs/top-8.md`, `runs/top-9.md` |
+| Whole design on the device | **places, routing not converged**: 80% of the logic, 73% of the flip-flops and 89% of the block RAM at `89221c7`; router2 reaches 63,665 overused wires after five iterations and then rises (run 9: 61,809 at best, with the cut groups' logic in regions); without the cut array (a diagnostic, run 9) it reaches 11 and 138 on two router runs but does not finish; placer's estimate for the core clock 44.9 to 46.7 MHz with the static placer and 63.6 MHz with the heap placer, against 70 | `runs/top-7.md` to `runs/top-10.md` |
 | Four-state power-up run of the netlist | **fails** (x on `out_data` and, from an all-x start, on the link resets and the Ethernet transmit pins) | `doc/verification.rst`, `make -C tests/tb fourstate` |
 | Smoke case on the synthesized netlist | not run: the Verilator build of the netlist did not finish | `doc/verification.rst` |
 
@@ -100,11 +100,16 @@ Each entry gives its reason. Targets stay as the requirements set them.
    in a region of the middle band (`scripts/cut_regions.py`) brought the
    overuse after five iterations from 69,440 to 61,809, the lowest so far,
    while holding their flip-flops too failed in both placers' legalisation
-   because of the units' many clock enables and resets. The next step is a
-   cut array with fewer control sets, so that a region per group can hold
-   all of it, and the regions in `make floorplan`. Router1
-   routes too slowly to finish. The placer's estimate for the core clock is
-   40.3 MHz against 70 MHz.
+   because of the units' many clock enables and resets. Grouping the units
+   so that each group of eight reads four collections, with a line copy per
+   group (`runs/top-10.md`), lets the heap placer keep each group together
+   and raises its estimate for the core clock to 63.6 MHz against 70 MHz
+   (44.9 to 46.7 MHz with the static placer), but router2 still stops near
+   64,000 overused wires. Router1 routes too slowly to finish (140,000 of
+   328,000 arcs left after an hour). The next steps are a floorplan for
+   the algorithm unit and the store, which the heap placer spreads, and
+   fewer logic cells in the engines, which carry the largest share of the
+   wire.
 2. **CI does not build the bitstream.** Place and route of the whole design
    does not finish (issue 1), so `make test` stops the bitstream check after
    ten minutes and lists it as a known miss (`tests/known_misses.txt`). The pin
@@ -179,4 +184,4 @@ Each entry gives its reason. Targets stay as the requirements set them.
     customer's estimate (an engine 8,148 logic positions against 5,500
     LUTs, a link about 2,000 against 1,800), and the algorithm unit is now
     below it (6,178 against 7,000 with the output link). The estimates are
-    not targets, but the total leaves the device 81% full.
+    not targets, but the total leaves the device 80% full (`runs/top-10.md`).
