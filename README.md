@@ -75,7 +75,7 @@ names the run or command that made it.
 | Line coverage of `rtl/` | 93.0% (2,299 of 2,471 lines) against 90%, commit `1a583e5` | `make -C tests/tb coverage` |
 | Unit testbenches (engine, cuts, link, output, host) and the carry chain proof | pass, each seen failing on a planted wrong expectation or a corrupted netlist | `make units` |
 | Planted faults | 10 of 10 caught (M008 and M009 only after the link testbench was extended) | `python3 scripts/mutate.py run` |
-| `make test` from a clean clone | 8 passed, 0 failed, the bitstream check a listed miss, 21 min 15 s, commit `e425480` | `make test` |
+| `make test` from a clean clone | 8 passed, 0 failed, the bitstream check a listed miss, 20 min 3 s, commit `6cef710` | `make test` |
 | Out-of-context timing of the units (each against a third over its clock) | engine 104.77 MHz on seed 1 after the table and alignment changes (target 93), cut array 83 MHz as placed, not routed (target 93), link 181-185 MHz (160), output frame 138.7-143.8 MHz (160), host port 147-149 MHz (167) | `runs/engine-ooc-5.md`, `runs/cutslean-1.md`, `runs/link-2.md`, `runs/output-3.md`, `doc/host.rst` |
 | Whole design on the device | **places, routing not converged**: 80% of the logic, 73% of the flip-flops and 89% of the block RAM at `89221c7`; router2 reaches 63,665 overused wires after five iterations and then rises (run 9: 61,809 at best, with the cut groups' logic in regions); without the cut array (a diagnostic, run 9) it reaches 11 and 138 on two router runs but does not finish; placer's estimate for the core clock 44.9 to 46.7 MHz with the static placer and 63.6 MHz with the heap placer, against 70 | `runs/top-7.md` to `runs/top-10.md` |
 | Four-state power-up run of the netlist | **fails** (x on `out_data` and, from an all-x start, on the link resets and the Ethernet transmit pins) | `doc/verification.rst`, `make -C tests/tb fourstate` |
@@ -177,7 +177,7 @@ Each entry gives its reason. Targets stay as the requirements set them.
     was committed. Rows M008 to M010 were committed before their first run,
     which found M008 and M009 uncaught; the link testbench was then
     extended from the specification and catches both.
-15. **CI time.** `make test` took 21 min 15 s from a clean clone with its
+15. **CI time.** `make test` took 20 min 3 s from a clean clone with its
     checks side by side, most of it synthesis (10 min) followed by the ten
     minutes of the stopped bitstream check.
 16. **Unit sizes.** The pair engines and the link receivers are above the

@@ -62,10 +62,10 @@ bottom left and the cut array (blue) filling the space between them.
 
 | Run | Router | Result when this record was written |
 |---|---|---|
-| v1s1 | router2, 4 threads | overused 129,687 / 93,023 / 75,027 / 66,267 / 63,665 after iterations 1 to 5, 64,059 after 6 |
-| v1s1 | router1 | 139,741 arcs of 327,973 left after 60 minutes |
+| v1s1 | router2, 4 threads | overused 129,687 / 93,023 / 75,027 / 66,267 / 63,665 after iterations 1 to 5, then 64,059 and 66,414, stopped after 7 |
+| v1s1 | router1 | 139,741 arcs of 327,973 left after 60 minutes, 109,304 after 94 |
 | v1s2 | router1 | 149,813 arcs left after 61 minutes, stopped |
-| v1h1 | router2, 4 threads | overused 104,142 / 88,745 after iterations 2 and 3 |
+| v1h1 | router2, 4 threads | overused 104,142 / 88,745 / 83,560 after iterations 2, 3 and 5, 86,182 after 6, stopped |
 
 For comparison, run 9's u1 netlist without regions stood at 70,561 after
 iteration 4 and 69,440 after 5, and u1c1 (logic cells in regions) at 64,441
@@ -78,11 +78,11 @@ its first iterations than the static one.
 Grouping the units by collection does not by itself shorten the wires with
 the static placer, which still smears the groups, but it lets the heap
 placer keep each group together, and the core clock estimate rises from
-40-47 MHz to 63.6 MHz. The design is still 80% full and the router is
-short of wires everywhere, not in one place. The next steps:
+40-47 MHz to 63.6 MHz. The design is still 80% full, and router2 stops at the
+level of run 9. This run's congestion maps were not read. The next steps:
 
-1. Route the heap placement (v1h1) further, although its first iterations
-   are worse than v1s1's.
+1. Let router1 run on v1s1 to the end, to see whether it converges where
+   router2 does not.
 2. Give the algorithm unit and the store a floorplan as well, since the
    heap placer spread them once the cut groups held together.
 3. Reduce the engines' logic (8,234 logic cells each against the
