@@ -383,6 +383,10 @@ module cut_array import gt_pkg::*; (
       localparam int FIRST  = local_index(g, cut_first(U));
       localparam int SECOND = local_index(g, cut_second(U));
 
+      if (FIRST < 0 || SECOND < 0) begin : g_check
+        $error("cut unit %0d reads a collection outside group %0d", U, g);
+      end
+
       cut_unit unit_i (
         .clk, .rst,
         .set_data     (set_data[S / SET_UNITS]),

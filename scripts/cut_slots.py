@@ -1,15 +1,12 @@
 #!/usr/bin/env python3
 """Slot table of the cut array: which unit sits in each of the 64 slots."""
 import itertools
+import os
 import random
+import sys
 
-
-def first(u):
-    return u % 8
-
-
-def second(u):
-    return (u % 8 + 1 + (u // 8) % 7) % 8
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'model'))
+from gtmodel.menu import cut_first as first, cut_second as second  # noqa: E402
 
 
 def search(seed=1):
