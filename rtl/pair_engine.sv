@@ -413,12 +413,13 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   logic [LANES-1:0] rows [OPS][LANES];
   logic [LANES-1:0] mask_acc;
   logic             last_9;
-  logic [OPS-1:0][LANES-1:0] clear_1;
 
   assign last_9 = ctl[9].column == 4'(LANES - 1);
 
-  // Columns removed by a B mask are cleared one cycle after the reduction
-  // context arrives, which leaves a plain OR per row.
+  // Columns removed by a B mask are masked as the rows are reduced. The
+  // rows have no clear of their own: a clear per column would give each
+  // column of twelve flip-flops its own LSR net, which ties flip-flops of
+  // twelve lanes into one tile.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       if (ctl[9].run && ctl[9].op == 3'd0)
@@ -430,11 +431,6 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
       if (ctl[9].run && ctl[9].op == 3'(p))
         for (int i = 0; i < LANES; i++)
           rows[p][i] <= {hit[i], rows[p][i][LANES-1:1]};
-    for (int p = 0; p < OPS; p++)
-      for (int i = 0; i < LANES; i++)
-        for (int j = 0; j < LANES; j++)
-          if (clear_1[p][j])
-            rows[p][i][j] <= 1'b0;
   end
 
   // Removal mask, sent with the last column
@@ -460,8 +456,8 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   (* keep *)
   always_ff @(posedge clk) begin
     red_1 <= red;
-    // The masks are kept for the start cycle only, so that they clear the
-    // pass matrix once.
+    // The masks are kept for the start cycle only, the cycle whose
+    // reduction is used.
     if (!red.start || rst)
       red_1.mask <= '0;
     if (rst)
@@ -470,7 +466,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
 
   logic                        start_2, start_3;
   logic [OPS-1:0]              counts_1, counts_2, counts_3;
-  logic [OPS-1:0][LANES-1:0]   removed_a_1, removed_b_1, removed_a_2;
+  logic [OPS-1:0][LANES-1:0]   removed_a_1, removed_b_1, removed_a_2, removed_b_2;
   logic [OPS-1:0][LANES-1:0]   row_any_3;
 
   always_comb
@@ -484,13 +480,13 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
         if (m.clean_a[r]) removed_a_1[p] = removed_a_1[p] | red_1.mask[r];
         if (m.clean_b[r]) removed_b_1[p] = removed_b_1[p] | red_1.mask[r];
       end
-      clear_1[p] = removed_b_1[p];
     end
 
   always_ff @(posedge clk) begin
     start_2     <= red_1.start;
     counts_2    <= counts_1;
     removed_a_2 <= removed_a_1;
+    removed_b_2 <= removed_b_1;
     if (rst)
       start_2 <= 1'b0;
   end
@@ -502,7 +498,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
       for (int i = 0; i < LANES; i++)
         // written as an AND, which keeps yosys from making the mask a
         // reset of its own, as every flip-flop of a tile shares one LSR
-        row_any_3[p][i] <= |rows[p][i] && !removed_a_2[p][i];
+        row_any_3[p][i] <= |(rows[p][i] & ~removed_b_2[p]) && !removed_a_2[p][i];
     if (rst)
       start_3 <= 1'b0;
   end
