@@ -45,18 +45,18 @@ $(BUILD)/synth/$(TOP)_fp.json: $(BUILD)/synth/$(TOP).json scripts/floorplan.py s
 	python3 scripts/carry_chains.py $@.tmp | tee $(BUILD)/synth/carry_chains.txt
 	mv $@.tmp $@
 
-# place and route on the committed seed
+# place and route on the committed seed: the static placer and router1,
+# both without timing weights, in two runs (scripts/pnr_run.sh)
+PNR_RUN := TOP=$(TOP) LPF=$(LPF) scripts/pnr_run.sh
+
 pnr: $(BUILD)/pnr/$(TOP).config
 
-$(BUILD)/pnr/$(TOP).config: $(BUILD)/synth/$(TOP)_fp.json $(LPF)
-	mkdir -p $(BUILD)/pnr
-	$(NEXTPNR) --json $< --seed $(SEED) --report $(BUILD)/pnr/report.json --write $(BUILD)/pnr/$(TOP).routed.json \
-	  --textcfg $(BUILD)/pnr/$(TOP).config.tmp -l $(BUILD)/pnr/nextpnr.log > /dev/null 2>&1 || status=$$?; \
-	  python3 scripts/placement_png.py $(BUILD)/pnr/$(TOP).routed.json $(BUILD)/pnr/placement.png || true; \
+$(BUILD)/pnr/$(TOP).config: $(BUILD)/synth/$(TOP)_fp.json $(LPF) scripts/pnr_run.sh scripts/route_settings.py
+	$(PNR_RUN) $< $(SEED) $(BUILD)/pnr || status=$$?; \
+	  python3 scripts/placement_png.py $(BUILD)/pnr/placed.json $(BUILD)/pnr/placement.png || true; \
 	  python3 scripts/pnr_report.py $(BUILD)/pnr/report.json $(BUILD)/pnr/nextpnr.log --require-hold \
 	    $(addprefix --clock ,$(CLOCKS)) | tee $(BUILD)/pnr/summary.txt; \
 	  test $${status:-0} -eq 0
-	mv $(BUILD)/pnr/$(TOP).config.tmp $@
 
 # bitstream
 pack: $(BUILD)/pnr/$(TOP).bit
@@ -106,9 +106,7 @@ model:
 # takes longer to place and route than CI allows, so make test stops this
 # target after a time limit and lists it as a known miss.
 ci-pack: $(BUILD)/synth/$(TOP)_fp.json $(LPF)
-	mkdir -p $(BUILD)/pnr/ci
-	$(NEXTPNR) --json $< --seed $(SEED) --report $(BUILD)/pnr/ci/report.json \
-	  --textcfg $(BUILD)/pnr/ci/$(TOP).config -l $(BUILD)/pnr/ci/nextpnr.log > /dev/null 2>&1 || true
+	$(PNR_RUN) $< $(SEED) $(BUILD)/pnr/ci || true
 	python3 scripts/pnr_report.py $(BUILD)/pnr/ci/report.json $(BUILD)/pnr/ci/nextpnr.log \
 	  --routed-only $(addprefix --clock ,$(CLOCKS))
 	ecppack --compress --input $(BUILD)/pnr/ci/$(TOP).config --bit $(BUILD)/pnr/ci/$(TOP).bit
@@ -127,14 +125,13 @@ units:
 test:
 	scripts/run_checks.sh
 
-# release: four seeds side by side, two at a time
+# release: four seeds side by side, two at a time (router1 uses one core)
 RELEASE_SEEDS := 1 2 3 4
 
 release-pnr: $(BUILD)/synth/$(TOP)_fp.json
 	for seed in $(RELEASE_SEEDS); do mkdir -p $(BUILD)/pnr/seed$$seed; done
 	printf '%s\n' $(RELEASE_SEEDS) | xargs -P 2 -I{} sh -c \
-	  '$(NEXTPNR) --json $< --seed {} --report $(BUILD)/pnr/seed{}/report.json \
-	     --textcfg $(BUILD)/pnr/seed{}/$(TOP).config -l $(BUILD)/pnr/seed{}/nextpnr.log > /dev/null 2>&1; true'
+	  '$(PNR_RUN) $< {} $(BUILD)/pnr/seed{}; true'
 	passed=""; for seed in $(RELEASE_SEEDS); do \
 	  echo "== seed $$seed"; \
 	  python3 scripts/pnr_report.py $(BUILD)/pnr/seed$$seed/report.json $(BUILD)/pnr/seed$$seed/nextpnr.log \

@@ -7,7 +7,7 @@ object store and the host port are fixed on their sites by
 synthesized netlist. The logic is left to the placer, which pulls it
 towards the fixed blocks. The pins, the PLLs and the edge clocks are set by
 the pin plan. The placement of the latest whole-design run is shown in its
-run record (``runs/top-8.md``).
+run record (``runs/top-11.md``).
 
 Fixed resources
 ---------------
@@ -83,6 +83,21 @@ flip-flop sites. The design keeps such registers rare, because the
 placer's legalisation slows down sharply once few tiles are free of
 flip-flops (``runs/top-6.md``). In the RTL this means writing a masked
 register as an AND term rather than as ``cond ? 0 : x``.
+
+A reset or clear shared by flip-flops of different units also ties those
+units together. Each pair engine's pass matrix had a clear per column, so
+the twelve flip-flops of one column, one in each lane, shared an LSR net
+and had to sit in one or two tiles, which pulled the lanes' rows across the
+engine. The engine now masks the removed columns as it reduces the rows
+(``rtl/pair_engine.sv``), and the placer's wirelength of the whole design
+fell by 14 to 16% and its legalisation step added less than half as much
+wire as before
+(``runs/top-11.md``).
+
+nextpnr-ecp5 also takes the settings stored in a placed netlist over those
+of its command line, so ``scripts/pnr_run.sh`` writes the router and the
+timing mode into the placed netlist (``scripts/route_settings.py``) before
+the routing run.
 
 Registers kept apart
 --------------------
