@@ -48,7 +48,7 @@ separate targets:
 | Target | What it runs |
 |---|---|
 | `make floorplan` | the synthesized netlist with the block RAM and multiplier sites of `doc/floorplan.rst` and its carry chains rebuilt for nextpnr, which the place and route targets use |
-| `make pnr`, `make pack` | place and route of the whole design on the committed seed, with the hold check, and the bitstream |
+| `make pnr`, `make pack` | place and route of the whole design on the committed seed (static placer, then router1, both without timing weights, `scripts/pnr_run.sh`), with the hold check, and the bitstream |
 | `make release` | lint, clocks, Murphi models, place and route on seeds 1 to 4 (two at a time), long testbench cases with coverage, bitstream |
 | `make model` | the three Murphi models (needs the Debian package rumur) |
 | `make -C tests/tb full` | every testbench case at full length |
@@ -75,9 +75,9 @@ names the run or command that made it.
 | Line coverage of `rtl/` | 93.0% (2,299 of 2,471 lines) against 90%, commit `1a583e5` | `make -C tests/tb coverage` |
 | Unit testbenches (engine, cuts, link, output, host) and the carry chain proof | pass, each seen failing on a planted wrong expectation or a corrupted netlist | `make units` |
 | Planted faults | 10 of 10 caught (M008 and M009 only after the link testbench was extended) | `python3 scripts/mutate.py run` |
-| `make test` from a clean clone | 8 passed, 0 failed, the bitstream check a listed miss, 20 min 3 s, commit `6cef710` | `make test` |
+| `make test` from a clean clone | 8 passed, 0 failed, the bitstream check a listed miss, 15 min 20 s, commit `5faa116` | `make test` |
 | Out-of-context timing of the units (each against a third over its clock) | engine 104.77 MHz on seed 1 after the table and alignment changes (target 93), cut array 83 MHz as placed, not routed (target 93), link 181-185 MHz (160), output frame 138.7-143.8 MHz (160), host port 147-149 MHz (167) | `runs/engine-ooc-5.md`, `runs/cutslean-1.md`, `runs/link-2.md`, `runs/output-3.md`, `doc/host.rst` |
-| Whole design on the device | **places, routing not converged**: 80% of the logic, 73% of the flip-flops and 89% of the block RAM at `89221c7`; router2 reaches 63,665 overused wires after five iterations and then rises (run 9: 61,809 at best, with the cut groups' logic in regions); without the cut array (a diagnostic, run 9) it reaches 11 and 138 on two router runs but does not finish; placer's estimate for the core clock 44.9 to 46.7 MHz with the static placer and 63.6 MHz with the heap placer, against 70 | `runs/top-7.md` to `runs/top-10.md` |
+| Whole design on the device | **places, routing not finished**: 82% of the logic, 74% of the flip-flops and 89% of the block RAM at `916aebb`; router2's lowest overuse 35,323 wires (seed 1, wider search box, slower congestion cost), then rising; router1 without timing weights 14,151 of 329,640 arcs left after 173 min (placement e1, `844bf90`), still routing; placer's estimate for the core clock 43.3 MHz against 70 (placement without timing weights) | `runs/top-11.md` |
 | Four-state power-up run of the netlist | **fails** (x on `out_data` and, from an all-x start, on the link resets and the Ethernet transmit pins) | `doc/verification.rst`, `make -C tests/tb fourstate` |
 | Smoke case on the synthesized netlist | not run: the Verilator build of the netlist did not finish | `doc/verification.rst` |
 
@@ -86,30 +86,30 @@ names the run or command that made it.
 
 Each entry gives its reason. Targets stay as the requirements set them.
 
-1. **No clock is closed on the device, because routing does not converge.**
-   The design places in about 20 minutes at 81% of the logic. With the
+1. **No clock is closed on the device, because routing does not finish.**
+   The design places in about 8 minutes at 82% of the logic. With the
    engines' block RAMs and multipliers fixed next to their lanes
    (`runs/top-8.md`), the carry chains rebuilt so that nextpnr adds no feed
    cells, 4,830 fewer engine flip-flops and a broadcast register per
-   consumer (`runs/top-9.md`), router2 stops improving near 68,000
-   overused wires on every seed and setting tried. The same design with
-   its cut array replaced by a stand-in (a diagnostic, not a result) comes
-   down to 11 and 138 overused wires on two router runs, so the cut array is
-   the main part of the shortage: its
-   units are spread over most of the die. Holding each group's logic cells
-   in a region of the middle band (`scripts/cut_regions.py`) brought the
-   overuse after five iterations from 69,440 to 61,809, the lowest so far,
-   while holding their flip-flops too failed in both placers' legalisation
-   because of the units' many clock enables and resets. Grouping the units
-   so that each group of eight reads four collections, with a line copy per
-   group (`runs/top-10.md`), lets the heap placer keep each group together
-   and raises its estimate for the core clock to 63.6 MHz against 70 MHz
-   (44.9 to 46.7 MHz with the static placer), but router2 still stops near
-   64,000 overused wires. Router1 routes too slowly to finish (140,000 of
-   328,000 arcs left after an hour). The next steps are a floorplan for
-   the algorithm unit and the store, which the heap placer spreads, and
-   fewer logic cells in the engines, which carry the largest share of the
-   wire.
+   consumer (`runs/top-9.md`), and the cut units grouped by collection
+   (`runs/top-10.md`), router2 stopped near 64,000 overused wires. Its
+   congestion maps (`runs/top-11.md`) show the short wires overused
+   almost everywhere, most around the store in the middle. The pair
+   engines' pass matrix had a clear per column, whose LSR nets tied the
+   twelve lanes of an engine together; without it (commit `844bf90`) the
+   placer's wirelength fell from 706,807 to 596,764 and router2's lowest
+   overuse to 44,125, and 35,323 to 35,492 with a wider search box and a
+   slower rise of the congestion cost, before it rises again. Router1
+   without timing weights keeps reducing the arcs left, but slowly: the
+   best run (placement e1, `844bf90`) had 14,151 of 329,640 arcs left after
+   173 minutes, and no run had finished when this was written. The same design with its cut array
+   replaced by a stand-in (a diagnostic, run 9) came down to 11 overused
+   wires, and the cut array now holds about 40% of the overuse, with each
+   unit's cells spread over a median of 1,148 tiles. The design is above
+   the requirements' estimates (issue 16), which put it at about 65% of the
+   device. The next steps are fewer flip-flops and logic cells in the cut
+   array and the engines, and a placement that keeps each cut unit
+   together.
 2. **CI does not build the bitstream.** Place and route of the whole design
    does not finish (issue 1), so `make test` stops the bitstream check after
    ten minutes and lists it as a known miss (`tests/known_misses.txt`). The pin
@@ -177,11 +177,14 @@ Each entry gives its reason. Targets stay as the requirements set them.
     was committed. Rows M008 to M010 were committed before their first run,
     which found M008 and M009 uncaught; the link testbench was then
     extended from the specification and catches both.
-15. **CI time.** `make test` took 20 min 3 s from a clean clone with its
-    checks side by side, most of it synthesis (10 min) followed by the ten
-    minutes of the stopped bitstream check.
-16. **Unit sizes.** The pair engines and the link receivers are above the
-    customer's estimate (an engine 8,148 logic positions against 5,500
-    LUTs, a link about 2,000 against 1,800), and the algorithm unit is now
-    below it (6,178 against 7,000 with the output link). The estimates are
-    not targets, but the total leaves the device 80% full (`runs/top-10.md`).
+15. **CI time.** `make test` took 15 min 20 s from a clean clone at commit
+    `5faa116` with its checks side by side, most of it synthesis (5 min)
+    followed by the ten minutes of the stopped bitstream check.
+16. **Unit sizes.** The pair engines, the cut array and the link receivers
+    are above the customer's estimates (an engine 8,451 to 8,535 logic
+    positions against 5,500 LUTs, the cut array 13,267 against 7,000 with
+    22,324 flip-flops, a link about 2,040 against 1,800), and the algorithm
+    unit is below it (6,249 against 7,000 with the output link), as placed
+    at `916aebb` (`runs/top-11.md`). The estimates are not targets, but the
+    total leaves the device 82% full, where the customer's estimates come
+    to about 65%, and the design does not route (issue 1).
