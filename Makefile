@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 TOP   ?= gt_top
-SEED  ?= 1
+SEED  ?= 2
 BUILD := build
 
 PKG      := rtl/gt_pkg.sv
@@ -54,7 +54,7 @@ pnr: $(BUILD)/pnr/$(TOP).config
 $(BUILD)/pnr/$(TOP).config: $(BUILD)/synth/$(TOP)_fp.json $(LPF) scripts/pnr_run.sh scripts/route_settings.py
 	$(PNR_RUN) $< $(SEED) $(BUILD)/pnr || status=$$?; \
 	  python3 scripts/placement_png.py $(BUILD)/pnr/placed.json $(BUILD)/pnr/placement.png || true; \
-	  python3 scripts/pnr_report.py $(BUILD)/pnr/report.json $(BUILD)/pnr/nextpnr.log --require-hold \
+	  python3 scripts/pnr_report.py $(BUILD)/pnr/report.json $(BUILD)/pnr/nextpnr.log --targets $(BUILD)/pnr/place.log --require-hold \
 	    $(addprefix --clock ,$(CLOCKS)) | tee $(BUILD)/pnr/summary.txt; \
 	  test $${status:-0} -eq 0
 
@@ -108,7 +108,7 @@ model:
 ci-pack: $(BUILD)/synth/$(TOP)_fp.json $(LPF)
 	$(PNR_RUN) $< $(SEED) $(BUILD)/pnr/ci || true
 	python3 scripts/pnr_report.py $(BUILD)/pnr/ci/report.json $(BUILD)/pnr/ci/nextpnr.log \
-	  --routed-only $(addprefix --clock ,$(CLOCKS))
+	  --targets $(BUILD)/pnr/ci/place.log --routed-only $(addprefix --clock ,$(CLOCKS))
 	ecppack --compress --input $(BUILD)/pnr/ci/$(TOP).config --bit $(BUILD)/pnr/ci/$(TOP).bit
 	@ls -l $(BUILD)/pnr/ci/$(TOP).bit
 
@@ -135,7 +135,7 @@ release-pnr: $(BUILD)/synth/$(TOP)_fp.json
 	passed=""; for seed in $(RELEASE_SEEDS); do \
 	  echo "== seed $$seed"; \
 	  python3 scripts/pnr_report.py $(BUILD)/pnr/seed$$seed/report.json $(BUILD)/pnr/seed$$seed/nextpnr.log \
-	    --require-hold $(addprefix --clock ,$(CLOCKS)) && passed="$$passed $$seed" || true; \
+	    --targets $(BUILD)/pnr/seed$$seed/place.log --require-hold $(addprefix --clock ,$(CLOCKS)) && passed="$$passed $$seed" || true; \
 	done; \
 	echo "seeds meeting every clock:$${passed:- none}"; \
 	committed=0; others=0; \

@@ -20,6 +20,10 @@ def main():
                         help="a clock that must be in the report, matched against its net name")
     parser.add_argument("--require-hold", action="store_true",
                         help="fail on a hold violation or on a log without the final timing report")
+    parser.add_argument("--targets", metavar="PLACE_LOG",
+                        help="take each clock's target from the placement run's log: a routing run "
+                             "on a placed netlist (--no-pack) loses the constraints that packing "
+                             "derives and reports 12 MHz")
     parser.add_argument("--routed-only", action="store_true",
                         help="pass a routed run whose only errors are missed clocks, and list them")
     args = parser.parse_args()
@@ -34,6 +38,19 @@ def main():
     except (OSError, json.JSONDecodeError) as error:
         print(f"FAIL: cannot read the run: {error}")
         return 1
+
+    targets = None
+    if args.targets:
+        try:
+            with open(args.targets) as handle:
+                place_log = handle.read()
+        except OSError as error:
+            print(f"FAIL: cannot read the placement log: {error}")
+            return 1
+        targets = {name: float(target) for name, _, _, target in LOG_FMAX.findall(place_log)}
+        if not targets:
+            print(f"FAIL: no clock targets in {args.targets}")
+            return 1
 
     for section in ("fmax", "utilization"):
         if section not in report:
@@ -63,8 +80,13 @@ def main():
     for name in sorted(fmax):
         achieved = fmax[name]["achieved"]
         target = fmax[name]["constraint"]
+        if targets is not None:
+            if name not in targets:
+                failures.append(f"clock {name} has no target in {args.targets}")
+                continue
+            target = targets[name]
         passed = achieved >= target
-        if name in log_fmax and log_fmax[name][1] == "FAIL":
+        if targets is None and name in log_fmax and log_fmax[name][1] == "FAIL":
             passed = False
         print(f"{name:<48} {target:>10.2f} {achieved:>9.2f} {100.0 * (achieved / target - 1):>7.1f}%  "
               f"{'pass' if passed else 'FAIL'}")
@@ -75,7 +97,7 @@ def main():
         if not any(re.search(pattern, name) for name in fmax):
             failures.append(f"no clock matching '{pattern}' in the report")
 
-    if "FAIL at" in log and not failures:
+    if targets is None and "FAIL at" in log and not failures:
         failures.append("log reports a failing clock")
 
     # nextpnr's final timing report lists hold violations only, so a clean run
