@@ -240,13 +240,12 @@ module cut_array import gt_pkg::*; (
     endcase
   endfunction
 
-  // unit q of a memory shifts its shadow at object indices 3q to 3q + 2
   logic [7:0]  set_raddr;
-  logic [3:0]  set_strobe;
+  logic [11:0] set_strobe;
 
   always_ff @(posedge clk) begin
     set_raddr  <= {ctl[1].bank, set_word(ctl[1].index)[3:2], ctl[1].pass, set_word(ctl[1].index)[1:0]};
-    set_strobe <= ctl[1].active ? 4'(1) << set_word(ctl[1].index)[3:2] : 4'd0;
+    set_strobe <= ctl[1].active ? 12'(1) << ctl[1].index : 12'd0;
   end
 
   // combiner reads during passes 2 to 4, word n of unit q at step 4q + n
@@ -345,7 +344,7 @@ module cut_array import gt_pkg::*; (
   // Each group of eight units, those of one combiner memory, takes its own
   // register copy of the controls, to keep the nets short.
   for (genvar g = 0; g < NUM_CUTS / CONF_UNITS; g++) begin : g_group
-    logic [3:0]               set_load;
+    logic [11:0]              set_load;
     logic [3:0]               group_write, group_index, group_capture;
     logic [NUM_REMOVALS-1:0]  group_mask;
     logic [NUM_COLL-1:0]      group_good;
@@ -391,7 +390,7 @@ module cut_array import gt_pkg::*; (
       cut_unit unit_i (
         .clk, .rst,
         .set_data     (set_data[S / SET_UNITS]),
-        .set_load     (set_load[S % SET_UNITS]),
+        .set_load     (set_load[3 * (S % SET_UNITS) +: 3]),
         .set_copy     (copy),
         .obj_first    (obj[FIRST]),
         .obj_second   (obj[SECOND]),

@@ -11,7 +11,7 @@
 // φ arrive with their sign bits inverted, so every compare is unsigned, and
 // the threshold's sign bit is inverted in the INIT of the top bit.
 module cut_chain (
-  input  logic [3:0]  sel,
+  input  logic        sel,
   input  logic [15:0] pt_first, pt_second, pt_min,
   input  logic [13:0] eta_first, eta_second, eta_lo, eta_hi,
   input  logic [12:0] phi_first, phi_second, phi_lo, phi_hi,
@@ -72,10 +72,6 @@ module cut_chain (
       {a_in[ISO + i], c_in[ISO + i], d_in[ISO + i]} = {iso_max[i], iso_first[i], iso_second[i]};
   end
 
-  // The select comes in four copies, each for a quarter of the chain, so
-  // that no single net runs along the whole chain.
-  localparam int CELLS = HALVES / 2;
-
   logic [HALVES/2:0] carry;
   logic [HALVES-1:0] sum;
 
@@ -89,8 +85,8 @@ module cut_chain (
       .INJECT1_1 ("NO")
     ) ccu (
       .CIN  (carry[k]),
-      .A0   (a_in[2 * k]),     .B0 (sel[4 * k / CELLS]), .C0 (c_in[2 * k]),     .D0 (d_in[2 * k]),
-      .A1   (a_in[2 * k + 1]), .B1 (sel[4 * k / CELLS]), .C1 (c_in[2 * k + 1]), .D1 (d_in[2 * k + 1]),
+      .A0   (a_in[2 * k]),     .B0 (sel), .C0 (c_in[2 * k]),     .D0 (d_in[2 * k]),
+      .A1   (a_in[2 * k + 1]), .B1 (sel), .C1 (c_in[2 * k + 1]), .D1 (d_in[2 * k + 1]),
       .S0   (sum[2 * k]),
       .S1   (sum[2 * k + 1]),
       .COUT (carry[k + 1])

@@ -3,8 +3,7 @@
 // The unit cuts one object per cycle against the threshold set of the
 // current pass, held in a working register that is filled from a shadow
 // register at each pass boundary, while the shadow loads the next set from
-// block RAM, one word per strobe, words 0 to 2 in turn, shifted down from
-// word 2. Sets 0 to 3 leave their pass bits in a 16x4 LUT RAM, one word
+// block RAM. Sets 0 to 3 leave their pass bits in a 16x4 LUT RAM, one word
 // per object. During pass 4 each object's word is read in step with its set
 // 4 result, and the combiner counts, one object per cycle, how many objects
 // meet each of the 15 leg subsets.
@@ -13,7 +12,7 @@ module cut_unit import gt_pkg::*; (
 
   // threshold sets
   input  logic [35:0] set_data,
-  input  logic        set_load,
+  input  logic [2:0]  set_load,
   input  logic        set_copy,
 
   // compare stage, η and φ with inverted sign bits
@@ -43,20 +42,12 @@ module cut_unit import gt_pkg::*; (
   // word 2 bit 30
   logic [2:0][31:0] shadow, working;
 
-  // The shift keeps each data bit of the memory to one flip-flop per unit,
-  // and the three words to one clock enable.
-  always_ff @(posedge clk)
-    if (set_load) shadow <= {set_data[31:0], shadow[2:1]};
+  for (genvar w = 0; w < 3; w++) begin : g_word
+    always_ff @(posedge clk)
+      if (set_load[w]) shadow[w] <= set_data[31:0];
 
-  always_ff @(posedge clk)
-    if (set_copy) working <= shadow;
-
-  // four copies of the collection select for the chain, kept apart
-  logic [3:0] chain_sel;
-
-  for (genvar k = 0; k < 4; k++) begin : g_sel
-    (* keep *) always_ff @(posedge clk)
-      if (set_copy) chain_sel[k] <= shadow[2][28];
+    always_ff @(posedge clk)
+      if (set_copy) working[w] <= shadow[w];
   end
 
   logic [15:0] pt_min, qual_lut;
@@ -74,7 +65,7 @@ module cut_unit import gt_pkg::*; (
   logic pt_ok, eta_lo_ok, eta_above_hi, phi_lo_ok, phi_above_hi, iso_above_max;
 
   cut_chain chain (
-    .sel        (chain_sel),
+    .sel        (coll_select),
     .pt_first   (obj_first.pt),
     .pt_second  (obj_second.pt),
     .pt_min,
