@@ -77,7 +77,7 @@ names the run or command that made it.
 | Planted faults | 10 of 10 caught (M008 and M009 only after the link testbench was extended) | `python3 scripts/mutate.py run` |
 | `make test` from a clean clone | 8 passed, 0 failed, the bitstream check a listed miss, 15 min 20 s, commit `5faa116` | `make test` |
 | Out-of-context timing of the units (each against a third over its clock) | engine 104.77 MHz on seed 1 after the table and alignment changes (target 93), cut array 83 MHz as placed, not routed (target 93), link 181-185 MHz (160), output frame 138.7-143.8 MHz (160), host port 147-149 MHz (167) | `runs/engine-ooc-5.md`, `runs/cutslean-1.md`, `runs/link-2.md`, `runs/output-3.md`, `doc/host.rst` |
-| Whole design on the device | **places, routing not finished**: 82% of the logic, 74% of the flip-flops and 89% of the block RAM at `916aebb`; router2's lowest overuse 35,323 wires (seed 1, wider search box, slower congestion cost), then rising; router1 without timing weights 14,151 of 329,640 arcs left after 173 min (placement e1, `844bf90`), still routing; placer's estimate for the core clock 43.3 MHz against 70 (placement without timing weights) | `runs/top-11.md` |
+| Whole design on the device | **placed and routed once, timing not met**: placement e2 (seed 2) of the netlist of `844bf90`, the RTL of this head, routed by router1 in 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops, 185 block RAMs, 97 multipliers, 3 PLLs, 51 I/O; core clock 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine clock (114.82 against 40) and Ethernet receive (127.21 against 125) met; no hold violation in the final report (cross-domain hold analysed against 12 MHz, see the record); bitstream packs | `runs/top-11.md` |
 | Four-state power-up run of the netlist | **fails** (x on `out_data` and, from an all-x start, on the link resets and the Ethernet transmit pins) | `doc/verification.rst`, `make -C tests/tb fourstate` |
 | Smoke case on the synthesized netlist | not run: the Verilator build of the netlist did not finish | `doc/verification.rst` |
 
@@ -86,40 +86,37 @@ names the run or command that made it.
 
 Each entry gives its reason. Targets stay as the requirements set them.
 
-1. **No clock is closed on the device, because routing does not finish.**
-   The design places in about 8 minutes at 82% of the logic. With the
-   engines' block RAMs and multipliers fixed next to their lanes
-   (`runs/top-8.md`), the carry chains rebuilt so that nextpnr adds no feed
-   cells, 4,830 fewer engine flip-flops and a broadcast register per
-   consumer (`runs/top-9.md`), and the cut units grouped by collection
-   (`runs/top-10.md`), router2 stopped near 64,000 overused wires. Its
-   congestion maps (`runs/top-11.md`) show the short wires overused
-   almost everywhere, most around the store in the middle. The pair
-   engines' pass matrix had a clear per column, whose LSR nets tied the
-   twelve lanes of an engine together; without it (commit `844bf90`) the
-   placer's wirelength fell from 706,807 to 596,764 and router2's lowest
-   overuse to 44,125, and 35,323 to 35,492 with a wider search box and a
-   slower rise of the congestion cost, before it rises again. Router1
-   without timing weights keeps reducing the arcs left, but slowly: the
-   best run (placement e1, `844bf90`) had 14,151 of 329,640 arcs left after
-   173 minutes, and no run had finished when this was written. The same design with its cut array
-   replaced by a stand-in (a diagnostic, run 9) came down to 11 overused
-   wires, and the cut array now holds about 40% of the overuse, with each
-   unit's cells spread over a median of 1,148 tiles. The design is above
-   the requirements' estimates (issue 16), which put it at about 65% of the
-   device. The next steps are fewer flip-flops and logic cells in the cut
-   array and the engines, and a placement that keeps each cut unit
-   together.
+1. **Only two clocks are met on the device.** The whole design placed and
+   routed once (`runs/top-11.md`): placement e2, static placer and router1
+   both without timing weights, router1 for 3 h 54 min. The core clock
+   reaches 40.32 MHz against 70, the output frame clock 65.80 against 120,
+   the output serial clock 219.44 against 240.04, the Ethernet clock 85.84
+   against 125 and the links 98.38 to 118.23 against 120.02; routing is
+   three to five times the logic delay on every critical path. The route
+   became possible when the pair engines' pass matrix lost its clears
+   (commit `844bf90`): their LSR nets tied the twelve lanes of an engine
+   together, and without them the placer's wirelength fell from 706,807 to
+   596,764. Router2 still stops near 35,000 overused wires on every setting
+   tried. The design is above the requirements' estimates (issue 16), 82%
+   full where they come to about 65%, and the cut array holds about 40% of
+   router2's overuse with each unit's cells spread over a median of 1,148
+   tiles. The next steps are timing weights back in the placement, fewer
+   flip-flops in the cut array and the engines, and a pipeline stage or a
+   multicycle proof on the register decode path of the core clock.
 2. **CI does not build the bitstream.** Place and route of the whole design
-   does not finish (issue 1), so `make test` stops the bitstream check after
-   ten minutes and lists it as a known miss (`tests/known_misses.txt`). The pin
-   check still places, routes and packs the clock and I/O skeleton with
-   every PLL and edge clock.
+   takes about four hours (issue 1), so `make test` stops the bitstream
+   check after ten minutes and lists it as a known miss
+   (`tests/known_misses.txt`); `make pnr` and `make pack` run it to the end.
+   The pin check still places, routes and packs the clock and I/O skeleton
+   with every PLL and edge clock.
 3. **Hold.** nextpnr-ecp5 0.11.1 lists hold violations in its final timing
    report, and `pnr_report.py --require-hold` fails on any of them or when
-   the report is missing (seen failing on a log with violations added). No
-   routed whole-design run exists yet to read.
-4. **Release runs not done.** No seed has been routed. The smoke case on the
+   the report is missing (seen failing on a log with violations added). The
+   routed run's report lists none, but its routing run had lost the clock
+   constraints (12 MHz on every clock, `runs/top-11.md`), so cross-domain
+   hold was not analysed against the real clocks.
+4. **Release runs not done.** One seed (2) has been routed, outside
+   `make release`. The smoke case on the
    netlist has not run, because its Verilator build did not finish. The
    four-state run fails: with every flip-flop at its configuration value,
    `out_data` shows x from about 2 us, traced to LUT RAMs whose INITVAL
@@ -181,10 +178,11 @@ Each entry gives its reason. Targets stay as the requirements set them.
     `5faa116` with its checks side by side, most of it synthesis (5 min)
     followed by the ten minutes of the stopped bitstream check.
 16. **Unit sizes.** The pair engines, the cut array and the link receivers
-    are above the customer's estimates (an engine 8,451 to 8,535 logic
-    positions against 5,500 LUTs, the cut array 13,267 against 7,000 with
-    22,324 flip-flops, a link about 2,040 against 1,800), and the algorithm
-    unit is below it (6,249 against 7,000 with the output link), as placed
-    at `916aebb` (`runs/top-11.md`). The estimates are not targets, but the
-    total leaves the device 82% full, where the customer's estimates come
-    to about 65%, and the design does not route (issue 1).
+    are above the customer's estimates (an engine 8,445 to 8,515 logic
+    positions against 5,500 LUTs, the cut array 13,275 against 7,000 with
+    22,140 flip-flops, a link about 2,040 against 1,800), and the algorithm
+    unit is below it (6,243 against 7,000 with the output link), as placed
+    in the routed run e2 at `844bf90` (`runs/top-11.md`). The estimates are
+    not targets, but the total leaves the device 82% full, where the
+    customer's estimates come to about 65%, and the route takes four hours
+    and misses the clocks (issue 1).

@@ -1,11 +1,14 @@
-# Whole design, run 11: router2's congestion maps, the pass matrix clear, router1
+# Whole design, run 11: the pass matrix clear, router1, the whole design routed once
 
 Run 10 left router2 near 64,000 overused wires. This run read router2's
 congestion maps for the first time (`scripts/route_heatmap.py`), found
 that the pair engines' pass matrix tied the twelve lanes of an engine
 together through its clears, removed that, and moved the place and route
 flow to router1 without timing weights, which keeps reducing the arcs left
-where router2 stops.
+where router2 stops. One run, placement e2 on the netlist of `844bf90`,
+finished routing after 3 h 54 min, the first whole-design route of the
+project. No clock but the machine clock and the Ethernet receive clock
+meets its target.
 
 All runs used nextpnr-ecp5 0.11.1 with the committed LPF on the netlist of
 `make floorplan`, the static placer unless noted, and routed the written
@@ -116,7 +119,7 @@ turns back:
 | r1h1 | h1 (heap) | run 10 | | | 197,789 after 38 min, stopped |
 | r1snt | snt | run 10 | 65,789 | | 64,111 after 70 min, stopped |
 | r1e1 | e1 | `844bf90` | 40,554 | 23,979 | 14,151 after 173 min |
-| r1e2 | e2 | `844bf90` | 41,832 | 23,296 | 18,021 after 154 min |
+| r1e2 | e2 | `844bf90` | 41,832 | 23,296 | **routed** after 234 min (router1 time 14,061 s) |
 | e5 | seed 5 | `844bf90` | 42,531 | 27,286 | 23,182 after 143 min |
 | r1f1 | f1 (= `make pnr`, seed 1) | `916aebb` | 44,323 | 31,131 | 30,925 after 126 min |
 | r1f2 | f2, seed 2 | `916aebb` | 39,255 | 28,547 | 27,830 after 126 min |
@@ -133,35 +136,74 @@ design with the same wirelength as f1 (618,119), so the placement is
 reproduced by the committed target; its routing was still running when
 this record was written, with arcs left: 30,311 after 103 min.
 
-No run has finished routing, so no clock is met and no critical path after
-routing exists. The placer's clock estimates without timing weights are far
-below the targets (f1: core clock 43.3 MHz against 70, output frame clock
-55.8 MHz against 120, Ethernet 66.6 MHz against 125); the placement trades
-them for wire until the design routes.
+## The routed run (r1e2)
 
-Cells as placed in f1 (`916aebb`):
+Placement e2 (static placer, seed 2, no timing weights) of the netlist of
+`844bf90`, routed by router1 with seed 2 and no timing weights. The
+netlist of `make floorplan` at `844bf90` was synthesized again at the end
+of the run and is byte for byte the one routed; the RTL at the head of
+this record's commit is that of `844bf90` again (the cut unit changes of
+`916aebb` were taken out). `make pnr` (seed 2) runs the same two nextpnr
+commands; it was run for seed 1 and gave the same placement as f1, and was
+not run for seed 2. `ecppack --compress` packed the routed configuration
+into a bitstream of 1,927,009 bytes.
+
+The routing run reads a placed netlist without packing, so it loses the
+clock constraints that packing derives from the LPF and the PLLs and
+reports every clock against 12 MHz. The targets below are those of the
+placement run's log (`pnr_report.py --targets`, `make pnr` does the same).
+Its hold analysis ran with the 12 MHz constraints: same-clock hold does not
+depend on them, the cross-domain paths were not analysed against the real
+clocks.
+
+```
+Info: Routing complete.
+Info: Router1 time 14060.56s
+```
+
+| Clock | Target (MHz) | Fmax routed (MHz) | Critical path start | Critical path end | Logic / routing (ns) |
+|---|---|---|---|---|---|
+| core | 70.00 | 40.32 | `u_decode.held` | `u_core.removal_on[1]` (CE) | 5.37 / 19.43 |
+| output frame | 120.00 | 65.80 | `u_algo.cycle` | `u_algo.rec_byte` | 1.92 / 13.28 |
+| output serial | 240.04 | 219.44 | `u_out.second_bit` | `out_data[1]` ODDRX1F | 0.56 / 4.00 |
+| machine | 40.00 | 114.82 | `u_timing.code` | `u_timing.out_start` (LSR) | 2.27 / 6.44 |
+| Ethernet | 125.00 | 85.84 | `eth_rst` | `u_host.u_engine.header` (CE) | 1.08 / 10.56 |
+| Ethernet receive | 125.00 | 127.21 | `u_host.u_rx.rx_byte` | `u_host.u_rx.count` (CE) | 1.50 / 6.36 |
+| link 0 | 120.02 | 98.38 | `g_link[0].u_link.held_set` | `align.state` | 1.50 / 8.66 |
+| link 1 | 120.02 | 118.23 | `deframe.beat` | `deframe.trailer_flag` (CE) | 1.50 / 6.96 |
+| link 2 | 120.02 | 107.71 | `g_link[2].u_link.held_set` | `align.setting_kept` (CE) | 1.08 / 8.20 |
+| link 3 | 120.02 | 117.15 | `link3_data[1]` IDDRX2F | `align.rotation_now` | 1.54 / 7.00 |
+
+nextpnr's final timing report lists no hold violation. Use as routed:
+TRELLIS_COMB 68,632 (82.1%), TRELLIS_FF 61,747 (73.8%), DP16KD 185 (88.9%),
+MULT18X18D 97 (62.2%), EHXPLLL 3 of 4, CLKDIVF 4 of 4, ECLKSYNCB 4,
+TRELLIS_IO 51, IOLOGIC 23, SIOLOGIC 11, DCCA 11.
+
+Routing takes three to five times the delay of the logic on every
+critical path. The core clock's worst path runs from the register decode
+through an address compare that Yosys put into the 97th multiplier, across
+the die (2.23 + 5.51 + 2.71 + 6.15 ns of routing), to a clock enable of the
+removal op registers. The placement had no timing weights, and the placer's
+estimates of it were lower still (core 35.2 MHz, output frame 65.2 MHz).
+
+The other runs, on placements of the same netlists, had not finished when
+this record was written.
+
+Cells as placed in e2 (`844bf90`, the routed run):
 
 | Unit | Logic positions | Flip-flops |
 |---|---|---|
-| Pair engines 0 to 3 | 8,535 / 8,472 / 8,451 / 8,464 | 5,418 each |
-| Cut array | 13,267 | 22,324 |
-| Algorithm unit | 6,249 | 5,953 |
-| Object store | 4,566 | 2,289 |
-| Links 0 to 3 | 2,029 / 2,037 / 2,068 / 2,042 | 1,321 to 1,331 |
+| Pair engines 0 to 3 | 8,515 / 8,504 / 8,445 / 8,462 | 5,418 each |
+| Cut array | 13,275 | 22,140 |
+| Algorithm unit | 6,243 | 5,953 |
+| Object store | 4,649 | 2,289 |
+| Links 0 to 3 | 2,035 / 2,024 / 2,069 / 2,037 | 1,321 to 1,331 |
 | Host port | 1,633 | 1,241 |
 
-```
-Info:           TRELLIS_FF:   61931/  83640    74%
-Info:         TRELLIS_COMB:   68694/  83640    82%
-Info:               DP16KD:     185/    208    88%
-Info:           MULT18X18D:      97/    156    62%
-Info:              EHXPLLL:       3/      4    75%
-Info:           TRELLIS_IO:      51/    365    13%
-```
 
-![Placement of e1](top-11.png)
+![Routed placement of e2](top-11.png)
 
-The picture shows the placement of e1: engines 0 and 1 at the top (red,
+The picture shows the routed placement of e2: engines 0 and 1 at the top (red,
 orange), engines 2 and 3 below the middle (yellow, purple), the cut array
 (blue) in bands between and among them, the store (teal) in the middle,
 the links (green) along the top and in the middle band, the host port
@@ -169,11 +211,11 @@ the links (green) along the top and in the middle band, the host port
 
 ## Cause and next fix
 
-The design asks for more short wire than the device has over most of
-the die. Removing the pass matrix clears took a sixth off the placer's
-wirelength and a fifth off router2's lowest overuse, and router1
-without timing weights gets further than any earlier run, but none of the
-runs finished. The cut array now holds about 40% of router2's overuse, and
+The whole design routes, once, after four hours of router1 on a placement
+without timing weights, and misses every clock target but two. The design
+asks for nearly all the short wire the device has over most of the die. Removing the pass matrix clears took a sixth off the placer's
+wirelength and a fifth off router2's lowest overuse, and let router1
+without timing weights finish on one of six placements. The cut array now holds about 40% of router2's overuse, and
 the middle 80% of each unit's 473 cells spans a median of 1,148 tiles,
 where about 30 tiles would hold them. The units are flip-flop heavy (1.7
 flip-flops per logic position, against 0.64 for an engine), and the placer
@@ -182,8 +224,10 @@ not tested here. The design is 82% full where the requirements' estimates come t
 the diagnostic of run 9 without the cut array (65%) nearly routed. The
 next fixes, in order:
 
-1. Let one of the router1 runs of this record go to the end, since the arcs
-   left still fall, and keep its placement as the reference.
+1. Keep e2 as the reference placement, and bring timing weights back into
+   the placement step once the design routes with a margin, since the
+   routed clocks are 1.5% to 45% below their targets. The register decode
+   path of the core clock wants a pipeline stage or a multicycle proof.
 2. Fewer flip-flops in the cut array and the engines: the engines' B line
    and its first stages (about 2,500 flip-flops over the four engines) are
    a plain twelve-cycle delay that fits LUT RAM, and the cut units' shadow
@@ -192,6 +236,7 @@ next fixes, in order:
    group of eight sized for their flip-flops, now that each unit's shadow
    has one clock enable instead of three.
 
-Not run: timing after routing (no run finished), router2 with timing
+Not run: `make pnr` for seed 2, cross-domain hold against the real clocks,
+the smoke case on the routed netlist, router2 with timing
 weights on the netlists of `844bf90` and `916aebb`, a heap placement of
 `916aebb`, and the flip-flop reductions named above.
