@@ -118,14 +118,16 @@ turns back:
 | r1s1 | s1 | run 10 | 104,653 | | 84,981 after 85 min, stopped |
 | r1h1 | h1 (heap) | run 10 | | | 197,789 after 38 min, stopped |
 | r1snt | snt | run 10 | 65,789 | | 64,111 after 70 min, stopped |
-| r1e1 | e1 | `844bf90` | 40,554 | 23,979 | 14,151 after 173 min |
+| r1e1 | e1 | `844bf90` | 40,554 | 23,979 | 3,904 after 255 min, stopped |
 | r1e2 | e2 | `844bf90` | 41,832 | 23,296 | **routed** after 234 min (router1 time 14,061 s) |
-| e5 | seed 5 | `844bf90` | 42,531 | 27,286 | 23,182 after 143 min |
-| r1f1 | f1 (= `make pnr`, seed 1) | `916aebb` | 44,323 | 31,131 | 30,925 after 126 min |
-| r1f2 | f2, seed 2 | `916aebb` | 39,255 | 28,547 | 27,830 after 126 min |
-| f3 | seed 3 | `916aebb` | 41,338 | 23,770 | 22,413 after 128 min |
+| e5 | seed 5 | `844bf90` | 42,531 | 27,286 | 15,325 after 233 min, stopped |
+| r1f1 | f1 (= `make pnr`, seed 1) | `916aebb` | 44,323 | 31,131 | 26,213 after 203 min, stopped |
+| r1f2 | f2, seed 2 | `916aebb` | 39,255 | 28,547 | 14,371 after 212 min, stopped |
+| f3 | seed 3 | `916aebb` | 41,338 | 23,770 | 876 after 214 min, stopped |
 
-Runs not marked stopped were still routing when this record was written.
+r1s1, r1h1 and r1snt were stopped once the placements of `844bf90` did
+better; the other runs marked stopped were stopped after r1e2 had
+finished, to free the machine for the final checks.
 Each run routes 329,640 arcs (329,901 at `916aebb`). Router1's progress falls
 from hundreds of arcs a second in its first minutes to 2 to 4 a second
 after two hours, and it moves in bursts: r1e2 stood between 23,000 and
@@ -133,8 +135,8 @@ after two hours, and it moves in bursts: r1e2 stood between 23,000 and
 
 `make pnr` at `76436d3` (seed 1 on the netlist of `916aebb`) placed the
 design with the same wirelength as f1 (618,119), so the placement is
-reproduced by the committed target; its routing was still running when
-this record was written, with arcs left: 30,311 after 103 min.
+reproduced by the committed target; its routing was stopped with 15,503
+arcs left after 189 min.
 
 ## The routed run (r1e2)
 
@@ -186,8 +188,8 @@ the die (2.23 + 5.51 + 2.71 + 6.15 ns of routing), to a clock enable of the
 removal op registers. The placement had no timing weights, and the placer's
 estimates of it were lower still (core 35.2 MHz, output frame 65.2 MHz).
 
-The other runs, on placements of the same netlists, had not finished when
-this record was written.
+The other runs, on placements of the same netlists, were stopped before
+they finished (table above); f3 had 876 arcs left.
 
 Cells as placed in e2 (`844bf90`, the routed run):
 
