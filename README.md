@@ -70,12 +70,12 @@ names the run or command that made it.
 | Model tests (format, semantics, budgets, image, mass error, table INITVAL) | 152 pass | `make test` |
 | Mass error of the lane arithmetic | 0.65% worst for pT from 3 GeV, M from 1 GeV, abs(Δη) up to 5; 1.23% up to 10 | `doc/model.rst` |
 | Murphi models (store slots, slot control, host replay) | 3 pass, 17 counterexample runs stop on their errors | `runs/model-1.md` to `model-3.md` |
-| Top-level testbench, every case at full length, registers reached over Ethernet | 26 of 26 runs pass at commit `1a583e5`, 1,000 reference events bit for bit | `make -C tests/tb coverage` |
+| Top-level testbench, every case at full length, registers reached over Ethernet | 23 of 23 cases of `make -C tests/tb full` pass at commit `a133996` (the RTL of `844bf90`), 1,000 reference events bit for bit; 26 of 26 runs with coverage at `1a583e5` | `make -C tests/tb full`, `make -C tests/tb coverage` |
 | Latency L | 78 machine periods on every event, every case, five arrival phases, four core alignments (limit 80) | testbench, `doc/schedule.rst` |
 | Line coverage of `rtl/` | 93.0% (2,299 of 2,471 lines) against 90%, commit `1a583e5` | `make -C tests/tb coverage` |
 | Unit testbenches (engine, cuts, link, output, host) and the carry chain proof | pass, each seen failing on a planted wrong expectation or a corrupted netlist | `make units` |
 | Planted faults | 10 of 10 caught (M008 and M009 only after the link testbench was extended) | `python3 scripts/mutate.py run` |
-| `make test` from a clean clone | 8 passed, 0 failed, the bitstream check a listed miss, 15 min 20 s, commit `5faa116` | `make test` |
+| `make test` from a clean clone | 8 passed, 0 failed, the bitstream check a listed miss, 14 min 30 s, commit `4ad705d` | `make test` |
 | Out-of-context timing of the units (each against a third over its clock) | engine 104.77 MHz on seed 1 after the table and alignment changes (target 93), cut array 83 MHz as placed, not routed (target 93), link 181-185 MHz (160), output frame 138.7-143.8 MHz (160), host port 147-149 MHz (167) | `runs/engine-ooc-5.md`, `runs/cutslean-1.md`, `runs/link-2.md`, `runs/output-3.md`, `doc/host.rst` |
 | Whole design on the device | **placed and routed once, timing not met**: placement e2 (seed 2) of the netlist of `844bf90`, the RTL of this head, routed by router1 in 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops, 185 block RAMs, 97 multipliers, 3 PLLs, 51 I/O; core clock 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine clock (114.82 against 40) and Ethernet receive (127.21 against 125) met; no hold violation in the final report (cross-domain hold analysed against 12 MHz, see the record); bitstream packs | `runs/top-11.md` |
 | Four-state power-up run of the netlist | **fails** (x on `out_data` and, from an all-x start, on the link resets and the Ethernet transmit pins) | `doc/verification.rst`, `make -C tests/tb fourstate` |
@@ -174,8 +174,8 @@ Each entry gives its reason. Targets stay as the requirements set them.
     was committed. Rows M008 to M010 were committed before their first run,
     which found M008 and M009 uncaught; the link testbench was then
     extended from the specification and catches both.
-15. **CI time.** `make test` took 15 min 20 s from a clean clone at commit
-    `5faa116` with its checks side by side, most of it synthesis (5 min)
+15. **CI time.** `make test` took 14 min 30 s from a clean clone at commit
+    `4ad705d` with its checks side by side, most of it synthesis (4.5 min)
     followed by the ten minutes of the stopped bitstream check.
 16. **Unit sizes.** The pair engines, the cut array and the link receivers
     are above the customer's estimates (an engine 8,445 to 8,515 logic
