@@ -46,7 +46,9 @@ $(BUILD)/synth/$(TOP)_fp.json: $(BUILD)/synth/$(TOP).json scripts/floorplan.py s
 	mv $@.tmp $@
 
 # place and route on the committed seed: the static placer and router1,
-# both without timing weights, in two runs (scripts/pnr_run.sh)
+# both without timing weights, in two runs (scripts/pnr_run.sh). The
+# configuration is removed again when a clock or hold misses, so that
+# make pack does not pack it.
 PNR_RUN := TOP=$(TOP) LPF=$(LPF) scripts/pnr_run.sh
 
 pnr: $(BUILD)/pnr/$(TOP).config
@@ -55,8 +57,8 @@ $(BUILD)/pnr/$(TOP).config: $(BUILD)/synth/$(TOP)_fp.json $(LPF) scripts/pnr_run
 	$(PNR_RUN) $< $(SEED) $(BUILD)/pnr || status=$$?; \
 	  python3 scripts/placement_png.py $(BUILD)/pnr/placed.json $(BUILD)/pnr/placement.png || true; \
 	  python3 scripts/pnr_report.py $(BUILD)/pnr/report.json $(BUILD)/pnr/nextpnr.log --targets $(BUILD)/pnr/place.log --require-hold \
-	    $(addprefix --clock ,$(CLOCKS)) | tee $(BUILD)/pnr/summary.txt; \
-	  test $${status:-0} -eq 0
+	    $(addprefix --clock ,$(CLOCKS)) | tee $(BUILD)/pnr/summary.txt || status=1; \
+	  test $${status:-0} -eq 0 || { rm -f $@; exit 1; }
 
 # bitstream
 pack: $(BUILD)/pnr/$(TOP).bit
