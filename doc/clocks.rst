@@ -139,9 +139,9 @@ heartbeat clear            core, link          core reset, asserted and released
                                                asynchronously (``link_rx``)
 playback arrival stamp     core, machine       ``play_toggle`` takes the place of
                                                ``trailer_seen`` through a mux that the
-                                               core's ``replace`` selects, then the
-                                               same three flops; a switch can add one
-                                               edge (link page)
+                                               core's ``toggle_select`` selects, then
+                                               the same three flops; a switch can add
+                                               one edge (link page)
 board control              none                flash master, watchdog and MDIO run on
                                                ``eth_clk`` and answer the host engine
                                                on its own bus (host page)

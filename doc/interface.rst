@@ -767,7 +767,7 @@ Requests that meet
        unless its trailer was already in. Coming back, a live packet whose
        header came before the switch is dropped and its event counts the
        link as late. ARRIVAL may show one wrong value until the next
-       trailer.
+       trailer, and every spy stamp is the packet's own (link page).
    * - A link reset or a loss of the link clock during playback
      - The stream, ``healthy`` and ARRIVAL carry on as before, live words
        are dropped, and STATUS shows the live link. If playback ends while

@@ -154,7 +154,7 @@ module link_rx import gt_pkg::*; #(
   logic        side_rst;
   logic        read_valid;
   logic [69:0] read_word;
-  logic        replace, play_valid, play_toggle;
+  logic        replace, play_valid, play_toggle, toggle_select;
   logic [69:0] play_word;
 
   link_fifo #(.WIDTH(70), .DEPTH_LOG2(4)) fifo (
@@ -451,13 +451,14 @@ module link_rx import gt_pkg::*; #(
     .play_valid     (play_valid),
     .play_word      (play_word),
     .play_toggle    (play_toggle),
+    .toggle_select  (toggle_select),
     .reg_req        (reg_req),
     .reg_rsp        (memory_rsp)
   );
 
-  // The select changes only at a slot start, and the one extra edge it can
-  // make there is accepted.
-  assign trailer_seen = replace ? play_toggle : link_trailer;
+  // The select follows a switch of the stream once no spy stamp is pending,
+  // and the one extra edge it can make there is accepted.
+  assign trailer_seen = toggle_select ? play_toggle : link_trailer;
 
   // link side of the register crossing
   logic request_meta, request_sync, request_last;

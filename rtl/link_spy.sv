@@ -21,6 +21,7 @@ module link_spy import gt_pkg::*; #(
   output logic        play_valid,
   output logic [69:0] play_word,
   output logic        play_toggle,
+  output logic        toggle_select,
 
   input  reg_req_t    reg_req,
   output reg_rsp_t    reg_rsp
@@ -223,6 +224,16 @@ module link_spy import gt_pkg::*; #(
   always_ff @(posedge clk)
     if (pending && !trailer && stamp_wait == 4'd0)
       status[captured[4:0]] <= {verdict, arrival};
+
+  // trailer_seen source
+  // The select follows the stream's switch only once no status word waits
+  // for its stamp, at most 16 cycles later. The extra edge that the change
+  // can make then never reaches a stamp.
+  always_ff @(posedge clk)
+    if (rst)
+      toggle_select <= 1'b0;
+    else if (!pending)
+      toggle_select <= replace;
 
   // host side of the memories
   typedef enum logic [1:0] {HOST_IDLE, HOST_MEMORY} host_state_t;
