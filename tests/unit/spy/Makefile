@@ -28,11 +28,26 @@ test: $(SIM)
 $(CASES): $(SIM)
 	$(SIM) +case=$@ +phase=9 +seed=$(SEED)
 
-# one planted wrong spy word, which the N = 32 capture must report
+# Planted wrong expectations, one per run. Each run must fail with the
+# message of its check.
+PLANTS := spy_word:spy_capture:"N = 32: spy event 2 word 5 half 0" \
+          spy_register:spy_capture:"SPY after N = 7: SPY reads" \
+          err:spy_capture:"arm with N = 33: write of" \
+          playback_register:playback:"PLAYBACK while event 2 plays: PLAYBACK reads" \
+          played_word:playback:"played event 3 word 10 is" \
+          slot_cycle:playback:"play_valid 1 in slot cycle 4 of a played slot" \
+          stamp:switching:"spy event 1 word 26 half 0 reads" \
+          select:switching:"cycles before the waiting status word is written"
+
 fail-demo: $(SIM)
-	! $(SIM) +case=spy_capture +phase=9 +plant_wrong > $(BUILD)/fail-demo.log 2>&1
-	grep "N = 32: spy event 2 word 5 half 0" $(BUILD)/fail-demo.log
-	@echo "fail-demo: the planted expectation was caught"
+	@for entry in $(PLANTS); do \
+	  plant=$${entry%%:*}; rest=$${entry#*:}; case=$${rest%%:*}; message=$${rest#*:}; \
+	  log=$(BUILD)/plant-$$plant.log; \
+	  if $(SIM) +case=$$case +phase=9 +plant=$$plant > $$log 2>&1; then \
+	    echo "plant $$plant: $$case passed"; exit 1; fi; \
+	  grep -m 1 -F "$$message" $$log || { echo "plant $$plant: no '$$message' in $$log"; exit 1; }; \
+	done
+	@echo "fail-demo: every planted expectation was caught"
 
 $(SIM): $(RTL) $(MODELS) tb_spy.sv
 	mkdir -p $(BUILD)/sim

@@ -120,7 +120,7 @@ module tb_spy;
   // checks
   int    failures = 0;
   string case_name = "spy_capture";
-  bit    plant_wrong = 0;
+  string plant = "";
 
   function automatic void fail(string what);
     failures++;
@@ -137,7 +137,7 @@ module tb_spy;
   endfunction
 
   int played_words = 0, spy_words = 0, stamps_checked = 0, register_reads = 0;
-  int switches = 0, late_loads = 0, early_loads = 0, extra_edges = 0;
+  int switches = 0, late_loads = 0, early_loads = 0, extra_edges = 0, older_values = 0;
   int latency_register = 0, latency_memory = 0;
 
   // live packets
@@ -217,10 +217,15 @@ module tb_spy;
   logic [63:0] spy_now     [EVENTS][WORDS];
   bit          spy_unsure  [EVENTS][WORDS];
   longint      spy_written [EVENTS][WORDS];
-  logic [63:0] spy_seen    [EVENTS][WORDS][$];
+  // Values each word has held, newest SEEN kept. Rings, because Verilator
+  // 5.046 lets the queues of an unpacked array share one storage.
+  localparam int SEEN = 32;
+  logic [63:0] spy_seen    [EVENTS][WORDS][SEEN];
+  int          spy_seen_count [EVENTS][WORDS];
   logic [10:0] status_now  [EVENTS];
   bit          status_unsure [EVENTS];
-  logic [10:0] status_seen [EVENTS][$];
+  logic [10:0] status_seen [EVENTS][SEEN];
+  int          status_seen_count [EVENTS];
 
   logic [31:0] play_now     [EVENTS][32][2];
   logic [31:0] play_before  [EVENTS][32][2];
@@ -236,11 +241,13 @@ module tb_spy;
         spy_now[e][w] = '0;
         spy_unsure[e][w] = 0;
         spy_written[e][w] = -100;
-        spy_seen[e][w].push_back('0);
+        spy_seen[e][w][0] = '0;
+        spy_seen_count[e][w] = 1;
       end
       status_now[e] = '0;
       status_unsure[e] = 0;
-      status_seen[e].push_back('0);
+      status_seen[e][0] = '0;
+      status_seen_count[e] = 1;
       for (int w = 0; w < 32; w++)
         for (int h = 0; h < 2; h++) begin
           play_now[e][w][h] = '0;
@@ -263,7 +270,8 @@ module tb_spy;
   function automatic void spy_store(int e, int w, logic [63:0] data);
     spy_now[e][w] = data;
     spy_written[e][w] = cycle;
-    spy_seen[e][w].push_back(data);
+    spy_seen[e][w][spy_seen_count[e][w] % SEEN] = data;
+    spy_seen_count[e][w]++;
   endfunction
 
   // A write taken in cycle x counts for the slot start in cycle S when
@@ -382,6 +390,7 @@ module tb_spy;
     played_words++;
     if (word[69:65] != 5'(w))
       fail($sformatf("played event %0d word %0d carries index %0d", slot_event, w, word[69:65]));
+    if (plant == "played_word" && slot_event == 3 && w == 10) word[7] = ~word[7];
     if (!played_half_ok(slot_event, w, 0, at, word[31:0]) || !played_half_ok(slot_event, w, 1, at, word[63:32]))
       fail($sformatf("played event %0d word %0d is %h, memory holds %h%h", slot_event, w, word[63:0],
                      play_now[slot_event][w][1], play_now[slot_event][w][0]));
@@ -416,6 +425,7 @@ module tb_spy;
     // stream outputs of cycle k
     if (k >= 2) begin
       slot_word = slot_playing && slot_c >= 4 && slot_c <= 54 && slot_c % 2 == 0;
+      if (plant == "slot_cycle") slot_word = slot_playing && slot_c >= 5 && slot_c <= 55 && slot_c % 2 == 1;
       if (replace !== slot_playing)
         fail($sformatf("replace %b in slot cycle %0d, expected %b", replace, slot_c, slot_playing));
       if (k >= mask_until) begin
@@ -466,8 +476,10 @@ module tb_spy;
       automatic logic [10:0] status = status_bits;
       if (own_stamp[status_tag] < 0) fail($sformatf("no arrival recorded for the packet of spy event %0d", status_event));
       status[5:0] = 6'(own_stamp[status_tag]);
+      if (plant == "stamp" && status_tag >= PACKETS) status[5:0] = 6'((own_stamp[status_tag] + 1) % 36);
       status_now[status_event] = status;
-      status_seen[status_event].push_back(status);
+      status_seen[status_event][status_seen_count[status_event] % SEEN] = status;
+      status_seen_count[status_event]++;
       status_unsure[status_event] = 0;
       status_waiting = 0;
       status_written = k + 1;
@@ -488,7 +500,7 @@ module tb_spy;
         if (index == WORDS - 1) begin
           spy_open       = 0;
           status_waiting = 1;
-          status_due     = k + STATUS_WAIT;
+          status_due     = k + STATUS_WAIT + (plant == "select" ? 4 : 0);
           status_event   = spy_fill;
           status_tag     = tap_tag;
           status_bits    = {core_crc_ok, core_taken, tap_word[64], 8'd0};
@@ -556,7 +568,8 @@ module tb_spy;
       if (status_waiting) begin
         automatic logic [10:0] status = status_bits;
         status[5:0] = 6'(own_stamp[status_tag]);
-        status_seen[status_event].push_back(status);
+        status_seen[status_event][status_seen_count[status_event] % SEEN] = status;
+        status_seen_count[status_event]++;
         status_unsure[status_event] = 1;
       end
       if (!rst_last)
@@ -613,16 +626,12 @@ module tb_spy;
     packet_t p;
     int      offsets [WORDS];
     int      length, toggle_at, t, w;
+    longint  last_toggle = -100;
     forever begin
       @(model_done);
       if (live_queue.size() == 0) continue;
       p = live_queue.pop_front();
       live_busy = 1;
-      if (p.start_cycle > 0) begin
-        if (cycle > p.start_cycle) fail("testbench: a timed live packet was queued too late");
-        while (cycle < p.start_cycle) @(model_done);
-      end else
-        repeat (p.gap_before) @(model_done);
 
       length = 0;
       for (int i = p.first; i <= p.last; i++) begin
@@ -631,6 +640,20 @@ module tb_spy;
       end
       toggle_at = p.last == WORDS - 1 ? offsets[WORDS - 1] - p.lead : -1;
       if (p.last == WORDS - 1 && toggle_at < 0) toggle_at = 0;
+
+      // Trailers of a real link are at least 26 cycles apart, which the
+      // status wait relies on, so a packet never toggles within 30 cycles
+      // of the last toggle.
+      if (p.start_cycle > 0) begin
+        if (cycle > p.start_cycle) fail("testbench: a timed live packet was queued too late");
+        while (cycle < p.start_cycle) @(model_done);
+        if (toggle_at >= 0 && cycle + toggle_at < last_toggle + 30)
+          fail("testbench: a timed live packet toggles too close to the last one");
+      end else begin
+        repeat (p.gap_before) @(model_done);
+        while (toggle_at >= 0 && cycle + toggle_at < last_toggle + 30) @(model_done);
+      end
+      if (toggle_at >= 0) last_toggle = cycle + toggle_at;
 
       t = 0;
       w = p.first;
@@ -713,6 +736,7 @@ module tb_spy;
     logic [31:0] data;
     bit          ok = 0;
     reg_read(SPY, data, what, now);
+    if (plant == "spy_register" && what == "SPY after N = 7") data ^= 32'h100;
     for (longint j = request_cycle - 1; j <= answer_cycle + 1; j++)
       if (data == spy_log[j % LOG]) ok = 1;
     if (!ok) fail($sformatf("%s: SPY reads %h, expected %h", what, data, spy_log[answer_cycle % LOG]));
@@ -722,6 +746,7 @@ module tb_spy;
     logic [31:0] data;
     bit          ok = 0;
     reg_read(PLAYBACK, data, what, now);
+    if (plant == "playback_register" && what == "PLAYBACK while event 2 plays") data ^= 32'h10000;
     for (longint j = request_cycle - 1; j <= answer_cycle + 1; j++)
       if ((data & play_mask[j % LOG]) == (play_log[j % LOG] & play_mask[j % LOG])) ok = 1;
     if (!ok)
@@ -730,12 +755,14 @@ module tb_spy;
   endtask
 
   function automatic bit spy_seen_has(int e, int w, int h, logic [31:0] value);
-    foreach (spy_seen[e][w][i]) if ((h ? spy_seen[e][w][i][63:32] : spy_seen[e][w][i][31:0]) == value) return 1;
+    for (int i = 0; i < SEEN && i < spy_seen_count[e][w]; i++)
+      if ((h ? spy_seen[e][w][i][63:32] : spy_seen[e][w][i][31:0]) == value) return 1;
     return 0;
   endfunction
 
   function automatic bit status_seen_has(int e, logic [31:0] value);
-    foreach (status_seen[e][i]) if ({21'd0, status_seen[e][i]} == value) return 1;
+    for (int i = 0; i < SEEN && i < status_seen_count[e]; i++)
+      if ({21'd0, status_seen[e][i]} == value) return 1;
     return 0;
   endfunction
 
@@ -748,8 +775,9 @@ module tb_spy;
     spy_words++;
     if (w < WORDS) begin
       expected = h ? spy_now[e][w][63:32] : spy_now[e][w][31:0];
-      if (plant_wrong && e == 2 && w == 5 && h == 0) expected ^= 32'h1;
+      if (plant == "spy_word" && e == 2 && w == 5 && h == 0) expected ^= 32'h1;
       ok = exact && !spy_unsure[e][w] ? data == expected : data == expected || spy_seen_has(e, w, h, data);
+      if (ok && data != expected) older_values++;
     end else if (w == WORDS && h == 0) begin
       expected = {21'd0, status_now[e]};
       ok = exact && !status_unsure[e] ? data == expected : data == expected || status_seen_has(e, data);
@@ -758,8 +786,12 @@ module tb_spy;
       expected = '0;
       ok = data == 0;
     end
-    if (!ok)
+    if (!ok) begin
       fail($sformatf("%s: spy event %0d word %0d half %0d reads %h, expected %h", what, e, w, h, data, expected));
+      if (w < WORDS)
+        note($sformatf("request in cycle %0d, answer in %0d, word written in %0d, COUNT %0d, capture at event %0d, %0d values seen, exact %0d",
+                       request_cycle, answer_cycle, spy_written[e][w], spy_count, spy_fill, spy_seen_count[e][w], exact));
+    end
   endtask
 
   task automatic compare_spy(bit exact, string what);
@@ -882,7 +914,7 @@ module tb_spy;
     check_spy_reg("SPY after the reset");
     check_playback_reg("PLAYBACK after the reset");
     reg_write(SPY, control(0, 1), 1, "arm with N = 0");
-    reg_write(SPY, control(33, 1), 1, "arm with N = 33");
+    reg_write(SPY, control(33, 1), plant != "err", "arm with N = 33");
     reg_write(SPY, control(63, 1), 1, "arm with N = 63");
     reg_write(SPY, control(5, 0), 0, "SPY write with neither bit");
     check_spy_reg("SPY after refused arms");
@@ -981,7 +1013,7 @@ module tb_spy;
     hold_live = 0;
     while (spy_count < 32) begin
       automatic int e = $urandom_range(spy_fill < 31 ? spy_fill + 1 : 31);
-      check_spy_word(e, $urandom_range(27), $urandom_range(1), 0, "read during the capture of 32");
+      check_spy_word(e, $urandom_range(27), $urandom_range(1), e < spy_count, "read during the capture of 32");
     end
     hold_live = 1;
     wait_live_idle();
@@ -1342,9 +1374,10 @@ module tb_spy;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("phase=%d", phase));
     void'($value$plusargs("seed=%d", seed));
-    plant_wrong = $test$plusargs("plant_wrong");
+    void'($value$plusargs("plant=%s", plant));
     void'($urandom(seed));
-    $display("case %s, P = %0d, seed %0d, link %0d", case_name, phase, seed, LINK);
+    $display("case %s, P = %0d, seed %0d, link %0d%s", case_name, phase, seed, LINK,
+             plant == "" ? "" : {", planted ", plant});
     case (case_name)
       "spy_capture":    case_spy_capture();
       "spy_races":      case_spy_races();
@@ -1355,8 +1388,8 @@ module tb_spy;
       default:          fail($sformatf("unknown case %s", case_name));
     endcase
     wait_cycles(10);
-    $display("RESULT %s P=%0d: %0d played words, %0d spy registers, %0d stamps, %0d register reads, %0d switches, %0d extra select edges, loads before and after their read %0d and %0d, answer within %0d cycles (SPY, PLAYBACK) and %0d (memories)",
-             case_name, phase, played_words, spy_words, stamps_checked, register_reads, switches, extra_edges,
+    $display("RESULT %s P=%0d: %0d played words, %0d spy registers (%0d read an older value), %0d stamps, %0d register reads, %0d switches, %0d extra select edges, loads before and after their read %0d and %0d, answer within %0d cycles (SPY, PLAYBACK) and %0d (memories)",
+             case_name, phase, played_words, spy_words, older_values, stamps_checked, register_reads, switches, extra_edges,
              early_loads, late_loads, latency_register, latency_memory);
     if (spy_words == 0) fail("no spy register was compared");
     if (failures != 0) $fatal(1, "FAIL %s: %0d failures", case_name, failures);
