@@ -394,6 +394,160 @@ in ``update`` and passes only when the case reports it.
 Not covered: a CONFIRM write in the exact cycle of the expiry, a real part's
 erase and program times, the device's own reconfiguration from the flash
 (fallback, jump command) and a real PHY.
+
+Spy and playback unit testbench
+-------------------------------
+
+``make -C tests/unit/spy test`` runs ``link_spy`` with its two ``link_ram``
+on the DP16KD model, built as link 2. Six cases run at four slot phases
+(``P`` = 2, 9, 20 and 35), each from configuration. ``P`` mod 4 picks which
+of the four core alignments the marker meets, and ``P`` = 2 puts the played
+stamp ``P - 3`` across the frame wrap. Both clocks come from one time base,
+so 63 core cycles are exactly 36 machine periods, and the core edges fall
+3.5, 7.0, 10.6 and 14.2 ns after the machine edges.
+
+The testbench plays the rest of the receiver and the machine domain as
+follows:
+
+* ``slot_marker_tg`` flips at the machine edge that starts period ``P``.
+* Live words leave ``link_fifo`` 1 to 3 cycles apart with random gaps
+  between packets, and a read register takes them, or the played words while
+  ``replace`` is 1, into ``stream_valid`` and ``stream_word``. Live trailers
+  are at least 30 cycles apart, as on a real link.
+* The live trailer toggle comes 3 to 7 cycles before the trailer word leaves
+  the FIFO. ``trailer_seen`` is ``toggle_select ? play_toggle :`` the live
+  toggle. The machine side takes it through two flops and an edge detector
+  and stamps the frame period minus 2, and the value reaches ``arrival``
+  through two core flops once two samples agree, 7 to 9 core cycles after
+  the toggle.
+* ``core_taken`` and ``core_crc_ok`` come in the cycle in which the trailer
+  is in the tap register, when indices 0 to 25 arrived in order.
+  ``core_crc_ok`` also needs the CRC flag and the header marker ``8'h5C``.
+* The register port holds one request until its ``ack`` and drops it in the
+  next cycle.
+
+A reference model written from the link page and the interface page gives
+every expected value. It keeps its own slot counter (the store's three flops,
+cleared by the core reset, restarted by every marker), the playback state
+decided at each slot start and the spy capture, whose status word is written
+16 cycles after the trailer is in the tap. A spy stamp is expected to be the
+machine period in which its own packet toggled ``trailer_seen``. Two timing
+rules of the specification are read as follows. A PLAYBACK write taken in
+cycle ``x`` counts for the slot start in cycle ``S`` when ``S - x`` is 2 or
+more, and the unit takes a request between the cycle in which it rises and
+the cycle before its answer. A start requested in slot cycle 61 therefore
+plays in the next slot, and one requested in cycle 62 in the slot after. A
+playback load whose answer comes 3 or more cycles before the word's read in
+slot cycle ``1 + 2w`` must be sent, one answered 3 or more cycles after it
+must not, and between the two either value is accepted.
+
+===============================  ==================================================
+Check                            Fails when
+===============================  ==================================================
+``replace``                      it differs from the model's stream in any cycle,
+                                 cycle 0 of a switch included
+``play_valid``, ``play_word``    a word is missing or extra against slot cycles
+                                 ``4 + 2w`` of a played slot, or its index, data or
+                                 trailer CRC flag (as in cycle 53) differs from the
+                                 playback memory
+``play_toggle``                  it moves at any edge but the one that starts cycle
+                                 56 of a played slot. A core reset may clear it
+                                 while the select is live
+played stamp                     the played toggle falls outside machine period
+                                 ``(P - 3) mod 36``
+``toggle_select``                it moves more than one cycle before a waiting
+                                 status word is written, or differs from the stream
+                                 more than one cycle after the switch or the status
+                                 word
+spy memory                       a word of an event below COUNT, or any word at a
+                                 quiet time, differs from the model. A word read
+                                 during a capture holds a value that it never had.
+                                 A spare word is not 0
+SPY, PLAYBACK                    the value read matches the model in no cycle from
+                                 one before the request to one after the answer.
+                                 PLAYBACK fields that the specification leaves open
+                                 are masked: ``N`` and continuous while a start is
+                                 pending, and stop pending, ``N`` and the event
+                                 while the stream is live
+``err``                          it differs from the register map
+answers                          an answer comes without a request or in a cycle
+                                 after a reset edge, none comes within 64 cycles,
+                                 or the unit answers another unit's address
+===============================  ==================================================
+
+=====================  =======================================================  ======
+Case                   Content                                                  Result
+=====================  =======================================================  ======
+``spy_capture``        arms with ``N`` = 0, 33 and 63 (``err``) and a write     pass
+                       with neither bit. ``N`` = 1 armed before the tail of a
+                       packet. ``N`` = 7 with a bad CRC flag, a packet cut at
+                       word 11 by a new header, a wrong header marker, a
+                       trailer the core did not take, words outside a packet
+                       and two arms refused during the capture, with reads
+                       during it. ``N`` = 32 of 36 packets, SPY
+                       ``0x00202002``. Every register of the spy memory read
+                       back after each capture, writes to it refused, no
+                       answer to six addresses of other units
+``spy_races``          random reads of every event while 32 packets are         pass
+                       captured, an arm while a status word waits (it is not
+                       written, COUNT restarts), a stop 3 cycles after a
+                       trailer (COUNT rises once after it), an arm while a
+                       packet is open
+``playback``           32 events loaded and read back, starts with ``N`` = 0    pass
+                       and 33 refused, 5 events once with the spy recording,
+                       3 continuous stopped after 7 slots, a restart with
+                       ``N`` = 4 that cancels a pending stop, a stop that
+                       cancels a pending start, starts in slot cycles 62 and
+                       61, stops in cycles 62 and 61, loads of words 20 and 3
+                       and the CRC flag while event 1 plays, 32 events once
+                       recorded by the spy with the stamp ``P - 3``
+``switching``          a live trailer 5 cycles before the switch into           pass
+                       playback, so that the select waits for its status
+                       word. At the return the last played status word waits
+                       and a live packet whose header came during playback
+                       ends 5 cycles after the switch. The live and played
+                       toggles differ at the select's change in the first
+                       return and agree in the second. A switch with the spy
+                       idle
+``reset_capture``      a core reset in the middle of the fourth of seven        pass
+                       packets with a SPY write offered during it, SPY read
+                       in the first cycle after it, both memories kept. A
+                       SPY arm and a spy memory read in the first cycle after
+                       two more resets
+``reset_playback``     a core reset while event 2 of 4 plays in continuous      pass
+                       mode, PLAYBACK read in the first cycle after it. A
+                       reset that ends with the marker toggle high, so that
+                       a false marker starts the counter off the grid. A
+                       PLAYBACK start in the first cycle after a reset, held
+                       until the first marker and played in that slot
+=====================  =======================================================  ======
+
+All 24 runs pass on the RTL of ``6a009bc`` at seeds 1 to 12 and take 1.3 s
+together, and the build takes about 40 s on two cores. At seed 1 and ``P`` =
+9 the six runs compare 1,938 played words, read 29,171 spy registers and
+check 229 spy stamps, and two reads during a capture returned an older value,
+which the interface page allows. SPY and PLAYBACK answer one cycle after the
+request and the memories four. With no status word waiting, the select
+followed the stream one cycle after the switch. With one waiting it followed
+11 to 14 cycles after the switch, two cycles after the model writes the
+status word.
+
+``make -C tests/unit/spy fail-demo`` plants eight wrong expectations, one per
+run, and each run must fail with its check's message: a spy word, SPY,
+``err``, PLAYBACK, a played word, the slot cycle of ``play_valid``, a played
+stamp and the status wait of the select. Built on ``link_spy`` as it was
+before the select followed the status word (``toggle_select`` tied to
+``replace``), ``switching`` fails with the select moving 9 and 12 cycles
+before the status word and with the stamps ``P + 1`` on the last played
+event and on the last live event before playback, the fault that the
+top-level ``playback_outcomes`` run had shown.
+
+Not covered: a packet that loses a word but still sends its trailer, because
+the spy section says both that such a packet is overwritten and never
+counted and that the trailer closes a packet. The CRC bit that played words
+0 to 24 carry, the SLOT_PHASE write during playback, link resets and the
+ARRIVAL register belong to ``link_rx`` and are not run here, and only link 2
+is built.
 Spy and playback cases
 ----------------------
 
@@ -520,6 +674,8 @@ Command                            Result
 ``make -C tests/tb selftest``      the testbench against its loopback stand-in, and
                                    three checkers on the design
 ``make -C tests/unit/board test``  the 13 board control unit cases, about 6 s
+``make -C tests/unit/spy test``    the spy and playback unit testbench, 24 runs,
+                                   about 40 s with its build
 =================================  ==================================================
 
 A run prints ``RESULT`` lines with the record counts, ``L`` and ``P``, and
