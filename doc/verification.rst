@@ -399,7 +399,7 @@ Spy and playback unit testbench
 -------------------------------
 
 ``make -C tests/unit/spy test`` runs ``link_spy`` with its two ``link_ram``
-on the DP16KD model, built as link 2. Six cases run at four slot phases
+on the DP16KD model, built as link 2. Seven cases run at four slot phases
 (``P`` = 2, 9, 20 and 35), each from configuration. ``P`` mod 4 picks which
 of the four core alignments the marker meets, and ``P`` = 2 puts the played
 stamp ``P - 3`` across the frame wrap. Both clocks come from one time base,
@@ -509,6 +509,10 @@ Case                   Content                                                  
                        toggles differ at the select's change in the first
                        return and agree in the second. A switch with the spy
                        idle
+``late_trailer``       a live trailer in the stream in slot cycle 62, so that   fail,
+                       it is in the tap register in the cycle of the switch     listed
+                       into playback, once with the live and played toggles
+                       differing at the switch and once agreeing
 ``reset_capture``      a core reset in the middle of the fourth of seven        pass
                        packets with a SPY write offered during it, SPY read
                        in the first cycle after it, both memories kept. A
@@ -522,15 +526,32 @@ Case                   Content                                                  
                        until the first marker and played in that slot
 =====================  =======================================================  ======
 
-All 24 runs pass on the RTL of ``6a009bc`` at seeds 1 to 12 and take 1.3 s
+On the RTL of ``6a009bc`` the 24 runs of the other six cases pass at seeds 1
+to 12, and the four ``late_trailer`` runs fail. The 28 runs take 1.6 s
 together, and the build takes about 40 s on two cores. At seed 1 and ``P`` =
-9 the six runs compare 1,938 played words, read 29,171 spy registers and
-check 229 spy stamps, and two reads during a capture returned an older value,
-which the interface page allows. SPY and PLAYBACK answer one cycle after the
+9 the six passing runs compare 1,938 played words, read 29,171 spy registers
+and check 229 spy stamps, and two reads during a capture returned an older
+value, which the interface page allows. SPY and PLAYBACK answer one cycle after the
 request and the memories four. With no status word waiting, the select
 followed the stream one cycle after the switch. With one waiting it followed
 11 to 14 cycles after the switch, two cycles after the model writes the
 status word.
+
+``late_trailer`` fails at all four phases. The trailer is in the stream in
+slot cycle 62 and in the tap register in cycle 0, the first cycle of
+playback. ``toggle_select`` rises in cycle 1, 15 cycles before the packet's
+status word is written, because the waiting status word is noted only from
+the cycle after the trailer. Where the live and played toggles differ, the
+select's change is an edge of ``trailer_seen``, and the status word takes its
+period as the stamp instead of the packet's own arrival. At ``P`` = 9 the
+stamp reads 10 where the packet's own is 5, and at ``P`` = 2, 20 and 35 it
+reads 4, 21 and 1 against 34, 16 and 31. The link page says that the select
+follows the switch only once no status word waits, so that every stamp is
+the packet's own. Such a late trailer is in reach of a live link at the
+latest arrival, whose last object reaches the store just before the slot
+start. The runs are listed in the Makefile (``MISSES``) and count as listed
+misses only while they fail with the select and stamp messages alone. A
+listed run that passes fails the target until the list is updated.
 
 ``make -C tests/unit/spy fail-demo`` plants eight wrong expectations, one per
 run, and each run must fail with its check's message: a spy word, SPY,
@@ -674,8 +695,9 @@ Command                            Result
 ``make -C tests/tb selftest``      the testbench against its loopback stand-in, and
                                    three checkers on the design
 ``make -C tests/unit/board test``  the 13 board control unit cases, about 6 s
-``make -C tests/unit/spy test``    the spy and playback unit testbench, 24 runs,
-                                   about 40 s with its build
+``make -C tests/unit/spy test``    the spy and playback unit testbench, 28 runs of
+                                   which 4 are listed misses, about 40 s with its
+                                   build
 =================================  ==================================================
 
 A run prints ``RESULT`` lines with the record counts, ``L`` and ``P``, and

@@ -8,22 +8,38 @@ SEED  ?= 1
 RTL := $(ROOT)/rtl/gt_pkg.sv $(ROOT)/rtl/link_ram.sv $(ROOT)/rtl/link_spy.sv
 MODELS := $(ROOT)/sim/ecp5/DP16KD.v
 
-CASES  := spy_capture spy_races playback switching reset_capture reset_playback
+CASES  := spy_capture spy_races playback switching late_trailer reset_capture reset_playback
 # one slot phase per core alignment (P mod 4), and P = 2 puts P - 3 across the frame wrap
 PHASES := 2 9 20 35
 
 .PHONY: test fail-demo $(CASES) clean
 
+# Runs that fail on a known fault of link_spy. late_trailer: a live trailer in
+# the tap register in the cycle of the switch into playback does not hold
+# toggle_select, so the select's extra edge becomes that packet's stamp. Such a
+# run is a listed miss only when it fails with nothing but these messages and
+# gives the stamp message, and a listed run that passes fails the target.
+MISSES := late_trailer
+MISS_STAMP := toggles differing: spy event 0 word 26 half 0 reads
+MISS_SELECT := toggle_select moved 15 cycles before the waiting status word
+
 # every case at every phase, each in its own run
 test: $(SIM)
-	@failed=0; runs=0; \
+	@failed=0; listed=0; runs=0; \
 	for c in $(CASES); do for p in $(PHASES); do \
 	  runs=$$((runs + 1)); log=$(BUILD)/$$c-$$p.log; \
 	  $(SIM) +case=$$c +phase=$$p +seed=$(SEED) > $$log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] && grep -q "^PASS $$c" $$log; then grep "^RESULT" $$log; \
+	  passed=no; [ $$status -eq 0 ] && grep -q "^PASS $$c" $$log && passed=yes; \
+	  if echo " $(MISSES) " | grep -q " $$c "; then \
+	    others=$$(grep -E '^ +[0-9]+ FAIL ' $$log | grep -v -F -e "$(MISS_STAMP)" -e "$(MISS_SELECT)" | wc -l); \
+	    if [ $$passed = no ] && [ $$others -eq 0 ] && grep -q -F "$(MISS_STAMP)" $$log; then \
+	      echo "listed miss $$c P=$$p: $$(grep -m 1 -F "$(MISS_STAMP)" $$log | sed 's/^ *[0-9]* FAIL //')"; \
+	      listed=$$((listed + 1)); \
+	    else echo "FAIL $$c P=$$p is listed but did not fail as listed (log $$log)"; failed=$$((failed + 1)); fi; \
+	  elif [ $$passed = yes ]; then grep "^RESULT" $$log; \
 	  else echo "FAIL $$c P=$$p (exit $$status, log $$log)"; grep -m 8 "FAIL" $$log; failed=$$((failed + 1)); fi; \
 	done; done; \
-	echo "$$((runs - failed)) passed, $$failed failed"; test $$failed -eq 0
+	echo "$$((runs - failed - listed)) passed, $$listed listed misses, $$failed failed"; test $$failed -eq 0
 
 $(CASES): $(SIM)
 	$(SIM) +case=$@ +phase=9 +seed=$(SEED)

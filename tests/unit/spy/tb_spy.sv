@@ -1,4 +1,4 @@
-// Unit testbench of link_spy and its two link_ram, one case per run (+case=NAME +phase=P +seed=S)
+// Unit testbench of link_spy and its two link_ram, one case per run
 `timescale 1ps/1ps
 module tb_spy;
   import gt_pkg::*;
@@ -1274,6 +1274,40 @@ module tb_spy;
     wait_slot_cycle(30);
   endtask
 
+  // The live trailer reaches the stream in the last cycle before the switch
+  // into playback, so it is in the tap register in the switch cycle itself.
+  task automatic case_late_trailer();
+    packet_t p;
+    automatic longint next;
+    startup();
+    load_playback(0, 3);
+    hold_live = 1;
+    for (int round = 0; round < 2; round++) begin
+      quiet_arm(4);
+
+      // toggles made to differ at the switch in the first round, agree in the second
+      wait_slot_cycle(40);
+      if ((live_toggle != play_toggle) == (round == 0)) begin
+        p = packet(20);
+        p.gap_before = 0;
+        send(p);
+      end
+      wait_slot_cycle(5);
+      next = slot_start + SLOT;
+      p = packet();
+      p.gap = 2;
+      p.start_cycle = next - 52;
+      send(p);
+      wait_slot_cycle(12);
+      reg_write(PLAYBACK, control(1, 1), 0, "start 1 once", 1);
+      wait_live(40);
+      send(packet());
+      wait_live_idle();
+      wait_cycles(20);
+      compare_spy(1, $sformatf("live trailer in the switch cycle, toggles %s", round == 0 ? "differing" : "agreeing"));
+    end
+  endtask
+
   task automatic case_reset_capture();
     packet_t p;
     logic [31:0] data;
@@ -1383,6 +1417,7 @@ module tb_spy;
       "spy_races":      case_spy_races();
       "playback":       case_playback();
       "switching":      case_switching();
+      "late_trailer":   case_late_trailer();
       "reset_capture":  case_reset_capture();
       "reset_playback": case_reset_playback();
       default:          fail($sformatf("unknown case %s", case_name));
