@@ -789,18 +789,6 @@ Requests that meet
      - The marker restarts the slot counter, which cuts the packet being
        played. The next slot plays the following event, and the cut one is
        not repeated.
-   * - A flash command during an erase
-     - Not built. From the host page: a reconfiguration request (host or
-       watchdog) is held until the SPI master has read the status register
-       as idle, and no erase or program starts while such a request is
-       pending. Erases and programs that touch the golden range or the jump
-       sector, a chip erase and any status-register write are refused with
-       an error reply. The order of other commands against a running erase
-       is not yet specified.
-   * - A spy read while the spy memory captures, a playback load while
-       playback runs
-     - Not built. Neither the host page nor the register map defines the
-       spy and playback registers yet, so no outcome is given here.
    * - A FLASH_COMMAND write (a read, say) while an erase or any other
        command runs
      - ``err``, refusal code 2, nothing reaches the flash. The running

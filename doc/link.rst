@@ -397,8 +397,9 @@ live packet in progress at a switch is cut:
   is lost.
 
 ``trailer_seen`` is taken from the live deframer or from the playback
-toggle. The select follows the stream's switch as soon as no spy status word
-is waiting for its stamp, which is at most 16 cycles after the switch, so a
+toggle. The select follows the stream's switch as soon as no trailer is in
+the spy's tap and no status word is waiting for its stamp, which is at most
+17 cycles after the switch, so a
 spy stamp is always the packet's own arrival. The change of select can make
 one extra edge, so ARRIVAL may show one wrong value until the next trailer,
 played or live. A live trailer that arrives while the select still waits

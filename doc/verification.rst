@@ -509,8 +509,8 @@ Case                   Content                                                  
                        toggles differ at the select's change in the first
                        return and agree in the second. A switch with the spy
                        idle
-``late_trailer``       a live trailer in the stream in slot cycle 62, so that   fail,
-                       it is in the tap register in the cycle of the switch     listed
+``late_trailer``       a live trailer in the stream in slot cycle 62, so that   pass
+                       it is in the tap register in the cycle of the switch
                        into playback, once with the live and played toggles
                        differing at the switch and once agreeing
 ``reset_capture``      a core reset in the middle of the fourth of seven        pass
@@ -526,32 +526,26 @@ Case                   Content                                                  
                        until the first marker and played in that slot
 =====================  =======================================================  ======
 
-On the RTL of ``6a009bc`` the 24 runs of the other six cases pass at seeds 1
-to 12, and the four ``late_trailer`` runs fail. The 28 runs take 1.6 s
-together, and the build takes about 40 s on two cores. At seed 1 and ``P`` =
-9 the six passing runs compare 1,938 played words, read 29,171 spy registers
-and check 229 spy stamps, and two reads during a capture returned an older
-value, which the interface page allows. SPY and PLAYBACK answer one cycle after the
-request and the memories four. With no status word waiting, the select
-followed the stream one cycle after the switch. With one waiting it followed
-11 to 14 cycles after the switch, two cycles after the model writes the
-status word.
+All 28 runs pass at seed 1 and take 1.6 s together. The build takes about
+40 s on two cores. At seed 1 and ``P`` = 9 the passing runs compare 1,938 played
+words, read 29,171 spy registers and check 229 spy stamps, and two reads
+during a capture returned an older value, which the interface page allows.
+SPY and PLAYBACK answer one cycle after the request and the memories four.
+With no status word waiting, the select followed the stream one cycle after
+the switch. With one waiting it followed 11 to 14 cycles after the switch,
+two cycles after the model writes the status word.
 
-``late_trailer`` fails at all four phases. The trailer is in the stream in
-slot cycle 62 and in the tap register in cycle 0, the first cycle of
-playback. ``toggle_select`` rises in cycle 1, 15 cycles before the packet's
-status word is written, because the waiting status word is noted only from
-the cycle after the trailer. Where the live and played toggles differ, the
-select's change is an edge of ``trailer_seen``, and the status word takes its
-period as the stamp instead of the packet's own arrival. At ``P`` = 9 the
-stamp reads 10 where the packet's own is 5, and at ``P`` = 2, 20 and 35 it
-reads 4, 21 and 1 against 34, 16 and 31. The link page says that the select
-follows the switch only once no status word waits, so that every stamp is
-the packet's own. Such a late trailer is in reach of a live link at the
-latest arrival, whose last object reaches the store just before the slot
-start. The runs are listed in the Makefile (``MISSES``) and count as listed
-misses only while they fail with the select and stamp messages alone. A
-listed run that passes fails the target until the list is updated.
+``late_trailer`` found a fault in the first version of the select. The
+trailer is in the stream in slot cycle 62 and in the tap register in cycle
+0, the first cycle of playback, and the select rose in cycle 1, 15 cycles
+before the packet's status word, because the waiting status word is noted
+only from the cycle after the trailer. Where the live and played toggles
+differed, the select's change became the packet's stamp (10 where its own
+is 5 at ``P`` = 9, and 4, 21 and 1 against 34, 16 and 31 at ``P`` = 2, 20
+and 35). The select now also waits while a trailer is in the tap, and the
+four runs pass. The Makefile can still list runs that fail on a known fault
+(``MISSES``, empty now); such a run counts as a listed miss only while it
+fails with the select and stamp messages alone.
 
 ``make -C tests/unit/spy fail-demo`` plants eight wrong expectations, one per
 run, and each run must fail with its check's message: a spy word, SPY,
@@ -695,9 +689,8 @@ Command                            Result
 ``make -C tests/tb selftest``      the testbench against its loopback stand-in, and
                                    three checkers on the design
 ``make -C tests/unit/board test``  the 13 board control unit cases, about 6 s
-``make -C tests/unit/spy test``    the spy and playback unit testbench, 28 runs of
-                                   which 4 are listed misses, about 40 s with its
-                                   build
+``make -C tests/unit/spy test``    the spy and playback unit testbench, 28 runs,
+                                   about 40 s with its build
 =================================  ==================================================
 
 A run prints ``RESULT`` lines with the record counts, ``L`` and ``P``, and

@@ -226,13 +226,13 @@ module link_spy import gt_pkg::*; #(
       status[captured[4:0]] <= {verdict, arrival};
 
   // trailer_seen source
-  // The select follows the stream's switch only once no status word waits
-  // for its stamp, at most 16 cycles later. The extra edge that the change
-  // can make then never reaches a stamp.
+  // The select follows the stream's switch only once no trailer is in the
+  // tap and no status word waits for its stamp, at most 17 cycles later. The
+  // extra edge that the change can make then never reaches a stamp.
   always_ff @(posedge clk)
     if (rst)
       toggle_select <= 1'b0;
-    else if (!pending)
+    else if (!pending && !trailer)
       toggle_select <= replace;
 
   // host side of the memories

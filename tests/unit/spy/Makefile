@@ -14,12 +14,10 @@ PHASES := 2 9 20 35
 
 .PHONY: test fail-demo $(CASES) clean
 
-# Runs that fail on a known fault of link_spy. late_trailer: a live trailer in
-# the tap register in the cycle of the switch into playback does not hold
-# toggle_select, so the select's extra edge becomes that packet's stamp. Such a
-# run is a listed miss only when it fails with nothing but these messages and
+# Runs that fail on a known fault of link_spy, none at present. Such a run
+# is a listed miss only when it fails with nothing but the MISS_ messages and
 # gives the stamp message, and a listed run that passes fails the target.
-MISSES := late_trailer
+MISSES :=
 MISS_STAMP := toggles differing: spy event 0 word 26 half 0 reads
 MISS_SELECT := toggle_select moved 15 cycles before the waiting status word
 
