@@ -335,6 +335,12 @@ event 1 in the next, one event per slot. After event ``N - 1`` it returns
 to the live stream at the next slot start, or, in continuous mode, goes on
 with event 0 until a stop.
 
+"Two or more cycles" counts cycle numbers: a write taken in slot cycle
+``x`` counts for the slot start in cycle ``S`` when ``S - x`` is at least 2.
+A start written in slot cycle 61 is played from the next slot start, and
+one written in cycle 62 from the slot start after it. A core reset clears
+the playback toggle along with the rest of the playback state.
+
 The receiver keeps its own copy of the store's slot counter. It takes the
 same ``slot_marker_tg`` through the same three flops with the same start-up
 rule, so its cycle ``c`` is the store's cycle ``c`` at every core alignment.
