@@ -60,11 +60,12 @@ module tb_cut_array;
   endtask
 
   // Events are broadcast back to back, one slot of 63 cycles each, with the
-  // reduction context at t = 60. The conditions of an event must appear
-  // exactly COND_AFTER cycles after its red.start and stay until those of
-  // the next event replace them.
+  // reduction context at t = 60. In the turnaround (t = 60 to 62) the store
+  // sends objects 0 to 2 again, marked inactive as pass 5. The conditions of
+  // an event must appear exactly COND_AFTER cycles after its red.start and
+  // stay until those of the next event replace them.
   localparam int RED_AT     = 60;
-  localparam int COND_AFTER = 20;
+  localparam int COND_AFTER = 23;
 
   task automatic run_batch();
     int total = 63 * (queued - 1) + RED_AT + COND_AFTER + 8;
@@ -80,6 +81,12 @@ module tb_cut_array;
                      bank: event_bank[k], tag: event_tag[k]};
           for (int coll = 0; coll < 8; coll++)
             bc_obj[coll] = event_obj[k][12 * coll + t % 12];
+        end
+        if (t >= 60 && t < 63) begin
+          bc_ctl = '{active: 1'b0, pass: 3'd5, index: 4'(t - 60),
+                     bank: event_bank[k], tag: event_tag[k]};
+          for (int coll = 0; coll < 8; coll++)
+            bc_obj[coll] = event_obj[k][12 * coll + t - 60];
         end
         if (t == RED_AT) begin
           red.start     = 1'b1;
