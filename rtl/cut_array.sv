@@ -1,12 +1,15 @@
 // Single-object cut array: 64 cut units, their set and combiner memories,
 // the object delay line and the register port.
 //
-// Objects reach the units 16 cycles after the broadcast, through a LUT RAM
-// delay line, because the bank of an event is known only with its first
-// object and the threshold sets of a pass take 12 cycles to read. The set of
-// pass p is read while the broadcast of pass p is in the delay line, and the
-// combiner words are read during passes 2 to 4. The conditions of an event
-// are combined during its pass 4 and registered 20 cycles after red.start.
+// Objects reach the units' first compare stage 15 cycles after the
+// broadcast, through a LUT RAM delay line, so that each set word can be read
+// from block RAM by the broadcast's bank and pass just before it is due.
+// Each set memory serves two units and reads their six words on consecutive
+// cycles straight into the units' working registers. Units in odd slots run
+// three objects behind those in even slots, so the set 4 window of an odd
+// slot ends with objects 0 to 2 that the store sends again in the
+// turnaround, and the conditions of an event are registered 23 cycles after
+// red.start.
 module cut_array import gt_pkg::*; (
   input  logic           clk, rst,
   input  bcast_ctl_t     bc_ctl,
@@ -19,8 +22,10 @@ module cut_array import gt_pkg::*; (
 );
 
   localparam int DELAY      = 16;
-  localparam int COND_AFTER = 20;
-  localparam int SET_UNITS  = 4;
+  localparam int COMPARE_AT = 15;
+  localparam int FLAG_AT    = COMPARE_AT + 3;
+  localparam int COND_AFTER = 23;
+  localparam int SET_UNITS  = 2;
   localparam int CONF_UNITS = 8;
   localparam int OBJ_BITS   = 54;
 
@@ -76,40 +81,64 @@ module cut_array import gt_pkg::*; (
 
   // object delay line
   // The sign bits of η and φ are inverted on the way in, so the units
-  // compare unsigned values.
+  // compare unsigned values. Fields are packed by the stage that reads them:
+  // P in bits 15:0, T in bits 35:16 and E in bits 53:36.
   function automatic logic [OBJ_BITS-1:0] pack(object_t o);
-    return {o.pt, ~o.eta[13], o.eta[12:0], ~o.phi[12], o.phi[11:0], o.charge,
-            o.charge_valid, o.quality, o.isolation, o.valid};
+    return {~o.eta[13], o.eta[12:0], o.isolation, o.pt, o.quality,
+            ~o.phi[12], o.phi[11:0], o.charge, o.charge_valid, o.valid};
   endfunction
 
   function automatic object_t unpack(logic [OBJ_BITS-1:0] bits);
     object_t o;
-    {o.pt, o.eta, o.phi, o.charge, o.charge_valid, o.quality, o.isolation, o.valid} = bits;
+    {o.eta, o.isolation, o.pt, o.quality, o.phi, o.charge, o.charge_valid, o.valid} = bits;
     o.z0 = '0;
     return o;
   endfunction
 
-  // The line is 16 deep, so it goes to LUT RAM, which keeps twelve block
-  // RAMs free for the units that need their depth.
-  (* ram_style = "distributed" *) logic [8*OBJ_BITS-1:0] line [16];
+  localparam int FIELD_LOW  [3] = '{0, 16, 36};
+  localparam int FIELD_BITS [3] = '{16, 20, 18};
 
-  logic [8*OBJ_BITS-1:0] line_in, line_out;
+  logic [NUM_COLL-1:0][OBJ_BITS-1:0] line_in;
+  wire  [NUM_COLL-1:0][OBJ_BITS-1:0] line_out;
+  logic [3:0]                        line_wr;
 
   always_comb
     for (int c = 0; c < NUM_COLL; c++)
-      line_in[c * OBJ_BITS +: OBJ_BITS] = pack(bc_obj[c]);
-  logic [3:0]            line_wr, line_rd;
+      line_in[c] = pack(bc_obj[c]);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  always_ff @(posedge clk)
+    if (rst)
       line_wr <= 4'd0;
-      line_rd <= 4'(2 - DELAY);
-    end else begin
+    else
       line_wr <= line_wr + 4'd1;
-      line_rd <= line_rd + 4'd1;
+
+  // The line is 16 deep, so it goes to LUT RAM, one memory per stage. Each
+  // is read one cycle later than the one before, so that after the group's
+  // own register the fields of stage P, T and E reach the units in the
+  // cycle of their stage.
+  for (genvar f = 0; f < 3; f++) begin : g_line
+    localparam int BITS = FIELD_BITS[f];
+
+    (* ram_style = "distributed" *) logic [NUM_COLL-1:0][BITS-1:0] memory [16];
+    logic [NUM_COLL-1:0][BITS-1:0] write_data, read_data;
+    logic [3:0]                    line_rd;
+
+    always_comb
+      for (int c = 0; c < NUM_COLL; c++)
+        write_data[c] = line_in[c][FIELD_LOW[f] +: BITS];
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        line_rd <= 4'(2 - COMPARE_AT - f);
+      else
+        line_rd <= line_rd + 4'd1;
+      memory[line_wr] <= write_data;
+      read_data       <= memory[line_rd];
     end
-    line[line_wr] <= line_in;
-    line_out      <= line[line_rd];
+
+    for (genvar c = 0; c < NUM_COLL; c++) begin : g_coll
+      assign line_out[c][FIELD_LOW[f] +: BITS] = read_data[c];
+    end
   end
 
   // register port
@@ -166,13 +195,13 @@ module cut_array import gt_pkg::*; (
 
   // set memory write, word 2 gains the φ wrap flag in bit 30
   logic [35:0] set_wdata;
-  logic [7:0]  set_waddr;
+  logic [6:0]  set_waddr;
 
   always_comb begin
     set_wdata = {4'd0, wr_data};
     if (wr_word == 2'd2)
       set_wdata[31:30] = {1'b0, $signed(wr_data[12:0]) > $signed(wr_data[25:13])};
-    set_waddr = {wr_bank, wr_slot[1:0], wr_set, wr_word};
+    set_waddr = {wr_bank, wr_slot[0], wr_set, wr_word};
   end
 
   // Combiner memory words, one per load step n = 0 to 3 and in 9-bit lanes
@@ -230,22 +259,32 @@ module cut_array import gt_pkg::*; (
     conf_waddr = {wr_bank, wr_slot[2:0], wr_step};
   end
 
-  // set reads, word w of unit q of a memory at object index 3q + w
-  function automatic logic [3:0] set_word(logic [3:0] index);
+  // Set reads, six a pass in the order of the stages that load them: word
+  // 2, 0 and 1 of the even slot for objects 0 to 2, then of the odd slot for
+  // objects 3 to 5. Read j is loaded at the end of the cycle in which
+  // object j is one cycle short of stage P.
+  localparam int SET_READ_AT = COMPARE_AT - 3;
+
+  function automatic logic [1:0] read_word(logic [3:0] index);
     case (index)
-      4'd0, 4'd1, 4'd2:  return {2'd0, index[1:0]};
-      4'd3, 4'd4, 4'd5:  return {2'd1, 2'(index - 4'd3)};
-      4'd6, 4'd7, 4'd8:  return {2'd2, 2'(index - 4'd6)};
-      default:           return {2'd3, 2'(index - 4'd9)};
+      4'd0, 4'd3: return 2'd2;
+      4'd1, 4'd4: return 2'd0;
+      default:    return 2'd1;
     endcase
   endfunction
 
-  logic [7:0]  set_raddr;
-  logic [11:0] set_strobe;
+  bcast_ctl_t      set_ctl;
+  logic [6:0]      set_raddr;
+  logic [1:0][2:0] set_strobe;
+
+  assign set_ctl = ctl[SET_READ_AT];
 
   always_ff @(posedge clk) begin
-    set_raddr  <= {ctl[1].bank, set_word(ctl[1].index)[3:2], ctl[1].pass, set_word(ctl[1].index)[1:0]};
-    set_strobe <= ctl[1].active ? 12'(1) << ctl[1].index : 12'd0;
+    set_raddr <= {set_ctl.bank, set_ctl.index >= 4'd3, set_ctl.pass, read_word(set_ctl.index)};
+    for (int c = 0; c < 2; c++)
+      for (int w = 0; w < 3; w++)
+        set_strobe[c][w] <= set_ctl.active && set_ctl.index / 4'd3 == 4'(c)
+                            && read_word(set_ctl.index) == 2'(w);
   end
 
   // combiner reads during passes 2 to 4, word n of unit q at step 4q + n
@@ -272,10 +311,10 @@ module cut_array import gt_pkg::*; (
   logic [NUM_CUTS/CONF_UNITS-1:0][35:0]    conf_data;
 
   for (genvar m = 0; m < NUM_CUTS / SET_UNITS; m++) begin : g_set_mem
-    logic [35:0] memory [256];
+    (* ram_style = "block" *) logic [35:0] memory [128];
 
     always_ff @(posedge clk) begin
-      if (writing && !wr_combiner && wr_slot[5:2] == 4'(m))
+      if (writing && !wr_combiner && wr_slot[5:1] == 5'(m))
         memory[set_waddr] <= set_wdata;
       set_data[m] <= memory[set_raddr];
     end
@@ -320,37 +359,50 @@ module cut_array import gt_pkg::*; (
     end
   end
 
+  // Class 0 (even slots) takes set s for objects 0 to 11 of pass s. Class 1
+  // (odd slots) takes it three objects later, for objects 3 to 11 of pass s
+  // and 0 to 2 of pass s + 1, which for set 4 are the turnaround objects
+  // (pass 5, not active). Class 1 does nothing with objects 0 to 2 of pass 0.
+  function automatic logic in_window(bcast_ctl_t c, int unit_class, int set);
+    if (unit_class == 0)
+      return c.active && c.pass == 3'(set);
+    return c.active && c.pass == 3'(set) && c.index >= 4'd3
+           || (c.active || c.pass == 3'd5) && c.pass == 3'(set + 1) && c.index < 4'd3;
+  endfunction
+
   // unit controls, decoded once
-  logic [3:0]              vec_write, vec_index, coll_capture;
-  logic [NUM_REMOVALS-1:0] mask_bits;
-  logic [NUM_COLL-1:0]     good;
-  logic [7:0]              conf_any;
-  logic                    set_copy;
+  logic [1:0][3:0]          vec_write, coll_capture;
+  logic [3:0]               vec_index;
+  logic [NUM_REMOVALS-1:0]  mask_bits;
+  logic [1:0][NUM_COLL-1:0] good;
+  logic [7:0]               conf_any;
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      vec_write[s]    <= ctl[DELAY - 1].active && ctl[DELAY - 1].pass == 3'(s);
-      coll_capture[s] <= ctl[DELAY - 1].active && ctl[DELAY - 1].pass == 3'(s);
+    for (int c = 0; c < 2; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        vec_write[c][s]    <= in_window(ctl[FLAG_AT - 2], c, s);
+        coll_capture[c][s] <= in_window(ctl[FLAG_AT - 2], c, s);
+      end
+      good[c] <= in_window(ctl[FLAG_AT - 3], c, 4) ? red_good : '0;
     end
-    vec_index <= ctl[DELAY - 1].index;
+    vec_index <= ctl[FLAG_AT - 2].index;
     for (int r = 0; r < NUM_REMOVALS; r++)
-      mask_bits[r] <= red_mask[r][ctl[DELAY - 2].index];
-    good <= ctl[DELAY - 2].active && ctl[DELAY - 2].pass == 3'd4 ? red_good : '0;
+      mask_bits[r] <= red_mask[r][ctl[FLAG_AT - 3].index];
     for (int q = 0; q < 8; q++)
       conf_any[q] <= conf_reading(ctl[1]) && conf_step(ctl[1])[4:2] == 3'(q);
-    set_copy <= ctl[DELAY - 3].active && ctl[DELAY - 3].index == 4'd0;
   end
 
   // Each group of eight units, those of one combiner memory, takes its own
   // register copy of the controls, to keep the nets short.
   for (genvar g = 0; g < NUM_CUTS / CONF_UNITS; g++) begin : g_group
-    logic [11:0]              set_load;
-    logic [3:0]               group_write, group_index, group_capture;
+    logic [1:0][2:0]          set_load;
+    logic [1:0][3:0]          group_write, group_capture;
+    logic [3:0]               group_index;
     logic [NUM_REMOVALS-1:0]  group_mask;
-    logic [NUM_COLL-1:0]      group_good;
+    logic [1:0][NUM_COLL-1:0] group_good;
     logic [31:0]              conf_load;
     logic [7:0]               group_any;
-    logic                     copy, clear, update, ok;
+    logic                     clear, update, ok;
     logic [3:0][OBJ_BITS-1:0] line_stage;
     object_t [3:0]            obj;
 
@@ -366,19 +418,19 @@ module cut_array import gt_pkg::*; (
       group_capture <= coll_capture;
       group_mask    <= mask_bits;
       group_good    <= good;
-      copy          <= set_copy;
     end
 
-    // the group's own last stage of the delay line
+    // the group's own last stage of the delay line, each field in its stage
     for (genvar i = 0; i < 4; i++) begin : g_coll
       (* keep *) always_ff @(posedge clk)
-        line_stage[i] <= line_out[GROUP_COLL[g][i] * OBJ_BITS +: OBJ_BITS];
+        line_stage[i] <= line_out[GROUP_COLL[g][i]];
 
       assign obj[i] = unpack(line_stage[i]);
     end
 
     for (genvar q = 0; q < CONF_UNITS; q++) begin : g_unit
       localparam int S      = CONF_UNITS * g + q;
+      localparam int CLASS  = S % 2;
       localparam int U      = SLOT_UNIT[S];
       localparam int FIRST  = local_index(g, cut_first(U));
       localparam int SECOND = local_index(g, cut_second(U));
@@ -390,16 +442,15 @@ module cut_array import gt_pkg::*; (
       cut_unit unit_i (
         .clk, .rst,
         .set_data     (set_data[S / SET_UNITS]),
-        .set_load     (set_load[3 * (S % SET_UNITS) +: 3]),
-        .set_copy     (copy),
+        .set_load     (set_load[CLASS]),
         .obj_first    (obj[FIRST]),
         .obj_second   (obj[SECOND]),
-        .vec_write    (group_write),
+        .vec_write    (group_write[CLASS]),
         .vec_index    (group_index),
-        .coll_capture (group_capture),
+        .coll_capture (group_capture[CLASS]),
         .mask_bits    (group_mask),
-        .good_first   (group_good[cut_first(U)]),
-        .good_second  (group_good[cut_second(U)]),
+        .good_first   (group_good[CLASS][cut_first(U)]),
+        .good_second  (group_good[CLASS][cut_second(U)]),
         .conf_data    (conf_data[g]),
         .conf_load    (conf_load[4 * q +: 4]),
         .conf_any     (group_any[q]),

@@ -1,32 +1,35 @@
-// Threshold compares of one cut unit on a single carry chain.
+// Threshold compares of one cut unit stage on a single carry chain.
 //
 // Every LUT of the chain also picks the object's bit from the first or the
 // second collection, so the unit needs no object multiplexer for pT, η and
 // φ. A compare bit with threshold bit A, select B and object bits C and D
 // propagates when (B ? D : C) equals A. Where C = D = 0 the object bit is 0,
 // so the LUT value there is not A, which is the generate term that the
-// CCU2C takes from INIT[3:0]. The five compares share one chain with a
+// CCU2C takes from INIT[3:0]. The compares of a stage share one chain with a
 // spacer half between them, which passes the previous result to S and
 // starts the next compare with a carry of 1 (at least) or 0 (above). η and
 // φ arrive with their sign bits inverted, so every compare is unsigned, and
-// the threshold's sign bit is inverted in the INIT of the top bit.
-module cut_chain (
-  input  logic        sel,
-  input  logic [15:0] pt_first, pt_second, pt_min,
-  input  logic [13:0] eta_first, eta_second, eta_lo, eta_hi,
-  input  logic [12:0] phi_first, phi_second, phi_lo, phi_hi,
-  input  logic [3:0]  iso_first, iso_second, iso_max,
-  output logic        pt_ok, eta_lo_ok, eta_above_hi, phi_lo_ok, phi_above_hi, iso_above_max
+// a signed threshold has its sign bit inverted in the INIT of the top bit.
+module cut_chain #(
+  parameter int                       COMPARES = 3,
+  parameter logic [COMPARES-1:0][4:0] WIDTH    = {5'd4, 5'd14, 5'd14},
+  parameter logic [COMPARES-1:0]      SIGNED   = 3'b011,
+  parameter logic [COMPARES-1:0]      ABOVE    = 3'b110
+) (
+  input  logic                      sel,
+  input  logic [COMPARES-1:0][15:0] limit, first, second,
+  output logic [COMPARES-1:0]       result
 );
 
-  // half positions on the chain
-  localparam int PT     = 1;
-  localparam int ETA_LO = PT + 17;
-  localparam int ETA_HI = ETA_LO + 15;
-  localparam int PHI_LO = ETA_HI + 15;
-  localparam int PHI_HI = PHI_LO + 14;
-  localparam int ISO    = PHI_HI + 14;
-  localparam int HALVES = ISO + 6;
+  // first half of compare k, after the spacer that starts it
+  function automatic int start(int k);
+    int position = 1;
+    for (int i = 0; i < k; i++) position += int'(WIDTH[i]) + 1;
+    return position;
+  endfunction
+
+  localparam int USED   = start(COMPARES);
+  localparam int HALVES = USED + USED % 2;
 
   // Spacers have A = D = 0 and C = 1, and B is the select, so entries 4 and
   // 6 must be 0 and entries 0 and 2 give the carry into the next compare.
@@ -44,11 +47,12 @@ module cut_chain (
   endfunction
 
   function automatic logic [15:0] half_init(int h);
-    if (h == 0 || h == ETA_LO - 1 || h == PHI_LO - 1) return SPACER_1;
-    if (h == ETA_HI - 1 || h == PHI_HI - 1 || h == ISO - 1 || h >= ISO + 4) return SPACER_0;
-    if (h == ETA_HI - 2 || h == PHI_LO - 2 || h == PHI_HI - 2 || h == ISO - 2)
-      return compare_init(1'b1);
-    return compare_init(1'b0);
+    for (int k = 0; k < COMPARES; k++) begin
+      if (h == start(k) - 1) return ABOVE[k] ? SPACER_0 : SPACER_1;
+      if (h == start(k) + int'(WIDTH[k]) - 1) return compare_init(SIGNED[k]);
+      if (h >= start(k) && h < start(k) + int'(WIDTH[k])) return compare_init(1'b0);
+    end
+    return SPACER_0;
   endfunction
 
   // operands per half, spacers keep the defaults
@@ -58,18 +62,9 @@ module cut_chain (
     a_in = '0;
     c_in = '1;
     d_in = '0;
-    for (int i = 0; i < 16; i++)
-      {a_in[PT + i], c_in[PT + i], d_in[PT + i]} = {pt_min[i], pt_first[i], pt_second[i]};
-    for (int i = 0; i < 14; i++) begin
-      {a_in[ETA_LO + i], c_in[ETA_LO + i], d_in[ETA_LO + i]} = {eta_lo[i], eta_first[i], eta_second[i]};
-      {a_in[ETA_HI + i], c_in[ETA_HI + i], d_in[ETA_HI + i]} = {eta_hi[i], eta_first[i], eta_second[i]};
-    end
-    for (int i = 0; i < 13; i++) begin
-      {a_in[PHI_LO + i], c_in[PHI_LO + i], d_in[PHI_LO + i]} = {phi_lo[i], phi_first[i], phi_second[i]};
-      {a_in[PHI_HI + i], c_in[PHI_HI + i], d_in[PHI_HI + i]} = {phi_hi[i], phi_first[i], phi_second[i]};
-    end
-    for (int i = 0; i < 4; i++)
-      {a_in[ISO + i], c_in[ISO + i], d_in[ISO + i]} = {iso_max[i], iso_first[i], iso_second[i]};
+    for (int k = 0; k < COMPARES; k++)
+      for (int i = 0; i < int'(WIDTH[k]); i++)
+        {a_in[start(k) + i], c_in[start(k) + i], d_in[start(k) + i]} = {limit[k][i], first[k][i], second[k][i]};
   end
 
   logic [HALVES/2:0] carry;
@@ -93,11 +88,8 @@ module cut_chain (
     );
   end
 
-  assign pt_ok        = sum[ETA_LO - 1];
-  assign eta_lo_ok    = sum[ETA_HI - 1];
-  assign eta_above_hi = sum[PHI_LO - 1];
-  assign phi_lo_ok    = sum[PHI_HI - 1];
-  assign phi_above_hi = sum[ISO - 1];
-  assign iso_above_max = sum[ISO + 4];
+  for (genvar k = 0; k < COMPARES; k++) begin : g_result
+    assign result[k] = sum[start(k) + int'(WIDTH[k])];
+  end
 
 endmodule

@@ -1,21 +1,22 @@
 // One cut unit of the single-object cut array.
 //
-// The unit cuts one object per cycle against the threshold set of the
-// current pass, held in a working register that is filled from a shadow
-// register at each pass boundary, while the shadow loads the next set from
-// block RAM. Sets 0 to 3 leave their pass bits in a 16x4 LUT RAM, one word
-// per object. During pass 4 each object's word is read in step with its set
-// 4 result, and the combiner counts, one object per cycle, how many objects
-// meet each of the 15 leg subsets.
+// The unit cuts one object per cycle in three stages, P (φ window, charge
+// rule, collection select, word 2 of the set), T (pT and quality, word 0)
+// and E (η and isolation, word 1), and the object's fields reach each stage
+// in its own cycle. Each word of the working set is loaded from block RAM in
+// the cycle before the first object of the set's window reaches its stage,
+// so the three words switch one cycle apart. Sets 0 to 3 leave their pass
+// bits in a 16x4 LUT RAM, and during the set 4 window the combiner counts,
+// one object per cycle, how many objects meet each of the 15 leg subsets.
 module cut_unit import gt_pkg::*; (
   input  logic        clk, rst,
 
-  // threshold sets
+  // threshold set words, loaded one at a time
   input  logic [35:0] set_data,
   input  logic [2:0]  set_load,
-  input  logic        set_copy,
 
-  // compare stage, η and φ with inverted sign bits
+  // φ, charge and valid at stage P, pT and quality a cycle later, η and
+  // isolation a cycle after that, η and φ with inverted sign bits
   input  object_t     obj_first,
   input  object_t     obj_second,
 
@@ -38,16 +39,12 @@ module cut_unit import gt_pkg::*; (
   output logic        cond
 );
 
-  // shadow and working set, register words 0 to 2 with the φ wrap flag in
-  // word 2 bit 30
-  logic [2:0][31:0] shadow, working;
+  // working set, register words 0 to 2 with the φ wrap flag in word 2 bit 30
+  logic [2:0][31:0] working;
 
   for (genvar w = 0; w < 3; w++) begin : g_word
     always_ff @(posedge clk)
-      if (set_load[w]) shadow[w] <= set_data[31:0];
-
-    always_ff @(posedge clk)
-      if (set_copy) working[w] <= shadow[w];
+      if (set_load[w]) working[w] <= set_data[31:0];
   end
 
   logic [15:0] pt_min, qual_lut;
@@ -61,57 +58,86 @@ module cut_unit import gt_pkg::*; (
   assign {iso_max, eta_hi, eta_lo}     = working[1];
   assign {phi_wrap, set_enable, coll_select, charge_rule, phi_hi, phi_lo} = working[2][30:0];
 
-  // compare stage
-  logic pt_ok, eta_lo_ok, eta_above_hi, phi_lo_ok, phi_above_hi, iso_above_max;
+  // stage P
+  logic       phi_lo_ok, phi_above_hi, phi_ok, charge_ok, p_ok, p_coll;
+  object_t    obj_p;
 
-  cut_chain chain (
-    .sel        (coll_select),
-    .pt_first   (obj_first.pt),
-    .pt_second  (obj_second.pt),
-    .pt_min,
-    .eta_first  (obj_first.eta),
-    .eta_second (obj_second.eta),
-    .eta_lo,
-    .eta_hi,
-    .phi_first  (obj_first.phi),
-    .phi_second (obj_second.phi),
-    .phi_lo,
-    .phi_hi,
-    .iso_first  (obj_first.isolation),
-    .iso_second (obj_second.isolation),
-    .iso_max,
-    .pt_ok, .eta_lo_ok, .eta_above_hi, .phi_lo_ok, .phi_above_hi, .iso_above_max
+  cut_chain #(
+    .COMPARES (2),
+    .WIDTH    ({5'd13, 5'd13}),
+    .SIGNED   (2'b11),
+    .ABOVE    (2'b10)
+  ) phi_chain (
+    .sel    (coll_select),
+    .limit  ({16'(phi_hi), 16'(phi_lo)}),
+    .first  ({2{16'(obj_first.phi)}}),
+    .second ({2{16'(obj_second.phi)}}),
+    .result ({phi_above_hi, phi_lo_ok})
   );
 
-  object_t obj;
-  logic    charge_ok;
-
-  assign obj = coll_select ? obj_second : obj_first;
+  assign obj_p  = coll_select ? obj_second : obj_first;
+  assign phi_ok = phi_wrap ? phi_lo_ok || !phi_above_hi : phi_lo_ok && !phi_above_hi;
 
   always_comb
     case (charge_rule)
       2'd0:    charge_ok = 1'b1;
-      2'd1:    charge_ok = obj.charge_valid && !obj.charge;
-      2'd2:    charge_ok = obj.charge_valid && obj.charge;
+      2'd1:    charge_ok = obj_p.charge_valid && !obj_p.charge;
+      2'd2:    charge_ok = obj_p.charge_valid && obj_p.charge;
       default: charge_ok = 1'b0;
     endcase
 
-  logic [5:0] range_flags;
-  logic       others_ok, wrap, coll;
-
   always_ff @(posedge clk) begin
-    range_flags <= {iso_above_max, pt_ok, eta_lo_ok, eta_above_hi, phi_lo_ok, phi_above_hi};
-    others_ok   <= set_enable && charge_ok && qual_lut[obj.quality] && obj.valid;
-    wrap        <= phi_wrap;
-    coll        <= coll_select;
+    p_ok   <= set_enable && charge_ok && obj_p.valid && phi_ok;
+    p_coll <= coll_select;
   end
 
-  // flag stage
-  logic phi_ok, pass_bit;
+  // stage T
+  logic       pt_ok, t_ok, t_coll;
+  logic [3:0] quality;
 
-  assign phi_ok   = wrap ? range_flags[1] || !range_flags[0] : range_flags[1] && !range_flags[0];
-  assign pass_bit = others_ok && !range_flags[5] && range_flags[4] && range_flags[3] && !range_flags[2]
-                    && phi_ok;
+  cut_chain #(
+    .COMPARES (1),
+    .WIDTH    (5'd16),
+    .SIGNED   (1'b0),
+    .ABOVE    (1'b0)
+  ) pt_chain (
+    .sel    (p_coll),
+    .limit  (pt_min),
+    .first  (obj_first.pt),
+    .second (obj_second.pt),
+    .result (pt_ok)
+  );
+
+  assign quality = p_coll ? obj_second.quality : obj_first.quality;
+
+  always_ff @(posedge clk) begin
+    t_ok   <= p_ok && pt_ok && qual_lut[quality];
+    t_coll <= p_coll;
+  end
+
+  // stage E
+  logic eta_lo_ok, eta_above_hi, iso_above_max;
+
+  cut_chain #(
+    .COMPARES (3),
+    .WIDTH    ({5'd4, 5'd14, 5'd14}),
+    .SIGNED   (3'b011),
+    .ABOVE    (3'b110)
+  ) eta_chain (
+    .sel    (t_coll),
+    .limit  ({16'(iso_max), 16'(eta_hi), 16'(eta_lo)}),
+    .first  ({16'(obj_first.isolation), {2{16'(obj_first.eta)}}}),
+    .second ({16'(obj_second.isolation), {2{16'(obj_second.eta)}}}),
+    .result ({iso_above_max, eta_above_hi, eta_lo_ok})
+  );
+
+  // flag stage
+  logic pass_bit, coll;
+
+  always_ff @(posedge clk) begin
+    pass_bit <= t_ok && eta_lo_ok && !eta_above_hi && !iso_above_max;
+    coll     <= t_coll;
+  end
 
   // pass bits of sets 0 to 3, one word per object
   // Pass s rewrites bit s of each object's word and keeps the other three,

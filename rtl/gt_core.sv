@@ -275,7 +275,7 @@ module gt_core
   logic [NUM_CUTS-1:0] cut_cond;
 
   // The cut array takes the clean context at t = 60 and holds its conditions
-  // from t = 80 until after the engines' conditions are sampled.
+  // from t = 83 until after the engines' conditions are sampled.
   cut_array u_cuts (
     .clk           (clk),
     .rst           (unit_rst[CUT_UNIT]),
