@@ -21,15 +21,24 @@ module cut_chain #(
   output logic [COMPARES-1:0]       result
 );
 
+  function automatic int chain_length();
+    int halves = 1;
+    for (int k = 0; k < COMPARES; k++) halves += int'(WIDTH[k]) + 1;
+    return halves;
+  endfunction
+
+  // An odd chain is padded with a spacer in front, not behind the last
+  // result. With the pad behind it, synth_ecp5 of Yosys 0.69 removed the
+  // second compare of the φ chain and tied its result to 0.
+  localparam int LEAD   = chain_length() % 2;
+  localparam int HALVES = LEAD + chain_length();
+
   // first half of compare k, after the spacer that starts it
   function automatic int start(int k);
-    int position = 1;
+    int position = LEAD + 1;
     for (int i = 0; i < k; i++) position += int'(WIDTH[i]) + 1;
     return position;
   endfunction
-
-  localparam int USED   = start(COMPARES);
-  localparam int HALVES = USED + USED % 2;
 
   // Spacers have A = D = 0 and C = 1, and B is the select, so entries 4 and
   // 6 must be 0 and entries 0 and 2 give the carry into the next compare.

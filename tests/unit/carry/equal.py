@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Prove two CCU2C netlists of one combinational module equal with yosys sat.
 
+Usage: equal.py BEFORE AFTER TOP LOG [AFTER_NAME BEFORE_NAME]
 Exit status 0 if they are equal, 1 if they differ, 2 if no answer was found.
 """
 import json
@@ -32,6 +33,7 @@ def prepare(source, target, top):
 
 def main():
     before, after, top, log = sys.argv[1:5]
+    after_name, before_name = sys.argv[5:7] or ['rebuilt netlist', 'the synthesized one']
     with tempfile.TemporaryDirectory() as work:
         work = Path(work)
         prepare(before, work / 'before.json', top)
@@ -65,7 +67,7 @@ sat -verify -prove-asserts -show-ports miter
                                 stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
     text = Path(log).read_text()
     if 'SUCCESS!' in text and result.returncode == 0:
-        print(f'{top}: rebuilt netlist proved equal to the synthesized one')
+        print(f'{top}: {after_name} proved equal to {before_name}')
     elif 'model found: FAIL!' in text:
         print(f'{top}: the netlists differ, see {log}')
         sys.exit(1)
