@@ -32,6 +32,29 @@ selects. An object passes set ``s`` when all of the following hold.
 The raw valid bit of the object is not part of the set result. A set result
 is a 12-bit pass vector.
 
+Cut array operation
+~~~~~~~~~~~~~~~~~~~
+
+A cut unit compares one object per cycle in three stages. Stage P uses word
+2 of the set (φ window, charge rule, collection select and enable), stage T
+one cycle later uses word 0 (pT minimum and quality table), and stage E one
+cycle after that uses word 1 (η window and isolation maximum). The unit
+holds one copy of the set. Each word is loaded from block RAM straight into
+the working register in the cycle before the first object of the set's
+window reaches the word's stage, so the three words switch one cycle apart.
+One block RAM serves the units of slots ``2m`` and ``2m + 1`` and reads
+their six words on six consecutive cycles.
+
+The unit in an even slot evaluates set ``p`` on objects 0 to 11 of pass
+``p``. The unit in an odd slot runs three objects behind. It evaluates set
+``p`` on objects 3 to 11 of pass ``p`` and on objects 0 to 2 of pass ``p +
+1``, which are the same twelve objects of the same event. For set 2, for
+example, it sees objects 3 to 11 at ``t`` = 27 to 35 and objects 0 to 2 at
+``t`` = 36 to 38. For set 4 the last three are the objects that the store
+sends again in the turnaround, at ``t`` = 60 to 62. Both classes give the
+same pass vectors, and the array registers all 64 conditions 23 cycles after
+the clean context.
+
 Condition combiner
 ~~~~~~~~~~~~~~~~~~
 

@@ -18,9 +18,12 @@ every event's work spills into the next slot while the next event runs.
             ``t = 12p + j``, all eight collections side by side
 up to 48    masks of removals in ops 0 and 1 written
 54          link verdicts taken and kept for the event
-60-62       turnaround, no broadcast
+60-62       turnaround, objects 0 to 2 broadcast again as pass 5, not
+            active, for the cut array's odd slots
 60          clean context issued to the cut array, which forms its
-            conditions within 20 cycles
+            conditions within 23 cycles
+83          conditions of the cut array registered, held until the next
+            event's
 up to 87    every pair engine holds its pass matrices and every removal mask
             is written
 88          reduction context issued to the engines (``red_start``)
@@ -38,6 +41,11 @@ the object index, the menu bank of the event and a 2-bit event tag (the
 event number modulo 4). Units act on these tags, not on absolute cycle
 numbers, so the broadcast may be registered any number of times on its way.
 Reads are never arbitrated.
+
+In the turnaround the store reads objects 0 to 2 of the event once more and
+sends them with pass 5 and ``active`` low. The units of the cut array's odd
+slots finish their set 4 window on them (``doc/processing.rst``), and every
+other unit ignores a broadcast that is not active.
 
 Pair engines
 ~~~~~~~~~~~~

@@ -16,14 +16,14 @@ link receiver (4)      ``link_rx``                   link n, core      8 each
 core                   ``gt_core``                   core
 object store, slots    ``object_store``              core              16
 pair engine (4)        ``pair_engine``               core              18 each
-cut array              ``cut_array``                 core              24
+cut array              ``cut_array``                 core              40
 algorithms, output     ``algo_unit``, ``out_link``   output            39
 register decoder       ``reg_decode``                core              0
 host port              ``host_port``                 Ethernet, core    2
 board control          ``board_ctrl``                Ethernet          0
 =====================  ============================  ================  ======
 
-The design uses 185 of the 208 DP16KD, of which the link receivers hold 32
+The design uses 201 of the 208 DP16KD, of which the link receivers hold 32
 for their spy and playback memories (8 each). The algorithm unit's are 8 for
 the literals and 16 for the settings of the lanes, 8 counter blocks that
 also hold the low accumulator bits, 4 for the rest of the accumulators and
@@ -64,7 +64,7 @@ Broadcast and reduction
 (``object_t [8]``) with the schedule's broadcast, ``clean`` (``red_ctx_t``)
 for one cycle at ``t = 60`` and ``red`` (``red_ctx_t``) for one cycle at
 ``t = 88``, each ``t`` as the consumers see it behind the core's broadcast
-register. The cut array takes ``clean`` and holds its conditions from 20
+register. The cut array takes ``clean`` and holds its conditions from 23
 cycles after it. The engines take ``red`` and hold their conditions from
 exactly four cycles after it. ``gt_core`` samples both four cycles after
 ``red.start`` and writes the ``event_result_t`` one cycle later.
