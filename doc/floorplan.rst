@@ -30,7 +30,7 @@ port on the top (``doc/pins.rst``).
 Block RAM and multipliers
 -------------------------
 
-The design uses 185 of the 208 block RAMs and 96 of the 156 multipliers.
+The design uses 201 of the 208 block RAMs and 96 of the 156 multipliers.
 The LFE5U-85F has its multipliers in three rows (Y10, Y34 and Y58) and its
 block RAMs in four (Y22, Y46, Y70 and Y82), 52 sites each.
 
@@ -41,7 +41,9 @@ Pair engine 0           18       24           Y10 and Y22, left half
 Pair engine 1           18       24           Y10 and Y22, right half
 Pair engine 2           18       24           Y58 and Y70, left half
 Pair engine 3           18       24           Y58 and Y70, right half
-Cut array               24       0            Y46, outer quarters
+Cut array               40       0            Y46, outer quarters, and
+                                              four sites of Y70 (X4, X6,
+                                              X111 and X120)
 Object store            16       0            Y46, centre
 Host port               2        0            Y22, X64 and X75, beside the
                                               RGMII pins (column 71)
@@ -55,21 +57,28 @@ that the lanes run in order along the row. Lanes 2t and 2t+1 share three
 block RAMs (delay line t, table tc t and table td t), which take the first
 three of the four block RAM sites above or below their multipliers. The
 fourth site of each group is left free, 24 sites in rows Y22 and Y70 in
-all. The placer puts most of the lane logic in the twelve rows between the
-multiplier row and the block RAM row. The cut array's memories of group g (set
-memories 2g and 2g+1 and combiner memory g) sit next to each other, groups
-0 to 3 on the left and 4 to 7 on the right of the store, whose memories
-take the centre of the row, where the broadcast starts.
+all, of which the host port takes two in Y22 and the cut array two in Y70.
+The placer puts most of the lane logic in the twelve rows between the
+multiplier row and the block RAM row. The cut array's memories of group g
+(set memories 4g to 4g+3 and combiner memory g) sit next to each other,
+groups 0 to 3 on the left and 4 to 7 on the right of the store, whose
+memories take the centre of the row, where the broadcast starts. The store
+and the array need 56 sites and the row has 52, so two set memories of each
+end group sit in row Y70 below the end of the row. Set memories 2 and 3
+(group 0) take X4 and X6, where the engines use no site, and set memories
+30 and 31 (group 7) take the free engine sites X111 and X120. A set memory
+drives only the working registers of its own two units.
 
 The spy and playback memories (eight per link) and the algorithm unit's
-blocks are not fixed yet. The plan is to put the spy memories of links 0
-and 1 at the left end and those of links 2 and 3 at the right end of rows
-Y46 and Y70, next to their banks, the algorithm unit in row Y82 near the
-output bank on the left. The host port's buffers moved from the left end of
-row Y22 to two free engine sites either side of the RGMII pins, because
-the HeAP placement of run 13 put the port at the left end and estimated the
-Ethernet clock at 62.30 MHz. The complete design has been placed by HeAP
-but not routed (``runs/top-13.md``, with its placement picture).
+blocks are not fixed yet. Row Y46 is full, so the plan is to put the spy
+memories of links 0 and 1 at the left end and those of links 2 and 3 at the
+right end of rows Y70 and Y82, next to their banks, and the algorithm unit
+in row Y82 near the output bank on the left. The host port's buffers moved
+from the left end of row Y22 to two free engine sites either side of the
+RGMII pins, because the HeAP placement of run 13 put the port at the left
+end and estimated the Ethernet clock at 62.30 MHz. The complete design has
+been placed by HeAP but not routed (``runs/top-13.md``, with its placement
+picture).
 
 The 64 cut units sit in slots, eight to a group, in the order of the
 slot table that ``scripts/cut_slots.py`` writes into ``rtl/cut_array.sv``.
@@ -157,12 +166,16 @@ inverted in their INIT. The rebuilt chain has neither a CIN nor a last COUT
 net. For example, the 9-bit compare ``c >= d`` takes four CCU2C from Yosys
 and two feed cells from nextpnr, and five CCU2C after the rebuild.
 
-Each rebuilt chain is simulated against the original with 258 input
-vectors before it replaces it, and the script stops on any difference.
-``make -C tests/unit/carry test`` synthesizes a set of adders and compares
-(``tests/cases/carry_cases.sv``) and the cut unit's chain, rebuilds them and
-proves each rebuilt netlist equal to the synthesized one with the Yosys SAT
-solver, over every value of the inputs that the rebuild leaves without a
-net. ``test-bad`` makes the carry-in halves pass their CIN on and must see
-the proof fail. On the whole design the rebuild brings the packed CCU2C
-from 11,636 to 9,987 and the logic use from 84.8% to 80.9%.
+Each rebuilt chain is simulated against the original with 258 input vectors
+before it replaces it, and the script stops on any difference. ``make -C
+tests/unit/carry test`` synthesizes a set of adders and compares
+(``tests/cases/carry_cases.sv``) and the cut unit's chain, rebuilds them
+and proves each rebuilt netlist equal to the synthesized one with the Yosys
+SAT solver, over every value of the inputs that the rebuild leaves without
+a net. ``test-bad`` makes the carry-in halves pass their CIN on and must
+see the proof fail. ``test`` also synthesizes the cut unit's three chains
+with the logic that reads their results (``tests/cases/cut_stages.sv``) and
+proves the netlist equal to the RTL, because ``synth_ecp5`` once tied the
+result of the φ chain's second compare to 0 when the chain's pad half sat
+behind it. On the whole design the rebuild brings the packed CCU2C from
+11,636 to 9,987 and the logic use from 84.8% to 80.9%.

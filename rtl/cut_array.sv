@@ -310,8 +310,11 @@ module cut_array import gt_pkg::*; (
   logic [NUM_CUTS/SET_UNITS-1:0][35:0]     set_data;
   logic [NUM_CUTS/CONF_UNITS-1:0][35:0]    conf_data;
 
+  // The register port writes only a bank that no event reads, so a read
+  // never meets a write to its own word. no_rw_check keeps Yosys from adding
+  // its bypass logic, 32 LUTs a memory.
   for (genvar m = 0; m < NUM_CUTS / SET_UNITS; m++) begin : g_set_mem
-    (* ram_style = "block" *) logic [35:0] memory [128];
+    (* ram_style = "block", no_rw_check *) logic [35:0] memory [128];
 
     always_ff @(posedge clk) begin
       if (writing && !wr_combiner && wr_slot[5:1] == 5'(m))

@@ -60,13 +60,27 @@ def middle_sites():
     """Cut array and object store block RAMs along the middle row, host port at the top."""
     row = 46
     sites = {}
-    # cut array group g: set memories 2g and 2g+1 either side of combiner memory g
-    cut_slots = list(range(2, 14)) + list(range(38, 50))
+    # Cut array group g has set memories 4g to 4g+3 and combiner memory g,
+    # groups 0 to 3 left of the store and 4 to 7 right of it. The store and
+    # the array need 56 sites and the row has 52, so set memories 2 and 3
+    # (group 0) and 30 and 31 (group 7) go to free sites of row Y70 below
+    # the ends of the row.
+    cut = 'u_core.u_cuts.'
+    left = list(range(0, 18))
+    right = list(range(34, 52))
+    below = {2: 4, 3: 6, 30: 111, 31: 120}
     for group in range(8):
-        first, conf, second = cut_slots[3 * group:3 * group + 3]
-        sites['u_core.u_cuts.g_set_mem[%d].memory.0.0' % (2 * group)] = ebr_bel(EBR_X[first], row)
-        sites['u_core.u_cuts.g_conf_mem[%d].memory.0.0' % group] = ebr_bel(EBR_X[conf], row)
-        sites['u_core.u_cuts.g_set_mem[%d].memory.0.0' % (2 * group + 1)] = ebr_bel(EBR_X[second], row)
+        memories = [4 * group, 4 * group + 1, 'conf', 4 * group + 2, 4 * group + 3]
+        in_row = [m for m in memories if m not in below]
+        slots = left if group < 4 else right
+        for memory in in_row:
+            slot = slots.pop(0)
+            if memory == 'conf':
+                sites[cut + 'g_conf_mem[%d].memory.0.0' % group] = ebr_bel(EBR_X[slot], row)
+            else:
+                sites[cut + 'g_set_mem[%d].memory.0.0' % memory] = ebr_bel(EBR_X[slot], row)
+    for memory, x in below.items():
+        sites[cut + 'g_set_mem[%d].memory.0.0' % memory] = ebr_bel(x, 70)
     # object store in the middle, between the two halves of the cut array
     for memory in range(8):
         for part in range(2):
