@@ -186,8 +186,10 @@ Changes after the review
 
 The area work that made the design fit changed how the pair engines hold
 their results, and later work to cut wire demand shortened the lane
-pipeline. These changes have not been through a review of their own. Each
-is listed with the case that would break it and the test that covers it.
+pipeline. These changes have not been through a review of their own,
+except the cut array without its shadow set, which was reviewed against the
+requirements alone (the last four rows). Each is listed with the case that
+would break it and the test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +258,44 @@ is listed with the case that would break it and the test that covers it.
        mass pair with a pT of zero.
      - ``unit:engine`` (every mode in one event, Δφ = -4096 and pT = 0 in
        its stimulus), ``tb:lowmass``, ``tb:reference``
+   * - The cut array keeps one threshold set per unit. One block RAM serves
+       two units and loads each word straight into the working register,
+       the compare runs in stages P, T and E one cycle apart, odd slots run
+       three objects behind and finish set 4 on the objects 0 to 2 that the
+       store sends again at ``t = 60`` to 62 (pass 5, not active), and the
+       conditions are registered 23 cycles after the clean context.
+     - A word loaded a cycle early or late against its stage, a pass-bit
+       write or combiner count outside its class's window, or the
+       turnaround objects missing from an odd slot's set 4. The review
+       worked each of these, the bank change, the swap, a register write
+       under traffic and the reset through cycle by cycle and found them
+       sound.
+     - ``unit:cuts`` (conditions checked at exactly 23 cycles, back-to-back
+       events with the turnaround objects; a copy of the RTL without them
+       gave 9,598 errors), ``unit:carry`` (``test-synth``, the three chains
+       after ``synth_ecp5``), ``tb:reference``, ``tb:cleaned``,
+       ``tb:nonnested``, ``tb:swap``, ``tb:phase_sweep``
+   * - Review finding, low. The last count of an odd slot (object 2 of the
+       turnaround) is final at ``t = 82`` and the update, counted from the
+       clean context, comes at ``t = 82``, so there is no slack. A register
+       added on the broadcast ahead of the cut array but not on the clean
+       context would lose that object.
+     - The 23 cycles are now derived on the processing page, and the
+       schedule page limits "registered any number of times" to the other
+       units. The update was not moved to the broadcast tags. No directed
+       test has an odd-slot unit whose only passing object is object 2.
+     - ``unit:cuts`` fails if the conditions move by a cycle
+   * - Review finding, medium, present before this change. A slot marker
+       restart at store cycle 61 or earlier cuts a slot before its clean
+       point, so the cut conditions keep the previous event's values and
+       the stale clean error flag does not show it.
+     - Not fixed. A SLOT_PHASE write under traffic is the only cause, and
+       the documents already say that it can drop a reduction.
+     - No test (known issue in the README)
+   * - Review finding, low. The schedule page cited the processing page by
+       file name, and the 7 block RAMs left (201 of 208) are not shown to
+       be enough for the field upgrade.
+     - The citation is fixed. The block RAM margin of the field upgrade is
+       not derived.
+     - None
+

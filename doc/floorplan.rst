@@ -85,8 +85,8 @@ slot table that ``scripts/cut_slots.py`` writes into ``rtl/cut_array.sv``.
 The table groups the units so that each group reads only four of the eight
 collections, and each group takes its own copy of the last stage of the
 object line for those four. The register port maps a unit number to its
-slot, so the register map and the model keep the unit numbers of
-``doc/processing.rst``. The copies carry ``(* keep *)``, because Yosys
+slot, so the register map and the model keep the unit numbers of the
+processing page. The copies carry ``(* keep *)``, because Yosys
 would otherwise merge the copies of one collection back into one register.
 
 With the engines fixed, the placer's wirelength estimate of the whole

@@ -55,6 +55,13 @@ sends again in the turnaround, at ``t`` = 60 to 62. Both classes give the
 same pass vectors, and the array registers all 64 conditions 23 cycles after
 the clean context.
 
+The 23 cycles come from the last object of an odd slot. Object 2 of the
+turnaround, broadcast at ``t = 62``, passes stage P at 77, T at 78 and E at
+79, gives its pass bit at 80 and its leg at 81, and its count is final at
+82. The update is taken at ``t = 82``, 22 cycles after the clean context, and
+the conditions are registered at ``t = 83``. The update is counted from the
+clean context, not from the broadcast tags, so there is no cycle to spare.
+
 Condition combiner
 ~~~~~~~~~~~~~~~~~~
 

@@ -40,11 +40,15 @@ format with its raw valid bit, and the broadcast carries the pass number,
 the object index, the menu bank of the event and a 2-bit event tag (the
 event number modulo 4). Units act on these tags, not on absolute cycle
 numbers, so the broadcast may be registered any number of times on its way.
-Reads are never arbitrated.
+The cut array is the exception. It times its condition update from the
+clean context with no cycle to spare (see Event processing, Single-object
+cuts), so a register added on its broadcast needs one on its clean context
+too. Reads are never arbitrated.
 
 In the turnaround the store reads objects 0 to 2 of the event once more and
 sends them with pass 5 and ``active`` low. The units of the cut array's odd
-slots finish their set 4 window on them (``doc/processing.rst``), and every
+slots finish their set 4 window on them (Event processing, Single-object
+cuts), and every
 other unit ignores a broadcast that is not active.
 
 Pair engines
