@@ -47,7 +47,8 @@ Cut array               40       0            Y46, outer quarters, and
 Object store            16       0            Y46, centre
 Host port               2        0            Y22, X64 and X75, beside the
                                               RGMII pins (column 71)
-Algorithm unit          39       0            chosen by the placer
+Algorithm unit          39       0            Y82, X4 to X75, and seven
+                                              free sites of Y70 (X8 to X55)
 Link spy and playback   32       0            chosen by the placer
 ======================  =======  ===========  ===================================
 
@@ -69,16 +70,21 @@ end group sit in row Y70 below the end of the row. Set memories 2 and 3
 30 and 31 (group 7) take the free engine sites X111 and X120. A set memory
 drives only the working registers of its own two units.
 
-The spy and playback memories (eight per link) and the algorithm unit's
-blocks are not fixed yet. Row Y46 is full, so the plan is to put the spy
-memories of links 0 and 1 at the left end and those of links 2 and 3 at the
-right end of rows Y70 and Y82, next to their banks, and the algorithm unit
-in row Y82 near the output bank on the left. The host port's buffers moved
-from the left end of row Y22 to two free engine sites either side of the
-RGMII pins, because the HeAP placement of run 13 put the port at the left
-end and estimated the Ethernet clock at 62.30 MHz. The complete design has
-been placed by HeAP but not routed (``runs/top-13.md``, with its placement
-picture).
+The algorithm unit runs on the output frame clock, and its outputs go to
+the output pins at rows 71 to 77 of the left edge. Run 13's placer spread
+its 39 blocks over the whole width of the die, and the output frame clock
+was estimated at 74 to 78 MHz against 120 in every whole-design placement.
+Its blocks now sit next to the pins: lane k takes sites 4k to 4k+3 of row
+Y82 from the left (its two setting blocks, its literal block and its counter
+block), and the three pre-count blocks and four accumulator blocks take the
+free sites of row Y70 left of the centre. The spy and playback memories
+(eight per link) are left to the placer, which has the twenty free sites of
+Y82 right of X75, five of Y70 and fourteen of Y22.
+
+The host port's buffers moved from the left end of row Y22 to two free
+engine sites either side of the RGMII pins, because the HeAP placement of
+run 13 put the port at the left end and estimated the Ethernet clock at
+62.30 MHz.
 
 The 64 cut units sit in slots, eight to a group, in the order of the
 slot table that ``scripts/cut_slots.py`` writes into ``rtl/cut_array.sv``.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Block RAM and multiplier sites of the engines, cut array, store and host port."""
+"""Block RAM and multiplier sites of the engines, cut array, store, host port and algorithm unit."""
 import argparse
 import json
 import sys
@@ -93,6 +93,26 @@ def middle_sites():
     return sites
 
 
+def algo_sites():
+    """Algorithm unit next to the output pins, which sit at rows 71 to 77 of the left edge."""
+    sites = {}
+    # lane k: its two setting blocks, its literal block and its counter block
+    # side by side in row Y82 from the left edge
+    for lane in range(8):
+        blocks = ['u_algo.lane[%d].datapath.setting[0].setting_block.ram' % lane,
+                  'u_algo.lane[%d].datapath.setting[1].setting_block.ram' % lane,
+                  'u_algo.lane[%d].datapath.literal_block.ram' % lane,
+                  'u_algo.counters[%d].counter_block.ram' % lane]
+        for n, name in enumerate(blocks):
+            sites[name] = ebr_bel(EBR_X[4 * lane + n], 82)
+    # pre-counts and accumulators on the free left sites of row Y70
+    shared = ['u_algo.pre_counters[%d].pre_block.ram' % n for n in range(3)] + \
+             ['u_algo.accumulators[%d].high_block.ram' % n for n in range(4)]
+    for name, x in zip(shared, [8, 10, 19, 28, 37, 46, 55]):
+        sites[name] = ebr_bel(x, 70)
+    return sites
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('input')
@@ -112,6 +132,7 @@ def main():
             wanted['u_core.g_engine[%d].u_engine.%s' % (engine, suffix)] = bel
     if not args.engines_only:
         wanted.update(middle_sites())
+        wanted.update(algo_sites())
 
     found = 0
     for name, cell in cells.items():
