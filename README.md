@@ -73,19 +73,19 @@ names the run or command that made it.
 | Model tests (format, semantics, budgets, image, mass error, table INITVAL) | 152 pass | `make test` |
 | Mass error of the lane arithmetic | 0.65% worst for pT from 3 GeV, M from 1 GeV, abs(Δη) up to 5; 1.23% up to 10 | `doc/model.rst` |
 | Murphi models (store slots, slot control with the RTL's swap rule, host replay) | 3 pass, 19 counterexample runs stop on their errors | `runs/model-1.md` to `model-4.md` |
-| Top-level testbench, every case at full length, registers reached over Ethernet | 30 of 31 runs of `make -C tests/tb full` pass at commit `76f214f` (RTL of `19a6ad8`, the complete design), among them `board` (3 runs), `playback` (4 runs, 32 played events on every link equal to the model's records bit for bit at the live L and output grid) and `spy`; `playback_outcomes` fails on the spy stamp of the event before a stop (known issue 17); 33 of 34 runs with coverage pass | `make -C tests/tb full`, `make -C tests/tb coverage` |
+| Top-level testbench, every case at full length, registers reached over Ethernet | 31 of 31 runs of `make -C tests/tb full` pass at commit `66ad52b` (the complete design with the cut array without its shadow set), among them `board` (3 runs), `playback` (4 runs, 32 played events on every link equal to the model's records bit for bit at the live L and output grid, `playback_outcomes` now with the spy stamp of the event before a stop) and `spy`; the three planted playback and spy runs are caught (`plants`, at `6a009bc`) | `make -C tests/tb full`, `run_cases.py plants` |
 | Latency L | 78 machine periods on every event of every run, five arrival phases, four core alignments, and on the played-back events (limit 80) | testbench, `doc/schedule.rst` |
 | Line coverage of `rtl/` | 93.7% (2,744 of 2,927 lines) against 90% on the complete design, commit `ec1985d` (RTL of `19a6ad8`); the target exits non-zero because `playback_outcomes` fails (known issue 17), 33 of 34 runs pass | `make -C tests/tb coverage` |
-| Unit testbenches (engine, cuts, link, output, host, board) and the carry chain proof | pass, each seen failing on a planted wrong expectation or a corrupted netlist | `make units` |
+| Unit testbenches (engine, cuts, link, output, host, board, spy) and the carry chain proofs | pass at `66ad52b`, each seen failing on a planted wrong expectation or a corrupted netlist; the spy and playback testbench (28 runs, eight planted expectations) found the stamp fault of a live trailer in the cycle of a switch, fixed in `d073770`; the carry check `test-synth` proves the cut unit's three compare chains after `synth_ecp5` and fails on the chain that Yosys cut short (`runs/cuts-ooc-7.md`) | `make units` |
 | Planted faults | 10 of 10 caught in the clean-clone run at `d3017b7` (M008 and M009 only after the link testbench was extended; M009 follows its status line, rewritten with the spy registers) | `python3 scripts/mutate.py run` |
 | `make test` from a clean clone | 10 passed, 0 failed, no listed miss, 21 min 54 s, commit `d3017b7` (synthesis 8 min 9 s, device fit 65 s, testbench build and smoke 21 min 48 s, the other groups beside them) | `make test` |
-| Out-of-context timing of the units (each against a third over its clock) | engine 104.14, 109.95 and 111.04 MHz on seeds 1 to 3 after the block RAM and LUT RAM changes (target 93), cut array 83 MHz as placed, not routed (target 93; the LUT RAM version not taken routed at 98.07-102.32), link 181-185 MHz (160), output frame 169.7 MHz on seed 1 and 152.2 on seed 2 (160), host port with board control 157.2 MHz on seed 1 at `4141a16` (167) | `runs/engine-ooc-6.md`, `runs/cutslean-1.md`, `runs/cuts-ooc-6.md`, `runs/link-2.md`, `runs/output-4.md`, `runs/host-1.md`, `runs/host-2.md` |
+| Out-of-context timing of the units (each against a third over its clock) | engine 104.14, 109.95 and 111.04 MHz on seeds 1 to 3 after the block RAM and LUT RAM changes (target 93), cut array without its shadow set 82.38 MHz as placed, router2 not converged after 28 iterations (target 93; `runs/cuts-ooc-7.md`), link 181-185 MHz (160), output frame 169.7 MHz on seed 1 and 152.2 on seed 2 (160), host port with board control 157.2 MHz on seed 1 at `4141a16` (167) | `runs/engine-ooc-6.md`, `runs/cuts-ooc-7.md`, `runs/link-2.md`, `runs/output-4.md`, `runs/host-1.md`, `runs/host-2.md` |
 | Board control (flash master, reconfiguration hold, watchdog, MDIO, PHY reset) | 13 of 13 unit cases pass with a flash model whose erase and program take time and an MDIO PHY model, seen failing on a planted read-back byte; top-level `board`, `board_no_machine_clock` and `board_eth_reset` pass over the RGMII pins | `make -C tests/unit/board test fail-demo`, `make -C tests/tb board`, `doc/verification.rst` |
 | Flash layout | `make flash` writes and checks it (update at 0x100, golden at 0x400100, jump to 0x400000 at 0xFFFF20); `make flash-bad` rejects a moved golden image, a wrong jump target and swapped images | `make flash-bad` |
-| Whole design on the device | earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 60.69 to 72.52 MHz before routing on two placements, **not routed** (`runs/top-13.md`) | `runs/top-11.md` to `top-13.md` |
-| Device fit of the complete design (spy and playback, board control, bus stages) | packs: 71,446 of 83,640 logic positions (85.4%), 63,731 flip-flops (76.2%), 185 of 208 DP16KD, 96 MULT18X18D, 3 PLLs, 51 I/O, RTL of `19a6ad8`; above the working limits of 72% and 65% | `make ci-pack`, `runs/top-13.md` |
-| Four-state power-up run of the netlist | **passes** on the complete design (netlist of the RTL of `19a6ad8`) from the configuration start (every flip-flop at its REGSET value, RAM contents as the bitstream loads them): all eight resets end by 1.616 us, no output pin x or z to the end of the run; the stricter start with every flip-flop at x was last run on the earlier netlist of `runs/netlist-1.md` and fails on `out_data`, `eth_txd` and `eth_tx_ctl` (registers that rely on their configuration value by design) | `make -C tests/tb fourstate`, `FOURSTATE_START=x`, `doc/verification.rst` |
-| Smoke case on the synthesized netlist | 4 of 4 `smoke` runs pass on the complete design (netlist of the RTL of `19a6ad8`), 124 records compared bit for bit with the model, L = 78; seen failing on a planted wrong record on the earlier netlist (`runs/netlist-1.md`) | `make -C tests/tb gate`, `gate-plant` |
+| Whole design on the device | earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); **not routed** | `runs/top-11.md` to `top-15.md` |
+| Device fit of the complete design (spy and playback, board control, bus stages) | packs: 71,108 of 83,640 logic positions (85.0%), 57,442 flip-flops (68.7%), 201 of 208 DP16KD, 96 MULT18X18D, 3 PLLs, 51 I/O, RTL of `66ad52b`; above the working limits of 72% and 65% (was 85.4% and 76.2% at `19a6ad8`) | `make ci-pack`, `runs/top-15.md` |
+| Four-state power-up run of the netlist | **passes** on the complete design (netlist of the RTL of `19a6ad8`) from the configuration start (every flip-flop at its REGSET value, RAM contents as the bitstream loads them): all eight resets end by 1.616 us, no output pin x or z to the end of the run; the stricter start with every flip-flop at x, run on the netlist of `6a009bc`, fails on 13 outputs (known issue 4), registers that rely on their configuration value by design | `make -C tests/tb fourstate`, `FOURSTATE_START=x`, `doc/verification.rst` |
+| Smoke case on the synthesized netlist | 4 of 4 `smoke` runs pass on the netlist of `6a009bc`, 124 records compared bit for bit with the model, L = 78, and the run against a planted wrong record fails as it must on the same netlist (311 s) | `make -C tests/tb gate`, `gate-plant` |
 
 
 ## Known issues
@@ -93,33 +93,34 @@ names the run or command that made it.
 Each entry gives its reason. Targets stay as the requirements set them.
 
 1. **No clock of the core, output frame, Ethernet or links is met on the
-   device, and the complete design has not been placed.** The earlier
+   device, and the complete design has not been routed.** The earlier
    design (`844bf90`, without the spy and playback memories and the board
    control unit) routed once (`runs/top-11.md`, no timing weights): core
    40.32 MHz against 70, output frame 65.80 against 120, output serial
    219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23
    against 120.02; only the machine clock and the Ethernet receive clock
-   met. With timing weights the same netlist placed at an estimated 45.75
-   and 48.26 MHz for the core on two seeds, and its routes had not finished
-   after more than four hours (`runs/top-12.md`). The complete design packs
-   into 85.4% of the logic positions and 76.2% of the flip-flops. On
-   three seeds the static placer's legaliser had not finished after more
-   than 1 h 40 min; the HeAP placer placed it in 27 minutes with 42% more
-   wire than run 11, and estimated the core at 72.52 MHz against 70 before
-   routing (45.75 and 48.26 for the earlier netlist), the output frame at
-   74.38, the Ethernet clock at 62.30 and link 0 at 90.13; with the host
-   port's buffers moved beside the RGMII pins a second placement gave the
-   Ethernet clock 80.91 and the core 60.69 (`runs/top-13.md`). That placement was not routed, so the complete
-   design has no routed timing. The failing endpoints of run 11 are listed by unit and kind in
-   `runs/top-11-paths.md`; the register bus stages, local reset and bank
-   copies and the removal snoop without a multiplier address the worst of
-   them in the RTL, but none has been routed. Area is the first limit
-   (issue 16): the working limits of 72% and 65% are 11,000 positions and
-   9,300 flip-flops away. Attempts so far at the core clock: run 11 (no
-   timing weights, 40.32 MHz routed), run 12 (timing weights, routes not
-   finished) and run 13 (complete design with the register bus stages,
-   not legalised by the static placer, 72.52 MHz estimated after HeAP,
-   not routed).
+   met. With timing weights the same netlist did not finish routing in
+   more than four hours (`runs/top-12.md`). The complete design of
+   `19a6ad8` (85.4% of the logic positions, 76.2% of the flip-flops) was
+   not legalised by the static placer, and HeAP placed it four times with
+   the core estimated at 54.79 to 72.52 MHz (`runs/top-13.md`,
+   `top-14.md`). In `make pnr`'s configuration on two seeds, and without
+   timing weights on a third, router1 was still 167,000 to 197,000 arcs
+   short after 3.2 hours, falling by two to three arcs a second, and the
+   runs were stopped (`runs/top-14.md`). The cut array without its shadow
+   set (`66ad52b`, 68.7% of the flip-flops) and the algorithm unit fixed
+   beside the output pins (`aee88d7`) brought a placement to 706,000 of
+   wire, 12% less, with the core estimated at 66.67 MHz, the output frame
+   at 93.72, Ethernet at 91.98 and every link above its target
+   (`runs/top-15.md`, one seed). Run 16 routes that netlist; its state at
+   landing is in the status table. The failing endpoints of run 11 are
+   listed by unit and kind in `runs/top-11-paths.md`. Area is the first
+   limit (issue 16): the logic is 11,000 positions above the working limit
+   of 72%, the flip-flops 3,100 above 65%. Attempts at the core clock so
+   far: run 11 (no timing weights, 40.32 MHz routed), run 12 (timing
+   weights, routes not finished), runs 13 and 14 (complete design, HeAP,
+   routes not finished) and run 16 (lighter cut array, algorithm unit
+   fixed).
 2. **CI checks the device fit, not the bitstream.** Place and route of the
    whole design takes hours (issue 1), so `make test` packs the whole
    design onto the device with the pin constraints (`make ci-pack`) and
@@ -135,17 +136,21 @@ Each entry gives its reason. Targets stay as the requirements set them.
    routing, so there is no hold result on the real clocks yet. Run 11's
    report, against 12 MHz, listed none.
 4. **Release runs not done.** No seed of the complete design has been
-   routed (issue 1). The netlist smoke case and the four-state run from
-   the configuration start pass on the complete design. From the stricter start with every
-   flip-flop at x, `out_data`, `eth_txd` and `eth_tx_ctl` went x on the
-   earlier netlist. The cause is the clock-crossing toggles of the host
-   port and the event result and the session counter, which have no reset
-   on purpose and rely on their configuration value
-   (`doc/verification.rst`). With those at their value, `out_data` was still
-   x in the first records (2.03 to 4.18 us), which is not traced. The flash
-   master, the reconfiguration request and the watchdog have no reset on
-   purpose (`doc/host.rst`), so with every flip-flop at x the flash pins and
-   `reconfig_n` stay x in that setting.
+   routed (issue 1). The netlist smoke case, its planted run and the
+   four-state run from the configuration start pass on the complete design
+   (netlist of `6a009bc`). From the stricter start with every flip-flop at
+   x, 13 outputs stay x after their resets on that netlist: `out_data`,
+   `eth_txd`, `eth_tx_ctl`, `eth_rst_n`, `eth_mdc`, `eth_mdio`,
+   `flash_cs_n`, `flash_mosi` and `reconfig_n`. Most are explained by
+   registers without a reset by design, which rely on their configuration
+   value: the clock-crossing toggles of the host port and the event
+   result, the session counter, and the flash master, the reconfiguration
+   request and the watchdog (`doc/host.rst`, `doc/verification.rst`).
+   `eth_rst_n`, `eth_mdc` and `eth_mdio` come from the PHY reset counter
+   and the MDIO master, which the Ethernet reset clears, so their x is not
+   explained and has not been traced. On the earlier netlist, with the
+   toggles at their value, `out_data` was still x in the first records
+   (2.03 to 4.18 us), which is not traced either.
 5. **Output rating.** The DDRX1 output rating of speed grade 7 at 240 MHz
    (480 Mb/s) was not found in the data sheet and is assumed to be 500 Mb/s
    (`doc/output.rst`, `doc/io-timing.rst`); the fallback of four pairs at
@@ -173,10 +178,13 @@ Each entry gives its reason. Targets stay as the requirements set them.
    the bus request enables and the length check (`runs/host-2.md`). The
    engine reaches 104.14 to 111.04 MHz on three seeds, its worst path from
    a table block output through the exponent compare
-   (`runs/engine-ooc-6.md`). The cut array in the design was last placed
-   but not routed out of context (83 MHz, `runs/cutslean-1.md`); the
-   version with its sets in LUT RAM routed at 102.32 and 98.07 MHz but
-   does not fit the device (`runs/cuts-ooc-6.md`).
+   (`runs/engine-ooc-6.md`). The cut array without its shadow set was
+   placed out of context at an estimated 82.38 MHz against 93, and router2
+   did not converge on it (overuse 7,838 at iteration 10, 13,021 at 28,
+   stopped, `runs/cuts-ooc-7.md`); router1 out of context was not run. The
+   earlier array placed at 83 MHz (`runs/cutslean-1.md`), and the version
+   with its sets in LUT RAM routed at 102.32 and 98.07 MHz but does not fit
+   the device (`runs/cuts-ooc-6.md`).
 8. **Bank plan.** Links 0 and 1 share bank 7 and links 2 and 3 share
    bank 2, instead of one link per bank as planned, because nextpnr 0.11.1
    gives the first edge clock of every bank divider index 0
@@ -231,32 +239,32 @@ Each entry gives its reason. Targets stay as the requirements set them.
     design with the testbench's spy and playback procedures, gcc about 5
     more (the one 55 MB file of timed testbench code is compiled at -O0,
     since at -Os it took 56 minutes), and the four smoke runs 7.
-16. **Unit sizes.** The complete design packs into 85.4% of the logic
-    positions and 76.2% of the flip-flops (`make ci-pack`, RTL of `19a6ad8`),
-    against the working limits of 72% and 65% and the customer's estimates,
-    which come to about 65%. From the synthesized netlist, counting a carry
-    cell as two positions and a LUT RAM as four, the four pair engines take
-    32,306 positions (8,077 each against 5,500 LUTs), the cut array 12,931
-    with 22,140 flip-flops (against 7,000), the four link receivers with
-    their spy and playback memories 9,482 (against 7,200), the algorithm
-    unit 6,589, the object store 4,464 and the host port with board control
-    2,612 (against 5,000). The engine work of `runs/engine-ooc-6.md` saved
-    about 630 positions and 24 block RAMs, and the cut array with its
-    threshold sets in LUT RAM (`runs/cuts-ooc-6.md`) halved its flip-flops
-    but added 8,700 positions, so the design with it did not fit and it was
-    not taken. The estimates are not targets, but at this fill the placer's
-    legalisation and the router take hours (issue 1).
+16. **Unit sizes.** The complete design packs into 85.0% of the logic
+    positions and 68.7% of the flip-flops (`make ci-pack`, RTL of
+    `66ad52b`), against the working limits of 72% and 65% and the
+    customer's estimates, which come to about 65%. From the synthesized
+    netlist of `19a6ad8`, counting a carry cell as two positions and a LUT
+    RAM as four, the four pair engines take 32,306 positions (8,077 each
+    against 5,500 LUTs), the four link receivers with their spy and
+    playback memories 9,482 (against 7,200), the algorithm unit 6,589, the
+    object store 4,464 and the host port with board control 2,612 (against
+    5,000). The cut array without its shadow set has 6,450 LUT4, 2,713
+    CCU2C and 15,847 flip-flops (22,140 before), and 40 block RAMs (24
+    before), so the design uses 201 of the 208 (`runs/cuts-ooc-7.md`). The
+    engine work of `runs/engine-ooc-6.md` saved about 630 positions and 24
+    block RAMs, and the cut array with its threshold sets in LUT RAM
+    (`runs/cuts-ooc-6.md`) halved its flip-flops but added 8,700 positions,
+    so it was not taken. The estimates are not targets, but at this fill
+    the router does not finish in a session (issue 1).
 17. **Spy and playback.** The memories of `doc/link.rst` (DR-8) take 32
-    DP16KD; the engines' shared delay lines and the algorithm unit's shared
-    counter blocks freed 32, so the complete design uses 185 of the 208.
-    Switching between live data and playback can give one extra
-    `trailer_seen` edge, so ARRIVAL, and the spy's arrival stamp of the last
-    event played before a stop, can show one wrong value. The link page
-    states both the stamp as the packet's own arrival and this extra edge;
-    the `playback_outcomes` run checks the former and fails on it (stamp 12
-    where the packet's own is 8), and stays a listed miss until the
-    specification settles which holds. Playback cannot reproduce an absent
-    packet, and going into playback can cost the event of that slot.
+    DP16KD. The `trailer_seen` select now follows a switch between live and
+    playback only once no trailer is in the spy's tap and no status word
+    waits for its stamp, so every spy stamp is the packet's own arrival;
+    `playback_outcomes` and the spy unit testbench's `switching` and
+    `late_trailer` cases check it. ARRIVAL itself can still show one wrong
+    value after a switch until the next trailer, as the link page says.
+    Playback cannot reproduce an absent packet, and going into playback can
+    cost the event of that slot.
 18. **Prescale accumulator range.** The board's accumulator step saturates
     at 2^25 - 1 (`doc/output.rst`), while the model's accumulators are never
     truncated (`doc/model.rst`). They agree while an accumulator stays below
@@ -264,3 +272,14 @@ Each entry gives its reason. Targets stay as the requirements set them.
     with a prescale of 0, or below 1.0, that fires about 335,000 times
     would reach it, and a later bank that enables it would then start from
     another value on the board than in the model. No test reaches it.
+19. **Slot cut before its clean point.** A slot marker restart (a
+    SLOT_PHASE write under traffic) at store cycle 61 or earlier cuts a
+    slot before the clean context, so the cut array keeps the previous
+    event's conditions and the stale clean error flag does not show it.
+    This was found by the review of the cut array change
+    (`doc/design_review.rst`) and was there before it. It is not fixed
+    and no test covers it. The same review found that the cut array's
+    condition update, counted from the clean context, has no cycle to
+    spare after the last count of an odd slot, which the processing page
+    now derives.
+
