@@ -75,17 +75,17 @@ names the run or command that made it.
 | Murphi models (store slots, slot control with the RTL's swap rule, host replay) | 3 pass, 19 counterexample runs stop on their errors | `runs/model-1.md` to `model-4.md` |
 | Top-level testbench, every case at full length, registers reached over Ethernet | 31 of 31 runs of `make -C tests/tb full` pass at commit `66ad52b` (the complete design with the cut array without its shadow set), among them `board` (3 runs), `playback` (4 runs, 32 played events on every link equal to the model's records bit for bit at the live L and output grid, `playback_outcomes` now with the spy stamp of the event before a stop) and `spy`; the three planted playback and spy runs are caught (`plants`, at `6a009bc`) | `make -C tests/tb full`, `run_cases.py plants` |
 | Latency L | 78 machine periods on every event of every run, five arrival phases, four core alignments, and on the played-back events (limit 80) | testbench, `doc/schedule.rst` |
-| Line coverage of `rtl/` | 93.7% (2,744 of 2,927 lines) against 90% on the complete design, commit `ec1985d` (RTL of `19a6ad8`); the target exits non-zero because `playback_outcomes` fails (known issue 17), 33 of 34 runs pass | `make -C tests/tb coverage` |
+| Line coverage of `rtl/` | 93.7% (2,762 of 2,947 lines) against 90%, all 34 runs pass, commit `aee88d7` (RTL of `66ad52b`) | `make -C tests/tb coverage` |
 | Unit testbenches (engine, cuts, link, output, host, board, spy) and the carry chain proofs | pass at `66ad52b`, each seen failing on a planted wrong expectation or a corrupted netlist; the spy and playback testbench (28 runs, eight planted expectations) found the stamp fault of a live trailer in the cycle of a switch, fixed in `d073770`; the carry check `test-synth` proves the cut unit's three compare chains after `synth_ecp5` and fails on the chain that Yosys cut short (`runs/cuts-ooc-7.md`) | `make units` |
 | Planted faults | 10 of 10 caught in the clean-clone run at `d3017b7` (M008 and M009 only after the link testbench was extended; M009 follows its status line, rewritten with the spy registers) | `python3 scripts/mutate.py run` |
-| `make test` from a clean clone | 10 passed, 0 failed, no listed miss, 21 min 54 s, commit `d3017b7` (synthesis 8 min 9 s, device fit 65 s, testbench build and smoke 21 min 48 s, the other groups beside them) | `make test` |
+| `make test` from a clean clone | 10 passed, 0 failed, no listed miss, 15 min 52 s, commit `aee88d7` plus the README (run beside place-and-route and coverage runs) | `make test` |
 | Out-of-context timing of the units (each against a third over its clock) | engine 104.14, 109.95 and 111.04 MHz on seeds 1 to 3 after the block RAM and LUT RAM changes (target 93), cut array without its shadow set 82.38 MHz as placed, router2 not converged after 28 iterations (target 93; `runs/cuts-ooc-7.md`), link 181-185 MHz (160), output frame 169.7 MHz on seed 1 and 152.2 on seed 2 (160), host port with board control 157.2 MHz on seed 1 at `4141a16` (167) | `runs/engine-ooc-6.md`, `runs/cuts-ooc-7.md`, `runs/link-2.md`, `runs/output-4.md`, `runs/host-1.md`, `runs/host-2.md` |
 | Board control (flash master, reconfiguration hold, watchdog, MDIO, PHY reset) | 13 of 13 unit cases pass with a flash model whose erase and program take time and an MDIO PHY model, seen failing on a planted read-back byte; top-level `board`, `board_no_machine_clock` and `board_eth_reset` pass over the RGMII pins | `make -C tests/unit/board test fail-demo`, `make -C tests/tb board`, `doc/verification.rst` |
 | Flash layout | `make flash` writes and checks it (update at 0x100, golden at 0x400100, jump to 0x400000 at 0xFFFF20); `make flash-bad` rejects a moved golden image, a wrong jump target and swapped images | `make flash-bad` |
-| Whole design on the device | earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); **not routed** | `runs/top-11.md` to `top-15.md` |
+| Whole design on the device | earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); routes not finished at landing (`runs/top-16.md`) | `runs/top-11.md` to `top-16.md` |
 | Device fit of the complete design (spy and playback, board control, bus stages) | packs: 71,108 of 83,640 logic positions (85.0%), 57,442 flip-flops (68.7%), 201 of 208 DP16KD, 96 MULT18X18D, 3 PLLs, 51 I/O, RTL of `66ad52b`; above the working limits of 72% and 65% (was 85.4% and 76.2% at `19a6ad8`) | `make ci-pack`, `runs/top-15.md` |
-| Four-state power-up run of the netlist | **passes** on the complete design (netlist of the RTL of `19a6ad8`) from the configuration start (every flip-flop at its REGSET value, RAM contents as the bitstream loads them): all eight resets end by 1.616 us, no output pin x or z to the end of the run; the stricter start with every flip-flop at x, run on the netlist of `6a009bc`, fails on 13 outputs (known issue 4), registers that rely on their configuration value by design | `make -C tests/tb fourstate`, `FOURSTATE_START=x`, `doc/verification.rst` |
-| Smoke case on the synthesized netlist | 4 of 4 `smoke` runs pass on the netlist of `6a009bc`, 124 records compared bit for bit with the model, L = 78, and the run against a planted wrong record fails as it must on the same netlist (311 s) | `make -C tests/tb gate`, `gate-plant` |
+| Four-state power-up run of the netlist | **passes** on the complete design (netlist of the RTL of `66ad52b`) from the configuration start (every flip-flop at its REGSET value, RAM contents as the bitstream loads them): all eight resets end by 1.616 us, no output pin x or z to the end of the run; the stricter start with every flip-flop at x, run on the netlist of `6a009bc`, fails on 13 outputs (known issue 4), registers that rely on their configuration value by design | `make -C tests/tb fourstate`, `FOURSTATE_START=x`, `doc/verification.rst` |
+| Smoke case on the synthesized netlist | 4 of 4 `smoke` runs pass on the netlist of the RTL of `66ad52b` (synthesized at `aee88d7`), 124 records compared bit for bit with the model, L = 78; the run against a planted wrong record fails as it must on the same netlist (367 s) | `make -C tests/tb gate`, `gate-plant` |
 
 
 ## Known issues
@@ -112,15 +112,17 @@ Each entry gives its reason. Targets stay as the requirements set them.
    beside the output pins (`aee88d7`) brought a placement to 706,000 of
    wire, 12% less, with the core estimated at 66.67 MHz, the output frame
    at 93.72, Ethernet at 91.98 and every link above its target
-   (`runs/top-15.md`, one seed). Run 16 routes that netlist; its state at
-   landing is in the status table. The failing endpoints of run 11 are
+   (`runs/top-15.md`, one seed). Run 16 routes that netlist. Router1 was
+   at 127,504 and 144,493 arcs left after about 4,400 s on two seeds when
+   the work landed, against 167,116 after 13,298 s for the old netlist,
+   and router2 rose again after its first iterations (`runs/top-16.md`). The failing endpoints of run 11 are
    listed by unit and kind in `runs/top-11-paths.md`. Area is the first
    limit (issue 16): the logic is 11,000 positions above the working limit
    of 72%, the flip-flops 3,100 above 65%. Attempts at the core clock so
    far: run 11 (no timing weights, 40.32 MHz routed), run 12 (timing
    weights, routes not finished), runs 13 and 14 (complete design, HeAP,
    routes not finished) and run 16 (lighter cut array, algorithm unit
-   fixed).
+   fixed, routes not finished at landing).
 2. **CI checks the device fit, not the bitstream.** Place and route of the
    whole design takes hours (issue 1), so `make test` packs the whole
    design onto the device with the pin constraints (`make ci-pack`) and
@@ -136,10 +138,10 @@ Each entry gives its reason. Targets stay as the requirements set them.
    routing, so there is no hold result on the real clocks yet. Run 11's
    report, against 12 MHz, listed none.
 4. **Release runs not done.** No seed of the complete design has been
-   routed (issue 1). The netlist smoke case, its planted run and the
-   four-state run from the configuration start pass on the complete design
-   (netlist of `6a009bc`). From the stricter start with every flip-flop at
-   x, 13 outputs stay x after their resets on that netlist: `out_data`,
+   routed (issue 1). The netlist smoke case and the four-state run from
+   the configuration start pass on the complete design (netlist of the RTL
+   of `66ad52b`), and the planted record run fails as it must on it. From the stricter start with every flip-flop at x, 13
+   outputs stay x after their resets on the netlist of `6a009bc`: `out_data`,
    `eth_txd`, `eth_tx_ctl`, `eth_rst_n`, `eth_mdc`, `eth_mdio`,
    `flash_cs_n`, `flash_mosi` and `reconfig_n`. Most are explained by
    registers without a reset by design, which rely on their configuration
@@ -233,12 +235,13 @@ Each entry gives its reason. Targets stay as the requirements set them.
     was committed. Rows M008 to M010 were committed before their first run,
     which found M008 and M009 uncaught; the link testbench was then
     extended from the specification and catches both.
-15. **CI time.** `make test` took 21 min 54 s from a clean clone at commit
-    `d3017b7`, against the twenty minutes that CI aims at. The testbench
-    group sets the time: Verilator takes about 9 minutes to convert the
-    design with the testbench's spy and playback procedures, gcc about 5
-    more (the one 55 MB file of timed testbench code is compiled at -O0,
-    since at -Os it took 56 minutes), and the four smoke runs 7.
+15. **CI time.** `make test` took 15 min 52 s from a clean clone at commit
+    `aee88d7` with the README of this landing, inside the twenty minutes
+    that CI aims at (21 min 54 s at `d3017b7` on a busier machine). The
+    testbench group sets the time: Verilator converts the design with the
+    testbench's spy and playback procedures, and the one 55 MB file of
+    timed testbench code is compiled at -O0, since at -Os it took 56
+    minutes.
 16. **Unit sizes.** The complete design packs into 85.0% of the logic
     positions and 68.7% of the flip-flops (`make ci-pack`, RTL of
     `66ad52b`), against the working limits of 72% and 65% and the
