@@ -456,8 +456,9 @@ module link_rx import gt_pkg::*; #(
     .reg_rsp        (memory_rsp)
   );
 
-  // The select follows a switch of the stream once no spy stamp is pending,
-  // and the one extra edge it can make there is accepted.
+  // The select follows a switch of the stream once the spy has no trailer
+  // in its tap and no stamp to take, and the one extra edge it can make
+  // there is accepted.
   assign trailer_seen = toggle_select ? play_toggle : link_trailer;
 
   // link side of the register crossing
