@@ -3,16 +3,21 @@
 
 For one iteration it prints the use and overuse of every wire type, the
 overuse by unit (from the net names) and the overuse over the die in blocks
-of 8 x 8 tiles. It stops with an error when a file of the iteration is
+of 8 x 8 tiles, and with --png draws the overuse of every tile (white none,
+red the most). It stops with an error when a file of the iteration is
 missing or empty, or when a line does not parse.
 
-    route_heatmap.py PREFIX ITERATION [--units N]
+    route_heatmap.py PREFIX ITERATION [--units N] [--png FILE]
 """
 import argparse
 import collections
 import csv
 import re
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from fmax_png import write_png
 
 
 def fail(message):
@@ -82,11 +87,29 @@ def grid(path):
     return out
 
 
+def draw(cells, path, scale=4):
+    columns = len(cells)
+    rows = max(len(r) for r in cells)
+    top = max(max(r) for r in cells) or 1
+    width, height = columns * scale, rows * scale
+    pixels = bytearray([255] * (width * height * 3))
+    for x, column in enumerate(cells):
+        for y, value in enumerate(column):
+            if not value:
+                continue
+            shade = 255 - int(255 * min(1.0, value / top) ** 0.5)
+            for py in range(y * scale, (y + 1) * scale):
+                for px in range(x * scale, (x + 1) * scale):
+                    pixels[(py * width + px) * 3:(py * width + px) * 3 + 3] = bytes((255, shade, shade))
+    write_png(path, pixels, width, height)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('prefix')
     parser.add_argument('iteration', type=int)
     parser.add_argument('--units', type=int, default=12)
+    parser.add_argument('--png')
     args = parser.parse_args()
     stem = f'{args.prefix}_%s_{args.iteration}.csv'
 
@@ -121,6 +144,8 @@ def main():
             line.append(sum(v for r in cells[x:x + 8] for v in r[y:y + 8]))
         print(f'X{x:3d} ' + ' '.join(f'{v:5d}' for v in line))
     print('```')
+    if args.png:
+        draw(cells, args.png)
 
 
 if __name__ == '__main__':
