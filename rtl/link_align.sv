@@ -127,7 +127,6 @@ module link_align #(
   logic             settle_done, check_timeout, verify_timeout;
   logic [PAIRS-1:0] at_target;
   logic             at_last, at_zero;
-  logic [6:0]       setting_below;
   logic             recording;
 
   always_ff @(posedge clk or posedge rst)
@@ -138,7 +137,6 @@ module link_align #(
       at_target      <= '0;
       at_last        <= 1'b0;
       at_zero        <= 1'b0;
-      setting_below  <= '0;
     end else begin
       settle_done    <= !timer_clear && timer == SETTLE - 1;
       check_timeout  <= !timer_clear && timer == TAP_WAIT - 1;
@@ -146,152 +144,171 @@ module link_align #(
       for (int p = 0; p < PAIRS; p++) at_target[p] <= (setting[p] == best_target[p]);
       at_last        <= (setting[0] == LAST);
       at_zero        <= (setting[0] == 0);
-      setting_below  <= setting[0] - 7'd1;
     end
 
-  // Results go through a four-stage pipeline (measure, score, compare,
-  // update) that runs while the next setting settles. A step takes at least
-  // nine cycles, so the stages never overlap. Stale stages are dropped when a
-  // sweep starts, so that a retrain cannot leave a result of the old sweep
-  // behind.
+  // The candidates of the next step are scored while its setting settles,
+  // one pair a cycle through one four-stage pipeline (pick, measure, score,
+  // compare). A candidate depends only on the open run, the best run and
+  // the setting, and the new value only decides at RECORD whether a run
+  // closes. Pair 4 is written in the eighth cycle after RECORD, and a step
+  // takes at least nine cycles, so every candidate is ready in time.
   //
-  // A run is scored by its margin to the nearest known edge. Its last setting
-  // is the same for every pair (the taken setting, or one below it for a run
-  // that the taken setting closes), so every candidate target is a sum of two
-  // registers or of a register and a constant.
-  logic                   measured, scored, compared;
-  logic [6:0]             taken_setting;
-  logic                   taken_zero;
-  logic [PAIRS-1:0][2:0]  taken_value;
-  logic [PAIRS-1:0]       closes, opens, final_open;
-  logic [PAIRS-1:0][6:0]  closed_first, closed_length, final_first, final_length;
-  logic [PAIRS-1:0]       closed_left, final_left;
-  logic [6:0]             closed_end, final_end;
+  // The closed run ends one below the coming setting, which is the setting
+  // taken at RECORD. The open run counts only at the last setting, so its
+  // candidate is scored against the end of the range.
+  logic [6:0]             taken_setting, far_target;
+  logic [7:0]             pass;
+  logic [6:0]             chosen_first, chosen_margin, pick_first, pick_margin;
+  logic                   chosen_left, chosen_found, pick_left, pick_found;
+  logic [6:0]             measure_first, measure_length, measure_middle, measure_reach, measure_margin;
+  logic                   measure_left, measure_found, measure_short_final;
+  logic [6:0]             score_closed_margin, score_closed_target, score_final_margin, score_final_target;
+  logic [6:0]             score_margin;
+  logic                   score_found;
   logic [PAIRS-1:0][6:0]  closed_margin, closed_target, final_margin, final_target;
-  logic [PAIRS-1:0]       closed_wins, final_wins, final_beats_closed;
+  logic [PAIRS-1:0]       closed_better, final_better;
+
+  always_comb begin
+    chosen_first  = '0;
+    chosen_margin = '0;
+    chosen_left   = 1'b0;
+    chosen_found  = 1'b0;
+    for (int p = 0; p < PAIRS; p++)
+      if (pass[p]) begin
+        chosen_first  |= run_start[p];
+        chosen_margin |= best_margin[p];
+        chosen_left   |= run_left[p];
+        chosen_found  |= best_found[p];
+      end
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      measured           <= 1'b0;
-      scored             <= 1'b0;
-      compared           <= 1'b0;
-      taken_setting      <= '0;
-      taken_zero         <= 1'b0;
-      taken_value        <= '0;
-      closes             <= '0;
-      opens              <= '0;
-      final_open         <= '0;
-      closed_first       <= '0;
-      closed_length      <= '0;
-      final_first        <= '0;
-      final_length       <= '0;
-      closed_left        <= '0;
-      final_left         <= '0;
-      closed_end         <= '0;
-      final_end          <= '0;
-      closed_margin      <= '0;
-      closed_target      <= '0;
-      final_margin       <= '0;
-      final_target       <= '0;
-      closed_wins        <= '0;
-      final_wins         <= '0;
-      final_beats_closed <= '0;
-      run_value          <= '0;
-      run_start          <= '0;
-      run_left           <= '0;
-      best_margin        <= '0;
-      best_target        <= '0;
-      best_found         <= '0;
+      taken_setting       <= '0;
+      far_target          <= '0;
+      pass                <= '0;
+      pick_first          <= '0;
+      pick_margin         <= '0;
+      pick_left           <= 1'b0;
+      pick_found          <= 1'b0;
+      measure_first       <= '0;
+      measure_length      <= '0;
+      measure_middle      <= '0;
+      measure_reach       <= '0;
+      measure_margin      <= '0;
+      measure_left        <= 1'b0;
+      measure_found       <= 1'b0;
+      measure_short_final <= 1'b0;
+      score_closed_margin <= '0;
+      score_closed_target <= '0;
+      score_final_margin  <= '0;
+      score_final_target  <= '0;
+      score_margin        <= '0;
+      score_found         <= 1'b0;
+      closed_margin       <= '0;
+      closed_target       <= '0;
+      final_margin        <= '0;
+      final_target        <= '0;
+      closed_better       <= '0;
+      final_better        <= '0;
     end else begin
-      measured <= (state == RECORD);
-      scored   <= measured && state != SWEEP_LOAD;
-      compared <= scored && state != SWEEP_LOAD;
-
-      // take and measure, a change of value closes the run below
+      pass <= {pass[6:0], state == RECORD};
       if (state == RECORD) begin
         taken_setting <= setting[0];
-        taken_zero    <= at_zero;
-        closed_end    <= setting_below;
-        final_end     <= setting[0];
-        for (int p = 0; p < PAIRS; p++) begin
-          logic [2:0] value;
-          logic       change;
-          value            = done[p] ? result[p] : 3'b000;
-          change           = at_zero || value != run_value[p];
-          taken_value[p]   <= value;
-          opens[p]         <= change;
-          closes[p]        <= !at_zero && change && run_value[p][2];
-          final_open[p]    <= at_last && value[2];
-          closed_first[p]  <= run_start[p];
-          closed_length[p] <= setting_below - run_start[p];
-          closed_left[p]   <= run_left[p];
-          final_first[p]   <= change ? setting[0] : run_start[p];
-          final_length[p]  <= change ? 7'd0 : setting[0] - run_start[p];
-          final_left[p]    <= change ? !at_zero : run_left[p];
-        end
+        far_target    <= setting[0] - 7'(HALF_UI);
       end
 
-      // score
-      if (measured)
-        for (int p = 0; p < PAIRS; p++) begin
-          logic short_closed, short_final;
-          short_closed = closed_length[p] < 7'(HALF_UI);
-          short_final  = final_length[p] < 7'(HALF_UI);
+      // pick
+      pick_first  <= chosen_first;
+      pick_margin <= chosen_margin;
+      pick_left   <= chosen_left;
+      pick_found  <= chosen_found;
 
-          // the closed run has its right edge
-          if (closed_left[p]) begin
-            closed_margin[p] <= closed_length[p] >> 1;
-            closed_target[p] <= 7'((8'(closed_first[p]) + 8'(closed_end)) >> 1);
-          end else begin
-            closed_margin[p] <= short_closed ? closed_length[p] : 7'(HALF_UI);
-            closed_target[p] <= short_closed ? closed_first[p] : closed_end - 7'(HALF_UI);
-          end
+      // measure
+      measure_first       <= pick_first;
+      measure_length      <= taken_setting - pick_first;
+      measure_middle      <= 7'((8'(pick_first) + 8'(taken_setting)) >> 1);
+      measure_reach       <= pick_first + 7'(HALF_UI);
+      measure_margin      <= pick_margin;
+      measure_left        <= pick_left;
+      measure_found       <= pick_found;
+      measure_short_final <= ~pick_first < 7'(HALF_UI);
 
-          // the open run has no right edge
-          if (final_left[p]) begin
-            final_margin[p] <= short_final ? final_length[p] : 7'(HALF_UI);
-            final_target[p] <= short_final ? final_end : final_first[p] + 7'(HALF_UI);
-          end else begin
-            final_margin[p] <= 7'(HALF_UI);
-            final_target[p] <= 7'd64;
-          end
+      // score, the closed run has its right edge and the open run has none
+      begin
+        logic short_closed;
+        short_closed = measure_length < 7'(HALF_UI);
+        if (measure_left) begin
+          score_closed_margin <= measure_length >> 1;
+          score_closed_target <= measure_middle;
+          score_final_margin  <= measure_short_final ? ~measure_first : 7'(HALF_UI);
+          score_final_target  <= measure_short_final ? 7'(LAST) : measure_reach;
+        end else begin
+          score_closed_margin <= short_closed ? measure_length : 7'(HALF_UI);
+          score_closed_target <= short_closed ? measure_first : far_target;
+          score_final_margin  <= 7'(HALF_UI);
+          score_final_target  <= 7'd64;
         end
-
-      // compare with the best run so far and with each other
-      if (scored)
-        for (int p = 0; p < PAIRS; p++) begin
-          closed_wins[p]        <= closes[p] && (!best_found[p] || closed_margin[p] > best_margin[p]);
-          final_wins[p]         <= final_open[p] && (!best_found[p] || final_margin[p] > best_margin[p]);
-          final_beats_closed[p] <= final_margin[p] > closed_margin[p];
-        end
-
-      // update, the open run beats a run closed in the same step only with a
-      // larger margin, as if the two were compared in turn
-      if (compared)
-        for (int p = 0; p < PAIRS; p++) begin
-          if (closed_wins[p] ? final_open[p] && final_beats_closed[p] : final_wins[p]) begin
-            best_margin[p] <= final_margin[p];
-            best_target[p] <= final_target[p];
-            best_found[p]  <= 1'b1;
-          end else if (closed_wins[p]) begin
-            best_margin[p] <= closed_margin[p];
-            best_target[p] <= closed_target[p];
-            best_found[p]  <= 1'b1;
-          end
-          if (opens[p]) begin
-            run_value[p] <= taken_value[p];
-            run_start[p] <= taken_setting;
-            run_left[p]  <= !taken_zero;
-          end
-        end
-
-      if (state == SWEEP_LOAD) begin
-        best_found  <= '0;
-        best_margin <= '0;
+        score_margin <= measure_margin;
+        score_found  <= measure_found;
       end
+
+      // compare with the best run so far
+      for (int p = 0; p < PAIRS; p++)
+        if (pass[p + 3]) begin
+          closed_margin[p] <= score_closed_margin;
+          closed_target[p] <= score_closed_target;
+          final_margin[p]  <= score_final_margin;
+          final_target[p]  <= score_final_target;
+          closed_better[p] <= !score_found || score_closed_margin > score_margin;
+          final_better[p]  <= !score_found || score_final_margin > score_margin;
+        end
     end
 
-  assign recording = measured || scored || compared;
+  // Update at RECORD. A run that closes at the last setting leaves an open
+  // run of no length, which never beats it, so the two need no comparison.
+  // Such a run scores zero and wins only where nothing was found.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      run_value   <= '0;
+      run_start   <= '0;
+      run_left    <= '0;
+      best_margin <= '0;
+      best_target <= '0;
+      best_found  <= '0;
+    end else if (state == RECORD) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        logic [2:0] value;
+        logic       change, closes, final_open, closed_wins, final_wins;
+        value       = done[p] ? result[p] : 3'b000;
+        change      = at_zero || value != run_value[p];
+        closes      = !at_zero && change && run_value[p][2];
+        final_open  = at_last && value[2];
+        closed_wins = closes && closed_better[p];
+        final_wins  = final_open && (change ? !best_found[p] : final_better[p]);
+        if (closed_wins) begin
+          best_margin[p] <= closed_margin[p];
+          best_target[p] <= closed_target[p];
+          best_found[p]  <= 1'b1;
+        end else if (final_wins) begin
+          best_margin[p] <= change ? 7'd0 : final_margin[p];
+          best_target[p] <= change ? 7'(LAST) : final_target[p];
+          best_found[p]  <= 1'b1;
+        end
+        if (change) begin
+          run_value[p] <= value;
+          run_start[p] <= setting[0];
+          run_left[p]  <= !at_zero;
+        end
+      end
+    end else if (state == SWEEP_LOAD) begin
+      best_found <= '0;
+    end
+
+  // Nothing here is dropped when a sweep starts. Its first RECORD is at
+  // setting 0, where no run closes and no candidate is read, and it starts
+  // a new pass. A best margin is read only once its pair has found a run.
+  assign recording = |pass[2:0];
 
   // sequence
   state_t                 state_next;
