@@ -64,13 +64,28 @@ phases. As an example, a pair whose eye spans settings 17 to 99 ends up at
 58, 41 settings from either edge.
 
 The range of 3.2 ns is 1.5 bit times, so every pair sees at least one edge
-and a full eye always fits. Scoring runs in a four-stage pipeline
-(measure, score, compare, update) while the next setting settles, so a step
-costs nine cycles when idle is on the link. A sweep that starts drops any
-result still in the pipeline, so a retrain in mid-sweep starts clean. Up to
-three steps fit in an idle window of 23 beats, and a sweep takes about 43
-event periods (40 us) with packets on the link. A link that sends
-only idle is trained in about 10 us.
+and a full eye always fits. A step costs nine cycles when idle is on the
+link: the move, three cycles of settling and five of checking. Up to three
+steps fit in an idle window of 23 beats, and a sweep takes about 43 event
+periods (40 us) with packets on the link. A link that sends only idle is
+trained in about 10 us.
+
+The five pairs share one scorer. A run's score depends only on where it
+started, whether it has a left edge and the setting at which it would end,
+and the new value only decides whether the run ends at this step. So while
+the next setting settles we score each pair's open run as if it closed
+there, one pair a cycle through a four-stage pipeline (pick, measure,
+score, compare against the pair's best run). Pair 4 is done eight cycles
+after the step, one cycle before the next step can come. The step itself
+then only compares each pair's value with its run and takes the scored
+candidate or keeps the best run. The open run at setting 127 gets a
+candidate of its own, scored against the end of the range, because a run
+that only starts at 127 has no length and wins only where nothing was
+found. The steps, the chosen settings and every output stay as they were
+with one scorer per pair, cycle for cycle, and ``make align`` compares the
+two (see Verification). A sweep that starts
+needs nothing cleared but the found flags, because its first step is at
+setting 0, where no run can close.
 
 The word boundary is taken afresh from every start beat. Each pair's beat
 is cut from its last two IDDRX2F words at its bit phase. Between packets
@@ -437,7 +452,18 @@ expectation and runs these cases:
   to an unused offset
 
 ``make test-wrong`` runs the testbench against one wrong expected object
-and passes only if the testbench fails. ``make timing`` runs the timing run
+and passes only if the testbench fails.
+
+``make align`` runs ``link_align`` beside the alignment of an earlier
+revision (``link_align_reference.sv``, written by ``make align-reference``
+from ``c402855``) for 10,000,000 link cycles and compares every output in
+every cycle. Each pair gets a random eye of up to three edges with noise
+around them, some pairs never show idle or only near setting 127, packet
+bursts make checks time out, and retrains, link resets and idle errors come
+at random and within nine cycles of a step. The run fails unless sweeps
+were centred and repeated, the shortest step was nine cycles and the open
+run at setting 127 was taken. ``make align-bad`` plants a candidate that
+also wins a tie and passes only if differences are found. ``make timing`` runs the timing run
 of the run records on seed 1, and ``make -j3 timing-seeds`` runs seeds 1 to 3
 side by side. Each seed also leaves a placement picture (``placement.py``)
 next to its report in ``build/link/pnr``.
