@@ -157,7 +157,7 @@ module link_align #(
   // taken at RECORD. The open run counts only at the last setting, so its
   // candidate is scored against the end of the range.
   logic [6:0]             taken_setting, far_target;
-  logic [7:0]             pass;
+  logic [PAIRS+2:0]       pass;
   logic [6:0]             chosen_first, chosen_margin, pick_first, pick_margin;
   logic                   chosen_left, chosen_found, pick_left, pick_found;
   logic [6:0]             measure_first, measure_length, measure_middle, measure_reach, measure_margin;
@@ -212,7 +212,7 @@ module link_align #(
       closed_better       <= '0;
       final_better        <= '0;
     end else begin
-      pass <= {pass[6:0], state == RECORD};
+      pass <= {pass[PAIRS+1:0], state == RECORD};
       if (state == RECORD) begin
         taken_setting <= setting[0];
         far_target    <= setting[0] - 7'(HALF_UI);
@@ -264,6 +264,12 @@ module link_align #(
           final_better[p]  <= !score_found || score_final_margin > score_margin;
         end
     end
+
+  // A step lasts SETTLE + RUN_LENGTH + 3 cycles at the least, and the pass
+  // needs PAIRS + 4, so a shorter settle or check must fail here.
+  if (SETTLE + RUN_LENGTH < PAIRS + 1) begin : g_short_step
+    $error("link_align: a step of %0d cycles is shorter than the scoring pass", SETTLE + RUN_LENGTH + 3);
+  end
 
   // Update at RECORD. A run that closes at the last setting leaves an open
   // run of no length, which never beats it, so the two need no comparison.
