@@ -296,8 +296,14 @@ Each entry gives its reason. Targets stay as the requirements set them.
     positions (`runs/engine-area-1.md`) and the cut array by 801 positions
     and 758 flip-flops (`runs/cuts-area-1.md`), all without a change of
     result or cycle, so the engines take 28,317 positions and the array
-    11,753 in the netlist of `7b45f5a`. The estimates are not targets, but
-    at this fill the router does not finish in a session (issue 1).
+    11,753 in the netlist of `7b45f5a`. Each link's alignment now scores
+    its five pairs in one shared pipeline (`c976064`), which takes
+    `link_rx` alone, synthesized for each of the four links, from 9,455 to
+    7,436 positions and 400 flip-flops fewer. The alignment outputs equal
+    those of `c402855` in every cycle of a 10,000,000-cycle comparison
+    (`runs/link-area-1.md`). The whole design has not been packed with it.
+    The estimates are not targets, but at this fill the router does not
+    finish in a session (issue 1).
 17. **Spy and playback.** The memories of `doc/link.rst` (DR-8) take 32
     DP16KD. The `trailer_seen` select now follows a switch between live and
     playback only once no trailer is in the spy's tap and no status word
