@@ -49,7 +49,8 @@ Host port               2        0            Y22, X64 and X75, beside the
                                               RGMII pins (column 71)
 Algorithm unit          39       0            Y82, X4 to X75, and seven
                                               free sites of Y70 (X8 to X55)
-Link spy and playback   32       0            chosen by the placer
+Link spy and playback   32       0            the free sites nearest each
+                                              link's pins, Y22 first
 ======================  =======  ===========  ===================================
 
 An engine takes the 24 multiplier sites of its half row nearest the centre
@@ -78,8 +79,15 @@ Its blocks now sit next to the pins: lane k takes sites 4k to 4k+3 of row
 Y82 from the left (its two setting blocks, its literal block and its counter
 block), and the three pre-count blocks and four accumulator blocks take the
 free sites of row Y70 left of the centre. The spy and playback memories
-(eight per link) are left to the placer, which has the twenty free sites of
-Y82 right of X75, five of Y70 and fourteen of Y22.
+(eight per link) take the 39 sites that are left, the fourteen of Y22, five
+of Y70 and twenty of Y82 right of X75. Block by block, each link in turn
+takes the free site nearest the middle of its pins (row 30 of its edge), so
+every link gets sites of Y22 first. Left to the placer, the memories of one
+link were spread over the whole die (link 2 had a block at X10), and their
+address registers were placed up to 96 tiles from the memories. With the
+fixed sites the placement of the netlist of ``c402855`` had 2.0 to 2.5% less
+wire on seeds 4 and 5, and every link clock was above its target on both
+(``runs/top-23.md``).
 
 The host port's buffers moved from the left end of row Y22 to two free
 engine sites either side of the RGMII pins, because the HeAP placement of

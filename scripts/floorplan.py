@@ -113,6 +113,22 @@ def algo_sites():
     return sites
 
 
+def link_sites(taken):
+    """Spy and playback memories of each link on the free sites nearest its pins."""
+    free = [(x, y) for y in (22, 46, 70, 82) for x in EBR_X if ebr_bel(x, y) not in taken]
+    # links 0 and 1 enter at rows 17 to 44 of the left edge, 2 and 3 of the right
+    anchor = {0: (0, 30), 1: (0, 30), 2: (126, 30), 3: (126, 30)}
+    memories = ['%s.g_block[%d].ram' % (ram, block) for block in range(4) for ram in ('spy_ram', 'play_ram')]
+    sites = {}
+    for memory in memories:
+        for link in range(4):
+            ax, ay = anchor[link]
+            x, y = min(free, key=lambda site: abs(site[0] - ax) + abs(site[1] - ay))
+            free.remove((x, y))
+            sites['g_link[%d].u_link.memories.%s' % (link, memory)] = ebr_bel(x, y)
+    return sites
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('input')
@@ -133,6 +149,7 @@ def main():
     if not args.engines_only:
         wanted.update(middle_sites())
         wanted.update(algo_sites())
+        wanted.update(link_sites(set(wanted.values())))
 
     found = 0
     for name, cell in cells.items():

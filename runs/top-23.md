@@ -1,0 +1,48 @@
+# Whole design, run 23: spy and playback memories beside their links
+
+The 32 spy and playback block RAMs were the only ones left to the placer.
+On the placement of the netlist of `c402855`, seed 4, the placer had spread
+each link's eight blocks over the whole die: link 2, whose pins are on the
+right edge, had a block at X10 Y22, and link 1's blocks sat between X28 and
+X102, on rows Y22, Y70 and Y82. The links' memory address registers
+(`host_address`, `play_address`) were placed 87 to 96 tiles from the median
+of their loads, and on most seeds one link clock missed its target.
+
+`scripts/floorplan.py` now puts them on the 39 free sites (fourteen of Y22,
+five of Y70, twenty of Y82 right of X75). Block by block, each link in turn
+takes the free site nearest the middle of its pins, so links 0 and 1 get the
+nine free sites of Y22 left of the centre and links 2 and 3 the five right of
+it before any other row.
+
+Same netlist (`c402855`), static placer with timing weights, `--no-route`,
+nextpnr's estimates in MHz after placement:
+
+| Seed | Floorplan | Wirelength | Core | Output frame | Ethernet | Links 0 / 1 / 2 / 3 |
+|---|---|---|---|---|---|---|
+| 4 | placer's choice (run 21) | 668,683 | 60.17 | 59.90 | 111.84 | 107.23 / 152.77 / 118.09 / 155.30 |
+| 4 | fixed beside the links | **651,960** | 66.04 | 74.86 | 102.76 | 128.49 / 154.80 / 121.29 / 123.11 |
+| 5 | placer's choice (run 21) | 662,008 | 65.21 | 81.82 | 93.85 | 117.03 / 147.19 / 109.87 / 158.81 |
+| 5 | fixed beside the links | **655,281** | 62.52 | 71.44 | 100.45 | 132.10 / 150.90 / 123.96 / 120.99 |
+
+The link clocks' target is 120.02 MHz. With the fixed sites every link is
+above it on both seeds, against one link short on each before, and the wire
+falls by 1.0 and 2.5%. The core, output frame and Ethernet figures move both
+ways by up to 15 MHz between the two seeds, as they do from seed to seed
+with one floorplan, so this run says nothing about them.
+
+![Placement of c402855 with the link memories fixed, seed 4](top-23.png)
+
+## Stray flip-flops
+
+The seed 4 placement of run 21 also shows why the output frame estimate was
+59.90 MHz there. Its worst path (`scripts/placed_paths.py`, 24.04 ns in the
+walk) leaves the algorithm unit's `round_done` at X71 Y52, runs through the
+drain logic at X13 Y78 and comes back to the same flip-flop's LSR, 85 tiles
+each way. Yosys gave `round_done` a synchronous reset of its own (out_rst,
+drain end and section end), and a flip-flop with an LSR net of its own needs
+a tile whose LSR is free, which the legaliser found far away. The netlist has
+142 such LSR nets with one or two flip-flops (166 flip-flops), among them the
+output link's `crc_left` and the flash clock. This was not changed in this
+run.
+
+Not run: routing, other seeds.
