@@ -120,6 +120,21 @@ placer's legalisation slows down sharply once few tiles are free of
 flip-flops (``runs/top-6.md``). In the RTL this means writing a masked
 register as an AND term rather than as ``cond ? 0 : x``.
 
+Yosys still gives many small registers a synchronous reset of their own
+when a branch sets them to zero, and before ``scripts/synth.tcl`` handled
+it the netlist had 142 LSR nets with one or two flip-flops. The legaliser
+put such flip-flops far from their loads when no tile nearby had its LSR
+free. The algorithm unit's ``round_done`` sat 85 tiles from its drain
+logic on one placement, and that loop set the output frame estimate to
+59.90 MHz (``runs/top-23.md``). Synthesis now runs ``dfflegalize
+-minsrst 8`` before the flip-flops are mapped, so a synchronous reset of
+fewer than eight flip-flops is built into their LUTs. That leaves 225 LSR
+nets with a synchronous reset, 12 of them with fewer than eight
+flip-flops, which the pass left as they were for reasons not traced, and
+costs 177 LUT4 on the whole design. On seeds 4 and 5 the placements had
+1.3 and 2.4% less wire and the core was estimated at 70.05 and 76.16 MHz,
+against 67.71 and 67.04 without it (``runs/top-23.md``).
+
 A reset or clear shared by flip-flops of different units also ties those
 units together. Each pair engine's pass matrix had a clear per column, so
 the twelve flip-flops of one column, one in each lane, shared an LSR net

@@ -42,7 +42,42 @@ each way. Yosys gave `round_done` a synchronous reset of its own (out_rst,
 drain end and section end), and a flip-flop with an LSR net of its own needs
 a tile whose LSR is free, which the legaliser found far away. The netlist has
 142 such LSR nets with one or two flip-flops (166 flip-flops), among them the
-output link's `crc_left` and the flash clock. This was not changed in this
-run.
+output link's `crc_left` and the flash clock, and 92 more with three to seven.
 
-Not run: routing, other seeds.
+Yosys's `dfflegalize` can build a synchronous reset into the LUTs where fewer
+than a given number of flip-flops share it (`-minsrst`). We synthesized the
+RTL of `7441982` (the link change of `runs/link-area-1.md` merged) three
+ways: as before, with `-minsrst 3` and with `-minsrst 8`, a tile's
+flip-flops, run before the flip-flops are mapped.
+
+| Synthesis | LUT4 | Synchronous LSR nets | Of them under 3 / 3 to 7 flip-flops |
+|---|---|---|---|
+| as before | 41,550 | 447 | 142 / 92 |
+| `-minsrst 3` | 41,469 | 309 | 4 / 92 |
+| `-minsrst 8` | 41,727 | 225 | 1 / 11 |
+
+The flip-flop count is 56,055 in all three. Placements of the netlists as
+before and with `-minsrst 8` (link memories fixed, static placer with timing
+weights, `--no-route`):
+
+| Seed | Synthesis | Wirelength | Core | Output frame | Ethernet | Links 0 / 1 / 2 / 3 |
+|---|---|---|---|---|---|---|
+| 4 | as before | 645,855 | 67.71 | 88.54 | 84.75 | 122.49 / 124.25 / 116.70 / 120.02 |
+| 4 | `-minsrst 8` | **630,338** | **70.05** | 89.10 | 91.98 | 126.18 / 148.63 / 123.33 / 107.77 |
+| 5 | as before | 645,009 | 67.04 | 89.06 | 85.30 | 111.79 / 137.82 / 112.96 / 108.05 |
+| 5 | `-minsrst 8` | **636,914** | **76.16** | 87.44 | 90.21 | 120.39 / 156.64 / 112.50 / 99.85 |
+
+Both seeds lose 1.3 to 2.4% of the wire and gain 2 to 9 MHz of core
+estimate, and the core estimate is above 70 MHz on both for the first time.
+`scripts/synth.tcl` now runs `dfflegalize -minsrst 8` ahead of the
+flip-flop mapping.
+
+Links 2 and 3 are weaker on these netlists than on that of `c402855`
+(99.85 to 123.33 MHz against 121 to 155). The walk of seed 5 puts every
+worst link path in the new alignment scorer of `runs/link-area-1.md`: from
+the check results (`result`, `done`) through the value compare, the run
+change and the wins to the clock enables of the RECORD update, four LUT
+levels across up to 23 tiles. Out of context the receiver met 163 to 176
+MHz, so the path only shows with the link spread near its pins.
+
+Not run: routing, other seeds, and the link clocks' path on the earlier netlist.
