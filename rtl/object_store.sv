@@ -313,10 +313,22 @@ module object_store
   logic        clear_acquisition;
 
   // removal masks per event tag
+  // The engines' mask writes are registered at the store's edge first,
+  // because the engines are placed across the die from the contexts. The
+  // last mask (op 4, at t = 83 on the engine's port) still reaches the flags
+  // by t = 85, a cycle before the reduction context is built from them.
+  mask_wr_t    mask_in    [NUM_ENGINES];
   logic [11:0] mask_bits  [SLOTS][NUM_REMOVALS];
   logic [2:0]  mask_coll  [SLOTS][NUM_REMOVALS];
   logic [NUM_REMOVALS-1:0] mask_valid [SLOTS];
   logic [SLOTS-1:0] mask_twice;
+
+  always_ff @(posedge clk) begin
+    mask_in <= mask_wr;
+    if (rst)
+      for (int e = 0; e < NUM_ENGINES; e++)
+        mask_in[e].valid <= 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -330,12 +342,16 @@ module object_store
         mask_twice[read_slot] <= 1'b0;
       end
       for (int e = 0; e < NUM_ENGINES; e++)
-        if (mask_wr[e].valid) begin
-          if (mask_valid[mask_wr[e].tag][mask_wr[e].index])
-            mask_twice[mask_wr[e].tag] <= 1'b1;
-          mask_valid[mask_wr[e].tag][mask_wr[e].index] <= 1'b1;
-          mask_bits[mask_wr[e].tag][mask_wr[e].index]  <= mask_wr[e].mask;
-          mask_coll[mask_wr[e].tag][mask_wr[e].index]  <= mask_wr[e].coll_b;
+        if (mask_in[e].valid) begin
+          if (mask_valid[mask_in[e].tag][mask_in[e].index])
+            mask_twice[mask_in[e].tag] <= 1'b1;
+          // two engines on one index in the same cycle count as two writes
+          for (int f = 0; f < e; f++)
+            if (mask_in[f].valid && mask_in[f].tag == mask_in[e].tag && mask_in[f].index == mask_in[e].index)
+              mask_twice[mask_in[e].tag] <= 1'b1;
+          mask_valid[mask_in[e].tag][mask_in[e].index] <= 1'b1;
+          mask_bits[mask_in[e].tag][mask_in[e].index]  <= mask_in[e].mask;
+          mask_coll[mask_in[e].tag][mask_in[e].index]  <= mask_in[e].coll_b;
         end
     end
   end
@@ -453,11 +469,9 @@ module object_store
     end
   end
 
-  // masks of one event tag, with those written in this very cycle
+  // masks of one event tag
   function automatic red_ctx_t context_of(input slot_t tag, input logic [NUM_LINKS-1:0] links);
     red_ctx_t ctx;
-    logic [11:0] bits;
-    logic [2:0]  coll;
     ctx            = '0;
     ctx.start      = 1'b1;
     ctx.tag        = tag;
@@ -466,32 +480,10 @@ module object_store
       ctx.coll_good[c] = links[c / 2];
     for (int r = 0; r < NUM_REMOVALS; r++) begin
       ctx.mask_valid[r] = mask_valid[tag][r];
-      bits = mask_bits[tag][r];
-      coll = mask_coll[tag][r];
-      for (int e = 0; e < NUM_ENGINES; e++)
-        if (mask_wr[e].valid && mask_wr[e].tag == tag && mask_wr[e].index == 2'(r)) begin
-          ctx.mask_valid[r] = 1'b1;
-          bits = mask_wr[e].mask;
-          coll = mask_wr[e].coll_b;
-        end
-      ctx.mask_coll[r] = coll;
-      ctx.mask[r]      = links[coll / 2] && ctx.mask_valid[r] ? bits : 12'd0;
+      ctx.mask_coll[r]  = mask_coll[tag][r];
+      ctx.mask[r]       = links[mask_coll[tag][r] / 2] && mask_valid[tag][r] ? mask_bits[tag][r] : 12'd0;
     end
     return ctx;
-  endfunction
-
-  function automatic logic twice_of(input slot_t tag);
-    logic twice;
-    twice = mask_twice[tag];
-    for (int e = 0; e < NUM_ENGINES; e++)
-      if (mask_wr[e].valid && mask_wr[e].tag == tag && mask_valid[tag][mask_wr[e].index])
-        twice = 1'b1;
-    for (int e = 0; e < NUM_ENGINES; e++)
-      for (int f = e + 1; f < NUM_ENGINES; f++)
-        if (mask_wr[e].valid && mask_wr[f].valid && mask_wr[e].tag == tag && mask_wr[f].tag == tag
-            && mask_wr[e].index == mask_wr[f].index)
-          twice = 1'b1;
-    return twice;
   endfunction
 
   // clean context for the cut array, at the end of the event's own slot
@@ -500,14 +492,14 @@ module object_store
   logic     clean_missing, red_missing, red_twice;
 
   // Both contexts are built every cycle and registered, and the copy of the
-  // cycle before the context point is sent, so a mask written up to two
-  // cycles before that point is in.
+  // cycle before the context point is sent, so a mask must be in the flags
+  // in the cycle before that point.
   assign clean_point = running && cycle == 6'(CLEAN_CYCLE);
 
   always_ff @(posedge clk) begin
     clean_now     <= context_of(read_slot, verdict_good[read_slot]);
     red_now       <= context_of(prev_slot, verdict_good[prev_slot]);
-    red_twice     <= twice_of(prev_slot);
+    red_twice     <= mask_twice[prev_slot];
   end
 
   assign clean_missing = (removals_enabled[slot_bank[read_slot]] & ~clean_now.mask_valid) != '0;
