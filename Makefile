@@ -167,7 +167,8 @@ ci-pack: $(BUILD)/synth/$(TOP)_fp.json $(LPF)
 # unit testbenches, each against its own reference
 units:
 	$(MAKE) -C tests/unit/carry test test-bad
-	$(MAKE) -f tests/unit/engine/Makefile test test-late-reduction test-early-reduction test-desc-write
+	$(MAKE) -f tests/unit/engine/Makefile test test-late-reduction test-early-reduction test-desc-write \
+	  test-mask-late
 	$(MAKE) -f tests/unit/lane/Makefile test test-bad
 	$(MAKE) -C tests/unit/cuts test check-demo
 	$(MAKE) -C tests/unit/link test-all

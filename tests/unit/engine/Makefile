@@ -1,7 +1,7 @@
 # Pair engine unit test, netlist test and out-of-context run, from the
 # repository root:
 #   make -f tests/unit/engine/Makefile test
-#   make -f tests/unit/engine/Makefile test-late-reduction test-early-reduction test-desc-write
+#   make -f tests/unit/engine/Makefile test-late-reduction test-early-reduction test-desc-write test-mask-late
 #   make -f tests/unit/engine/Makefile netlist
 #   make -f tests/unit/engine/Makefile ooc RUN=4
 
@@ -9,8 +9,8 @@ ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../..)
 
 # make -C tests/unit/engine hands the goal on to a run from the root
 ifneq ($(CURDIR),$(ROOT))
-.PHONY: test test-late-reduction test-early-reduction test-desc-write netlist ooc
-test test-late-reduction test-early-reduction test-desc-write netlist ooc:
+.PHONY: test test-late-reduction test-early-reduction test-desc-write test-mask-late netlist ooc
+test test-late-reduction test-early-reduction test-desc-write test-mask-late netlist ooc:
 	$(MAKE) -C $(ROOT) -f tests/unit/engine/Makefile $@
 else
 
@@ -27,7 +27,7 @@ CELLS  := $(shell yosys-config --datdir)/ecp5
 BOXES  := scripts/dp16kd_box.sv scripts/ccu2c_box.sv
 MODELS := sim/ecp5/DP16KD.v sim/ecp5/MULT18X18D.v sim/ecp5/CCU2C.v
 
-.PHONY: test test-late-reduction test-early-reduction test-desc-write netlist ooc
+.PHONY: test test-late-reduction test-early-reduction test-desc-write test-mask-late netlist ooc
 
 CHECKS := $(HERE)/engine_schedule_check.sv
 
@@ -99,6 +99,24 @@ test-desc-write: $(BUILD)/obj/tb_pair_engine
 	  $$sim +desc_write_at=$$at > $$out/write$$at.txt 2>&1 || { echo "FAIL: write in cycle $$at caught"; exit 1; }; \
 	done; \
 	echo "descriptor check: bus writes in cycles 30, 130 and 188 caught, 131 and 187 let through"
+
+# The mask deadline on masks logged late, with the broadcast two cycles late
+# at the engine. Op 4's mask leaves at t = 83 of the engine's count, so one
+# cycle late is still in time for the store and two cycles late must fail.
+test-mask-late: $(BUILD)/obj/tb_pair_engine
+	@set -e; out=$(BUILD)/mask_late; rm -rf $$out; \
+	python3 $(HERE)/engine_check.py gen --out $$out --seed 1 > /dev/null; \
+	sim="$(BUILD)/obj/tb_pair_engine +stim=$$out/stimulus.txt +log=$$out/engine.log +delay=2"; \
+	$$sim +mask_late=1 > $$out/late1.txt; \
+	python3 $(HERE)/engine_check.py check --out $$out > $$out/check1.txt \
+	  || { cat $$out/check1.txt; echo "FAIL: mask one cycle late caught"; exit 1; }; \
+	grep -q "last at t = 84" $$out/check1.txt || { echo "FAIL: latest mask not at t = 84"; exit 1; }; \
+	$$sim +mask_late=2 > $$out/late2.txt; \
+	if python3 $(HERE)/engine_check.py check --out $$out > $$out/check2.txt; then \
+	  echo "FAIL: mask two cycles late not caught"; exit 1; fi; \
+	grep -q "mask write at t = 85, later than 84" $$out/check2.txt \
+	  || { echo "FAIL: no mask deadline error at two cycles late"; exit 1; }; \
+	echo "mask deadline: one cycle late in time (t = 84), two cycles late caught (t = 85)"
 
 # The synthesized engine (ENGINE = 2, as in the testbench) with the yosys
 # cell models and our multiplier and DP16KD models, since the yosys DP16KD is

@@ -14,6 +14,7 @@ OPS = 5
 LANES = 12
 DESC_BASE = 0x01000
 WINDOW_MAX = (1 << 29) - 1
+MASK_LAST_T = 84
 
 
 # objects
@@ -320,6 +321,7 @@ def check(args):
         print(f"FAIL: no simulation log {log_path}")
         return 1
     regs, rows, conds, holds, writes, starts = [], {}, {}, {}, [], {}
+    delay = None
     finished = False
     with open(log_path) as handle:
         for line in handle:
@@ -338,6 +340,8 @@ def check(args):
                 writes.append((int(f[1]), int(f[2]), int(f[3]), int(f[4]), int(f[5], 16)))
             elif f[0] == "S":
                 starts[int(f[1])] = int(f[2])
+            elif f[0] == "D":
+                delay = int(f[1])
             elif f[0] == "END":
                 finished = True
 
@@ -350,6 +354,9 @@ def check(args):
 
     if not finished:
         fail("simulation log has no END line")
+    if delay is None:
+        fail("simulation log has no broadcast delay line")
+        delay = 0
     if len(regs) != len(expect["regs"]):
         fail(f"{len(regs)} register answers, expected {len(expect['regs'])}")
     for n, (got, want) in enumerate(zip(regs, expect["regs"])):
@@ -393,16 +400,21 @@ def check(args):
         if holds.get(g) != cond:
             fail(f"event {g}: cond not held until the next reduction ({holds.get(g)})")
 
-    # removal masks, in order, each by t = 87 of its event
+    # Removal masks, each on the engine's port by t = 84 of the engine's own
+    # count, so that the store has it in its flags when it builds the
+    # reduction context at t = 86.
     got_writes = []
+    latest = -1
     for cycle, tag, index, coll, mask in writes:
         owner = [g for g, start in starts.items() if start <= cycle < start + 126 and g % 4 == tag]
         if len(owner) != 1:
             fail(f"mask write at cycle {cycle} with tag {tag} matches no event")
             continue
         g = owner[0]
-        if cycle - starts[g] > 87:
-            fail(f"event {g}: mask write at t = {cycle - starts[g]}, later than 87")
+        t = cycle - starts[g] - delay
+        latest = max(latest, t)
+        if t > MASK_LAST_T:
+            fail(f"event {g}: mask write at t = {t}, later than {MASK_LAST_T}")
         got_writes.append((g, tag, index, coll, mask))
     got_writes.sort()
     expected_writes.sort()
@@ -413,7 +425,7 @@ def check(args):
         fail(f"mask writes differ: missing {missing}, unexpected {extra}")
 
     print(f"checked {bits} pass bits, {conds_checked} condition vectors, "
-          f"{masks_checked} removal masks, {len(regs)} register answers")
+          f"{masks_checked} removal masks (last at t = {latest}), {len(regs)} register answers")
     if errors:
         print(f"FAIL: {len(errors)} mismatches")
         return 1

@@ -75,6 +75,7 @@ module tb_pair_engine;
   int            red_late;
   int            red_early;
   int            desc_write_at;
+  int            mask_late;
   int            event_count = 0;
   logic [63:0]   objects [][8][12];
   logic          banks [];
@@ -158,7 +159,7 @@ module tb_pair_engine;
       end
 
       if (mask_wr.valid)
-        $fdisplay(log_file, "W %0d %0d %0d %0d %03x", cycle, mask_wr.tag, mask_wr.index,
+        $fdisplay(log_file, "W %0d %0d %0d %0d %03x", cycle + mask_late, mask_wr.tag, mask_wr.index,
                   mask_wr.coll_b, mask_wr.mask);
     end
     event_count += n;
@@ -183,9 +184,15 @@ module tb_pair_engine;
     if (!$value$plusargs("red_early=%d", red_early)) red_early = 0;
     if (red_early < 0 || red_early > 40) $fatal(1, "red_early must be 0 to 40");
     if (!$value$plusargs("desc_write_at=%d", desc_write_at)) desc_write_at = -1;
+
+    // Mask writes logged late stand for an engine whose masks leave later,
+    // for the mask deadline's own test.
+    if (!$value$plusargs("mask_late=%d", mask_late)) mask_late = 0;
+    if (mask_late < 0 || mask_late > 40) $fatal(1, "mask_late must be 0 to 40");
     file = $fopen(stimulus, "r");
     if (file == 0) $fatal(1, "cannot open %s", stimulus);
     log_file = $fopen(log_name, "w");
+    $fdisplay(log_file, "D %0d", delay);
 
     bc_ctl = '0;
     bc_obj = '0;
