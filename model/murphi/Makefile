@@ -3,7 +3,8 @@ RUN = ./run.sh
 
 CHECKS = store_slots store_slots_four store_slots_two_slots store_slots_late_words store_slots_early_rejoin \
   store_slots_stale_commit store_slots_open_after_release \
-  slot_control slot_control_late_latch slot_control_broadcast_tag slot_control_active_bank \
+  slot_control slot_control_mask_deadline slot_control_late_mask \
+  slot_control_late_latch slot_control_broadcast_tag slot_control_active_bank \
   slot_control_first_old_record slot_control_short_hold slot_control_long_hold slot_control_drain \
   slot_control_posted_write slot_control_one_buffer \
   host_replay host_replay_two_resets host_replay_any_new host_replay_no_session \
@@ -30,6 +31,10 @@ store_slots_open_after_release:
 # slot control pipeline
 slot_control:
 	$(RUN) $@ slot_control.m pass
+slot_control_mask_deadline:
+	$(RUN) $@ slot_control.m pass MASK_LATE_T=86
+slot_control_late_mask:
+	$(RUN) $@ slot_control.m "mask not ready at the reduction" MASK_LATE_T=87
 slot_control_late_latch:
 	$(RUN) $@ slot_control.m "program of another bank" LATCH_AT_PREFETCH=false
 slot_control_broadcast_tag:

@@ -7,11 +7,15 @@ const
   HOLD_BUFFERS: 2;
   WRITE_DELAY: 2;
 
-  -- cycles counted from t = 0 of the event
+  -- cycles counted from t = 0 of the event. A mask time is the first cycle
+  -- in which the store's flag holds the mask, two cycles after the engine
+  -- sends it, and the store builds the reduction context from its flags in
+  -- CONTEXT_T.
   LATCH_T: 61;
   RESULT_FIRST_T: 14;
-  MASK_EARLY_T: 36;
-  MASK_LATE_T: 87;
+  MASK_EARLY_T: 37;
+  MASK_LATE_T: 85;
+  CONTEXT_T: 86;
   RED_T: 88;
   COND_T: 92;
 
@@ -154,8 +158,8 @@ begin
     end;
   end;
 
-  -- reduction
-  if time = RED_T then
+  -- reduction context, from the flags as they stand in this cycle
+  if time = CONTEXT_T then
     red_tag := (RED_OWN_TAG ? g : current);
     red_menu := (RED_OWN_BANK ? m : menu[active]);
     for r: removal_t do
@@ -163,6 +167,10 @@ begin
         error "mask not ready at the reduction";
       end;
     end;
+  end;
+
+  -- reduction
+  if time = RED_T then
     if !held[b].busy | held[b].owner != g then
       error "held results of another event at the reduction";
     end;

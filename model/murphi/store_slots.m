@@ -239,7 +239,7 @@ ruleset l: link_t do
 
 end;
 
--- engines write removal masks between t = 36 and t = 87 of their event
+-- removal masks reach the store's flags between t = 37 and t = 85 of their event
 ruleset r: removal_t do
   rule "mask write" mask_due[r] ==>
   begin
