@@ -162,5 +162,18 @@ edge ``OUT_OFFSET`` = 57 periods after the marker, 1,425 ns, and the output
 domain takes ``result_tg`` through two flops and reads it at the end of frame
 cycle 0, 1,442 ns. The toggle must therefore reach the first output flop before
 that flop's edge at 1,433 ns, which leaves 19 ns for its route in the latest
-alignment and 30 ns in the earliest. The testbench runs all four alignments and measures
-the same latency in each.
+alignment and 30 ns in the earliest. The first core edge after the marker
+steps by 25/7 ns from one alignment to the next, which gives these margins
+(times in ns from the marker's machine edge).
+
+==============================  ========  ========  ========  ========
+Core alignment, by first edge   3.6 ns    7.1 ns    10.7 ns   14.3 ns
+==============================  ========  ========  ========  ========
+slot start                      32.1      35.7      39.3      42.9
+``result_tg`` flips             1,403.6   1,407.1   1,410.7   1,414.3
+margin to the first output      29.8      26.2      22.6      19.0
+flop at 1,433.3
+==============================  ========  ========  ========  ========
+
+The testbench runs all four alignments and measures the same latency in
+each.

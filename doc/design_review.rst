@@ -102,7 +102,8 @@ First review
      - major
      - Every result is held until its context: the cut array at ``t = 60``
        and the engines at ``t = 88``. Removals are placed in ops 0 and 1,
-       whose masks exist by ``t = 48``, and a later one is flagged.
+       whose masks are in the store's flags by ``t = 49``, and a later one
+       is flagged.
      - ``murphi:slot_control``, ``model:test_spec_pairs.py``,
        ``tb:cleaned``
    * - DR-11
@@ -221,7 +222,7 @@ would break it and the test that covers it.
        (``removed_b_2``), with no clear of the matrix itself.
      - A context arriving while a matrix of the same event is still being
        shifted, so that a row is reduced before its last column is in.
-       Every op ends by ``t = 87``.
+       Every op ends by ``t = 83``.
      - ``unit:engine``, ``tb:cleaned``
    * - In ΔR² mode ``|Δη|`` reaches the second multiplier through the
        product mantissa register ``pm_4``, which that mode leaves idle.

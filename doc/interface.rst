@@ -689,17 +689,20 @@ Requests that meet
        running a swap stays pending and neither bank is writable.
    * - A mask write against a read of a cleaned view (the hold rule)
      - Consumers of cleaned views only hold raw results, and every mask is
-       applied at the reduction (``t = 88``). A mask written in the
-       reduction cycle itself counts. A removal that the event's bank
-       enables and whose mask is not valid at ``t = 88`` sets record bit 28
-       and ERRORS bit 0, and that event's decisions are not to be used. A
-       mask written after its reduction is applied to no event and is
-       dropped when its tag's slot starts again.
+       applied at the reduction (``t = 88``). The store registers each
+       engine's ``mask_wr`` and builds the reduction context from its flags
+       at ``t = 86``, so a mask counts when it leaves its engine by
+       ``t = 84`` (``t = 56`` for the clean context). A removal that the
+       event's bank enables and whose mask is not valid at ``t = 88`` sets
+       record bit 28 and ERRORS bit 0, and that event's decisions are not
+       to be used. A mask that leaves its engine after ``t = 84`` is
+       applied to no event and is dropped when its tag's slot starts
+       again.
    * - Two mask writes to one removal index for one event
      - The second mask replaces the first. Record bit 28 and ERRORS bit 2
        are set. Two engines that write the same index in the same cycle are
-       flagged only when that cycle is the reduction cycle, and otherwise
-       the higher-numbered engine's mask is kept without a flag.
+       flagged in the same way, and the higher-numbered engine's mask is
+       kept.
    * - An EC0 (or a CONTROL clear) in the slot of an acquisition
      - The clear takes effect one core cycle after the EC0 toggle is seen
        in the core and wins over an acquisition in that same cycle. The

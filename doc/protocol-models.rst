@@ -23,8 +23,8 @@ a header, the first objects, the last object (word 24) and the trailer into
 the store. The slot control sends three steps per slot: ``t = 0`` of the
 event (the slot starts being read), ``t = 25``, which is ``t = 88`` of the
 previous event (reduction and release), and ``t = 60`` (end of the
-broadcast). Two removal engines write their masks between ``t = 36`` and
-``t = 87`` of their event, the window that the slot control model gives. A
+broadcast). Two removal engines write their masks between ``t = 37`` and
+``t = 85`` of their event, the window that the slot control model gives. A
 link can be lost at any point and rejoins later. The store raises an error
 for any message that its state does not expect.
 
@@ -116,8 +116,10 @@ handshake. Nothing stalls, because the schedule is fixed. The host issues,
 at any cycle, a swap request or a write to either bank, and each write picks
 one of three legal menus for the bank: no removal, removal 0 in pass 0, or
 removal 0 in pass 4 and removal 1 in pass 0, each applied by the consumer.
-These give mask writes at ``t = 36`` and ``t = 87``, the earliest and the
-latest.
+These give masks in the store's flags at ``t = 37`` and ``t = 85``, the
+earliest and the latest, two cycles after their engines send them. The
+model checks the flags at ``t = 86``, where the store builds the reduction
+context from them.
 
 The record of an event leaves the output ``OUT_OFFSET + 16`` machine periods
 (127.75 core cycles) after its slot marker, and the core sees its ``sent_tg``
@@ -184,6 +186,11 @@ Rules for the RTL
    memory, in every domain. With a posted write the host can request the
    swap while the write is still crossing, and the write lands in a bank
    that the next event already uses.
+8. The store builds the reduction context from its flags at ``t = 86``, so
+   the latest mask must be in the flags by then. With op 4's mask in the
+   flags at ``t = 86`` the model still passes, and at ``t = 87`` it stops
+   on a mask not ready at the reduction (``slot_control_mask_deadline``,
+   ``slot_control_late_mask``).
 
 Size and results
 ~~~~~~~~~~~~~~~~

@@ -16,16 +16,19 @@ every event's work spills into the next slot while the next event runs.
 ==========  ===============================================================
 0-59        broadcast, five passes of 12 cycles, pass ``p`` object ``j`` at
             ``t = 12p + j``, all eight collections side by side
-up to 48    masks of removals in ops 0 and 1 written
+up to 49    masks of removals in ops 0 and 1 in the store's flags
 54          link verdicts taken and kept for the event
+58          clean context built from the store's flags
 60-62       turnaround, objects 0 to 2 broadcast again as pass 5, not
             active, for the cut array's odd slots
 60          clean context issued to the cut array, which forms its
             conditions within 23 cycles
 83          conditions of the cut array registered, held until the next
             event's
-up to 87    every pair engine holds its pass matrices and every removal mask
-            is written
+up to 83    every pair engine completes its pass matrices, held until the
+            reduction reads them
+up to 85    every removal mask in the store's flags
+86          reduction context built from the store's flags
 88          reduction context issued to the engines (``red_start``)
 92          condition bits of every unit registered
 93          condition vector registered and written to the output buffer
@@ -43,7 +46,10 @@ numbers, so the broadcast may be registered any number of times on its way.
 The cut array is the exception. It times its condition update from the
 clean context with no cycle to spare (see Event processing, Single-object
 cuts), so a register added on its broadcast needs one on its clean context
-too. Reads are never arbitrated.
+too. The engines' removal masks also follow their broadcast, and op 4's mask
+reaches the store one cycle before its deadline (Masks and the hold rule),
+so the engines' broadcast can take one more register stage, but not two.
+Reads are never arbitrated.
 
 In the turnaround the store reads objects 0 to 2 of the event once more and
 sends them with pass 5 and ``active`` low. The units of the cut array's odd
@@ -59,8 +65,8 @@ evaluates the 144 pairs as soon as the last object is latched, streaming
 one B object a cycle across its 12 lanes. Latch and compute registers are
 double-buffered, so op ``p`` computes while op ``p + 1`` latches. Op 4 is
 latched at ``t`` = 48 to 59 and computes while the next event's op 0
-latches. The lane pipeline is at most 14 cycles, so the pass matrix of op 4
-is complete by ``t = 87``.
+latches. Its twelve columns enter the lanes from ``t = 62`` and leave stage 9
+by ``t = 82``, so the pass matrix of op 4 is complete at ``t = 83``.
 
 Masks and the hold rule
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -69,16 +75,36 @@ Masks are applied when results are reduced, never when objects are latched.
 Every consumer of a cleaned view holds its raw result until its context
 arrives. The cut array is reduced from the clean context at ``t = 60``, after
 its last pass, and the engines from the reduction context at ``t = 88``, after
-the last op of the event is complete. The compiler places removals in ops 0
-and 1, whose masks are written by ``t = 48``, so both contexts find every
-mask. A removal
-op writes its mask and sets the mask-valid flag of its removal index and
-event as soon as its last pair is evaluated, at ``t = 87`` at the latest. At
-``red_start`` the slot control hands every unit the effective masks (mask
-AND link good of collection B), their collections and their valid flags. A
-consumer that selects a removal whose flag is not set at ``red_start`` sets
-the record's mask-not-ready bit. A menu that the compiler accepts never sets
-it, and the testbench treats it as a failure.
+the last op of the event is complete.
+
+A removal op sends its mask (``mask_wr``) with its last column, at
+``t = 12p + 35`` for op ``p``. The store registers each engine's mask write
+at its own edge, because the engines are placed across the die from it, and
+a cycle later sets the mask and the mask-valid flag of the removal index and
+event. Each context is built from the flags alone two cycles before it is
+issued, at ``t = 58`` and ``t = 86``, and registered on the way. A mask
+therefore counts for the clean context when it leaves its engine by
+``t = 56``, and for the reduction context when it leaves by ``t = 84``.
+
+==  ===============  ==============  =====================  =====================
+Op  Leaves engine    In the flags    Clean context          Reduction context
+==  ===============  ==============  =====================  =====================
+0   35               37              in, 21 cycles spare    in, 49 cycles spare
+1   47               49              in, 9 cycles spare     in, 37 cycles spare
+2   59               61              missed                 in, 25 cycles spare
+3   71               73              missed                 in, 13 cycles spare
+4   83               85              missed                 in, 1 cycle spare
+==  ===============  ==============  =====================  =====================
+
+For example, op 4's mask leaves engine 0 at ``t = 83``, is in the store's
+input register at ``t = 84`` and in the flags at ``t = 85``, and the
+reduction context built at ``t = 86`` holds it. The compiler places removals
+in ops 0 and 1, so both contexts find every mask. At ``red_start`` the slot
+control hands every unit the effective masks (mask AND link good of
+collection B), their collections and their valid flags. A consumer that
+selects a removal whose flag is not set at ``red_start`` sets the record's
+mask-not-ready bit. A menu that the compiler accepts never sets it, and the
+testbench treats it as a failure.
 
 A removal placed in ops 2 to 4 by a hand-written image misses the clean
 context: the cut array then applies no mask for it and the record's
@@ -157,5 +183,21 @@ and all four core alignments, and finds 78 throughout.
 
 Register stages outside the event path add no latency. This holds for the
 stages of the register bus, the per-unit copies of the core reset and the
-bank flags, the host engine's reset register and the link's retrain
-register. None of them moves a cycle of the table above, so ``L`` stays 78.
+bank flags, the host engine's reset register, the link's retrain register
+and the store's input register of the engines' mask writes, which op 4's
+mask passes with a cycle to spare before the reduction context is built.
+None of them moves a cycle of the table above, so ``L`` stays 78.
+
+Field upgrade
+~~~~~~~~~~~~~
+
+The field upgrade adds transverse-mass and charge-correlation cuts and
+raises the menu to 280 algorithms at the same ``L``. Both cuts are already
+built into the lanes and only need menus that use them. The charge rule is
+part of the pair qualifier at lane stage 1, and a transverse-mass op (mode
+3) goes through the same table, multiplier and compare stages as an
+invariant-mass op (Event processing, Lane pipeline). An op takes the same
+cycles in every mode, so op 4's pass matrix is complete at ``t = 83`` and
+its mask in the store's flags at ``t = 85`` as above, and the reduction
+stays at ``t = 88``. The algorithm unit evaluates all 288 slots in every
+output frame, so 280 algorithms move no cycle either, and ``L`` stays 78.

@@ -79,8 +79,11 @@ built the same way from the event's verdict and masks.
 The collection good flags are the link good flags of the links that carry
 them. Each removal index ``r`` has one mask register and one valid flag per
 event tag, cleared when the tag's slot starts and set by the engine's mask
-write. The mask that is sent is the stored mask ANDed with the good flag of
-the removal's collection B.
+write. The store takes each engine's ``mask_wr`` into a register of its own
+first and writes the flag a cycle later, and builds both contexts from the
+flags alone, two cycles before it sends them (event slot schedule, Masks and
+the hold rule). The mask that is sent is the stored mask ANDed with the good
+flag of the removal's collection B.
 
 The slot control knows which removals the event's bank enables, because it
 sees every op descriptor write on its way to the engines. A removal that the

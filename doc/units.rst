@@ -67,7 +67,9 @@ for one cycle at ``t = 60`` and ``red`` (``red_ctx_t``) for one cycle at
 register. The cut array takes ``clean`` and holds its conditions from 23
 cycles after it. The engines take ``red`` and hold their conditions from
 exactly four cycles after it. ``gt_core`` samples both four cycles after
-``red.start`` and writes the ``event_result_t`` one cycle later.
+``red.start`` and writes the ``event_result_t`` one cycle later. Each
+engine's ``mask_wr`` goes to the store without a register on the way, and
+the store registers it at its own edge.
 
 ==========================  ======================================  ============
 Signal                      Meaning                                 From

@@ -203,6 +203,15 @@ test-early-reduction test-desc-write`` and ``make -C tests/unit/cuts
 check-demo`` repeat the failing runs, and ``runs/schedule-checks-1.md`` has
 their lines.
 
+Neither checker follows a mask into the store. The engine unit test's own
+check requires every removal mask on the engine's port by ``t = 84`` of the
+engine's count, the latest that the store takes into the reduction context
+(event slot schedule, Masks and the hold rule), and prints the latest it
+saw (``t = 83``). ``make -C tests/unit/engine test-mask-late`` logs the
+masks one and two cycles late: one cycle late passes at ``t = 84``, two
+cycles late fails at ``t = 85``. The top-level cases place removals in op
+1 only, so no run here takes a mask near that deadline.
+
 Cases
 -----
 

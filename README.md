@@ -139,8 +139,9 @@ Each entry gives its reason. Targets stay as the requirements set them.
    slot marker into every link's header registers and the core reset to
    the links. With those registered (`c402855`) the core estimate rose to
    58.91 to 65.21 MHz on six seeds (50.64 to 54.37 before). The next
-   paths are the removal masks from the engines to the store's contexts,
-   which the schedule holds to one cycle (known issue 22). Area is the
+   paths were the removal masks from the engines to the store's contexts,
+   which the store now registers at its edge (known issue 22); that
+   netlist has not been placed. Area is the
    other limit (issue 16): the logic is about 6,300 positions above the
    working limit of 72%, the flip-flops about 2,100 above 65%. Attempts
    at the core clock so far: run 11 (no timing weights, 40.32 MHz
@@ -369,10 +370,16 @@ Each entry gives its reason. Targets stay as the requirements set them.
     core's longest paths run from the engines' removal mask writes
     (`mask_wr`) to the store's mask registers and its reduction and clean
     contexts, which the placement keeps in a corner, up to 138 tiles from
-    engine 0. A removal op can write its mask at `t = 87` and the store
-    hands the masks to the engines at `t = 88` (`doc/schedule.rst`), so a
-    register on that path moves the reduction point and the latency table
-    and needs the schedule review. Next come the slot counter into every
+    engine 0. The store now registers each engine's mask write at its own
+    edge and builds both contexts from its flags alone, without the bypass
+    of a write in the same cycle (`c99f5fc`). Op 4's mask, the latest,
+    leaves its engine at `t = 83` and the store takes a mask that leaves by
+    `t = 84` into the reduction context (`doc/schedule.rst`, Masks and the
+    hold rule), so no schedule point moved and `L` stays 78, with one cycle
+    to spare where there were three. That netlist has not been synthesized
+    for the device, placed or routed, so whether the mask paths have left
+    the top of the walk is not known, and the change has had no schedule
+    review. Next come the slot counter into every
     link's header register enables (a register of the last slot cycle,
     tried in `dbea35f`, placed worse on six seeds and was reverted) and the
     link register stages. On some seeds one flip-flop of a small clock
