@@ -164,6 +164,15 @@ core's stage copies, the two frame markers or the host port's two Ethernet
 resets share a register bit. It was seen failing on the netlist of
 ``c0a99ba`` for the stage copies.
 
+The store registers each engine's mask write at its own edge (``mask_in``
+in ``object_store``, event slot schedule, Masks and the hold rule). Its
+input is the engine's ``mask_wr`` register, so Yosys has nothing to merge it
+with and it needs no keep. The check fails when the netlist holds fewer
+than 76 flip-flop bits of ``mask_in`` (19 used bits per engine) or shares
+one with an engine's ``mask_wr``. It was seen failing on the netlist of the
+RTL before the register (no such net) and on a copy of the new netlist with
+engine 0's slice tied to its ``mask_wr`` (19 bits shared).
+
 Carry chains
 ------------
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Fails when synthesis has merged a register of one pair engine into another,
-or one of the design's kept register copies into another."""
+or one of the design's kept register copies into another, or has not kept the
+store's register of the engines' mask writes apart from them."""
 import argparse
 import collections
 import json
@@ -20,6 +21,13 @@ KEPT_APART = {
     'link core resets': (re.compile(r'^g_link\[\d\]\.core_rst_copy$'), 4),
 }
 FLIP_FLOPS = {'TRELLIS_FF'}
+
+# The store's register of the engines' mask writes, 19 used bits per engine
+# (bit 0 of the collection is unused), on flip-flops of its own and not the
+# engines' mask_wr itself.
+STORE_MASK_INPUT = 'u_core.u_store.mask_in'
+ENGINE_MASK = re.compile(r'^u_core\.g_engine\[\d\]\.u_engine\.mask_wr$')
+STORE_MASK_BITS = 4 * 19
 
 # Inputs of pair_engine. Their nets come from registers outside the engines,
 # which may well feed all four.
@@ -90,6 +98,22 @@ def main():
         if merged:
             sys.exit('FAIL: %s: %s share register bits' % (group, ', '.join(merged)))
         print('%s: %d copies apart' % (group, count))
+
+    flops = {bit for cell in module['cells'].values() if cell['type'] in FLIP_FLOPS
+             for bit in cell['connections']['Q']}
+    net = module['netnames'].get(STORE_MASK_INPUT)
+    if net is None:
+        sys.exit('FAIL: no net %s' % STORE_MASK_INPUT)
+    stored = [bit for bit in net['bits'] if isinstance(bit, int)]
+    engine_bits = {bit for name, other in module['netnames'].items() if ENGINE_MASK.match(name)
+                   for bit in other['bits'] if isinstance(bit, int)}
+    if len(stored) < STORE_MASK_BITS or any(bit not in flops for bit in stored):
+        sys.exit('FAIL: %s has %d flip-flop bits of %d' % (STORE_MASK_INPUT, len(set(stored) & flops),
+                                                          STORE_MASK_BITS))
+    if engine_bits & set(stored):
+        sys.exit('FAIL: %s shares %d bits with the engines\' mask_wr' % (STORE_MASK_INPUT,
+                                                                        len(engine_bits & set(stored))))
+    print('store mask inputs: %d flip-flop bits, none of them an engine\'s mask_wr' % len(stored))
 
 
 if __name__ == '__main__':
