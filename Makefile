@@ -176,6 +176,7 @@ units:
 	$(MAKE) -C tests/unit/host test bringup
 	$(MAKE) -C tests/unit/board test fail-demo
 	$(MAKE) -C tests/unit/spy test fail-demo
+	$(MAKE) -C tests/unit/store test fail-demo
 
 # every check, with the summary and the listed misses of tests/known_misses.txt
 test:

@@ -209,8 +209,22 @@ engine's count, the latest that the store takes into the reduction context
 (event slot schedule, Masks and the hold rule), and prints the latest it
 saw (``t = 83``). ``make -C tests/unit/engine test-mask-late`` logs the
 masks one and two cycles late: one cycle late passes at ``t = 84``, two
-cycles late fails at ``t = 85``. The top-level cases place removals in op
-1 only, so no run here takes a mask near that deadline.
+cycles late fails at ``t = 85``.
+
+The store's side is tested alone in ``tests/unit/store``. The testbench
+drives one mask write per event on chosen engine cycles (35, 47, 55 to 59
+and 83 to 87, one event with none, and two pairs of engines writing one
+index in the same cycle) and checks each event's clean context at
+``t = 60``, its reduction context at ``t = 88``, the mask-valid flag in
+each and the record's mask error. A mask counts for the clean context up
+to ``t = 56`` and for the reduction context up to ``t = 84``, and a pair is
+flagged. ``fail-demo`` moves each deadline one cycle either way and drops
+the pair flag, and every one of the five fails. ``before`` runs the store
+of ``ea1d923`` against its own deadlines (58 and 86, pairs not flagged
+outside the build cycle), which it passes, and against the present ones,
+which it fails. The top-level cases place removals in op 1 only, so no run
+here takes a mask near a deadline, and no run puts an engine and the store
+together on an op 4 removal.
 
 Cases
 -----

@@ -376,10 +376,14 @@ Each entry gives its reason. Targets stay as the requirements set them.
     leaves its engine at `t = 83` and the store takes a mask that leaves by
     `t = 84` into the reduction context (`doc/schedule.rst`, Masks and the
     hold rule), so no schedule point moved and `L` stays 78, with one cycle
-    to spare where there were three. That netlist has not been synthesized
-    for the device, placed or routed, so whether the mask paths have left
-    the top of the walk is not known, and the change has had no schedule
-    review. Next come the slot counter into every
+    to spare where there were three (`runs/mask-register-1.md`). That
+    netlist has been synthesized but not placed or routed, so whether the
+    mask paths have left the top of the walk is not known, and the change
+    has had no schedule review. The engine unit test checks the engine's
+    side of the deadline and a new store unit test (`tests/unit/store`)
+    the store's, with mask writes driven on each cycle around both
+    deadlines, but no run puts an engine and the store together on an op 4
+    removal, since the top-level cases place removals in op 1. Next come the slot counter into every
     link's header register enables (a register of the last slot cycle,
     tried in `dbea35f`, placed worse on six seeds and was reverted) and the
     link register stages. On some seeds one flip-flop of a small clock
