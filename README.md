@@ -82,8 +82,8 @@ names the run or command that made it.
 | Out-of-context timing of the units (each against a third over its clock) | engine 116.04, 115.31 and 115.57 MHz after routing on seeds 1 to 3 at `7b45f5a` (target 93; 104.14 to 111.04 before the area changes), cut array 96.97 and 105.11 MHz after router1 on seeds 1 and 2 at `66ad52b` (`runs/cuts-ooc-8.md`) and 122.16 MHz on seed 1 after the area changes (`runs/cuts-area-1.md`, target 93), link 181-185 MHz (160), output frame 169.7 MHz on seed 1 and 152.2 on seed 2 (160), host port with board control 157.2 MHz on seed 1 at `4141a16` (167); the engine and cut array write stages of `c402855` were not run out of context | `make -f tests/unit/engine/Makefile ooc RUN=9`, `runs/cuts-ooc-8.md`, `runs/cuts-area-1.md`, `runs/link-2.md`, `runs/output-4.md`, `runs/host-1.md`, `runs/host-2.md` |
 | Board control (flash master, reconfiguration hold, watchdog, MDIO, PHY reset) | 13 of 13 unit cases pass with a flash model whose erase and program take time and an MDIO PHY model, seen failing on a planted read-back byte; top-level `board`, `board_no_machine_clock` and `board_eth_reset` pass over the RGMII pins | `make -C tests/unit/board test fail-demo`, `make -C tests/tb board`, `doc/verification.rst` |
 | Flash layout | `make flash` writes and checks it (update at 0x100, golden at 0x400100, jump to 0x400000 at 0xFFFF20); `make flash-bad` rejects a moved golden image, a wrong jump target and swapped images | `make flash-bad` |
-| Whole design on the device | earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); routes not finished on four seeds after up to 13,200 s, best 60,879 arcs short (`runs/top-16.md`, `top-17.md`). RTL of `7b45f5a` (79.6% of the logic): placed on three seeds with 688,184 to 695,533 of wire, estimates core 52.95 to 54.19, output frame 103.31 to 108.90, Ethernet 110.79 to 127.81 MHz, worst link 109.45 to 125.45 (`runs/top-18.md`). The static placer legalises that netlist with 642,291 to 657,863 of wire; router1 on its placements reached in 3,700 s the arcs left that HeAP's reached in 7,400 s, and was 35,068 arcs short after 13,785 s with timing weights, not finished (`runs/top-20.md`). RTL of `c402855` (register writes and slot marker registered from the placed-path walk): core estimated at 58.91 to 65.21 MHz on seeds 1 to 6 with the static placer and timing weights, against 50.64 to 54.37 on seeds 1 to 4 before; output frame 59.90 to 93.07, Ethernet 92.10 to 113.65, worst link 84.16 to 128.80 (`runs/top-21.md`); not routed | `runs/top-11.md` to `top-21.md` |
-| Device fit of the complete design (spy and playback, board control, bus stages) | packs: 66,544 of 83,640 logic positions (79.6%), 56,455 flip-flops (67.5%), 201 of 208 DP16KD, 96 MULT18X18D, 3 PLLs, 51 I/O, RTL of `c402855` (66,595 and 55,845 at `7b45f5a`, 85.0% and 68.7% at `66ad52b`); above the working limits of 72% and 65% | `make ci-pack`, `runs/top-21.md` |
+| Whole design on the device | earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); routes not finished on four seeds after up to 13,200 s, best 60,879 arcs short (`runs/top-16.md`, `top-17.md`). RTL of `7b45f5a` (79.6% of the logic): placed on three seeds with 688,184 to 695,533 of wire, estimates core 52.95 to 54.19, output frame 103.31 to 108.90, Ethernet 110.79 to 127.81 MHz, worst link 109.45 to 125.45 (`runs/top-18.md`). The static placer legalises that netlist with 642,291 to 657,863 of wire; router1 on its placements reached in 3,700 s the arcs left that HeAP's reached in 7,400 s, and was 35,068 arcs short after 13,785 s with timing weights, not finished (`runs/top-20.md`). RTL of `c402855` (register writes and slot marker registered from the placed-path walk): core estimated at 58.91 to 65.21 MHz on seeds 1 to 6 with the static placer and timing weights, against 50.64 to 54.37 on seeds 1 to 4 before; output frame 59.90 to 93.07, Ethernet 92.10 to 113.65, worst link 84.16 to 128.80 (`runs/top-21.md`); not routed. RTL of `c99f5fc` (removal masks registered at the store): core 63.42 to 67.65 MHz on seeds 1 to 3, output frame 81.79 to 89.52, Ethernet 103.62 to 105.16, worst link 122.04 to 133.71 (`runs/mask-register-1.md`); not routed | `runs/top-11.md` to `top-21.md` |
+| Device fit of the complete design (spy and playback, board control, bus stages) | packs: 66,161 of 83,640 logic positions (79.1%), 56,523 flip-flops (67.6%), 201 of 208 DP16KD, 96 MULT18X18D, 3 PLLs, 51 I/O, RTL of `c99f5fc` (66,544 and 56,455 at `c402855`, 66,595 and 55,845 at `7b45f5a`, 85.0% and 68.7% at `66ad52b`); above the working limits of 72% and 65% | `make ci-pack`, `runs/top-21.md`, `runs/mask-register-1.md` |
 | Four-state power-up run of the netlist | **passes** on the complete design (netlist of the RTL of `c402855`, checked out at `601b32e`, and of `dbea35f`) from the configuration start (every flip-flop at its REGSET value, RAM contents as the bitstream loads them): all eight resets end by 1.632 us, no output pin x or z to the end of the run; the stricter start with every flip-flop at x, run on the netlist of `6a009bc`, fails on 13 outputs (known issue 4), registers that rely on their configuration value by design | `make -C tests/tb fourstate`, `FOURSTATE_START=x`, `doc/verification.rst` |
 | Smoke case on the synthesized netlist | 4 of 4 `smoke` runs pass on the netlist of the RTL of `c402855` (checked out at `601b32e`) and on that of `b0335bd`, 124 records compared bit for bit with the model each time, L = 78; the run against a planted wrong record fails as it must on the netlist of `b0335bd` (345 s) and was not repeated on the later one | `make -C tests/tb gate`, `gate-plant` |
 
@@ -140,18 +140,20 @@ Each entry gives its reason. Targets stay as the requirements set them.
    the links. With those registered (`c402855`) the core estimate rose to
    58.91 to 65.21 MHz on six seeds (50.64 to 54.37 before). The next
    paths were the removal masks from the engines to the store's contexts,
-   which the store now registers at its edge (known issue 22); that
-   netlist has not been placed. Area is the
-   other limit (issue 16): the logic is about 6,300 positions above the
-   working limit of 72%, the flip-flops about 2,100 above 65%. Attempts
+   which the store now registers at its edge (known issue 22); placed on
+   three seeds, that netlist gives the core 63.42 to 67.65 MHz before
+   routing (`runs/mask-register-1.md`). Area is the
+   other limit (issue 16): the logic is about 5,900 positions above the
+   working limit of 72%, the flip-flops about 2,200 above 65%. Attempts
    at the core clock so far: run 11 (no timing weights, 40.32 MHz
    routed), run 12 (timing weights, routes not finished), runs 13 and 14
    (complete design, HeAP, routes not finished), runs 16 and 17 (lighter
    cut array, algorithm unit fixed, routes not finished on four seeds),
    run 18 (smaller units, placed only), run 20 (static placer, routes not
-   finished) and run 21 (core paths registered, placed only). The best
-   figures of the complete design are therefore estimates before routing:
-   core 65.21 MHz (`runs/top-21.md`), output frame 108.90 and Ethernet
+   finished), run 21 (core paths registered, placed only) and the mask
+   register run (placed only). The best figures of the complete design
+   are therefore estimates before routing: core 67.65 MHz
+   (`runs/mask-register-1.md`), output frame 108.90 and Ethernet
    127.81 (HeAP, `runs/top-18.md`).
 2. **CI checks the device fit, not the bitstream.** Place and route of the
    whole design takes hours (issue 1), so `make test` packs the whole
@@ -277,9 +279,9 @@ Each entry gives its reason. Targets stay as the requirements set them.
     testbench's spy and playback procedures, and the one 55 MB file of
     timed testbench code is compiled at -O0, since at -Os it took 56
     minutes.
-16. **Unit sizes.** The complete design packs into 79.6% of the logic
-    positions and 67.5% of the flip-flops (`make ci-pack`, `c402855`;
-    79.6% and 66.8% at `7b45f5a`, 85.0% and 68.7% at `66ad52b`), against the working limits of 72% and 65% and the
+16. **Unit sizes.** The complete design packs into 79.1% of the logic
+    positions and 67.6% of the flip-flops (`make ci-pack`, `c99f5fc`;
+    79.6% and 67.5% at `c402855`, 79.6% and 66.8% at `7b45f5a`, 85.0% and 68.7% at `66ad52b`), against the working limits of 72% and 65% and the
     customer's estimates, which come to about 65%. From the synthesized
     netlist of `19a6ad8`, counting a carry cell as two positions and a LUT
     RAM as four, the four pair engines take 32,306 positions (8,077 each
@@ -376,10 +378,13 @@ Each entry gives its reason. Targets stay as the requirements set them.
     leaves its engine at `t = 83` and the store takes a mask that leaves by
     `t = 84` into the reduction context (`doc/schedule.rst`, Masks and the
     hold rule), so no schedule point moved and `L` stays 78, with one cycle
-    to spare where there were three (`runs/mask-register-1.md`). That
-    netlist has been synthesized but not placed or routed, so whether the
-    mask paths have left the top of the walk is not known, and the change
-    has had no schedule review. The engine unit test checks the engine's
+    to spare where there were three (`runs/mask-register-1.md`). Placed on
+    seeds 1 to 3, not routed, the core is estimated at 67.65, 65.48 and
+    63.42 MHz (62.57, 58.91 and 63.75 before), and in the walk the mask
+    paths fell from 22.09 to 23.24 ns to 17.05 to 18.93 ns and are no
+    longer the worst. They now run from `mask_in`, which the placer left
+    between two of the engines and the store, to the store's flags. The
+    change has had no schedule review. The engine unit test checks the engine's
     side of the deadline and a new store unit test (`tests/unit/store`)
     the store's, with mask writes driven on each cycle around both
     deadlines, but no run puts an engine and the store together on an op 4

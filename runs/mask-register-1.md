@@ -80,7 +80,9 @@ u_core.u_store.mask_in`) and on a copy with engine 0's slice tied to its
 | TRELLIS_FF | 56,455 | 56,523 |
 | CCU2C | 9,427 | 9,428 |
 
-The bypass multiplexers went and the 76 register bits came.
+The bypass multiplexers went and the 76 register bits came. `make
+ci-pack` packs 66,161 logic positions (79.1%, 66,544 before) and 56,523
+flip-flops (67.6%), still above the working limits of 72% and 65%.
 
 ## Testbench
 
