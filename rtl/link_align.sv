@@ -54,6 +54,14 @@ module link_align #(
     endcase
   endfunction
 
+  // runs of equal settings, and the best one so far
+  logic [PAIRS-1:0][2:0] run_value;
+  logic [PAIRS-1:0][6:0] run_start;
+  logic [PAIRS-1:0]      run_left;
+  logic [PAIRS-1:0][6:0] best_margin;
+  logic [PAIRS-1:0][6:0] best_target;
+  logic [PAIRS-1:0]      best_found;
+
   // Per pair check. A word counts only while at least three pairs show an
   // idle rotation, which keeps random packet data from passing a check, and a
   // pair sitting on its eye edge does not hold up the others.
@@ -63,6 +71,7 @@ module link_align #(
   logic [PAIRS-1:0][$clog2(RUN_LENGTH):0] run;
   logic [PAIRS-1:0]      done;
   logic [PAIRS-1:0][2:0] result;
+  logic [PAIRS-1:0]      differs;
   logic                  checking;
 
   // The rotations and the quorum are registered first, because the IDDRX2F
@@ -82,12 +91,17 @@ module link_align #(
     if (rst) rotation_now <= '0;
     else for (int p = 0; p < PAIRS; p++) rotation_now[p] <= quorum ? rotation(raw[p]) : 3'b000;
 
+  // The value of a check is compared with the open run as the check ends,
+  // which takes the compare out of the RECORD cycle. The open run only
+  // changes at RECORD, so it is final by then. Without a result the value is
+  // zero, and it differs exactly when the open run has a rotation.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       last_rotation <= '0;
       run           <= '0;
       done          <= '0;
       result        <= '0;
+      differs       <= '0;
     end else begin
       for (int p = 0; p < PAIRS; p++) begin
         logic [2:0] now;
@@ -96,28 +110,23 @@ module link_align #(
         same             = now[2] && now == last_rotation[p];
         last_rotation[p] <= now;
         if (!checking) begin
-          run[p]  <= '0;
-          done[p] <= 1'b0;
+          run[p]     <= '0;
+          done[p]    <= 1'b0;
+          differs[p] <= run_value[p][2];
         end else if (!done[p]) begin
           if (same && run[p] != 0) run[p] <= run[p] + 1'b1;
           else run[p] <= now[2];
+          differs[p] <= run_value[p][2];
           if (same && run[p] == RUN_LENGTH - 1) begin
-            done[p]   <= 1'b1;
-            result[p] <= now;
+            done[p]    <= 1'b1;
+            result[p]  <= now;
+            differs[p] <= now != run_value[p];
           end
         end
       end
     end
 
   assign checking = (state == CHECK) || (state == VERIFY);
-
-  // runs of equal settings, and the best one so far
-  logic [PAIRS-1:0][2:0] run_value;
-  logic [PAIRS-1:0][6:0] run_start;
-  logic [PAIRS-1:0]      run_left;
-  logic [PAIRS-1:0][6:0] best_margin;
-  logic [PAIRS-1:0][6:0] best_target;
-  logic [PAIRS-1:0]      best_found;
 
   // Comparisons registered a cycle ahead. The timer flags hold when the timer
   // reaches the value. The setting flags follow the settings of the previous
@@ -156,6 +165,12 @@ module link_align #(
   // The closed run ends one below the coming setting, which is the setting
   // taken at RECORD. The open run counts only at the last setting, so its
   // candidate is scored against the end of the range.
+  //
+  // The compare also folds in what the coming RECORD would otherwise decide
+  // from final values: whether the open run has a rotation to close, and
+  // whether the coming setting is the last. Neither changes before that
+  // RECORD. A retrain or reset in between leads to a sweep whose first
+  // RECORD is at setting 0, where nothing is taken.
   logic [6:0]             taken_setting, far_target;
   logic [PAIRS+2:0]       pass;
   logic [6:0]             chosen_first, chosen_margin, pick_first, pick_margin;
@@ -166,7 +181,7 @@ module link_align #(
   logic [6:0]             score_margin;
   logic                   score_found;
   logic [PAIRS-1:0][6:0]  closed_margin, closed_target, final_margin, final_target;
-  logic [PAIRS-1:0]       closed_better, final_better;
+  logic [PAIRS-1:0]       closed_better, final_better, final_first;
 
   always_comb begin
     chosen_first  = '0;
@@ -211,6 +226,7 @@ module link_align #(
       final_target        <= '0;
       closed_better       <= '0;
       final_better        <= '0;
+      final_first         <= '0;
     end else begin
       pass <= {pass[PAIRS+1:0], state == RECORD};
       if (state == RECORD) begin
@@ -260,8 +276,9 @@ module link_align #(
           closed_target[p] <= score_closed_target;
           final_margin[p]  <= score_final_margin;
           final_target[p]  <= score_final_target;
-          closed_better[p] <= !score_found || score_closed_margin > score_margin;
-          final_better[p]  <= !score_found || score_final_margin > score_margin;
+          closed_better[p] <= run_value[p][2] && (!score_found || score_closed_margin > score_margin);
+          final_better[p]  <= at_last && (!score_found || score_final_margin > score_margin);
+          final_first[p]   <= at_last && !best_found[p];
         end
     end
 
@@ -273,7 +290,10 @@ module link_align #(
 
   // Update at RECORD. A run that closes at the last setting leaves an open
   // run of no length, which never beats it, so the two need no comparison.
-  // Such a run scores zero and wins only where nothing was found.
+  // Such a run scores zero and wins only where nothing was found. A check
+  // only finishes on an idle rotation, so done stands for bit 2 of the value.
+  // Where nothing was found, a run that closes always wins, so the run that
+  // opens at 127 needs no done.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       run_value   <= '0;
@@ -284,25 +304,16 @@ module link_align #(
       best_found  <= '0;
     end else if (state == RECORD) begin
       for (int p = 0; p < PAIRS; p++) begin
-        logic [2:0] value;
-        logic       change, closes, final_open, closed_wins, final_wins;
-        value       = done[p] ? result[p] : 3'b000;
-        change      = at_zero || value != run_value[p];
-        closes      = !at_zero && change && run_value[p][2];
-        final_open  = at_last && value[2];
-        closed_wins = closes && closed_better[p];
-        final_wins  = final_open && (change ? !best_found[p] : final_better[p]);
-        if (closed_wins) begin
-          best_margin[p] <= closed_margin[p];
-          best_target[p] <= closed_target[p];
-          best_found[p]  <= 1'b1;
-        end else if (final_wins) begin
-          best_margin[p] <= change ? 7'd0 : final_margin[p];
-          best_target[p] <= change ? 7'(LAST) : final_target[p];
+        logic wins;
+        wins = !at_zero && (differs[p] ? closed_better[p] || final_first[p]
+                                       : done[p] && final_better[p]);
+        if (wins) begin
+          best_margin[p] <= !differs[p] ? final_margin[p] : closed_better[p] ? closed_margin[p] : 7'd0;
+          best_target[p] <= !differs[p] ? final_target[p] : closed_better[p] ? closed_target[p] : 7'(LAST);
           best_found[p]  <= 1'b1;
         end
-        if (change) begin
-          run_value[p] <= value;
+        if (at_zero || differs[p]) begin
+          run_value[p] <= done[p] ? result[p] : 3'b000;
           run_start[p] <= setting[0];
           run_left[p]  <= !at_zero;
         end
