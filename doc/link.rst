@@ -77,8 +77,12 @@ the next setting settles we score each pair's open run as if it closed
 there, one pair a cycle through a four-stage pipeline (pick, measure,
 score, compare against the pair's best run). Pair 4 is done eight cycles
 after the step, one cycle before the next step can come. The step itself
-then only compares each pair's value with its run and takes the scored
-candidate or keeps the best run. The open run at setting 127 gets a
+then only takes the scored candidate or keeps the best run. It decides
+from flags that are registered beforehand: the check notes as it ends
+whether its value differs from the open run, and the compare notes whether
+the open run has a rotation to close and whether the coming setting is the
+last. Neither changes before the step, and a retrain or reset in between
+leads to a new sweep, whose first step at setting 0 takes nothing. The open run at setting 127 gets a
 candidate of its own, scored against the end of the range, because a run
 that only starts at 127 has no length and wins only where nothing was
 found. The steps, the chosen settings and every output stay as they were

@@ -135,3 +135,113 @@ eyes, not proved. It relies on the step of at least nine cycles, which
 elaboration now checks. The deframer (about 190 LUT4 in the 5-to-1 word
 select of the gearbox and 120 in the CRC matrix of link 0) and the other
 link parts were looked at but not changed.
+
+## Shorter RECORD update
+
+In placements of the complete design on the static placer (seeds 4 and
+5) the link clocks of links 2 and 3 fell to 99.85 to 123 MHz, where they
+had been 121 to 155 MHz before the shared scorer with the same floorplan.
+The placed-path walk of link 3 on seed 5 put every worst link path from a
+check `result` or `done` into the enables of the RECORD update
+(`best_margin`, `best_target`, `best_found`, `run_start`, `run_value`,
+`run_left`). At RECORD the value compare, the change, the close and the
+two wins were all worked out in the one cycle, about four LUT levels, and
+the link logic is spread out near its pins.
+
+```
+14.47 ns  g_link[3].u_link.align.result.Q -> g_link[3].u_link.align.result.CE  (7 cells)
+   0.43   (112, 62) g_link[3].u_link.align.result
+   4.45   (123, 50) g_link[3].u_link.align.result +23 tiles
+```
+
+In `9d2e979` the step decides from flags that are registered beforehand.
+The check registers `differs` as it ends, whether its value differs from
+the open run, which only changes at RECORD. The compare stage of the
+scorer folds the open run's rotation into `closed_better` and the last
+setting into `final_better`, and adds `final_first` (last setting and
+nothing found). Those inputs do not change before the coming RECORD, and a
+retrain or reset in between leads to a sweep whose first RECORD is at
+setting 0, where nothing is taken. The value compare of the old update
+went, and `done` stands for bit 2 of the value, because a check only
+finishes on an idle rotation. By our count a run enable is now one LUT of
+`RECORD`, `at_zero` and `differs`, and a best enable two levels. This was
+not traced in the netlist, because the registers of the RECORD update come
+out of synthesis under derived names. The step, the pass and `SETTLE` are
+unchanged.
+
+| `link_rx` | LUT4 | CCU2C | TRELLIS_FF | DPR16X4 | Logic positions |
+|---|---|---|---|---|---|
+| link 0 before | 1,521 | 106 | 1,551 | 26 | 1,837 |
+| link 0 after | 1,516 | 106 | 1,561 | 26 | 1,832 |
+| link 1 before | 1,511 | 106 | 1,551 | 26 | 1,827 |
+| link 1 after | 1,523 | 106 | 1,561 | 26 | 1,839 |
+| link 2 before | 1,612 | 106 | 1,551 | 26 | 1,928 |
+| link 2 after | 1,583 | 106 | 1,561 | 26 | 1,899 |
+| link 3 before | 1,528 | 106 | 1,541 | 26 | 1,844 |
+| link 3 after | 1,541 | 106 | 1,551 | 26 | 1,857 |
+| all four before | 6,172 | 424 | 6,194 | 104 | 7,436 |
+| all four after | 6,163 | 424 | 6,234 | 104 | 7,427 |
+
+These are `synth_ecp5 -nowidelut` on `link_rx` alone as above, and the
+before rows repeat the `c976064` figures exactly. `link_align` alone goes
+from 460 to 457 LUT4 and from 540 to 550 TRELLIS_FF (one `differs` and
+one `final_first` per pair), with 51 CCU2C.
+
+`make timing-seeds`, one seed after another, on `aaf889e` and `9d2e979`.
+The before run gave the figures of `c976064` above to the last digit.
+
+| Seed | Link clock before | Link clock after | Core clock before | Core clock after |
+|---|---|---|---|---|
+| 1 | 170.5 | 182.9 | 159.3 | 173.7 |
+| 2 | 163.6 | 175.7 | 163.1 | 162.5 |
+| 3 | 176.5 | 171.9 | 151.9 | 175.6 |
+
+| Seed | Worst link path before | Worst link path after |
+|---|---|---|
+| 1 | 5.86 ns, check `result` through the RECORD update and the pick to a `chosen_margin` enable, 6 cells | 5.47 ns, deframer `packet_beat` through the CRC to `word_crc_ok`, 5 cells |
+| 2 | 6.11 ns, sweep state to the enable of `aligned`, 6 cells | 5.69 ns, deframer `beat` through the `aligned` decode to an enable of `found`, 5 cells |
+| 3 | 5.67 ns, check `result` to a `move_next` enable, 7 cells | 5.82 ns, IDDRX2F of pair 4 through the quorum to `rotation_now`, 4 cells, 4.53 ns of it routing |
+
+```
+Info: Max frequency for clock            '$glbnet$rx.link_clk': 171.87 MHz (PASS at 160.00 MHz)
+Info: 1.29 ns logic, 4.53 ns routing
+```
+
+No worst path of the three seeds runs through the RECORD update after the
+change. Seed 3 loses 4.6 MHz on the pin-to-quorum path, which this change
+did not touch, so its figure shows the spread of the placements rather
+than the RECORD logic. The worst seed goes from 163.6 to 171.9 MHz. The
+netlist has 2,041 TRELLIS_COMB and 1,623 TRELLIS_FF on seed 1 (2,038 and
+1,613 before). Every seed passes `check_timing.py`.
+
+An earlier form of the change, which still qualified the run that opens
+at 127 with `done`, gave 172.9, 183.6 and 187.4 MHz. Dropping that term is
+exact (where nothing was found, a run that closes always wins), and we
+kept the shorter form, although its seed figures came out lower.
+
+### Checks of this change
+
+- `make align`: 0 differences in 10,000,000 cycles, with the same counts as
+  above (114,954 steps, shortest 9 cycles, 1,120 sweeps, 910 retrains, 145
+  resets, the open run at 127 taken 1,485 times, 18 of them opened there).
+  Seeds 2 and 3 at 20,000,000 cycles each also gave 0 differences.
+- `make align-bad` fails as it must, 3,344 differences in 1,000,000 cycles.
+- Faults planted by hand in copies of the new `link_align` (not a make
+  target), each 10,000,000 cycles: `at_last` dropped from `final_first`
+  (704 differences) or from `final_better` (3,816,767), the rotation
+  dropped from `closed_better` (638,617), `differs` cleared instead of set
+  from the open run while a check runs (525,485) and `at_zero` dropped
+  from the best enable (469,869). The fault that dropped `done` from the
+  run that opens at 127 gave 0 differences. It is an equivalent fault, and
+  the committed form leaves the term out for that reason.
+- `make test-all`: the four links pass, and their logs equal those of
+  `aaf889e` line for line. `make test-wrong` fails as it must.
+- `make lint` passes without a message.
+
+### Not run for this change
+
+The top-level testbench, `make units` and `make test` were not run. The
+whole design was not synthesized or placed again, so the link clocks of
+the complete design on seeds 4 and 5, which started this change, are not
+measured. The equivalence is shown by simulation on random eyes and not
+proved.
