@@ -231,9 +231,9 @@ kept the shorter form, although its seed figures came out lower.
   (704 differences) or from `final_better` (3,816,767), the rotation
   dropped from `closed_better` (638,617), `differs` cleared instead of set
   from the open run while a check runs (525,485) and `at_zero` dropped
-  from the best enable (469,869). The fault that dropped `done` from the
-  run that opens at 127 gave 0 differences. It is an equivalent fault, and
-  the committed form leaves the term out for that reason.
+  from the best enable (469,869). Putting `done` back on the run that opens
+  at 127, the earlier form, gives 0 differences, as it must for an
+  equivalent change.
 - `make test-all`: the four links pass, and their logs equal those of
   `aaf889e` line for line. `make test-wrong` fails as it must.
 - `make lint` passes without a message.
