@@ -475,28 +475,33 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   // t = 88, so op 0 is shifted into its own line and copied with its last
   // column. Ops 1 to 4 of the next event come from t = 98 on.
   logic [LANES-1:0] line_0 [LANES];
-  logic [LANES-1:0] rows [OPS][LANES];
+  logic [OPS-1:0][LANES-1:0][LANES-1:0] rows;
   logic [LANES-1:0] mask_acc;
   logic             last_9;
+  logic [OPS-1:0][LANES-1:0] removed_a_1;
 
   assign last_9 = ctl[9].last;
 
-  // Columns removed by a B mask are masked as the rows are reduced. The
-  // rows have no clear of their own: a clear per column would give each
-  // column of twelve flip-flops its own LSR net, which ties flip-flops of
-  // twelve lanes into one tile.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
+  // The rows of removed A objects are cleared by a synchronous reset in the
+  // cycle of the reduction context, one cycle before the columns are
+  // reduced. The clean tables never flag an object outside that cycle,
+  // because the masks of red_1 are zero then. Each reset net drives the
+  // twelve flip-flops of one row beside its lane. B removals are applied
+  // as the columns are reduced, because a reset per column would tie
+  // flip-flops of twelve lanes into one tile. The rows are a packed array,
+  // or Yosys builds them as a memory and adds an enable LUT per row.
+  always_ff @(posedge clk)
+    for (int i = 0; i < LANES; i++)
       if (ctl[9].run && ctl[9].op == 3'd0)
         line_0[i] <= {hit[i], line_0[i][LANES-1:1]};
-      if (ctl[9].run && ctl[9].op == 3'd0 && last_9)
-        rows[0][i] <= {hit[i], line_0[i][LANES-1:1]};
-    end
-    for (int p = 1; p < OPS; p++)
-      if (ctl[9].run && ctl[9].op == 3'(p))
-        for (int i = 0; i < LANES; i++)
-          rows[p][i] <= {hit[i], rows[p][i][LANES-1:1]};
-  end
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < OPS; p++)
+      for (int i = 0; i < LANES; i++)
+        if (removed_a_1[p][i])
+          rows[p][i] <= '0;
+        else if (ctl[9].run && ctl[9].op == 3'(p) && (p > 0 || last_9))
+          rows[p][i] <= {hit[i], p > 0 ? rows[p][i][LANES-1:1] : line_0[i][LANES-1:1]};
 
   // Removal mask, sent with the last column
   always_ff @(posedge clk) begin
@@ -531,8 +536,8 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
 
   logic                        start_2, start_3;
   logic [OPS-1:0]              counts_1, counts_2, counts_3;
-  logic [OPS-1:0][LANES-1:0]   removed_a_1, removed_b_1, removed_a_2, removed_b_2;
-  logic [OPS-1:0][LANES-1:0]   row_any_3;
+  logic [OPS-1:0][LANES-1:0]   removed_b_1, removed_b_2;
+  logic [OPS-1:0][LANES-1:0]   column_any_3;
   logic [2*OPS-1:0]            clean_data;
 
   always_comb
@@ -574,7 +579,6 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     start_2     <= red_1.start;
     counts_2    <= counts_1;
-    removed_a_2 <= removed_a_1;
     removed_b_2 <= removed_b_1;
     if (rst)
       start_2 <= 1'b0;
@@ -584,10 +588,13 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
     start_3  <= start_2;
     counts_3 <= counts_2;
     for (int p = 0; p < OPS; p++)
-      for (int i = 0; i < LANES; i++)
-        // written as an AND, which keeps yosys from making the mask a
-        // reset of its own, as every flip-flop of a tile shares one LSR
-        row_any_3[p][i] <= |(rows[p][i] & ~removed_b_2[p]) && !removed_a_2[p][i];
+      for (int j = 0; j < LANES; j++) begin
+        logic any;
+        any = 1'b0;
+        for (int i = 0; i < LANES; i++)
+          any |= rows[p][i][j];
+        column_any_3[p][j] <= any && !removed_b_2[p][j];
+      end
     if (rst)
       start_3 <= 1'b0;
   end
@@ -595,7 +602,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     if (start_3)
       for (int p = 0; p < OPS; p++)
-        cond[p] <= counts_3[p] && |row_any_3[p];
+        cond[p] <= counts_3[p] && |column_any_3[p];
     if (rst)
       cond <= '0;
   end
