@@ -168,6 +168,18 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   assign desc_2    = '{desc_op[read_slot], desc_leg_a[read_slot], desc_eta_a[read_slot],
                        desc_leg_b[read_slot], desc_eta_b[read_slot]};
 
+  // Op decode, for the objects of the pass and at its transfer
+  logic [2:0] coll_a_2, coll_b_2;
+  logic [1:0] mode_2;
+  logic       removal_2, on_2, dr2_2;
+
+  assign coll_a_2  = desc_2.op_word[2:0];
+  assign coll_b_2  = desc_2.op_word[5:3];
+  assign mode_2    = desc_2.op_word[7:6];
+  assign removal_2 = desc_2.op_word[8];
+  assign on_2      = mode_2 != 2'd0;
+  assign dr2_2     = removal_2 || mode_2 == 2'd1;
+
   // Leg cuts, evaluated as the objects are latched
   function automatic logic leg_pass(object_t o, logic [31:0] leg, logic [13:0] eta_max);
     logic signed [15:0] limit, eta;
@@ -182,6 +194,28 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
 
   assign leg_a_2 = leg_pass(obj_a_2, desc_2.leg_a, desc_2.eta_a);
   assign leg_b_2 = leg_pass(obj_b_2, desc_2.leg_b, desc_2.eta_b);
+
+  // Leg cuts and charge rule, applied once per object. An A object is live
+  // when it passes its leg and can meet the charge rule. A B object carries
+  // whether the pair may pass with a negative and with a positive A object,
+  // with the op's on bit folded in, and a lane picks one of the two by its
+  // own A charge. Between ops the lanes see stale B words and may pass, which
+  // is harmless because every use of the pass bits waits for ctl[9].run.
+  logic [1:0] class_a_2;
+  logic [1:0] pair_ok_b_2;
+  logic       charge_rule_any_2;
+
+  assign charge_rule_any_2 = desc_2.op_word[20:19] == 2'd0 || desc_2.op_word[20:19] == 2'd3;
+  assign class_a_2         = {leg_a_2 && (charge_rule_any_2 || obj_a_2.charge_valid), obj_a_2.charge};
+
+  always_comb begin
+    case (desc_2.op_word[20:19])
+      2'd1:    pair_ok_b_2 = {2{obj_b_2.charge_valid}} & {!obj_b_2.charge, obj_b_2.charge};
+      2'd2:    pair_ok_b_2 = {2{obj_b_2.charge_valid}} & {obj_b_2.charge, !obj_b_2.charge};
+      default: pair_ok_b_2 = 2'b11;
+    endcase
+    pair_ok_b_2 &= {2{on_2 && leg_b_2}};
+  end
 
   // pT normalized for the lanes, so that their first product needs no
   // normalizer of its own. A zero pT comes out as zero with shift 15.
@@ -216,12 +250,12 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   // line holds objects 0 to 10 when object 11 arrives.
   object_t [LANES-1:1] line_a;
   logic    [LANES-1:1][3:0] line_shift_a;
-  logic    [LANES-1:1] line_leg_a;
+  logic    [LANES-1:1][1:0] line_class_a;
 
   always_ff @(posedge clk) begin
     line_a       <= {norm_a_2, line_a[LANES-1:2]};
     line_shift_a <= {shift_a_2, line_shift_a[LANES-1:2]};
-    line_leg_a   <= {leg_a_2, line_leg_a[LANES-1:2]};
+    line_class_a <= {class_a_2, line_class_a[LANES-1:2]};
   end
 
   // The B line is a LUT RAM of 16 words, written every cycle and read 11
@@ -232,10 +266,8 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
     logic [15:0]        pt;
     logic signed [13:0] eta;
     logic signed [12:0] phi;
-    logic               charge;
-    logic               charge_valid;
     logic [5:0]         base;
-    logic               leg;
+    logic [1:0]         pair_ok;
   } stream_t;
 
   (* ram_style = "distributed" *) stream_t line_b [16];
@@ -244,8 +276,8 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   object_t    stream_object;
 
   always_ff @(posedge clk) begin
-    line_b[line_write] <= '{norm_b_2.pt, norm_b_2.eta, norm_b_2.phi, norm_b_2.charge,
-                            norm_b_2.charge_valid, 6'd46 - 6'(shift_b_2), leg_b_2};
+    line_b[line_write] <= '{norm_b_2.pt, norm_b_2.eta, norm_b_2.phi, 6'd46 - 6'(shift_b_2),
+                            pair_ok_b_2};
     stream_b   <= line_b[line_write + 4'd5];
     line_write <= line_write + 4'd1;
     if (rst)
@@ -257,32 +289,18 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
     stream_object.pt           = stream_b.pt;
     stream_object.eta          = stream_b.eta;
     stream_object.phi          = stream_b.phi;
-    stream_object.charge       = stream_b.charge;
-    stream_object.charge_valid = stream_b.charge_valid;
   end
 
   // Transfer to the lanes with the last object of the pass
   logic                     transfer;
   object_t [LANES-1:0]      load_a;
   logic    [LANES-1:0][3:0] load_shift_a;
-  logic    [LANES-1:0]      load_leg_a;
+  logic    [LANES-1:0][1:0] load_class_a;
 
   assign transfer     = latch_2 && index_2 == 4'(LANES - 1);
   assign load_a       = {norm_a_2, line_a};
   assign load_shift_a = {shift_a_2, line_shift_a};
-  assign load_leg_a   = {leg_a_2, line_leg_a};
-
-  // Op decode at transfer
-  logic [2:0] coll_a_2, coll_b_2;
-  logic [1:0] mode_2;
-  logic       removal_2, on_2, dr2_2;
-
-  assign coll_a_2  = desc_2.op_word[2:0];
-  assign coll_b_2  = desc_2.op_word[5:3];
-  assign mode_2    = desc_2.op_word[7:6];
-  assign removal_2 = desc_2.op_word[8];
-  assign on_2      = mode_2 != 2'd0;
-  assign dr2_2     = removal_2 || mode_2 == 2'd1;
+  assign load_class_a = {class_a_2, line_class_a};
 
   // What the reduction needs of each op. Ops 0 and 1 of the next event are
   // latched before this event's reduction at t = 88, so they are copied
@@ -337,8 +355,8 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   logic                run_0;
   logic [3:0]          column_0;
   logic [2:0]          op_0;
-  logic                on_0, dr2_0, mt_0, same_0, removal_0;
-  logic [1:0]          charge_rule_0;
+  logic                dr2_0, mt_0, removal_0;
+  logic [LANES-1:0]    diagonal_0;
 
   always_ff @(posedge clk) begin
     if (transfer) begin
@@ -346,13 +364,10 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
       column_0      <= '0;
       set_0         <= !set_0;
       op_0          <= pass_2;
-      on_0          <= on_2;
       dr2_0         <= dr2_2;
       mt_0          <= !removal_2 && mode_2 == 2'd3;
-      same_0        <= coll_a_2 == coll_b_2;
       // a removal op with mode 0 is off and writes no mask
       removal_0     <= removal_2 && on_2;
-      charge_rule_0 <= desc_2.op_word[20:19];
     end else begin
       column_0   <= column_0 + 4'd1;
       if (column_0 == 4'(LANES - 1))
@@ -363,6 +378,12 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
       set_0 <= 1'b0;
     end
   end
+
+  // A pair of an object with itself never passes. The lane of object i
+  // takes bit i, which is set in column i when both legs use the same
+  // collection.
+  always_ff @(posedge clk)
+    diagonal_0 <= transfer ? LANES'(coll_a_2 == coll_b_2) : diagonal_0 << 1;
 
   // Control pipeline, stages 1 to 9. The column itself is not carried,
   // only whether it is the first or the last of the op.
@@ -413,20 +434,17 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   logic [LANES-1:0]       hit;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    pair_lane #(.LANE(i)) lane (
+    pair_lane lane (
       .clk,
       .load(transfer),
       .a_in(load_a[i]),
       .a_shift_in(load_shift_a[i]),
-      .a_leg_in(load_leg_a[i]),
+      .a_class_in(load_class_a[i]),
       .b(stream_object),
       .b_base(stream_b.base),
-      .b_leg(stream_b.leg),
-      .b_index(column_0),
-      .on_0(run_0 && on_0),
+      .b_pair_ok(stream_b.pair_ok),
+      .diagonal_0(diagonal_0[i]),
       .dr2_0,
-      .same_0,
-      .charge_rule_0,
       .mt_3(ctl[3].mt),
       .dr2_3(ctl[3].dr2),
       .dr2_4(ctl[4].dr2),
