@@ -382,8 +382,10 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   // A pair of an object with itself never passes. The lane of object i
   // takes bit i, which is set in column i when both legs use the same
   // collection.
-  always_ff @(posedge clk)
-    diagonal_0 <= transfer ? LANES'(coll_a_2 == coll_b_2) : diagonal_0 << 1;
+  always_ff @(posedge clk) begin
+    diagonal_0[LANES-1:1] <= transfer ? '0 : diagonal_0[LANES-2:0];
+    diagonal_0[0]         <= transfer && coll_a_2 == coll_b_2;
+  end
 
   // Control pipeline, stages 1 to 9. The column itself is not carried,
   // only whether it is the first or the last of the op.
@@ -500,14 +502,17 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
 
   assign last_9 = ctl[9].last;
 
-  // The rows of removed A objects are cleared by a synchronous reset in the
-  // cycle of the reduction context, one cycle before the columns are
-  // reduced. The clean tables never flag an object outside that cycle,
-  // because the masks of red_1 are zero then. Each reset net drives the
-  // twelve flip-flops of one row beside its lane. B removals are applied
-  // as the columns are reduced, because a reset per column would tie
-  // flip-flops of twelve lanes into one tile. The rows are a packed array,
-  // or Yosys builds them as a memory and adds an enable LUT per row.
+  // Columns 0 to 7 of a row whose A object is removed are cleared by a
+  // synchronous reset in the cycle of the reduction context, one cycle
+  // before the columns are reduced. The clean tables never flag an object
+  // outside that cycle, because the masks of red_1 are zero then. Each reset
+  // net thus drives the eight flip-flops of one tile beside its lane, and
+  // columns 8 to 11 take the A flags as they are reduced, since a reset group
+  // of fewer than eight flip-flops keeps a tile from every other register.
+  // B removals are applied as the columns are reduced, because a reset per
+  // column would tie flip-flops of twelve lanes into one tile. The rows are
+  // a packed array, or Yosys builds them as a memory with an enable LUT per
+  // row.
   always_ff @(posedge clk)
     for (int i = 0; i < LANES; i++)
       if (ctl[9].run && ctl[9].op == 3'd0)
@@ -515,11 +520,16 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
 
   always_ff @(posedge clk)
     for (int p = 0; p < OPS; p++)
-      for (int i = 0; i < LANES; i++)
+      for (int i = 0; i < LANES; i++) begin
+        logic [LANES-1:0] shifted;
+        shifted = {hit[i], p > 0 ? rows[p][i][LANES-1:1] : line_0[i][LANES-1:1]};
         if (removed_a_1[p][i])
-          rows[p][i] <= '0;
+          rows[p][i][7:0] <= '0;
         else if (ctl[9].run && ctl[9].op == 3'(p) && (p > 0 || last_9))
-          rows[p][i] <= {hit[i], p > 0 ? rows[p][i][LANES-1:1] : line_0[i][LANES-1:1]};
+          rows[p][i][7:0] <= shifted[7:0];
+        if (ctl[9].run && ctl[9].op == 3'(p) && (p > 0 || last_9))
+          rows[p][i][LANES-1:8] <= shifted[LANES-1:8];
+      end
 
   // Removal mask, sent with the last column
   always_ff @(posedge clk) begin
@@ -554,7 +564,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
 
   logic                        start_2, start_3;
   logic [OPS-1:0]              counts_1, counts_2, counts_3;
-  logic [OPS-1:0][LANES-1:0]   removed_b_1, removed_b_2;
+  logic [OPS-1:0][LANES-1:0]   removed_b_1, removed_b_2, removed_a_2;
   logic [OPS-1:0][LANES-1:0]   column_any_3;
   logic [2*OPS-1:0]            clean_data;
 
@@ -598,6 +608,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
     start_2     <= red_1.start;
     counts_2    <= counts_1;
     removed_b_2 <= removed_b_1;
+    removed_a_2 <= removed_a_1;
     if (rst)
       start_2 <= 1'b0;
   end
@@ -610,7 +621,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
         logic any;
         any = 1'b0;
         for (int i = 0; i < LANES; i++)
-          any |= rows[p][i][j];
+          any |= rows[p][i][j] && (j < 8 || !removed_a_2[p][i]);
         column_any_3[p][j] <= any && !removed_b_2[p][j];
       end
     if (rst)
