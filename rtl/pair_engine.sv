@@ -306,7 +306,6 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   // latched before this event's reduction at t = 88, so they are copied
   // aside at the transfer of op 2, which comes again only at t = 100.
   typedef struct packed {
-    logic       valid;
     logic [1:0] tag;
     logic [7:0] colls;
     logic [3:0] clean_a;
@@ -323,15 +322,14 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     for (int p = 0; p < OPS; p++)
       if (transfer && pass_2 == 3'(p))
-        meta[p] <= '{1'b1, tag_2, colls_2, desc_2.op_word[14:11], desc_2.op_word[18:15],
-                     on_2 && !removal_2};
+        meta[p] <= '{tag_2, colls_2, desc_2.op_word[14:11], desc_2.op_word[18:15], on_2 && !removal_2};
     if (transfer && pass_2 == 3'd2)
       meta_held <= meta[0:1];
     if (rst)
       for (int p = 0; p < OPS; p++) begin
-        meta[p].valid <= 1'b0;
+        meta[p].counts <= 1'b0;
         if (p < 2)
-          meta_held[p].valid <= 1'b0;
+          meta_held[p].counts <= 1'b0;
       end
   end
 
@@ -572,7 +570,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
     for (int p = 0; p < OPS; p++) begin
       op_meta_t m;
       m = p < 2 ? meta_held[p] : meta[p];
-      counts_1[p] = m.valid && m.tag == red_1.tag && m.counts && (m.colls & ~red_1.coll_good) == 0;
+      counts_1[p] = m.counts && m.tag == red_1.tag && (m.colls & ~red_1.coll_good) == 0;
       clean_data[p]       = (m.clean_a & line_write) != 0;
       clean_data[OPS + p] = (m.clean_b & line_write) != 0;
     end
