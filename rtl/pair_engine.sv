@@ -168,7 +168,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   assign desc_2    = '{desc_op[read_slot], desc_leg_a[read_slot], desc_eta_a[read_slot],
                        desc_leg_b[read_slot], desc_eta_b[read_slot]};
 
-  // Op decode, for the objects of the pass and at its transfer
+  // Op decode
   logic [2:0] coll_a_2, coll_b_2;
   logic [1:0] mode_2;
   logic       removal_2, on_2, dr2_2;
@@ -196,11 +196,10 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   assign leg_b_2 = leg_pass(obj_b_2, desc_2.leg_b, desc_2.eta_b);
 
   // Leg cuts and charge rule, applied once per object. An A object is live
-  // when it passes its leg and can meet the charge rule. A B object carries
-  // whether the pair may pass with a negative and with a positive A object,
-  // with the op's on bit folded in, and a lane picks one of the two by its
-  // own A charge. Between ops the lanes see stale B words and may pass, which
-  // is harmless because every use of the pass bits waits for ctl[9].run.
+  // when it passes its leg and can meet the rule. A B word carries whether
+  // the pair may pass with a negative and with a positive A object, and the
+  // lane picks one by its A charge. Between ops the lanes pass on stale B
+  // words, which nothing takes before ctl[9].run.
   logic [1:0] class_a_2;
   logic [1:0] pair_ok_b_2;
   logic       charge_rule_any_2;
@@ -379,7 +378,8 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
 
   // A pair of an object with itself never passes. The lane of object i
   // takes bit i, which is set in column i when both legs use the same
-  // collection.
+  // collection. Bit 0 is an AND term, or Yosys gives it a reset net of one
+  // flip-flop.
   always_ff @(posedge clk) begin
     diagonal_0[LANES-1:1] <= transfer ? '0 : diagonal_0[LANES-2:0];
     diagonal_0[0]         <= transfer && coll_a_2 == coll_b_2;
@@ -500,17 +500,12 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
 
   assign last_9 = ctl[9].last;
 
-  // Columns 0 to 7 of a row whose A object is removed are cleared by a
-  // synchronous reset in the cycle of the reduction context, one cycle
-  // before the columns are reduced. The clean tables never flag an object
-  // outside that cycle, because the masks of red_1 are zero then. Each reset
-  // net thus drives the eight flip-flops of one tile beside its lane, and
-  // columns 8 to 11 take the A flags as they are reduced, since a reset group
-  // of fewer than eight flip-flops keeps a tile from every other register.
-  // B removals are applied as the columns are reduced, because a reset per
-  // column would tie flip-flops of twelve lanes into one tile. The rows are
-  // a packed array, or Yosys builds them as a memory with an enable LUT per
-  // row.
+  // Columns 0 to 7 of a removed A object's row are cleared by a synchronous
+  // reset in the cycle of red_1, so that each reset net fills one tile. The
+  // clean tables flag nothing outside that cycle, because red_1 holds no mask
+  // then. Columns 8 to 11 and the B removals are masked as the columns are
+  // reduced. The rows are a packed array, or Yosys makes them a memory with
+  // an enable LUT per row.
   always_ff @(posedge clk)
     for (int i = 0; i < LANES; i++)
       if (ctl[9].run && ctl[9].op == 3'd0)
