@@ -296,7 +296,11 @@ Each entry gives its reason. Targets stay as the requirements set them.
     positions (`runs/engine-area-1.md`) and the cut array by 801 positions
     and 758 flip-flops (`runs/cuts-area-1.md`), all without a change of
     result or cycle, so the engines take 28,317 positions and the array
-    11,753 in the netlist of `7b45f5a`. The estimates are not targets, but
+    11,753 in the netlist of `7b45f5a`. The engines' row reduction and
+    pair qualifiers then lost 212 positions and 23 flip-flops each, again
+    without a change of result or cycle, and the four engines take 27,430
+    positions in the netlist of `e6a1a6a` against 28,281 at `c402855`
+    (`runs/engine-area-2.md`). The estimates are not targets, but
     at this fill the router does not finish in a session (issue 1).
 17. **Spy and playback.** The memories of `doc/link.rst` (DR-8) take 32
     DP16KD. The `trailer_seen` select now follows a switch between live and
