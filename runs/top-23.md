@@ -80,4 +80,34 @@ change and the wins to the clock enables of the RECORD update, four LUT
 levels across up to 23 tiles. Out of context the receiver met 163 to 176
 MHz, so the path only shows with the link spread near its pins.
 
-Not run: routing, other seeds, and the link clocks' path on the earlier netlist.
+## Host port region
+
+The Ethernet clock is estimated at 84 to 92 MHz on these placements, against
+125. Its worst paths in the walk run from the RGMII transmitter's `state`
+at X122 Y16 through the host engine's transmit start to `rx_addr` at X63
+Y21, and from the transmit buffer at X75 Y22 to the transmitter's CRC at
+X113 Y2, although the transmit pins are at X78 to X85 of the top edge. The
+host port is pushed aside by engines 0 and 1, whose lanes fill rows Y10 to
+Y22 on both sides of the centre.
+
+We tried three region constraints on the `-minsrst 8` netlist, set by a
+Python script that nextpnr runs before placement (`--pre-place`):
+
+| Region | Seed | Wirelength | Core | Output frame | Ethernet |
+|---|---|---|---|---|---|
+| none | 4 | 630,338 | 70.05 | 89.10 | 91.98 |
+| none | 5 | 636,914 | 76.16 | 87.44 | 90.21 |
+| host port but the flash master, X56-X92, Y1-Y14 | 4 | 642,264 | 66.75 | 86.37 | **130.34** |
+| same | 5 | 645,425 | 66.46 | 86.37 | **131.56** |
+| host port but the flash master, X48-X100, Y1-Y9 | 4 | 649,622 | 61.79 | 92.62 | **125.28** |
+| same | 5 | 642,445 | 68.06 | 90.24 | 124.18 |
+| RGMII receiver and transmitter only, X64-X92, Y1-Y8 | 4 | 646,358 | 69.70 | 78.22 | 121.43 |
+| same | 5 | 647,402 | 66.53 | 81.38 | 115.26 |
+
+Every region lifts the Ethernet estimate by 25 to 41 MHz and costs 1.5 to
+3% of wire and up to 14 MHz of core, because it takes tiles that the lanes
+of engines 0 and 1 near the centre would use. None is in the flow yet; the
+trade is decided on the netlist with the unit changes of this run's
+session in run 24.
+
+Not run: routing, other seeds.
