@@ -137,17 +137,13 @@ against 67.71 and 67.04 without it (``runs/top-23.md``).
 
 A reset or clear shared by flip-flops of different units also ties those
 units together. Each pair engine's pass matrix had a clear per column, so
-the twelve flip-flops of one column, one in each lane, shared an LSR net and
-had to sit in one or two tiles, which pulled the lanes' rows across the
-engine. The engine now masks the removed columns in its reduction
+the twelve flip-flops of one column, one in each lane, shared an LSR net
+and had to sit in one or two tiles, which pulled the lanes' rows across the
+engine. The engine now masks the removed columns as it reduces the rows
 (``rtl/pair_engine.sv``), and the placer's wirelength of the whole design
 fell by 14 to 16% and its legalisation step added less than half as much
-wire as before (``runs/top-11.md``). The rows of removed A objects are now
-cleared in their columns 0 to 7 by one reset net per row, which drives the
-eight flip-flops of exactly one tile beside the row's lane, and columns 8 to
-11 take the A flags in the column OR. A row reset over all twelve columns
-would leave four flip-flop sites of a second tile to no other register
-(``runs/engine-area-2.md``).
+wire as before
+(``runs/top-11.md``).
 
 The design is placed and routed in one nextpnr run (``scripts/pnr_run.sh``)
 with timing weights in the placer and in router1. The placer is the static

@@ -168,18 +168,6 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   assign desc_2    = '{desc_op[read_slot], desc_leg_a[read_slot], desc_eta_a[read_slot],
                        desc_leg_b[read_slot], desc_eta_b[read_slot]};
 
-  // Op decode
-  logic [2:0] coll_a_2, coll_b_2;
-  logic [1:0] mode_2;
-  logic       removal_2, on_2, dr2_2;
-
-  assign coll_a_2  = desc_2.op_word[2:0];
-  assign coll_b_2  = desc_2.op_word[5:3];
-  assign mode_2    = desc_2.op_word[7:6];
-  assign removal_2 = desc_2.op_word[8];
-  assign on_2      = mode_2 != 2'd0;
-  assign dr2_2     = removal_2 || mode_2 == 2'd1;
-
   // Leg cuts, evaluated as the objects are latched
   function automatic logic leg_pass(object_t o, logic [31:0] leg, logic [13:0] eta_max);
     logic signed [15:0] limit, eta;
@@ -194,27 +182,6 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
 
   assign leg_a_2 = leg_pass(obj_a_2, desc_2.leg_a, desc_2.eta_a);
   assign leg_b_2 = leg_pass(obj_b_2, desc_2.leg_b, desc_2.eta_b);
-
-  // Leg cuts and charge rule, applied once per object. An A object is live
-  // when it passes its leg and can meet the rule. A B word carries whether
-  // the pair may pass with a negative and with a positive A object, and the
-  // lane picks one by its A charge. Between ops the lanes pass on stale B
-  // words, which nothing takes before ctl[9].run.
-  logic [1:0] class_a_2;
-  logic [1:0] pair_ok_b_2;
-  logic       charge_rule_any_2;
-
-  assign charge_rule_any_2 = desc_2.op_word[20:19] == 2'd0 || desc_2.op_word[20:19] == 2'd3;
-  assign class_a_2         = {leg_a_2 && (charge_rule_any_2 || obj_a_2.charge_valid), obj_a_2.charge};
-
-  always_comb begin
-    case (desc_2.op_word[20:19])
-      2'd1:    pair_ok_b_2 = {2{obj_b_2.charge_valid}} & {!obj_b_2.charge, obj_b_2.charge};
-      2'd2:    pair_ok_b_2 = {2{obj_b_2.charge_valid}} & {obj_b_2.charge, !obj_b_2.charge};
-      default: pair_ok_b_2 = 2'b11;
-    endcase
-    pair_ok_b_2 &= {2{on_2 && leg_b_2}};
-  end
 
   // pT normalized for the lanes, so that their first product needs no
   // normalizer of its own. A zero pT comes out as zero with shift 15.
@@ -249,12 +216,12 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   // line holds objects 0 to 10 when object 11 arrives.
   object_t [LANES-1:1] line_a;
   logic    [LANES-1:1][3:0] line_shift_a;
-  logic    [LANES-1:1][1:0] line_class_a;
+  logic    [LANES-1:1] line_leg_a;
 
   always_ff @(posedge clk) begin
     line_a       <= {norm_a_2, line_a[LANES-1:2]};
     line_shift_a <= {shift_a_2, line_shift_a[LANES-1:2]};
-    line_class_a <= {class_a_2, line_class_a[LANES-1:2]};
+    line_leg_a   <= {leg_a_2, line_leg_a[LANES-1:2]};
   end
 
   // The B line is a LUT RAM of 16 words, written every cycle and read 11
@@ -265,8 +232,10 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
     logic [15:0]        pt;
     logic signed [13:0] eta;
     logic signed [12:0] phi;
+    logic               charge;
+    logic               charge_valid;
     logic [5:0]         base;
-    logic [1:0]         pair_ok;
+    logic               leg;
   } stream_t;
 
   (* ram_style = "distributed" *) stream_t line_b [16];
@@ -275,8 +244,8 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   object_t    stream_object;
 
   always_ff @(posedge clk) begin
-    line_b[line_write] <= '{norm_b_2.pt, norm_b_2.eta, norm_b_2.phi, 6'd46 - 6'(shift_b_2),
-                            pair_ok_b_2};
+    line_b[line_write] <= '{norm_b_2.pt, norm_b_2.eta, norm_b_2.phi, norm_b_2.charge,
+                            norm_b_2.charge_valid, 6'd46 - 6'(shift_b_2), leg_b_2};
     stream_b   <= line_b[line_write + 4'd5];
     line_write <= line_write + 4'd1;
     if (rst)
@@ -288,23 +257,38 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
     stream_object.pt           = stream_b.pt;
     stream_object.eta          = stream_b.eta;
     stream_object.phi          = stream_b.phi;
+    stream_object.charge       = stream_b.charge;
+    stream_object.charge_valid = stream_b.charge_valid;
   end
 
   // Transfer to the lanes with the last object of the pass
   logic                     transfer;
   object_t [LANES-1:0]      load_a;
   logic    [LANES-1:0][3:0] load_shift_a;
-  logic    [LANES-1:0][1:0] load_class_a;
+  logic    [LANES-1:0]      load_leg_a;
 
   assign transfer     = latch_2 && index_2 == 4'(LANES - 1);
   assign load_a       = {norm_a_2, line_a};
   assign load_shift_a = {shift_a_2, line_shift_a};
-  assign load_class_a = {class_a_2, line_class_a};
+  assign load_leg_a   = {leg_a_2, line_leg_a};
+
+  // Op decode at transfer
+  logic [2:0] coll_a_2, coll_b_2;
+  logic [1:0] mode_2;
+  logic       removal_2, on_2, dr2_2;
+
+  assign coll_a_2  = desc_2.op_word[2:0];
+  assign coll_b_2  = desc_2.op_word[5:3];
+  assign mode_2    = desc_2.op_word[7:6];
+  assign removal_2 = desc_2.op_word[8];
+  assign on_2      = mode_2 != 2'd0;
+  assign dr2_2     = removal_2 || mode_2 == 2'd1;
 
   // What the reduction needs of each op. Ops 0 and 1 of the next event are
   // latched before this event's reduction at t = 88, so they are copied
   // aside at the transfer of op 2, which comes again only at t = 100.
   typedef struct packed {
+    logic       valid;
     logic [1:0] tag;
     logic [7:0] colls;
     logic [3:0] clean_a;
@@ -321,14 +305,15 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     for (int p = 0; p < OPS; p++)
       if (transfer && pass_2 == 3'(p))
-        meta[p] <= '{tag_2, colls_2, desc_2.op_word[14:11], desc_2.op_word[18:15], on_2 && !removal_2};
+        meta[p] <= '{1'b1, tag_2, colls_2, desc_2.op_word[14:11], desc_2.op_word[18:15],
+                     on_2 && !removal_2};
     if (transfer && pass_2 == 3'd2)
       meta_held <= meta[0:1];
     if (rst)
       for (int p = 0; p < OPS; p++) begin
-        meta[p].counts <= 1'b0;
+        meta[p].valid <= 1'b0;
         if (p < 2)
-          meta_held[p].counts <= 1'b0;
+          meta_held[p].valid <= 1'b0;
       end
   end
 
@@ -352,8 +337,8 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   logic                run_0;
   logic [3:0]          column_0;
   logic [2:0]          op_0;
-  logic                dr2_0, mt_0, removal_0;
-  logic [LANES-1:0]    diagonal_0;
+  logic                on_0, dr2_0, mt_0, same_0, removal_0;
+  logic [1:0]          charge_rule_0;
 
   always_ff @(posedge clk) begin
     if (transfer) begin
@@ -361,10 +346,13 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
       column_0      <= '0;
       set_0         <= !set_0;
       op_0          <= pass_2;
+      on_0          <= on_2;
       dr2_0         <= dr2_2;
       mt_0          <= !removal_2 && mode_2 == 2'd3;
+      same_0        <= coll_a_2 == coll_b_2;
       // a removal op with mode 0 is off and writes no mask
       removal_0     <= removal_2 && on_2;
+      charge_rule_0 <= desc_2.op_word[20:19];
     end else begin
       column_0   <= column_0 + 4'd1;
       if (column_0 == 4'(LANES - 1))
@@ -374,15 +362,6 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
       run_0 <= 1'b0;
       set_0 <= 1'b0;
     end
-  end
-
-  // A pair of an object with itself never passes. The lane of object i
-  // takes bit i, which is set in column i when both legs use the same
-  // collection. Bit 0 is an AND term, or Yosys gives it a reset net of one
-  // flip-flop.
-  always_ff @(posedge clk) begin
-    diagonal_0[LANES-1:1] <= transfer ? '0 : diagonal_0[LANES-2:0];
-    diagonal_0[0]         <= transfer && coll_a_2 == coll_b_2;
   end
 
   // Control pipeline, stages 1 to 9. The column itself is not carried,
@@ -434,17 +413,20 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   logic [LANES-1:0]       hit;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    pair_lane lane (
+    pair_lane #(.LANE(i)) lane (
       .clk,
       .load(transfer),
       .a_in(load_a[i]),
       .a_shift_in(load_shift_a[i]),
-      .a_class_in(load_class_a[i]),
+      .a_leg_in(load_leg_a[i]),
       .b(stream_object),
       .b_base(stream_b.base),
-      .b_pair_ok(stream_b.pair_ok),
-      .diagonal_0(diagonal_0[i]),
+      .b_leg(stream_b.leg),
+      .b_index(column_0),
+      .on_0(run_0 && on_0),
       .dr2_0,
+      .same_0,
+      .charge_rule_0,
       .mt_3(ctl[3].mt),
       .dr2_3(ctl[3].dr2),
       .dr2_4(ctl[4].dr2),
@@ -493,36 +475,28 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   // t = 88, so op 0 is shifted into its own line and copied with its last
   // column. Ops 1 to 4 of the next event come from t = 98 on.
   logic [LANES-1:0] line_0 [LANES];
-  logic [OPS-1:0][LANES-1:0][LANES-1:0] rows;
+  logic [LANES-1:0] rows [OPS][LANES];
   logic [LANES-1:0] mask_acc;
   logic             last_9;
-  logic [OPS-1:0][LANES-1:0] removed_a_1;
 
   assign last_9 = ctl[9].last;
 
-  // Columns 0 to 7 of a removed A object's row are cleared by a synchronous
-  // reset in the cycle of red_1, so that each reset net fills one tile. The
-  // clean tables flag nothing outside that cycle, because red_1 holds no mask
-  // then. Columns 8 to 11 and the B removals are masked as the columns are
-  // reduced. The rows are a packed array, or Yosys makes them a memory with
-  // an enable LUT per row.
-  always_ff @(posedge clk)
-    for (int i = 0; i < LANES; i++)
+  // Columns removed by a B mask are masked as the rows are reduced. The
+  // rows have no clear of their own: a clear per column would give each
+  // column of twelve flip-flops its own LSR net, which ties flip-flops of
+  // twelve lanes into one tile.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
       if (ctl[9].run && ctl[9].op == 3'd0)
         line_0[i] <= {hit[i], line_0[i][LANES-1:1]};
-
-  always_ff @(posedge clk)
-    for (int p = 0; p < OPS; p++)
-      for (int i = 0; i < LANES; i++) begin
-        logic [LANES-1:0] shifted;
-        shifted = {hit[i], p > 0 ? rows[p][i][LANES-1:1] : line_0[i][LANES-1:1]};
-        if (removed_a_1[p][i])
-          rows[p][i][7:0] <= '0;
-        else if (ctl[9].run && ctl[9].op == 3'(p) && (p > 0 || last_9))
-          rows[p][i][7:0] <= shifted[7:0];
-        if (ctl[9].run && ctl[9].op == 3'(p) && (p > 0 || last_9))
-          rows[p][i][LANES-1:8] <= shifted[LANES-1:8];
-      end
+      if (ctl[9].run && ctl[9].op == 3'd0 && last_9)
+        rows[0][i] <= {hit[i], line_0[i][LANES-1:1]};
+    end
+    for (int p = 1; p < OPS; p++)
+      if (ctl[9].run && ctl[9].op == 3'(p))
+        for (int i = 0; i < LANES; i++)
+          rows[p][i] <= {hit[i], rows[p][i][LANES-1:1]};
+  end
 
   // Removal mask, sent with the last column
   always_ff @(posedge clk) begin
@@ -557,15 +531,15 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
 
   logic                        start_2, start_3;
   logic [OPS-1:0]              counts_1, counts_2, counts_3;
-  logic [OPS-1:0][LANES-1:0]   removed_b_1, removed_b_2, removed_a_2;
-  logic [OPS-1:0][LANES-1:0]   column_any_3;
+  logic [OPS-1:0][LANES-1:0]   removed_a_1, removed_b_1, removed_a_2, removed_b_2;
+  logic [OPS-1:0][LANES-1:0]   row_any_3;
   logic [2*OPS-1:0]            clean_data;
 
   always_comb
     for (int p = 0; p < OPS; p++) begin
       op_meta_t m;
       m = p < 2 ? meta_held[p] : meta[p];
-      counts_1[p] = m.counts && m.tag == red_1.tag && (m.colls & ~red_1.coll_good) == 0;
+      counts_1[p] = m.valid && m.tag == red_1.tag && m.counts && (m.colls & ~red_1.coll_good) == 0;
       clean_data[p]       = (m.clean_a & line_write) != 0;
       clean_data[OPS + p] = (m.clean_b & line_write) != 0;
     end
@@ -600,8 +574,8 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     start_2     <= red_1.start;
     counts_2    <= counts_1;
-    removed_b_2 <= removed_b_1;
     removed_a_2 <= removed_a_1;
+    removed_b_2 <= removed_b_1;
     if (rst)
       start_2 <= 1'b0;
   end
@@ -610,13 +584,10 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
     start_3  <= start_2;
     counts_3 <= counts_2;
     for (int p = 0; p < OPS; p++)
-      for (int j = 0; j < LANES; j++) begin
-        logic any;
-        any = 1'b0;
-        for (int i = 0; i < LANES; i++)
-          any |= rows[p][i][j] && (j < 8 || !removed_a_2[p][i]);
-        column_any_3[p][j] <= any && !removed_b_2[p][j];
-      end
+      for (int i = 0; i < LANES; i++)
+        // written as an AND, which keeps yosys from making the mask a
+        // reset of its own, as every flip-flop of a tile shares one LSR
+        row_any_3[p][i] <= |(rows[p][i] & ~removed_b_2[p]) && !removed_a_2[p][i];
     if (rst)
       start_3 <= 1'b0;
   end
@@ -624,7 +595,7 @@ module pair_engine import gt_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     if (start_3)
       for (int p = 0; p < OPS; p++)
-        cond[p] <= counts_3[p] && |column_any_3[p];
+        cond[p] <= counts_3[p] && |row_any_3[p];
     if (rst)
       cond <= '0;
   end

@@ -2,23 +2,24 @@
 // B object per cycle, and forms the exact ΔR² or the mass key of the pair in
 // ten stages. Stage k is the register set loaded k cycles after the stream
 // register, and every mode control arrives with the stage that uses it.
-module pair_lane import gt_pkg::*; (
+module pair_lane import gt_pkg::*; #(parameter int LANE = 0) (
   input  logic               clk,
 
-  // A object, loaded at the op transfer. Bit 1 of the class says that it
-  // passes its leg and can meet the charge rule, bit 0 is its charge.
+  // A object, loaded at the op transfer
   input  logic               load,
   input  object_t            a_in,
   input  logic [3:0]         a_shift_in,
-  input  logic [1:0]         a_class_in,
+  input  logic               a_leg_in,
 
-  // stream, stage 0. b_pair_ok says whether the B object may pair with a
-  // negative (bit 0) or positive (bit 1) A object.
+  // stream, stage 0
   input  object_t            b,
   input  logic [5:0]         b_base,
-  input  logic [1:0]         b_pair_ok,
-  input  logic               diagonal_0,
+  input  logic               b_leg,
+  input  logic [3:0]         b_index,
+  input  logic               on_0,
   input  logic               dr2_0,
+  input  logic               same_0,
+  input  logic [1:0]         charge_rule_0,
 
   // later stage controls
   input  logic               mt_3,
@@ -63,13 +64,13 @@ module pair_lane import gt_pkg::*; (
   // A object
   object_t    a;
   logic [3:0] a_shift;
-  logic [1:0] a_class;
+  logic       a_leg;
 
   always_ff @(posedge clk)
     if (load) begin
       a       <= a_in;
       a_shift <= a_shift_in;
-      a_class <= a_class_in;
+      a_leg   <= a_leg_in;
     end
 
   // stage 1: deltas, pair qualifiers, first product
@@ -78,6 +79,7 @@ module pair_lane import gt_pkg::*; (
   logic        [13:0] ve_1, ve_2, ve_3;
   logic        [12:0] vp_1;
   logic               pre_1, pre_2, pre_3;
+  logic               charge_ok;
   logic        [5:0]  base_1, base_3;
 
   assign deta = {a.eta[13], a.eta} - {b.eta[13], b.eta};
@@ -148,13 +150,20 @@ module pair_lane import gt_pkg::*; (
   assign ve_0 = eta_out[14:1];
   assign vp_0 = phi_out[13:1];
 
+  always_comb
+    case (charge_rule_0)
+      2'd1:    charge_ok = a.charge_valid && b.charge_valid && a.charge != b.charge;
+      2'd2:    charge_ok = a.charge_valid && b.charge_valid && a.charge == b.charge;
+      default: charge_ok = 1'b1;
+    endcase
+
   // The product exponent starts from b_base = 46 - b_shift, so one
   // subtraction in stage 1 and one addition in stage 3 replace the shift sum
   // and the two exponent adders of stage 4.
   always_ff @(posedge clk) begin
     ve_1   <= ve_0;
     vp_1   <= vp_0;
-    pre_1  <= a_class[1] && b_pair_ok[a_class[0]] && !diagonal_0;
+    pre_1  <= on_0 && a_leg && b_leg && charge_ok && !(same_0 && b_index == 4'(LANE));
     base_1 <= eta_out[21:16];
     pre_2  <= pre_1;
     pre_3  <= pre_2;

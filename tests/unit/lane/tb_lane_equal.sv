@@ -23,26 +23,9 @@ module tb_lane_equal;
     .tc_data, .td_data, .hit(hit_old)
   );
 
-  // The engine applies the leg cuts and the charge rule before the lane
-  // and marks the diagonal, so the new lane gets the same stimulus in that
-  // form. The charge rule belongs to the op, so it only changes with a load.
-  logic [1:0] a_class_in, b_pair_ok, rule_next;
-  logic       diagonal_0;
-
-  always_comb begin
-    a_class_in = {a_leg_in && (rule_next == 2'd0 || rule_next == 2'd3 || a_in.charge_valid), a_in.charge};
-    case (charge_rule_0)
-      2'd1:    b_pair_ok = {2{b.charge_valid}} & {!b.charge, b.charge};
-      2'd2:    b_pair_ok = {2{b.charge_valid}} & {b.charge, !b.charge};
-      default: b_pair_ok = 2'b11;
-    endcase
-    b_pair_ok &= {2{on_0 && b_leg}};
-    diagonal_0 = same_0 && b_index == 4'd5;
-  end
-
-  pair_lane new_lane (
-    .clk, .load, .a_in, .a_shift_in, .a_class_in, .b, .b_base, .b_pair_ok, .diagonal_0,
-    .dr2_0, .mt_3, .dr2_3, .dr2_4, .dr2_7, .lo_8, .hi_8,
+  pair_lane #(.LANE(5)) new_lane (
+    .clk, .load, .a_in, .a_shift_in, .a_leg_in, .b, .b_base, .b_leg, .b_index,
+    .on_0, .dr2_0, .same_0, .charge_rule_0, .mt_3, .dr2_3, .dr2_4, .dr2_7, .lo_8, .hi_8,
     .delay_in(delay_in_new), .delay_out(delay_out_new), .tc_addr(tc_addr_new), .td_addr(td_addr_new),
     .tc_data, .td_data, .hit(hit_new)
   );
@@ -115,7 +98,6 @@ module tb_lane_equal;
       limit = 1000000;
     for (int s = 0; s < 8; s++)
       mode[s] = 2'd0;
-    charge_rule_0 = 2'd0;
     for (int s = 4; s < 8; s++) begin
       line_old[s] = '0;
       line_new[s] = '0;
@@ -135,7 +117,7 @@ module tb_lane_equal;
       b_index       = 4'($urandom);
       on_0          = $urandom % 8 != 0;
       same_0        = 1'($urandom);
-      rule_next     = load ? 2'($urandom) : charge_rule_0;
+      charge_rule_0 = 2'($urandom);
       mode[0]       = 2'($urandom);
       centre        = $urandom % 64;
       tc_data       = random_entry(centre);
@@ -156,7 +138,6 @@ module tb_lane_equal;
       clk = 1'b1;
       #1;
       clk = 1'b0;
-      charge_rule_0 = rule_next;
       for (int s = 7; s > 0; s--)
         mode[s] = mode[s-1];
       for (int s = 7; s > 4; s--) begin

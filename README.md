@@ -304,12 +304,9 @@ Each entry gives its reason. Targets stay as the requirements set them.
     `link_rx` alone, synthesized for each of the four links, from 9,455 to
     7,436 positions and 400 flip-flops fewer. The alignment outputs equal
     those of `c402855` in every cycle of a 10,000,000-cycle comparison
-    (`runs/link-area-1.md`). The engines' row reduction and
-    pair qualifiers then lost 212 positions and 23 flip-flops each, again
-    without a change of result or cycle, and the four engines take 27,430
-    positions in the netlist of `e6a1a6a` against 28,281 at `c402855`
-    (`runs/engine-area-2.md`). The estimates are not targets, but
-    at this fill the router does not finish in a session (issue 1).
+    (`runs/link-area-1.md`). The whole design has not been packed with it.
+    The estimates are not targets, but at this fill the router does not
+    finish in a session (issue 1).
 17. **Spy and playback.** The memories of `doc/link.rst` (DR-8) take 32
     DP16KD. The `trailer_seen` select now follows a switch between live and
     playback only once no trailer is in the spy's tap and no status word

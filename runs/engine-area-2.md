@@ -162,3 +162,28 @@ A place and route of the whole design, so the effect of the 240 row reset
 nets on the placer's legalisation and on the core clock is not measured.
 The gate-level smoke case, the four-state run, the coverage run and the
 other rows of the planted-fault table were not repeated.
+
+## Placed in the whole design, and reverted
+
+The change was placed with the rest of the design after its merge (RTL of
+`d7904bb`, static placer with timing weights, `--no-route`, seeds 4 and 5),
+against the same tree with the engine change taken out:
+
+| Netlist | Seed | Logic | Wirelength | Engines' share | Core estimate |
+|---|---|---|---|---|---|
+| with the engine change | 4 | 75.7% | 673,278 | 232,366 | 73.28 |
+| with the engine change | 5 | | 674,582 | | 72.90 |
+| without it | 4 | | 640,820 | 207,884 | 68.47 |
+| without it | 5 | | 642,297 | | |
+
+(Seed 5 without the change gave no estimate before this record was written.)
+The engines' share is the sum over their nets of the bounding box of the
+placed pins. In engine 0 the new nets of the column reduction account for
+most of the rise: `rows` 78 to 1,820, `column_any_3` 0 to 1,314 and
+`removed_a_1` 0 to 869. A column OR reads one bit of every row, and the rows
+sit beside their twelve lanes, so each of its nets spans the engine, where
+the row OR it replaced read one lane's row. The placement legalisation also
+added 141,717 of wire against 101,642. The 851 positions are 1% of the
+device, and 5% more wire costs the router more than they save, so the
+change was reverted in the merge that followed. Its tests stay valid for
+the branch `engarea`.
