@@ -174,16 +174,15 @@ against the same tree with the engine change taken out:
 | with the engine change | 4 | 75.7% | 673,278 | 232,366 | 73.28 |
 | with the engine change | 5 | | 674,582 | | 72.90 |
 | without it | 4 | | 640,820 | 207,884 | 68.47 |
-| without it | 5 | | 642,297 | | |
+| without it | 5 | | 642,297 | | 74.08 |
 
-(Seed 5 without the change gave no estimate before this record was written.)
 The engines' share is the sum over their nets of the bounding box of the
 placed pins. In engine 0 the new nets of the column reduction account for
 most of the rise: `rows` 78 to 1,820, `column_any_3` 0 to 1,314 and
 `removed_a_1` 0 to 869. A column OR reads one bit of every row, and the rows
 sit beside their twelve lanes, so each of its nets spans the engine, where
 the row OR it replaced read one lane's row. The placement legalisation also
-added 141,717 of wire against 101,642. The 851 positions are 1% of the
-device, and 5% more wire costs the router more than they save, so the
-change was reverted in the merge that followed. Its tests stay valid for
-the branch `engarea`.
+added 141,717 of wire against 101,642. The core estimate moves both ways
+(73.28 and 72.90 with the change, 68.47 and 74.08 without). The 851
+positions are 1% of the device, and 5% more wire costs the router more
+than they save, so the change was reverted after the merge.
