@@ -435,15 +435,15 @@ module cut_array import gt_pkg::*; (
   end
 
   // Each group of eight units, those of one combiner memory, takes its own
-  // register copy of the controls, to keep the nets short.
+  // register copy of the controls that it reads, to keep the nets short.
   for (genvar g = 0; g < NUM_CUTS / CONF_UNITS; g++) begin : g_group
     logic [1:0][2:0]          set_load;
     logic [1:0]               group_write;
     logic [1:0][3:0]          group_capture;
     logic [3:0]               group_index;
     logic [NUM_REMOVALS-1:0]  group_mask;
-    logic [1:0][NUM_COLL-1:0] group_good;
-    logic [31:0]              conf_load;
+    logic [1:0][3:0]          group_good;
+    logic [7:0][1:0]          conf_load;
     logic [7:0]               group_any;
     logic                     update, ok;
     logic [3:0][OBJ_BITS-1:0] line_stage;
@@ -451,7 +451,8 @@ module cut_array import gt_pkg::*; (
 
     (* keep *) always_ff @(posedge clk) begin
       set_load      <= set_strobe;
-      conf_load     <= conf_strobe;
+      for (int q = 0; q < CONF_UNITS; q++)
+        conf_load[q] <= conf_strobe[4 * q +: 2];
       group_any     <= conf_any;
       update        <= red_delay[COND_AFTER-2];
       ok            <= red_ok;
@@ -459,7 +460,9 @@ module cut_array import gt_pkg::*; (
       group_index   <= vec_index;
       group_capture <= coll_capture;
       group_mask    <= mask_bits;
-      group_good    <= good;
+      for (int c = 0; c < 2; c++)
+        for (int i = 0; i < 4; i++)
+          group_good[c][i] <= good[c][GROUP_COLL[g][i]];
     end
 
     // the group's own last stage of the delay line, each field in its stage
@@ -491,10 +494,10 @@ module cut_array import gt_pkg::*; (
         .vec_index    (group_index),
         .coll_capture (group_capture[CLASS]),
         .mask_bits    (group_mask),
-        .good_first   (group_good[CLASS][cut_first(U)]),
-        .good_second  (group_good[CLASS][cut_second(U)]),
+        .good_first   (group_good[CLASS][FIRST]),
+        .good_second  (group_good[CLASS][SECOND]),
         .conf_data    (conf_data[g]),
-        .conf_load    (conf_load[4 * q +: 4]),
+        .conf_load    (conf_load[q]),
         .conf_any     (group_any[q]),
         .red_ok       (ok),
         .cond_update  (update),

@@ -30,7 +30,7 @@ module cut_unit import gt_pkg::*; (
 
   // combiner word
   input  logic [35:0] conf_data,
-  input  logic [3:0]  conf_load,
+  input  logic [1:0]  conf_load,
   input  logic        conf_any,
 
   input  logic        red_ok,
