@@ -54,13 +54,16 @@ module cut_array import gt_pkg::*; (
     '{2, 5, 6, 7}
   };
 
-  function automatic logic [5:0] slot_of(logic [5:0] unit);
-    logic [5:0] slot;
-    slot = '0;
+  // Inverse of SLOT_UNIT, a table at elaboration, so that the register port
+  // reads the slot from a ROM instead of 64 unit compares.
+  function automatic logic [63:0][5:0] slot_table();
+    logic [63:0][5:0] table_out;
     for (int s = 0; s < 64; s++)
-      if (6'(SLOT_UNIT[s]) == unit) slot = 6'(s);
-    return slot;
+      table_out[SLOT_UNIT[s]] = 6'(s);
+    return table_out;
   endfunction
+
+  localparam logic [63:0][5:0] UNIT_SLOT = slot_table();
 
   function automatic int local_index(int g, int c);
     for (int i = 0; i < 4; i++)
@@ -196,7 +199,7 @@ module cut_array import gt_pkg::*; (
         wr_step     <= 2'd0;
         wr_combiner <= in_combiner;
         wr_bank     <= req_bank;
-        wr_slot     <= slot_of(req_unit);
+        wr_slot     <= UNIT_SLOT[req_unit];
         wr_set      <= req_set;
         wr_word     <= req_word;
         wr_data     <= reg_req.wdata;
