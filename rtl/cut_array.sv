@@ -241,7 +241,6 @@ module cut_array import gt_pkg::*; (
 
   logic [35:0]     conf_wdata;
   logic [3:0]      conf_lanes;
-  logic [5:0]      conf_waddr;
   logic [15:1][3:0] required;
 
   always_comb begin
@@ -271,7 +270,6 @@ module cut_array import gt_pkg::*; (
         conf_lanes      = 4'b0010;
       end
     endcase
-    conf_waddr = {wr_bank, wr_slot[2:0], wr_step};
   end
 
   // Set reads, six a pass in the order of the stages that load them: word
@@ -322,27 +320,33 @@ module cut_array import gt_pkg::*; (
   end
 
   // memory write stage
-  // The write data and enables are registered once more, so that only
-  // registers drive the memories along the row and the write data logic
-  // stays off those long nets. A write lands one cycle after its ack, which
-  // no access can see, because the memories have no read on the bus.
-  logic [NUM_CUTS/SET_UNITS-1:0]     set_we;
-  logic [6:0]                        set_waddr_q;
-  logic [35:0]                       set_wdata_q;
+  // A write lands one cycle after the register port has set it up, which no
+  // access can see, because the memories have no read on the bus. The
+  // enables, the combiner word and the top bits of a set word are
+  // registered once more, so that only registers drive the memories along
+  // the row and the write data logic stays off those long nets. The rest of
+  // a set word and both addresses come straight from the request registers,
+  // which hold until the write because no request is taken in an ack cycle.
+  logic [NUM_CUTS/SET_UNITS-1:0]       set_we;
+  logic [1:0]                          set_top_q;
+  logic [35:0]                         set_word;
   logic [NUM_CUTS/CONF_UNITS-1:0][3:0] conf_we;
-  logic [5:0]                        conf_waddr_q;
-  logic [35:0]                       conf_wdata_q;
+  logic [1:0]                          conf_step_q;
+  logic [5:0]                          conf_waddr;
+  logic [35:0]                         conf_wdata_q;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < NUM_CUTS / SET_UNITS; m++)
       set_we[m] <= writing && !wr_combiner && wr_slot[5:1] == 5'(m);
     for (int m = 0; m < NUM_CUTS / CONF_UNITS; m++)
       conf_we[m] <= writing && wr_combiner && wr_slot[5:3] == 3'(m) ? conf_lanes : 4'd0;
-    set_waddr_q  <= set_waddr;
-    set_wdata_q  <= set_wdata;
-    conf_waddr_q <= conf_waddr;
+    set_top_q    <= set_wdata[31:30];
+    conf_step_q  <= wr_step;
     conf_wdata_q <= conf_wdata;
   end
+
+  assign set_word   = {set_wdata[35:32], set_top_q, set_wdata[29:0]};
+  assign conf_waddr = {wr_bank, wr_slot[2:0], conf_step_q};
 
   // memories
   logic [NUM_CUTS/SET_UNITS-1:0][35:0]     set_data;
@@ -358,7 +362,7 @@ module cut_array import gt_pkg::*; (
 
     always_ff @(posedge clk) begin
       if (set_we[m])
-        memory[set_waddr_q] <= set_wdata_q;
+        memory[set_waddr] <= set_word;
       set_data[m] <= memory[set_raddr];
     end
   end
@@ -369,7 +373,7 @@ module cut_array import gt_pkg::*; (
     always_ff @(posedge clk) begin
       for (int lane = 0; lane < 4; lane++)
         if (conf_we[m][lane])
-          memory[conf_waddr_q][9 * lane +: 9] <= conf_wdata_q[9 * lane +: 9];
+          memory[conf_waddr][9 * lane +: 9] <= conf_wdata_q[9 * lane +: 9];
       conf_data[m] <= conf_read ? memory[conf_raddr] : '0;
     end
   end

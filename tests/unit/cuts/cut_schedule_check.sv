@@ -76,5 +76,5 @@ bind cut_array cut_schedule_check cut_check (
   .conf_bank    (conf_raddr[5]),
   .set_write    (set_we != '0),
   .conf_write   (conf_we != '0),
-  .write_bank   (set_we != '0 ? set_waddr_q[6] : conf_waddr_q[5])
+  .write_bank   (wr_bank)
 );
