@@ -904,7 +904,10 @@ ODDRX1F, DELAYF, CLKDIVF, ECLKSYNCB
 ==========================================  ===============================================
 
 CCU2C is in both, and the Yosys one is used because it defines the carry
-cells that Yosys itself maps. The two agree on every input for 64 random
+cells that Yosys itself maps. LUT4 is in both too, because the cut unit
+instantiates it for its quality lookup, and the Yosys one is used here as
+well. The two LUT4 models were not compared apart from the runs that use
+them. The two agree on every input for 64 random
 INIT pairs in all four INJECT1 settings. The RTL instantiates DP16KD itself
 for the lane tables, whose output register (``REGMODE "OUTREG"``) is stage 3
 of the lane, so every RTL build reads ``DP16KD.v``. Synthesis takes the

@@ -92,7 +92,6 @@ module cut_unit import gt_pkg::*; (
 
   // stage T
   logic       pt_ok, t_ok, t_coll;
-  logic [3:0] quality;
 
   cut_chain #(
     .COMPARES (1),
@@ -107,10 +106,50 @@ module cut_unit import gt_pkg::*; (
     .result (pt_ok)
   );
 
+  // quality table lookup
+  // The 16-to-1 multiplexer is built from 4-to-1 steps of two LUT4 cells
+  // each. They are instantiated because the mapper builds it from 2-to-1
+  // multiplexers, two LUTs more a unit. The first LUT of a step passes
+  // select bit 0 on when bit 1 is set, so that the second can pick from the
+  // other pair.
+  function automatic logic [15:0] step_init(bit second);
+    logic [15:0] init;
+    for (int n = 0; n < 16; n++) begin
+      logic a, b, c, d;
+      {d, c, b, a} = 4'(n);
+      if (second) init[n] = b ? (a ? d : c) : a;
+      else        init[n] = b ? a : (a ? d : c);
+    end
+    return init;
+  endfunction
+
+  logic [3:0] quality, quarter_low, quarter_out;
+  logic       table_low, qual_ok;
+
   assign quality = p_coll ? obj_second.quality : obj_first.quality;
 
+  for (genvar j = 0; j < 4; j++) begin : g_quarter
+    LUT4 #(.INIT(step_init(1'b0))) low_i (
+      .A (quality[0]), .B (quality[1]), .C (qual_lut[4 * j]), .D (qual_lut[4 * j + 1]),
+      .Z (quarter_low[j])
+    );
+    LUT4 #(.INIT(step_init(1'b1))) out_i (
+      .A (quarter_low[j]), .B (quality[1]), .C (qual_lut[4 * j + 2]), .D (qual_lut[4 * j + 3]),
+      .Z (quarter_out[j])
+    );
+  end
+
+  LUT4 #(.INIT(step_init(1'b0))) table_low_i (
+    .A (quality[2]), .B (quality[3]), .C (quarter_out[0]), .D (quarter_out[1]),
+    .Z (table_low)
+  );
+  LUT4 #(.INIT(step_init(1'b1))) table_out_i (
+    .A (table_low), .B (quality[3]), .C (quarter_out[2]), .D (quarter_out[3]),
+    .Z (qual_ok)
+  );
+
   always_ff @(posedge clk) begin
-    t_ok   <= p_ok && pt_ok && qual_lut[quality];
+    t_ok   <= p_ok && pt_ok && qual_ok;
     t_coll <= p_coll;
   end
 

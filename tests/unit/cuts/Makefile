@@ -6,15 +6,16 @@ RTL   := $(addprefix $(ROOT)/rtl/,gt_pkg.sv cut_chain.sv cut_unit.sv cut_array.s
 SEED  ?= 1
 FREQ  ?= 93
 ROUTER ?= router1
+VJOBS ?= 4
 
-SIM   := $(ROOT)/sim/ecp5/CCU2C.v
+SIM   := $(ROOT)/sim/ecp5/CCU2C.v $(ROOT)/sim/ecp5/LUT4.v
 
 .PHONY: test fail-demo check-demo netlist ooc
 
 CHECKS := cut_schedule_check.sv
 
 $(BUILD)/obj/tb_cut_array: $(RTL) tb_cut_array.sv $(CHECKS)
-	test -f $(SIM)
+	for model in $(SIM); do test -f $$model || exit 1; done
 	mkdir -p $(BUILD)
 	verilator --binary --timing --assert -O2 --timescale 1ns/1ps -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
 	  --top-module tb_cut_array -Mdir $(BUILD)/obj \
@@ -47,7 +48,7 @@ $(HELD)/obj/tb_cut_array: $(RTL) tb_cut_array.sv $(CHECKS)
 	  $(ROOT)/rtl/cut_array.sv > $(HELD)/cut_array.sv
 	! cmp -s $(ROOT)/rtl/cut_array.sv $(HELD)/cut_array.sv
 	verilator --binary --timing --assert -O1 --timescale 1ns/1ps -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
-	  --top-module tb_cut_array -j 4 -Mdir $(HELD)/obj -o tb_cut_array \
+	  --top-module tb_cut_array -j $(VJOBS) -Mdir $(HELD)/obj -o tb_cut_array \
 	  $(filter-out %/cut_array.sv,$(RTL)) $(HELD)/cut_array.sv tb_cut_array.sv $(SIM) $(CHECKS)
 
 check-demo: $(BUILD)/obj/tb_cut_array $(HELD)/obj/tb_cut_array $(BUILD)/vectors-$(SEED).txt
@@ -75,7 +76,7 @@ check-demo: $(BUILD)/obj/tb_cut_array $(HELD)/obj/tb_cut_array $(BUILD)/vectors-
 CELLS := $(shell yosys-config --datdir)/ecp5
 GATE  := $(BUILD)/gate
 
-$(GATE)/cut_array_net.v: $(RTL) ooc.ys $(ROOT)/scripts/ccu2c_box.sv
+$(GATE)/cut_array_net.v: $(RTL) ooc.ys $(ROOT)/scripts/ccu2c_box.sv $(ROOT)/scripts/lut4_box.sv
 	mkdir -p $(GATE)
 	cd $(ROOT) && yosys -q -l $(GATE)/yosys.log -p "script tests/unit/cuts/ooc.ys" -p "write_verilog -noattr $@"
 
@@ -92,7 +93,7 @@ netlist: test $(GATE)/obj/tb_gate
 RUN   ?= 0
 OOC   := $(BUILD)/ooc$(RUN)-seed$(SEED)
 
-ooc: $(RTL) ooc.ys $(ROOT)/scripts/ccu2c_box.sv
+ooc: $(RTL) ooc.ys $(ROOT)/scripts/ccu2c_box.sv $(ROOT)/scripts/lut4_box.sv
 	mkdir -p $(OOC)
 	cd $(ROOT) && yosys -q -l $(OOC)/synth.log -p "script tests/unit/cuts/ooc.ys" \
 	  -p "write_json $(OOC)/cut_array.json" -p "tee -o $(OOC)/synth_stat.txt stat"
