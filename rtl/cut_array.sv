@@ -71,15 +71,48 @@ module cut_array import gt_pkg::*; (
     return -1;
   endfunction
 
-  // broadcast control, ctl[k] is bc_ctl delayed by k cycles
-  bcast_ctl_t ctl [1:DELAY];
+  // broadcast control
+  // ctl_1 and ctl[k] are bc_ctl delayed by 1 and k cycles, red_start_1 and
+  // red_delay[k] the same for red.start. Stages 2 to 11 of both sit in a
+  // LUT RAM, written from stage 1 and read ten cycles later into stage 12.
+  // The RAM has no reset, so stage 12 takes zero until ten cycles after a
+  // reset, as the registers that it replaces did.
+  localparam int RAM_OUT  = 12;
+  localparam int RAM_BITS = $bits(bcast_ctl_t) + 1;
+
+  bcast_ctl_t                  ctl_1;
+  bcast_ctl_t                  ctl [RAM_OUT:DELAY];
+  logic                        red_start_1;
+  logic [COND_AFTER-2:RAM_OUT] red_delay;
+
+  (* ram_style = "distributed" *) logic [RAM_BITS-1:0] ctl_memory [16];
+  logic [RAM_BITS-1:0] ctl_read;
+  logic [3:0]          ctl_wr, ctl_rd, ctl_age;
 
   always_ff @(posedge clk)
-    if (rst)
-      for (int k = 1; k <= DELAY; k++) ctl[k] <= '0;
-    else begin
-      ctl[1] <= bc_ctl;
-      for (int k = 2; k <= DELAY; k++) ctl[k] <= ctl[k - 1];
+    ctl_memory[ctl_wr] <= {red_start_1, ctl_1};
+
+  assign ctl_read = ctl_memory[ctl_rd];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      ctl_1       <= '0;
+      red_start_1 <= 1'b0;
+      for (int k = RAM_OUT; k <= DELAY; k++) ctl[k] <= '0;
+      red_delay   <= '0;
+      ctl_wr      <= 4'd0;
+      ctl_rd      <= 4'(16 - (RAM_OUT - 2));
+      ctl_age     <= 4'd0;
+    end else begin
+      ctl_1       <= bc_ctl;
+      red_start_1 <= red.start;
+      {red_delay[RAM_OUT], ctl[RAM_OUT]} <= ctl_age == 4'(RAM_OUT - 2) ? ctl_read : '0;
+      for (int k = RAM_OUT + 1; k <= DELAY; k++) ctl[k] <= ctl[k - 1];
+      for (int k = RAM_OUT + 1; k <= COND_AFTER - 2; k++) red_delay[k] <= red_delay[k - 1];
+      ctl_wr      <= ctl_wr + 4'd1;
+      ctl_rd      <= ctl_rd + 4'd1;
+      if (ctl_age != 4'(RAM_OUT - 2))
+        ctl_age <= ctl_age + 4'd1;
     end
 
   // object delay line
@@ -314,9 +347,9 @@ module cut_array import gt_pkg::*; (
   logic        conf_read;
 
   always_ff @(posedge clk) begin
-    conf_raddr  <= {ctl[1].bank, conf_step(ctl[1])[4:0]};
-    conf_strobe <= conf_reading(ctl[1]) ? 32'(1) << conf_step(ctl[1]) : 32'd0;
-    conf_read   <= conf_reading(ctl[1]);
+    conf_raddr  <= {ctl_1.bank, conf_step(ctl_1)[4:0]};
+    conf_strobe <= conf_reading(ctl_1) ? 32'(1) << conf_step(ctl_1) : 32'd0;
+    conf_read   <= conf_reading(ctl_1);
   end
 
   // memory write stage
@@ -383,7 +416,6 @@ module cut_array import gt_pkg::*; (
   logic [NUM_COLL-1:0]           red_good;
   logic [1:0]                    red_tag;
   logic                          red_seen, red_ok;
-  logic [COND_AFTER-2:1]         red_delay;
 
   always_ff @(posedge clk) begin
     if (red.start) begin
@@ -392,11 +424,9 @@ module cut_array import gt_pkg::*; (
       red_tag  <= red.tag;
     end
     if (rst) begin
-      red_seen  <= 1'b0;
-      red_ok    <= 1'b0;
-      red_delay <= '0;
+      red_seen <= 1'b0;
+      red_ok   <= 1'b0;
     end else begin
-      red_delay <= {red_delay[COND_AFTER-3:1], red.start};
       if (red.start)
         red_seen <= 1'b1;
       else if (ctl[DELAY].active && ctl[DELAY].pass == 3'd4 && ctl[DELAY].index == 4'd0) begin
@@ -438,7 +468,7 @@ module cut_array import gt_pkg::*; (
     for (int r = 0; r < NUM_REMOVALS; r++)
       mask_bits[r] <= red_mask[r][ctl[FLAG_AT - 3].index];
     for (int q = 0; q < 8; q++)
-      conf_any[q] <= conf_reading(ctl[1]) && conf_step(ctl[1])[4:2] == 3'(q);
+      conf_any[q] <= conf_reading(ctl_1) && conf_step(ctl_1)[4:2] == 3'(q);
   end
 
   // Each group of eight units, those of one combiner memory, takes its own
