@@ -482,7 +482,7 @@ module cut_array import gt_pkg::*; (
     logic [1:0][3:0]          group_good;
     logic [7:0][1:0]          conf_load;
     logic [7:0]               group_any;
-    logic                     update, ok;
+    logic                     update, discard, clear;
     logic [3:0][OBJ_BITS-1:0] line_stage;
     object_t [3:0]            obj;
 
@@ -492,7 +492,7 @@ module cut_array import gt_pkg::*; (
         conf_load[q] <= conf_strobe[4 * q +: 2];
       group_any     <= conf_any;
       update        <= red_delay[COND_AFTER-2];
-      ok            <= red_ok;
+      discard       <= red_delay[COND_AFTER-2] && !red_ok;
       group_write   <= vec_write;
       group_index   <= vec_index;
       group_capture <= coll_capture;
@@ -501,6 +501,8 @@ module cut_array import gt_pkg::*; (
         for (int i = 0; i < 4; i++)
           group_good[c][i] <= good[c][GROUP_COLL[g][i]];
     end
+
+    assign clear = rst || discard;
 
     // the group's own last stage of the delay line, each field in its stage
     for (genvar i = 0; i < 4; i++) begin : g_coll
@@ -522,7 +524,7 @@ module cut_array import gt_pkg::*; (
       end
 
       cut_unit unit_i (
-        .clk, .rst,
+        .clk,
         .set_data     (set_data[S / SET_UNITS]),
         .set_load     (set_load[CLASS]),
         .obj_first    (obj[FIRST]),
@@ -536,7 +538,7 @@ module cut_array import gt_pkg::*; (
         .conf_data    (conf_data[g]),
         .conf_load    (conf_load[q]),
         .conf_any     (group_any[q]),
-        .red_ok       (ok),
+        .cond_clear   (clear),
         .cond_update  (update),
         .cond         (cond[U])
       );

@@ -9,7 +9,7 @@
 // bits in a 16x4 LUT RAM, and during the set 4 window the combiner counts,
 // one object per cycle, how many objects meet each of the 15 leg subsets.
 module cut_unit import gt_pkg::*; (
-  input  logic        clk, rst,
+  input  logic        clk,
 
   // threshold set words, loaded one at a time
   input  logic [35:0] set_data,
@@ -33,7 +33,7 @@ module cut_unit import gt_pkg::*; (
   input  logic [1:0]  conf_load,
   input  logic        conf_any,
 
-  input  logic        red_ok,
+  input  logic        cond_clear,
   input  logic        cond_update,
   output logic        cond
 );
@@ -286,10 +286,12 @@ module cut_unit import gt_pkg::*; (
     end
   end
 
+  // The group clears the condition on a reset and on an update without a
+  // clean context, which keeps both out of the AND of the subsets.
   always_ff @(posedge clk)
-    if (rst)
+    if (cond_clear)
       cond <= 1'b0;
     else if (cond_update)
-      cond <= cond_enable && red_ok && &met;
+      cond <= cond_enable && &met;
 
 endmodule
