@@ -256,7 +256,8 @@ module cut_array import gt_pkg::*; (
   //           of the LFSR start of each leg
   //   lane 1  word 2: preset bits of subsets 9 to 15 at n, and in n = 0 the
   //           flag for R above 4 on those subsets
-  //   lanes 2, 3  word 0, bits 17:0 in n = 0 and bits 20:18 in n = 1
+  //   lanes 2, 3  word 0, bits 17:0 in n = 0 with the legs as codes, and
+  //           bits 20:18 in n = 1
   // R above 4 on subset 3, 5, 6 or 7 gives leg 0 the LFSR start 0, which
   // never reaches its target, so word 1 needs no flag of its own.
   function automatic logic preset(logic [3:0] required, logic [1:0] step);
@@ -272,6 +273,18 @@ module cut_array import gt_pkg::*; (
     return state;
   endfunction
 
+  // Legs go to the units as codes that they pick from in three LUTs: sets 0
+  // to 3 as they are, set 4 as 5 and no set (5 to 7) as 4.
+  function automatic logic [11:0] leg_codes(logic [11:0] legs);
+    logic [11:0] codes;
+    for (int l = 0; l < 4; l++) begin
+      logic [2:0] leg;
+      leg = legs[3 * l +: 3];
+      codes[3 * l +: 3] = leg < 3'd4 ? leg : leg == 3'd4 ? 3'd5 : 3'd4;
+    end
+    return codes;
+  endfunction
+
   logic [35:0]     conf_wdata;
   logic [3:0]      conf_lanes;
   logic [15:1][3:0] required;
@@ -283,7 +296,8 @@ module cut_array import gt_pkg::*; (
     conf_lanes = '0;
     case (wr_word)
       2'd0: begin
-        conf_wdata[35:18] = wr_step == 2'd0 ? wr_data[17:0] : 18'(wr_data[20:18]);
+        conf_wdata[35:18] = wr_step == 2'd0 ? {wr_data[17:12], leg_codes(wr_data[11:0])}
+                                            : 18'(wr_data[20:18]);
         conf_lanes        = wr_step == 2'd0 ? 4'b1100 : wr_step == 2'd1 ? 4'b0100 : 4'b0000;
       end
       2'd1: begin

@@ -196,7 +196,7 @@ module cut_unit import gt_pkg::*; (
     if (vec_write) vector[vec_index] <= {pass_bit, vector_word[3:1]};
 
   // combiner word
-  logic [3:0][2:0] leg_set;
+  logic [3:0][2:0] leg_code;
   logic            cond_enable;
   logic [3:0]      clean_first, clean_second;
 
@@ -204,7 +204,7 @@ module cut_unit import gt_pkg::*; (
   // folded into the LFSR start of leg 0.
   always_ff @(posedge clk) begin
     if (conf_load[0]) begin
-      {clean_second[0], clean_first, leg_set} <= {conf_data[35:31], conf_data[29:18]};
+      {clean_second[0], clean_first, leg_code} <= {conf_data[35:31], conf_data[29:18]};
       cond_enable <= conf_data[30] && !conf_data[16];
     end
     if (conf_load[1]) clean_second[3:1] <= conf_data[20:18];
@@ -215,7 +215,7 @@ module cut_unit import gt_pkg::*; (
   // the LUT mapper otherwise copies each of them into all of its users.
   logic            keep_first, keep_second;
   logic [4:0]      set_bit, set_coll;
-  (* keep *) logic [7:0] member;
+  (* keep *) logic [4:0] member;
   logic [3:0]      leg_next, leg;
 
   always_ff @(posedge clk) begin
@@ -230,11 +230,38 @@ module cut_unit import gt_pkg::*; (
     end
     set_bit[4]  = pass_bit;
     set_coll[4] = coll;
-    member = '0;
     for (int s = 0; s < 5; s++)
       member[s] = set_bit[s] && (set_coll[s] ? keep_second : keep_first);
-    for (int l = 0; l < 4; l++)
-      leg_next[l] = member[leg_set[l]];
+  end
+
+  // Each leg picks its set by a code from the register port: 0 to 3 for
+  // sets 0 to 3, 5 for set 4 and 4 for no set. A 4-to-1 step and one LUT
+  // then make the pick in three LUT4 cells, where the mapper needs four.
+  function automatic logic [15:0] pick_init();
+    logic [15:0] init;
+    for (int n = 0; n < 16; n++) begin
+      logic a, b, c, d;
+      {d, c, b, a} = 4'(n);
+      init[n] = b ? c && d : a;
+    end
+    return init;
+  endfunction
+
+  for (genvar l = 0; l < 4; l++) begin : g_leg
+    logic low, four;
+
+    LUT4 #(.INIT(step_init(1'b0))) low_i (
+      .A (leg_code[l][0]), .B (leg_code[l][1]), .C (member[0]), .D (member[1]),
+      .Z (low)
+    );
+    LUT4 #(.INIT(step_init(1'b1))) four_i (
+      .A (low), .B (leg_code[l][1]), .C (member[2]), .D (member[3]),
+      .Z (four)
+    );
+    LUT4 #(.INIT(pick_init())) pick_i (
+      .A (four), .B (leg_code[l][2]), .C (leg_code[l][0]), .D (member[4]),
+      .Z (leg_next[l])
+    );
   end
 
   always_ff @(posedge clk)
