@@ -802,6 +802,40 @@ every planted check: the record of a played event, ``L``, the output grid,
 ARRIVAL, STATUS in a link reset, PLAYBACK after the core reset, the playback
 memory after it, a spy word, a spy status word and SPY during the capture.
 
+Cut array against an earlier revision
+-------------------------------------
+
+``make -C tests/unit/cuts equal`` runs the cut array beside the array of an
+earlier revision (``cut_array_reference.sv``, written from ``ea1d923`` by
+the ``reference`` target) and compares the conditions and the register
+answers in every cycle. Because the unit testbench resets only at its start,
+this run also resets both arrays at random, half of the time for a single
+cycle. The broadcast follows the slot schedule with a jump of phase now and
+then and a random control word in one cycle of a hundred, the reduction
+context comes at ``t = 60`` and at random, and register writes go to random
+set and combiner words, most of them with values that let objects pass.
+
+The array's control stages 12 to 16 come from a LUT RAM without a reset,
+and a wrong stage after a reset rarely reaches a condition. The run
+therefore also compares ``ctl[12]`` to ``ctl[16]`` and ``red_delay[21:12]``
+with the registers of the reference. ``equal-bad`` lets stage 12 through one
+cycle early after a reset, and the run must report it.
+
+The runs below were made on the RTL of ``d687a56``.
+
+=====================  =======  ================================================
+Run                    Result   Figures
+=====================  =======  ================================================
+``equal``, seed 1      pass     1,000,000 cycles, 336 resets, 173,742 register
+                                requests, a condition met in 22,746 cycles,
+                                no difference
+``equal-bad``          fails    300 differences in 200,000 cycles, the first at
+                                ``ctl[12]`` in cycle 3,361, as it must
+=====================  =======  ================================================
+
+Neither target is part of ``make units``, because each builds both arrays
+in about four minutes.
+
 Running
 -------
 
