@@ -296,7 +296,11 @@ Each entry gives its reason. Targets stay as the requirements set them.
     positions (`runs/engine-area-1.md`) and the cut array by 801 positions
     and 758 flip-flops (`runs/cuts-area-1.md`), all without a change of
     result or cycle, so the engines take 28,317 positions and the array
-    11,753 in the netlist of `7b45f5a`. The estimates are not targets, but
+    11,753 in the netlist of `7b45f5a`. The array alone has since fallen
+    from 11,707 to 11,230 positions and from 15,252 to 14,929 flip-flops
+    in `synth_ecp5` (RTL of `ea1d923` and `d687a56`, `runs/cuts-area-2.md`),
+    again with the same results in the same cycles. The complete design has
+    not been synthesized or packed with those changes. The estimates are not targets, but
     at this fill the router does not finish in a session (issue 1).
 17. **Spy and playback.** The memories of `doc/link.rst` (DR-8) take 32
     DP16KD. The `trailer_seen` select now follows a switch between live and
