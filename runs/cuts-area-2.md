@@ -187,7 +187,7 @@ engine and cut array schedule checks bound. No assertion fired.
 | `reset_out_serial` | pass | 78 | 298, 0 mismatches | 226 s |
 | `reset_eth` | pass | 78 | 298, 0 mismatches | 244 s |
 | `reset_link0` | pass | 78 | 298, 0 mismatches | 259 s |
-| `reset_link2` | not finished | | | |
+| `reset_link2` | pass | 78 | 298, 0 mismatches | 233 s |
 | `board` | pass | not measured | 0, 0 mismatches | 93 s |
 | `board_no_machine_clock` | pass | not measured | 0, 0 mismatches | 174 s |
 | `board_eth_reset` | pass | not measured | 0, 0 mismatches | 35 s |
@@ -199,11 +199,10 @@ engine and cut array schedule checks bound. No assertion fired.
 | `phase_write` | pass | 78 | 79, 0 mismatches | 74 s |
 | `host` | pass | 78 | 20, 0 mismatches | 186 s |
 
-35 of the 36 runs above passed and none failed. `L` was 78 in every
-run that measures it (the board runs do not). The four smoke runs are the
-CI set, and the other 32 are the runs of `make -C tests/tb full`.
-`reset_core` was also run once on its own before, with the same result.
-`reset_link2` was still running when this record was written.
+All 36 runs above pass. `L` was 78 in every run that measures it (the
+board runs do not). The four smoke runs are the CI set, and the other 32
+are the runs of `make -C tests/tb full`. `reset_core` was also run once on
+its own before, with the same result.
 
 ## What was not run
 
@@ -216,8 +215,8 @@ positions and 2,100 flip-flops that the design is over its working limits.
 Only seed 1 was routed out of context. The netlist smoke case, the
 coverage build, the four-state run and the planted-fault runs were not run.
 `equal` and `equal-bad` are not part of `make units`, so CI does not run
-them. The full testbench is one run short (`reset_link2`), and it was run
-one or two cases at a time, not as `make -C tests/tb full JOBS=3`.
+them. The full testbench was run one or two cases at a time, not as
+`make -C tests/tb full JOBS=3`.
 
 The quality lookup and the leg picks are instantiated LUT4 cells, so the
 mapper no longer sees that logic, and a later change to those functions
