@@ -54,13 +54,16 @@ module cut_array import gt_pkg::*; (
     '{2, 5, 6, 7}
   };
 
-  function automatic logic [5:0] slot_of(logic [5:0] unit);
-    logic [5:0] slot;
-    slot = '0;
+  // Inverse of SLOT_UNIT, a table at elaboration, so that the register port
+  // reads the slot from a ROM instead of 64 unit compares.
+  function automatic logic [63:0][5:0] slot_table();
+    logic [63:0][5:0] table_out;
     for (int s = 0; s < 64; s++)
-      if (6'(SLOT_UNIT[s]) == unit) slot = 6'(s);
-    return slot;
+      table_out[SLOT_UNIT[s]] = 6'(s);
+    return table_out;
   endfunction
+
+  localparam logic [63:0][5:0] UNIT_SLOT = slot_table();
 
   function automatic int local_index(int g, int c);
     for (int i = 0; i < 4; i++)
@@ -68,15 +71,48 @@ module cut_array import gt_pkg::*; (
     return -1;
   endfunction
 
-  // broadcast control, ctl[k] is bc_ctl delayed by k cycles
-  bcast_ctl_t ctl [1:DELAY];
+  // broadcast control
+  // ctl_1 and ctl[k] are bc_ctl delayed by 1 and k cycles, red_start_1 and
+  // red_delay[k] the same for red.start. Stages 2 to 11 of both sit in a
+  // LUT RAM, written from stage 1 and read ten cycles later into stage 12.
+  // The RAM has no reset, so stage 12 takes zero until ten cycles after a
+  // reset, as the registers that it replaces did.
+  localparam int RAM_OUT  = 12;
+  localparam int RAM_BITS = $bits(bcast_ctl_t) + 1;
+
+  bcast_ctl_t                  ctl_1;
+  bcast_ctl_t                  ctl [RAM_OUT:DELAY];
+  logic                        red_start_1;
+  logic [COND_AFTER-2:RAM_OUT] red_delay;
+
+  (* ram_style = "distributed" *) logic [RAM_BITS-1:0] ctl_memory [16];
+  logic [RAM_BITS-1:0] ctl_read;
+  logic [3:0]          ctl_wr, ctl_rd, ctl_age;
 
   always_ff @(posedge clk)
-    if (rst)
-      for (int k = 1; k <= DELAY; k++) ctl[k] <= '0;
-    else begin
-      ctl[1] <= bc_ctl;
-      for (int k = 2; k <= DELAY; k++) ctl[k] <= ctl[k - 1];
+    ctl_memory[ctl_wr] <= {red_start_1, ctl_1};
+
+  assign ctl_read = ctl_memory[ctl_rd];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      ctl_1       <= '0;
+      red_start_1 <= 1'b0;
+      for (int k = RAM_OUT; k <= DELAY; k++) ctl[k] <= '0;
+      red_delay   <= '0;
+      ctl_wr      <= 4'd0;
+      ctl_rd      <= 4'(16 - (RAM_OUT - 2));
+      ctl_age     <= 4'd0;
+    end else begin
+      ctl_1       <= bc_ctl;
+      red_start_1 <= red.start;
+      {red_delay[RAM_OUT], ctl[RAM_OUT]} <= ctl_age == 4'(RAM_OUT - 2) ? ctl_read : '0;
+      for (int k = RAM_OUT + 1; k <= DELAY; k++) ctl[k] <= ctl[k - 1];
+      for (int k = RAM_OUT + 1; k <= COND_AFTER - 2; k++) red_delay[k] <= red_delay[k - 1];
+      ctl_wr      <= ctl_wr + 4'd1;
+      ctl_rd      <= ctl_rd + 4'd1;
+      if (ctl_age != 4'(RAM_OUT - 2))
+        ctl_age <= ctl_age + 4'd1;
     end
 
   // object delay line
@@ -196,7 +232,7 @@ module cut_array import gt_pkg::*; (
         wr_step     <= 2'd0;
         wr_combiner <= in_combiner;
         wr_bank     <= req_bank;
-        wr_slot     <= slot_of(req_unit);
+        wr_slot     <= UNIT_SLOT[req_unit];
         wr_set      <= req_set;
         wr_word     <= req_word;
         wr_data     <= reg_req.wdata;
@@ -220,7 +256,8 @@ module cut_array import gt_pkg::*; (
   //           of the LFSR start of each leg
   //   lane 1  word 2: preset bits of subsets 9 to 15 at n, and in n = 0 the
   //           flag for R above 4 on those subsets
-  //   lanes 2, 3  word 0, bits 17:0 in n = 0 and bits 20:18 in n = 1
+  //   lanes 2, 3  word 0, bits 17:0 in n = 0 with the legs as codes, and
+  //           bits 20:18 in n = 1
   // R above 4 on subset 3, 5, 6 or 7 gives leg 0 the LFSR start 0, which
   // never reaches its target, so word 1 needs no flag of its own.
   function automatic logic preset(logic [3:0] required, logic [1:0] step);
@@ -236,9 +273,20 @@ module cut_array import gt_pkg::*; (
     return state;
   endfunction
 
+  // Legs go to the units as codes that they pick from in three LUTs: sets 0
+  // to 3 as they are, set 4 as 5 and no set (5 to 7) as 4.
+  function automatic logic [11:0] leg_codes(logic [11:0] legs);
+    logic [11:0] codes;
+    for (int l = 0; l < 4; l++) begin
+      logic [2:0] leg;
+      leg = legs[3 * l +: 3];
+      codes[3 * l +: 3] = leg < 3'd4 ? leg : leg == 3'd4 ? 3'd5 : 3'd4;
+    end
+    return codes;
+  endfunction
+
   logic [35:0]     conf_wdata;
   logic [3:0]      conf_lanes;
-  logic [5:0]      conf_waddr;
   logic [15:1][3:0] required;
 
   always_comb begin
@@ -248,7 +296,8 @@ module cut_array import gt_pkg::*; (
     conf_lanes = '0;
     case (wr_word)
       2'd0: begin
-        conf_wdata[35:18] = wr_step == 2'd0 ? wr_data[17:0] : 18'(wr_data[20:18]);
+        conf_wdata[35:18] = wr_step == 2'd0 ? {wr_data[17:12], leg_codes(wr_data[11:0])}
+                                            : 18'(wr_data[20:18]);
         conf_lanes        = wr_step == 2'd0 ? 4'b1100 : wr_step == 2'd1 ? 4'b0100 : 4'b0000;
       end
       2'd1: begin
@@ -268,7 +317,6 @@ module cut_array import gt_pkg::*; (
         conf_lanes      = 4'b0010;
       end
     endcase
-    conf_waddr = {wr_bank, wr_slot[2:0], wr_step};
   end
 
   // Set reads, six a pass in the order of the stages that load them: word
@@ -313,33 +361,39 @@ module cut_array import gt_pkg::*; (
   logic        conf_read;
 
   always_ff @(posedge clk) begin
-    conf_raddr  <= {ctl[1].bank, conf_step(ctl[1])[4:0]};
-    conf_strobe <= conf_reading(ctl[1]) ? 32'(1) << conf_step(ctl[1]) : 32'd0;
-    conf_read   <= conf_reading(ctl[1]);
+    conf_raddr  <= {ctl_1.bank, conf_step(ctl_1)[4:0]};
+    conf_strobe <= conf_reading(ctl_1) ? 32'(1) << conf_step(ctl_1) : 32'd0;
+    conf_read   <= conf_reading(ctl_1);
   end
 
   // memory write stage
-  // The write data and enables are registered once more, so that only
-  // registers drive the memories along the row and the write data logic
-  // stays off those long nets. A write lands one cycle after its ack, which
-  // no access can see, because the memories have no read on the bus.
-  logic [NUM_CUTS/SET_UNITS-1:0]     set_we;
-  logic [6:0]                        set_waddr_q;
-  logic [35:0]                       set_wdata_q;
+  // A write lands one cycle after the register port has set it up, which no
+  // access can see, because the memories have no read on the bus. The
+  // enables, the combiner word and the top bits of a set word are
+  // registered once more, so that only registers drive the memories along
+  // the row and the write data logic stays off those long nets. The rest of
+  // a set word and both addresses come straight from the request registers,
+  // which hold until the write because no request is taken in an ack cycle.
+  logic [NUM_CUTS/SET_UNITS-1:0]       set_we;
+  logic [1:0]                          set_top_q;
+  logic [35:0]                         set_word;
   logic [NUM_CUTS/CONF_UNITS-1:0][3:0] conf_we;
-  logic [5:0]                        conf_waddr_q;
-  logic [35:0]                       conf_wdata_q;
+  logic [1:0]                          conf_step_q;
+  logic [5:0]                          conf_waddr;
+  logic [35:0]                         conf_wdata_q;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < NUM_CUTS / SET_UNITS; m++)
       set_we[m] <= writing && !wr_combiner && wr_slot[5:1] == 5'(m);
     for (int m = 0; m < NUM_CUTS / CONF_UNITS; m++)
       conf_we[m] <= writing && wr_combiner && wr_slot[5:3] == 3'(m) ? conf_lanes : 4'd0;
-    set_waddr_q  <= set_waddr;
-    set_wdata_q  <= set_wdata;
-    conf_waddr_q <= conf_waddr;
+    set_top_q    <= set_wdata[31:30];
+    conf_step_q  <= wr_step;
     conf_wdata_q <= conf_wdata;
   end
+
+  assign set_word   = {set_wdata[35:32], set_top_q, set_wdata[29:0]};
+  assign conf_waddr = {wr_bank, wr_slot[2:0], conf_step_q};
 
   // memories
   logic [NUM_CUTS/SET_UNITS-1:0][35:0]     set_data;
@@ -355,7 +409,7 @@ module cut_array import gt_pkg::*; (
 
     always_ff @(posedge clk) begin
       if (set_we[m])
-        memory[set_waddr_q] <= set_wdata_q;
+        memory[set_waddr] <= set_word;
       set_data[m] <= memory[set_raddr];
     end
   end
@@ -366,7 +420,7 @@ module cut_array import gt_pkg::*; (
     always_ff @(posedge clk) begin
       for (int lane = 0; lane < 4; lane++)
         if (conf_we[m][lane])
-          memory[conf_waddr_q][9 * lane +: 9] <= conf_wdata_q[9 * lane +: 9];
+          memory[conf_waddr][9 * lane +: 9] <= conf_wdata_q[9 * lane +: 9];
       conf_data[m] <= conf_read ? memory[conf_raddr] : '0;
     end
   end
@@ -376,7 +430,6 @@ module cut_array import gt_pkg::*; (
   logic [NUM_COLL-1:0]           red_good;
   logic [1:0]                    red_tag;
   logic                          red_seen, red_ok;
-  logic [COND_AFTER-2:1]         red_delay;
 
   always_ff @(posedge clk) begin
     if (red.start) begin
@@ -385,11 +438,9 @@ module cut_array import gt_pkg::*; (
       red_tag  <= red.tag;
     end
     if (rst) begin
-      red_seen  <= 1'b0;
-      red_ok    <= 1'b0;
-      red_delay <= '0;
+      red_seen <= 1'b0;
+      red_ok   <= 1'b0;
     end else begin
-      red_delay <= {red_delay[COND_AFTER-3:1], red.start};
       if (red.start)
         red_seen <= 1'b1;
       else if (ctl[DELAY].active && ctl[DELAY].pass == 3'd4 && ctl[DELAY].index == 4'd0) begin
@@ -431,36 +482,41 @@ module cut_array import gt_pkg::*; (
     for (int r = 0; r < NUM_REMOVALS; r++)
       mask_bits[r] <= red_mask[r][ctl[FLAG_AT - 3].index];
     for (int q = 0; q < 8; q++)
-      conf_any[q] <= conf_reading(ctl[1]) && conf_step(ctl[1])[4:2] == 3'(q);
+      conf_any[q] <= conf_reading(ctl_1) && conf_step(ctl_1)[4:2] == 3'(q);
   end
 
   // Each group of eight units, those of one combiner memory, takes its own
-  // register copy of the controls, to keep the nets short.
+  // register copy of the controls that it reads, to keep the nets short.
   for (genvar g = 0; g < NUM_CUTS / CONF_UNITS; g++) begin : g_group
     logic [1:0][2:0]          set_load;
     logic [1:0]               group_write;
     logic [1:0][3:0]          group_capture;
     logic [3:0]               group_index;
     logic [NUM_REMOVALS-1:0]  group_mask;
-    logic [1:0][NUM_COLL-1:0] group_good;
-    logic [31:0]              conf_load;
+    logic [1:0][3:0]          group_good;
+    logic [7:0][1:0]          conf_load;
     logic [7:0]               group_any;
-    logic                     update, ok;
+    logic                     update, discard, clear;
     logic [3:0][OBJ_BITS-1:0] line_stage;
     object_t [3:0]            obj;
 
     (* keep *) always_ff @(posedge clk) begin
       set_load      <= set_strobe;
-      conf_load     <= conf_strobe;
+      for (int q = 0; q < CONF_UNITS; q++)
+        conf_load[q] <= conf_strobe[4 * q +: 2];
       group_any     <= conf_any;
       update        <= red_delay[COND_AFTER-2];
-      ok            <= red_ok;
+      discard       <= red_delay[COND_AFTER-2] && !red_ok;
       group_write   <= vec_write;
       group_index   <= vec_index;
       group_capture <= coll_capture;
       group_mask    <= mask_bits;
-      group_good    <= good;
+      for (int c = 0; c < 2; c++)
+        for (int i = 0; i < 4; i++)
+          group_good[c][i] <= good[c][GROUP_COLL[g][i]];
     end
+
+    assign clear = rst || discard;
 
     // the group's own last stage of the delay line, each field in its stage
     for (genvar i = 0; i < 4; i++) begin : g_coll
@@ -482,7 +538,7 @@ module cut_array import gt_pkg::*; (
       end
 
       cut_unit unit_i (
-        .clk, .rst,
+        .clk,
         .set_data     (set_data[S / SET_UNITS]),
         .set_load     (set_load[CLASS]),
         .obj_first    (obj[FIRST]),
@@ -491,12 +547,12 @@ module cut_array import gt_pkg::*; (
         .vec_index    (group_index),
         .coll_capture (group_capture[CLASS]),
         .mask_bits    (group_mask),
-        .good_first   (group_good[CLASS][cut_first(U)]),
-        .good_second  (group_good[CLASS][cut_second(U)]),
+        .good_first   (group_good[CLASS][FIRST]),
+        .good_second  (group_good[CLASS][SECOND]),
         .conf_data    (conf_data[g]),
-        .conf_load    (conf_load[4 * q +: 4]),
+        .conf_load    (conf_load[q]),
         .conf_any     (group_any[q]),
-        .red_ok       (ok),
+        .cond_clear   (clear),
         .cond_update  (update),
         .cond         (cond[U])
       );

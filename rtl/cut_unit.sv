@@ -9,7 +9,7 @@
 // bits in a 16x4 LUT RAM, and during the set 4 window the combiner counts,
 // one object per cycle, how many objects meet each of the 15 leg subsets.
 module cut_unit import gt_pkg::*; (
-  input  logic        clk, rst,
+  input  logic        clk,
 
   // threshold set words, loaded one at a time
   input  logic [35:0] set_data,
@@ -30,10 +30,10 @@ module cut_unit import gt_pkg::*; (
 
   // combiner word
   input  logic [35:0] conf_data,
-  input  logic [3:0]  conf_load,
+  input  logic [1:0]  conf_load,
   input  logic        conf_any,
 
-  input  logic        red_ok,
+  input  logic        cond_clear,
   input  logic        cond_update,
   output logic        cond
 );
@@ -92,7 +92,6 @@ module cut_unit import gt_pkg::*; (
 
   // stage T
   logic       pt_ok, t_ok, t_coll;
-  logic [3:0] quality;
 
   cut_chain #(
     .COMPARES (1),
@@ -107,10 +106,50 @@ module cut_unit import gt_pkg::*; (
     .result (pt_ok)
   );
 
+  // quality table lookup
+  // The 16-to-1 multiplexer is built from 4-to-1 steps of two LUT4 cells
+  // each. They are instantiated because the mapper builds it from 2-to-1
+  // multiplexers, two LUTs more a unit. The first LUT of a step passes
+  // select bit 0 on when bit 1 is set, so that the second can pick from the
+  // other pair.
+  function automatic logic [15:0] step_init(bit second);
+    logic [15:0] init;
+    for (int n = 0; n < 16; n++) begin
+      logic a, b, c, d;
+      {d, c, b, a} = 4'(n);
+      if (second) init[n] = b ? (a ? d : c) : a;
+      else        init[n] = b ? a : (a ? d : c);
+    end
+    return init;
+  endfunction
+
+  logic [3:0] quality, quarter_low, quarter_out;
+  logic       table_low, qual_ok;
+
   assign quality = p_coll ? obj_second.quality : obj_first.quality;
 
+  for (genvar j = 0; j < 4; j++) begin : g_quarter
+    LUT4 #(.INIT(step_init(1'b0))) low_i (
+      .A (quality[0]), .B (quality[1]), .C (qual_lut[4 * j]), .D (qual_lut[4 * j + 1]),
+      .Z (quarter_low[j])
+    );
+    LUT4 #(.INIT(step_init(1'b1))) out_i (
+      .A (quarter_low[j]), .B (quality[1]), .C (qual_lut[4 * j + 2]), .D (qual_lut[4 * j + 3]),
+      .Z (quarter_out[j])
+    );
+  end
+
+  LUT4 #(.INIT(step_init(1'b0))) table_low_i (
+    .A (quality[2]), .B (quality[3]), .C (quarter_out[0]), .D (quarter_out[1]),
+    .Z (table_low)
+  );
+  LUT4 #(.INIT(step_init(1'b1))) table_out_i (
+    .A (table_low), .B (quality[3]), .C (quarter_out[2]), .D (quarter_out[3]),
+    .Z (qual_ok)
+  );
+
   always_ff @(posedge clk) begin
-    t_ok   <= p_ok && pt_ok && qual_lut[quality];
+    t_ok   <= p_ok && pt_ok && qual_ok;
     t_coll <= p_coll;
   end
 
@@ -157,7 +196,7 @@ module cut_unit import gt_pkg::*; (
     if (vec_write) vector[vec_index] <= {pass_bit, vector_word[3:1]};
 
   // combiner word
-  logic [3:0][2:0] leg_set;
+  logic [3:0][2:0] leg_code;
   logic            cond_enable;
   logic [3:0]      clean_first, clean_second;
 
@@ -165,7 +204,7 @@ module cut_unit import gt_pkg::*; (
   // folded into the LFSR start of leg 0.
   always_ff @(posedge clk) begin
     if (conf_load[0]) begin
-      {clean_second[0], clean_first, leg_set} <= {conf_data[35:31], conf_data[29:18]};
+      {clean_second[0], clean_first, leg_code} <= {conf_data[35:31], conf_data[29:18]};
       cond_enable <= conf_data[30] && !conf_data[16];
     end
     if (conf_load[1]) clean_second[3:1] <= conf_data[20:18];
@@ -176,7 +215,7 @@ module cut_unit import gt_pkg::*; (
   // the LUT mapper otherwise copies each of them into all of its users.
   logic            keep_first, keep_second;
   logic [4:0]      set_bit, set_coll;
-  (* keep *) logic [7:0] member;
+  (* keep *) logic [4:0] member;
   logic [3:0]      leg_next, leg;
 
   always_ff @(posedge clk) begin
@@ -191,11 +230,38 @@ module cut_unit import gt_pkg::*; (
     end
     set_bit[4]  = pass_bit;
     set_coll[4] = coll;
-    member = '0;
     for (int s = 0; s < 5; s++)
       member[s] = set_bit[s] && (set_coll[s] ? keep_second : keep_first);
-    for (int l = 0; l < 4; l++)
-      leg_next[l] = member[leg_set[l]];
+  end
+
+  // Each leg picks its set by a code from the register port: 0 to 3 for
+  // sets 0 to 3, 5 for set 4 and 4 for no set. A 4-to-1 step and one LUT
+  // then make the pick in three LUT4 cells, where the mapper needs four.
+  function automatic logic [15:0] pick_init();
+    logic [15:0] init;
+    for (int n = 0; n < 16; n++) begin
+      logic a, b, c, d;
+      {d, c, b, a} = 4'(n);
+      init[n] = b ? c && d : a;
+    end
+    return init;
+  endfunction
+
+  for (genvar l = 0; l < 4; l++) begin : g_leg
+    logic low, four;
+
+    LUT4 #(.INIT(step_init(1'b0))) low_i (
+      .A (leg_code[l][0]), .B (leg_code[l][1]), .C (member[0]), .D (member[1]),
+      .Z (low)
+    );
+    LUT4 #(.INIT(step_init(1'b1))) four_i (
+      .A (low), .B (leg_code[l][1]), .C (member[2]), .D (member[3]),
+      .Z (four)
+    );
+    LUT4 #(.INIT(pick_init())) pick_i (
+      .A (four), .B (leg_code[l][2]), .C (leg_code[l][0]), .D (member[4]),
+      .Z (leg_next[l])
+    );
   end
 
   always_ff @(posedge clk)
@@ -247,10 +313,12 @@ module cut_unit import gt_pkg::*; (
     end
   end
 
+  // The group clears the condition on a reset and on an update without a
+  // clean context, which keeps both out of the AND of the subsets.
   always_ff @(posedge clk)
-    if (rst)
+    if (cond_clear)
       cond <= 1'b0;
     else if (cond_update)
-      cond <= cond_enable && red_ok && &met;
+      cond <= cond_enable && &met;
 
 endmodule

@@ -8,7 +8,7 @@ set cells /usr/local/share/yosys/ecp5/cells_bb.v
 
 # Vendor primitives come in as black boxes from the Yosys cell library, so
 # their parameters survive into the netlist for nextpnr.
-read_slang -v $cells -v scripts/ccu2c_box.sv -v scripts/dp16kd_box.sv --empty-blackboxes {*}$rtl --top $top
+read_slang -v $cells -v scripts/ccu2c_box.sv -v scripts/lut4_box.sv -v scripts/dp16kd_box.sv --empty-blackboxes {*}$rtl --top $top
 
 # A synchronous reset shared by fewer than eight flip-flops goes into their
 # LUTs. The eight flip-flops of a logic tile share one LSR net, and the

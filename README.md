@@ -304,9 +304,13 @@ Each entry gives its reason. Targets stay as the requirements set them.
     `link_rx` alone, synthesized for each of the four links, from 9,455 to
     7,436 positions and 400 flip-flops fewer. The alignment outputs equal
     those of `c402855` in every cycle of a 10,000,000-cycle comparison
-    (`runs/link-area-1.md`). The whole design has not been packed with it.
-    The estimates are not targets, but at this fill the router does not
-    finish in a session (issue 1).
+    (`runs/link-area-1.md`). The cut array alone fell from 11,707 to 11,230
+    positions and from 15,252 to 14,929 flip-flops in `synth_ecp5` (RTL of
+    `ea1d923` and `d687a56`, `runs/cuts-area-2.md`), again with the same
+    results in the same cycles. A smaller engine reduction (851 positions)
+    added 5% of wire in placement and was reverted
+    (`runs/engine-area-2.md`). The estimates are not targets, but at this
+    fill the router does not finish in a session (issue 1).
 17. **Spy and playback.** The memories of `doc/link.rst` (DR-8) take 32
     DP16KD. The `trailer_seen` select now follows a switch between live and
     playback only once no trailer is in the spy's tap and no status word
