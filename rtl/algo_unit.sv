@@ -73,6 +73,14 @@ module algo_unit
   (* keep *) always_ff @(posedge out_clk)
     record_marker <= !out_rst && out_frame && !frame_sample;
 
+  // A section end is the marker with out_ls_end, and the flush control takes
+  // it from a register of its own, so that none of its logic waits for the
+  // marker itself.
+  logic section_marker;
+
+  always_ff @(posedge out_clk)
+    section_marker <= !out_rst && out_frame && !frame_sample && out_ls_end;
+
   always_ff @(posedge out_clk) begin
     if (out_rst) begin
       cycle   <= '0;
@@ -93,10 +101,15 @@ module algo_unit
   event_result_t event_q;
   logic          fresh_q;
   logic          dead_q;
-  logic          clear_q;
   logic          after_reset;
+  logic          fresh_pending;
 
   always_ff @(posedge out_clk) tg_sync <= {tg_sync[0], result_tg};
+
+  // a new event waiting, formed a cycle ahead for the header
+  wire tg_seen_next = out_rst || marker ? tg_sync[1] : tg_seen;
+
+  always_ff @(posedge out_clk) fresh_pending <= tg_sync[0] != tg_seen_next;
 
   always_ff @(posedge out_clk) begin
     if (out_rst) begin
@@ -104,14 +117,12 @@ module algo_unit
       event_q     <= '0;
       fresh_q     <= 1'b0;
       dead_q      <= 1'b0;
-      clear_q     <= 1'b0;
       after_reset <= 1'b1;
     end else if (marker) begin
       event_q     <= result;
-      fresh_q     <= tg_sync[1] != tg_seen;
+      fresh_q     <= fresh_pending;
       tg_seen     <= tg_sync[1];
       dead_q      <= dead_sample;
-      clear_q     <= start_sample || after_reset;
       after_reset <= 1'b0;
     end
   end
@@ -120,8 +131,6 @@ module algo_unit
   assign rec_bank  = event_q.bank;
 
   // evaluation grid, with the stage flags of the lanes kept alongside
-  // Group 0 enters with the marker, before the event result is captured, so
-  // its word address takes the bank straight from the result.
   logic       eval_running;
   logic [5:0] eval_count;
   logic [5:0] stage_valid;
@@ -129,7 +138,6 @@ module algo_unit
 
   wire       eval_valid = marker || eval_running;
   wire [5:0] eval_group = marker ? '0 : eval_count;
-  wire       eval_bank  = marker ? result.bank : event_q.bank;
 
   always_ff @(posedge out_clk) begin
     if (out_rst) begin
@@ -151,6 +159,61 @@ module algo_unit
 
   wire       stage_f = stage_valid[5];
   wire [5:0] group_f = stage_group[5];
+
+  // evaluation copies, one for each half of the lanes
+  // The lanes span 75 columns, so each half counts the groups itself from
+  // out_frame and keeps its own copies of the event bits that its lanes read.
+  // Every copy is loaded in the same cycle as the unit's register that it
+  // follows. The counting registers of both halves carry keep, because
+  // opt_merge would fold them into one.
+  localparam int HALVES     = 2;
+  localparam int HALF_LANES = LANES / HALVES;
+
+  logic [HALVES-1:0]               half_valid, half_bank, half_dead, half_clear;
+  logic [HALVES-1:0][5:0]          half_group;
+  logic [HALVES-1:0][NUM_COND-1:0] half_cond;
+
+  wire frame_edge = out_frame && !frame_sample;
+
+  for (genvar h = 0; h < HALVES; h++) begin : half
+    logic                marker_copy, valid, bank, dead, clear;
+    logic [5:0]          group;
+    logic [NUM_COND-1:0] cond;
+
+    (* keep *) always_ff @(posedge out_clk)
+      marker_copy <= !out_rst && frame_edge;
+
+    (* keep *) always_ff @(posedge out_clk) begin
+      valid <= !out_rst && (frame_edge || (valid && group != 6'(GROUPS - 1)));
+      if (out_rst || frame_edge)
+        group <= '0;
+      else if (valid)
+        group <= group + 6'd1;
+    end
+
+    always_ff @(posedge out_clk) begin
+      if (out_rst) begin
+        bank  <= 1'b0;
+        dead  <= 1'b0;
+        clear <= 1'b0;
+        cond  <= '0;
+      end else if (marker_copy) begin
+        bank  <= result.bank;
+        dead  <= dead_sample;
+        clear <= start_sample || after_reset;
+        cond  <= result.cond;
+      end
+    end
+
+    // Group 0 enters with the marker, before the event result is captured,
+    // so its word address takes the bank straight from the result.
+    assign half_valid[h] = valid;
+    assign half_group[h] = group;
+    assign half_bank[h]  = marker_copy ? result.bank : bank;
+    assign half_dead[h]  = dead;
+    assign half_clear[h] = clear;
+    assign half_cond[h]  = cond;
+  end
 
   // lanes
   logic [LANES-1:0]       accepted, preview_accepted, pre_overflow;
@@ -177,13 +240,13 @@ module algo_unit
       .out_clk,
       .word_we            (word_we && word_lane == 3'(l)),
       .word_addr, .word_data, .word_bytes,
-      .eval_valid,
-      .eval_group,
-      .eval_bank,
-      .cond               (event_q.cond),
+      .eval_valid         (half_valid[l / HALF_LANES]),
+      .eval_group         (half_group[l / HALF_LANES]),
+      .eval_bank          (half_bank[l / HALF_LANES]),
+      .cond               (half_cond[l / HALF_LANES]),
       .fresh              (fresh_q),
-      .clear_accumulators (clear_q),
-      .dead               (dead_q),
+      .clear_accumulators (half_clear[l / HALF_LANES]),
+      .dead               (half_dead[l / HALF_LANES]),
       .accumulator_read   (accumulator_read[l]),
       .accumulator_write  (accumulator_write[l]),
       .accepted           (accepted[l]),
@@ -290,7 +353,7 @@ module algo_unit
   // event register is. Both shift registers run empty after their bytes.
   always_ff @(posedge out_clk) begin
     if (record_marker)
-      header <= {tg_sync[1] != tg_seen ? result.event_number : '0, 7'd0, result.bank};
+      header <= {fresh_pending ? result.event_number : '0, 7'd0, result.bank};
     else
       header <= {header[31:0], 8'd0};
     if (record_marker)
@@ -387,7 +450,7 @@ module algo_unit
   always_ff @(posedge out_clk)
     fetch <= !out_rst && !stage_valid[3] && !stage_valid[4] && !fetch
              && (!held || buffer_free) && !(draining && round_done)
-             && !(marker && section_sample);
+             && !section_marker;
 
   // counter block pipeline, one update per cycle
   // The block registers its own output. The first round's zero is applied a
@@ -463,7 +526,7 @@ module algo_unit
 
   // drain and section ends
   wire drain_end   = drain_done && !update_1 && !update_2 && !update_3 && !update_4;
-  wire section_end = marker && section_sample && !draining;
+  wire section_end = section_marker && !draining;
 
   always_ff @(posedge out_clk) begin
     if (out_rst) begin
@@ -575,23 +638,20 @@ module algo_unit
     move <= held_next && (kinds_next == '0 || (kinds_next == 3'd1 && issue_next));
   end
 
-  // section and drain ends, registered a cycle ahead for the pre-counter address
-  // The block address depends on both ends in the same cycle, so they are
-  // formed again from the next values of the state they depend on. Their
-  // own registers can then sit beside the block. The section end takes
-  // out_frame and out_ls_end through logic before its register, which the
-  // locked machine and output clocks allow.
+  // drain end, registered a cycle ahead for the pre-counter address
+  // The block address depends on it, so it is formed again from the next
+  // values of the state it depends on, and its register can sit beside the
+  // block. The section end needs no such copy, because it is formed from
+  // section_marker and draining alone.
   logic next_draining, next_round_done;
-  logic section_end_early, drain_end_early;
+  logic drain_end_early;
 
   assign next_draining   = !out_rst && (section_end || (draining && !drain_end));
   assign next_round_done = !out_rst && !section_end && !drain_end && (round_done || (fetch && last_entry));
 
-  always_ff @(posedge out_clk) begin
-    section_end_early <= !out_rst && out_frame && !frame_sample && out_ls_end && !next_draining;
-    drain_end_early   <= next_draining && next_round_done && !held_next && kinds_next == '0
-                         && !issue && !update_1 && !update_2 && !update_3 && !out_rst;
-  end
+  always_ff @(posedge out_clk)
+    drain_end_early <= next_draining && next_round_done && !held_next && kinds_next == '0
+                       && !issue && !update_1 && !update_2 && !update_3 && !out_rst;
 
   // fetch address and live set
   // They are formed here from their next values, because the pre-counter
@@ -599,15 +659,15 @@ module algo_unit
   logic [5:0] next_entry;
   logic       next_fetch_set, next_live_set;
 
-  wire entry_clear = out_rst || drain_end_early || section_end_early;
+  wire entry_clear = out_rst || drain_end_early || section_end;
 
   always_comb begin
     next_entry     = entry_clear ? '0 : fetch ? following_entry : fetch_entry;
     next_fetch_set = fetch_set;
     next_live_set  = live_set;
-    if (drain_end_early || section_end_early)
+    if (drain_end_early || section_end)
       next_fetch_set = live_set;
-    if (section_end_early)
+    if (section_end)
       next_live_set = !live_set;
     if (out_rst) begin
       next_fetch_set = 1'b0;
@@ -703,7 +763,7 @@ module algo_unit
       records_sent  <= '0;
       empty_records <= '0;
     end else if (marker) begin
-      if (tg_sync[1] != tg_seen)
+      if (fresh_pending)
         records_sent <= records_sent + 32'd1;
       else
         empty_records <= empty_records + 32'd1;

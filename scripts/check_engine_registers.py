@@ -15,7 +15,8 @@ COPIES = {'rst_copy': 6, 'writable_copy': 5}
 # that each sits beside its own loads. Each group's nets must share no bit.
 KEPT_APART = {
     'core register stages': (re.compile(r'^u_core\.g_stage\[\d+\]\.u_stage\.copy$'), 7),
-    'output frame markers': (re.compile(r'^u_algo\.(record_)?marker$'), 2),
+    'output frame markers': (re.compile(r'^u_algo\.(record_marker|marker|half\[\d\]\.marker_copy)$'), 4),
+    'output frame group counters': (re.compile(r'^u_algo\.half\[\d\]\.(valid|group)$'), 4),
     'Ethernet resets': (re.compile(r'^u_host\.(engine|board)_rst$'), 2),
     'link core resets': (re.compile(r'^g_link\[\d\]\.core_rst_copy$'), 4),
 }
