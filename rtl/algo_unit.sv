@@ -81,6 +81,12 @@ module algo_unit
   always_ff @(posedge out_clk)
     section_marker <= !out_rst && out_frame && !frame_sample && out_ls_end;
 
+  // The marker comes from across the die, so it enters the counter and the
+  // byte selects below only at their last LUT. The keep holds ABC to that.
+  (* keep *) logic [6:0] cycle_step;
+
+  assign cycle_step = cycle == 7'(OUT_FRAME_CYCLES - 1) ? '0 : cycle != '0 ? cycle + 7'd1 : cycle;
+
   always_ff @(posedge out_clk) begin
     if (out_rst) begin
       cycle   <= '0;
@@ -88,10 +94,8 @@ module algo_unit
     end else if (record_marker) begin
       cycle   <= 7'd1;
       running <= 1'b1;
-    end else if (cycle == 7'(OUT_FRAME_CYCLES - 1)) begin
-      cycle <= '0;
-    end else if (cycle != '0) begin
-      cycle <= cycle + 7'd1;
+    end else begin
+      cycle <= cycle_step;
     end
   end
 
@@ -342,11 +346,18 @@ module algo_unit
   // The counter moves on by one in every frame cycle from 1 to 106, so the
   // next cycle's byte follows from this cycle's number, and a marker starts
   // cycle 1 in any case.
+  (* keep *) logic data_window, algo_window, summary_cycle, last_cycle;
+
+  assign data_window   = cycle != '0 && cycle < 7'(DATA_BYTES - 1);
+  assign algo_window   = cycle >= 7'd5 && cycle < 7'd41;
+  assign summary_cycle = cycle == 7'd41;
+  assign last_cycle    = cycle == 7'(DATA_BYTES - 2);
+
   always_ff @(posedge out_clk) begin
-    select_data    <= !out_rst && (record_marker || (cycle != '0 && cycle < 7'(DATA_BYTES - 1)));
-    select_algo    <= !out_rst && !record_marker && cycle >= 7'd5 && cycle < 7'd41;
-    select_summary <= !out_rst && !record_marker && cycle == 7'd41;
-    select_last    <= !out_rst && !record_marker && cycle == 7'(DATA_BYTES - 2);
+    select_data    <= !out_rst && (record_marker || data_window);
+    select_algo    <= !out_rst && !record_marker && algo_window;
+    select_summary <= !out_rst && !record_marker && summary_cycle;
+    select_last    <= !out_rst && !record_marker && last_cycle;
   end
 
   // The header is taken with the marker straight from the result, as the

@@ -44,10 +44,33 @@ module out_link #(
   logic [1:0]  crc_left;
   logic        half_tg;
 
+  // The record start comes from across the die, so it enters the line byte
+  // only at its last LUT. The keep holds ABC to that.
+  (* keep *) logic [7:0] line_next;
+
+  always_comb begin
+    if (rec_valid)
+      line_next = rec_byte;
+    else if (crc_left[0])
+      line_next = crc[15:8];
+    else if (crc_left[1])
+      line_next = crc[7:0];
+    else
+      line_next = IDLE_BYTE;
+  end
+
   always_ff @(posedge out_clk) begin
     half_tg <= !out_rst && !half_tg;
+    if (out_rst)
+      line <= IDLE_BYTE;
+    else if (rec_begin)
+      line <= START_BYTE;
+    else
+      line <= line_next;
+  end
+
+  always_ff @(posedge out_clk) begin
     if (out_rst) begin
-      line      <= IDLE_BYTE;
       crc       <= '1;
       crc_left  <= '0;
       sent_tg   <= 1'b0;
@@ -55,24 +78,15 @@ module out_link #(
     end else begin
       crc_left <= {crc_left[0], 1'b0};
       if (rec_begin) begin
-        line     <= START_BYTE;
         crc      <= '1;
         crc_left <= '0;
       end else if (rec_valid) begin
-        line <= rec_byte;
-        crc  <= crc16_byte(crc, rec_byte);
+        crc <= crc16_byte(crc, rec_byte);
         if (rec_last)
           crc_left <= 2'b01;
-      end else if (crc_left[0]) begin
-        line <= crc[15:8];
-      end else if (crc_left[1]) begin
-        line <= crc[7:0];
-        if (rec_fresh) begin
-          sent_tg   <= !sent_tg;
-          sent_bank <= rec_bank;
-        end
-      end else begin
-        line <= IDLE_BYTE;
+      end else if (!crc_left[0] && crc_left[1] && rec_fresh) begin
+        sent_tg   <= !sent_tg;
+        sent_bank <= rec_bank;
       end
     end
   end
