@@ -652,42 +652,45 @@ module algo_unit
   // drain end, registered a cycle ahead for the pre-counter address
   // The block address depends on it, so it is formed again from the next
   // values of the state it depends on, and its register can sit beside the
-  // block. A section end in the same cycle rules it out.
-  // The section end comes from the marker side of the die, so here and in
-  // the fetch address below every value is formed without it first, and the
-  // section end is applied at the last LUT. The keep holds ABC to that.
+  // block. The section end needs no such copy, because it is formed from
+  // section_marker and draining alone.
+  logic next_draining, next_round_done;
   logic drain_end_early;
-  (* keep *) logic drain_end_ahead;
 
-  assign drain_end_ahead = !out_rst && draining && !drain_end && (round_done || (fetch && last_entry))
-                           && !held_next && kinds_next == '0 && !issue && !update_1 && !update_2
-                           && !update_3;
+  assign next_draining   = !out_rst && (section_end || (draining && !drain_end));
+  assign next_round_done = !out_rst && !section_end && !drain_end && (round_done || (fetch && last_entry));
 
   always_ff @(posedge out_clk)
-    drain_end_early <= !section_end && drain_end_ahead;
+    drain_end_early <= next_draining && next_round_done && !held_next && kinds_next == '0
+                       && !issue && !update_1 && !update_2 && !update_3 && !out_rst;
 
   // fetch address and live set
   // They are formed here from their next values, because the pre-counter
   // block is addressed two cycles ahead of its use.
   logic [5:0] next_entry;
   logic       next_fetch_set, next_live_set;
-  (* keep *) logic [5:0] entry_ahead, following_ahead;
-  (* keep *) logic       fetch_set_ahead, live_set_ahead;
 
-  assign entry_ahead     = out_rst || drain_end_early ? '0 : fetch ? following_entry : fetch_entry;
-  assign following_ahead = entry_ahead == 6'(GROUPS - 1) ? '0 : entry_ahead + 6'd1;
-  assign fetch_set_ahead = !out_rst && (drain_end_early ? live_set : fetch_set);
-  assign live_set_ahead  = !out_rst && live_set;
+  wire entry_clear = out_rst || drain_end_early || section_end;
 
-  assign next_entry     = section_end ? '0 : entry_ahead;
-  assign next_fetch_set = section_end ? live_set_ahead : fetch_set_ahead;
-  assign next_live_set  = section_end ? !out_rst && !live_set : live_set_ahead;
+  always_comb begin
+    next_entry     = entry_clear ? '0 : fetch ? following_entry : fetch_entry;
+    next_fetch_set = fetch_set;
+    next_live_set  = live_set;
+    if (drain_end_early || section_end)
+      next_fetch_set = live_set;
+    if (section_end)
+      next_live_set = !live_set;
+    if (out_rst) begin
+      next_fetch_set = 1'b0;
+      next_live_set  = 1'b0;
+    end
+  end
 
   // The entry after the fetch address is registered as well, to keep the
   // increment off the block address.
   always_ff @(posedge out_clk) begin
     fetch_entry     <= next_entry;
-    following_entry <= section_end ? 6'd1 : following_ahead;
+    following_entry <= next_entry == 6'(GROUPS - 1) ? '0 : next_entry + 6'd1;
     fetch_set       <= next_fetch_set;
     live_set        <= next_live_set;
   end
@@ -706,15 +709,8 @@ module algo_unit
   logic       pre_written, pre_written_update;
 
   // the address that stage E or a fetch reads two cycles later
-  (* keep *) logic [6:0] read_address_ahead;
-  (* keep *) logic       read_set_on_end;
-
-  assign read_address_ahead = stage_valid[2] ? {stage_group[2], live_set_ahead}
-                                             : {entry_ahead, fetch_set_ahead};
-  assign read_set_on_end    = stage_valid[2] ? !out_rst && !live_set : live_set_ahead;
-
-  assign pre_read_address[6:1] = section_end && !stage_valid[2] ? '0 : read_address_ahead[6:1];
-  assign pre_read_address[0]   = section_end ? read_set_on_end : read_address_ahead[0];
+  assign pre_read_address = stage_valid[2] ? {stage_group[2], next_live_set}
+                                           : {next_entry, next_fetch_set};
 
   always_ff @(posedge out_clk)
     pre_write_address <= stage_valid[4] ? {stage_group[4], live_set} : {fetch_entry, fetch_set};
