@@ -187,6 +187,14 @@ core's stage copies, the two frame markers or the host port's two Ethernet
 resets share a register bit. It was seen failing on the netlist of
 ``c0a99ba`` for the stage copies.
 
+The algorithm unit keeps one set of evaluation registers for each half of
+its lanes (``doc/output.rst``). The marker copies of the two halves join
+the frame marker group of the check (four copies), and the halves' group
+counters (``valid`` and ``group``) form a group of their own, since they
+take the same inputs and would otherwise be merged. The condition, bank,
+dead-time and clear copies of a half load with that half's own marker, so
+opt_merge leaves them apart without keep.
+
 Carry chains
 ------------
 

@@ -112,7 +112,18 @@ next to the record logic, and the record byte and the summary are formed
 from those registers only. The source of each record byte (start pattern,
 header, algorithm byte, summary or trailer) is chosen a cycle ahead from
 the frame counter. The marker has a copy of its own for the frame counter
-and the record, because the marker itself reaches every lane.
+and the record, because the marker itself reaches every lane. Each of
+these functions is built so that the marker enters only its last LUT.
+
+In the complete design the lanes' blocks span 75 columns of row Y82, so
+each half of the lanes (lanes 0 to 3 and 4 to 7) has its own evaluation
+copies. A half counts the groups itself from ``out_frame`` (``valid`` and
+``group``, which address its literal blocks without a LUT in between), and
+it keeps its own marker, menu bank, condition bits, dead-time level and
+accumulator clear. Every copy is loaded in the same cycle as the unit's
+register that it follows, so no output moves. The flush control likewise
+takes the section end from ``section_marker`` (the marker with
+``out_ls_end``) and ``draining``, instead of from the marker.
 
 The last record bit (pair 1, fourth bit of data cycle 47) ends 52 output
 cycles after ``M``, that is 433 ns or 17.33 machine periods, including the
@@ -361,7 +372,14 @@ Tests
 ``make -C tests/unit/output test`` runs both testbenches and the SAT proof
 of the prescale step. ``make break`` runs each check with a planted wrong
 expectation, and the proof with a rule that does not saturate, and fails
-unless every one of them fails. ``make timing`` runs synthesis and
+unless every one of them fails. ``make lockstep`` runs ``algo_unit`` and
+``out_link`` beside those of an earlier commit (``LOCKSTEP_BASE``) on
+random frames, some cut as short as six cycles, random results, output and
+core resets and register traffic, and compares every port in every cycle
+for 20,000 frames. It is meant for changes that must not move any output.
+``make lockstep-break`` plants three differences in the earlier copy (the
+dead-time level, the condition slice select and the CRC start value) and
+fails unless the comparison catches each. ``make timing`` runs synthesis and
 out-of-context place and route of ``algo_unit`` with ``out_link``. The timing run places seeds 1,
 2 and 3 side by side (``SEEDS`` sets others), reports every seed, passes when
 one of them meets every target and draws a placement PNG for each seed.

@@ -79,7 +79,7 @@ names the run or command that made it.
 | Unit testbenches (engine, lane, cuts, link, output, host, board, spy) and the carry chain proofs | `make units` passes from a clean clone at `c7f7564` (8 min 25 s), which added the schedule check demonstrations to it (`test-early-reduction`, `test-desc-write`, `check-demo`, `runs/schedule-checks-1.md`), and in the clean-clone `make test` at `1138cbb`; each test is seen failing on a planted wrong expectation or a corrupted netlist; the engine and cut array logs are byte-identical to those before the area changes on seeds 1 to 3, the lane test compares the lane with that of `b32abd2` for 2,000,000 cycles (`runs/lane-area-1.md`), and the cut array's trace also equals the RTL's on its `synth_ecp5` netlist (`make -C tests/unit/cuts netlist`); the carry check `test-synth` proves the cut unit's three compare chains after `synth_ecp5` | `make units` |
 | Planted faults | 10 of 10 caught in the clean-clone run at `1138cbb` (M008 and M009 only after the link testbench was extended; M009 follows its status line, rewritten with the spy registers, and M005 its descriptor write line, rewritten in `c402855`) | `python3 scripts/mutate.py run` |
 | `make test` from a clean clone | 10 passed, 0 failed, no listed miss, 17 min 47 s, commit `1138cbb` (run beside two place-and-route runs and a netlist simulation); the run before it, at `a6ebe4d`, failed the planted-fault group because row M005's line had been rewritten in `c402855`, and the row now follows the new line (18 min 56 s at `c0a99ba`) | `make test` |
-| Out-of-context timing of the units (each against a third over its clock) | engine 116.04, 115.31 and 115.57 MHz after routing on seeds 1 to 3 at `7b45f5a` (target 93; 104.14 to 111.04 before the area changes), cut array 96.97 and 105.11 MHz after router1 on seeds 1 and 2 at `66ad52b` (`runs/cuts-ooc-8.md`) and 122.16 MHz on seed 1 after the area changes (`runs/cuts-area-1.md`, target 93), link 181-185 MHz (160), output frame 169.7 MHz on seed 1 and 152.2 on seed 2 (160), host port with board control 157.2 MHz on seed 1 at `4141a16` (167); the engine and cut array write stages of `c402855` were not run out of context | `make -f tests/unit/engine/Makefile ooc RUN=9`, `runs/cuts-ooc-8.md`, `runs/cuts-area-1.md`, `runs/link-2.md`, `runs/output-4.md`, `runs/host-1.md`, `runs/host-2.md` |
+| Out-of-context timing of the units (each against a third over its clock) | engine 116.04, 115.31 and 115.57 MHz after routing on seeds 1 to 3 at `7b45f5a` (target 93; 104.14 to 111.04 before the area changes), cut array 96.97 and 105.11 MHz after router1 on seeds 1 and 2 at `66ad52b` (`runs/cuts-ooc-8.md`) and 122.16 MHz on seed 1 after the area changes (`runs/cuts-area-1.md`, target 93), link 181-185 MHz (160), output frame 165.0 MHz on seed 1 and 169.7 on seed 2 at `9512f37` (160; 164.8 and 162.2 at `a71d99d`), host port with board control 157.2 MHz on seed 1 at `4141a16` (167); the engine and cut array write stages of `c402855` were not run out of context | `make -f tests/unit/engine/Makefile ooc RUN=9`, `runs/cuts-ooc-8.md`, `runs/cuts-area-1.md`, `runs/link-2.md`, `runs/output-4.md`, `runs/output-5.md`, `runs/host-1.md`, `runs/host-2.md` |
 | Board control (flash master, reconfiguration hold, watchdog, MDIO, PHY reset) | 13 of 13 unit cases pass with a flash model whose erase and program take time and an MDIO PHY model, seen failing on a planted read-back byte; top-level `board`, `board_no_machine_clock` and `board_eth_reset` pass over the RGMII pins | `make -C tests/unit/board test fail-demo`, `make -C tests/tb board`, `doc/verification.rst` |
 | Flash layout | `make flash` writes and checks it (update at 0x100, golden at 0x400100, jump to 0x400000 at 0xFFFF20); `make flash-bad` rejects a moved golden image, a wrong jump target and swapped images | `make flash-bad` |
 | Whole design on the device | earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); routes not finished on four seeds after up to 13,200 s, best 60,879 arcs short (`runs/top-16.md`, `top-17.md`). RTL of `7b45f5a` (79.6% of the logic): placed on three seeds with 688,184 to 695,533 of wire, estimates core 52.95 to 54.19, output frame 103.31 to 108.90, Ethernet 110.79 to 127.81 MHz, worst link 109.45 to 125.45 (`runs/top-18.md`). The static placer legalises that netlist with 642,291 to 657,863 of wire; router1 on its placements reached in 3,700 s the arcs left that HeAP's reached in 7,400 s, and was 35,068 arcs short after 13,785 s with timing weights, not finished (`runs/top-20.md`). RTL of `c402855` (register writes and slot marker registered from the placed-path walk): core estimated at 58.91 to 65.21 MHz on seeds 1 to 6 with the static placer and timing weights, against 50.64 to 54.37 on seeds 1 to 4 before; output frame 59.90 to 93.07, Ethernet 92.10 to 113.65, worst link 84.16 to 128.80 (`runs/top-21.md`); not routed | `runs/top-11.md` to `top-21.md` |
@@ -201,11 +201,12 @@ Each entry gives its reason. Targets stay as the requirements set them.
    top-level testbench build (10 us and 20 us) and run at their real values
    in the unit testbench.
 7. **Unit timing margins.** Out of context the output frame logic reaches
-   169.7 MHz on seed 1 and 152.2 MHz on seed 2 (`runs/output-4.md`), and the
+   165.0 MHz on seed 1 and 169.7 MHz on seed 2 (`runs/output-5.md`), and the
    host port with its board control unit 157.2 MHz on seed 1
    (`doc/host.rst`), against a third over their clocks (160 and 167 MHz);
    both meet their own clocks. The output frame's block RAMs now register
-   their outputs, and its worst path on seed 2 is the flush control. The
+   their outputs, and its worst paths are the flush's pre-count address and
+   the accumulator write-back. The
    host port's worst paths are spread over its transmitter's byte counter,
    the bus request enables and the length check (`runs/host-2.md`). The
    engine of `7b45f5a` reaches 115.31 to 116.04 MHz after routing on three
@@ -364,8 +365,11 @@ Each entry gives its reason. Targets stay as the requirements set them.
     `record_marker` was `marker`, and the core's seven register stages
     shared one copy of the bus request (53 of 54 bits). From `b0335bd` both
     registers of each pair carry keep, and `make synth` fails when the
-    stage copies, the frame markers, the Ethernet resets or the link reset
-    copies share a bit (seen failing on the netlist of `c0a99ba`). Other
+    stage copies, the frame markers, the Ethernet resets, the link reset
+    copies or the algorithm unit's two half counters share a bit (seen
+    failing on the netlist of `c0a99ba`, and for the half counters on a
+    copy of the netlist of `9512f37` with one half's bits set to the
+    other's). Other
     register copies that the RTL means to keep apart are not listed in the
     check and were not searched for beyond a scan of the netlist of
     `c0a99ba` for flip-flops named in two sibling instances.
@@ -384,7 +388,12 @@ Each entry gives its reason. Targets stay as the requirements set them.
     link register stages. On some seeds one flip-flop of a small clock
     domain is placed far from its loads (link 0's alignment `trained`, 88
     tiles; the output serial `half_sample`, 74 tiles), which sets that
-    clock's estimate. The output frame's longest paths run from the event
-    result register (`event_q`) to the algorithm lanes, and the Ethernet
-    clock's from the PHY reset counter to the MDIO frame reset. None of
-    this has been routed.
+    clock's estimate. The Ethernet clock's longest path runs from the PHY
+    reset counter to the MDIO frame reset. None of this has been routed.
+    The output frame clock, with the algorithm unit's evaluation copies of
+    `9512f37`, is estimated at 95.11 MHz on seed 5 against 87.44 in run
+    23 (`runs/output-5.md`). Its longest paths now start at the registers
+    that sample `out_frame` (the section marker into the flush's pre-count
+    address, the record marker into the record logic), which the placer
+    puts beside `machine_timing` at X72, 59 to 73 tiles from their loads,
+    and at the first half's condition copy, placed 92 tiles from lane 0.
