@@ -196,6 +196,14 @@ one with an engine's ``mask_wr``. It was seen failing on the netlist of the
 RTL before the register (no such net) and on a copy of the new netlist with
 engine 0's slice tied to its ``mask_wr`` (19 bits shared).
 
+The algorithm unit keeps one set of evaluation registers for each half of
+its lanes (``doc/output.rst``). The marker copies of the two halves join
+the frame marker group of the check (four copies), and the halves' group
+counters (``valid`` and ``group``) form a group of their own, since they
+take the same inputs and would otherwise be merged. The condition, bank,
+dead-time and clear copies of a half load with that half's own marker, so
+opt_merge leaves them apart without keep.
+
 Carry chains
 ------------
 
