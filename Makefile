@@ -53,7 +53,7 @@ PNR_RUN := TOP=$(TOP) LPF=$(LPF) scripts/pnr_run.sh
 
 pnr: $(BUILD)/pnr/$(TOP).config
 
-$(BUILD)/pnr/$(TOP).config: $(BUILD)/synth/$(TOP)_fp.json $(LPF) scripts/pnr_run.sh
+$(BUILD)/pnr/$(TOP).config: $(BUILD)/synth/$(TOP)_fp.json $(LPF) scripts/pnr_run.sh scripts/place_regions.py
 	$(PNR_RUN) $< $(SEED) $(BUILD)/pnr || status=$$?; \
 	  python3 scripts/placement_png.py $(BUILD)/pnr/routed.json $(BUILD)/pnr/placement.png || true; \
 	  python3 scripts/pnr_report.py $(BUILD)/pnr/report.json $(BUILD)/pnr/nextpnr.log --require-hold \

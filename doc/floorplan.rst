@@ -94,6 +94,19 @@ engine sites either side of the RGMII pins, because the HeAP placement of
 run 13 put the port at the left end and estimated the Ethernet clock at
 62.30 MHz.
 
+The host port's logic is also held in a region beside the RGMII pins, X56
+to X92 and Y1 to Y14, by ``scripts/place_regions.py``, which nextpnr runs
+before placement. The flash master stays out of it, since the flash pins
+are at the bottom edge. Left to the placer, the port was pushed aside by
+the lanes of engines 0 and 1, which fill rows Y10 to Y22 on both sides of
+the centre: the RGMII transmitter sat at X113 to X122, 40 tiles from its
+pins, and Ethernet was estimated at 84 to 94 MHz against 125 on every
+seed. With the region it was estimated at 125.69 to 136.91 MHz, with less wire
+and a higher core estimate on the same seeds (``runs/top-24.md``). The
+script stops nextpnr when it finds fewer than 2,000 host port cells, which
+would mean a renamed hierarchy, and it was seen failing on a copy that
+looked for ``u_hostX``.
+
 The 64 cut units sit in slots, eight to a group, in the order of the
 slot table that ``scripts/cut_slots.py`` writes into ``rtl/cut_array.sv``.
 The table groups the units so that each group reads only four of the eight

@@ -18,7 +18,7 @@ mkdir -p "$out"
 tmdriv=()
 case "${TMDRIV:-1}" in 1) ;; 0) tmdriv=(--no-tmdriv) ;; *) echo "pnr_run.sh: TMDRIV must be 0 or 1" >&2; exit 2 ;; esac
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$lpf" --seed "$seed" --json "$netlist" \
-  --placer "${PLACER:-static}" --router router1 "${tmdriv[@]}" \
+  --placer "${PLACER:-static}" --pre-place "$here/place_regions.py" --router router1 "${tmdriv[@]}" \
   --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/${TOP:-gt_top}.config.tmp" \
   -l "$out/nextpnr.log" > /dev/null 2>&1
 mv "$out/${TOP:-gt_top}.config.tmp" "$out/${TOP:-gt_top}.config"
