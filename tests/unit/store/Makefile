@@ -16,9 +16,10 @@ test: $(BUILD)/obj/tb_store_masks
 	$(BUILD)/obj/tb_store_masks | tee $(BUILD)/test.log
 	grep -qx PASS $(BUILD)/test.log
 
-# Deadlines one cycle off in either direction must fail.
+# Deadlines one cycle off in either direction, no pair flag and the
+# lower-numbered engine's mask kept must each fail.
 fail-demo: $(BUILD)/obj/tb_store_masks
-	@for plant in +clean_last=55 +clean_last=57 +red_last=83 +red_last=85 +pair_flag=0; do \
+	@for plant in +clean_last=55 +clean_last=57 +red_last=83 +red_last=85 +pair_flag=0 +keep_lower=1; do \
 	  if $(BUILD)/obj/tb_store_masks $$plant | grep -qx PASS; then \
 	    echo "store mask check passed with $$plant"; exit 1; \
 	  else echo "store mask check failed with $$plant, as planted"; fi; done
