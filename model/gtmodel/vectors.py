@@ -4,15 +4,18 @@ Run as ``python3 -m gtmodel.vectors --menu M.yaml --case NAME --events N
 --seed S --out DIR``.
 """
 import argparse
+import copy
 import os
 import sys
 
+import numpy as np
+
 from . import packets
-from .emulator import Emulator, LinkFrame
+from .emulator import Emulator, LinkFrame, object_arrays
 from .generator import Generator
 from .menu import MenuError, compile_menu, read_image, write_image
 
-CASES = ("reference", "smoke", "lowmass", "nonnested", "cleaned", "swap", "linkerrors")
+CASES = ("reference", "smoke", "lowmass", "nonnested", "cleaned", "swap", "linkerrors", "late_removals")
 REJOIN_WINDOW = 15   # events after the clock returns that may still see the link as bad
 FIRST_EVENT_BASE = 0x2A000000
 
@@ -35,6 +38,8 @@ def plan_case(case, generator, compiled, events):
         body = generator.nonnested_events(compiled)
     elif case == "cleaned":
         body = generator.cleaned_events(compiled)
+    elif case == "late_removals":
+        body = mask_sensitive_events(generator, compiled.config, max(1, events // 4))
     else:
         body = []
     # directed events are spread among random ones, after a random first event
@@ -47,6 +52,56 @@ def plan_case(case, generator, compiled, events):
     contents += body
     statuses = [["ok"] * 4 for _ in contents]
     return contents, statuses
+
+
+# op of each engine's removal in the late_removals image, after the compiler
+# put them in op 1
+LATE_REMOVAL_OPS = (4, 3, 2, 1)
+
+
+def move_removals(config):
+    """Swaps each engine's removal op into the op that LATE_REMOVAL_OPS names,
+    as a hand-written image may. The compiler never does this, because the
+    cut array's clean context misses a mask of ops 2 to 4."""
+    for engine, target in enumerate(LATE_REMOVAL_OPS):
+        ops = config.ops[engine]
+        source = [n for n, op in enumerate(ops) if op.removal and op.mode != 0]
+        if len(source) != 1:
+            raise CaseError(f"engine {engine}: {len(source)} removal ops, the late_removals case needs one")
+        ops[source[0]], ops[target] = ops[target], ops[source[0]]
+
+
+def mask_sensitive_events(generator, config, wanted, candidates=4000):
+    """Events in which some pair condition changes when the removal masks are
+    left out, so that a mask the engines lose shows in the record."""
+    rng = generator.rng
+    removals = [op for ops in config.ops for op in ops if op.removal and op.mode]
+    bare = copy.deepcopy(config)
+    for ops in bare.ops:
+        for op in ops:
+            if op.removal:
+                op.mode = 0
+    events, rows = [], []
+    for _ in range(candidates):
+        event = generator.random_event()
+        for op in removals:
+            if rng.random() < 0.5:
+                generator.add_overlap(event, op.coll_a, op.coll_b)
+        row = []
+        for link in range(4):
+            row += packets.link_objects(link, frames_for(link, 0, 0, event, "ok").words)
+        events.append(event)
+        rows.append(row)
+    objects = object_arrays(rows)
+    good = np.ones((candidates, 4), dtype=bool)
+    emulator = Emulator({})
+    masked, _ = emulator.conditions(config, objects, good)
+    unmasked, _ = emulator.conditions(bare, objects, good)
+    engine_bits = ((1 << 20) - 1) << 64
+    chosen = [e for e, a, b in zip(events, masked, unmasked) if (a ^ b) & engine_bits]
+    if len(chosen) < wanted:
+        raise CaseError(f"{len(chosen)} of {candidates} events depend on a removal mask, {wanted} wanted")
+    return chosen[:wanted]
 
 
 def plan_link_errors(generator, statuses, contents):
@@ -83,6 +138,8 @@ def frames_for(link, event_number, bx, event, status):
 
 def write_set(args):
     compiled = compile_menu(args.menu)
+    if args.case == "late_removals":
+        move_removals(compiled.config)
     os.makedirs(args.out, exist_ok=True)
     generator = Generator(args.seed)
     rng = generator.rng

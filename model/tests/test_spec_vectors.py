@@ -161,3 +161,22 @@ def test_swap_set(tmp_path_factory):
         assert fields["crc_ok"]
         assert fields["bank"] == (0 if number >= case["swap_event"] else 1)
     assert menu.read_image(str(out / "image_bank0.txt"))[0] == 0
+
+
+def test_late_removals_image(tmp_path_factory):
+    # removals in ops 4, 3, 2 and 1 of engines 0 to 3, every record flagged
+    out = write(tmp_path_factory, "late_removals", 60, 15)
+    bank, config = menu.read_image(str(out / "image_bank1.txt"))
+    placed = [[n for n, op in enumerate(ops) if op.removal and op.mode] for ops in config.ops]
+    assert placed == [[4], [3], [2], [1]]
+    records = read_records(out, 60)
+    assert all(record_fields(r[0])["mask_not_ready"] for _, r in records)
+
+
+def test_late_removals_events_depend_on_masks():
+    compiled = menu.compile_menu(os.path.join(MENUS, "reference.yaml"))
+    vectors.move_removals(compiled.config)
+    chosen = vectors.mask_sensitive_events(vectors.Generator(15), compiled.config, 10)
+    assert len(chosen) == 10
+    with pytest.raises(vectors.CaseError):
+        vectors.mask_sensitive_events(vectors.Generator(15), compiled.config, 10, candidates=1)
