@@ -205,6 +205,7 @@ def write_set(args):
         for lo, hi in deadtime:
             out.write(f"deadtime {lo} {hi}\n")
         out.write(f"upgrade {int(upgrade)}\n")
+        out.write(f"mask_not_ready {int(all(r >> 28 & 1 for r in records))}\n")
     for link in range(4):
         with open(os.path.join(args.out, f"link{link}.txt"), "w") as out:
             for index, frames in enumerate(events):

@@ -13,7 +13,8 @@ RTL     := $(PKG) $(sort $(wildcard $(ROOT)/rtl/gen/*.sv)) $(filter-out $(PKG),$
 SIM_LIB := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
 WAIVERS := $(ROOT)/scripts/lint_waivers.vlt
 TB      := tb_pkg.sv tb_link_tx.sv tb_ttc.sv tb_out_rx.sv tb_host.sv tb_top.sv
-CHECKS  := $(ROOT)/tests/unit/engine/engine_schedule_check.sv $(ROOT)/tests/unit/cuts/cut_schedule_check.sv
+CHECKS  := $(ROOT)/tests/unit/engine/engine_schedule_check.sv $(ROOT)/tests/unit/cuts/cut_schedule_check.sv \
+  $(ROOT)/tests/unit/store/store_mask_check.sv
 BOARD_MODELS := $(ROOT)/tests/unit/board/spi_flash_model.sv $(ROOT)/tests/unit/board/mdio_phy_model.sv
 
 VERILATOR := verilator --main --exe --timing --timescale 1ps/1ps -O2 -j $(VJOBS) \
@@ -32,10 +33,10 @@ compile = find $(1) -maxdepth 1 -name '*.cpp' -size +20M | \
 SIM      := $(BUILD)/obj_rtl/Vtb_top
 SIM_LOOP := $(BUILD)/obj_loop/Vtb_top
 SIM_COV  := $(BUILD)/obj_cov/Vtb_top
-RUN      := python3 run_cases.py --build $(BUILD) --jobs $(JOBS)
+RUN      := python3 run_cases.py --build $(BUILD) --jobs $(JOBS) --mask-check
 
 CASES := reference lowmass nonnested cleaned phase_sweep core_align swap linkerrors resets board \
-  playback spy phase_write
+  playback spy phase_write late_removals
 
 .PHONY: build smoke full release coverage selftest clean host plants $(CASES)
 

@@ -29,6 +29,7 @@ SETS = {
     "playback":   ("reference", 40, 12, []),
     "spy":        ("linkerrors", 40, 13, []),
     "phase_write": ("reference", 60, 14, []),
+    "late_removals": ("late_removals", 100, 15, []),
 }
 
 # spy and playback runs; the bulk of a run's accesses is forced onto the bus
@@ -123,7 +124,7 @@ def make_set(name, root):
     return None
 
 
-def run_one(sim, name, vectors, plusargs, logs, timeout):
+def run_one(sim, name, vectors, plusargs, logs, timeout, mask_check):
     log = os.path.join(logs, name + ".log")
     command = [sim, f"+vectors={vectors}", f"+case={name}"] + plusargs
     start = time.time()
@@ -142,6 +143,14 @@ def run_one(sim, name, vectors, plusargs, logs, timeout):
     passed = code == 0 and verdict is not None and verdict.group(1) == "PASS"
     summary = re.search(r"RESULT case \S+: (.*)", text)
     detail = summary.group(1) if summary else f"no result line, exit {code}"
+    # The mask deadline checker reports from its final block, so a run
+    # without its line did not carry the checker or did not end cleanly.
+    masks = re.search(r"RESULT mask deadline: (.*)", text)
+    if masks:
+        detail += f"; masks: {masks.group(1)}"
+    elif mask_check:
+        passed = False
+        detail += "; no mask deadline line"
     return {
         "name": name, "passed": passed, "seconds": seconds, "log": log,
         "latency": int(latency.group(1)) if latency else None, "detail": detail,
@@ -159,6 +168,8 @@ def main():
     parser.add_argument("--expect-fail", action="store_true",
                         help="each run must fail (checker tests)")
     parser.add_argument("--plusargs", default="")
+    parser.add_argument("--mask-check", action="store_true",
+                        help="the simulator carries the mask deadline checker, whose line must be in every log")
     parser.add_argument("--coverage-dir", help="write each run's line coverage here")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
@@ -193,7 +204,7 @@ def main():
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(run_one, args.sim, name, os.path.join(vectors_root, vector_set),
-                               plusargs, logs, args.timeout): (case, name)
+                               plusargs, logs, args.timeout, args.mask_check): (case, name)
                    for case, name, vector_set, plusargs in runs}
         for future in concurrent.futures.as_completed(futures):
             case, name = futures[future]

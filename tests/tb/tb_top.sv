@@ -120,6 +120,7 @@ module tb_top;
   string  case_name = "run";
   int     events = 0;
   int     swap_event = -1;
+  int     mask_not_ready = 0;
   int     dead_first = -1, dead_last = -1;
   int     upgrade = 0;
   int     slot_margin = 3;
@@ -188,6 +189,7 @@ module tb_top;
         "swap_event":  swap_event = a;
         "deadtime":    begin dead_first = a; dead_last = b; end
         "upgrade":     upgrade = a;
+        "mask_not_ready": mask_not_ready = a;
         "clock_loss":  begin
           loss_first[a][loss_count[a]] = b;
           loss_frames[a][loss_count[a]] = c;
@@ -444,13 +446,17 @@ module tb_top;
     bit ok_main, ok_alt;
 
     bit disturbed = last_period >= u_out.disturbed_from && last_period <= u_out.disturbed_to;
+    bit flag_expected = mask_not_ready != 0
+                        || index >= 0 && index < events && has_expected[index] && expected[index][28];
 
     // a slot phase change or a reset restarts the slot counter, so the
     // mask check covers the vector run outside the disturbed window
+    // An image with a removal after op 1 sets bit 28 in every record, empty
+    // slots included. The record comparison checks it on the set's events.
     if (record[383:376] != 8'hA5) fail($sformatf("record with marker %02h", record[383:376]));
-    if (record[28] && vector_events > 0 && !disturbed)
+    if (record[28] && vector_events > 0 && !disturbed && !flag_expected)
       fail($sformatf("event %0d: mask not ready", number));
-    else if (record[28])
+    else if (record[28] && !flag_expected)
       note($sformatf("mask not ready in a setup or disturbed record (event %0d)", number));
     if (disturbed && phase_cut >= 0 && record[27] && index == phase_cut) begin
       cut_records++;
