@@ -693,9 +693,10 @@ Requests that meet
        engine's ``mask_wr`` and builds the reduction context from its flags
        at ``t = 86``, so a mask counts when it leaves its engine by
        ``t = 84`` (``t = 56`` for the clean context). A removal that the
-       event's bank enables and whose mask is not valid at ``t = 88`` sets
-       record bit 28 and ERRORS bit 0, and that event's decisions are not
-       to be used. A mask that leaves its engine after ``t = 84`` is
+       event's bank enables sets record bit 28 and ERRORS bit 0 when its
+       mask is not in the clean context or not in the reduction context,
+       which is built from the flags at ``t = 86`` and issued at
+       ``t = 88``. That event's decisions are not to be used. A mask that leaves its engine after ``t = 84`` is
        applied to no event and is dropped when its tag's slot starts
        again.
    * - Two mask writes to one removal index for one event

@@ -187,8 +187,8 @@ Rules for the RTL
    swap while the write is still crossing, and the write lands in a bank
    that the next event already uses.
 8. The store builds the reduction context from its flags at ``t = 86``, so
-   the latest mask must be in the flags by then. With op 4's mask in the
-   flags at ``t = 86`` the model still passes, and at ``t = 87`` it stops
+   the latest mask must be in the flags by then. With the latest mask first
+   in the flags at ``t = 86`` the model still passes, and at ``t = 87`` it stops
    on a mask not ready at the reduction (``slot_control_mask_deadline``,
    ``slot_control_late_mask``).
 

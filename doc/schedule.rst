@@ -47,8 +47,10 @@ The cut array is the exception. It times its condition update from the
 clean context with no cycle to spare (see Event processing, Single-object
 cuts), so a register added on its broadcast needs one on its clean context
 too. The engines' removal masks also follow their broadcast, and op 4's mask
-reaches the store one cycle before its deadline (Masks and the hold rule),
-so the engines' broadcast can take one more register stage, but not two.
+reaches the store one cycle before its deadline (Masks and the hold rule).
+One more cycle on the engines' path, a register stage on their broadcast or
+in the engine ahead of the mask, is still in time, but two such cycles in
+any mix make op 4's mask miss the reduction context.
 Reads are never arbitrated.
 
 In the turnaround the store reads objects 0 to 2 of the event once more and
