@@ -335,3 +335,79 @@ would break it and the test that covers it.
        not derived.
      - None
 
+
+Store mask register
+-------------------
+
+The store's register on the engines' mask writes (``mask_in``) changed
+when a mask counts for each context, so it was reviewed on its own, from
+the requirements, the change's schedule note and its diff. Cycles are
+``t`` as the engines see it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SM-1
+     - Nothing checks the boundary between the engines and the store. Two
+       register stages added on the engines' broadcast in ``gt_core`` put
+       op 4's mask at the store at ``t = 85``, a cycle after the last one
+       that the reduction context takes, and every check passes: the engine
+       unit test counts in the engine's own cycles, the store unit test
+       drives the store's port, and the top-level cases place removals in
+       op 1, which still has 7 cycles to spare. A removal in op 4 is then
+       dropped by the engines, and bit 28, already set by the clean
+       context's miss, does not show it.
+     - medium
+     - ``store_mask_check.sv``, bound into ``gt_core`` for the top-level
+       testbench, checks every mask write at the store's port against the
+       reduction context of its event, and a removal of op 0 or 1 also
+       against the clean context, and prints the smallest margin of each.
+       The ``late_removals`` case puts removals in ops 2 to 4, expects bit
+       28 from the model and compares the records, whose pair conditions
+       depend on the masks in a quarter of its events. The netlist smoke
+       run carries no checker.
+     - ``tb:late_removals`` (op 4 margin 1), ``tb:smoke``,
+       ``tb:reference``, ``tb:cleaned``, ``tb:swap``; seen failing on a copy
+       of ``gt_core`` with two broadcast stages added, passing with one
+       (see Top-level testbench, Bound assertions). Not yet run on the
+       other ``tb:`` cases
+   * - SM-2
+     - The store unit test compares only the mask-valid flag and the mask
+       error, and with every link bad the contexts carry zero masks. A
+       store that keeps the lower-numbered engine's mask of a same-cycle
+       pair, or writes its mask bits from ``mask_wr`` instead of
+       ``mask_in``, passes it, and no compiled menu writes one index twice.
+     - medium
+     - Link 0 sends each event's packet so that its verdict is good, and
+       the test compares the mask bits and collection in both contexts,
+       with the higher-numbered engine's mask kept for a pair.
+     - ``unit:store`` (``test``, and ``fail-demo`` with ``+keep_lower=1``);
+       copies of the store with the engine loop reversed, or the bits or
+       collection written from ``mask_wr``, fail it
+   * - SM-3
+     - The change's note said that one added stage on the engines' path
+       makes op 4 miss. One stage puts op 4 at ``t = 84``, which is still
+       taken, and it takes two.
+     - low
+     - The schedule page says that two added cycles, in any mix of
+       broadcast and engine stages, make op 4 miss. No other page said
+       otherwise.
+     - ``unit:engine`` (``test-mask-late``: one cycle late passes, two
+       fail), ``tb:late_removals`` on the copy with one and two broadcast
+       stages
+   * - SM-4
+     - The interface page set bit 28 for a mask "not valid at ``t = 88``",
+       but a mask that leaves its engine at ``t = 85`` is in the flags at
+       ``t = 87`` and is still missed. The protocol model page had op 4's
+       mask in the flags at ``t = 86``, where it is at ``t = 85``.
+     - low
+     - The interface page now names the contexts and the flag cycle they
+       are built from (``t = 86``), and the model page speaks of the latest
+       mask first in the flags at ``t = 86``.
+     - ``unit:store`` (writes at ``t = 84`` and ``85``), no new test

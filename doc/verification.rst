@@ -150,7 +150,8 @@ record CRC-16               any record leaves with a wrong CRC (except while
 record content              an acquired record differs from the model's, or
                             from its alternate during a rejoin window
 records complete            an event of the set has no record, or two
-marker, mask not ready      marker is not ``0xA5``, or bit 28 is set
+marker, mask not ready      marker is not ``0xA5``, or bit 28 is set where the
+                            model does not expect it
 latency                     ``L`` changes within a run or exceeds 80
 rejoin                      the change from alternate to model record happens
                             more than once, or later than 16 events after the
@@ -170,11 +171,12 @@ A mismatch prints every field that differs, with the numbers of the first
 Bound assertions
 ~~~~~~~~~~~~~~~~
 
-Two checkers are bound into the design in every RTL build of the testbench
-(``CHECKS`` in ``tests/tb/Makefile``), including the coverage build, and in
-the unit testbenches of the engine and the cut array. They read internal
-names of the units, so a renamed signal breaks those builds. A failing
-assertion stops the run. The netlist runs carry neither.
+Three checkers are bound into the design in every RTL build of the
+testbench (``CHECKS`` in ``tests/tb/Makefile``), including the coverage
+build, and the first two also in the unit testbenches of the engine and the
+cut array. They read internal names of the units, so a renamed signal breaks
+those builds. A failing assertion stops the run. The netlist runs carry
+none of them.
 
 =============================  ===============  ==============================================
 Checker                        Bound to         Fails when
@@ -192,6 +194,11 @@ Checker                        Bound to         Fails when
                                                 or a set or combiner write goes to the bank
                                                 of an event between its first and last set
                                                 read, or during its combiner reads
+``store_mask_check.sv``        ``gt_core``      a mask write reaches the store's port less
+                                                than three cycles before the reduction
+                                                context of its event is taken, or, for a
+                                                removal in op 0 or 1, before the clean
+                                                context is taken
 =============================  ===============  ==============================================
 
 The engine's reduction rules are off for two slots after a broadcast starts
@@ -203,61 +210,101 @@ test-early-reduction test-desc-write`` and ``make -C tests/unit/cuts
 check-demo`` repeat the failing runs, and ``runs/schedule-checks-1.md`` has
 their lines.
 
-Neither checker follows a mask into the store. The engine unit test's own
-check requires every removal mask on the engine's port by ``t = 84`` of the
+The mask checker follows each engine's mask write to the store's port
+(``u_store.mask_wr``). A write there is in the store's input register a
+cycle later and in its flags a cycle after that, and each context is built
+from the flags in the cycle before the store takes it, at store cycle 62 of
+the event's slot for the clean context and store cycle 27 of the next slot
+for the reduction context. A write therefore counts when it arrives three
+cycles or more before its context is taken, and its margin is the number of
+cycles by which it could have come later. The checker takes the context
+points from the store's own counter, so a write is judged against its own
+event's contexts even if the engines' path gets longer. It takes the op of
+each write from the engine's stage 9 as the engine loads its mask register,
+because only a removal in op 0 or 1 must reach the clean context. That op
+is held until the engine's next mask, so the check stays right for up to
+eleven cycles between an engine and the store. A store reset or a marker
+that cuts a slot short leaves the events then in flight and those of the
+next two slots unchecked, and their writes are counted. At the end of a run
+the checker prints a line such as::
+
+   RESULT mask deadline: 352 writes, 352 of ops 0 and 1, 8 unchecked in disturbed slots, 0 late, smallest margin 37 to the reduction context and 9 to the clean context
+
+and ``run_cases.py`` fails an RTL run whose log lacks it. With compiled
+menus the removals are in op 1, so the margins are 37 and 9 cycles. In
+``late_removals`` op 4's mask comes with a margin of 1 to the reduction
+context.
+
+To see the checker fail, the testbench was built against a copy of
+``gt_core`` with delay lines on the engines' broadcast and on their mask
+writes, chosen by plusargs. The copy is not committed, and
+``runs/mask-check-1.md`` gives its runs. With one broadcast stage added,
+``late_removals`` passes with a margin of 0, and with two the checker stops
+the run on op 4's mask one cycle late. On the mask writes alone, 9 added
+cycles leave op 1 a clean margin of 0 in ``smoke``, and 10 stop the run.
+The checker was not run on ``full`` or on the reset cases, so its rule for
+disturbed slots has only met the reset at the start of each run.
+
+The engine unit test's own check requires every removal mask on the engine's port by ``t = 84`` of the
 engine's count, the latest that the store takes into the reduction context
 (event slot schedule, Masks and the hold rule), and prints the latest it
 saw (``t = 83``). ``make -C tests/unit/engine test-mask-late`` logs the
 masks one and two cycles late: one cycle late passes at ``t = 84``, two
 cycles late fails at ``t = 85``.
 
-The store's side is tested alone in ``tests/unit/store``. The testbench
-drives one mask write per event on chosen engine cycles (35, 47, 55 to 59
-and 83 to 87, one event with none, and two pairs of engines writing one
-index in the same cycle) and checks each event's clean context at
-``t = 60``, its reduction context at ``t = 88``, the mask-valid flag in
-each and the record's mask error. A mask counts for the clean context up
-to ``t = 56`` and for the reduction context up to ``t = 84``, and a pair is
-flagged. ``fail-demo`` moves each deadline one cycle either way and drops
-the pair flag, and every one of the five fails. ``before`` runs the store
-of ``ea1d923`` against its own deadlines (58 and 86, pairs not flagged
-outside the build cycle), which it passes, and against the present ones,
-which it fails. The top-level cases place removals in op 1 only, so no run
-here takes a mask near a deadline, and no run puts an engine and the store
-together on an op 4 removal.
+The store's side is also tested alone in ``tests/unit/store``. The
+testbench drives one mask write per event on chosen engine cycles (35, 47,
+55 to 59 and 83 to 87, one event with none, and two pairs of engines writing
+one index in the same cycle). Link 0 sends every event's packet, so its
+verdict is good and the contexts carry the mask bits. Each event's clean
+context must come at ``t = 60`` and its reduction context at ``t = 88``. A
+mask counts for the clean context up to ``t = 56`` and for the reduction
+context up to ``t = 84``, and where it counts, the context must carry its
+bits and collection. For a pair the higher-numbered engine's mask is kept
+and the record's mask error is set. A single write carries mask ``k + 1``
+for event ``k``, and a pair adds ``k + 2`` on the other collection of link
+0, so a swapped or stale value shows. ``fail-demo`` moves each deadline one
+cycle either way, drops the pair flag and expects the lower-numbered
+engine's mask (``+keep_lower=1``), and every one of the six fails.
+``before`` runs the store of ``ea1d923`` against its own deadlines (58 and
+86, pairs not flagged outside the build cycle), which it passes, and
+against the present ones, which it fails.
 
 Cases
 -----
 
-================  ========================================================  ========
-Target            Content                                                   Events
-================  ========================================================  ========
-``reference``     full-capacity reference menu, one event per frame         1,000
-``lowmass``       pairs at the edges of every mass window (DR-2)            143
-``nonnested``     multi-object conditions with non-nested legs (DR-6)       159
-``cleaned``       objects near every overlap removal (DR-10)                100
-``phase_sweep``   five runs, arrival periods from 0 to 36, ``P`` by the     5 x 40
-                  rule (DR-4), ``L`` equal in all
-``core_align``    ``+core_align=0`` to ``3``, ``L`` equal in all            4 x 40
-``swap``          menu swap in the middle of the run (DR-9)                 200
-``linkerrors``    CRC errors, absent packets, two clock losses with rejoin  200
-                  (DR-12)
-``resets``        each domain's reset alone in mid-traffic                  7 x 480
-``host``          the smoke set, then the host protocol checks below        20
-``smoke``         short runs of the reference set with the host checks,     4 runs
-                  the swap and link-error sets, one at core alignment 3
-                  with late arrivals
-``board``         board control registers over Ethernet with the flash and  3 runs
-                  PHY models on the pins, once with the machine clock
-                  stopped and once across an Ethernet reset (below)
-``playback``      32 events played on every link, outcomes where            4 x 40
-                  requests meet, a core reset (below)
-``spy``           capture of 32 live packets with CRC errors (below)        40
-``plants``        the spy and playback checks on wrong expectations,        3 runs
-                  each run must fail on every planted check
-``phase_write``   SLOT_PHASE written in mid-traffic, which cuts a slot      120
-                  short before its clean context (below)
-================  ========================================================  ========
+==================  ========================================================  ========
+Target              Content                                                   Events
+==================  ========================================================  ========
+``reference``       full-capacity reference menu, one event per frame         1,000
+``lowmass``         pairs at the edges of every mass window (DR-2)            143
+``nonnested``       multi-object conditions with non-nested legs (DR-6)       159
+``cleaned``         objects near every overlap removal (DR-10)                100
+``phase_sweep``     five runs, arrival periods from 0 to 36, ``P`` by the     5 x 40
+                    rule (DR-4), ``L`` equal in all
+``core_align``      ``+core_align=0`` to ``3``, ``L`` equal in all            4 x 40
+``swap``            menu swap in the middle of the run (DR-9)                 200
+``linkerrors``      CRC errors, absent packets, two clock losses with rejoin  200
+                    (DR-12)
+``resets``          each domain's reset alone in mid-traffic                  7 x 480
+``host``            the smoke set, then the host protocol checks below        20
+``smoke``           short runs of the reference set with the host checks,     4 runs
+                    the swap and link-error sets, one at core alignment 3
+                    with late arrivals
+``board``           board control registers over Ethernet with the flash and  3 runs
+                    PHY models on the pins, once with the machine clock
+                    stopped and once across an Ethernet reset (below)
+``playback``        32 events played on every link, outcomes where            4 x 40
+                    requests meet, a core reset (below)
+``spy``             capture of 32 live packets with CRC errors (below)        40
+``plants``          the spy and playback checks on wrong expectations,        3 runs
+                    each run must fail on every planted check
+``phase_write``     SLOT_PHASE written in mid-traffic, which cuts a slot      120
+                    short before its clean context (below)
+``late_removals``   reference image with the engines' removals moved to       100
+                    ops 4, 3, 2 and 1, a quarter of the events chosen so
+                    that a pair condition depends on a mask (below)
+==================  ========================================================  ========
 
 In the reset case the synchronizer chain of one domain (machine, core, output
 frame, serializer, Ethernet) or the reset request of one link is forced for
@@ -361,6 +408,23 @@ checks, other arrival phases and the ``full`` target as a whole. With
 acknowledged, and the case fails its write timing check. One run by hand
 with ``+phase_step=18`` did so, and its cuts fell one frame late, from the
 slot of event 21 on.
+
+Late removal case
+-----------------
+
+``late_removals`` runs the reference menu from an image in which each
+engine's removal op is swapped into a later op than the compiler uses: op 4
+in engine 0, op 3 in engine 1, op 2 in engine 2, and op 1, as compiled, in
+engine 3. The compiler never does this, because the cut array's clean
+context misses the masks of ops 2 to 4, but a hand-written image may. Every
+record then has bit 28 set, and the model expects it (``mask_not_ready 1``
+in the set's ``case.txt``), also in the records of empty slots. The engines
+still apply every mask at the reduction. The model picks a quarter of the
+events from 4,000 candidates so that at least one pair condition changes
+when the masks are left out (27 of the 100 events of seed 15, 25 of whose
+records then differ), so a mask that the engines lose shows up as a record
+mismatch. The mask checker sees op 4's mask with 1 cycle to spare and
+engine 3's op 1 mask with 9 cycles to spare for the clean context.
 
 Host protocol case
 ------------------
