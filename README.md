@@ -393,40 +393,37 @@ Each entry gives its reason. Targets stay as the requirements set them.
     check and were not searched for beyond a scan of the netlist of
     `c0a99ba` for flip-flops named in two sibling instances.
 
-22. **What limits the core and the other clocks after run 21.** In the
-    placed-path walk of the netlist of `c402855` (`runs/top-21.md`), the
-    core's longest paths run from the engines' removal mask writes
-    (`mask_wr`) to the store's mask registers and its reduction and clean
-    contexts, which the placement keeps in a corner, up to 138 tiles from
-    engine 0. The store now registers each engine's mask write at its own
-    edge and builds both contexts from its flags alone, without the bypass
-    of a write in the same cycle (`c99f5fc`). Op 4's mask, the latest,
+22. **What limits the clocks after run 24.** In the placed-path walk of
+    the netlist of `c402855` (`runs/top-21.md`), the core's longest paths
+    ran from the engines' removal mask writes (`mask_wr`) to the store's
+    mask registers and contexts, up to 138 tiles from engine 0. The store
+    now registers each engine's mask write at its own edge and builds both
+    contexts from its flags alone (`c99f5fc`). Op 4's mask, the latest,
     leaves its engine at `t = 83` and the store takes a mask that leaves by
     `t = 84` into the reduction context (`doc/schedule.rst`, Masks and the
     hold rule), so no schedule point moved and `L` stays 78, with one cycle
-    to spare where there were three (`runs/mask-register-1.md`). Placed on
-    seeds 1 to 3, not routed, the core is estimated at 67.65, 65.48 and
-    63.42 MHz (62.57, 58.91 and 63.75 before), and in the walk the mask
-    paths fell from 22.09 to 23.24 ns to 17.05 to 18.93 ns and are no
-    longer the worst. They now run from `mask_in`, which the placer left
-    between two of the engines and the store, to the store's flags. A
-    schedule review of the change found four faults, two of them medium
+    to spare where there were three (`runs/mask-register-1.md`). The mask
+    paths now run from `mask_in`, which the placer leaves between two of
+    the engines and the store, to the store's flags. A schedule review of
+    the change found four faults, two of them medium
     (`doc/design_review.rst`, Store mask register). A checker bound into
     `gt_core` now follows every mask write to the store in the top-level
     testbench, and the `late_removals` case puts removals in ops 2 to 4,
     where op 4's mask reaches the store with one cycle to spare
-    (`runs/mask-check-1.md`). The netlist runs carry no such check. Next come the slot counter into every
-    link's header register enables (a register of the last slot cycle,
-    tried in `dbea35f`, placed worse on six seeds and was reverted) and the
-    link register stages. On some seeds one flip-flop of a small clock
-    domain is placed far from its loads (link 0's alignment `trained`, 88
-    tiles; the output serial `half_sample`, 74 tiles), which sets that
-    clock's estimate. The Ethernet clock's longest path runs from the PHY
-    reset counter to the MDIO frame reset. None of this has been routed.
-    The output frame clock, with the algorithm unit's evaluation copies of
-    `9512f37`, is estimated at 95.11 MHz on seed 5 against 87.44 in run
-    23 (`runs/output-5.md`). Its longest paths now start at the registers
-    that sample `out_frame` (the section marker into the flush's pre-count
-    address, the record marker into the record logic), which the placer
-    puts beside `machine_timing` at X72, 59 to 73 tiles from their loads,
-    and at the first half's condition copy, placed 92 tiles from lane 0.
+    (`runs/mask-check-1.md`). The netlist runs carry no such check.
+    Flip-flops with a synchronous reset of their own were placed up to 85
+    tiles from their loads and set the output frame estimate on one seed;
+    synthesis now builds resets of fewer than eight flip-flops into LUTs
+    (`runs/top-23.md`). Link 0's alignment `trained`, which has no reset,
+    was once placed 88 tiles away, which was not traced. On the netlist of
+    `03f8624` with the host port region (`runs/top-24.md`) the core and
+    Ethernet estimates are above target on seeds 1 to 4, and three clocks
+    are not. The output frame (88.14 to 95.90 MHz against 120) starts its
+    longest paths at the registers that sample `out_frame` (the section
+    marker into the flush's pre-count address, the record marker into the
+    record logic), which the placer puts beside `machine_timing`, 59 to 73
+    tiles from their loads, and at the first half's condition copy, placed
+    92 tiles from lane 0 (`runs/output-5.md`). Links 2 and 3 (101.86 to
+    123.33 against 120.02) have their logic spread over about 40 rows
+    beside their pins, and the walk names the alignment scorer. None of
+    this has been routed.
