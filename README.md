@@ -73,8 +73,8 @@ names the run or command that made it.
 | Model tests (format, semantics, budgets, image, mass error, table INITVAL) | 152 pass | `make test` |
 | Mass error of the lane arithmetic | 0.65% worst for pT from 3 GeV, M from 1 GeV, abs(Δη) up to 5; 1.23% up to 10 | `doc/model.rst` |
 | Murphi models (store slots, slot control with the RTL's swap rule, host replay) | 3 pass, 20 counterexample runs stop on their errors; the slot control also passes with the latest mask in the store's flags at `t = 86`, the last cycle the reduction context takes, and stops one cycle later (`slot_control_mask_deadline`, `slot_control_late_mask`) | `runs/model-1.md` to `model-4.md`, `runs/mask-register-1.md` |
-| Top-level testbench, every case at full length, registers reached over Ethernet | with the mask checker bound and the new `late_removals` case, the smoke set (4 runs), `reference`, `cleaned`, `swap` and `late_removals` pass (8 of 8, `runs/mask-check-1.md`), and `full` has not been run with them; 32 of 32 runs of `make -C tests/tb full` pass on the RTL of `c99f5fc` (the store's mask register, `runs/mask-register-1.md`), and before it at commit `601b32e` (RTL of `c402855`, with the engine and cut array schedule checks bound; also 32 of 32 on the RTL of `dbea35f`), among them `board` (3 runs), `playback` (4 runs, 32 played events on every link equal to the model's records bit for bit at the live L and output grid), `spy` and the new `phase_write` (a SLOT_PHASE write under traffic cuts the slot of event 20 short; MARKER_ERRORS, ERRORS bit 0 and record bit 28 checked, seen failing on the store before `ff71d9a`); the three planted playback and spy runs are caught (`plants`, at `6a009bc`) | `make -C tests/tb full`, `run_cases.py plants` |
-| Latency L | 78 machine periods on every event of every run, five arrival phases, four core alignments, and on the played-back events (limit 80), at `601b32e` and on the RTL of `c99f5fc` | testbench, `doc/schedule.rst` |
+| Top-level testbench, every case at full length, registers reached over Ethernet | 33 of 33 runs of `make -C tests/tb full` pass at `bf4b229` (RTL of `03f8624`, with the store mask check bound beside the engine and cut array schedule checks, and the new `late_removals` case, whose removals in ops 2 to 4 reach the store with 1 cycle to spare), L = 78 on the 30 runs that compare records; before that 32 of 32 runs of `make -C tests/tb full` pass on the RTL of `c99f5fc` (the store's mask register, `runs/mask-register-1.md`), and before it at commit `601b32e` (RTL of `c402855`, with the engine and cut array schedule checks bound; also 32 of 32 on the RTL of `dbea35f`), among them `board` (3 runs), `playback` (4 runs, 32 played events on every link equal to the model's records bit for bit at the live L and output grid), `spy` and the new `phase_write` (a SLOT_PHASE write under traffic cuts the slot of event 20 short; MARKER_ERRORS, ERRORS bit 0 and record bit 28 checked, seen failing on the store before `ff71d9a`); the three planted playback and spy runs are caught (`plants`, at `6a009bc`) | `make -C tests/tb full`, `run_cases.py plants` |
+| Latency L | 78 machine periods on every event of every run, five arrival phases, four core alignments, and on the played-back events (limit 80), on the RTL of `03f8624` (`bf4b229`), and before at `601b32e` and on the RTL of `c99f5fc` | testbench, `doc/schedule.rst` |
 | Line coverage of `rtl/` | 93.5% (2,805 of 3,000 lines) against 90%, all 35 runs pass, at `1376824` (RTL of `c402855`; 93.5% at `c0a99ba`, 93.7% at `66ad52b`) | `make -C tests/tb coverage` |
 | Unit testbenches (engine, lane, cuts, link, output, host, board, spy, store) and the carry chain proofs | `make units` passes from a clean clone at `c7f7564` (8 min 25 s), which added the schedule check demonstrations to it (`test-early-reduction`, `test-desc-write`, `check-demo`, `runs/schedule-checks-1.md`), and in the clean-clone `make test` at `1138cbb`; with the mask deadline demonstration `test-mask-late` and the store unit test with its `fail-demo` it passes from a clean clone at `1f94af3` (10 min 21 s, beside a place run; `runs/mask-register-1.md`); each test is seen failing on a planted wrong expectation or a corrupted netlist; the engine and cut array logs are byte-identical to those before the area changes on seeds 1 to 3, the lane test compares the lane with that of `b32abd2` for 2,000,000 cycles (`runs/lane-area-1.md`), and the cut array's trace also equals the RTL's on its `synth_ecp5` netlist (`make -C tests/unit/cuts netlist`); the carry check `test-synth` proves the cut unit's three compare chains after `synth_ecp5` | `make units` |
 | Planted faults | 10 of 10 caught in the clean-clone run at `1138cbb` (M008 and M009 only after the link testbench was extended; M009 follows its status line, rewritten with the spy registers, and M005 its descriptor write line, rewritten in `c402855`) | `python3 scripts/mutate.py run` |
