@@ -85,7 +85,7 @@ names the run or command that made it.
 | Whole design on the device | earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); routes not finished on four seeds after up to 13,200 s, best 60,879 arcs short (`runs/top-16.md`, `top-17.md`). RTL of `7b45f5a` (79.6% of the logic): placed on three seeds with 688,184 to 695,533 of wire, estimates core 52.95 to 54.19, output frame 103.31 to 108.90, Ethernet 110.79 to 127.81 MHz, worst link 109.45 to 125.45 (`runs/top-18.md`). The static placer legalises that netlist with 642,291 to 657,863 of wire; router1 on its placements reached in 3,700 s the arcs left that HeAP's reached in 7,400 s, and was 35,068 arcs short after 13,785 s with timing weights, not finished (`runs/top-20.md`). RTL of `c402855` (register writes and slot marker registered from the placed-path walk): core estimated at 58.91 to 65.21 MHz on seeds 1 to 6 with the static placer and timing weights, against 50.64 to 54.37 on seeds 1 to 4 before; output frame 59.90 to 93.07, Ethernet 92.10 to 113.65, worst link 84.16 to 128.80 (`runs/top-21.md`); not routed. RTL of `c99f5fc` (removal masks registered at the store): core 63.42 to 67.65 MHz on seeds 1 to 3, output frame 81.79 to 89.52, Ethernet 103.62 to 105.16, worst link 122.04 to 133.71 (`runs/mask-register-1.md`); not routed. Router2 on two of run 21's placements bottomed at 55,950 overused wires after six iterations and rose again, with half the overuse in the cut array band Y38 to Y57 (`runs/top-22.md`). RTL of `03f8624` (this round's unit changes, link memories beside their links, small synchronous resets in LUTs, 76.2% of the logic) with the host port held beside the RGMII pins: **core estimated at 75.04 to 76.96 MHz** on seeds 1 to 4, **Ethernet 125.69 to 136.91** (both above target on every seed, before routing), output frame 88.14 to 95.90, links 0 and 1 above target, links 2 and 3 101.86 to 123.33; without the region core 69.15 to 74.47 and Ethernet 89.03 to 93.15 (`runs/top-23.md`, `top-24.md`); not routed | `runs/top-11.md` to `top-24.md` |
 | Device fit of the complete design (spy and playback, board control, bus stages) | packs: 63,721 of 83,640 logic positions (76.2%), 55,981 flip-flops (66.9%), 201 of 208 DP16KD, 96 MULT18X18D, 3 PLLs, 51 I/O, RTL of `03f8624` (66,161 and 56,523 at `c99f5fc`, 66,544 and 56,455 at `c402855`, 66,595 and 55,845 at `7b45f5a`, 85.0% and 68.7% at `66ad52b`); above the working limits of 72% and 65% | `make ci-pack`, `runs/top-24.md`, `runs/top-21.md`, `runs/mask-register-1.md` |
 | Four-state power-up run of the netlist | **passes** on the complete design (netlist of the RTL of `03f8624`, run at `8ea715b`; also on those of `c402855` and `dbea35f`) from the configuration start (every flip-flop at its REGSET value, RAM contents as the bitstream loads them): all eight resets end by 1.632 us, no output pin x or z to the end of the run; the stricter start with every flip-flop at x, run on the netlist of `6a009bc`, fails on 13 outputs (known issue 4), registers that rely on their configuration value by design | `make -C tests/tb fourstate`, `FOURSTATE_START=x`, `doc/verification.rst` |
-| Smoke case on the synthesized netlist | 4 of 4 `smoke` runs pass on the netlist of the RTL of `c402855` (checked out at `601b32e`) and on that of `b0335bd`, 124 records compared bit for bit with the model each time, L = 78; the run against a planted wrong record fails as it must on the netlist of `b0335bd` (345 s) and was not repeated on the later one | `make -C tests/tb gate`, `gate-plant` |
+| Smoke case on the synthesized netlist | 4 of 4 `smoke` runs pass on the netlist of the RTL of `03f8624` (synthesized with `dfflegalize -minsrst 8`), and before on those of `c402855` and `b0335bd`, 124 records compared bit for bit with the model each time, L = 78; the run against a planted wrong record fails as it must on the netlist of `03f8624` (328 s) and of `b0335bd` | `make -C tests/tb gate`, `gate-plant` |
 
 
 ## Known issues
