@@ -7,7 +7,7 @@ object store and the host port are fixed on their sites by
 synthesized netlist. The logic is left to the placer, which pulls it
 towards the fixed blocks. The pins, the PLLs and the edge clocks are set by
 the pin plan. The placement of the latest whole-design run is shown in its
-run record (``runs/top-11.md``).
+run record (``runs/top-24.md``).
 
 Fixed resources
 ---------------
