@@ -162,9 +162,10 @@ Each entry gives its reason. Targets stay as the requirements set them.
    seeds), run 18 (smaller units, placed only), run 20 (static placer,
    routes not finished), run 21 (core paths registered, placed only), the
    mask register run (placed only), run 22 (router2, not converging) and
-   runs 23 and 24 (placed only; two routes of run 24's netlist were
-   started at the end of the session and had not finished when it
-   landed). The best figures of the complete design are therefore
+   runs 23 and 24 (placed only; two routes of run 24's netlist in
+   `make pnr`'s configuration were 63,648 and 55,975 arcs short after
+   4,700 s, against 70,898 after 5,000 s for the best of run 20, and were
+   stopped at the landing). The best figures of the complete design are therefore
    estimates before routing: core 76.96 MHz and Ethernet 136.91
    (`runs/top-24.md`), output frame 108.90 (HeAP, `runs/top-18.md`).
 2. **CI checks the device fit, not the bitstream.** Place and route of the

@@ -71,7 +71,25 @@ port cells (seen failing on a copy that looked for `u_hostX`).
   scorer, under names that synthesis gave its registers.
 - The device fill, above both working limits.
 
-These are estimates before routing, which nextpnr's router changes. No
-route was run in this session, because router1 has not finished a route of
-the complete design in less than four hours (`runs/top-20.md`) and router2
-stops near 56,000 overused wires (`runs/top-22.md`).
+These are estimates before routing, which nextpnr's router changes.
+
+## Routing
+
+Two routes in `make pnr`'s configuration (`scripts/pnr_run.sh`: static
+placer, host port region, router1, timing weights) were started on seeds 1
+and 2 late in the session and stopped at the landing. Arcs left, from
+router1's progress lines, against the best runs of `runs/top-20.md` (netlist
+of `b0335bd`, 79.6% of the logic):
+
+| Run | about 1,900 s | 2,900 s | 3,550 s | 4,150 s | 4,700 s |
+|---|---|---|---|---|---|
+| seed 1 | 118,089 | 92,847 | 81,184 | 71,443 | 63,648 |
+| seed 2 | 114,210 | 83,054 | 72,075 | 63,227 | 55,975 |
+| p20t1 (timing weights), run 20 | | 109,161 at 2,500 s | 89,581 at 3,700 s | | 76,679 at 5,000 s |
+| p20s2 (no timing weights), run 20 | | 92,098 at 2,500 s | 79,310 at 3,700 s | | 70,898 at 5,000 s |
+
+With timing weights, seed 2 had 55,975 arcs left after 4,700 s, where the
+best run of run 20 had 70,898 after 5,000 s, and it was still falling by 10
+to 15 arcs a second.
+At run 20's rate of slowing that is still several hours from the end, so no
+route finished, and there is no routed figure and no hold result.
