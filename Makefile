@@ -156,13 +156,16 @@ model:
 
 # CI device fit. nextpnr packs the whole design onto the device with the pin
 # constraints, and pack_check.py fails when a cell type is over the device's
-# count or the log is incomplete. Placement, routing and the bitstream take
-# about four hours and stay with pnr and pack.
+# count or the log is incomplete. check_regions.py runs the placement regions
+# on the netlist, and must fail once machine timing is renamed. Placement,
+# routing and the bitstream take hours and stay with pnr and pack.
 ci-pack: $(BUILD)/synth/$(TOP)_fp.json $(LPF)
 	mkdir -p $(BUILD)/pnr/ci
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --json $< --pack-only \
 	  -l $(BUILD)/pnr/ci/pack.log > /dev/null 2>&1
 	python3 scripts/pack_check.py $(BUILD)/pnr/ci/pack.log --limit TRELLIS_COMB=72 --limit TRELLIS_FF=65
+	python3 scripts/check_regions.py $<
+	! python3 scripts/check_regions.py $< --rename u_timing. u_machine. > /dev/null 2>&1
 
 # unit testbenches, each against its own reference
 units:

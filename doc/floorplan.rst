@@ -107,6 +107,32 @@ script stops nextpnr when it finds fewer than 2,000 host port cells, which
 would mean a renamed hierarchy, and it was seen failing on a copy that
 looked for ``u_hostX``.
 
+Two more regions come from the same script. The link domain of links 2 and
+3 (alignment, deframer, FIFO and the retrain flag, about 2,200 cells per
+link) is held in X102 to X124, Y12 to Y52, beside their pins in rows 17 to
+44 of the right edge. Left free, the deframer and the FIFO followed the spy
+memories to rows 70 to 90 while the alignment stayed by the pins, so the
+link clock crossed 70 rows between them and links 2 and 3 were estimated at
+101.86 to 123.33 MHz against 120.02. Machine timing (without its register
+bridge and the command flip-flop) and the three registers of the
+algorithm unit that sample its frame markers are held in X2 to X30, Y70 to
+Y82, beside the flush and record logic at the left end of the lanes. Left
+free, machine timing sat near X100 and the markers between it and the
+lanes. With both regions the output frame was estimated at 117.37 to 123.26
+MHz and links 2 and 3 at 151.13 to 173.46 on seeds 1 to 4
+(``runs/top-25.md``).
+
+Larger regions were tried and left out. The whole algorithm unit in X2 to
+X80, Y66 to Y93 gave the output frame up to 119.36 MHz, but the strict
+legaliser did not finish on about half of the seeds, and a single
+flip-flop held beside its pin stopped it on seed 2. The analytic placer
+does not see regions, and the legaliser searches at random around each
+cell's analytic position, so a small or distant region can take it hours.
+The store's removal masks, held at the store, cost 2.7% more wire in the
+cut array band. ``scripts/check_regions.py`` runs the region script on the
+synthesized netlist in ``make ci-pack``, so a renamed hierarchy fails in CI,
+and it is seen failing there on a copy with machine timing renamed.
+
 The 64 cut units sit in slots, eight to a group, in the order of the
 slot table that ``scripts/cut_slots.py`` writes into ``rtl/cut_array.sv``.
 The table groups the units so that each group reads only four of the eight

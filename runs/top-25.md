@@ -1,0 +1,150 @@
+# Whole design, run 25: link and frame regions
+
+Run 24 left two clocks below target after placement on every seed, the
+output frame (88.14 to 95.90 MHz against 120) and links 2 and 3 (101.86 to
+123.33 against 120.02). This run reads where their cells sat and holds them
+with placement regions (`scripts/place_regions.py`), on the same netlist
+(`make floorplan` netlist of `03f8624`, 76.2% of the logic), with the static
+placer and timing weights, `--no-route`.
+
+## Cause
+
+On run 24's placements the walk of link 3's paths (`scripts/placed_paths.py`,
+seed 3) starts at the alignment by the pins and ends in the deframer 70 rows
+below:
+
+```
+13.28 ns  g_link[3].u_link.align.aligned.Q -> g_link[3].u_link.deframe.word_crc_ok_..._Z.CE  (4 cells)
+   0.43   (122, 9) g_link[3].u_link.align.aligned
+   8.96   (124, 79) g_link[3].u_link.align.aligned_LUT4_C +72 tiles
+```
+
+The deframer (median Y87) and the FIFO (Y83) of links 2 and 3 had followed
+the spy and playback memories, which sit in rows Y70 and Y82 because rows
+Y22 and Y46 have no free sites on the right, while the alignment (Y26 to
+Y36) stayed by the pins in rows 17 to 44. Both are on the link clock.
+
+Machine timing, whose frame markers the algorithm unit samples directly on
+the related output frame clock, sat at X100, Y85 (`u_timing.out_frame` at
+X99), pulled by the arrival stamps and the register stage. The registers
+that sample the markers then sat between it and the lanes:
+
+```
+16.78 ns  u_algo.section_marker.Q -> u_algo.following_entry.DI  (8 cells)
+   0.43   (80, 83) u_algo.section_marker
+   9.06   (15, 78) u_algo.section_end_LUT4_Z +70 tiles
+```
+
+## Regions
+
+| Region | Box | Cells | Contents |
+|---|---|---|---|
+| host (run 24) | X56-X92, Y1-Y14 | 4,132 | host port without the flash master |
+| link2, link3 | X102-X124, Y12-Y52 | 2,222 and 2,228 | alignment, deframer, FIFO and retrain flag of links 2 and 3 |
+| frame | X2-X30, Y70-Y82 | 357 | machine timing without its register bridge and command flip-flop, and the algorithm unit's `marker`, `record_marker` and `section_marker` |
+
+## Result
+
+Estimates after placement in MHz, targets in brackets. "Run 24" is the host
+region alone, "links" adds the link regions, "committed" adds the frame
+region (the script as committed).
+
+| Seed | Regions | Wirelength | Core (70) | Output frame (120) | Ethernet (125) | Link 0 / 1 / 2 / 3 (120.02) |
+|---|---|---|---|---|---|---|
+| 1 | run 24 | 648,422 | 76.96 | 92.18 | 136.91 | 144.28 / 146.20 / 121.21 / 113.40 |
+| 2 | run 24 | 649,921 | 76.41 | 91.85 | 135.17 | 142.71 / 137.53 / 118.16 / 109.93 |
+| 3 | run 24 | 647,570 | 75.85 | 88.14 | 135.26 | 136.39 / 149.16 / 123.33 / 101.86 |
+| 4 | run 24 | 650,980 | 75.04 | 95.90 | 125.69 | 144.18 / 141.78 / 110.73 / 104.12 |
+| 1 | links | 651,858 | 76.26 | 96.61 | 124.42 | 129.58 / 144.59 / 131.65 / 182.62 |
+| 2 | links | 650,063 | 69.66 | 99.33 | 125.77 | 137.72 / 162.76 / 149.19 / 161.79 |
+| 3 | links | 647,437 | 73.66 | 88.70 | 131.56 | 133.26 / 134.90 / 146.52 / 183.15 |
+| 4 | links | 649,715 | 68.98 | 95.30 | 124.58 | 130.87 / 137.36 / 130.17 / 168.46 |
+| 1 | committed | 655,844 | 69.34 | **120.38** | 124.58 | 120.25 / 132.45 / 158.83 / 162.71 |
+| 2 | committed | 653,862 | **72.21** | **123.26** | **125.69** | 137.91 / 143.23 / 165.18 / 161.66 |
+| 3 | committed | 654,131 | 74.11 | 117.37 | 124.42 | 130.17 / 146.31 / 155.57 / 161.24 |
+| 4 | committed | 657,153 | 74.52 | 119.09 | 127.98 | 147.30 / 125.38 / 151.13 / 173.46 |
+
+```
+seed 2, committed regions
+Info: Max frequency for clock             '$glbnet$out_frame_clk': 123.26 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock '$glbnet$g_link[3].u_link.link_clk': 161.66 MHz (PASS at 120.02 MHz)
+Info: Max frequency for clock '$glbnet$g_link[2].u_link.link_clk': 165.18 MHz (PASS at 120.02 MHz)
+Info: Max frequency for clock                   '$glbnet$eth_clk': 125.69 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock                  '$glbnet$core_clk': 72.21 MHz (PASS at 70.00 MHz)
+```
+
+With both regions the output frame rose by 23 to 31 MHz on every seed, to
+117.37 to 123.26, and links 2 and 3 to 151.13 to 173.46. Seed 2, the
+committed seed, is estimated above target on every clock for the first
+time. The machine clock (132 to 144 MHz against 40), the output serial
+clock and the Ethernet receive clock pass on every seed. The cost is 1% more
+wire and a lower core estimate, 69.34 to 74.52 MHz against 75.04 to 76.96,
+and Ethernet now sits within 0.5% of its target on seeds 1 and 3. The core's
+longest walks moved to paths that the regions stretched: the store's
+`swap_pending` into the algorithm unit's register bridge, and the core-side
+register interface of links 2 and 3 (`own_rsp`, `held_offset`,
+`reg_state`), which is now split between the region and the middle of the
+die.
+
+The worst output frame walks left are the counter block read address
+(`kinds_left`, `host_address`, `buffer_row` into all eight counter blocks of
+row Y82) and the host read select `counter_3[host_lane]`, at 11.2 to 11.8
+ns in the walk, where about 11.7 ns is 120 MHz.
+
+![Placement of 03f8624 with the committed regions, seed 2](top-25.png)
+
+The picture is seed 2 with the committed regions. Machine timing now sits
+with the algorithm unit (brown) in the lower left, and the link logic
+(green) of links 2 and 3 is held beside the right-edge pins.
+
+## Crossings
+
+Machine timing moved from X100, Y85 to the lower left, so the crossings into
+and out of the machine domain changed. nextpnr's maximum delays after
+placement, seed 2:
+
+| Crossing | Run 24 | Committed |
+|---|---|---|
+| machine to output frame (related, sampled directly) | 6.78 ns | 3.30 ns |
+| machine to core (toggles and arrival, synchronized) | 4.79 ns | 3.16 ns |
+| core to machine | 2.79 ns | 5.07 ns |
+| link 2 and link 3 to machine (`trailer_seen` toggles) | 1.52 and 1.24 ns | 8.62 and 8.90 ns |
+| pad to machine (`ttc_cmd`) | 6.25 ns | 6.11 ns |
+
+The `trailer_seen` toggles of links 2 and 3 now cross the die into the
+three-flop synchronizer of machine timing. The toggle has no bound of its
+own (the link page, Crossings), and 8.90 ns is well inside one machine
+period, so the arrival stamp moves by at most the one machine edge that the
+synchronizer may already add. The pad-to-flop delay of `ttc_cmd` is above
+the 6.0 ns that the I/O budget assumes, before and after this change,
+because the command flip-flop sits by the decoder (X67, Y19 in run 24,
+X13, Y71 now), not by the pin at X0, Y14.
+
+## What failed
+
+- The whole algorithm unit in a region (X2 to X80, Y66 to Y93, 12,444
+  cells). On seeds 2 and 3 it gave the output frame 119.36 and 106.48 MHz,
+  but the strict legaliser had not finished after 40 minutes on seeds 1 and
+  4, nor on any of four seeds when machine timing's output registers were
+  in it, nor on seed 1 with the unit alone, and those runs were stopped.
+- The command flip-flop alone in X2 to X4, Y12 to Y16, beside its pin: the
+  legaliser did not finish on seed 2 within 13 minutes (it takes about one
+  minute otherwise), so it was taken out. The analytic placer does not see
+  regions and the legaliser searches at random around a cell's analytic
+  position, which makes a small or distant region slow.
+- The store's removal masks and reduction contexts (1,819 cells) at the store,
+  X54 to X86, Y38 to Y56: they had gathered in the lower right corner, 60
+  rows from engines 0 and 1, and the region gave the core 74.76 MHz on seed
+  2 (69.66 with the link regions alone), but with 2.7% more wire in the cut
+  array band that holds half of router2's overuse (`runs/top-22.md`), so it
+  was left out.
+- The core-side register interface of links 2 and 3 (`own_rsp`, `held_`,
+  `reg_state`, the request and answer synchronizers, CRC count) added to
+  their regions, to keep it whole: the core fell to 67.67 MHz on seed 4 and
+  the legaliser did not finish on seed 1, so it was left out.
+
+`scripts/check_regions.py` runs the region script on the synthesized
+netlist with a stand-in for nextpnr's context, in `make ci-pack`. It
+constrains 8,050 of 106,840 logic cells on this netlist, and it fails, as
+`make ci-pack` requires, on a copy with `u_timing` renamed (5 cells found
+for the frame region, at least 200 needed).
