@@ -109,16 +109,17 @@ placement, seed 2:
 | machine to core (toggles and arrival, synchronized) | 4.79 ns | 3.16 ns |
 | core to machine | 2.79 ns | 5.07 ns |
 | link 2 and link 3 to machine (`trailer_seen` toggles) | 1.52 and 1.24 ns | 8.62 and 8.90 ns |
-| pad to machine (`ttc_cmd`) | 6.25 ns | 6.11 ns |
+| unclocked start to machine (the `ttc_cmd` pad among them) | 6.25 ns | 6.11 ns |
 
 The `trailer_seen` toggles of links 2 and 3 now cross the die into the
 three-flop synchronizer of machine timing. The toggle has no bound of its
 own (the link page, Crossings), and 8.90 ns is well inside one machine
 period, so the arrival stamp moves by at most the one machine edge that the
-synchronizer may already add. The pad-to-flop delay of `ttc_cmd` is above
-the 6.0 ns that the I/O budget assumes, before and after this change,
-because the command flip-flop sits by the decoder (X67, Y19 in run 24,
-X13, Y71 now), not by the pin at X0, Y14.
+synchronizer may already add. The command flip-flop sits by the decoder
+(X67, Y19 in run 24, X13, Y71 now), not by the `ttc_cmd` pin at X0, Y14. If
+the 6.11 to 6.25 ns line is that pad's path, it is above the 6.0 ns that
+the I/O budget assumes (3.05 ns of setup margin would be left instead of
+3.3). nextpnr's line does not name its path, and this was not traced.
 
 ## What failed
 
