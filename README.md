@@ -82,7 +82,7 @@ names the run or command that made it.
 | Out-of-context timing of the units (each against a third over its clock) | engine 116.04, 115.31 and 115.57 MHz after routing on seeds 1 to 3 at `7b45f5a` (target 93; 104.14 to 111.04 before the area changes), cut array 96.97 and 105.11 MHz after router1 on seeds 1 and 2 at `66ad52b` (`runs/cuts-ooc-8.md`) and 122.16 MHz on seed 1 after the area changes (`runs/cuts-area-1.md`, target 93) and 107.91 MHz after router1 on seed 1 at `d687a56` (`runs/cuts-area-2.md`; its placement estimate spreads from 92.01 to 123.15 MHz over two seeds), link receiver with its memories 171.9 to 182.9 MHz on seeds 1 to 3 at `9d2e979` (160; 163.6 to 176.5 with the first shared scorer, 165.0 to 175.0 at `c402855`, `runs/link-area-1.md`), output frame 165.0 MHz on seed 1 and 169.7 on seed 2 at `9512f37` (160; 164.8 and 162.2 at `a71d99d`), host port with board control 157.2 MHz on seed 1 at `4141a16` (167); the engine of `c402855` (the RTL in the tree) made 114.90, 113.01 and 114.53 MHz after routing on seeds 1 to 3 (`runs/engine-area-2.md`) | `make -f tests/unit/engine/Makefile ooc RUN=9`, `runs/link-area-1.md`, `runs/cuts-area-2.md`, `runs/engine-area-2.md`, `runs/cuts-ooc-8.md`, `runs/cuts-area-1.md`, `runs/link-2.md`, `runs/output-4.md`, `runs/output-5.md`, `runs/host-1.md`, `runs/host-2.md` |
 | Board control (flash master, reconfiguration hold, watchdog, MDIO, PHY reset) | 13 of 13 unit cases pass with a flash model whose erase and program take time and an MDIO PHY model, seen failing on a planted read-back byte; top-level `board`, `board_no_machine_clock` and `board_eth_reset` pass over the RGMII pins | `make -C tests/unit/board test fail-demo`, `make -C tests/tb board`, `doc/verification.rst` |
 | Flash layout | `make flash` writes and checks it (update at 0x100, golden at 0x400100, jump to 0x400000 at 0xFFFF20); `make flash-bad` rejects a moved golden image, a wrong jump target and swapped images | `make flash-bad` |
-| Whole design on the device | earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); routes not finished on four seeds after up to 13,200 s, best 60,879 arcs short (`runs/top-16.md`, `top-17.md`). RTL of `7b45f5a` (79.6% of the logic): placed on three seeds with 688,184 to 695,533 of wire, estimates core 52.95 to 54.19, output frame 103.31 to 108.90, Ethernet 110.79 to 127.81 MHz, worst link 109.45 to 125.45 (`runs/top-18.md`). The static placer legalises that netlist with 642,291 to 657,863 of wire; router1 on its placements reached in 3,700 s the arcs left that HeAP's reached in 7,400 s, and was 35,068 arcs short after 13,785 s with timing weights, not finished (`runs/top-20.md`). RTL of `c402855` (register writes and slot marker registered from the placed-path walk): core estimated at 58.91 to 65.21 MHz on seeds 1 to 6 with the static placer and timing weights, against 50.64 to 54.37 on seeds 1 to 4 before; output frame 59.90 to 93.07, Ethernet 92.10 to 113.65, worst link 84.16 to 128.80 (`runs/top-21.md`); not routed. RTL of `c99f5fc` (removal masks registered at the store): core 63.42 to 67.65 MHz on seeds 1 to 3, output frame 81.79 to 89.52, Ethernet 103.62 to 105.16, worst link 122.04 to 133.71 (`runs/mask-register-1.md`); not routed. Router2 on two of run 21's placements bottomed at 55,950 overused wires after six iterations and rose again, with half the overuse in the cut array band Y38 to Y57 (`runs/top-22.md`). RTL of `03f8624` (this round's unit changes, link memories beside their links, small synchronous resets in LUTs, 76.2% of the logic) with the host port held beside the RGMII pins: **core estimated at 75.04 to 76.96 MHz** on seeds 1 to 4, **Ethernet 125.69 to 136.91** (both above target on every seed, before routing), output frame 88.14 to 95.90, links 0 and 1 above target, links 2 and 3 101.86 to 123.33; without the region core 69.15 to 74.47 and Ethernet 89.03 to 93.15 (`runs/top-23.md`, `top-24.md`); not routed | `runs/top-11.md` to `top-24.md` |
+| Whole design on the device | **complete design routed, every clock met, hold clean, on the committed seed 2** (netlist of `03f8624`, `make pnr` configuration with the link and frame regions of `ba9c3f1`, router1 8,866 s): core 87.02 MHz against 70, output frame 150.33 against 120, Ethernet 129.58 against 125, links 150.40 to 166.56 against 120.02, machine 142.07, output serial 545.85 (`runs/top-25.md`); the other three seeds with these regions were stopped 5,027 to 10,337 arcs short at the landing, so the release's second seed is still open; with run 24's regions seeds 1 to 4 routed in 12,822 to 16,499 s, all clocks met on seeds 1 and 4, output frame 118.18 and 117.69 MHz on seeds 2 and 3, hold clean on all four. Before: earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); routes not finished on four seeds after up to 13,200 s, best 60,879 arcs short (`runs/top-16.md`, `top-17.md`). RTL of `7b45f5a` (79.6% of the logic): placed on three seeds with 688,184 to 695,533 of wire, estimates core 52.95 to 54.19, output frame 103.31 to 108.90, Ethernet 110.79 to 127.81 MHz, worst link 109.45 to 125.45 (`runs/top-18.md`). The static placer legalises that netlist with 642,291 to 657,863 of wire; router1 on its placements reached in 3,700 s the arcs left that HeAP's reached in 7,400 s, and was 35,068 arcs short after 13,785 s with timing weights, not finished (`runs/top-20.md`). RTL of `c402855` (register writes and slot marker registered from the placed-path walk): core estimated at 58.91 to 65.21 MHz on seeds 1 to 6 with the static placer and timing weights, against 50.64 to 54.37 on seeds 1 to 4 before; output frame 59.90 to 93.07, Ethernet 92.10 to 113.65, worst link 84.16 to 128.80 (`runs/top-21.md`); not routed. RTL of `c99f5fc` (removal masks registered at the store): core 63.42 to 67.65 MHz on seeds 1 to 3, output frame 81.79 to 89.52, Ethernet 103.62 to 105.16, worst link 122.04 to 133.71 (`runs/mask-register-1.md`); not routed. Router2 on two of run 21's placements bottomed at 55,950 overused wires after six iterations and rose again, with half the overuse in the cut array band Y38 to Y57 (`runs/top-22.md`). RTL of `03f8624` (this round's unit changes, link memories beside their links, small synchronous resets in LUTs, 76.2% of the logic) with the host port held beside the RGMII pins: **core estimated at 75.04 to 76.96 MHz** on seeds 1 to 4, **Ethernet 125.69 to 136.91** (both above target on every seed, before routing), output frame 88.14 to 95.90, links 0 and 1 above target, links 2 and 3 101.86 to 123.33; without the region core 69.15 to 74.47 and Ethernet 89.03 to 93.15 (`runs/top-23.md`, `top-24.md`); not routed | `runs/top-11.md` to `top-25.md` |
 | Device fit of the complete design (spy and playback, board control, bus stages) | packs: 63,721 of 83,640 logic positions (76.2%), 55,981 flip-flops (66.9%), 201 of 208 DP16KD, 96 MULT18X18D, 3 PLLs, 51 I/O, RTL of `03f8624` (66,161 and 56,523 at `c99f5fc`, 66,544 and 56,455 at `c402855`, 66,595 and 55,845 at `7b45f5a`, 85.0% and 68.7% at `66ad52b`); above the working limits of 72% and 65% | `make ci-pack`, `runs/top-24.md`, `runs/top-21.md`, `runs/mask-register-1.md` |
 | Four-state power-up run of the netlist | **passes** on the complete design (netlist of the RTL of `03f8624`, run at `8ea715b`; also on those of `c402855` and `dbea35f`) from the configuration start (every flip-flop at its REGSET value, RAM contents as the bitstream loads them): all eight resets end by 1.632 us, no output pin x or z to the end of the run; the stricter start with every flip-flop at x, run on the netlist of `6a009bc`, fails on 13 outputs (known issue 4), registers that rely on their configuration value by design | `make -C tests/tb fourstate`, `FOURSTATE_START=x`, `doc/verification.rst` |
 | Smoke case on the synthesized netlist | 4 of 4 `smoke` runs pass on the netlist of the RTL of `03f8624` (synthesized with `dfflegalize -minsrst 8`), and before on those of `c402855` and `b0335bd`, 124 records compared bit for bit with the model each time, L = 78; the run against a planted wrong record fails as it must on the netlist of `03f8624` (328 s) and of `b0335bd` | `make -C tests/tb gate`, `gate-plant` |
@@ -92,8 +92,16 @@ names the run or command that made it.
 
 Each entry gives its reason. Targets stay as the requirements set them.
 
-1. **No clock of the core, output frame, Ethernet or links is met on the
-   device, and the complete design has not been routed.** The earlier
+1. **Closure on a second seed.** Run 25 routed the complete design (netlist
+   of `03f8624`, 76.2% of the logic) for the first time, in `make pnr`'s
+   configuration: on the committed seed 2 with the link and frame regions
+   every clock meets its target with hold clean on the real clocks (core
+   87.02 MHz, output frame 150.33, Ethernet 129.58, links 150.40 to
+   166.56). Seeds 1, 3 and 4 with the same regions were stopped 5,027 to
+   10,337 arcs short at the landing, so the second seed that a release
+   needs is not yet shown. With run 24's regions all four seeds routed, and
+   seeds 2 and 3 missed the output frame by 1.5% and 1.9%
+   (`runs/top-25.md`). The history before run 25 follows. The earlier
    design (`844bf90`, without the spy and playback memories and the board
    control unit) routed once (`runs/top-11.md`, no timing weights): core
    40.32 MHz against 70, output frame 65.80 against 120, output serial

@@ -149,3 +149,62 @@ netlist with a stand-in for nextpnr's context, in `make ci-pack`. It
 constrains 8,050 of 106,840 logic cells on this netlist, and it fails, as
 `make ci-pack` requires, on a copy with `u_timing` renamed (5 cells found
 for the frame region, at least 200 needed).
+
+## Routing
+
+Eight routes of the netlist of `03f8624` in `make pnr`'s configuration
+(`scripts/pnr_run.sh`: static placer, router1, timing weights, placement and
+routing in one run on the real clocks), seeds 1 to 4 with run 24's regions
+(host port only, started first) and seeds 1 to 4 with the committed regions.
+Every run of run 24's regions finished routing, and seed 2 of the committed
+regions finished in 8,866 s of router time; seeds 1, 3 and 4 of the
+committed regions were 10,337, 6,395 and 5,027 arcs short after about
+9,200 s when the work landed, and were stopped.
+
+Fmax after routing in MHz (nextpnr's final report), targets in brackets:
+
+| Seed | Regions | Router time | Core (70) | Output frame (120) | Ethernet (125) | Link 0 / 1 / 2 / 3 (120.02) | Machine (40) | Serial (240.04) | Hold |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | run 24 | 16,405 s | 88.07 | 122.38 | 127.80 | 152.11 / 158.38 / 132.98 / 132.33 | 117.90 | 535.91 | none |
+| 2 | run 24 | 12,822 s | 84.53 | **118.18** | 135.45 | 146.91 / 140.73 / 140.57 / 122.96 | 116.86 | 550.96 | none |
+| 3 | run 24 | 16,499 s | 88.16 | **117.69** | 133.71 | 148.37 / 149.79 / 147.93 / 131.86 | 120.76 | 488.76 | none |
+| 4 | run 24 | 14,810 s | 85.88 | 126.20 | 125.34 | 146.24 / 149.77 / 136.80 / 133.24 | 123.26 | 553.40 | none |
+| 2 | committed | 8,866 s | **87.02** | **150.33** | **129.58** | 150.40 / 166.56 / 164.99 / 164.47 | 142.07 | 545.85 | none |
+
+`scripts/pnr_report.py --require-hold` on the committed seed 2:
+
+```
+Clock                                            Target MHz  Fmax MHz   Margin  Result
+$glbnet$core_clk                                      70.00     87.02    24.3%  pass
+$glbnet$eth_clk                                      125.00    129.58     3.7%  pass
+$glbnet$eth_rxc$TRELLIS_IO_IN                        125.00    185.36    48.3%  pass
+$glbnet$g_link[0].u_link.link_clk                    120.02    150.40    25.3%  pass
+$glbnet$g_link[1].u_link.link_clk                    120.02    166.56    38.8%  pass
+$glbnet$g_link[2].u_link.link_clk                    120.02    164.99    37.5%  pass
+$glbnet$g_link[3].u_link.link_clk                    120.02    164.47    37.0%  pass
+$glbnet$machine_clk                                   40.00    142.07   255.2%  pass
+$glbnet$out_frame_clk                                120.00    150.33    25.3%  pass
+$glbnet$out_serial_clk                               240.04    545.85   127.4%  pass
+
+hold: no violation in nextpnr's final timing report
+
+all clocks meet their targets
+```
+
+This is the first complete route of the complete design, and on the
+committed seed every clock meets its target with hold clean, on the real
+clocks. Router1 took 2.5 h on seed 2 with the committed regions against 3.6
+to 4.6 h with run 24's. Routing raised every estimate after placement
+(core 72.21 to 87.02 MHz, output frame 123.26 to 150.33). With run 24's
+regions, seeds 1 and 4 also meet every clock after routing, and seeds 2 and
+3 miss only the output frame, by 1.5% and 1.9%. The report script fails
+seeds 1 and 4 of run 24's regions although their final figures pass,
+because the same log holds the FAIL lines of the estimates after placement;
+that was not changed in this run. `ecppack` was started on the routed
+configuration of seed 2 at the landing, and its result is not recorded
+here.
+
+Not done: the committed regions on a second seed to the end of routing
+(the release needs the committed seed and one other), the pad-to-flop
+delay of `ttc_cmd` and the crossings read from the routed design, and the
+netlist of the current RTL (`f583967`, same logic) through the same flow.
