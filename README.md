@@ -187,8 +187,9 @@ Each entry gives its reason. Targets stay as the requirements set them.
 3. **Hold.** `make pnr` now places and routes in one run, so hold and every
    crossing are analysed against the real clocks, and `pnr_report.py` fails
    a report whose clocks carry nextpnr's 12 MHz default (seen failing on
-   run 11's routing report). No run of the present flow has finished
-   routing, so there is no hold result on the real clocks yet. Run 11's
+   run 11's routing report). Run 25's routes of the complete design
+   report no hold violation on the real clocks on all five routed runs
+   (`runs/top-25.md`). Run 11's
    report, against 12 MHz, listed none.
 4. **Release runs not done.** No seed of the complete design has been
    routed (issue 1). The netlist smoke case and the four-state run from

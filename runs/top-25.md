@@ -200,9 +200,9 @@ regions, seeds 1 and 4 also meet every clock after routing, and seeds 2 and
 3 miss only the output frame, by 1.5% and 1.9%. The report script fails
 seeds 1 and 4 of run 24's regions although their final figures pass,
 because the same log holds the FAIL lines of the estimates after placement;
-that was not changed in this run. `ecppack` was started on the routed
-configuration of seed 2 at the landing, and its result is not recorded
-here.
+that was not changed in this run. `ecppack --compress` packs the routed
+configuration of seed 2 into a bitstream (exit status 0). The bitstream
+was not loaded into a device.
 
 Not done: the committed regions on a second seed to the end of routing
 (the release needs the committed seed and one other), the pad-to-flop
