@@ -122,12 +122,14 @@ lanes. With both regions the output frame was estimated at 117.37 to 123.26
 MHz and links 2 and 3 at 151.13 to 173.46 on seeds 1 to 4
 (``runs/top-25.md``).
 
-Larger regions were tried and left out. The whole algorithm unit in X2 to
+Other regions were tried and left out. The whole algorithm unit in X2 to
 X80, Y66 to Y93 gave the output frame up to 119.36 MHz, but the strict
 legaliser did not finish on about half of the seeds, and a single
-flip-flop held beside its pin stopped it on seed 2. The analytic placer
-does not see regions, and the legaliser searches at random around each
-cell's analytic position, so a small or distant region can take it hours.
+flip-flop held beside its pin stopped it on seed 2. Those runs were stopped
+after 13 to 40 minutes, where the legaliser takes about one minute
+otherwise. The analytic placer does not see regions, and the legaliser
+searches at random around each cell's analytic position, so a small or
+distant region makes it slow.
 The store's removal masks, held at the store, cost 2.7% more wire in the
 cut array band. ``scripts/check_regions.py`` runs the region script on the
 synthesized netlist in ``make ci-pack``, so a renamed hierarchy fails in CI,

@@ -53,4 +53,3 @@ def frame(name):
 
 
 constrain("frame", (2, 70, 30, 82), frame, 200)
-
