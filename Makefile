@@ -16,7 +16,7 @@ NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --place
 CLOCKS := core_clk machine_clk out_frame_clk out_serial_clk eth_clk \
           'g_link\[0\]' 'g_link\[1\]' 'g_link\[2\]' 'g_link\[3\]'
 
-.PHONY: all lint synth floorplan pnr pack ci-pack sim model pincheck clocks flash flash-bad units test release release-pnr clean
+.PHONY: all lint synth floorplan pnr pack ci-pack sim model pincheck clocks flash flash-bad units test release release-pnr report-check clean
 
 all: pack
 
@@ -59,6 +59,19 @@ $(BUILD)/pnr/$(TOP).config: $(BUILD)/synth/$(TOP)_fp.json $(LPF) scripts/pnr_run
 	  python3 scripts/pnr_report.py $(BUILD)/pnr/report.json $(BUILD)/pnr/nextpnr.log --require-hold \
 	    $(addprefix --clock ,$(CLOCKS)) | tee $(BUILD)/pnr/summary.txt || status=1; \
 	  test $${status:-0} -eq 0 || { rm -f $@; exit 1; }
+
+# The run check on hand-written logs: the final report after routing passes
+# although the estimates after placement fail; a final failing clock, hold
+# violations or a log without routing must fail.
+REPORT_CASES := tests/cases/pnr_report
+report-check:
+	python3 scripts/pnr_report.py $(REPORT_CASES)/report.json $(REPORT_CASES)/routed.log --require-hold \
+	  --clock core_clk --clock out_frame_clk
+	for log in routed_fail placed routed_hold; do \
+	  if python3 scripts/pnr_report.py $(REPORT_CASES)/report.json $(REPORT_CASES)/$$log.log --require-hold \
+	    --clock core_clk --clock out_frame_clk; then echo "report-check: $$log.log passed"; exit 1; fi; \
+	done
+	@echo "report-check: 1 run passes, 3 bad runs fail"
 
 # bitstream
 pack: $(BUILD)/pnr/$(TOP).bit

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Check a nextpnr-ecp5 run: every expected clock present and meeting its target."""
+"""Check a nextpnr-ecp5 run: every expected clock present and meeting its target.
+
+Only the log after the router's last "Routing complete." line is judged: the
+estimates that nextpnr prints after placement come earlier in the same log
+and may fail where the routed design passes. A log without that line is not
+a finished routing run and fails.
+"""
 
 import argparse
 import json
@@ -8,6 +14,7 @@ import sys
 
 UTILIZATION = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
                "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "DCCA", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC"]
+ROUTED = "Info: Routing complete."
 HOLD_COUNT = re.compile(r"([0-9]+) Hold/min time violations")
 DEFAULT_TARGET = 12.0
 LOG_FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
@@ -59,8 +66,12 @@ def main():
     fmax = report.get("fmax", {})
     utilization = report.get("utilization", {})
 
-    if "Info: Program finished normally." not in log and "Routing complete" not in log:
+    # the final report: everything after the router's last line
+    if ROUTED in log:
+        final = log[log.rindex(ROUTED):]
+    else:
         failures.append("log does not show a finished routing run")
+        final = ""
 
     # utilization
     if utilization:
@@ -74,7 +85,7 @@ def main():
 
     # clocks, the report first and the final log lines as a cross-check
     log_fmax = {}
-    for name, achieved, verdict, target in LOG_FMAX.findall(log):
+    for name, achieved, verdict, target in LOG_FMAX.findall(final):
         log_fmax[name] = (float(achieved), verdict, float(target))
 
     # nextpnr gives a clock without a constraint its 12 MHz default, which
@@ -106,18 +117,18 @@ def main():
         if not any(re.search(pattern, name) for name in fmax):
             failures.append(f"no clock matching '{pattern}' in the report")
 
-    if targets is None and "FAIL at" in log and not failures:
-        failures.append("log reports a failing clock")
+    if targets is None and "FAIL at" in final and not failures:
+        failures.append("final report has a failing clock")
 
     # nextpnr's final timing report lists hold violations only, so a clean run
     # has no hold line at all, and the report's presence shows that it ran
-    hold = HOLD_COUNT.search(log)
-    if hold or "Hold/min time violation" in log:
+    hold = HOLD_COUNT.search(final)
+    if hold or "Hold/min time violation" in final:
         count = hold.group(1) if hold else "some"
         print(f"\nhold: {count} violations in nextpnr's final timing report")
         if args.require_hold:
             failures.append(f"{count} hold violations")
-    elif "Critical path report for clock" not in log:
+    elif "Critical path report for clock" not in final:
         print("\nhold: no final timing report in the log")
         if args.require_hold:
             failures.append("no final timing report, so hold was not analysed")
