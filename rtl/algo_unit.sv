@@ -47,33 +47,31 @@ module algo_unit
 
   // frame grid
   logic       frame_sample, marker;
-  logic       dead_sample, start_sample;
+  logic       dead_sample, start_sample, section_sample;
   logic [6:0] cycle;
   logic       running;
 
   // The marker is the rising edge of out_frame, registered. An edge seen
   // during reset is never taken, so a reset released in the middle of a
   // marker does not start a frame.
-  wire frame_edge = out_frame && !frame_sample;
-
   (* keep *) always_ff @(posedge out_clk)
-    marker <= !out_rst && frame_edge;
+    marker <= !out_rst && out_frame && !frame_sample;
 
   always_ff @(posedge out_clk) begin
     frame_sample   <= out_frame;
     dead_sample    <= out_dead;
     start_sample   <= out_start;
+    section_sample <= out_ls_end;
   end
 
   // The frame counter and the record bytes take a copy of the marker of
-  // their own, placed beside them, since the marker itself drives the
-  // evaluation grid and the event capture.
+  // their own, placed beside them, since the marker itself reaches every lane.
   // Both registers carry keep, because opt_merge folds a register without it
   // into its kept twin.
   logic record_marker;
 
   (* keep *) always_ff @(posedge out_clk)
-    record_marker <= !out_rst && frame_edge;
+    record_marker <= !out_rst && out_frame && !frame_sample;
 
   // A section end is the marker with out_ls_end, and the flush control takes
   // it from a register of its own, so that none of its logic waits for the
@@ -81,7 +79,7 @@ module algo_unit
   logic section_marker;
 
   always_ff @(posedge out_clk)
-    section_marker <= !out_rst && frame_edge && out_ls_end;
+    section_marker <= !out_rst && out_frame && !frame_sample && out_ls_end;
 
   // The marker comes from across the die, so it enters the counter and the
   // byte selects below only at their last LUT. The keep holds ABC to that.
@@ -178,6 +176,8 @@ module algo_unit
   logic [HALVES-1:0]               half_valid, half_bank, half_dead, half_clear;
   logic [HALVES-1:0][5:0]          half_group;
   logic [HALVES-1:0][NUM_COND-1:0] half_cond;
+
+  wire frame_edge = out_frame && !frame_sample;
 
   for (genvar h = 0; h < HALVES; h++) begin : half
     logic                marker_copy, valid, bank, dead, clear;
