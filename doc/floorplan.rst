@@ -120,7 +120,9 @@ Y82, beside the flush and record logic at the left end of the lanes. Left
 free, machine timing sat near X100 and the markers between it and the
 lanes. With both regions the output frame was estimated at 117.37 to 123.26
 MHz and links 2 and 3 at 151.13 to 173.46 on seeds 1 to 4
-(``runs/top-25.md``).
+(``runs/top-25.md``). Routed, the output frame reaches 146.65 to 150.99 MHz
+and links 2 and 3 137.80 to 165.92, and every clock meets its target on
+the four seeds (``runs/top-26.md``).
 
 Other regions were tried and left out. The whole algorithm unit in X2 to
 X80, Y66 to Y93 gave the output frame up to 119.36 MHz, but the strict

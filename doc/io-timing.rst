@@ -21,7 +21,7 @@ output link      480 Mb/s   ODDRX1F, edge-aligned clock         1.38 ns eye    b
                                                                 receiver
 RGMII            125 MHz    PHY delays RX, FPGA delays TX       0.4 ns TX,     built
                  DDR        clock by 90 degrees                 0.6 ns RX
-SPI flash        15.6 MHz   fabric flops, clock via USRMCLK     8.8 ns read    not built
+SPI flash        15.6 MHz   fabric flops, clock via USRMCLK     29.8 ns read   built
 ===============  =========  ==================================  =============  ==========
 
 Input links
@@ -95,9 +95,17 @@ launched it needs ``x + 1.0 >= 2.5``, so ``x >= 1.5`` ns. We ask the timing
 system to change the command bit between 2 ns and 15 ns after the rising
 edge of ``ttc_clk`` at our pins, cable skew between the two pairs included.
 That leaves 0.5 ns of hold margin and 3.3 ns of setup margin. The testbench
-changes it 5 ns after the edge. The routed pad-to-flop delay of ``ttc_cmd``
-must be read from the routed design and stay inside the assumed range. This
-has not been checked.
+changes it 5 ns after the edge.
+
+Routed, nextpnr's final report gives 4.23 to 5.03 ns from the ``ttc_cmd``
+input cell to the command flip-flop on the routed seeds of run record 26,
+all of it routing, since the flip-flop sits with machine timing in the
+lower left (X12 to X17, Y71 to Y80) and the pin at X0, Y14. nextpnr starts
+the path at the input cell's output and has no delay for the LVDS input
+buffer itself, so the assumed 6.0 ns holds only if the buffer takes at most
+0.97 ns, which was not read from the data sheet. With a 2 ns buffer the
+setup margin would fall from 3.3 ns to 2.3 ns, and the hold side, whose
+1.0 ns lower end nextpnr does not report, would only gain.
 
 Output link
 -----------
@@ -202,7 +210,18 @@ sample point                                   56 ns
 margin                                         32.8 ns
 =============================================  ===========  =======
 
-With these figures the read would also work at twice the clock. On write,
+With these figures the read would also work at twice the clock.
+
+Routed (run record 26), the largest delay from any input cell into the
+Ethernet domain is ``flash_miso``'s, 7.12 to 7.97 ns, above the assumed 5 ns,
+because the flash master sits with the host port at the top edge and its
+pins are on bank 8 at the bottom. That makes the worst-case sum 26.17 ns and
+leaves 29.8 ns before the sample point, less the input buffer, which nextpnr
+does not model. The largest delay from an Ethernet-domain flop to an output
+cell is ``flash_cs_n`` or ``flash_mosi``, 8.48 to 9.24 ns, so at the pins
+``flash_mosi`` changes up to 7.24 ns after the falling clock edge, which
+leaves 24.8 ns of setup before the next rising edge; the hold side keeps its
+24 ns, since nextpnr does not report the shortest delays. On write,
 ``flash_mosi`` leaves 2 to 5 ns after the launch (assumed), so at the pins
 it changes between 8 ns before and 3 ns after the falling clock edge. That gives 29 ns of setup before the next rising edge
 and 24 ns of hold after the previous one, against an assumed flash

@@ -42,7 +42,8 @@ make test
 It runs the model's tests, lint, the unit testbenches, the clock model in
 all four core alignments, the top-level smoke cases, synthesis of the whole
 design, the pin check, the flash layout check on good and broken layouts,
-the packing of the whole design onto the device, and the planted-fault runs,
+the packing of the whole design onto the device, the place-and-route
+report check on hand-written logs (`make report-check`), and the planted-fault runs,
 in five groups side by side. Full-size runs are
 separate targets:
 
@@ -73,16 +74,16 @@ names the run or command that made it.
 | Model tests (format, semantics, budgets, image, mass error, table INITVAL, vector cases) | 154 pass at `9c761f8` | `make test` |
 | Mass error of the lane arithmetic | 0.65% worst for pT from 3 GeV, M from 1 GeV, abs(Δη) up to 5; 1.23% up to 10 | `doc/model.rst` |
 | Murphi models (store slots, slot control with the RTL's swap rule, host replay) | 3 pass, 20 counterexample runs stop on their errors; the slot control also passes with the latest mask in the store's flags at `t = 86`, the last cycle the reduction context takes, and stops one cycle later (`slot_control_mask_deadline`, `slot_control_late_mask`) | `runs/model-1.md` to `model-4.md`, `runs/mask-register-1.md` |
-| Top-level testbench, every case at full length, registers reached over Ethernet | 33 of 33 runs of `make -C tests/tb full` pass at `bf4b229` (RTL of `03f8624`, with the store mask check bound beside the engine and cut array schedule checks, and the new `late_removals` case, whose removals in ops 2 to 4 reach the store with 1 cycle to spare), L = 78 on the 30 runs that compare records; before that 32 of 32 runs of `make -C tests/tb full` pass on the RTL of `c99f5fc` (the store's mask register, `runs/mask-register-1.md`), and before it at commit `601b32e` (RTL of `c402855`, with the engine and cut array schedule checks bound; also 32 of 32 on the RTL of `dbea35f`), among them `board` (3 runs), `playback` (4 runs, 32 played events on every link equal to the model's records bit for bit at the live L and output grid), `spy` and the new `phase_write` (a SLOT_PHASE write under traffic cuts the slot of event 20 short; MARKER_ERRORS, ERRORS bit 0 and record bit 28 checked, seen failing on the store before `ff71d9a`); the three planted playback and spy runs are caught (`plants`, at `6a009bc`) | `make -C tests/tb full`, `run_cases.py plants` |
+| Top-level testbench, every case at full length, registers reached over Ethernet | 33 of 33 runs of `make -C tests/tb full` pass at `8798d5b` (RTL of `f583967`, whose algorithm unit text was put back to `03f8624`'s in `a14ccde`), L = 78 on the 30 runs that compare records; and at `bf4b229` (RTL of `03f8624`, with the store mask check bound beside the engine and cut array schedule checks, and the new `late_removals` case, whose removals in ops 2 to 4 reach the store with 1 cycle to spare), L = 78 on the 30 runs that compare records; before that 32 of 32 runs of `make -C tests/tb full` pass on the RTL of `c99f5fc` (the store's mask register, `runs/mask-register-1.md`), and before it at commit `601b32e` (RTL of `c402855`, with the engine and cut array schedule checks bound; also 32 of 32 on the RTL of `dbea35f`), among them `board` (3 runs), `playback` (4 runs, 32 played events on every link equal to the model's records bit for bit at the live L and output grid), `spy` and the new `phase_write` (a SLOT_PHASE write under traffic cuts the slot of event 20 short; MARKER_ERRORS, ERRORS bit 0 and record bit 28 checked, seen failing on the store before `ff71d9a`); the three planted playback and spy runs are caught (`plants`, at `6a009bc`) | `make -C tests/tb full`, `run_cases.py plants` |
 | Latency L | 78 machine periods on every event of every run, five arrival phases, four core alignments, and on the played-back events (limit 80), on the RTL of `03f8624` (`bf4b229`), and before at `601b32e` and on the RTL of `c99f5fc` | testbench, `doc/schedule.rst` |
 | Line coverage of `rtl/` | 93.0% (2,842 of 3,056 lines) against 90%, all 36 runs pass, on the RTL of `03f8624` (tree of `c738ece`); 93.5% (2,805 of 3,000 lines), all 35 runs pass, at `1376824` (RTL of `c402855`; 93.5% at `c0a99ba`, 93.7% at `66ad52b`) | `make -C tests/tb coverage` |
 | Unit testbenches (engine, lane, cuts, link, output, host, board, spy, store) and the carry chain proofs | `make units` passes in the clean-clone `make test` at `9c761f8` (527 s), with the store unit test's mask bit and kept-engine checks and its six planted failures; the link alignment comparison (`make -C tests/unit/link align`, 10,000,000 cycles against the alignment of `c402855`), the cut array comparison (`make -C tests/unit/cuts equal`, 1,000,000 cycles against the array of `ea1d923`) and the output unit lockstep (`make -C tests/unit/output lockstep`, 20,000 frames) are separate targets, each seen failing on a planted difference; before that `make units` passes from a clean clone at `c7f7564` (8 min 25 s), which added the schedule check demonstrations to it (`test-early-reduction`, `test-desc-write`, `check-demo`, `runs/schedule-checks-1.md`), and in the clean-clone `make test` at `1138cbb`; with the mask deadline demonstration `test-mask-late` and the store unit test with its `fail-demo` it passes from a clean clone at `1f94af3` (10 min 21 s, beside a place run; `runs/mask-register-1.md`); each test is seen failing on a planted wrong expectation or a corrupted netlist; the engine and cut array logs are byte-identical to those before the area changes on seeds 1 to 3, the lane test compares the lane with that of `b32abd2` for 2,000,000 cycles (`runs/lane-area-1.md`), and the cut array's trace also equals the RTL's on its `synth_ecp5` netlist (`make -C tests/unit/cuts netlist`); the carry check `test-synth` proves the cut unit's three compare chains after `synth_ecp5` | `make units` |
 | Planted faults | 10 of 10 caught in the clean-clone run at `9c761f8` (310 s) and at `1138cbb` (M008 and M009 only after the link testbench was extended; M009 follows its status line, rewritten with the spy registers, and M005 its descriptor write line, rewritten in `c402855`) | `python3 scripts/mutate.py run` |
-| `make test` from a clean clone | 10 passed, 0 failed, no listed miss, 16 min 42 s, commit `9c761f8` (run beside two routing runs); 17 min 47 s at `1138cbb`; the run before it, at `a6ebe4d`, failed the planted-fault group because row M005's line had been rewritten in `c402855`, and the row now follows the new line (18 min 56 s at `c0a99ba`) | `make test` |
+| `make test` from a clean clone | 11 passed, 0 failed, no listed miss, 17 min 25 s, commit `a14ccde` (run beside two routing runs), with the new `run-report` check; 10 passed, 16 min 42 s, at `9c761f8`; 17 min 47 s at `1138cbb`; the run before it, at `a6ebe4d`, failed the planted-fault group because row M005's line had been rewritten in `c402855`, and the row now follows the new line (18 min 56 s at `c0a99ba`) | `make test` |
 | Out-of-context timing of the units (each against a third over its clock) | engine 116.04, 115.31 and 115.57 MHz after routing on seeds 1 to 3 at `7b45f5a` (target 93; 104.14 to 111.04 before the area changes), cut array 96.97 and 105.11 MHz after router1 on seeds 1 and 2 at `66ad52b` (`runs/cuts-ooc-8.md`) and 122.16 MHz on seed 1 after the area changes (`runs/cuts-area-1.md`, target 93) and 107.91 MHz after router1 on seed 1 at `d687a56` (`runs/cuts-area-2.md`; its placement estimate spreads from 92.01 to 123.15 MHz over two seeds), link receiver with its memories 171.9 to 182.9 MHz on seeds 1 to 3 at `9d2e979` (160; 163.6 to 176.5 with the first shared scorer, 165.0 to 175.0 at `c402855`, `runs/link-area-1.md`), output frame 165.0 MHz on seed 1 and 169.7 on seed 2 at `9512f37` (160; 164.8 and 162.2 at `a71d99d`), host port with board control 157.2 MHz on seed 1 at `4141a16` (167); the engine of `c402855` (the RTL in the tree) made 114.90, 113.01 and 114.53 MHz after routing on seeds 1 to 3 (`runs/engine-area-2.md`) | `make -f tests/unit/engine/Makefile ooc RUN=9`, `runs/link-area-1.md`, `runs/cuts-area-2.md`, `runs/engine-area-2.md`, `runs/cuts-ooc-8.md`, `runs/cuts-area-1.md`, `runs/link-2.md`, `runs/output-4.md`, `runs/output-5.md`, `runs/host-1.md`, `runs/host-2.md` |
 | Board control (flash master, reconfiguration hold, watchdog, MDIO, PHY reset) | 13 of 13 unit cases pass with a flash model whose erase and program take time and an MDIO PHY model, seen failing on a planted read-back byte; top-level `board`, `board_no_machine_clock` and `board_eth_reset` pass over the RGMII pins | `make -C tests/unit/board test fail-demo`, `make -C tests/tb board`, `doc/verification.rst` |
 | Flash layout | `make flash` writes and checks it (update at 0x100, golden at 0x400100, jump to 0x400000 at 0xFFFF20); `make flash-bad` rejects a moved golden image, a wrong jump target and swapped images | `make flash-bad` |
-| Whole design on the device | **complete design routed, every clock met, hold clean, on the committed seed 2** (netlist of `03f8624`, `make pnr` configuration with the link and frame regions of `ba9c3f1`, router1 8,866 s): core 87.02 MHz against 70, output frame 150.33 against 120, Ethernet 129.58 against 125, links 150.40 to 166.56 against 120.02, machine 142.07, output serial 545.85 (`runs/top-25.md`); the other three seeds with these regions were stopped 5,027 to 10,337 arcs short at the landing, so the release's second seed is still open; with run 24's regions seeds 1 to 4 routed in 12,822 to 16,499 s, all clocks met on seeds 1 and 4, output frame 118.18 and 117.69 MHz on seeds 2 and 3, hold clean on all four. Before: earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); routes not finished on four seeds after up to 13,200 s, best 60,879 arcs short (`runs/top-16.md`, `top-17.md`). RTL of `7b45f5a` (79.6% of the logic): placed on three seeds with 688,184 to 695,533 of wire, estimates core 52.95 to 54.19, output frame 103.31 to 108.90, Ethernet 110.79 to 127.81 MHz, worst link 109.45 to 125.45 (`runs/top-18.md`). The static placer legalises that netlist with 642,291 to 657,863 of wire; router1 on its placements reached in 3,700 s the arcs left that HeAP's reached in 7,400 s, and was 35,068 arcs short after 13,785 s with timing weights, not finished (`runs/top-20.md`). RTL of `c402855` (register writes and slot marker registered from the placed-path walk): core estimated at 58.91 to 65.21 MHz on seeds 1 to 6 with the static placer and timing weights, against 50.64 to 54.37 on seeds 1 to 4 before; output frame 59.90 to 93.07, Ethernet 92.10 to 113.65, worst link 84.16 to 128.80 (`runs/top-21.md`); not routed. RTL of `c99f5fc` (removal masks registered at the store): core 63.42 to 67.65 MHz on seeds 1 to 3, output frame 81.79 to 89.52, Ethernet 103.62 to 105.16, worst link 122.04 to 133.71 (`runs/mask-register-1.md`); not routed. Router2 on two of run 21's placements bottomed at 55,950 overused wires after six iterations and rose again, with half the overuse in the cut array band Y38 to Y57 (`runs/top-22.md`). RTL of `03f8624` (this round's unit changes, link memories beside their links, small synchronous resets in LUTs, 76.2% of the logic) with the host port held beside the RGMII pins: **core estimated at 75.04 to 76.96 MHz** on seeds 1 to 4, **Ethernet 125.69 to 136.91** (both above target on every seed, before routing), output frame 88.14 to 95.90, links 0 and 1 above target, links 2 and 3 101.86 to 123.33; without the region core 69.15 to 74.47 and Ethernet 89.03 to 93.15 (`runs/top-23.md`, `top-24.md`); not routed | `runs/top-11.md` to `top-25.md` |
+| Whole design on the device | **every clock met, hold clean, on all four release seeds, the committed seed 2 and seeds 1, 3 and 4** (release netlist of `03f8624`, which `make synth` writes byte for byte at `a14ccde`; `make pnr` configuration with the link and frame regions of `ba9c3f1`): seed 2 (run 25, router1 8,866 s) core 87.02 MHz against 70, output frame 150.33 against 120, Ethernet 129.58 against 125, links 150.40 to 166.56 against 120.02, machine 142.07, output serial 545.85; seed 1 (run 26, 12,644 s) core 87.88, output frame 150.99, Ethernet 133.10, links 143.43 to 159.03; seed 3 (run 26, 12,728 s) core 88.58, output frame 146.65, Ethernet 135.91, links 137.80 to 165.92; seed 4 (run 26, 15,860 s) core 90.70, output frame 150.35, Ethernet 132.64, links 140.90 to 163.91; `pnr_report.py --require-hold` passes and `ecppack` packs all four (`runs/top-25.md`, `top-26.md`). The netlist of `8798d5b` (same logic, other cells) met every clock on seeds 1 and 3 and missed Ethernet on seed 2 (121.88 MHz, `runs/top-26.md`). With run 24's regions seeds 1 to 4 routed in 12,822 to 16,499 s, all clocks met on seeds 1 and 4, output frame 118.18 and 117.69 MHz on seeds 2 and 3, hold clean on all four. Before: earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); routes not finished on four seeds after up to 13,200 s, best 60,879 arcs short (`runs/top-16.md`, `top-17.md`). RTL of `7b45f5a` (79.6% of the logic): placed on three seeds with 688,184 to 695,533 of wire, estimates core 52.95 to 54.19, output frame 103.31 to 108.90, Ethernet 110.79 to 127.81 MHz, worst link 109.45 to 125.45 (`runs/top-18.md`). The static placer legalises that netlist with 642,291 to 657,863 of wire; router1 on its placements reached in 3,700 s the arcs left that HeAP's reached in 7,400 s, and was 35,068 arcs short after 13,785 s with timing weights, not finished (`runs/top-20.md`). RTL of `c402855` (register writes and slot marker registered from the placed-path walk): core estimated at 58.91 to 65.21 MHz on seeds 1 to 6 with the static placer and timing weights, against 50.64 to 54.37 on seeds 1 to 4 before; output frame 59.90 to 93.07, Ethernet 92.10 to 113.65, worst link 84.16 to 128.80 (`runs/top-21.md`); not routed. RTL of `c99f5fc` (removal masks registered at the store): core 63.42 to 67.65 MHz on seeds 1 to 3, output frame 81.79 to 89.52, Ethernet 103.62 to 105.16, worst link 122.04 to 133.71 (`runs/mask-register-1.md`); not routed. Router2 on two of run 21's placements bottomed at 55,950 overused wires after six iterations and rose again, with half the overuse in the cut array band Y38 to Y57 (`runs/top-22.md`). RTL of `03f8624` (this round's unit changes, link memories beside their links, small synchronous resets in LUTs, 76.2% of the logic) with the host port held beside the RGMII pins: **core estimated at 75.04 to 76.96 MHz** on seeds 1 to 4, **Ethernet 125.69 to 136.91** (both above target on every seed, before routing), output frame 88.14 to 95.90, links 0 and 1 above target, links 2 and 3 101.86 to 123.33; without the region core 69.15 to 74.47 and Ethernet 89.03 to 93.15 (`runs/top-23.md`, `top-24.md`); not routed | `runs/top-11.md` to `top-26.md` |
 | Device fit of the complete design (spy and playback, board control, bus stages) | packs: 63,721 of 83,640 logic positions (76.2%), 55,981 flip-flops (66.9%), 201 of 208 DP16KD, 96 MULT18X18D, 3 PLLs, 51 I/O, RTL of `03f8624` (66,161 and 56,523 at `c99f5fc`, 66,544 and 56,455 at `c402855`, 66,595 and 55,845 at `7b45f5a`, 85.0% and 68.7% at `66ad52b`); above the working limits of 72% and 65% | `make ci-pack`, `runs/top-24.md`, `runs/top-21.md`, `runs/mask-register-1.md` |
 | Four-state power-up run of the netlist | **passes** on the complete design (netlist of the RTL of `03f8624`, run at `8ea715b`; also on those of `c402855` and `dbea35f`) from the configuration start (every flip-flop at its REGSET value, RAM contents as the bitstream loads them): all eight resets end by 1.632 us, no output pin x or z to the end of the run; the stricter start with every flip-flop at x, run on the netlist of `6a009bc`, fails on 13 outputs (known issue 4), registers that rely on their configuration value by design | `make -C tests/tb fourstate`, `FOURSTATE_START=x`, `doc/verification.rst` |
 | Smoke case on the synthesized netlist | 4 of 4 `smoke` runs pass on the netlist of the RTL of `03f8624` (synthesized with `dfflegalize -minsrst 8`), and before on those of `c402855` and `b0335bd`, 124 records compared bit for bit with the model each time, L = 78; the run against a planted wrong record fails as it must on the netlist of `03f8624` (328 s) and of `b0335bd` | `make -C tests/tb gate`, `gate-plant` |
@@ -92,16 +93,21 @@ names the run or command that made it.
 
 Each entry gives its reason. Targets stay as the requirements set them.
 
-1. **Closure on a second seed.** Run 25 routed the complete design (netlist
-   of `03f8624`, 76.2% of the logic) for the first time, in `make pnr`'s
-   configuration: on the committed seed 2 with the link and frame regions
-   every clock meets its target with hold clean on the real clocks (core
-   87.02 MHz, output frame 150.33, Ethernet 129.58, links 150.40 to
-   166.56). Seeds 1, 3 and 4 with the same regions were stopped 5,027 to
-   10,337 arcs short at the landing, so the second seed that a release
-   needs is not yet shown. With run 24's regions all four seeds routed, and
-   seeds 2 and 3 missed the output frame by 1.5% and 1.9%
-   (`runs/top-25.md`). The history before run 25 follows. The earlier
+1. **Clock margins of the complete design.** Every clock now meets its
+   target, hold included, on the real clocks, on the release netlist
+   (`03f8624`, which `make synth` at this commit writes byte for byte) with
+   `make pnr`'s configuration: on the committed seed 2 (run 25) and on
+   seeds 1, 3 and 4 (run 26, router1 12,644 to 15,860 s).
+   The thinnest margin is Ethernet's, 3.7 to 8.7% (129.58 to 135.91 MHz),
+   on paths of the flash master and the transmitter inside the host port
+   region; on the netlist of `8798d5b` (a same-logic rewrite of the
+   algorithm unit, since put back) seed 2 missed Ethernet at 121.88 MHz
+   on a path of board control's PHY management counter through eight LUTs,
+   and seeds 1 and 3 met every clock (`runs/top-26.md`). Each route takes
+   2.5 to 4.4 hours of router time, and the logic is still 4.2 points
+   above the working limit (issue 16). With run 24's regions seeds 2 and 3
+   missed the output frame by 1.5% and 1.9% (`runs/top-25.md`).
+   The history before run 25 follows. The earlier
    design (`844bf90`, without the spy and playback memories and the board
    control unit) routed once (`runs/top-11.md`, no timing weights): core
    40.32 MHz against 70, output frame 65.80 against 120, output serial
@@ -173,8 +179,8 @@ Each entry gives its reason. Targets stay as the requirements set them.
    runs 23 and 24 (placed only; two routes of run 24's netlist in
    `make pnr`'s configuration were 63,648 and 55,975 arcs short after
    4,700 s, against 70,898 after 5,000 s for the best of run 20, and were
-   stopped at the landing). The best figures of the complete design are therefore
-   estimates before routing: core 76.96 MHz and Ethernet 136.91
+   stopped at the landing). Before run 25 the best figures of the complete
+   design were estimates before routing: core 76.96 MHz and Ethernet 136.91
    (`runs/top-24.md`), output frame 108.90 (HeAP, `runs/top-18.md`).
 2. **CI checks the device fit, not the bitstream.** Place and route of the
    whole design takes hours (issue 1), so `make test` packs the whole
@@ -189,13 +195,16 @@ Each entry gives its reason. Targets stay as the requirements set them.
    a report whose clocks carry nextpnr's 12 MHz default (seen failing on
    run 11's routing report). Run 25's routes of the complete design
    report no hold violation on the real clocks on all five routed runs
-   (`runs/top-25.md`). Run 11's
+   (`runs/top-25.md`), nor do run 26's six routed runs (`runs/top-26.md`). Run 11's
    report, against 12 MHz, listed none.
-4. **Release runs not done.** No seed of the complete design has been
-   routed (issue 1). The netlist smoke case and the four-state run from
-   the configuration start pass on the netlist of the RTL of `c402855`,
-   and the planted record run fails as it must on the netlist of
-   `b0335bd`. From the stricter start with every flip-flop at x, 13
+4. **Release runs.** The four release seeds were routed as separate
+   runs (runs 25 and 26), not by one `make release`, which was not run as
+   a whole. The netlist smoke case, the planted record and the four-state
+   run from the configuration start were run on the synthesized netlist
+   of `03f8624`, the one routed; no netlist was taken from the routed
+   design for simulation, and the shortest pad delays (the hold side of
+   the `ttc_cmd` and flash budgets) and the I/O buffer delays, which
+   nextpnr leaves out, were not read. From the stricter start with every flip-flop at x, 13
    outputs stay x after their resets on the netlist of `6a009bc`: `out_data`,
    `eth_txd`, `eth_tx_ctl`, `eth_rst_n`, `eth_mdc`, `eth_mdio`,
    `flash_cs_n`, `flash_mosi` and `reconfig_n`. Most are explained by
@@ -435,5 +444,8 @@ Each entry gives its reason. Targets stay as the requirements set them.
     tiles from their loads, and at the first half's condition copy, placed
     92 tiles from lane 0 (`runs/output-5.md`). Links 2 and 3 (101.86 to
     123.33 against 120.02) have their logic spread over about 40 rows
-    beside their pins, and the walk names the alignment scorer. None of
-    this has been routed.
+    beside their pins, and the walk names the alignment scorer. The
+    regions of run 25 hold the link domain of links 2 and 3 beside their
+    pins and the frame marker registers with machine timing by the lanes;
+    with them every clock meets its target after routing on the four
+    release seeds (`runs/top-25.md`, `top-26.md`).

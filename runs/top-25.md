@@ -208,3 +208,8 @@ Not done: the committed regions on a second seed to the end of routing
 (the release needs the committed seed and one other), the pad-to-flop
 delay of `ttc_cmd` and the crossings read from the routed design, and the
 netlist of the current RTL (`f583967`, same logic) through the same flow.
+
+The crossing figures above are nextpnr's estimates after placement. The
+routed figures of seeds 1 to 4, and the path behind the 6.11 ns line (the
+`ttc_cmd` input cell to the command flip-flop, 4.23 to 5.03 ns routed), are
+in run record 26.
