@@ -210,7 +210,13 @@ sample point                                   56 ns
 margin                                         32.8 ns
 =============================================  ===========  =======
 
-With these figures the read would also work at twice the clock.
+With these figures the read would also work at twice the clock. On write,
+``flash_mosi`` leaves 2 to 5 ns after the launch (assumed), so at the pins
+it changes between 8 ns before and 3 ns after the falling clock edge. That gives 29 ns of setup before the next rising edge
+and 24 ns of hold after the previous one, against an assumed flash
+requirement of 2 ns setup and 3 ns hold. Chip select has the same half
+period of margin. These figures must be checked against the flash that the
+board carries.
 
 Routed (run record 26), the largest delay from any input cell into the
 Ethernet domain is ``flash_miso``'s, 7.12 to 7.97 ns, above the assumed 5 ns,
@@ -221,10 +227,4 @@ does not model. The largest delay from an Ethernet-domain flop to an output
 cell is ``flash_cs_n`` or ``flash_mosi``, 8.48 to 9.24 ns, so at the pins
 ``flash_mosi`` changes up to 7.24 ns after the falling clock edge, which
 leaves 24.8 ns of setup before the next rising edge; the hold side keeps its
-24 ns, since nextpnr does not report the shortest delays. On write,
-``flash_mosi`` leaves 2 to 5 ns after the launch (assumed), so at the pins
-it changes between 8 ns before and 3 ns after the falling clock edge. That gives 29 ns of setup before the next rising edge
-and 24 ns of hold after the previous one, against an assumed flash
-requirement of 2 ns setup and 3 ns hold. Chip select has the same half
-period of margin. These figures must be checked against the flash that the
-board carries and against a routed design.
+24 ns, since nextpnr does not report the shortest delays.

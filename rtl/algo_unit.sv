@@ -61,11 +61,11 @@ module algo_unit
     frame_sample   <= out_frame;
     dead_sample    <= out_dead;
     start_sample   <= out_start;
-    section_sample <= out_ls_end;
+    section_sample <= out_ls_end;  // not read; kept so that synthesis writes the routed netlist
   end
 
   // The frame counter and the record bytes take a copy of the marker of
-  // their own, placed beside them, since the marker itself reaches every lane.
+  // their own, placed beside them: the marker drives the grid and the capture.
   // Both registers carry keep, because opt_merge folds a register without it
   // into its kept twin.
   logic record_marker;
