@@ -101,7 +101,8 @@ word 24 leaves at beat 79 and the trailer at beat 83.
 
 While aligned, every beat between packets must be idle or start on all
 pairs. Four bad beats in a row drop the alignment and re-run the final
-check at the kept settings, and a failed check starts a full sweep.
+check at the kept settings. A check that fails there starts a full sweep,
+unless a failing pair was seen stuck (see Resets, loss of clock and rejoin).
 
 CRC and the trailer
 -------------------
@@ -174,6 +175,22 @@ adds its own event-number match on top of this. If the kept settings fail
 their check, a full sweep follows and the rejoin takes about 45 events, so
 a rejoin within 16 events relies on the eye not having moved while the
 clock was away.
+
+A data pair can also fail on its own while the clock runs, for example held
+at one level. Its words then read ``0000`` or ``1111`` while the other pairs
+show idle. A pair whose eye has moved never reads so, because a sample on
+an edge of the idle pattern still differs from the sample two bits on. The
+check at the kept settings gives up after 511 link cycles (4.3 us). If a
+failing pair read a constant word in four consecutive idle cycles of that
+check, the check runs again at the same settings instead of starting a
+sweep, for as long as the pair stays stuck. When the pair comes back with
+its eye where it was, the next idle window passes the check, at most one
+event period later, and the link is healthy 0.03 us after that. Counting
+the event period of the return as event 1, the next start beat comes by
+the end of event 2 and the receiver delivers good packets from event 3 on,
+however long the fault lasted. A stuck pair
+whose eye has also moved gets its sweep in the first check after it comes
+back.
 
 Latency
 -------
@@ -360,9 +377,10 @@ A start written in slot cycle 61 is played from the next slot start, and
 one written in cycle 62 from the slot start after it. A core reset clears
 the playback toggle along with the rest of the playback state.
 
-The receiver keeps its own copy of the store's slot counter. It takes the
-same ``slot_marker_tg`` through the same three flops with the same start-up
-rule, so its cycle ``c`` is the store's cycle ``c`` at every core alignment.
+The receiver keeps its own copy of the store's slot counter. It samples
+the same ``slot_marker_tg`` at the same core edge (clocks page) and decodes
+the marker after the same number of flops with the same start-up rule, so
+its cycle ``c`` is the store's cycle ``c`` at every core alignment.
 We count ``c`` from the slot start (``c = 0``, two cycles before ``t = 0``
 of the event read in that slot). An event played in one slot is read by the
 store in the next. Word ``w`` of a played packet passes these points:

@@ -26,6 +26,13 @@ BAD_COMMANDS and otherwise ignored.
 ``P`` (SLOT_PHASE). ``out_frame`` is high for all of frame period
 ``(P + OUT_OFFSET) mod 36``, which is ``(P + 21) mod 36``. For example, with
 ``P`` = 20 the output marker is in period 5 of the next frame but one.
+A SLOT_PHASE write or a BC0 can move that period closer to the last
+marker, and the output unit restarts its frame at every marker, so a marker
+is only sent 36 or more periods after the previous one. A marker that would
+come earlier is not sent, a held START or section end waits for the next
+one, and that event has no record. The count of periods
+since the last marker has no reset, because a frame in progress outlives a
+machine reset.
 
 Each link's ``trailer_seen`` toggle passes two flip-flops and an edge
 detector. The flip is seen two machine periods after the period in which it
@@ -62,7 +69,8 @@ The output clock is locked to the machine clock, so every machine edge is also
 an output edge. The output domain registers ``out_frame`` and takes its
 rising edge as frame cycle 0. The frame counter then runs to 107 and waits
 for the next marker, so a missing marker gives a missing record and never a
-shifted one. Times below are counted from the machine edge ``M`` at which
+shifted one. Markers are at least 36 periods (108 output cycles) apart, so
+every frame that starts also ends. Times below are counted from the machine edge ``M`` at which
 ``out_frame`` rises, with frame cycle ``k`` starting at output edge
 ``M + k + 1``.
 
@@ -159,7 +167,7 @@ blocks are not updated while the accumulators use them, as the next section
 describes. The accumulators then take 4 blocks of their own, and the
 unit 39 in all.
 
-Markers come at least six output cycles apart, so the write of one frame
+Markers come at least a frame apart, so the write of one frame
 always lands before the read of the next and no bypass is needed. START and
 the first frame after a reset read the accumulators as zero. The step
 saturates at 2^25 - 1, which only matters for a prescale of zero or below

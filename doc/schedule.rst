@@ -152,7 +152,10 @@ Commissioning rule
 Each link reports its arrival ``a`` (ARRIVAL, the machine period of the last
 trailer bit at its pins). The slot phase is set to three periods after the
 latest arrival of the four links, ``P = (max a + 3) mod 36``, taking the
-maximum on the 36-period circle.
+maximum on the 36-period circle. That maximum is defined when the four
+arrivals lie within 17 periods of each other, less than half the event
+period, and every good packet then counts, each link at its own arrival
+(see the object store's link commit for the window that a slot reads).
 
 Count
 ~~~~~

@@ -37,11 +37,24 @@ writes, the held results and the reduction.
 Link commit
 -----------
 
-A link writer latches its target slot, the read slot plus one, when a packet
-starts (``hdr_valid``), clears that slot's commit state for the link and
-records the header's event number. Each object is written at its index. The
+A link writer latches its target slot when a packet starts (``hdr_valid``),
+clears that slot's commit state for the link and records the header's
+event number. The target is the read slot plus one for a header before
+cycle 34 of the slot counter, and the read slot plus two from cycle 34 on
+(and in the cycle of a marker). Each object is written at its index. The
 write of object 11 of collection B marks the packet complete, and
-``trl_valid`` records the CRC verdict and the trailer's event number.
+``trl_valid`` records the CRC verdict and the trailer's event number. At
+each slot start the slot two ahead forgets its commit state, before the
+first header that can aim at it.
+
+A slot therefore reads the packets whose header reached the store from
+cycle 34 of the slot two before it up to cycle 33 of the slot before it,
+and whose object 11 of collection B was written by its own start. With
+``P`` set by the commissioning rule (Event slot schedule) the latest link's
+header comes in cycle 8 to 14 of the slot before, and a link that arrives 17
+periods earlier sends its header in cycle 47 of the slot two before (both
+measured in the testbench), so every link of such a spread falls in this
+window with 12 cycles or more to spare.
 
 At the start of its slot the read slot's commit state is sampled. A link
 whose packet is not complete is *late* for the event, and the rest of its
@@ -58,6 +71,9 @@ verdict the link is good for the event when all of the following hold.
 
 A link that loses its clock after its trailer has arrived keeps the event
 good. The verdict is kept with the event and used by both contexts.
+MISMATCH counts, for each link, the events in which it delivered a packet
+(not late, trailer with a good CRC, header and trailer numbers equal) that
+was not good, the event that acquires the number included.
 
 Expected event number
 ~~~~~~~~~~~~~~~~~~~~~

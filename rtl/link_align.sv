@@ -91,6 +91,20 @@ module link_align #(
     if (rst) rotation_now <= '0;
     else for (int p = 0; p < PAIRS; p++) rotation_now[p] <= quorum ? rotation(raw[p]) : 3'b000;
 
+  // Stuck pairs. A pair held at one level reads 0000 or 1111 while the
+  // others show idle. An eye that moved never does, because a sample on the
+  // edge of the idle pattern still differs from its neighbour two bits on.
+  // A verify that fails on a pair seen stuck runs again at the same
+  // settings instead of sweeping, so the link rejoins as soon as the pair
+  // is back with its eye where it was.
+  logic [PAIRS-1:0]                       stuck_now;
+  logic [PAIRS-1:0][$clog2(RUN_LENGTH):0] stuck_run;
+  logic [PAIRS-1:0]                       stuck_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) stuck_now <= '0;
+    else for (int p = 0; p < PAIRS; p++) stuck_now[p] <= quorum && (raw[p] == 4'b0000 || raw[p] == 4'b1111);
+
   // The value of a check is compared with the open run as the check ends,
   // which takes the compare out of the RECORD cycle. The open run only
   // changes at RECORD, so it is final by then. Without a result the value is
@@ -127,6 +141,25 @@ module link_align #(
     end
 
   assign checking = (state == CHECK) || (state == VERIFY);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stuck_run  <= '0;
+      stuck_seen <= '0;
+    end else begin
+      for (int p = 0; p < PAIRS; p++) begin
+        if (state != VERIFY) begin
+          stuck_run[p]  <= '0;
+          stuck_seen[p] <= 1'b0;
+        end else if (!stuck_now[p]) begin
+          stuck_run[p] <= '0;
+        end else if (stuck_run[p] == RUN_LENGTH - 1) begin
+          stuck_seen[p] <= 1'b1;
+        end else begin
+          stuck_run[p] <= stuck_run[p] + 1'b1;
+        end
+      end
+    end
 
   // Comparisons registered a cycle ahead. The timer flags hold when the timer
   // reaches the value. The setting flags follow the settings of the previous
@@ -401,6 +434,9 @@ module link_align #(
         if (&done) begin
           aligned_next = 1'b1;
           state_next   = LOCKED;
+        end else if (verify_timeout && (stuck_seen & ~done) != '0) begin
+          timer_clear = 1'b1;
+          state_next  = VERIFY_SETTLE;
         end else if (verify_timeout) begin
           state_next = SWEEP_LOAD;
         end

@@ -118,6 +118,21 @@ module machine_timing
   logic start_pending;
   logic section_pending;
 
+  // An output frame lasts one event period, and the output unit restarts
+  // its frame at every marker. A SLOT_PHASE write or a BC0 can bring the
+  // marker period closer than that, so a marker is only sent a whole event
+  // period after the previous one, and the event in between has no record.
+  // The count has no reset, because the frame in progress outlives a
+  // machine reset.
+  logic [5:0] since_frame = 6'(FRAME_PERIODS - 1);
+  wire        frame_due   = frame_next == out_phase && since_frame == 6'(FRAME_PERIODS - 1);
+
+  always_ff @(posedge mach_clk)
+    if (!mach_rst && frame_due)
+      since_frame <= '0;
+    else if (since_frame != 6'(FRAME_PERIODS - 1))
+      since_frame <= since_frame + 6'd1;
+
   // The two toggles are not reset. Clearing one that stood at 1 would show
   // the core a marker that was never sent, and the store would then start a
   // slot off the grid and send the record of an old event again.
@@ -145,8 +160,8 @@ module machine_timing
       section_pending <= 1'b0;
     end else begin
       out_dead  <= is_dt_on ? 1'b1 : is_dt_off ? 1'b0 : dead;
-      out_frame <= frame_next == out_phase;
-      if (frame_next == out_phase) begin
+      out_frame <= frame_due;
+      if (frame_due) begin
         out_start       <= start_pending || is_start;
         out_ls_end      <= section_pending || section_end;
         start_pending   <= 1'b0;

@@ -48,13 +48,14 @@ module object_store
   // marker and command synchronizers
   // Edges are taken only once the chains hold the input, because the toggle
   // may sit at 1 when the core reset ends.
-  logic [2:0] marker_sync, ec0_sync, sent_sync;
+  logic [1:0] marker_sync;
+  logic [2:0] ec0_sync, sent_sync;
   logic [2:0] bank_sync;
   logic [1:0] armed;
   logic       marker, ec0, record_sent;
 
   always_ff @(posedge clk) begin
-    marker_sync <= {marker_sync[1:0], slot_marker_tg};
+    marker_sync <= {marker_sync[0], slot_marker_tg};
     ec0_sync    <= {ec0_sync[1:0], ec0_tg};
     sent_sync   <= {sent_sync[1:0], sent_tg};
     bank_sync   <= {bank_sync[1:0], sent_bank};
@@ -66,7 +67,11 @@ module object_store
 
   // The marker is decoded a cycle ahead from the stages before and
   // registered, because it restarts the slot counter and selects the fill
-  // slot of every link's header registers.
+  // slot of every link's header registers. The core clock is 7/4 of the
+  // machine clock from the same reference, so the toggle is a timed path
+  // into marker_sync[0], taken at the first core edge after the machine
+  // edge, and its routed delay is checked against both of its bounds
+  // (doc/clocks.rst). That is what lets the first stage feed the decode.
   logic marker_q;
 
   always_ff @(posedge clk)
@@ -114,8 +119,14 @@ module object_store
       read_slot <= read_slot + 1'b1;
   end
 
+  // A header from cycle EARLY_CYCLE on belongs to the event after the one
+  // that the next slot reads. The latest link's headers come by cycle 15
+  // and those of a link 17 periods earlier from cycle 46, which leaves 12
+  // cycles or more on either side of the bound.
+  localparam int EARLY_CYCLE = 34;
+
   assign prev_slot = read_slot - 1'b1;
-  assign fill_slot = wrap ? read_slot + 2'd2 : read_slot + 2'd1;
+  assign fill_slot = wrap || cycle >= 6'(EARLY_CYCLE) ? read_slot + 2'd2 : read_slot + 2'd1;
 
   // menu bank and swap
   // The swap completes three slot starts after it took effect, which is
@@ -252,11 +263,12 @@ module object_store
         crc_ok[n]       <= '0;
         numbers_same[n] <= '0;
       end else begin
-        // the new filling slot forgets the event it held four slots ago
+        // the slot that early headers fill from this slot on forgets the
+        // event it held four slots ago
         if (slot_start) begin
-          complete[n][read_slot + 1'b1] <= 1'b0;
-          trailer[n][read_slot + 1'b1]  <= 1'b0;
-          crc_ok[n][read_slot + 1'b1]   <= 1'b0;
+          complete[n][read_slot + 2'd2] <= 1'b0;
+          trailer[n][read_slot + 2'd2]  <= 1'b0;
+          crc_ok[n][read_slot + 2'd2]   <= 1'b0;
         end
         if (evt[n].hdr_valid && link_healthy[n]) begin
           complete[n][fill_slot] <= 1'b0;
@@ -550,7 +562,7 @@ module object_store
   always_comb begin
     for (int n = 0; n < NUM_LINKS; n++) begin
       late_count_en[n]     = verdict && late[n][read_slot];
-      mismatch_count_en[n] = verdict && now_expected_valid && delivered[n] && !matching[n];
+      mismatch_count_en[n] = verdict && delivered[n] && !good[n];
     end
   end
 
