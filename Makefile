@@ -26,9 +26,11 @@ lint:
 	verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module $(TOP) \
 	  scripts/lint_waivers.vlt $(RTL) $(SIM_LIB) 2>&1 | tee $(BUILD)/lint/verilator.log
 
-# synthesis, and the check that no register is shared between pair engines
+# synthesis, the check that no register is shared between pair engines and
+# the check of the RGMII receive delays
 synth: $(BUILD)/synth/$(TOP).json
 	python3 scripts/check_engine_registers.py --top $(TOP) $<
+	python3 scripts/check_rgmii_capture.py --top $(TOP) $<
 
 $(BUILD)/synth/$(TOP).json: $(RTL) scripts/synth.tcl
 	mkdir -p $(BUILD)/synth

@@ -44,8 +44,10 @@ RGMII
 
 Both directions run at 125 MHz with one byte per clock, the low nibble on
 the rising edge. On receive, ``eth_rxc`` (PCLKT1_0) clocks five IDDRX1F
-cells directly. We rely on the PHY's internal receive delay to centre the
-data on the clock, so the PHY must be strapped with its RX delay on. On
+cells directly, and each of ``eth_rxd`` and ``eth_rx_ctl`` reaches its cell
+through a DELAYG in SCLK_CENTERED mode, which makes up for the clock tree.
+We rely on the PHY's internal receive delay to centre the data on the
+clock, so the PHY must be strapped with its RX delay on. On
 transmit, data and ``eth_tx_ctl`` leave through ODDRX1F cells on ``eth_clk``,
 and ``eth_txc`` comes from an ODDRX1F on ``eth_clk90``, the Ethernet PLL's
 copy a quarter period (2 ns) later. The PHY's internal TX delay must
@@ -248,6 +250,7 @@ flip-flops              1,910
 DP16KD                  2
 TRELLIS_DPR16X4         32
 IDDRX1F, ODDRX1F        5, 6
+DELAYG                  5
 ======================  =========
 
 =========  =========  ============  ===========  ===========

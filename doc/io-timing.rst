@@ -156,8 +156,12 @@ in the middle of the data at our pins and the PHY's transmit delay must be
 off. A PHY that keeps its own delay on would move the clock onto the next
 data edge. On receive the PHY adds its delay (RGMII-ID), so ``eth_rxc``
 arrives centred, and the data are captured by DDR input registers on the
-``eth_rxc`` primary clock, with the input delay in its centred mode making up
-for the clock tree. The figures required at each end are those of the RGMII
+``eth_rxc`` primary clock. Each data input and ``eth_rx_ctl`` passes a DELAYG
+in SCLK_CENTERED mode on its way to the register, which makes up for the
+insertion delay of the clock tree, and ``make synth`` fails a netlist in
+which one of them does not (``scripts/check_rgmii_capture.py``). nextpnr
+writes the mode as the fixed setting 39 of the input delay (``DEL_VALUE``
+0100111 in the configuration, about 1 ns at the nominal step of 25 ps). The figures required at each end are those of the RGMII
 specification, version 2.0, timing parameters table: TsetupT and TholdT of at
 least 1.2 ns at a transmitter with internal delay, TsetupR and TholdR of at
 least 1.0 ns at a receiver, a clock period of 7.2 to 8.8 ns and a duty cycle
@@ -179,12 +183,14 @@ Receive, at the FPGA registers                 Setup and hold    Source
 =============================================  ================  ===========
 from the PHY with internal delay               1.2 ns each       RGMII 2.0
 board mismatch                                 -0.1 ns           assumed
+clock tree insertion left by the DELAYG        0 ns              assumed
 register window of the centred DDR input       0.5 ns each       assumed
 margin                                         0.6 ns each
 =============================================  ================  ===========
 
-The receive window of a centred GDDRX1 input was not confirmed from the data
-sheet. The receive clock crosses into the Ethernet clock in the host port.
+The receive window of a centred GDDRX1 input and what the SCLK_CENTERED
+delay leaves of the clock insertion were not read from the data sheet.
+nextpnr does not time this path. The receive clock crosses into the Ethernet clock in the host port.
 
 SPI flash
 ---------

@@ -31,11 +31,19 @@ module eth_rgmii_rx (
   );
 
   // DDR capture, low nibble and RX_DV on the rising edge
-  logic [4:0] rise, fall;
+  // eth_rxc reaches the registers through the primary clock tree, so each
+  // input passes a fixed delay in its clock-centred mode, which makes up for
+  // the tree's insertion delay.
+  logic [4:0] rise, fall, delayed;
 
   for (genvar i = 0; i < 5; i++) begin : g_iddr
+    DELAYG #(.DEL_MODE("SCLK_CENTERED")) u_delay (
+      .A (i < 4 ? rxd[i % 4] : rx_ctl),
+      .Z (delayed[i])
+    );
+
     IDDRX1F u_iddr (
-      .D    (i < 4 ? rxd[i % 4] : rx_ctl),
+      .D    (delayed[i]),
       .SCLK (rxc),
       .RST  (1'b0),
       .Q0   (rise[i]),
