@@ -5,8 +5,8 @@ SYSCONFIG CONFIG_IOVOLTAGE=3.3 COMPRESS_CONFIG=ON;
 # timing system, bank 7, 2.5 V
 LOCATE COMP "ttc_clk" SITE "C2";
 LOCATE COMP "ttc_cmd" SITE "D4";
-IOBUF PORT "ttc_clk" IO_TYPE=LVDS;
-IOBUF PORT "ttc_cmd" IO_TYPE=LVDS;
+IOBUF PORT "ttc_clk" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "ttc_cmd" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "ttc_clk" 40 MHZ;
 
 # Links 0 and 1 share bank 7, and links 2 and 3 bank 2, so that each link
@@ -19,12 +19,12 @@ LOCATE COMP "link0_data[1]" SITE "M6";
 LOCATE COMP "link0_data[2]" SITE "J6";
 LOCATE COMP "link0_data[3]" SITE "H4";
 LOCATE COMP "link0_data[4]" SITE "F5";
-IOBUF PORT "link0_clk" IO_TYPE=LVDS;
-IOBUF PORT "link0_data[0]" IO_TYPE=LVDS;
-IOBUF PORT "link0_data[1]" IO_TYPE=LVDS;
-IOBUF PORT "link0_data[2]" IO_TYPE=LVDS;
-IOBUF PORT "link0_data[3]" IO_TYPE=LVDS;
-IOBUF PORT "link0_data[4]" IO_TYPE=LVDS;
+IOBUF PORT "link0_clk" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link0_data[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link0_data[1]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link0_data[2]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link0_data[3]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link0_data[4]" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "link0_clk" 240 MHZ;
 
 # link 1, bank 7, 2.5 V
@@ -34,12 +34,12 @@ LOCATE COMP "link1_data[1]" SITE "F2";
 LOCATE COMP "link1_data[2]" SITE "E4";
 LOCATE COMP "link1_data[3]" SITE "D2";
 LOCATE COMP "link1_data[4]" SITE "E3";
-IOBUF PORT "link1_clk" IO_TYPE=LVDS;
-IOBUF PORT "link1_data[0]" IO_TYPE=LVDS;
-IOBUF PORT "link1_data[1]" IO_TYPE=LVDS;
-IOBUF PORT "link1_data[2]" IO_TYPE=LVDS;
-IOBUF PORT "link1_data[3]" IO_TYPE=LVDS;
-IOBUF PORT "link1_data[4]" IO_TYPE=LVDS;
+IOBUF PORT "link1_clk" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link1_data[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link1_data[1]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link1_data[2]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link1_data[3]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link1_data[4]" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "link1_clk" 240 MHZ;
 
 # link 2, bank 2, 2.5 V
@@ -49,12 +49,12 @@ LOCATE COMP "link2_data[1]" SITE "M21";
 LOCATE COMP "link2_data[2]" SITE "J21";
 LOCATE COMP "link2_data[3]" SITE "H23";
 LOCATE COMP "link2_data[4]" SITE "F22";
-IOBUF PORT "link2_clk" IO_TYPE=LVDS;
-IOBUF PORT "link2_data[0]" IO_TYPE=LVDS;
-IOBUF PORT "link2_data[1]" IO_TYPE=LVDS;
-IOBUF PORT "link2_data[2]" IO_TYPE=LVDS;
-IOBUF PORT "link2_data[3]" IO_TYPE=LVDS;
-IOBUF PORT "link2_data[4]" IO_TYPE=LVDS;
+IOBUF PORT "link2_clk" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link2_data[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link2_data[1]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link2_data[2]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link2_data[3]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link2_data[4]" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "link2_clk" 240 MHZ;
 
 # link 3, bank 2, 2.5 V
@@ -64,12 +64,12 @@ LOCATE COMP "link3_data[1]" SITE "F25";
 LOCATE COMP "link3_data[2]" SITE "E23";
 LOCATE COMP "link3_data[3]" SITE "D25";
 LOCATE COMP "link3_data[4]" SITE "E24";
-IOBUF PORT "link3_clk" IO_TYPE=LVDS;
-IOBUF PORT "link3_data[0]" IO_TYPE=LVDS;
-IOBUF PORT "link3_data[1]" IO_TYPE=LVDS;
-IOBUF PORT "link3_data[2]" IO_TYPE=LVDS;
-IOBUF PORT "link3_data[3]" IO_TYPE=LVDS;
-IOBUF PORT "link3_data[4]" IO_TYPE=LVDS;
+IOBUF PORT "link3_clk" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link3_data[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link3_data[1]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link3_data[2]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link3_data[3]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF PORT "link3_data[4]" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "link3_clk" 240 MHZ;
 
 # output link, bank 6, true LVDS drivers on A pads only

@@ -36,6 +36,8 @@ VCO_RANGE = (400, 800)
 LVDS_PORTS = re.compile(r"^(ttc_clk|ttc_cmd|link[0-3]_(clk|data\[\d\])|out_clk|out_data\[\d\])$")
 LVCMOS33_PORTS = re.compile(r"^flash_")
 LVDS_PAIRS = 29
+LVDS_INPUTS = re.compile(r"^(ttc_clk|ttc_cmd|link[0-3]_(clk|data\[\d\]))$")
+TERMINATION = "100"
 SIDE_BANKS = {2, 3, 6, 7}
 BANK_VOLTAGE = {"LVDS": "2.5", "LVCMOS25": "2.5", "LVCMOS33": "3.3"}
 
@@ -112,6 +114,14 @@ def check_lpf(lpf_path, top_path, failures):
     for port in sorted(set(sites) | set(standards)):
         if port not in ports:
             failures.append(f"{port} is constrained but is not a port of gt_top")
+    # on-chip 100 ohm termination on every LVDS input, none on the drivers
+    resistors = dict(re.findall(r'IOBUF\s+PORT\s+"([^"]+)"[^;]*?\bDIFFRESISTOR=(\w+)', lpf))
+    for port in ports:
+        if LVDS_INPUTS.match(port) and resistors.get(port) != TERMINATION:
+            failures.append(f"LVDS input {port} has DIFFRESISTOR={resistors.get(port, 'none')}, not {TERMINATION}")
+        elif not LVDS_INPUTS.match(port) and port in resistors:
+            failures.append(f"{port} is not an LVDS input but has DIFFRESISTOR={resistors[port]}")
+
     lvds = [port for port in ports if standards.get(port) == "LVDS"]
     if len(lvds) != LVDS_PAIRS:
         failures.append(f"{len(lvds)} LVDS ports, not {LVDS_PAIRS}")

@@ -15,7 +15,10 @@ in the 2.5 V banks on the left and right sides. RGMII, PHY management, the
 local oscillator and the reconfiguration request are on the top banks at
 2.5 V, and the configuration flash is in bank 8 at 3.3 V. Only the true (P)
 ball of a pair appears in the constraints and the netlist. The complement
-ball is listed for the board layout.
+ball is listed for the board layout. Every LVDS input pair is terminated on
+the chip by its 100 ohm differential resistor (``DIFFRESISTOR=100``), so the
+board needs no termination at the receivers. The output pairs have none and
+are terminated at the far end.
 
 Each link is received with IDDRX2F on an edge clock of its own bank, fed from
 a PCLK ball through ECLKSYNCB, and its 120 MHz clock comes from one of the
@@ -48,6 +51,7 @@ def main(lpf_path, out_path):
     lpf = open(lpf_path).read()
     sites = dict(re.findall(r'LOCATE COMP "([^"]+)" SITE "([^"]+)";', lpf))
     types = dict(re.findall(r'IOBUF PORT "([^"]+)" IO_TYPE=(\w+)', lpf))
+    resistors = dict(re.findall(r'IOBUF PORT "([^"]+)"[^;]*?\bDIFFRESISTOR=(\w+)', lpf))
     database = json.load(open(IODB))
     package = database["packages"]["CABGA554"]
     metadata = {(m["row"], m["col"], m["pio"]): m for m in database["pio_metadata"]}
@@ -68,6 +72,8 @@ def main(lpf_path, out_path):
             if partner is None:
                 sys.exit(f"FAIL: {port} on {pin} is not the true side of a pair")
             complement = by_position[(place["row"], place["col"], partner)]
+        if port in resistors:
+            io_type += f", {resistors[port]} ohm"
         rows.append((info["bank"], port, pin, complement, place["pio"], info.get("function", ""), io_type))
 
     rows.sort(key=lambda row: (row[0], re.sub(r"\d+", lambda m: m.group().zfill(3), row[1])))
