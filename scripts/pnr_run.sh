@@ -8,7 +8,9 @@
 # leaves fewer arcs unrouted on its placements at the same time (runs/top-20.md).
 # Placing and routing in the same run keeps the clock constraints that
 # packing derives from the LPF and the PLLs, so setup and hold of every clock
-# and crossing are analysed against the real clocks.
+# and crossing are analysed against the real clocks. The detailed net timings
+# of the report and the SDF carry the routed delay of every arc, from which
+# scripts/crossing_check.py bounds each clock crossing.
 set -eo pipefail
 netlist=$1; seed=$2; out=$3
 [ -f "$netlist" ] && [ -n "$seed" ] && [ -n "$out" ] || { echo "usage: pnr_run.sh NETLIST SEED OUTDIR" >&2; exit 2; }
@@ -19,6 +21,7 @@ tmdriv=()
 case "${TMDRIV:-1}" in 1) ;; 0) tmdriv=(--no-tmdriv) ;; *) echo "pnr_run.sh: TMDRIV must be 0 or 1" >&2; exit 2 ;; esac
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$lpf" --seed "$seed" --json "$netlist" \
   --placer "${PLACER:-static}" --pre-place "$here/place_regions.py" --router router1 "${tmdriv[@]}" \
-  --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/${TOP:-gt_top}.config.tmp" \
+  --report "$out/report.json" --detailed-timing-report --sdf "$out/routed.sdf" \
+  --write "$out/routed.json" --textcfg "$out/${TOP:-gt_top}.config.tmp" \
   -l "$out/nextpnr.log" > /dev/null 2>&1
 mv "$out/${TOP:-gt_top}.config.tmp" "$out/${TOP:-gt_top}.config"
