@@ -60,13 +60,13 @@ Clears and keeps
    * - core
      - register decoder, slot counter (stopped), read slot, menu bank (bank
        0 active, no swap), link writers and commit state, mask flags,
-       acquisition, LATE, MISMATCH, ERRORS, SLOTS, MARKER_ERRORS, the table
-       of removals each bank enables, engine and cut pipelines, the event
-       result and ``result_tg``, the core sides of the bridges, the link
-       heartbeats, and every link (see above), including CRC_ERRORS and
-       STATUS bit 2
+       acquisition, LATE, MISMATCH, ERRORS, SLOTS, MARKER_ERRORS, engine
+       and cut pipelines, the event result, the core sides of the bridges,
+       the link heartbeats, and every link (see above), including
+       CRC_ERRORS and STATUS bit 2
      - every menu memory (op descriptors, threshold sets, combiner words),
-       the link DELAYF settings, bit phases and trained flag
+       the table of removals each bank enables, ``result_tg``, the link
+       DELAYF settings, bit phases and trained flag
    * - output frame
      - frame cycle and grid, the captured result, frame and record
        counters, the counter-bank sections (every counter reads 0 until a
@@ -103,13 +103,16 @@ How each domain restarts
 ------------------------
 
 **Core.** The slot counter restarts on the next slot marker from the machine
-domain, so the slot grid does not move. The links leave reset about 1.1 us
-after the core reset ends and are healthy again within about 2.1 us (link
-page). The core comes back with bank 0 active. The menu memories still hold
-their words, so a swap would bring bank 1 back, but the table of enabled
-removals stays empty until a bank's op descriptors are written again, and
-until then a missing mask is not flagged as mask not ready. The host
-therefore loads the bank again before it swaps, as the testbench does.
+domain, so the slot grid does not move. The store takes an edge of the
+slot-marker, EC0 or record-sent toggle only once its synchronizer chain
+holds the input, so a toggle that stands at 1 when the reset ends makes no
+false marker. ``result_tg`` has no reset, so the output domain sees no new
+result. The links leave reset about 1.1 us after the core reset ends and
+are healthy again within about 2.1 us (link page). The core comes back with
+bank 0 active. The menu memories still hold their words, and the table of
+enabled removals is kept with the op descriptors that it mirrors, so a swap
+brings bank 1 back as it was and a missing mask is flagged as mask not
+ready as before the reset.
 
 Each unit of the core (the store, each pair engine, the cut array and their
 register stages) takes the core reset through its own register beside it,
@@ -168,20 +171,6 @@ output register answers ``err`` until its bridge has seen the release, two
 core cycles later. Link-domain registers answer ``err`` until the release
 of the link side has come back to the core.
 
-Hazards in the present RTL
---------------------------
-
-* When a core reset ends while ``slot_marker_tg`` is 1, the marker
-  synchronizer, cleared to 0, sees a false marker two cycles later. The
-  slot counter starts off the grid for up to one slot, and the next real
-  marker restarts it and counts one MARKER_ERRORS. The same happens to EC0,
-  which only clears an acquisition that the reset has cleared already.
-* A core reset clears ``result_tg``. When it was 1, the output domain sees
-  a new result, and one record leaves with the cleared result (event
-  number 0, acquired clear). Its algorithm bits are evaluated on an
-  all-zero condition vector, so algorithms made only of inverted literals
-  fire and are counted.
-
 Tests
 -----
 
@@ -209,8 +198,8 @@ reset in this case. The link probes read STATUS, which lives in the core
 domain, so the link-domain registers after a reset are covered only by the
 link unit testbench (a core reset at packet beat 50 and accesses in the
 first cycle after it, and accesses while the link is in reset). The output
-pins during a reset, the records inside the disturbed window and the
-hazards above are not checked. The machine run cannot pass while the frame
+pins during a reset and the records inside the disturbed window are not
+checked. The machine run cannot pass while the frame
 counter waits for BC0, unless a BC0 falls within 20 events of the reset.
 The clock loss and rejoin of a link are the ``linkerrors`` case, and the
 resets when the machine clock stops and returns are the ``clocks`` make
