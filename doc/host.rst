@@ -406,7 +406,9 @@ SPI mode 0, most significant bit first, at ``eth_clk`` divided by 8. The
 clock is high for four ``eth_clk`` cycles per bit and low for at least four.
 Before the first bit of each byte the low half lasts ten cycles while the
 master fetches the byte, so a byte takes 70 cycles (560 ns) and the clock
-averages 14.3 MHz. ``flash_mosi`` changes when the clock falls. The master
+averages 14.3 MHz. ``flash_mosi`` changes when the clock falls, except for
+the first bit of each byte, which changes four cycles (32 ns) before the
+byte's first rising edge, inside the low phase before it. The master
 registers ``flash_miso`` one ``eth_clk`` cycle before the clock falls, at
 least 56 ns after the falling edge on which the flash shifted the bit out.
 ``flash_cs_n`` falls 104 ns before the first rising edge, rises 40 ns after

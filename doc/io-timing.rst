@@ -191,11 +191,11 @@ SPI flash
 
 The flash sits on the configuration balls of bank 8 at 3.3 V, and its clock
 reaches the MCLK ball through ``USRMCLK``. The SPI master (host page) runs
-SPI mode 0 from the Ethernet clock divided by 8, a 64 ns bit, with chip
-select and data launched by Ethernet-domain flops at the falling edge of the
-flash clock. It registers read data 56 ns after that launch, one Ethernet
-cycle before the next falling edge, and the flash holds its output until
-after that edge. The delay through ``USRMCLK`` is not reported by nextpnr,
+SPI mode 0 from the Ethernet clock divided by 8, a 64 ns bit, with clock,
+chip select and data launched by Ethernet-domain flops. It registers read
+data 56 ns after the launch of a falling clock edge, one Ethernet cycle
+before the next falling edge, and the flash holds its output until after
+that edge. The delay through ``USRMCLK`` is not reported by nextpnr,
 and the flash part is not chosen, so the figures below are assumed.
 
 =============================================  ===========  =======
@@ -211,10 +211,14 @@ margin                                         32.8 ns
 =============================================  ===========  =======
 
 With these figures the read would also work at twice the clock. On write,
-``flash_mosi`` leaves 2 to 5 ns after the launch (assumed), so at the pins
-it changes between 8 ns before and 3 ns after the falling clock edge. That gives 29 ns of setup before the next rising edge
-and 24 ns of hold after the previous one, against an assumed flash
-requirement of 2 ns setup and 3 ns hold. Chip select has the same half
+``flash_mosi`` leaves 2 to 5 ns after its launch (assumed). Every bit but
+the first of a byte is launched with the falling clock edge, so at the pins
+it changes between 8 ns before and 3 ns after that edge. That gives 29 ns of
+setup before the next rising edge and 24 ns of hold after the previous one.
+The first bit of each byte is launched 32 ns before the byte's first rising
+edge, inside the ten-cycle low phase, which gives the same 29 ns of setup
+and at least 72 ns of hold. The assumed flash requirement is 2 ns setup and
+3 ns hold. Chip select has the same half
 period of margin. These figures must be checked against the flash that the
 board carries.
 
@@ -226,5 +230,6 @@ leaves 29.8 ns before the sample point, less the input buffer, which nextpnr
 does not model. The largest delay from an Ethernet-domain flop to an output
 cell is ``flash_cs_n`` or ``flash_mosi``, 8.48 to 9.24 ns, so at the pins
 ``flash_mosi`` changes up to 7.24 ns after the falling clock edge, which
-leaves 24.8 ns of setup before the next rising edge; the hold side keeps its
+leaves 24.8 ns of setup before the next rising edge (the first bit of a
+byte keeps the same setup); the hold side keeps its
 24 ns, since nextpnr does not report the shortest delays.
