@@ -154,7 +154,9 @@ Bits               Size  Contents
 ``[45:38]``        8     trigger types 7 to 0
 ``[37:34]``        4     link good flags of links 3 to 0
 ``[33:30]``        4     link late flags of links 3 to 0
-``[29]``           1     dead time at the event
+``[29]``           1     dead time commanded for the machine period of
+                         the output marker, ``(P + 21) mod 36`` for slot
+                         phase ``P`` (output page)
 ``[28]``           1     mask not ready or slot cut short (an error, see the schedule)
 ``[27]``           1     acquired (the event number is valid)
 ``[26:16]``        11    zero

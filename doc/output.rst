@@ -132,7 +132,8 @@ ODDRX1F. The testbench checks this figure on every record.
 A record is sent in every frame. If ``result_tg`` has not changed since the
 last frame, the record carries event number 0, acquired 0, no algorithm bits,
 final-ORs and trigger types 0 and no link flags, and nothing is counted. The
-dead-time bit is the level at the marker.
+dead-time bit of every record is the dead-time level commanded for the
+machine period in which ``out_frame`` is high, ``(P + 21) mod 36``.
 
 Algorithm lanes
 ~~~~~~~~~~~~~~~
