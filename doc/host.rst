@@ -162,6 +162,8 @@ current session, last executed plus one        carried out, reply stored and
                                                sent
 current session, equal to the last executed    stored reply sent again, not
                                                carried out again
+current session, 0 (the last) before anything  rejected reply, not carried out
+has been carried out in it
 current session, any other number              rejected reply, not carried out
 another session                                new-session reply, not carried
                                                out
