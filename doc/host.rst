@@ -106,6 +106,11 @@ first word         19:0   register word address
 second word        31:0   write data, ignored for a read
 =================  =====  =================================================
 
+A request whose payload is shorter than 8 + 8n bytes, or whose ``n`` is
+above 128, is dropped without an answer. Bytes after the ``n`` accesses are
+ignored, and so are the zero field and bits 30:20 of an access's first
+word.
+
 A reply has a 12-byte header and one 8-byte record per access, in request
 order.
 
