@@ -228,7 +228,9 @@ on either side. Each removal index has its own mask and mask-valid flag per
 event. At reduction the mask is ANDed with the link good flag of collection
 B, so a bad link removes nothing. A consumer on collection ``c`` lists in its
 clean select the removals whose collection A is ``c``, and every mask it
-lists is applied. Removals do not consume cleaned views. The condition bit of a removal op is
+lists is applied. A select that names any other removal (one of another
+collection, or one that the bank does not enable) is not allowed, and its
+outcome is free. Removals do not consume cleaned views. The condition bit of a removal op is
 always 0.
 
 Algorithms
