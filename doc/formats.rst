@@ -157,7 +157,8 @@ Bits               Size  Contents
 ``[29]``           1     dead time commanded for the machine period of
                          the output marker, ``(P + 21) mod 36`` for slot
                          phase ``P`` (output page)
-``[28]``           1     mask not ready or slot cut short (an error, see the schedule)
+``[28]``           1     mask not ready or slot cut short (an error, see the
+                         store page, Reduction)
 ``[27]``           1     acquired (the event number is valid)
 ``[26:16]``        11    zero
 ``[15:0]``         16    CRC-16 over ``R[383:16]``

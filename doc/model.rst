@@ -124,9 +124,10 @@ below are where those pages leave a choice, and what the model does there.
   cleared after the fourth consecutive event with a delivered but
   unmatched packet, and that event still carries the acquired bit.
 * A removal op is evaluated in ΔR² mode whatever its mode field, unless the
-  mode is 0, which disables it. A consumer whose clean select names a
-  removal that the bank does not enable, or a removal index that two ops
-  write, sets mask-not-ready.
+  mode is 0, which disables it. Mask-not-ready follows the store page's rule
+  (Reduction). The model also sets it for a clean select that the
+  processing page does not allow (Overlap removal), whose outcome on the
+  board is free.
 * A cut set with charge rule 3 passes no object. A pair op with charge
   rule 3 applies no charge cut.
 * Prescale accumulators are never truncated. With a prescale of 0 they

@@ -103,10 +103,10 @@ input register at ``t = 84`` and in the flags at ``t = 85``, and the
 reduction context built at ``t = 86`` holds it. The compiler places removals
 in ops 0 and 1, so both contexts find every mask. At ``red_start`` the slot
 control hands every unit the effective masks (mask AND link good of
-collection B), their collections and their valid flags. A consumer that
-selects a removal whose flag is not set at ``red_start`` sets the record's
-mask-not-ready bit. A menu that the compiler accepts never sets it, and the
-testbench treats it as a failure.
+collection B), their collections and their valid flags. The record's
+mask-not-ready bit follows the rule of the store page (Reduction). A menu
+that the compiler accepts never sets it, and the testbench treats it as a
+failure.
 
 A removal placed in ops 2 to 4 by a hand-written image misses the clean
 context: the cut array then applies no mask for it and the record's

@@ -86,10 +86,13 @@ the hold rule). The mask that is sent is the stored mask ANDed with the good
 flag of the removal's collection B.
 
 The slot control knows which removals the event's bank enables, because it
-sees every op descriptor write on its way to the engines. A removal that the
-bank enables and whose mask is not valid at either context sets the record's
-mask-not-ready bit, as does a second mask write to one removal index for one
-event (also latched in ERRORS). A mask that is not valid is sent as zero.
+sees every op descriptor write on its way to the engines. The record's
+mask-not-ready bit is set, and ERRORS bit 0 latched, when a removal that the
+bank enables has no valid mask in the clean context or in the reduction
+context, or when a marker cuts the event's slot short. A second mask write
+to one removal index for one event sets the bit too and latches ERRORS
+bit 2. The consumers' clean selects play no part in it. A mask that is not
+valid is sent as zero.
 
 Four cycles after ``red_start`` the condition bits of the cut array and the
 engines are sampled, and one cycle later the event result is registered and
