@@ -122,7 +122,10 @@ below are where those pages leave a choice, and what the model does there.
   late and not good. A packet with a bad CRC is on time and not good.
 * Before acquisition the record's event number is zero. Acquisition is
   cleared after the fourth consecutive event with a delivered but
-  unmatched packet, and that event still carries the acquired bit.
+  unmatched packet, and that event still carries the acquired bit. Unlike
+  the board (store page), the model ends the run at an event in which no
+  link delivered a good packet. Every packet of the vector sets carries its
+  own event's number, so the difference is never compared.
 * A removal op is evaluated in ΔR² mode whatever its mode field, unless the
   mode is 0, which disables it. Mask-not-ready follows the store page's rule
   (Reduction). The model also sets it for a clean select that the

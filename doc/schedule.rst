@@ -127,8 +127,8 @@ equal to the expected one, and link healthy (clock present, aligned).
 The expected event number is acquired from the first slot in which any link
 delivers a packet with a good CRC, from the lowest-numbered such link. It
 then increments by one per slot. EC0 clears the acquisition, as does a run
-of four slots in which some link is good but none matches. The acquired bit
-of the record tells whether the event number is valid.
+of unmatched slots (store page, Expected event number). The acquired bit of
+the record tells whether the event number is valid.
 
 Each receiver records, for every event, the machine period (0 to 35 in the
 machine frame) in which the last trailer bit was at its pins, and the host

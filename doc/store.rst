@@ -67,8 +67,9 @@ lowest-numbered link that is not late, has a good CRC and is healthy, and
 takes its event number as that event's number. The next event expects that
 number plus one, and so on. Acquisition is cleared by EC0, by a CONTROL
 write and after four consecutive events in which at least one link delivered
-a good packet but none matched. Until it is acquired, every record has its
-acquired bit clear.
+a good packet but none matched. An event in which no link delivered a good
+packet neither counts toward the four nor breaks the run. Until it is
+acquired, every record has its acquired bit clear.
 
 Reduction
 ---------
