@@ -492,9 +492,10 @@ live in the core domain and offsets 0x5 to 0x7 in the link domain.
        write with ``[0]`` 0 and ``[1]`` 1 returns the stream to live at the
        same point and cancels a pending start. A start with ``N`` of 0 or
        above 32 answers ``err`` and changes nothing. Reads ``[0]`` 1 while
-       the stream is playback, ``[1]`` start pending, ``[2]`` continuous,
-       ``[3]`` stop pending, ``[13:8]`` ``N``, ``[20:16]`` the event being
-       sent, or next to be sent.
+       the stream is playback, ``[1]`` start pending, ``[2]`` the
+       continuous bit of the last accepted start, kept after playback
+       ends, ``[3]`` stop pending, ``[13:8]`` ``N``, ``[20:16]`` the event
+       being sent, or next to be sent.
 
 Spy and playback memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -136,9 +136,10 @@ Offset  Name            Type  Fields
 0x9     PLAYBACK        RW    write: ``[0]`` start, ``[1]`` stop, ``[2]``
                               continuous, ``[13:8]`` events ``N``. Read:
                               ``[0]`` playing, ``[1]`` start pending,
-                              ``[2]`` continuous, ``[3]`` stop pending,
-                              ``[13:8]`` ``N``, ``[20:16]`` event being
-                              or next to be sent
+                              ``[2]`` continuous bit of the last
+                              start, kept after playback ends, ``[3]``
+                              stop pending, ``[13:8]`` ``N``,
+                              ``[20:16]`` event being or next to be sent
 ======  ==============  ====  ==============================================
 
 Spy and playback memories
