@@ -211,9 +211,9 @@ request toggle are never reset, so a reset on either side cannot start an
 access of its own. The engine issues a new access only when the two toggles
 agree, which means that the previous access has finished.
 
-While the core is in reset, the core side answers every open or new access
-with ``err`` at once and nothing reaches the bus. The host port's own bound
-covers a core domain without a clock, as described next.
+While the core is in reset, the core side answers in place of the bus. The
+outcomes, with the core clock running or stopped, are on the interface page
+(register access).
 
 Accesses to a stopped domain
 ----------------------------

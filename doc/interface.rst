@@ -282,7 +282,9 @@ it.
 =====================  ===============  =========================================
 Target                 Typical answer   Answer while the domain is in reset
 =====================  ===============  =========================================
-core registers         6 core cycles    none (the decoder is in reset too)
+core registers         6 core cycles    ``err`` from the host port, or held
+                                        while the core clock is stopped
+                                        (below)
 machine registers      under 19 cycles  ``err`` at once
 link STATUS to 0x4     6 core cycles    answered normally (core domain)
 link DELAYS to 0x7     a few link and   ``err`` at once
@@ -301,11 +303,24 @@ board control          2 Ethernet       no answer, because the host port's
 which is two core cycles after the reset starts. An access that is already
 waiting when its domain enters reset is also answered ``err``. The far side
 acts only on a request that it saw rise after its own reset, so an access
-answered ``err`` is never carried out later. While the core itself is in
-reset nothing on the bus answers, and the host port must end the request
-with its own 1 ms timer (host page). A write that was open when the core
-reset started may still have been carried out in a machine or output
-register.
+answered ``err`` is never carried out later.
+
+The core reset holds the decoder too, so during it the core side of the
+host port's crossing answers in place of the bus (host page):
+
+* While the core clock runs in reset, every open or new access is answered
+  ``err`` at once and nothing reaches the bus.
+* While the core clock is stopped, which holds the core in reset because
+  the core PLL has lost lock, an access waits in the crossing. The core
+  stays in reset for at least three core cycles after its clock returns,
+  so the waiting access is then answered ``err`` and is not carried out.
+* The host port's 1 ms timer, counted from the request's first access,
+  bounds both cases. A request whose accesses are not answered by then
+  ends timed out.
+
+A write that was open when the core reset started may still have been
+carried out in a machine or output register or in a core memory (menu, spy
+or playback), even when it was answered ``err``.
 
 Reads of write-only registers, writes to read-only registers and accesses to
 unused offsets inside a unit's range answer ``err`` and have no effect.
@@ -788,8 +803,8 @@ Requests that meet
    * - A core reset
      - The stream returns to live and the capture stops. SPY and PLAYBACK
        read 0, so no spy event is valid. The memories, the status words and
-       the CRC flags keep their contents. While the core is in reset the
-       decoder answers nothing, as above.
+       the CRC flags keep their contents. An access during the reset is
+       answered as in Register access above.
    * - A PLAYBACK start while the slot counter is not running
      - The start stays pending until the first slot marker starts the
        counter, and event 0 is played in that first slot.
