@@ -108,6 +108,11 @@ first word         19:0   register word address
 second word        31:0   write data, ignored for a read
 =================  =====  =================================================
 
+A request whose payload is shorter than 8 + 8n bytes, or whose ``n`` is
+above 128, is dropped without an answer. Bytes after the ``n`` accesses are
+ignored, and so are the zero field and bits 30:20 of an access's first
+word.
+
 A reply has a 12-byte header and one 8-byte record per access, in request
 order.
 
@@ -164,6 +169,8 @@ current session, last executed plus one        carried out, reply stored and
                                                sent
 current session, equal to the last executed    stored reply sent again, not
                                                carried out again
+current session, 0 (the last) before anything  rejected reply, not carried out
+has been carried out in it
 current session, any other number              rejected reply, not carried out
 another session                                new-session reply, not carried
                                                out
@@ -206,9 +213,9 @@ request toggle are never reset, so a reset on either side cannot start an
 access of its own. The engine issues a new access only when the two toggles
 agree, which means that the previous access has finished.
 
-While the core is in reset, the core side answers every open or new access
-with ``err`` at once and nothing reaches the bus. The host port's own bound
-covers a core domain without a clock, as described next.
+While the core is in reset, the core side answers in place of the bus. The
+outcomes, with the core clock running or stopped, are on the interface page
+(register access).
 
 Accesses to a stopped domain
 ----------------------------
@@ -409,7 +416,9 @@ SPI mode 0, most significant bit first, at ``eth_clk`` divided by 8. The
 clock is high for four ``eth_clk`` cycles per bit and low for at least four.
 Before the first bit of each byte the low half lasts ten cycles while the
 master fetches the byte, so a byte takes 70 cycles (560 ns) and the clock
-averages 14.3 MHz. ``flash_mosi`` changes when the clock falls. The master
+averages 14.3 MHz. ``flash_mosi`` changes when the clock falls, except for
+the first bit of each byte, which changes four cycles (32 ns) before the
+byte's first rising edge, inside the low phase before it. The master
 registers ``flash_miso`` one ``eth_clk`` cycle before the clock falls, at
 least 56 ns after the falling edge on which the flash shifted the bit out.
 ``flash_cs_n`` falls 104 ns before the first rising edge, rises 40 ns after

@@ -103,10 +103,10 @@ input register at ``t = 84`` and in the flags at ``t = 85``, and the
 reduction context built at ``t = 86`` holds it. The compiler places removals
 in ops 0 and 1, so both contexts find every mask. At ``red_start`` the slot
 control hands every unit the effective masks (mask AND link good of
-collection B), their collections and their valid flags. A consumer that
-selects a removal whose flag is not set at ``red_start`` sets the record's
-mask-not-ready bit. A menu that the compiler accepts never sets it, and the
-testbench treats it as a failure.
+collection B), their collections and their valid flags. The record's
+mask-not-ready bit follows the rule of the store page (Reduction). A menu
+that the compiler accepts never sets it, and the testbench treats it as a
+failure.
 
 A removal placed in ops 2 to 4 by a hand-written image misses the clean
 context: the cut array then applies no mask for it and the record's
@@ -127,8 +127,8 @@ equal to the expected one, and link healthy (clock present, aligned).
 The expected event number is acquired from the first slot in which any link
 delivers a packet with a good CRC, from the lowest-numbered such link. It
 then increments by one per slot. EC0 clears the acquisition, as does a run
-of four slots in which some link is good but none matches. The acquired bit
-of the record tells whether the event number is valid.
+of unmatched slots (store page, Expected event number). The acquired bit of
+the record tells whether the event number is valid.
 
 Each receiver records, for every event, the machine period (0 to 35 in the
 machine frame) in which the last trailer bit was at its pins, and the host
