@@ -16,7 +16,7 @@ NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --place
 CLOCKS := core_clk machine_clk out_frame_clk out_serial_clk eth_clk \
           'g_link\[0\]' 'g_link\[1\]' 'g_link\[2\]' 'g_link\[3\]'
 
-.PHONY: all lint synth floorplan pnr pack ci-pack sim model pincheck clocks flash flash-bad units test release release-pnr report-check clean
+.PHONY: all lint synth floorplan pnr pack ci-pack sim model pincheck clocks flash flash-bad units test release release-pnr report-check crossing-check clean
 
 all: pack
 
@@ -72,6 +72,31 @@ report-check:
 	    --clock core_clk --clock out_frame_clk; then echo "report-check: $$log.log passed"; exit 1; fi; \
 	done
 	@echo "report-check: 1 run passes, 3 bad runs fail"
+
+# The crossing check on hand-written excerpts of a routed run: the excerpt
+# passes, and a crossing over its bound or under its hold-side bound, a
+# renamed capture cell, an unlisted crossing, an unparsed SDF line, a report
+# without its net timings or disagreeing with the SDF, and a missing file fail.
+CROSSING_CASES := tests/cases/crossings
+CROSSING_CHECK := python3 scripts/crossing_check.py $(CROSSING_CASES) --table $(CROSSING_CASES)/table.txt
+crossing-check:
+	python3 scripts/crossing_check.py --list > /dev/null
+	$(CROSSING_CHECK)
+	mkdir -p $(BUILD)/checks/crossings
+	for bad in "sdf over.sdf" "sdf under.sdf" "sdf unparsed.sdf" "sdf absent.sdf" "netlist renamed.json" \
+	    "netlist unlisted.json" "report no_section.json" "report disagree.json"; do \
+	  set -- $$bad; log=$(BUILD)/checks/crossings/$${2%.*}.log; \
+	  if $(CROSSING_CHECK) --$$1 $(CROSSING_CASES)/$$2 > $$log; then echo "crossing-check: $$2 passed"; exit 1; fi; \
+	done
+	grep -q "FAIL: fifo-memory0: largest delay 29.15 ns" $(BUILD)/checks/crossings/over.log
+	grep -q "FAIL: frame-markers: smallest delay 0.76 ns" $(BUILD)/checks/crossings/under.log
+	grep -q "FAIL: SDF line 18 not understood" $(BUILD)/checks/crossings/unparsed.log
+	grep -q "FAIL: missing $(CROSSING_CASES)/absent.sdf" $(BUILD)/checks/crossings/absent.log
+	grep -q "FAIL: slot-marker: no path" $(BUILD)/checks/crossings/renamed.log
+	grep -q "FAIL: unlisted crossing machine -> core into u_algo.frame_sample" $(BUILD)/checks/crossings/unlisted.log
+	grep -q "FAIL: report.json has no detailed_net_timings" $(BUILD)/checks/crossings/no_section.log
+	grep -q "FAIL: slot-marker: .* is 1.060 ns in the SDF and 1.360 ns in report.json" $(BUILD)/checks/crossings/disagree.log
+	@echo "crossing-check: 1 run passes, 8 bad runs fail"
 
 # bitstream
 pack: $(BUILD)/pnr/$(TOP).bit

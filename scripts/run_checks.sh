@@ -51,13 +51,14 @@ COMMAND_pins="make pincheck"
 COMMAND_device_fit="make ci-pack"
 COMMAND_flash_layout="make flash-bad"
 COMMAND_run_report="make report-check"
+COMMAND_crossings="make crossing-check"
 COMMAND_planted_faults="python3 scripts/mutate.py run"
 
 group synthesis device_fit --
 group testbench --
 group units --
 group planted_faults --
-group model_tests lint clocks pins flash_layout run_report --
+group model_tests lint clocks pins flash_layout run_report crossings --
 wait
 
 passed=0

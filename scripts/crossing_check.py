@@ -1,0 +1,519 @@
+#!/usr/bin/env python3
+"""Check every clock crossing of a routed run against its bound.
+
+Usage: crossing_check.py RUNDIR [--table FILE] [--sdf F] [--netlist F] [--report F]
+
+RUNDIR is an output folder of pnr_run.sh with routed.sdf (--sdf),
+routed.json (--write) and report.json (--report --detailed-timing-report).
+The delays are the SDF's, from each launch clock pin through routing and
+cells to the data pin of the capturing cell.
+The crossings and their bounds are in crossings.txt beside this script, and
+doc/clocks.rst derives them.
+"""
+
+import argparse
+import json
+import os
+import re
+import sys
+from collections import defaultdict, deque
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+SDF_HEADER = re.compile(r'\((DELAYFILE|DELAY|ABSOLUTE|TIMINGCHECK|CELL)$')
+SDF_META = re.compile(r'\((SDFVERSION|DESIGN|VENDOR|PROGRAM) "[^"]*"\)$')
+SDF_DIVIDER = re.compile(r'\(DIVIDER /\)$')
+SDF_TIMESCALE = re.compile(r'\(TIMESCALE 1ps\)$')
+SDF_CELLTYPE = re.compile(r'\(CELLTYPE "([^"]*)"\)$')
+SDF_INSTANCE = re.compile(r'\(INSTANCE ?(\S*)\)$')
+TRIPLE = r'\((-?[0-9.]+):(-?[0-9.]+):(-?[0-9.]+)\)'
+SDF_INTERCONNECT = re.compile(r'\(INTERCONNECT (\S+) (\S+) ' + TRIPLE + ' ' + TRIPLE + r'\)$')
+SDF_IOPATH = re.compile(r'\(IOPATH (\S+) (\S+) ' + TRIPLE + ' ' + TRIPLE + r'\)$')
+SDF_SETUPHOLD = re.compile(r'\(SETUPHOLD \((posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) '
+                           + TRIPLE + ' ' + TRIPLE + r'\)$')
+SDF_OTHER_CHECK = re.compile(r'\((PERIOD|WIDTH) \((posedge|negedge) (\S+)\) ' + TRIPLE + r'\)$')
+
+# a matching figure in nextpnr's own report, to 5 ps
+AGREE_NS = 0.005
+
+
+class CheckError(Exception):
+    pass
+
+
+def unescape(name):
+    return re.sub(r'\\(.)', r'\1', name)
+
+
+def split_pin(text):
+    # the divider is the last unescaped '/'
+    for index in range(len(text) - 1, -1, -1):
+        if text[index] == '/' and (index == 0 or text[index - 1] != '\\'):
+            return unescape(text[:index]), unescape(text[index + 1:])
+    raise CheckError(f"no cell/pin divider in '{text}'")
+
+
+def ps_pair(values):
+    numbers = [float(value) / 1000.0 for value in values]
+    return min(numbers), max(numbers)
+
+
+# the table of clocks, assumed figures and crossings
+
+def period_expression(text, clocks, line_number):
+    if text == '-':
+        return None
+    match = re.fullmatch(r'([0-9.]+)\*(\w+)', text)
+    if match:
+        if match.group(2) not in clocks:
+            raise CheckError(f"table line {line_number}: no clock '{match.group(2)}'")
+        return float(match.group(1)) * clocks[match.group(2)]['period']
+    try:
+        return float(text)
+    except ValueError:
+        raise CheckError(f"table line {line_number}: '{text}' is not a time") from None
+
+
+def load_table(path):
+    clocks, skews, crossings = {}, {}, []
+    ram_clock_to_out = None
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read the crossing table: {error}") from None
+
+    for line_number, line in enumerate(lines, 1):
+        text = line.split('#', 1)[0].strip()
+        if not text:
+            continue
+        fields = text.split()
+        kind = fields[0]
+        if kind == 'clock' and len(fields) == 4:
+            clocks[fields[1]] = {'period': float(fields[2]), 'pattern': fields[3]}
+        elif kind == 'link-clock' and len(fields) == 4:
+            for link in range(4):
+                clocks[fields[1].replace('{link}', str(link))] = {
+                    'period': float(fields[2]), 'pattern': fields[3].replace('{link}', str(link))}
+        elif kind == 'skew' and len(fields) == 3:
+            skews[fields[1]] = float(fields[2])
+        elif kind == 'ram-clock-to-out' and len(fields) == 3:
+            ram_clock_to_out = (float(fields[1]), float(fields[2]))
+        elif kind == 'crossing' and len(fields) == 9:
+            links = range(4) if '{link}' in fields[1] else [None]
+            for link in links:
+                row = [field.replace('{link}', str(link)) if link is not None else field for field in fields]
+                name, source, launch, target, capture, largest, smallest, skew = row[1:]
+                for clock in (source, target):
+                    if clock not in clocks:
+                        raise CheckError(f"table line {line_number}: no clock '{clock}'")
+                if skew not in skews:
+                    raise CheckError(f"table line {line_number}: no skew '{skew}'")
+                crossings.append({
+                    'name': name, 'source': source, 'launch': re.compile(launch),
+                    'target': target, 'capture': re.compile(capture),
+                    'largest': period_expression(largest, clocks, line_number),
+                    'smallest': period_expression(smallest, clocks, line_number),
+                    'skew': skews[skew], 'skew_name': skew})
+        else:
+            raise CheckError(f"table line {line_number} not understood: {line.strip()}")
+
+    if not crossings:
+        raise CheckError("the crossing table lists no crossing")
+    if ram_clock_to_out is None:
+        raise CheckError("the crossing table has no ram-clock-to-out figure")
+    return clocks, crossings, ram_clock_to_out
+
+
+# routed netlist: cell types, pins and net names
+
+def load_netlist(path):
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        raise CheckError(f"cannot read the routed netlist: {error}") from None
+
+    modules = design.get('modules', {})
+    if len(modules) != 1:
+        raise CheckError(f"routed netlist has {len(modules)} modules, expected the one flat top")
+    top = next(iter(modules.values()))
+
+    names = defaultdict(list)
+    for name, net in top.get('netnames', {}).items():
+        for bit in net.get('bits', []):
+            names[bit].append(name)
+
+    cells = {}
+    for name, cell in top.get('cells', {}).items():
+        pins = {}
+        for pin, bits in cell.get('connections', {}).items():
+            if len(bits) == 1 and isinstance(bits[0], int):
+                pins[pin] = names.get(bits[0], [])
+        cells[name] = {'type': cell.get('type'), 'pins': pins}
+    if not cells:
+        raise CheckError("routed netlist has no cells")
+    return cells
+
+
+# SDF: routing per net arc, cell arcs and timing checks
+
+def load_sdf(path):
+    interconnect = defaultdict(list)
+    iopaths = defaultdict(list)
+    checks = defaultdict(list)
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read the SDF: {error}") from None
+
+    instance = None
+    timescale = False
+    for line_number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text == ')' or SDF_HEADER.match(text) or SDF_META.match(text) or SDF_DIVIDER.match(text):
+            continue
+        if SDF_TIMESCALE.match(text):
+            timescale = True
+            continue
+        if SDF_CELLTYPE.match(text):
+            instance = None
+            continue
+        match = SDF_INSTANCE.match(text)
+        if match:
+            instance = unescape(match.group(1))
+            continue
+        match = SDF_INTERCONNECT.match(text)
+        if match:
+            source = split_pin(match.group(1))
+            sink = split_pin(match.group(2))
+            interconnect[source].append((sink, ps_pair(match.groups()[2:8])))
+            continue
+        match = SDF_IOPATH.match(text)
+        if match and instance is not None:
+            iopaths[instance].append((unescape(match.group(1)), unescape(match.group(2)),
+                                      ps_pair(match.groups()[2:8])))
+            continue
+        match = SDF_SETUPHOLD.match(text)
+        if match and instance is not None:
+            setup = float(match.group(7)) / 1000.0
+            hold = float(match.group(10)) / 1000.0
+            checks[instance].append((unescape(match.group(2)), unescape(match.group(4)), match.group(3),
+                                     setup, hold))
+            continue
+        if SDF_OTHER_CHECK.match(text) and instance is not None:
+            continue
+        raise CheckError(f"SDF line {line_number} not understood: {text}")
+
+    if not timescale:
+        raise CheckError("SDF has no 'TIMESCALE 1ps' line")
+    if not interconnect:
+        raise CheckError("SDF has no INTERCONNECT delays")
+    return interconnect, iopaths, checks
+
+
+# timing graph
+
+class Timing:
+    def __init__(self, cells, interconnect, iopaths, checks, clocks, ram_clock_to_out):
+        self.cells = cells
+        self.clocks = clocks
+        self.edges = defaultdict(list)
+        self.launches = defaultdict(list)
+        self.ram_launches = set()
+        self.endpoints = {}
+        unknown = set()
+
+        for (cell, pin), sinks in interconnect.items():
+            if cell not in cells:
+                raise CheckError(f"SDF cell '{cell}' is not in the routed netlist")
+            for (sink_cell, sink_pin), delay in sinks:
+                if sink_cell not in cells:
+                    raise CheckError(f"SDF cell '{sink_cell}' is not in the routed netlist")
+                self.edges[(cell, pin)].append(((sink_cell, sink_pin), delay))
+
+        # A pin that some check times against is a clock pin of its cell, and
+        # an arc from it is a launch. nextpnr has no arc from a LUT RAM's write
+        # clock to its read output, so the table's figure stands in for it.
+        clock_pins = defaultdict(dict)
+        for cell, entries in checks.items():
+            for data_pin, clock_pin, edge, setup, hold in entries:
+                clock = self.clock_of(cell, clock_pin, unknown)
+                clock_pins[cell][clock_pin] = clock
+                old = self.endpoints.get((cell, data_pin))
+                if old and old[0] != clock:
+                    raise CheckError(f"{cell}.{data_pin} is checked against two clocks")
+                setup_max = max(setup, old[1] if old else setup)
+                hold_max = max(hold, old[2] if old else hold)
+                self.endpoints[(cell, data_pin)] = (clock, setup_max, hold_max, clock_pin, edge)
+
+        for cell, arcs in iopaths.items():
+            for source, target, delay in arcs:
+                if source in clock_pins.get(cell, {}):
+                    self.launches[(cell, target)].append((clock_pins[cell][source], delay))
+                else:
+                    self.edges[(cell, source)].append(((cell, target), delay))
+        for cell, pins in clock_pins.items():
+            if 'WCK' in pins and 'F' in cells[cell]['pins']:
+                self.launches[(cell, 'F')].append((pins['WCK'], ram_clock_to_out))
+                self.ram_launches.add((cell, 'F'))
+
+        if unknown:
+            raise CheckError("clock nets that the table does not name: " + ", ".join(sorted(unknown)))
+        self.order = self.topological_order()
+
+    def clock_of(self, cell, pin, unknown):
+        nets = self.cells.get(cell, {}).get('pins', {}).get(pin)
+        if nets is None:
+            raise CheckError(f"clock pin {cell}.{pin} of the SDF is not connected in the routed netlist")
+        found = {name for name, clock in self.clocks.items()
+                 if any(re.search(clock['pattern'], net) for net in nets)}
+        if len(found) == 1:
+            return found.pop()
+        if found:
+            raise CheckError(f"clock net {nets[0]} matches clocks {', '.join(sorted(found))}")
+        unknown.add(nets[0] if nets else f"{cell}.{pin}")
+        return None
+
+    def topological_order(self):
+        incoming = defaultdict(int)
+        nodes = set(self.edges) | set(self.launches)
+        for node, sinks in self.edges.items():
+            for sink, _ in sinks:
+                incoming[sink] += 1
+                nodes.add(sink)
+        queue = deque(node for node in nodes if incoming[node] == 0)
+        order = []
+        while queue:
+            node = queue.popleft()
+            order.append(node)
+            for sink, _ in self.edges.get(node, []):
+                incoming[sink] -= 1
+                if incoming[sink] == 0:
+                    queue.append(sink)
+        if len(order) != len(nodes):
+            stuck = sorted(f"{cell}.{pin}" for cell, pin in nodes if incoming[(cell, pin)] > 0)[:5]
+            raise CheckError("combinational loop through " + ", ".join(stuck))
+        return order
+
+    def propagate(self, starts):
+        """Earliest and latest arrival per clock at every endpoint reached
+        from the launch arcs in starts, {(cell, pin): [(clock, delay)]}."""
+        arrival = {}
+        for node, launches in starts.items():
+            for clock, (early, late) in launches:
+                slot = arrival.setdefault(node, {})
+                old = slot.get(clock)
+                slot[clock] = (early, late) if old is None else (min(old[0], early), max(old[1], late))
+        reached = {}
+        for node in self.order:
+            times = arrival.get(node)
+            if times is None:
+                continue
+            if node in self.endpoints:
+                reached[node] = times
+            for sink, (early, late) in self.edges.get(node, []):
+                slot = arrival.setdefault(sink, {})
+                for clock, (first, last) in times.items():
+                    old = slot.get(clock)
+                    candidate = (first + early, last + late)
+                    slot[clock] = candidate if old is None else (min(old[0], candidate[0]),
+                                                                 max(old[1], candidate[1]))
+        return reached
+
+    def output_names(self, cell):
+        info = self.cells[cell]
+        result = [cell]
+        for pin in ('Q', 'F', 'Q0', 'Q1'):
+            result += info['pins'].get(pin, [])
+        return result
+
+
+def matches(pattern, names):
+    return any(pattern.fullmatch(name) for name in names)
+
+
+def read_report(path):
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        raise CheckError(f"cannot read the report: {error}") from None
+    net_timings = report.get('detailed_net_timings')
+    if not net_timings:
+        raise CheckError("report.json has no detailed_net_timings section (--detailed-timing-report)")
+
+    # nextpnr's latest arrival at each sink of a net
+    reported = {}
+    for net in net_timings:
+        for endpoint in net.get('endpoints', []):
+            delay = endpoint.get('delay')
+            if not isinstance(delay, list) or len(delay) != 2:
+                raise CheckError(f"report endpoint of net {net.get('net')} has no [min, max] delay")
+            reported[(net.get('driver'), net.get('port'), endpoint.get('cell'), endpoint.get('port'))] = delay[1]
+    return reported
+
+
+def check_row(row, timing, reported, covered, failures):
+    """One crossing: its paths, figures and verdict as one printed line."""
+    failures_before = len(failures)
+    starts = {}
+    for node, launches in timing.launches.items():
+        cell, _ = node
+        if not matches(row['launch'], timing.output_names(cell)):
+            continue
+        for clock, delay in launches:
+            if clock == row['source']:
+                starts.setdefault(node, []).append((clock, delay))
+    if not starts:
+        failures.append(f"{row['name']}: no launch cell matches '{row['launch'].pattern}' on {row['source']}")
+
+    paths = 0
+    latest = earliest = None
+    for node, times in timing.propagate(starts).items():
+        cell, pin = node
+        capture, setup, hold, _, _ = timing.endpoints[node]
+        if capture != row['target'] or row['source'] not in times \
+                or not matches(row['capture'], timing.output_names(cell)):
+            continue
+        early, late = times[row['source']]
+        paths += 1
+        covered[(node, row['source'])].append((early, late))
+        if latest is None or late + setup > latest[0] + latest[2]:
+            latest = (late, f"{cell}.{pin}", setup)
+        if earliest is None or early - hold < earliest[0] - earliest[2]:
+            earliest = (early, f"{cell}.{pin}", hold)
+
+        # an arc straight from a launch flip-flop must agree with nextpnr's report
+        for start, launches in starts.items():
+            if start in timing.ram_launches:
+                continue
+            for sink, (_, route) in timing.edges.get(start, []):
+                if sink != node:
+                    continue
+                mine = max(delay[1] for _, delay in launches) + route
+                theirs = reported.get((start[0], start[1], cell, pin))
+                if theirs is None:
+                    failures.append(f"{row['name']}: report.json has no timing for {start[0]}.{start[1]} -> {cell}.{pin}")
+                elif abs(theirs - mine) > AGREE_NS:
+                    failures.append(f"{row['name']}: {start[0]}.{start[1]} -> {cell}.{pin} is {mine:.3f} ns in the SDF "
+                                    f"and {theirs:.3f} ns in report.json")
+
+    line = f"{row['name']:<34} {row['source']:<8} {row['target']:<8} {paths:>5}"
+    if paths == 0:
+        failures.append(f"{row['name']}: no path from '{row['launch'].pattern}' to '{row['capture'].pattern}'")
+        print(f"{line}  {'':>7}  {'':>6}  {'':>8}  {'':>6}  FAIL")
+        return
+
+    verdict = 'pass' if len(failures) == failures_before else 'FAIL'
+    largest = f"{latest[0]:7.2f}  {'-':>6}"
+    if row['largest'] is not None:
+        bound = row['largest'] - latest[2] - row['skew']
+        largest = f"{latest[0]:7.2f}  {bound:6.2f}"
+        if latest[0] > bound:
+            verdict = 'FAIL'
+            failures.append(f"{row['name']}: largest delay {latest[0]:.2f} ns into {latest[1]} is over its bound "
+                            f"{bound:.2f} ns ({row['largest']:.2f} less setup {latest[2]:.2f} and skew "
+                            f"{row['skew']:.2f}, {row['skew_name']})")
+    smallest = f"{earliest[0]:8.2f}  {'-':>6}"
+    if row['smallest'] is not None:
+        bound = row['smallest'] + earliest[2] + row['skew']
+        smallest = f"{earliest[0]:8.2f}  {bound:6.2f}"
+        if earliest[0] < bound:
+            verdict = 'FAIL'
+            failures.append(f"{row['name']}: smallest delay {earliest[0]:.2f} ns into {earliest[1]} is under its "
+                            f"bound {bound:.2f} ns ({row['smallest']:.2f} plus hold {earliest[2]:.2f} and skew "
+                            f"{row['skew']:.2f}, {row['skew_name']})")
+    print(f"{line}  {largest}  {smallest}  {verdict}")
+
+
+def check(paths, table_path):
+    clocks, crossings, ram_clock_to_out = load_table(table_path)
+
+    for path in paths.values():
+        if not os.path.isfile(path):
+            raise CheckError(f"missing {path}")
+    reported = read_report(paths['report'])
+    cells = load_netlist(paths['netlist'])
+    interconnect, iopaths, checks = load_sdf(paths['sdf'])
+    timing = Timing(cells, interconnect, iopaths, checks, clocks, ram_clock_to_out)
+
+    failures = []
+    covered = defaultdict(list)
+    print(f"{'Crossing':<34} {'From':<8} {'To':<8} {'Paths':>5}  {'Largest':>7}  {'Bound':>6}  "
+          f"{'Smallest':>8}  {'Bound':>6}  Result")
+    for row in crossings:
+        check_row(row, timing, reported, covered, failures)
+
+    # Every path into another clock's domain must belong to a listed crossing,
+    # with no launch cell left out of the rows that cover its endpoint.
+    unlisted = []
+    for node, times in timing.propagate(timing.launches).items():
+        capture = timing.endpoints[node][0]
+        for clock, (early, late) in times.items():
+            if clock == capture:
+                continue
+            rows = covered.get((node, clock))
+            where = f"{clock} -> {capture} into {node[0]}.{node[1]}"
+            if not rows:
+                unlisted.append(f"unlisted crossing {where}, {early:.2f} to {late:.2f} ns")
+            elif max(row[1] for row in rows) < late - 1e-6 or min(row[0] for row in rows) > early + 1e-6:
+                unlisted.append(f"crossing {where} has launch cells outside its rows, {early:.2f} to {late:.2f} ns")
+    failures += sorted(unlisted)
+    return failures
+
+
+def list_table(table_path):
+    _, crossings, _ = load_table(table_path)
+    print(f"{'Crossing':<34} {'From':<8} {'To':<8} {'Largest':>7} {'Smallest':>8} {'Skew':>5}")
+    for row in crossings:
+        largest = '-' if row['largest'] is None else f"{row['largest']:.2f}"
+        smallest = '-' if row['smallest'] is None else f"{row['smallest']:.2f}"
+        print(f"{row['name']:<34} {row['source']:<8} {row['target']:<8} {largest:>7} {smallest:>8} "
+              f"{row['skew']:5.2f}")
+    print(f"{len(crossings)} crossings")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("rundir", nargs="?", help="pnr_run.sh output folder")
+    parser.add_argument("--table", default=os.path.join(HERE, "crossings.txt"), help="crossing table")
+    parser.add_argument("--sdf", help="SDF in place of RUNDIR/routed.sdf")
+    parser.add_argument("--netlist", help="routed netlist in place of RUNDIR/routed.json")
+    parser.add_argument("--report", help="timing report in place of RUNDIR/report.json")
+    parser.add_argument("--list", action="store_true", help="print the crossings and their bounds only")
+    args = parser.parse_args()
+
+    if args.list:
+        try:
+            list_table(args.table)
+        except CheckError as error:
+            print(f"FAIL: {error}")
+            return 1
+        return 0
+
+    paths = {}
+    for key, name in (('sdf', 'routed.sdf'), ('netlist', 'routed.json'), ('report', 'report.json')):
+        given = getattr(args, key)
+        if given is None and args.rundir is None:
+            parser.error(f"give RUNDIR or --{key}")
+        paths[key] = given if given is not None else os.path.join(args.rundir, name)
+
+    try:
+        failures = check(paths, args.table)
+    except CheckError as error:
+        print(f"FAIL: {error}")
+        return 1
+
+    if failures:
+        print()
+        for failure in failures:
+            print(f"FAIL: {failure}")
+        return 1
+    print("\nevery crossing is within its bound")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
