@@ -111,41 +111,138 @@ itself until the core comes back.
 Clock crossings
 ---------------
 
-nextpnr does not honour false paths, so each crossing is bounded by its own
-synchronizer and, where the clocks are related, by the routed delay of its
-report line. This list grows as the units land.
+Every signal that leaves its clock domain is listed below with its
+synchronizer and the bound on its routed delay. nextpnr does not honour false
+paths and prints only the worst path of each pair of clocks, so
+``scripts/crossing_check.py`` takes the figures from the routed run itself.
+It sums each path from the launching cell's clock pin through its
+clock-to-out, the LUTs and the routing to the data pin of the capturing
+cell, using the SDF's maximum delays for the largest figure and its minimum
+delays for the smallest. The capture cell's setup and hold come from the same
+SDF. ``scripts/crossings.txt`` holds the rows, with cells named by pattern.
+The check fails on a row without a path, and on any path into another
+domain that no row covers, so a crossing added to the RTL must be added here
+too. Note that nextpnr's own hold analysis uses the maximum routing delay for
+the earliest arrival, and its smallest figures are larger than the SDF's.
 
-=========================  ==================  =========================================
-Crossing                   From, to            Synchronizer
-=========================  ==================  =========================================
-link words                 link, core          gray-pointer FIFO (``link_fifo``)
-link health, alignment     link, core          two flops per level (``link_rx``)
-link register access       core, link          toggle request and acknowledge
-link arrival stamp         link, machine       toggle (``trailer_seen``), three flops
-arrival value              machine, core       two flops, taken when two samples agree
-slot marker, EC0           machine, core       toggle, three flops (``object_store``)
-event result               core, output        result register, ``result_tg`` through
-                                               two flops, read at frame cycle 0 at least
-                                               8 ns after the latest write (below)
-frame, dead time, START    machine, output     related clocks, sampled directly
-record sent                output, core        ``sent_tg`` toggle, three flops
-frame to serializer        output, serializer  related clocks, 2:1 stage at the pins
-register bus               Ethernet, core      toggle handshake, three flops each way
-                                               (``host_port``)
-RGMII receive              RGMII, Ethernet     frame toggle, length held stable while
-                                               the frame is held (``eth_rgmii_rx``)
-domain resets              PLL lock, each      ``sync_reset``
-heartbeat clear            core, link          core reset, asserted and released
-                                               asynchronously (``link_rx``)
-playback arrival stamp     core, machine       ``play_toggle`` takes the place of
-                                               ``trailer_seen`` through a mux that the
-                                               core's ``toggle_select`` selects, then
-                                               the same three flops; a switch can add
-                                               one edge (link page)
-board control              none                flash master, watchdog and MDIO run on
-                                               ``eth_clk`` and answer the host engine
-                                               on its own bus (host page)
-=========================  ==================  =========================================
+A bound is the time from the launching edge to the capturing edge that must
+take the new value (largest), or to the edge that must not (smallest, 0 for
+a coincident edge). The check takes the setup or hold of the capturing cell
+and the skew of the table below off it.
+
+=========================================  ========  ==========================
+Figure that nextpnr leaves out             Value     Source
+=========================================  ========  ==========================
+skew between two outputs of one PLL        0.35 ns   assumed, the I/O timing
+                                                     page's 0.15 ns phase error
+                                                     and 0.2 ns between global
+                                                     clocks
+skew between the core PLL's outputs and    1.0 ns    assumed
+the output PLL's
+LUT RAM write clock to read output         0.82 ns   Project Trellis timing
+                                                     database, speed 7
+=========================================  ========  ==========================
+
+The global clock nets are zero-delay in nextpnr's model, so the skews stand
+for the clock tree insertion as well. Unrelated clocks get no skew, because
+their bounds only limit latency.
+
+============================  ==================  ==========================  ====================
+Crossing                      From, to            Synchronizer                Bound, largest and
+                                                                              smallest
+============================  ==================  ==========================  ====================
+slot marker                   machine, core       related clocks, taken at    3.57 ns and 0,
+                                                  the first core edge         one PLL (below)
+                                                  (``object_store``, each
+                                                  ``link_spy``)
+EC0                           machine, core       toggle, three flops         one core period
+arrival value                 machine, core       two flops, taken when two   one core period
+                                                  samples agree
+event result                  core, output frame  result register, read at    27.4 ns (below)
+                                                  the end of frame cycle 0
+``result_tg``                 core, output frame  first flop read directly    10.7 ns (below)
+                                                  for the freshness
+frame, dead time, START,      machine,            related clocks, sampled     8.33 ns and 0,
+section end                   output frame        directly                    two PLLs
+record sent, its bank         output frame, core  ``sent_tg``, three flops,   one core period
+                                                  ``sent_bank`` beside it
+register bridge request       core, machine or    four-phase, two flops       one far period
+level (``out_reg_bridge``)    output frame
+bridge access fields          core, machine or    held while the request      two far periods
+                              output frame        level is high
+bridge acknowledge level      machine or output   two flops                   one core period
+                              frame, core
+bridge answer data and err    machine or output   held with the acknowledge   two core periods
+                              frame, core
+far reset to the bridge       machine or output   two flops                   one core period
+                              frame, core
+frame to serializer           output frame,       related clocks, toggle      4.17 ns and 0,
+                              serializer          and line byte sampled       one PLL
+                                                  directly
+link FIFO memory              link, core          LUT RAM read two core       28.6 ns (link page)
+                                                  cycles after the pointer
+FIFO write pointer            link, core          Gray code, two flops        one link period
+FIFO read pointer             core, link          Gray code, two flops        one link period
+heartbeat, ``aligned``,       link, core          two flops each, levels      one core period
+running
+link register request         core, link          toggle, two flops           one link period
+link register fields          core, link          held for the whole access   two link periods
+link register answer toggle   link, core          toggle, two flops           one core period
+link register read data       link, core          held until the next         two core periods
+                                                  access
+link reset request            core, link          asynchronous assert,        one link period
+                                                  two-flop release
+heartbeat clear               core, link          core reset, asynchronous    one link period
+                                                  clear of the heartbeat
+link arrival stamp            link, machine       toggle (``trailer_seen``),  one machine period
+                                                  three flops
+playback arrival stamp        core, machine       ``play_toggle`` through     7.0 ns, one PLL
+                                                  the ``toggle_select`` mux,  (link page)
+                                                  the same three flops
+stamp source select           core, machine       ``toggle_select``, one      one machine period
+                                                  extra edge allowed
+register bus request          Ethernet, core      toggle, two flops           one core period
+register bus fields           Ethernet, core      held until the answer       two core periods
+register bus answer toggle    core, Ethernet      toggle, two flops           one Ethernet period
+register bus answer           core, Ethernet      held with the toggle        two Ethernet periods
+RGMII frame toggle            RGMII, Ethernet     toggle, two flops           one Ethernet period
+RGMII frame length            RGMII, Ethernet     held while the frame is     two Ethernet periods
+                                                  held
+RGMII buffer free             Ethernet, RGMII     toggle, two flops           one RGMII period
+RGMII receive reset           Ethernet, RGMII     ``sync_reset``              one RGMII period
+============================  ==================  ==========================  ====================
+
+A level or toggle into a two-flop synchronizer is bounded by one period of
+the capturing clock, so that it is seen within the cycle counts used
+elsewhere. Held fields are read no earlier than two capturing edges after
+the first edge that can see their level or toggle, hence two periods. The
+Gray pointers are bounded by the faster of the two clocks, so that no two
+successive pointer values can pass each other. Note that the write pointer's
+routed delay also adds to the receiver latency that the schedule page counts
+for word 24, whose margin there is 2 ns in the earliest core alignment, and
+the check bounds it only by the Gray rule.
+
+Three crossings have no fabric path to bound. The RGMII frame buffer is a
+DP16KD written on the receive clock and read on the Ethernet clock, and its
+frame toggle flips after the last write. The domain resets come from the
+PLLs' LOCK outputs into ``sync_reset``. The 90 degree Ethernet clock drives
+only the ODDRX1F of ``eth_txc``, whose inputs are constant.
+
+Slot marker
+~~~~~~~~~~~
+
+The store and every link's spy copy take ``slot_marker_tg`` into
+``marker_sync`` on the core clock. The store decodes the marker from the
+first two flops directly, so the toggle must be taken at the first core edge
+after its machine edge and never at the edge before. Otherwise the slot
+starts one core cycle off in that alignment, and the spy's slot counter
+disagrees with the store's. Only the machine edges that meet a core edge
+are exposed. In the earliest alignment the first core edge comes 25/7 =
+3.57 ns after the machine edge, which bounds the largest delay. In the
+alignment where a core edge coincides with the machine edge, that edge must
+not take the toggle, which bounds the smallest delay at the hold time plus
+the skew. The path feeds logic straight from the first flop, so the bound is
+what makes it safe.
 
 Event result to the output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,26 +251,29 @@ The core and output clocks are both locked to the machine clock, so the
 crossing of the event result is bounded by counting edges. Take the slot
 marker's machine edge as time 0. The core sees the marker toggle on its
 first edge after it, 3.6 to 14.3 ns later depending on the PLL alignment,
-and two edges later starts the slot. ``result_tg`` flips 96 core cycles after
-the slot start (the reduction context is registered at cycle 27 of the next
-slot, the conditions four cycles later, the result one cycle after that), so
-at 1,414 ns in the latest alignment. The output frame starts at the machine
-edge ``OUT_OFFSET`` = 57 periods after the marker, 1,425 ns, and the output
-domain takes ``result_tg`` through two flops and reads it at the end of frame
-cycle 0, 1,442 ns. The toggle must therefore reach the first output flop before
-that flop's edge at 1,433 ns, which leaves 19 ns for its route in the latest
-alignment and 30 ns in the earliest. The first core edge after the marker
-steps by 25/7 ns from one alignment to the next, which gives these margins
-(times in ns from the marker's machine edge).
+and two edges later starts the slot. ``result`` is written and ``result_tg``
+flips 96 core cycles after the slot start (the reduction context is
+registered at cycle 27 of the next slot, the conditions four cycles later,
+the result one cycle after that). The output frame starts at the machine
+edge ``M``, ``OUT_OFFSET`` = 57 periods after the marker, at 1,425 ns.
+``algo_unit`` forms the freshness from ``tg_sync[0]``, which samples
+``result_tg`` at the output edge of ``M`` itself, and captures ``result`` at
+the end of frame cycle 0, 16.7 ns after ``M``. A toggle that arrives after
+``M`` is seen one frame late, and its record goes out empty.
 
 ==============================  ========  ========  ========  ========
 Core alignment, by first edge   3.6 ns    7.1 ns    10.7 ns   14.3 ns
 ==============================  ========  ========  ========  ========
 slot start                      32.1      35.7      39.3      42.9
 ``result_tg`` flips             1,403.6   1,407.1   1,410.7   1,414.3
-margin to the first output      29.8      26.2      22.6      19.0
-flop at 1,433.3
+margin of ``result_tg`` to      21.4      17.9      14.3      10.7
+``M`` at 1,425.0
+margin of ``result`` to         38.1      34.5      31.0      27.4
+1,441.7
 ==============================  ========  ========  ========  ========
 
-The testbench runs all four alignments and measures the same latency in
-each.
+Times are in ns from the marker's machine edge. The bounds are the latest
+alignment's, 10.7 ns for ``result_tg`` and 27.4 ns for ``result``, less the
+setup and the skew between the two PLLs. The next result comes 63 core
+cycles later, so neither has a hold-side bound. The testbench runs all four
+alignments and measures the same latency in each.
