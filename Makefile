@@ -75,28 +75,33 @@ report-check:
 
 # The crossing check on hand-written excerpts of a routed run: the excerpt
 # passes, and a crossing over its bound or under its hold-side bound, a
-# renamed capture cell, an unlisted crossing, an unparsed SDF line, a report
-# without its net timings or disagreeing with the SDF, and a missing file fail.
+# renamed capture register, an unlisted crossing, an unparsed SDF line, a
+# report without its net timings or disagreeing with the SDF, a synthesized
+# netlist that was not the one routed and a missing file fail.
 CROSSING_CASES := tests/cases/crossings
-CROSSING_CHECK := python3 scripts/crossing_check.py $(CROSSING_CASES) --table $(CROSSING_CASES)/table.txt
+CROSSING_LOGS  := $(BUILD)/checks/crossings
 crossing-check:
 	python3 scripts/crossing_check.py --list > /dev/null
-	$(CROSSING_CHECK)
-	mkdir -p $(BUILD)/checks/crossings
-	for bad in "sdf over.sdf" "sdf under.sdf" "sdf unparsed.sdf" "sdf absent.sdf" "netlist renamed.json" \
-	    "netlist unlisted.json" "report no_section.json" "report disagree.json"; do \
-	  set -- $$bad; log=$(BUILD)/checks/crossings/$${2%.*}.log; \
-	  if $(CROSSING_CHECK) --$$1 $(CROSSING_CASES)/$$2 > $$log; then echo "crossing-check: $$2 passed"; exit 1; fi; \
+	python3 scripts/crossing_check.py $(CROSSING_CASES) $(CROSSING_CASES)/netlist.json --table $(CROSSING_CASES)/table.txt
+	rm -rf $(CROSSING_LOGS) && mkdir -p $(CROSSING_LOGS)
+	for bad in "netlist.json sdf over.sdf" "netlist.json sdf under.sdf" "netlist.json sdf unparsed.sdf" \
+	    "netlist.json sdf absent.sdf" "renamed.json sdf routed.sdf" "netlist.json netlist unlisted.json" \
+	    "netlist.json report no_section.json" "netlist.json report disagree.json" "stale.json sdf routed.sdf"; do \
+	  set -- $$bad; log=$(CROSSING_LOGS)/$${3%.*}.log; \
+	  test $$3 = routed.sdf && log=$(CROSSING_LOGS)/$${1%.*}.log; \
+	  if python3 scripts/crossing_check.py $(CROSSING_CASES) $(CROSSING_CASES)/$$1 --table $(CROSSING_CASES)/table.txt \
+	    --$$2 $(CROSSING_CASES)/$$3 > $$log; then echo "crossing-check: $$bad passed"; exit 1; fi; \
 	done
-	grep -q "FAIL: fifo-memory0: largest delay 29.15 ns" $(BUILD)/checks/crossings/over.log
-	grep -q "FAIL: frame-markers: smallest delay 0.76 ns" $(BUILD)/checks/crossings/under.log
-	grep -q "FAIL: SDF line 18 not understood" $(BUILD)/checks/crossings/unparsed.log
-	grep -q "FAIL: missing $(CROSSING_CASES)/absent.sdf" $(BUILD)/checks/crossings/absent.log
-	grep -q "FAIL: slot-marker: no path" $(BUILD)/checks/crossings/renamed.log
-	grep -q "FAIL: unlisted crossing machine -> core into u_algo.frame_sample" $(BUILD)/checks/crossings/unlisted.log
-	grep -q "FAIL: report.json has no detailed_net_timings" $(BUILD)/checks/crossings/no_section.log
-	grep -q "FAIL: slot-marker: .* is 1.060 ns in the SDF and 1.360 ns in report.json" $(BUILD)/checks/crossings/disagree.log
-	@echo "crossing-check: 1 run passes, 8 bad runs fail"
+	grep -q "FAIL: fifo-memory0: largest delay 29.15 ns" $(CROSSING_LOGS)/over.log
+	grep -q "FAIL: frame-markers: smallest delay 0.76 ns" $(CROSSING_LOGS)/under.log
+	grep -q "FAIL: SDF line 18 not understood" $(CROSSING_LOGS)/unparsed.log
+	grep -q "FAIL: missing $(CROSSING_CASES)/absent.sdf" $(CROSSING_LOGS)/absent.log
+	grep -q "FAIL: slot-marker: no path" $(CROSSING_LOGS)/renamed.log
+	grep -q "FAIL: unlisted crossing machine -> core into u_algo.frame_sample" $(CROSSING_LOGS)/unlisted.log
+	grep -q "FAIL: report.json has no detailed_net_timings" $(CROSSING_LOGS)/no_section.log
+	grep -q "FAIL: slot-marker: .* is 1.060 ns in the SDF and 1.360 ns in report.json" $(CROSSING_LOGS)/disagree.log
+	grep -q "FAIL: 1 flip-flops of the routed netlist are not in the synthesized one" $(CROSSING_LOGS)/stale.log
+	@echo "crossing-check: 1 run passes, 9 bad runs fail"
 
 # bitstream
 pack: $(BUILD)/pnr/$(TOP).bit

@@ -114,8 +114,9 @@ Clock crossings
 Every signal that leaves its clock domain is listed below with its
 synchronizer and the bound on its routed delay. nextpnr does not honour false
 paths and prints only the worst path of each pair of clocks, so
-``scripts/crossing_check.py`` takes the figures from the routed run itself.
-It sums each path from the launching cell's clock pin through its
+``scripts/crossing_check.py`` takes the figures from the routed run itself
+(``crossing_check.py RUNDIR NETLIST``, with the synthesized netlist that the
+run was given, because the routed one keeps only one name per net). It sums each path from the launching cell's clock pin through its
 clock-to-out, the LUTs and the routing to the data pin of the capturing
 cell, using the SDF's maximum delays for the largest figure and its minimum
 delays for the smallest. The capture cell's setup and hold come from the same
@@ -232,7 +233,8 @@ Slot marker
 ~~~~~~~~~~~
 
 The store and every link's spy copy take ``slot_marker_tg`` into
-``marker_sync`` on the core clock. The store decodes the marker from the
+``marker_sync`` on the core clock, and synthesis merges the five first flops
+into one. The store decodes the marker from the
 first two flops directly, so the toggle must be taken at the first core edge
 after its machine edge and never at the edge before. Otherwise the slot
 starts one core cycle off in that alignment, and the spy's slot counter

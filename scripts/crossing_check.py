@@ -1,14 +1,9 @@
 #!/usr/bin/env python3
-"""Check every clock crossing of a routed run against its bound.
+"""Check every clock crossing of a routed run against its bound in crossings.txt.
 
-Usage: crossing_check.py RUNDIR [--table FILE] [--sdf F] [--netlist F] [--report F]
-
-RUNDIR is an output folder of pnr_run.sh with routed.sdf (--sdf),
-routed.json (--write) and report.json (--report --detailed-timing-report).
-The delays are the SDF's, from each launch clock pin through routing and
-cells to the data pin of the capturing cell.
-The crossings and their bounds are in crossings.txt beside this script, and
-doc/clocks.rst derives them.
+Usage: crossing_check.py RUNDIR NETLIST, where RUNDIR holds pnr_run.sh's
+routed.sdf, routed.json and report.json and NETLIST is the synthesized
+netlist that it routed. doc/clocks.rst derives the bounds.
 """
 
 import argparse
@@ -32,6 +27,9 @@ SDF_IOPATH = re.compile(r'\(IOPATH (\S+) (\S+) ' + TRIPLE + ' ' + TRIPLE + r'\)$
 SDF_SETUPHOLD = re.compile(r'\(SETUPHOLD \((posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) '
                            + TRIPLE + ' ' + TRIPLE + r'\)$')
 SDF_OTHER_CHECK = re.compile(r'\((PERIOD|WIDTH) \((posedge|negedge) (\S+)\) ' + TRIPLE + r'\)$')
+
+# outputs whose net names name a launching or capturing cell
+OUTPUT_PINS = ('Q', 'F')
 
 # a matching figure in nextpnr's own report, to 5 ps
 AGREE_NS = 0.005
@@ -76,7 +74,7 @@ def period_expression(text, clocks, line_number):
 
 def load_table(path):
     clocks, skews, crossings = {}, {}, []
-    ram_clock_to_out = None
+    figures = {}
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -84,76 +82,110 @@ def load_table(path):
         raise CheckError(f"cannot read the crossing table: {error}") from None
 
     for line_number, line in enumerate(lines, 1):
-        text = line.split('#', 1)[0].strip()
-        if not text:
-            continue
-        fields = text.split()
-        kind = fields[0]
-        if kind == 'clock' and len(fields) == 4:
-            clocks[fields[1]] = {'period': float(fields[2]), 'pattern': fields[3]}
-        elif kind == 'link-clock' and len(fields) == 4:
-            for link in range(4):
-                clocks[fields[1].replace('{link}', str(link))] = {
-                    'period': float(fields[2]), 'pattern': fields[3].replace('{link}', str(link))}
-        elif kind == 'skew' and len(fields) == 3:
-            skews[fields[1]] = float(fields[2])
-        elif kind == 'ram-clock-to-out' and len(fields) == 3:
-            ram_clock_to_out = (float(fields[1]), float(fields[2]))
-        elif kind == 'crossing' and len(fields) == 9:
-            links = range(4) if '{link}' in fields[1] else [None]
-            for link in links:
-                row = [field.replace('{link}', str(link)) if link is not None else field for field in fields]
-                name, source, launch, target, capture, largest, smallest, skew = row[1:]
-                for clock in (source, target):
-                    if clock not in clocks:
-                        raise CheckError(f"table line {line_number}: no clock '{clock}'")
-                if skew not in skews:
-                    raise CheckError(f"table line {line_number}: no skew '{skew}'")
-                crossings.append({
-                    'name': name, 'source': source, 'launch': re.compile(launch),
-                    'target': target, 'capture': re.compile(capture),
-                    'largest': period_expression(largest, clocks, line_number),
-                    'smallest': period_expression(smallest, clocks, line_number),
-                    'skew': skews[skew], 'skew_name': skew})
-        else:
-            raise CheckError(f"table line {line_number} not understood: {line.strip()}")
+        fields = line.split('#', 1)[0].split()
+        if fields:
+            try:
+                read_table_line(fields, line_number, clocks, skews, figures, crossings)
+            except (ValueError, re.error) as error:
+                raise CheckError(f"table line {line_number}: {error}") from None
 
     if not crossings:
         raise CheckError("the crossing table lists no crossing")
-    if ram_clock_to_out is None:
+    if 'ram-clock-to-out' not in figures:
         raise CheckError("the crossing table has no ram-clock-to-out figure")
-    return clocks, crossings, ram_clock_to_out
+    return clocks, crossings, figures['ram-clock-to-out']
 
 
-# routed netlist: cell types, pins and net names
+def read_table_line(fields, line_number, clocks, skews, figures, crossings):
+    kind = fields[0]
+    if kind == 'clock' and len(fields) == 4:
+        clocks[fields[1]] = {'period': float(fields[2]), 'pattern': fields[3]}
+    elif kind == 'link-clock' and len(fields) == 4:
+        for link in range(4):
+            clocks[fields[1].replace('{link}', str(link))] = {
+                'period': float(fields[2]), 'pattern': fields[3].replace('{link}', str(link))}
+    elif kind == 'skew' and len(fields) == 3:
+        skews[fields[1]] = float(fields[2])
+    elif kind == 'ram-clock-to-out' and len(fields) == 3:
+        figures[kind] = (float(fields[1]), float(fields[2]))
+    elif kind == 'crossing' and len(fields) == 9:
+        links = range(4) if '{link}' in fields[1] else [None]
+        for link in links:
+            row = [field.replace('{link}', str(link)) if link is not None else field for field in fields]
+            name, source, launch, target, capture, largest, smallest, skew = row[1:]
+            for clock in (source, target):
+                if clock not in clocks:
+                    raise CheckError(f"table line {line_number}: no clock '{clock}'")
+            if skew not in skews:
+                raise CheckError(f"table line {line_number}: no skew '{skew}'")
+            crossings.append({
+                'name': name, 'source': source, 'launch': re.compile(launch),
+                'target': target, 'capture': re.compile(capture),
+                'largest': period_expression(largest, clocks, line_number),
+                'smallest': period_expression(smallest, clocks, line_number),
+                'skew': skews[skew], 'skew_name': skew})
+    else:
+        raise CheckError(f"table line {line_number} not understood: {' '.join(fields)}")
 
-def load_netlist(path):
+
+# netlists: cell types, pins and net names
+
+def load_netlist(path, kind):
     try:
         with open(path) as handle:
             design = json.load(handle)
     except (OSError, json.JSONDecodeError) as error:
-        raise CheckError(f"cannot read the routed netlist: {error}") from None
+        raise CheckError(f"cannot read the {kind} netlist: {error}") from None
 
     modules = design.get('modules', {})
-    if len(modules) != 1:
-        raise CheckError(f"routed netlist has {len(modules)} modules, expected the one flat top")
-    top = next(iter(modules.values()))
+    tops = [module for module in modules.values() if module.get('attributes', {}).get('top')]
+    if len(modules) == 1:
+        tops = list(modules.values())
+    if len(tops) != 1:
+        raise CheckError(f"{kind} netlist {path} has no single top module")
+    top = tops[0]
 
     names = defaultdict(list)
     for name, net in top.get('netnames', {}).items():
-        for bit in net.get('bits', []):
-            names[bit].append(name)
+        bits = net.get('bits', [])
+        offset = int(net.get('offset', 0))
+        for index, bit in enumerate(bits):
+            if len(bits) == 1 and not net.get('offset') and not net.get('upto'):
+                names[bit].append(name)
+            else:
+                number = offset + (len(bits) - 1 - index if net.get('upto') else index)
+                names[bit].append(f"{name}[{number}]")
 
     cells = {}
     for name, cell in top.get('cells', {}).items():
         pins = {}
         for pin, bits in cell.get('connections', {}).items():
             if len(bits) == 1 and isinstance(bits[0], int):
-                pins[pin] = names.get(bits[0], [])
+                pins[pin] = list(names.get(bits[0], []))
         cells[name] = {'type': cell.get('type'), 'pins': pins}
     if not cells:
-        raise CheckError("routed netlist has no cells")
+        raise CheckError(f"{kind} netlist {path} has no cells")
     return cells
+
+
+def add_aliases(cells, synthesized):
+    """nextpnr keeps one name per net, so the other names of each flip-flop's
+    output come from the synthesized netlist that was routed."""
+    missing = []
+    for name, cell in cells.items():
+        source = synthesized.get(name)
+        if source is None:
+            if cell['type'] == 'TRELLIS_FF':
+                missing.append(name)
+            continue
+        for pin in OUTPUT_PINS:
+            if pin in source['pins']:
+                known = cell['pins'].setdefault(pin, [])
+                seen = set(known)
+                known += [alias for alias in source['pins'][pin] if alias not in seen]
+    if missing:
+        raise CheckError(f"{len(missing)} flip-flops of the routed netlist are not in the synthesized one "
+                         f"(first {missing[0]}), so it is not the netlist that was routed")
 
 
 # SDF: routing per net arc, cell arcs and timing checks
@@ -222,6 +254,7 @@ class Timing:
         self.edges = defaultdict(list)
         self.launches = defaultdict(list)
         self.ram_launches = set()
+        self.name_cache = {}
         self.endpoints = {}
         unknown = set()
 
@@ -323,10 +356,12 @@ class Timing:
         return reached
 
     def output_names(self, cell):
-        info = self.cells[cell]
-        result = [cell]
-        for pin in ('Q', 'F', 'Q0', 'Q1'):
-            result += info['pins'].get(pin, [])
+        result = self.name_cache.get(cell)
+        if result is None:
+            result = [cell, re.sub(r'_TRELLIS_FF_Q(_[0-9]+)?$', '', cell)]
+            for pin in OUTPUT_PINS:
+                result += self.cells[cell]['pins'].get(pin, [])
+            self.name_cache[cell] = result
         return result
 
 
@@ -435,7 +470,8 @@ def check(paths, table_path):
         if not os.path.isfile(path):
             raise CheckError(f"missing {path}")
     reported = read_report(paths['report'])
-    cells = load_netlist(paths['netlist'])
+    cells = load_netlist(paths['netlist'], 'routed')
+    add_aliases(cells, load_netlist(paths['synthesized'], 'synthesized'))
     interconnect, iopaths, checks = load_sdf(paths['sdf'])
     timing = Timing(cells, interconnect, iopaths, checks, clocks, ram_clock_to_out)
 
@@ -478,6 +514,7 @@ def list_table(table_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("rundir", nargs="?", help="pnr_run.sh output folder")
+    parser.add_argument("synthesized", nargs="?", help="the netlist that pnr_run.sh was given")
     parser.add_argument("--table", default=os.path.join(HERE, "crossings.txt"), help="crossing table")
     parser.add_argument("--sdf", help="SDF in place of RUNDIR/routed.sdf")
     parser.add_argument("--netlist", help="routed netlist in place of RUNDIR/routed.json")
@@ -493,7 +530,9 @@ def main():
             return 1
         return 0
 
-    paths = {}
+    if args.synthesized is None:
+        parser.error("give RUNDIR and the synthesized NETLIST")
+    paths = {'synthesized': args.synthesized}
     for key, name in (('sdf', 'routed.sdf'), ('netlist', 'routed.json'), ('report', 'report.json')):
         given = getattr(args, key)
         if given is None and args.rundir is None:
