@@ -250,8 +250,8 @@ The FIFO memory is LUT RAM written on the link clock and read without a
 clock on the core side. A word is read at least two core cycles after its
 pointer was written, so the routed delay from the memory write to the core
 read register, less the skew of the Gray pointer bits, must stay under two
-core cycles (28.6 ns). The timing run reports the largest link-to-core
-delay as a single figure, and the run record gives it.
+core cycles (28.6 ns). ``scripts/crossing_check.py`` takes that delay
+from the routed layout and fails it over the bound (clocks page).
 
 Registers
 ---------

@@ -347,7 +347,9 @@ companions, machine to  related clocks         clock skew
 output
 ``result``, core to     direct capture in      written at least one machine
 output                  frame cycle 0          period before the read
-``result_tg``           two flip-flops         settled within the same period
+``result_tg``           two flip-flops, the    flipped at least 10.7 ns before
+                        first sampled at the   the output edge of ``M``, less
+                        marker's edge          clock skew (clocks page)
 line byte and toggle,   related clocks         half an output cycle, 4.17 ns
 120 to 240 MHz
 register requests,      four-phase             fields held by the core side,

@@ -181,8 +181,9 @@ every event, every menu and every alignment of the core clock. The store
 checks word 24 at the slot start, so the first row must end before the third;
 in the worst case (trailer at the very end of period ``a``, earliest core
 alignment) the margin is 2 ns, and the word is first read 11 cycles later
-still. The event result is handed to the output domain with 19 ns to spare
-in the latest core alignment, as the clock section derives. The testbench
+still. The event result's toggle reaches the output domain 10.7 ns before
+the edge that samples it in the latest core alignment, before the route and
+the clock skew (clocks page, Event result to the output). The testbench
 measures ``L`` on every event of every case, across an arrival-phase sweep
 and all four core alignments, and finds 78 throughout.
 
