@@ -49,8 +49,8 @@ $(BUILD)/synth/$(TOP)_fp.json: $(BUILD)/synth/$(TOP).json scripts/floorplan.py s
 
 # place and route on the committed seed: the static placer and router1,
 # both with timing weights, in one run (scripts/pnr_run.sh). The
-# configuration is removed again when a clock or hold misses, so that
-# make pack does not pack it.
+# configuration is removed again when a clock, hold or a clock crossing's
+# bound misses, so that make pack does not pack it.
 PNR_RUN := TOP=$(TOP) LPF=$(LPF) scripts/pnr_run.sh
 
 pnr: $(BUILD)/pnr/$(TOP).config
@@ -60,6 +60,7 @@ $(BUILD)/pnr/$(TOP).config: $(BUILD)/synth/$(TOP)_fp.json $(LPF) scripts/pnr_run
 	  python3 scripts/placement_png.py $(BUILD)/pnr/routed.json $(BUILD)/pnr/placement.png || true; \
 	  python3 scripts/pnr_report.py $(BUILD)/pnr/report.json $(BUILD)/pnr/nextpnr.log --require-hold \
 	    $(addprefix --clock ,$(CLOCKS)) | tee $(BUILD)/pnr/summary.txt || status=1; \
+	  python3 scripts/crossing_check.py $(BUILD)/pnr $< | tee $(BUILD)/pnr/crossings.txt || status=1; \
 	  test $${status:-0} -eq 0 || { rm -f $@; exit 1; }
 
 # The run check on hand-written logs: the final report after routing passes
@@ -240,7 +241,9 @@ release-pnr: $(BUILD)/synth/$(TOP)_fp.json
 	passed=""; for seed in $(RELEASE_SEEDS); do \
 	  echo "== seed $$seed"; \
 	  python3 scripts/pnr_report.py $(BUILD)/pnr/seed$$seed/report.json $(BUILD)/pnr/seed$$seed/nextpnr.log \
-	    --require-hold $(addprefix --clock ,$(CLOCKS)) && passed="$$passed $$seed" || true; \
+	    --require-hold $(addprefix --clock ,$(CLOCKS)) && \
+	  python3 scripts/crossing_check.py $(BUILD)/pnr/seed$$seed $< > $(BUILD)/pnr/seed$$seed/crossings.txt && \
+	    passed="$$passed $$seed" || true; \
 	done; \
 	echo "seeds meeting every clock:$${passed:- none}"; \
 	committed=0; others=0; \
