@@ -88,7 +88,9 @@ crossing-check:
 	rm -rf $(CROSSING_LOGS) && mkdir -p $(CROSSING_LOGS)
 	for bad in "netlist.json sdf over.sdf" "netlist.json sdf under.sdf" "netlist.json sdf unparsed.sdf" \
 	    "netlist.json sdf absent.sdf" "renamed.json sdf routed.sdf" "netlist.json netlist unlisted.json" \
-	    "netlist.json report no_section.json" "netlist.json report disagree.json" "stale.json sdf routed.sdf"; do \
+	    "netlist.json report no_section.json" "netlist.json report disagree.json" "stale.json sdf routed.sdf" \
+	    "netlist.json sdf feedback.sdf" "netlist.json sdf no_clock.sdf" "netlist.json sdf global.sdf" \
+	    "netlist.json table relation.txt"; do \
 	  set -- $$bad; log=$(CROSSING_LOGS)/$${3%.*}.log; \
 	  test $$3 = routed.sdf && log=$(CROSSING_LOGS)/$${1%.*}.log; \
 	  if python3 scripts/crossing_check.py $(CROSSING_CASES) $(CROSSING_CASES)/$$1 --table $(CROSSING_CASES)/table.txt \
@@ -103,7 +105,11 @@ crossing-check:
 	grep -q "FAIL: report.json has no detailed_net_timings" $(CROSSING_LOGS)/no_section.log
 	grep -q "FAIL: slot-marker: .* is 1.060 ns in the SDF and 1.360 ns in report.json" $(CROSSING_LOGS)/disagree.log
 	grep -q "FAIL: 1 flip-flops of the routed netlist are not in the synthesized one" $(CROSSING_LOGS)/stale.log
-	@echo "crossing-check: 1 run passes, 9 bad runs fail"
+	grep -q "FAIL: frame-markers: smallest delay 1.33 ns .* under its bound 1.52 ns" $(CROSSING_LOGS)/feedback.log
+	grep -q "FAIL: clock pin u_timing.slot_marker_tg_TRELLIS_FF_Q.CLK has no routed arc" $(CROSSING_LOGS)/no_clock.log
+	grep -q "FAIL: global clock arc .* is 0.090 to 0.110 ns" $(CROSSING_LOGS)/global.log
+	grep -q "FAIL: u_timing.out_frame_TRELLIS_FF_Q .* are not related as 'one-pll'" $(CROSSING_LOGS)/relation.log
+	@echo "crossing-check: 1 run passes, 13 bad runs fail"
 
 # bitstream
 pack: $(BUILD)/pnr/$(TOP).bit

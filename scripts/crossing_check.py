@@ -34,6 +34,12 @@ OUTPUT_PINS = ('Q', 'F')
 # a matching figure in nextpnr's own report, to 5 ps
 AGREE_NS = 0.005
 
+# how launch and capture clocks are related, and the assumed clock figures
+RELATIONS = ('one-pll', 'two-plls', 'none')
+ASSUMED = ('output-phase', 'reference-phase', 'global-skew', 'global-insertion')
+PLL_OUTPUTS = ('CLKOP', 'CLKOS', 'CLKOS2', 'CLKOS3')
+CLOCK_SINKS = ('CLK', 'WCK', 'CLKI', 'CLKFB')
+
 
 class CheckError(Exception):
     pass
@@ -73,7 +79,7 @@ def period_expression(text, clocks, line_number):
 
 
 def load_table(path):
-    clocks, skews, crossings = {}, {}, []
+    clocks, crossings = {}, []
     figures = {}
     try:
         with open(path) as handle:
@@ -85,7 +91,7 @@ def load_table(path):
         fields = line.split('#', 1)[0].split()
         if fields:
             try:
-                read_table_line(fields, line_number, clocks, skews, figures, crossings)
+                read_table_line(fields, line_number, clocks, figures, crossings)
             except (ValueError, re.error) as error:
                 raise CheckError(f"table line {line_number}: {error}") from None
 
@@ -93,10 +99,13 @@ def load_table(path):
         raise CheckError("the crossing table lists no crossing")
     if 'ram-clock-to-out' not in figures:
         raise CheckError("the crossing table has no ram-clock-to-out figure")
-    return clocks, crossings, figures['ram-clock-to-out']
+    missing = [name for name in ASSUMED if name not in figures]
+    if missing:
+        raise CheckError("the crossing table has no assumed figure for " + ", ".join(missing))
+    return clocks, crossings, figures
 
 
-def read_table_line(fields, line_number, clocks, skews, figures, crossings):
+def read_table_line(fields, line_number, clocks, figures, crossings):
     kind = fields[0]
     if kind == 'clock' and len(fields) == 4:
         clocks[fields[1]] = {'period': float(fields[2]), 'pattern': fields[3]}
@@ -104,26 +113,28 @@ def read_table_line(fields, line_number, clocks, skews, figures, crossings):
         for link in range(4):
             clocks[fields[1].replace('{link}', str(link))] = {
                 'period': float(fields[2]), 'pattern': fields[3].replace('{link}', str(link))}
-    elif kind == 'skew' and len(fields) == 3:
-        skews[fields[1]] = float(fields[2])
+    elif kind == 'assumed' and len(fields) == 3:
+        if fields[1] not in ASSUMED:
+            raise CheckError(f"table line {line_number}: no assumed figure is called '{fields[1]}'")
+        figures[fields[1]] = float(fields[2])
     elif kind == 'ram-clock-to-out' and len(fields) == 3:
         figures[kind] = (float(fields[1]), float(fields[2]))
     elif kind == 'crossing' and len(fields) == 9:
         links = range(4) if '{link}' in fields[1] else [None]
         for link in links:
             row = [field.replace('{link}', str(link)) if link is not None else field for field in fields]
-            name, source, launch, target, capture, largest, smallest, skew = row[1:]
+            name, source, launch, target, capture, largest, smallest, relation = row[1:]
             for clock in (source, target):
                 if clock not in clocks:
                     raise CheckError(f"table line {line_number}: no clock '{clock}'")
-            if skew not in skews:
-                raise CheckError(f"table line {line_number}: no skew '{skew}'")
+            if relation not in RELATIONS:
+                raise CheckError(f"table line {line_number}: '{relation}' is not one of {', '.join(RELATIONS)}")
             crossings.append({
                 'name': name, 'source': source, 'launch': re.compile(launch),
                 'target': target, 'capture': re.compile(capture),
                 'largest': period_expression(largest, clocks, line_number),
                 'smallest': period_expression(smallest, clocks, line_number),
-                'skew': skews[skew], 'skew_name': skew})
+                'relation': relation})
     else:
         raise CheckError(f"table line {line_number} not understood: {' '.join(fields)}")
 
@@ -248,11 +259,17 @@ def load_sdf(path):
 # timing graph
 
 class Timing:
-    def __init__(self, cells, interconnect, iopaths, checks, clocks, ram_clock_to_out):
+    def __init__(self, cells, interconnect, iopaths, checks, clocks, figures):
         self.cells = cells
         self.clocks = clocks
+        self.figures = figures
         self.edges = defaultdict(list)
         self.launches = defaultdict(list)
+        self.launch_pins = {}
+        self.clock_arcs = {}
+        self.buffer_arcs = {}
+        self.route_cache = {}
+        self.chain_cache = {}
         self.ram_launches = set()
         self.name_cache = {}
         self.endpoints = {}
@@ -265,6 +282,10 @@ class Timing:
                 if sink_cell not in cells:
                     raise CheckError(f"SDF cell '{sink_cell}' is not in the routed netlist")
                 self.edges[(cell, pin)].append(((sink_cell, sink_pin), delay))
+                if sink_pin in CLOCK_SINKS:
+                    if (sink_cell, sink_pin) in self.clock_arcs:
+                        raise CheckError(f"clock pin {sink_cell}.{sink_pin} has two drivers in the SDF")
+                    self.clock_arcs[(sink_cell, sink_pin)] = ((cell, pin), delay)
 
         # A pin that some check times against is a clock pin of its cell, and
         # an arc from it is a launch. nextpnr has no arc from a LUT RAM's write
@@ -285,11 +306,15 @@ class Timing:
             for source, target, delay in arcs:
                 if source in clock_pins.get(cell, {}):
                     self.launches[(cell, target)].append((clock_pins[cell][source], delay))
+                    self.launch_pins[(cell, target)] = source
                 else:
                     self.edges[(cell, source)].append(((cell, target), delay))
+                if cells[cell]['type'] == 'DCCA':
+                    self.buffer_arcs[(cell, target)] = (source, delay)
         for cell, pins in clock_pins.items():
             if 'WCK' in pins and 'F' in cells[cell]['pins']:
-                self.launches[(cell, 'F')].append((pins['WCK'], ram_clock_to_out))
+                self.launches[(cell, 'F')].append((pins['WCK'], figures['ram-clock-to-out']))
+                self.launch_pins[(cell, 'F')] = 'WCK'
                 self.ram_launches.add((cell, 'F'))
 
         if unknown:
@@ -355,6 +380,131 @@ class Timing:
                                                                  max(old[1], candidate[1]))
         return reached
 
+    # clock network
+
+    def clock_route(self, cell, pin):
+        """Routed delay into a clock pin from the PLL output or pad behind it,
+        through any global buffer, and the number of global network arcs."""
+        key = (cell, pin)
+        if key in self.route_cache:
+            return self.route_cache[key]
+        early = late = 0.0
+        legs = 0
+        node = key
+        while True:
+            arc = self.clock_arcs.get(node)
+            if arc is None:
+                raise CheckError(f"clock pin {node[0]}.{node[1]} has no routed arc in the SDF")
+            (source, source_pin), (low, high) = arc
+            early += low
+            late += high
+            if self.cells[source]['type'] != 'DCCA':
+                break
+
+            # nextpnr writes zero for every arc of a global net, and the
+            # assumed global figures stand for them
+            if low != 0 or high != 0:
+                raise CheckError(f"global clock arc {source}.{source_pin} -> {node[0]}.{node[1]} is "
+                                 f"{low:.3f} to {high:.3f} ns, and the table's global figures assume zero")
+            legs += 1
+            through = self.buffer_arcs.get((source, source_pin))
+            if through is None:
+                raise CheckError(f"global buffer {source} has no {source_pin} arc in the SDF")
+            early += through[1][0]
+            late += through[1][1]
+            node = (source, through[0])
+        result = ((source, source_pin), early, late, legs)
+        self.route_cache[key] = result
+        return result
+
+    def clock_chain(self, cell, pin):
+        """The PLL outputs behind a clock pin, from the PLL fed from a pad down
+        to the one that drives the pin. Each level below the top carries the
+        route from the PLL above into its CLKI less the route of its own
+        feedback into CLKFB, because a PLL lines those two pins up."""
+        key = (cell, pin)
+        if key in self.chain_cache:
+            return self.chain_cache[key]
+        (pll, output), early, late, legs = self.clock_route(cell, pin)
+        if self.cells[pll]['type'] != 'EHXPLLL' or output not in PLL_OUTPUTS:
+            raise CheckError(f"clock pin {cell}.{pin} is driven from {pll}.{output}, not from a PLL output")
+        pin_term = (early, late, legs, legs)
+
+        chain = []
+        while True:
+            (source, source_pin), reference_early, reference_late, reference_legs = self.clock_route(pll, 'CLKI')
+            if self.cells[source]['type'] != 'EHXPLLL':
+                chain.append({'pll': pll, 'output': output, 'feedback': None, 'term': (0.0, 0.0, 0, 0)})
+                break
+            (fed_from, feedback), feedback_early, feedback_late, feedback_legs = self.clock_route(pll, 'CLKFB')
+            if fed_from != pll or feedback not in PLL_OUTPUTS:
+                raise CheckError(f"feedback of {pll} comes from {fed_from}.{feedback}, not from its own output")
+            term = (reference_early - feedback_late, reference_late - feedback_early,
+                    reference_legs - feedback_legs, reference_legs + feedback_legs)
+            chain.append({'pll': pll, 'output': output, 'feedback': feedback, 'term': term})
+            pll, output = source, source_pin
+            if len(chain) > 8:
+                raise CheckError(f"PLL chain behind {cell}.{pin} does not end at a pad")
+        chain.reverse()
+        result = (chain, pin_term)
+        self.chain_cache[key] = result
+        return result
+
+    def skew(self, launch, capture, relation):
+        """Earliest and latest capture edge less launch edge, each split into
+        the routed part and the assumed part."""
+        launch_chain, launch_pin = self.clock_chain(*launch)
+        capture_chain, capture_pin = self.clock_chain(*capture)
+        if launch_chain[0]['pll'] != capture_chain[0]['pll']:
+            raise CheckError(f"{launch[0]} and {capture[0]} are clocked from unrelated PLLs "
+                             f"{launch_chain[0]['pll']} and {capture_chain[0]['pll']}")
+        same_pll = launch_chain[-1]['pll'] == capture_chain[-1]['pll']
+        if same_pll != (relation == 'one-pll'):
+            raise CheckError(f"{launch[0]} ({launch_chain[-1]['pll']}.{launch_chain[-1]['output']}) and "
+                             f"{capture[0]} ({capture_chain[-1]['pll']}.{capture_chain[-1]['output']}) "
+                             f"are not related as '{relation}'")
+
+        # Levels down to the first one where the two chains part are common
+        # and cancel. A level shared by both in its PLL but not its output
+        # cancels too, less the phase error between the two outputs.
+        common = 0
+        while common < min(len(launch_chain), len(capture_chain)) and \
+                all(launch_chain[common][key] == capture_chain[common][key] for key in ('pll', 'output')):
+            common += 1
+        output_errors = reference_errors = 0
+        start = common
+        if common < min(len(launch_chain), len(capture_chain)) and \
+                launch_chain[common]['pll'] == capture_chain[common]['pll']:
+            output_errors += 1
+            start = common + 1
+
+        sides = []
+        for chain, pin_term in ((capture_chain, capture_pin), (launch_chain, launch_pin)):
+            early, late, legs, arcs = pin_term
+            for level in chain[start:]:
+                early += level['term'][0]
+                late += level['term'][1]
+                legs += level['term'][2]
+                arcs += level['term'][3]
+                if level['feedback'] is not None:
+                    reference_errors += 1
+                    output_errors += level['output'] != level['feedback']
+            sides.append((early, late, legs, arcs))
+        (capture_early, capture_late, capture_legs, capture_arcs) = sides[0]
+        (launch_early, launch_late, launch_legs, launch_arcs) = sides[1]
+
+        # Global arcs on both sides pair off, each pair within the global skew.
+        # One that is left over is an insertion that no feedback cancels.
+        uncancelled = capture_legs - launch_legs
+        pairs = (capture_arcs + launch_arcs - abs(uncancelled)) // 2
+        figures = self.figures
+        spread = (pairs * figures['global-skew'] + output_errors * figures['output-phase']
+                  + reference_errors * figures['reference-phase'])
+        insertion = abs(uncancelled) * figures['global-insertion']
+        routed = (capture_early - launch_late, capture_late - launch_early)
+        assumed = (-spread - (insertion if uncancelled < 0 else 0.0), spread + (insertion if uncancelled > 0 else 0.0))
+        return routed, assumed
+
     def output_names(self, cell):
         result = self.name_cache.get(cell)
         if result is None:
@@ -404,21 +554,34 @@ def check_row(row, timing, reported, covered, failures):
     if not starts:
         failures.append(f"{row['name']}: no launch cell matches '{row['launch'].pattern}' on {row['source']}")
 
+    launch_clocks = {(node[0], timing.launch_pins[node]) for node in starts}
+    skews = {}
+
     paths = 0
     latest = earliest = None
     for node, times in timing.propagate(starts).items():
         cell, pin = node
-        capture, setup, hold, _, _ = timing.endpoints[node]
+        capture, setup, hold, clock_pin, _ = timing.endpoints[node]
         if capture != row['target'] or row['source'] not in times \
                 or not matches(row['capture'], timing.output_names(cell)):
             continue
         early, late = times[row['source']]
         paths += 1
         covered[(node, row['source'])].append((early, late))
-        if latest is None or late + setup > latest[0] + latest[2]:
-            latest = (late, f"{cell}.{pin}", setup)
-        if earliest is None or early - hold < earliest[0] - earliest[2]:
-            earliest = (early, f"{cell}.{pin}", hold)
+
+        # the widest clock skew from any launch of the row to this capture
+        skew = ((0.0, 0.0), (0.0, 0.0))
+        if row['relation'] != 'none':
+            if (cell, clock_pin) not in skews:
+                pairs = [timing.skew(launch, (cell, clock_pin), row['relation']) for launch in sorted(launch_clocks)]
+                skews[(cell, clock_pin)] = (min(pairs, key=lambda pair: pair[0][0] + pair[1][0]),
+                                            max(pairs, key=lambda pair: pair[0][1] + pair[1][1]))
+            low, high = skews[(cell, clock_pin)]
+            skew = ((low[0][0], low[1][0]), (high[0][1], high[1][1]))
+        if latest is None or late + setup - sum(skew[0]) > latest[0] + latest[2] - sum(latest[3]):
+            latest = (late, f"{cell}.{pin}", setup, skew[0])
+        if earliest is None or early - hold - sum(skew[1]) < earliest[0] - earliest[2] - sum(earliest[3]):
+            earliest = (early, f"{cell}.{pin}", hold, skew[1])
 
         # an arc straight from a launch flip-flop must agree with nextpnr's report
         for start, launches in starts.items():
@@ -441,30 +604,35 @@ def check_row(row, timing, reported, covered, failures):
         print(f"{line}  {'':>7}  {'':>6}  {'':>8}  {'':>6}  FAIL")
         return
 
+    # A capture edge later than the launch edge gives setup more time and
+    # hold less, so the earliest skew sets the largest bound and the latest
+    # skew the smallest.
     verdict = 'pass' if len(failures) == failures_before else 'FAIL'
     largest = f"{latest[0]:7.2f}  {'-':>6}"
     if row['largest'] is not None:
-        bound = row['largest'] - latest[2] - row['skew']
+        skew = sum(latest[3])
+        bound = row['largest'] - latest[2] + skew
         largest = f"{latest[0]:7.2f}  {bound:6.2f}"
         if latest[0] > bound:
             verdict = 'FAIL'
             failures.append(f"{row['name']}: largest delay {latest[0]:.2f} ns into {latest[1]} is over its bound "
-                            f"{bound:.2f} ns ({row['largest']:.2f} less setup {latest[2]:.2f} and skew "
-                            f"{row['skew']:.2f}, {row['skew_name']})")
+                            f"{bound:.2f} ns ({row['largest']:.2f} less setup {latest[2]:.2f}, clock skew {skew:+.2f}: "
+                            f"{row['relation']}, routed {latest[3][0]:+.2f}, assumed {latest[3][1]:+.2f})")
     smallest = f"{earliest[0]:8.2f}  {'-':>6}"
     if row['smallest'] is not None:
-        bound = row['smallest'] + earliest[2] + row['skew']
+        skew = sum(earliest[3])
+        bound = row['smallest'] + earliest[2] + skew
         smallest = f"{earliest[0]:8.2f}  {bound:6.2f}"
         if earliest[0] < bound:
             verdict = 'FAIL'
             failures.append(f"{row['name']}: smallest delay {earliest[0]:.2f} ns into {earliest[1]} is under its "
-                            f"bound {bound:.2f} ns ({row['smallest']:.2f} plus hold {earliest[2]:.2f} and skew "
-                            f"{row['skew']:.2f}, {row['skew_name']})")
+                            f"bound {bound:.2f} ns ({row['smallest']:.2f} plus hold {earliest[2]:.2f}, clock skew "
+                            f"{skew:+.2f}: {row['relation']}, routed {earliest[3][0]:+.2f}, assumed {earliest[3][1]:+.2f})")
     print(f"{line}  {largest}  {smallest}  {verdict}")
 
 
 def check(paths, table_path):
-    clocks, crossings, ram_clock_to_out = load_table(table_path)
+    clocks, crossings, figures = load_table(table_path)
 
     for path in paths.values():
         if not os.path.isfile(path):
@@ -473,7 +641,7 @@ def check(paths, table_path):
     cells = load_netlist(paths['netlist'], 'routed')
     add_aliases(cells, load_netlist(paths['synthesized'], 'synthesized'))
     interconnect, iopaths, checks = load_sdf(paths['sdf'])
-    timing = Timing(cells, interconnect, iopaths, checks, clocks, ram_clock_to_out)
+    timing = Timing(cells, interconnect, iopaths, checks, clocks, figures)
 
     failures = []
     covered = defaultdict(list)
@@ -501,14 +669,13 @@ def check(paths, table_path):
 
 
 def list_table(table_path):
-    _, crossings, _ = load_table(table_path)
-    print(f"{'Crossing':<34} {'From':<8} {'To':<8} {'Largest':>7} {'Smallest':>8} {'Skew':>5}")
+    _, crossings, figures = load_table(table_path)
+    print(f"{'Crossing':<34} {'From':<8} {'To':<8} {'Largest':>7} {'Smallest':>8}  Clocks")
     for row in crossings:
         largest = '-' if row['largest'] is None else f"{row['largest']:.2f}"
         smallest = '-' if row['smallest'] is None else f"{row['smallest']:.2f}"
-        print(f"{row['name']:<34} {row['source']:<8} {row['target']:<8} {largest:>7} {smallest:>8} "
-              f"{row['skew']:5.2f}")
-    print(f"{len(crossings)} crossings")
+        print(f"{row['name']:<34} {row['source']:<8} {row['target']:<8} {largest:>7} {smallest:>8}  {row['relation']}")
+    print(f"{len(crossings)} crossings, assumed " + ", ".join(f"{name} {figures[name]:.2f} ns" for name in ASSUMED))
 
 
 def main():

@@ -20,6 +20,23 @@
         (INTERCONNECT g_link\[0\].u_link.fifo.memory.0.0\$DPRAM_COMB0/F g_link\[0\].u_link.fifo.read_data_TRELLIS_FF_Q_DI_LUT4_Z/A (27000:27500:28000) (27000:27500:28000))
         (INTERCONNECT g_link\[0\].u_link.replace_TRELLIS_FF_Q/Q g_link\[0\].u_link.fifo.read_data_TRELLIS_FF_Q_DI_LUT4_Z/B (200:250:300) (200:250:300))
         (INTERCONNECT g_link\[0\].u_link.fifo.read_data_TRELLIS_FF_Q_DI_LUT4_Z/F g_link\[0\].u_link.fifo.read_data_TRELLIS_FF_Q/DI (104:113:122) (104:113:122))
+        (INTERCONNECT ttc_clk\$tr_io/O u_clocks.u_core_pll/CLKI (250:250:250) (250:250:250))
+        (INTERCONNECT u_clocks.u_core_pll/CLKOS u_clocks.u_core_pll/CLKFB (640:713:786) (640:713:786))
+        (INTERCONNECT u_clocks.u_core_pll/CLKOS \$gbuf\$machine_clk/CLKI (150:150:150) (150:150:150))
+        (INTERCONNECT u_clocks.u_core_pll/CLKOP \$gbuf\$core_clk/CLKI (150:150:150) (150:150:150))
+        (INTERCONNECT \$gbuf\$machine_clk/CLKO u_clocks.u_out_pll/CLKI (0:0:0) (0:0:0))
+        (INTERCONNECT u_clocks.u_out_pll/CLKOS2 u_clocks.u_out_pll/CLKFB (606:655:704) (606:655:704))
+        (INTERCONNECT u_clocks.u_out_pll/CLKOS \$gbuf\$out_frame_clk/CLKI (150:150:150) (150:150:150))
+        (INTERCONNECT \$gbuf\$machine_clk/CLKO u_timing.slot_marker_tg_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$machine_clk/CLKO u_timing.out_frame_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$core_clk/CLKO u_core.u_store.marker_sync_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$core_clk/CLKO u_core.result_tg_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$core_clk/CLKO g_link\[0\].u_link.fifo.read_pointer_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$core_clk/CLKO g_link\[0\].u_link.replace_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$core_clk/CLKO g_link\[0\].u_link.fifo.read_data_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$out_frame_clk/CLKO u_algo.frame_sample_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$out_frame_clk/CLKO u_algo.marker_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$out_frame_clk/CLKO u_algo.tg_sync_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
       )
     )
     )
@@ -187,5 +204,40 @@
       (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (240:254:268))
       (SETUPHOLD (negedge DI) (posedge CLK) (0:0:0) (240:254:268))
     )
+    )
+  (CELL
+    (CELLTYPE "DCCA")
+    (INSTANCE \$gbuf\$machine_clk)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLKI CLKO (0:0:0) (0:0:0))
+      )
+    )
+    )
+  (CELL
+    (CELLTYPE "DCCA")
+    (INSTANCE \$gbuf\$core_clk)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLKI CLKO (0:0:0) (0:0:0))
+      )
+    )
+    )
+  (CELL
+    (CELLTYPE "DCCA")
+    (INSTANCE \$gbuf\$out_frame_clk)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLKI CLKO (0:0:0) (0:0:0))
+      )
+    )
+    )
+  (CELL
+    (CELLTYPE "EHXPLLL")
+    (INSTANCE u_clocks.u_core_pll)
+    )
+  (CELL
+    (CELLTYPE "EHXPLLL")
+    (INSTANCE u_clocks.u_out_pll)
     )
 )
