@@ -38,7 +38,6 @@ AGREE_NS = 0.005
 RELATIONS = ('one-pll', 'two-plls', 'none')
 ASSUMED = ('output-phase', 'reference-phase', 'global-skew', 'global-insertion')
 PLL_OUTPUTS = ('CLKOP', 'CLKOS', 'CLKOS2', 'CLKOS3')
-CLOCK_SINKS = ('CLK', 'WCK', 'CLKI', 'CLKFB')
 
 
 class CheckError(Exception):
@@ -282,7 +281,7 @@ class Timing:
                 if sink_cell not in cells:
                     raise CheckError(f"SDF cell '{sink_cell}' is not in the routed netlist")
                 self.edges[(cell, pin)].append(((sink_cell, sink_pin), delay))
-                if sink_pin in CLOCK_SINKS:
+                if sink_pin.startswith('CLK') or sink_pin == 'WCK':
                     if (sink_cell, sink_pin) in self.clock_arcs:
                         raise CheckError(f"clock pin {sink_cell}.{sink_pin} has two drivers in the SDF")
                     self.clock_arcs[(sink_cell, sink_pin)] = ((cell, pin), delay)
