@@ -129,24 +129,10 @@ the earliest arrival, and its smallest figures are larger than the SDF's.
 A bound is the time from the launching edge to the capturing edge that must
 take the new value (largest), or to the edge that must not (smallest, 0 for
 a coincident edge). The check takes the setup or hold of the capturing cell
-and the skew of the table below off it.
-
-=========================================  ========  ==========================
-Figure that nextpnr leaves out             Value     Source
-=========================================  ========  ==========================
-skew between two outputs of one PLL        0.35 ns   assumed, the I/O timing
-                                                     page's 0.15 ns phase error
-                                                     and 0.2 ns between global
-                                                     clocks
-skew between the core PLL's outputs and    1.0 ns    assumed
-the output PLL's
-LUT RAM write clock to read output         0.82 ns   Project Trellis timing
-                                                     database, speed 7
-=========================================  ========  ==========================
-
-The global clock nets are zero-delay in nextpnr's model, so the skews stand
-for the clock tree insertion as well. Unrelated clocks get no skew, because
-their bounds only limit latency.
+off it and allows for the clock skew between the two flops, which is worked
+out below. The write clock to read output of a LUT RAM has no arc in
+nextpnr's SDF, so the check takes 0.82 ns for it from the Project Trellis
+timing database (speed 7).
 
 ============================  ==================  ==========================  ====================
 Crossing                      From, to            Synchronizer                Bound, largest and
@@ -228,6 +214,98 @@ DP16KD written on the receive clock and read on the Ethernet clock, and its
 frame toggle flips after the last write. The domain resets come from the
 PLLs' LOCK outputs into ``sync_reset``. The 90 degree Ethernet clock drives
 only the ODDRX1F of ``eth_txc``, whose inputs are constant.
+
+Clock skew
+~~~~~~~~~~
+
+The skew at a crossing is the capture clock's edge at the capturing flop less
+the launch clock's edge at the launching flop. A later capture edge gives
+setup more time and hold less, so the largest bound moves by the earliest
+skew and the smallest bound by the latest. The earliest skew takes the
+minimum delays on the capture side and the maximum on the launch side, and
+the latest the reverse. Unrelated clocks get no skew, because their bounds
+only limit latency, and their rows say ``none``.
+
+Two outputs of one PLL leave it together, so their skew is the route from
+the capture clock's PLL output to the capturing flop less the route from the
+launch clock's output to the launching flop. The output PLL lines up its
+CLKFB edge with its CLKI edge, so its outputs lead the machine clock at its
+CLKI by the route of its feedback. From the machine clock to the output
+frame clock the skew is therefore
+
+    d(``machine_clk`` to the output PLL's CLKI) − d(``out_feedback_clk`` to
+    its CLKFB) + d(``out_frame_clk`` to the capturing flop) −
+    d(``machine_clk`` to the launching flop)
+
+where d is the routed delay from the PLL output. From the core clock the last
+term is the core clock's own route, and from the frame clock back to the
+machine or core clock the two sides swap. ``crossing_check.py`` finds these
+terms itself. It follows the SDF's clock arcs back from each flop's clock pin
+through its global buffer (DCCA) to a PLL output, and from a PLL whose CLKI
+comes from another PLL on through that PLL's CLKI and CLKFB. Whatever both
+sides share cancels, for example the output PLL's reference and feedback
+between the frame clock and the serializer clock. The check fails when a
+clock pin has no arc, when the two clocks do not meet in one PLL, and when a
+row's ``one-pll`` or ``two-plls`` does not match the PLLs it finds.
+
+nextpnr-ecp5 writes an SDF arc for every clock net, but it gives every net on
+the global network a routed delay of zero (``Context::getNetinfoRouteDelay``
+in its source returns zero for a global net), and the DCCA's own arc is zero
+as well. A routed design of the two PLLs alone shows exactly that. What it
+does route with real delays is the arc from a PLL output into its DCCA, the
+feedback of each PLL into CLKFB, which runs on general routing, and any PLL
+output that is not promoted to the global network. The detailed net timings
+of ``report.json`` carry no clock net at all. The insertion of the global
+network therefore cannot come from the routed files, and the check fails if a
+global arc is ever nonzero, because the assumed figures below would then
+count it twice. Note also that on a placement that was not routed, the SDF
+holds nextpnr's estimates for the arcs into the DCCAs (several ns), so the
+skew is only meaningful on a routed run.
+
+What the routed files lack is assumed in ``scripts/crossings.txt``:
+
+=========================================  ========  ==========================
+Assumed figure                             Value     Source
+=========================================  ========  ==========================
+phase error between two outputs of one     0.15 ns   assumed, as on the I/O
+PLL                                                  timing page
+static phase error between a PLL's         0.15 ns   assumed, no ECP5 figure
+reference and its feedback                           found, taken equal to the
+                                                     one between outputs
+skew between two sinks of the global       0.2 ns    assumed, as on the I/O
+network                                              timing page
+global network insertion that no           1.0 ns    assumed, no figure found
+feedback route cancels
+=========================================  ========  ==========================
+
+They add to the routed skew as follows. An output adds one output phase
+error where it differs from the output that its PLL is lined up by, which is
+the feedback output or, on a PLL that both sides share, the other side's
+output. Each PLL below the shared one adds one static phase error. Global
+arcs on the two sides pair off, each pair within the global skew. Because
+the output PLL's feedback runs on general routing, the frame clock's global
+insertion into its flops is left over on crossings between the two PLLs. It
+makes the frame clock's edges later by an amount that nextpnr does not give,
+and is counted as 0 to 1.0 ns on that side.
+
+=============================  ==============  ============  ======  ====================
+Crossing kind                  Output phase    Static phase  Global  Uncancelled
+                               errors          errors        pairs   insertion
+=============================  ==============  ============  ======  ====================
+machine and core, frame and    1               0             1       none
+serializer
+machine to output frame        1 (CLKOS and    1             1       capture edge later
+                               CLKOS2)
+core to output frame           2               1             1       capture edge later
+output frame to core           2               1             1       launch edge later
+=============================  ==============  ============  ======  ====================
+
+For machine to output frame the latest skew is therefore the routed sum
+above plus 1.5 ns, and the earliest is the routed sum less 0.5 ns. The
+1.0 ns insertion rests on no derivation. The I/O timing page allows up to
+2.5 ns from the ``ttc_clk`` pin edge to a machine flop, a figure that holds
+the same kind of insertion, and with it the hold side of machine to output
+frame would need up to about 1.5 ns more than the check asks.
 
 Slot marker
 ~~~~~~~~~~~
