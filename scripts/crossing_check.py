@@ -308,7 +308,7 @@ class Timing:
                     self.launch_pins[(cell, target)] = source
                 else:
                     self.edges[(cell, source)].append(((cell, target), delay))
-                if cells[cell]['type'] == 'DCCA':
+                if cells.get(cell, {}).get('type') == 'DCCA':
                     self.buffer_arcs[(cell, target)] = (source, delay)
         for cell, pins in clock_pins.items():
             if 'WCK' in pins and 'F' in cells[cell]['pins']:
