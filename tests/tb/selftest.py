@@ -62,6 +62,7 @@ def main():
         ("bit flipped on the pins", clean, ["+corrupt_record=30", "+corrupt_bit=200"],
          r"output: record 30 .* CRC"),
         ("latency changed", clean, ["+stub_late_event=1008"], r"event 1008: L = 77, earlier events 76"),
+        ("frame cut", clean, ["+stub_cut_record=12"], r"output: frame cut"),
         ("vector CRC", broken, [], r"link 2: event 1004 CRC does not match"),
         ("no vectors", os.path.join(args.build, "missing"), [], r"cannot open"),
     ]

@@ -166,7 +166,7 @@ module tb_loopback_top (
   logic [383:0] model_alternate [MAX_EVENTS];
   bit           model_has [MAX_EVENTS];
   bit           model_has_alternate [MAX_EVENTS];
-  int           flip_event = -1, crc_event = -1, late_event = -1;
+  int           flip_event = -1, crc_event = -1, late_event = -1, cut_record = -1;
   int           rejoin_events = 4;
 
   initial begin
@@ -176,6 +176,7 @@ module tb_loopback_top (
     void'($value$plusargs("stub_flip_event=%d", flip_event));
     void'($value$plusargs("stub_crc_event=%d", crc_event));
     void'($value$plusargs("stub_late_event=%d", late_event));
+    void'($value$plusargs("stub_cut_record=%d", cut_record));
     void'($value$plusargs("stub_rejoin_events=%d", rejoin_events));
     if ($value$plusargs("vectors=%s", dir)) begin
       #1;
@@ -240,11 +241,15 @@ module tb_loopback_top (
     end
   end
 
-  // output serializer, twelve bits per machine period
+  // Output serializer, twelve bits per machine period. +stub_cut_record
+  // starts that record again after its 24th byte, as a second frame
+  // marker would.
   initial begin
     logic [383:0] record;
     longint last_bit = -1;
     longint j;
+    int     records = 0;
+    bit     cut = 0;
     out_clk = 1'b0;
     out_data = 2'b00;
     #(T0_PS);
@@ -254,8 +259,15 @@ module tb_loopback_top (
       if (last_bit < n - 1 && send_last.size() > 0 && 12 * (send_last[0] + 1) - 196 <= n) begin
         last_bit = 12 * (send_last.pop_front() + 1) - 1;
         record = send_record.pop_front();
+        cut = records == cut_record;
+        records++;
       end
       j = n - (last_bit - 191);
+      if (cut && j == 96) begin
+        last_bit += 100;
+        j = -4;
+        cut = 0;
+      end
       if (j >= 0 && j < 192)
         out_data = {record[382 - 2 * j], record[383 - 2 * j]};
       else if (j >= -4 && j < 0)
