@@ -30,6 +30,14 @@ SETS = {
     "spy":        ("linkerrors", 40, 13, []),
     "phase_write": ("reference", 60, 14, []),
     "late_removals": ("late_removals", 100, 15, []),
+    "phase_flips": ("reference", 110, 16, []),
+    "mismatch":   ("smoke", 30, 17, []),
+}
+
+# sets with one packet renumbered after the model wrote them: link, event
+# index and the offset of its number, with the model's records made again
+RENUMBERED = {
+    "mismatch": (2, 0, 9),
 }
 
 # spy and playback runs; the bulk of a run's accesses is forced onto the bus
@@ -62,6 +70,16 @@ SWEEP = ["0,1,0,2", "9,11,10,9", "17,17,19,18", "26,25,27,28", "33,35,34,36"]
 # resets of one domain in mid-traffic: domain, event index of the request
 RESETS = ["machine", "core", "out_frame", "out_serial", "eth", "link0", "link2"]
 
+# link 3 arriving k periods before link 0, the latest: k and the arrivals
+EARLY_LINKS = [(6, "27,25,22,21"), (10, "20,18,15,10"), (14, "38,36,33,24"), (17, "30,28,25,13")]
+
+# one data pair held: name, link, pair, level, event index, offset into its
+# frame and length in ns. The two long holds outlast the receiver's verify
+# window (511 link cycles, 4.26 us) counted from the first idle beats that
+# they spoil, and the two short ones end inside it.
+PAIR_HOLDS = [("short", 3, 4, 1, 4, 500, 300), ("medium", 1, 4, 0, 4, 100, 1600),
+              ("long", 2, 2, 1, 4, 50, 4500), ("longer", 0, 1, 0, 4, 650, 5000)]
+
 
 def runs_of(case):
     """Runs of a case as (name, vector set, plusargs)."""
@@ -81,6 +99,22 @@ def runs_of(case):
         return [(name, vector_set, plusargs) for name, (vector_set, plusargs, _) in PLANTS.items()]
     if case == "phase_write":
         return [("phase_write", "phase_write", ["+menu=force", "+phase_cut=20", "+phase_step=34"])]
+    if case == "early_links":
+        return [(f"early_links_{k}", "sweep", ["+menu=force", f"+arrival={a}", "+latency=78", f"+seed={40 + k}"])
+                for k, a in EARLY_LINKS]
+    if case == "stuck_pair":
+        return [(f"stuck_pair_{name}", "sweep",
+                 ["+host=force", f"+pair_hold={link},{pair},{level},{index},{offset},{length}"])
+                for name, link, pair, level, index, offset, length in PAIR_HOLDS]
+    if case == "phase_flips":
+        return [(f"phase_flips_{d}", "phase_flips", ["+menu=force", "+phase_flips=24", f"+phase_flip_step={d}",
+                                                     f"+seed={60 + d}"])
+                for d in (4, 5, 6)]
+    if case == "clock_stops":
+        return [(f"clock_stops_{first}", "smoke", ["+host=force", f"+clock_stops={first},9"])
+                for first in (0, 9, 18, 27)]
+    if case == "mismatch":
+        return [("mismatch_acquire", "mismatch", ["+menu=force", "+mismatch=0,0,1,0"])]
     if case == "host":
         return [("host", "smoke", ["+host_checks"])]
     if case == "board":
@@ -95,13 +129,14 @@ def runs_of(case):
 
 
 # cases whose runs must all show the same latency
-SAME_LATENCY = {"phase_sweep", "core_align"}
+SAME_LATENCY = {"phase_sweep", "core_align", "early_links"}
 
 
 def model_sources():
     files = [REFERENCE_MENU, os.path.join(MENUS, "swap.yaml")]
     model = os.path.join(ROOT, "model", "gtmodel")
     files += [os.path.join(model, f) for f in os.listdir(model) if f.endswith(".py")]
+    files.append(os.path.join(HERE, "renumber_vectors.py"))
     return files
 
 
@@ -117,6 +152,11 @@ def make_set(name, root):
                "--events", str(events), "--seed", str(seed), "--out", out] + extra
     env = dict(os.environ, PYTHONPATH=os.path.join(ROOT, "model"))
     result = subprocess.run(command, env=env, capture_output=True, text=True)
+    if result.returncode == 0 and name in RENUMBERED:
+        link, index, offset = RENUMBERED[name]
+        result = subprocess.run([sys.executable, os.path.join(HERE, "renumber_vectors.py"), out,
+                                 "--link", str(link), "--index", str(index), "--offset", str(offset)],
+                                capture_output=True, text=True)
     if result.returncode != 0:
         if os.path.exists(stamp):
             os.remove(stamp)

@@ -119,6 +119,7 @@ module tb_link_tx #(
     int slot = frame % 4;
     int s;
     if (clock_lost(n)) return 1'b0;
+    if (LINK == hold_link && pair == hold_pair && n >= hold_first_bit && n < hold_end_bit) return hold_level;
     if (beat < 23) return order < 2;
 
     // a frame without a packet is idle throughout, start beat included

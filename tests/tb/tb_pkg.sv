@@ -65,6 +65,14 @@ package tb_pkg;
   int     clock_off_first = 0;
   int     clock_off_last = -1;
 
+  // one data pair held at a level over a range of bit indices, its clock
+  // and the other pairs running on
+  int     hold_link = -1;
+  int     hold_pair = 0;
+  logic   hold_level = 1'b0;
+  longint hold_first_bit = 0;
+  longint hold_end_bit = 0;
+
   // clock loss windows, per link
   int     loss_count [4];
   int     loss_first [4][8];

@@ -128,6 +128,7 @@ module tb_top;
   int     slot_phase = 0;
   int     timeout_us = 0;
   int     l_shift_event = -1;
+  int     latency_expected = -1;
 
   logic [383:0] expected [MAX_EVENTS];
   logic [383:0] alternate [MAX_EVENTS];
@@ -155,6 +156,23 @@ module tb_top;
   int     phase_cut = -1;
   int     phase_step = 34;
   int     cut_records = 0, cut_flagged = 0;
+
+  // data pair held from a point of an event's frame, and the link flags
+  // of each event's record from there on
+  int         hold_event = -1;
+  real        hold_offset_ns = 0.0, hold_ns = 0.0;
+  bit         hold_seen [MAX_EVENTS];
+  logic [3:0] hold_flags [MAX_EVENTS];
+
+  // SLOT_PHASE stepped by flip_step and back, flip_count times
+  int     flip_count = 0;
+  int     flip_step = 4;
+
+  // timing-system clock stops, one per orbit
+  int     stop_first = 0, stop_count = 0;
+
+  // MISMATCH counts that the vector set must add
+  int     mismatch_expected [4] = '{-1, -1, -1, -1};
 
   function automatic int latest_arrival();
     int latest = 0;
@@ -483,6 +501,10 @@ module tb_top;
     latency = int'(last_period - trailer_period(frame));
     if (index >= disturbed_first) begin
       disturbed_records++;
+      if (hold_event >= 0) begin
+        hold_seen[index] = 1;
+        hold_flags[index] = record[37:34];
+      end
       if (last_period > u_out.disturbed_to && latency != latency_run)
         fail($sformatf("event %0d after the reset: L = %0d, before it %0d", number, latency, latency_run));
       return;
@@ -514,6 +536,9 @@ module tb_top;
     if (!ok_main && !ok_alt) begin
       mismatches++;
       fail($sformatf("event %0d: record differs from the model", number));
+      if (record[37:30] !== expected[index][37:30])
+        fail($sformatf("event %0d: links good %04b late %04b, the model's good %04b late %04b", number,
+                       record[37:34], record[33:30], expected[index][37:34], expected[index][33:30]));
       if (mismatches <= 10) record_diff(record, expected[index]);
     end
   endfunction
@@ -804,6 +829,174 @@ module tb_top;
       fail($sformatf("event %0d: %0d of %0d records without bit 28 after its slot was cut short", number,
                      cut_records - cut_flagged, cut_records));
     else note($sformatf("event %0d: bit 28 set in its record after its slot was cut short", number));
+  endtask
+
+  // data pair held in mid-traffic
+
+  task automatic pair_hold_in_traffic();
+    logic [31:0] value;
+    bit          error;
+    longint      first = longint'(vector_first_frame + hold_event) * 432 + longint'(hold_offset_ns * 1000.0 / UI_PS);
+
+    disturbed_first = hold_event;
+    u_out.disturbed_from = longint'(vector_first_frame + hold_event) * 36;
+    u_out.disturbed_to = u_out.disturbed_from + 36 * DISTURBED_EVENTS;
+    hold_first_bit = first;
+    hold_end_bit = first + longint'(hold_ns * 1000.0 / UI_PS);
+    note($sformatf("link %0d: pair %0d held at %0d for %0.0f ns from %0.0f ns into the frame of event %0d",
+                   hold_link, hold_pair, hold_level, hold_ns, hold_offset_ns, first_event + hold_event));
+
+    wait_period((hold_end_bit / 432 + 2) * 36);
+    reg_try_read(32'h206 + 32'h40 * hold_link, value, error);
+    note($sformatf("link %0d: CONTROL %08h (err %0d) two events after the pair returned", hold_link, value, error));
+  endtask
+
+  // Events are counted from the one whose frame holds the pair's return,
+  // which counts as event 1, as for a clock that returns.
+  function automatic void check_hold_rejoin();
+    int returned = int'((hold_end_bit - 1) / 432) - vector_first_frame;
+    int rejoined = -1;
+    for (int index = hold_event; index < events; index++) begin
+      if (!hold_seen[index]) continue;
+      if ((hold_flags[index] | 4'(1 << hold_link)) != 4'hF)
+        fail($sformatf("event %0d: links good %04b while pair %0d of link %0d was held", first_event + index,
+                       hold_flags[index], hold_pair, hold_link));
+      if (index < returned) continue;
+      if (rejoined < 0 && hold_flags[index][hold_link]) rejoined = index;
+      else if (rejoined >= 0 && !hold_flags[index][hold_link])
+        fail($sformatf("event %0d: link %0d bad again after it rejoined in event %0d", first_event + index,
+                       hold_link, first_event + rejoined));
+    end
+    if (rejoined < 0)
+      fail($sformatf("link %0d not good in any of the %0d events after pair %0d returned in event %0d", hold_link,
+                     events - returned, hold_pair, first_event + returned));
+    else begin
+      note($sformatf("link %0d: pair %0d returned in event %0d, link good from event %0d, %0d events", hold_link,
+                     hold_pair, first_event + returned, first_event + rejoined, rejoined - returned + 1));
+      if (rejoined - returned + 1 > 16)
+        fail($sformatf("link %0d good again %0d events after pair %0d returned, more than 16", hold_link,
+                       rejoined - returned + 1, hold_pair));
+    end
+  endfunction
+
+  // SLOT_PHASE stepped in mid-traffic
+
+`ifdef TB_RTL
+  int     landed_frame = -1;
+  longint landed_period = -1;
+
+  always @(dut.u_timing.slot_phase) begin
+    landed_frame = int'(dut.u_timing.frame);
+    landed_period = machine_period;
+  end
+`endif
+
+  // Each step is written at a chosen period of the frame and written back
+  // three event periods later. Every third write is aimed between the
+  // output marker of the old phase and that of the new one, where the new
+  // phase brings a second marker into the frame. The lead of a write and
+  // the offset of the board's frame counter are taken from the write before.
+  task automatic phase_flips_in_traffic();
+`ifdef TB_RTL
+    int     stepped = (slot_phase + flip_step) % 36;
+    int     marker = (slot_phase + 21) % 36;
+    int     seed = 1, lead = 3, offset = 0, target, hits = 0;
+    longint issue, issued;
+    void'($value$plusargs("seed=%d", seed));
+
+    disturbed_first = 1;
+    u_out.disturbed_from = machine_period;
+    u_out.disturbed_to = 64'h7FFF_FFFF_FFFF_FFFF;
+    issue = longint'(vector_first_frame + 4) * 36;
+    for (int i = 0; i < flip_count; i++) begin
+      target = i % 3 == 0 ? (marker + (i / 3) % flip_step) % 36 : int'($urandom(seed * 977 + i) % 36);
+      issue = issue - issue % 36 + (target - lead - offset + 72) % 36;
+      while (issue <= machine_period + 1) issue += 36;
+      wait_period(issue);
+      issued = machine_period;
+      forced_write(32'h100, stepped);
+      if (landed_period < issued) begin
+        fail($sformatf("SLOT_PHASE write %0d not seen in the machine domain", i));
+        continue;
+      end
+      lead = int'(landed_period - issued);
+      offset = (landed_frame - int'(landed_period % 36) + 36) % 36;
+      if ((landed_frame - marker + 36) % 36 < flip_step) hits++;
+      note($sformatf("SLOT_PHASE %0d landed in frame period %0d (output marker at %0d, then %0d)", stepped,
+                     landed_frame, marker, (marker + flip_step) % 36));
+      wait_period(issued + 108);
+      forced_write(32'h100, slot_phase);
+      issue = issued + 144;
+    end
+    forced_write(32'h005, 32'h7);
+    u_out.disturbed_to = machine_period + 36 * DISTURBED_EVENTS;
+    note($sformatf("%0d of %0d SLOT_PHASE steps landed between the two output marker periods", hits, flip_count));
+    if (hits == 0) fail("no SLOT_PHASE step landed between the two output marker periods");
+`else
+    fail("SLOT_PHASE steps need the RTL build");
+`endif
+  endtask
+
+  // timing-system clock stopped for 1.5 us without traffic
+
+`ifdef TB_RTL
+  int bc0_frame = -1;
+  bit bc0_seen = 0;
+  bit machine_reset_seen = 0;
+
+  always @(posedge dut.u_timing.mach_clk)
+    if (!dut.u_timing.mach_rst && dut.u_timing.is_bc0) begin
+      bc0_frame = int'(dut.u_timing.frame);
+      bc0_seen = 1;
+    end
+
+  always @(posedge dut.machine_rst) machine_reset_seen = 1;
+`endif
+
+  // The clock comes back 80 + 11 j periods before a BC0, from 2 to 12 us,
+  // so that the free-running frame counter meets the BC0 at a different
+  // phase for each j.
+  task automatic clock_stops();
+`ifdef TB_RTL
+    longint bc0;
+    int     ahead, records;
+    int     phases [$];
+    for (int j = stop_first; j < stop_first + stop_count; j++) begin
+      ahead = 80 + 11 * j;
+      bc0 = machine_period + ahead + 100;
+      while (u_ttc.bx_of(bc0) != ORBIT_BX - 1) bc0++;
+      wait_period(bc0 - ahead);
+      machine_reset_seen = 0;
+      bc0_seen = 0;
+      u_out.disturbed_from = period_at($realtime);
+      u_out.disturbed_to = 64'h7FFF_FFFF_FFFF_FFFF;
+      u_ttc.stopped = 1;
+      #1.5us;
+      u_ttc.stopped = 0;
+      wait_period(bc0 + 8 + 36 * 4);
+      u_out.disturbed_to = period_at($realtime);
+      if (!machine_reset_seen) fail($sformatf("clock stop %0d: no machine reset", j));
+      if (!bc0_seen) fail($sformatf("clock stop %0d: no BC0 after the machine reset", j));
+      else begin
+        note($sformatf("clock stop %0d: clock back %0d periods before BC0, frame counter at %0d when BC0 loads it",
+                       j, ahead, bc0_frame));
+        foreach (phases[i])
+          if (phases[i] == bc0_frame) fail($sformatf("clock stop %0d: frame counter phase %0d met twice", j, bc0_frame));
+        phases.push_back(bc0_frame);
+      end
+    end
+    records = u_out.received;
+    wait_frames(4);
+    if (u_out.received < records + 3)
+      fail($sformatf("%0d records in the four frames after the last clock stop", u_out.received - records));
+`else
+    fail("clock stops need the RTL build");
+`endif
+  endtask
+
+  // MISMATCH of every link, 0x014 + n
+  task automatic read_mismatch(output logic [31:0] counts [4]);
+    for (int n = 0; n < 4; n++) reg_read(32'h014 + n, counts[n]);
   endtask
 
   task automatic check_errors_clear();
@@ -1613,6 +1806,7 @@ module tb_top;
 
   task automatic run();
     logic [31:0] value;
+    logic [31:0] mismatch_before [4], mismatch_after [4];
     int start;
 
     // identity, then the menu in bank 1
@@ -1623,6 +1817,10 @@ module tb_top;
     if (board_mode != "") begin
       if (host_force) fail("board: the board control case needs the Ethernet host");
       else board_control();
+      return;
+    end
+    if (stop_count > 0) begin
+      clock_stops();
       return;
     end
     u_ttc.send(machine_period + 20, 8'h7E);
@@ -1653,17 +1851,21 @@ module tb_top;
       spy_run();
       return;
     end
+    if (mismatch_expected[0] >= 0) read_mismatch(mismatch_before);
     send_vectors();
 
-    // after a reset or a slot phase change the whole set is sent again
-    // from a clean start
-    if (reset_domain != "" || phase_cut >= 0) begin
+    // after a reset, a slot phase change or a held pair the whole set is
+    // sent again from a clean start
+    if (reset_domain != "" || phase_cut >= 0 || hold_event >= 0 || flip_count > 0) begin
       fork
         if (reset_domain != "") reset_in_traffic();
-        else phase_write_in_traffic();
+        else if (phase_cut >= 0) phase_write_in_traffic();
+        else if (hold_event >= 0) pair_hold_in_traffic();
+        else phase_flips_in_traffic();
         wait_period(trailer_period(vector_first_frame + events - 1) + 150);
       join
       if (phase_cut >= 0) check_errors_clear();
+      if (hold_event >= 0) check_hold_rejoin();
       check_missing();
       note($sformatf("%0d records after the disturbance not compared; the set is sent again", disturbed_records));
       for (int i = 0; i < events; i++) seen[i] = 0;
@@ -1671,6 +1873,14 @@ module tb_top;
       send_vectors();
     end
     wait_period(trailer_period(vector_first_frame + events - 1) + 150);
+    if (mismatch_expected[0] >= 0) begin
+      read_mismatch(mismatch_after);
+      for (int n = 0; n < 4; n++)
+        if (mismatch_after[n] - mismatch_before[n] != 32'(mismatch_expected[n]))
+          fail($sformatf("link %0d: MISMATCH counted %0d events of the set, expected %0d", n,
+                         mismatch_after[n] - mismatch_before[n], mismatch_expected[n]));
+        else note($sformatf("link %0d: MISMATCH counted %0d events of the set", n, mismatch_after[n] - mismatch_before[n]));
+    end
     if (host_checks) host_protocol();
   endtask
 
@@ -1713,6 +1923,7 @@ module tb_top;
   endtask
 
   initial begin
+    string text;
     crc_self_test();
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("slot_margin=%d", slot_margin));
@@ -1722,6 +1933,22 @@ module tb_top;
     void'($value$plusargs("reset_event=%d", reset_event));
     void'($value$plusargs("phase_cut=%d", phase_cut));
     void'($value$plusargs("phase_step=%d", phase_step));
+    void'($value$plusargs("latency=%d", latency_expected));
+    void'($value$plusargs("phase_flips=%d", flip_count));
+    void'($value$plusargs("phase_flip_step=%d", flip_step));
+    if ($value$plusargs("pair_hold=%s", text)) begin
+      int level, offset, length;
+      if ($sscanf(text, "%d,%d,%d,%d,%d,%d", hold_link, hold_pair, level, hold_event, offset, length) != 6)
+        fail({"+pair_hold=", text, ": expected link,pair,level,event,offset_ns,length_ns"});
+      hold_level = level[0];
+      hold_offset_ns = real'(offset);
+      hold_ns = real'(length);
+    end
+    if ($value$plusargs("clock_stops=%s", text))
+      void'($sscanf(text, "%d,%d", stop_first, stop_count));
+    if ($value$plusargs("mismatch=%s", text))
+      void'($sscanf(text, "%d,%d,%d,%d", mismatch_expected[0], mismatch_expected[1], mismatch_expected[2],
+                    mismatch_expected[3]));
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("playback=%s", playback_mode));
     void'($value$plusargs("playback_stop=%d", playback_stop));
@@ -1781,13 +2008,15 @@ module tb_top;
   endfunction
 
   function automatic void finish();
-    if (board_mode == "") check_missing();
+    if (board_mode == "" && stop_count == 0) check_missing();
     check_rejoin();
+    if (latency_expected >= 0 && latency_run != latency_expected)
+      fail($sformatf("L = %0d, expected %0d", latency_run, latency_expected));
     if (!host_force)
       $display("RESULT host: %0d requests, %0d resends, %0d stale replies, %0d accesses",
                u_eth_host.requests, u_eth_host.resends, u_eth_host.stale_replies, bus_accesses);
-    $display("RESULT case %s: %0d records, %0d compared, %0d mismatches, %0d CRC errors, %0d other",
-             case_name, u_out.received, compared, mismatches, u_out.crc_errors, other_records);
+    $display("RESULT case %s: %0d records, %0d compared, %0d mismatches, %0d CRC errors, %0d cut frames, %0d other",
+             case_name, u_out.received, compared, mismatches, u_out.crc_errors, u_out.frame_errors, other_records);
     if (upgrade) $display("RESULT menu of the field upgrade");
     $display("RESULT latency L = %0d (min %0d, max %0d), slot phase P = %0d, arrivals %0d %0d %0d %0d",
              latency_run, latency_min, latency_max, slot_phase,
