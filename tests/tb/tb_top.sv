@@ -824,7 +824,17 @@ module tb_top;
     wait_period(next_slot + 36 * 3);
     forced_write(32'h005, 32'h7);
     wait_period(u_out.disturbed_to + 36);
-    if (cut_records == 0) fail($sformatf("event %0d: no record after its slot was cut short", number));
+    // A phase moved earlier also brings the output marker closer than a
+    // frame to the last one, and that marker is not sent (output page), so
+    // the cut event has no record.
+    if (phase_step > 18) begin
+      if (cut_records != 0)
+        fail($sformatf("event %0d: record sent although its output marker came %0d periods after the last",
+                       number, phase_step));
+      else note($sformatf("event %0d: no record, its output marker came %0d periods after the last", number,
+                          phase_step));
+    end
+    else if (cut_records == 0) fail($sformatf("event %0d: no record after its slot was cut short", number));
     else if (cut_flagged != cut_records)
       fail($sformatf("event %0d: %0d of %0d records without bit 28 after its slot was cut short", number,
                      cut_records - cut_flagged, cut_records));
