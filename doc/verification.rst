@@ -304,7 +304,24 @@ Target              Content                                                   Ev
 ``late_removals``   reference image with the engines' removals moved to       100
                     ops 4, 3, 2 and 1, a quarter of the events chosen so
                     that a pair condition depends on a mask (below)
+``early_links``     link 3 arriving 6, 10, 14 and 17 periods before the       4 x 40
+                    latest link (the 14 wraps the circle), ``P`` by the
+                    rule, every link good, ``L`` = 78 in all
+``stuck_pair``      one data pair held at 0 or 1 for 0.3, 1.6, 4.5 and        4 x 40
+                    5.0 us while its link runs on, the link good again
+                    within 16 events of the pair's return
+``phase_flips``     SLOT_PHASE stepped by 4, 5 or 6 periods and back, 24      3 x 110
+                    times at random points of the frame
+``clock_stops``     timing-system clock stopped for 1.5 us, 80 + 11j          4 x 20
+                    periods before a BC0, j = 0 to 35 over the four runs
+``mismatch``        link 2's first packet numbered 9 above the others         30
+                    before acquisition, MISMATCH[2] must read 1
 ==================  ========================================================  ========
+
+In every case the output checker takes every line byte between two records,
+which must be idle or a start pattern, so a record cut short by a new start
+pattern fails the run, inside a disturbed window too. A line held at 1 (a
+stopped clock, an output reset) ends a record without failing it.
 
 In the reset case the synchronizer chain of one domain (machine, core, output
 frame, serializer, Ethernet) or the reset request of one link is forced for
@@ -329,8 +346,10 @@ in that event's frame. In the middle of that slot the testbench writes
 ``(P + 34) mod 36``, so the next marker comes 34 periods after the slot
 start, in store cycle 58 or 59 depending on the core alignment. That is
 after the link verdict (``t = 54``) and before the clean context
-(``t = 60``), so the slot keeps the number and acquired bit of event 20 and
-its record can be picked out by number. One frame later, after event 20 has
+(``t = 60``), so the slot keeps the number and acquired bit of event 20.
+The output marker moves two periods earlier with the slot marker, so it
+comes 34 periods after the last one and is not sent, and event 20 has no
+record (output page). One frame later, after event 20 has
 been reduced, ``P`` is written back. Its marker comes two periods into the
 slot that the new phase started, which is then cut short as well. Both
 writes go on the forced bus, like the PLAYBACK writes, because each must
@@ -349,9 +368,10 @@ ERRORS bit 0                it is set before the first write, clear when read
                             second cut slot is reduced), or set at the end of
                             the set after a clear three frames after the
                             change
-record of event 20          no acquired record with its number leaves within
-                            the disturbed window, or one leaves without
-                            bit 28
+record of event 20          an acquired record with its number leaves within
+                            the disturbed window (with a step that moves the
+                            phase later, ``+phase_step`` up to 18, when none
+                            leaves or one leaves without bit 28)
 other records               as in every case, so records before the window
                             match the model, and every record outside it has
                             bit 28 clear, a good CRC and the ``L`` of the run
@@ -408,6 +428,41 @@ checks, other arrival phases and the ``full`` target as a whole. With
 acknowledged, and the case fails its write timing check. One run by hand
 with ``+phase_step=18`` did so, and its cuts fell one frame late, from the
 slot of event 21 on.
+
+Pin-level fault cases
+---------------------
+
+Five cases drive faults at the pins that the other cases never reach. Each
+was run on the RTL before the store, alignment and machine timing changes of
+``60dd4d1`` and failed there, and passes on it.
+
+=====================  ==================================================  ==================================
+Run                    Before ``60dd4d1``                                  On ``60dd4d1``
+=====================  ==================================================  ==================================
+``early_links_10``,    link 3 late and not good in every event (good       every link good, ``L`` = 78
+``_14``, ``_17``       0111, late 1000)
+``early_links_6``      pass (control)                                      pass
+``stuck_pair_long``,   link not good in any of the 30 or 31 events after   link good 1 or 2 events after the
+``_longer``            the pair's return, CONTROL reads 1 (sweep)          return, CONTROL reads 0
+``stuck_pair_short``,  pass (the hold ends inside the verify window)       good 2 events after the return
+``_medium``
+``phase_flips_4`` to   8 to 11 records cut by a new start pattern          0 cut frames, 111 records compared
+``_6``
+``clock_stops_9``,     one record cut by a new start pattern each           0 cut frames
+``_27``
+``mismatch_acquire``   MISMATCH[2] counted 0                               MISMATCH[2] counted 1, the others 0
+=====================  ==================================================  ==================================
+
+The stuck pair runs give the hold as link, pair, level, event, offset into
+the frame and length (``+pair_hold``). A hold only forces a sweep on the old
+RTL when it outlasts the verify window of 511 link cycles counted from the
+first idle beats that it spoils, so the two long runs hold for 4.5 us from
+the idle gap and for 5.0 us. The event in which the pair returns counts as
+event 1, and more than 16 events fail the run. In ``clock_stops`` a record
+that is on the line when the clock stops ends with the line held at 1 and
+counts as a CRC error inside the disturbed window, not as a cut frame.
+``phase_write`` moves the phase two periods earlier, so its cut event now
+has no record, which the case checks (Slot phase write case).
 
 Late removal case
 -----------------

@@ -41,16 +41,18 @@ make test
 
 It runs the model's tests, lint, the unit testbenches, the clock model in
 all four core alignments, the top-level smoke cases, synthesis of the whole
-design, the pin check, the flash layout check on good and broken layouts,
+design with its RGMII capture check, the pin check (termination of the
+LVDS inputs included), the flash layout check on good and broken layouts,
 the packing of the whole design onto the device, the place-and-route
-report check on hand-written logs (`make report-check`), and the planted-fault runs,
+report check and the clock crossing check on hand-written excerpts
+(`make report-check`, `make crossing-check`), and the planted-fault runs,
 in five groups side by side. Full-size runs are
 separate targets:
 
 | Target | What it runs |
 |---|---|
 | `make floorplan` | the synthesized netlist with the block RAM and multiplier sites of `doc/floorplan.rst` and its carry chains rebuilt for nextpnr, which the place and route targets use |
-| `make pnr`, `make pack` | place and route of the whole design on the committed seed (static placer and router1 with timing weights in one run, `scripts/pnr_run.sh`), with the hold check, and the bitstream |
+| `make pnr`, `make pack` | place and route of the whole design on the committed seed (static placer and router1 with timing weights in one run, `scripts/pnr_run.sh`), with the hold check and the bound of every clock crossing (`scripts/crossing_check.py`), and the bitstream |
 | `make release` | lint, clocks, Murphi models, place and route on seeds 1 to 4 (two at a time), long testbench cases with coverage, the netlist smoke case and four-state run, bitstream |
 | `make model` | the three Murphi models (needs the Debian package rumur) |
 | `make -C tests/tb full` | every testbench case at full length |
