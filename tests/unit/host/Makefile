@@ -6,7 +6,7 @@ RTL := $(ROOT)/rtl/gt_pkg.sv $(ROOT)/rtl/sync_reset.sv $(ROOT)/rtl/eth_crc32.sv 
        $(ROOT)/rtl/byte_buffer.sv $(ROOT)/rtl/eth_rgmii_rx.sv $(ROOT)/rtl/eth_rgmii_tx.sv \
        $(ROOT)/rtl/host_engine.sv $(ROOT)/rtl/spi_flash.sv $(ROOT)/rtl/mdio_master.sv $(ROOT)/rtl/board_ctrl.sv \
        $(ROOT)/rtl/host_port.sv
-MODELS := $(ROOT)/sim/ecp5/ODDRX1F.v $(ROOT)/sim/ecp5/IDDRX1F.v $(ROOT)/sim/ecp5/USRMCLK.v $(ROOT)/sim/ecp5/DP16KD.v
+MODELS := $(ROOT)/sim/ecp5/ODDRX1F.v $(ROOT)/sim/ecp5/IDDRX1F.v $(ROOT)/sim/ecp5/DELAYG.v $(ROOT)/sim/ecp5/USRMCLK.v $(ROOT)/sim/ecp5/DP16KD.v
 SIM := $(BUILD)/sim/Vtb_host_port
 
 .PHONY: test fail-demo synth timing bringup clean
