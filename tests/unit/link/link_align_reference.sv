@@ -84,7 +84,12 @@ module link_align_reference #(
     if (rst) rotation_now <= '0;
     else for (int p = 0; p < PAIRS; p++) rotation_now[p] <= quorum ? rotation(raw[p]) : 3'b000;
 
-  // Stuck pairs, as in rtl/link_align.sv
+  // Stuck pairs. A pair held at one level reads 0000 or 1111 while the
+  // others show idle. An eye that moved never does, because a sample on the
+  // edge of the idle pattern still differs from its neighbour two bits on.
+  // A verify that fails on a pair seen stuck runs again at the same
+  // settings instead of sweeping, so the link rejoins as soon as the pair
+  // is back with its eye where it was.
   logic [PAIRS-1:0]                       stuck_now;
   logic [PAIRS-1:0][$clog2(RUN_LENGTH):0] stuck_run;
   logic [PAIRS-1:0]                       stuck_seen;
