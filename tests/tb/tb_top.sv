@@ -1955,10 +1955,12 @@ module tb_top;
       hold_ns = real'(length);
     end
     if ($value$plusargs("clock_stops=%s", text))
-      void'($sscanf(text, "%d,%d", stop_first, stop_count));
+      if ($sscanf(text, "%d,%d", stop_first, stop_count) != 2)
+        fail({"+clock_stops=", text, ": expected first,count"});
     if ($value$plusargs("mismatch=%s", text))
-      void'($sscanf(text, "%d,%d,%d,%d", mismatch_expected[0], mismatch_expected[1], mismatch_expected[2],
-                    mismatch_expected[3]));
+      if ($sscanf(text, "%d,%d,%d,%d", mismatch_expected[0], mismatch_expected[1], mismatch_expected[2],
+                  mismatch_expected[3]) != 4)
+        fail({"+mismatch=", text, ": expected four counts, links 0 to 3"});
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("playback=%s", playback_mode));
     void'($value$plusargs("playback_stop=%d", playback_stop));
