@@ -33,6 +33,10 @@ module eth_rgmii_tx (
   logic [7:0]  tx_byte;
   logic        tx_en;
 
+  // The end of the data and of the padding are flagged a byte ahead, which
+  // keeps the count compares off the state enable, the tightest path at 125 MHz.
+  logic        last_byte, short_data, pad_end;
+
   // The buffer answers two cycles after its address, from the block RAM's
   // output register, so the address runs two bytes ahead of the byte sent.
   logic [7:0] buffer_byte;
@@ -51,6 +55,8 @@ module eth_rgmii_tx (
       rd_addr <= '0;
       count   <= '0;
     end else begin
+      pad_end <= count == 11'(MIN_DATA - 2);
+
       case (state)
         IDLE: begin
           tx_en <= 1'b0;
@@ -67,6 +73,8 @@ module eth_rgmii_tx (
           tx_byte <= count == 11'd7 ? 8'hD5 : 8'h55;
           count   <= count + 1'b1;
           crc     <= '1;
+          last_byte  <= remaining == 11'd1;
+          short_data <= 1'b1;
           if (count >= 11'd6) rd_addr <= rd_addr + 1'b1;
           if (count == 11'd7) begin
             state <= DATA;
@@ -80,9 +88,11 @@ module eth_rgmii_tx (
           count     <= count + 1'b1;
           remaining <= remaining - 1'b1;
           rd_addr   <= rd_addr + 1'b1;
-          if (remaining == 11'd1) begin
-            state <= count + 1'b1 < 11'(MIN_DATA) ? PAD : FCS;
-            if (count + 1'b1 >= 11'(MIN_DATA)) count <= '0;
+          last_byte  <= remaining == 11'd2;
+          short_data <= count < 11'(MIN_DATA - 2);
+          if (last_byte) begin
+            state <= short_data ? PAD : FCS;
+            if (!short_data) count <= '0;
           end
         end
 
@@ -90,7 +100,7 @@ module eth_rgmii_tx (
           tx_byte <= 8'h00;
           crc     <= crc_next;
           count   <= count + 1'b1;
-          if (count + 1'b1 == 11'(MIN_DATA)) begin
+          if (pad_end) begin
             state <= FCS;
             count <= '0;
           end

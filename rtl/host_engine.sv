@@ -158,11 +158,13 @@ module host_engine
   logic        arp_ok, request_ok, session_ok, sequence_next, sequence_last, count_zero;
   logic [15:0] ip_length, udp_length, request_count;
   logic [18:0] needed_length;
+  logic [16:0] ip_frame_length;
+  logic [15:0] udp_ip_length;
+  logic        count_small;
 
   assign ip_length     = field16(16);
   assign udp_length    = field16(38);
   assign request_count = field16(46);
-  assign needed_length = 19'd36 + {request_count, 3'b000};
 
   always_comb begin
     is_arp = (field48(0) == BOARD_MAC || field48(0) == '1)
@@ -176,12 +178,18 @@ module host_engine
               && field16(36) == BOARD_PORT && checksum_ok && length_ok && count_ok;
   end
 
-  // The last header byte lands two cycles before CLASSIFY, so one register
-  // stage fits for these.
+  // The count is the last field, at bytes 46 and 47, and lands two cycles
+  // before CLASSIFY. So the sums take one register stage and the compares a
+  // second, which keeps an adder and a compare out of one cycle.
   always_ff @(posedge clk) begin
+    ip_frame_length <= {1'b0, ip_length} + 17'd18;
+    udp_ip_length   <= udp_length + 16'd20;
+    needed_length   <= 19'd36 + {request_count, 3'b000};
+    count_small     <= request_count <= 16'(MAX_ACCESSES);
+
     checksum_ok <= checksum_total == 16'hFFFF;
-    length_ok   <= {1'b0, ip_length} + 17'd18 <= {6'd0, rx_length} && udp_length + 16'd20 == ip_length;
-    count_ok    <= {3'b0, ip_length} >= needed_length && request_count <= 16'(MAX_ACCESSES);
+    length_ok   <= ip_frame_length <= {6'd0, rx_length} && udp_ip_length == ip_length;
+    count_ok    <= {3'b0, ip_length} >= needed_length && count_small;
   end
 
   // reply fields
