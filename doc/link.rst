@@ -102,7 +102,8 @@ word 24 leaves at beat 79 and the trailer at beat 83.
 While aligned, every beat between packets must be idle or start on all
 pairs. Four bad beats in a row drop the alignment and re-run the final
 check at the kept settings. A check that fails there starts a full sweep,
-unless a failing pair was seen stuck (see Resets, loss of clock and rejoin).
+which keeps going back to the settings of the last lock (see Resets, loss
+of clock and rejoin).
 
 CRC and the trailer
 -------------------
@@ -172,25 +173,55 @@ packet is at the latest the one of event 4, and its trailer event reaches
 the core within 0.9 us of its start beat. The receiver therefore delivers
 good packets from event 4 on, against the 16 events allowed. The store
 adds its own event-number match on top of this. If the kept settings fail
-their check, a full sweep follows and the rejoin takes about 45 events, so
-a rejoin within 16 events relies on the eye not having moved while the
-clock was away.
+their check, because the data is still bad or the eye has moved, a sweep
+follows as described next.
 
-A data pair can also fail on its own while the clock runs, for example held
-at one level. Its words then read ``0000`` or ``1111`` while the other pairs
-show idle. A pair whose eye has moved never reads so, because a sample on
-an edge of the idle pattern still differs from the sample two bits on. The
-check at the kept settings gives up after 511 link cycles (4.3 us). If a
-failing pair read a constant word in four consecutive idle cycles of that
-check, the check runs again at the same settings instead of starting a
-sweep, for as long as the pair stays stuck. When the pair comes back with
-its eye where it was, the next idle window passes the check, at most one
-event period later, and the link is healthy 0.03 us after that. Counting
-the event period of the return as event 1, the next start beat comes by
-the end of event 2 and the receiver delivers good packets from event 3 on,
-however long the fault lasted. A stuck pair
-whose eye has also moved gets its sweep in the first check after it comes
-back.
+The data can also go bad while the clock runs, with one pair carrying bit
+errors or every pair held at one level, for example. Four bad beats drop
+the alignment, and the check at the kept settings gives up after 511 link
+cycles (4.3 us). A sweep then starts, and since the link has been locked
+before, the sweep does not run to its end in one go. After every 255 link
+cycles spent stepping, it waits for the step under way and its scoring
+pass, moves the delays to the settings of the last lock and runs a check
+there that gives up after 127 cycles. That is long enough to hold a whole
+idle window, which comes every 108 cycles, so good data always passes it.
+If the check fails, the delays go back to where the sweep was and the
+sweep carries on. If it passes, the link is aligned again with those
+settings, and the bit phases are taken afresh.
+
+The end of the sweep is such a round as well. Only when the last lock fails
+there too do we centre on what the sweep found, and that check also gives
+up after 127 cycles, because the sweep may have seen bad data for part of
+its range. If it fails, a new sweep starts and goes back to the last lock
+after its first step.
+
+The worst case is data that comes back just too late for one of these
+checks. Counted in link cycles of 8.33 ns:
+
+==============================================  ======  =======
+Step                                            Cycles  Time
+==============================================  ======  =======
+check at the last lock that just misses            127  1.06 us
+move back to the sweep's setting                   257  2.14 us
+255 cycles of stepping, then the step under way    513  4.28 us
+scoring pass of that step                            9  0.08 us
+move to the settings of the last lock              257  2.14 us
+settle, then a check on the next idle window       116  0.97 us
+aligned crosses to ``healthy``                              0.03 us
+==============================================  ======  =======
+
+The other orders are shorter. A failed round at the end of the sweep,
+followed by a failed centre and the first step of a new sweep, adds up to
+1,152 cycles against the 1,279 above. So the link is healthy at most
+10.7 us after its data is good again. Counting the event period of the
+return as event 1, that is within event 13, and with the wait for the next
+start beat the receiver delivers good packets from event 14 on, however
+long the fault lasted and whatever the data did. A fault shorter than the
+check at the kept settings costs one or two events as before. A moved eye
+is found by the sweep, which now spends a good part of its time going to
+and fro, so it takes several times as long as a sweep without a lock to
+return to. A retrain from the host forgets the last lock and runs a plain
+sweep.
 
 Latency
 -------
@@ -478,13 +509,17 @@ and passes only if the testbench fails.
 
 ``make align`` runs ``link_align`` beside the alignment of an earlier
 revision (``link_align_reference.sv``, written by ``make align-reference``
-from ``c402855``) for 10,000,000 link cycles and compares every output in
-every cycle. Each pair gets a random eye of up to three edges with noise
-around them, some pairs never show idle or only near setting 127, packet
-bursts make checks time out, and retrains, link resets and idle errors come
-at random and within nine cycles of a step. The run fails unless sweeps
-were centred and repeated, the shortest step was nine cycles and the open
-run at setting 127 was taken. ``make align-bad`` plants a candidate that
+from ``c402855`` with the rejoin rule of the current RTL added by
+``add_rejoin_rule.py``) for 10,000,000 link cycles and compares every
+output in every cycle. The two differ in the scorer only. Each pair gets a
+random eye of up to three edges with noise around them, some pairs never
+show idle or only near setting 127, packet bursts make checks time out,
+bad data now and then ends a lock for up to 3,400 cycles, after which the
+eye is either where it was or drawn anew, and retrains, link resets and
+idle errors come at random and within nine cycles of a step. The run fails
+unless sweeps were centred and repeated, the shortest step was nine
+cycles, the open run at setting 127 was taken and sweeps went back to the
+last lock, resumed and locked there. ``make align-bad`` plants a candidate that
 also wins a tie and passes only if differences are found. ``make timing`` runs the timing run
 of the run records on seed 1, and ``make -j3 timing-seeds`` runs seeds 1 to 3
 side by side. Each seed also leaves a placement picture (``placement.py``)

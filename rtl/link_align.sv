@@ -5,13 +5,18 @@
 // take the run with the most margin, sit in its middle and keep the rotation
 // as the pair's bit phase. The settings and phases have no reset, so after a
 // link reset we only re-check them on idle and sweep again if the check fails.
+// A sweep after a lost lock goes back to the settings of that lock every
+// RECHECK_EVERY cycles and tries them, so a link whose data returns with its
+// eye in place rejoins without waiting for the sweep to end.
 module link_align #(
   parameter int PAIRS       = 5,
   parameter int HALF_UI     = 42,   // settings in half a bit time at 25 ps
   parameter int RUN_LENGTH  = 4,    // equal idle words that make a check
   parameter int SETTLE      = 2,
   parameter int TAP_WAIT    = 255,  // a sweep check gives up after this
-  parameter int VERIFY_WAIT = 511
+  parameter int VERIFY_WAIT = 511,
+  parameter int RECHECK_EVERY = 255, // sweep cycles between tries of the last lock
+  parameter int RECHECK_WAIT  = 127  // a try gives up after this
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -31,13 +36,22 @@ module link_align #(
 
   typedef enum logic [3:0] {
     START, SWEEP_LOAD, SETTLE_WAIT, CHECK, RECORD, DECIDE,
-    CENTRE_LOAD, CENTRE, VERIFY_SETTLE, VERIFY, LOCKED
+    CENTRE_LOAD, CENTRE, VERIFY_SETTLE, VERIFY, LOCKED,
+    RETURN_WAIT, RETURN_LOAD, RESUME_LOAD
   } state_t;
 
   // kept across a link reset
   logic                  trained = 1'b0;
   logic [PAIRS-1:0][6:0] setting_kept = '0;
   logic [PAIRS-1:0][1:0] phase_kept = '0;
+  logic                  lock_known = 1'b0;
+  logic [PAIRS-1:0][6:0] lock_setting = '0;
+
+  // rejoin
+  logic [PAIRS-1:0][6:0]          goal;
+  logic [6:0]                     sweep_position;
+  logic [$clog2(RECHECK_EVERY):0] sweep_time;
+  logic                           recheck_due, recheck_timeout, rechecking, resuming, sweep_ended;
 
   state_t      state;
   logic [9:0]  timer;
@@ -91,20 +105,6 @@ module link_align #(
     if (rst) rotation_now <= '0;
     else for (int p = 0; p < PAIRS; p++) rotation_now[p] <= quorum ? rotation(raw[p]) : 3'b000;
 
-  // Stuck pairs. A pair held at one level reads 0000 or 1111 while the
-  // others show idle. An eye that moved never does, because a sample on the
-  // edge of the idle pattern still differs from its neighbour two bits on.
-  // A verify that fails on a pair seen stuck runs again at the same
-  // settings instead of sweeping, so the link rejoins as soon as the pair
-  // is back with its eye where it was.
-  logic [PAIRS-1:0]                       stuck_now;
-  logic [PAIRS-1:0][$clog2(RUN_LENGTH):0] stuck_run;
-  logic [PAIRS-1:0]                       stuck_seen;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) stuck_now <= '0;
-    else for (int p = 0; p < PAIRS; p++) stuck_now[p] <= quorum && (raw[p] == 4'b0000 || raw[p] == 4'b1111);
-
   // The value of a check is compared with the open run as the check ends,
   // which takes the compare out of the RECORD cycle. The open run only
   // changes at RECORD, so it is final by then. Without a result the value is
@@ -142,25 +142,6 @@ module link_align #(
 
   assign checking = (state == CHECK) || (state == VERIFY);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      stuck_run  <= '0;
-      stuck_seen <= '0;
-    end else begin
-      for (int p = 0; p < PAIRS; p++) begin
-        if (state != VERIFY) begin
-          stuck_run[p]  <= '0;
-          stuck_seen[p] <= 1'b0;
-        end else if (!stuck_now[p]) begin
-          stuck_run[p] <= '0;
-        end else if (stuck_run[p] == RUN_LENGTH - 1) begin
-          stuck_seen[p] <= 1'b1;
-        end else begin
-          stuck_run[p] <= stuck_run[p] + 1'b1;
-        end
-      end
-    end
-
   // Comparisons registered a cycle ahead. The timer flags hold when the timer
   // reaches the value. The setting flags follow the settings of the previous
   // cycle, which is early enough because RECORD only comes after the check
@@ -183,9 +164,88 @@ module link_align #(
       settle_done    <= !timer_clear && timer == SETTLE - 1;
       check_timeout  <= !timer_clear && timer == TAP_WAIT - 1;
       verify_timeout <= !timer_clear && timer == VERIFY_WAIT - 1;
-      for (int p = 0; p < PAIRS; p++) at_target[p] <= (setting[p] == best_target[p]);
+      for (int p = 0; p < PAIRS; p++) at_target[p] <= (setting[p] == goal[p]);
       at_last        <= (setting[0] == LAST);
       at_zero        <= (setting[0] == 0);
+    end
+
+  // Rejoin. Once the link has locked, a sweep leaves at a step boundary
+  // after every RECHECK_EVERY cycles of stepping, moves the delays to the
+  // settings of the last lock and verifies there for RECHECK_WAIT cycles,
+  // which always hold a whole idle window when the data is good. If that
+  // fails it moves back and carries on where it left. Data that returns with
+  // its eye in place is then locked again within one round, whatever it did
+  // meanwhile, and an eye that has moved is still found by the sweep.
+  //
+  // The end of such a sweep is a round too, and only if that fails do we
+  // centre on what the sweep found. That centre may come from data that was
+  // bad for part of the sweep, so its verify gets the short wait as well,
+  // and the sweep that follows a failure goes back after its first step.
+  //
+  // A round leaves only after the scoring pass of its last step, because the
+  // pass reads at_last, which follows the delays.
+  if (PAIRS + 3 > 8) begin : g_short_wait
+    $error("link_align: the scoring pass of %0d pairs outlasts the return wait", PAIRS);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sweep_time      <= '0;
+      recheck_due     <= 1'b0;
+      recheck_timeout <= 1'b0;
+    end else begin
+      recheck_timeout <= !timer_clear && timer == RECHECK_WAIT - 1;
+      if (state == SWEEP_LOAD) begin
+        sweep_time  <= '0;
+        recheck_due <= lock_known && sweep_ended;
+      end else if (state == RESUME_LOAD) begin
+        sweep_time  <= '0;
+        recheck_due <= 1'b0;
+      end else if (state == SETTLE_WAIT || state == CHECK) begin
+        sweep_time <= sweep_time + 1'b1;
+        if (sweep_time == RECHECK_EVERY - 1) recheck_due <= lock_known;
+      end
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      goal           <= '0;
+      sweep_position <= '0;
+      rechecking     <= 1'b0;
+      resuming       <= 1'b0;
+      sweep_ended    <= 1'b0;
+    end else begin
+      case (state)
+        SWEEP_LOAD: begin
+          rechecking  <= 1'b0;
+          resuming    <= 1'b0;
+          sweep_ended <= 1'b0;
+        end
+        DECIDE:
+          sweep_ended <= 1'b1;
+        CENTRE_LOAD: begin
+          goal       <= best_target;
+          rechecking <= 1'b0;
+          resuming   <= 1'b0;
+        end
+        RETURN_LOAD: begin
+          goal           <= lock_setting;
+          sweep_position <= setting[0];
+          rechecking     <= sweeping;
+          resuming       <= 1'b0;
+        end
+        RESUME_LOAD: begin
+          goal       <= {PAIRS{sweep_position}};
+          rechecking <= 1'b0;
+          resuming   <= 1'b1;
+        end
+        LOCKED: begin
+          rechecking  <= 1'b0;
+          resuming    <= 1'b0;
+          sweep_ended <= 1'b0;
+        end
+        default: ;
+      endcase
     end
 
   // The candidates of the next step are scored while its setting settles,
@@ -368,7 +428,8 @@ module link_align #(
   // LOADN and MOVE are decoded apart from the sequence, so that the settings,
   // which follow them in the same cycle, see a short path
   always_comb begin
-    loadn_next = !(state == SWEEP_LOAD || (state == CENTRE_LOAD && !retrain));
+    loadn_next = !(state == SWEEP_LOAD ||
+                   ((state == CENTRE_LOAD || state == RETURN_LOAD || state == RESUME_LOAD) && !retrain));
     for (int p = 0; p < PAIRS; p++)
       move_next[p] = !retrain && ((state == RECORD && !at_last) ||
                                   (state == CENTRE && timer[0] && !at_target[p]));
@@ -383,7 +444,7 @@ module link_align #(
     case (state)
       START: begin
         timer_clear = 1'b1;
-        state_next  = trained ? VERIFY_SETTLE : SWEEP_LOAD;
+        state_next  = trained ? VERIFY_SETTLE : lock_known ? RETURN_LOAD : SWEEP_LOAD;
       end
 
       SWEEP_LOAD: begin
@@ -403,23 +464,38 @@ module link_align #(
 
       RECORD: begin
         timer_clear = 1'b1;
-        state_next  = at_last ? DECIDE : SETTLE_WAIT;
+        state_next  = at_last ? DECIDE : recheck_due ? RETURN_WAIT : SETTLE_WAIT;
+      end
+
+      RETURN_WAIT:
+        if (timer[3]) state_next = RETURN_LOAD;
+
+      RETURN_LOAD: begin
+        timer_clear = 1'b1;
+        state_next  = CENTRE;
+      end
+
+      RESUME_LOAD: begin
+        timer_clear = 1'b1;
+        state_next  = CENTRE;
       end
 
       DECIDE:
-        if (!recording) state_next = (&best_found) ? CENTRE_LOAD : SWEEP_LOAD;
+        if (!recording) state_next = lock_known ? RETURN_WAIT : (&best_found) ? CENTRE_LOAD : SWEEP_LOAD;
 
       CENTRE_LOAD: begin
         timer_clear = 1'b1;
         state_next  = CENTRE;
       end
 
-      // one step every other cycle for each pair still short of its target
+      // one step every other cycle for each pair still short of its goal
       CENTRE:
-        if (timer[0]) begin
-          if (&at_target) begin
-            sweeping_next = 1'b0;
-            timer_clear   = 1'b1;
+        if (timer[0] && &at_target) begin
+          timer_clear = 1'b1;
+          if (resuming) begin
+            state_next = SETTLE_WAIT;
+          end else begin
+            sweeping_next = rechecking;
             state_next    = VERIFY_SETTLE;
           end
         end
@@ -432,12 +508,12 @@ module link_align #(
 
       VERIFY:
         if (&done) begin
-          aligned_next = 1'b1;
-          state_next   = LOCKED;
-        end else if (verify_timeout && (stuck_seen & ~done) != '0) begin
-          timer_clear = 1'b1;
-          state_next  = VERIFY_SETTLE;
-        end else if (verify_timeout) begin
+          aligned_next  = 1'b1;
+          sweeping_next = 1'b0;
+          state_next    = LOCKED;
+        end else if (rechecking && recheck_timeout) begin
+          state_next = !sweep_ended ? RESUME_LOAD : (&best_found) ? CENTRE_LOAD : SWEEP_LOAD;
+        end else if (!rechecking && (lock_known && sweep_ended ? recheck_timeout : verify_timeout)) begin
           state_next = SWEEP_LOAD;
         end
 
@@ -491,9 +567,12 @@ module link_align #(
       end
       if (state == SWEEP_LOAD) trained <= 1'b0;
       else if (state == VERIFY && &done) begin
-        trained <= 1'b1;
+        trained      <= 1'b1;
+        lock_known   <= 1'b1;
+        lock_setting <= setting_kept;
         for (int p = 0; p < PAIRS; p++) phase_kept[p] <= result[p][1:0];
       end
+      if (retrain) lock_known <= 1'b0;
     end
 
   assign setting  = setting_kept;

@@ -5,7 +5,8 @@ module tb_align_equal;
 
   // states of the reference, read to steer the stimulus and count cases
   localparam logic [3:0] SWEEP_LOAD = 4'd1, RECORD = 4'd4, DECIDE = 4'd5,
-                         CENTRE_LOAD = 4'd6, LOCKED = 4'd10;
+                         CENTRE_LOAD = 4'd6, VERIFY = 4'd9, LOCKED = 4'd10,
+                         RETURN_LOAD = 4'd12, RESUME_LOAD = 4'd13;
 
   logic                  clk = 1'b0;
   logic                  rst = 1'b1;
@@ -87,6 +88,7 @@ module tb_align_equal;
   int     records = 0, sweeps = 0, centred = 0, repeated = 0, locks = 0;
   int     retrains = 0, retrains_in_pass = 0, resets = 0, resets_in_pass = 0, idle_errors = 0;
   int     open_taken = 0, open_at_last = 0;
+  int     rechecks = 0, resumes = 0, rejoins = 0;
   int     since_record = 1000, shortest_step = 1000;
   int     reset_left = 0, reset_at = -1, retrain_at = -1;
   logic   aligned_last = 1'b0;
@@ -118,6 +120,14 @@ module tb_align_equal;
       if (retrain_at >= 0) retrain_at--;
 
       idle_error = (state == LOCKED) && $urandom % 3000 == 0;
+
+      // A lock lost to bad data that lasts past the verify, after which the
+      // eye is where it was or has moved
+      if (state == LOCKED && burst == 0 && $urandom % 4000 == 0) begin
+        idle_error = 1'b1;
+        burst = 400 + $urandom % 3000;
+        if ($urandom % 2 == 0) draw_eyes();
+      end
       idle_errors += idle_error;
 
       if (state == RECORD && reset_at < 0 && $urandom % 3000 == 0) reset_at = 1 + $urandom % 8;
@@ -142,6 +152,9 @@ module tb_align_equal;
       if (old_align.state == CENTRE_LOAD && state == DECIDE) centred++;
       if (old_align.state == SWEEP_LOAD && state == DECIDE) repeated++;
       if (aligned_old && !aligned_last) locks++;
+      if (old_align.state == RETURN_LOAD && state != RETURN_LOAD && old_align.sweeping) rechecks++;
+      if (old_align.state == RESUME_LOAD && state != RESUME_LOAD) resumes++;
+      if (aligned_old && !aligned_last && state == VERIFY && old_align.rechecking) rejoins++;
       if (old_align.compared)
         for (int p = 0; p < PAIRS; p++)
           if (old_align.closed_wins[p] ? old_align.final_open[p] && old_align.final_beats_closed[p]
@@ -168,9 +181,11 @@ module tb_align_equal;
     $display("%0d retrains (%0d within 9 cycles of a step), %0d resets (%0d within 9 cycles of a step), %0d idle errors",
              retrains, retrains_in_pass, resets, resets_in_pass, idle_errors);
     $display("open run taken %0d times, %0d of them opened at the last setting", open_taken, open_at_last);
+    $display("%0d returns to the last lock in a sweep, %0d resumed, %0d locked", rechecks, resumes, rejoins);
     $display("%0d differences", errors);
     if (errors != 0 || centred == 0 || repeated == 0 || locks == 0 || retrains_in_pass == 0 ||
-        resets_in_pass == 0 || shortest_step != 9 || open_taken == 0 || open_at_last == 0)
+        resets_in_pass == 0 || shortest_step != 9 || open_taken == 0 || open_at_last == 0 ||
+        rechecks == 0 || resumes == 0 || rejoins == 0)
       $fatal(1, "FAIL");
     $display("PASS");
     $finish;
