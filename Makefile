@@ -16,7 +16,7 @@ NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --place
 CLOCKS := core_clk machine_clk out_frame_clk out_serial_clk eth_clk \
           'g_link\[0\]' 'g_link\[1\]' 'g_link\[2\]' 'g_link\[3\]'
 
-.PHONY: all lint synth floorplan pnr pack ci-pack sim model pincheck clocks flash flash-bad units test release release-pnr report-check crossing-check clean
+.PHONY: all lint synth floorplan pnr pack ci-pack sim model pincheck clocks flash flash-bad units test release release-pnr release-check report-check crossing-check clean
 
 all: pack
 
@@ -237,24 +237,48 @@ units:
 test:
 	scripts/run_checks.sh
 
-# release: four seeds side by side, two at a time (router1 uses one core)
+# release: the four seeds side by side (router1 uses one core each). A seed
+# still running after SEED_HOURS is stopped, and release_check.py then counts
+# it as not reported. The crossings are checked on every seed.
 RELEASE_SEEDS := 1 2 3 4
+SEED_HOURS    ?= 8
 
 release-pnr: $(BUILD)/synth/$(TOP)_fp.json
-	for seed in $(RELEASE_SEEDS); do mkdir -p $(BUILD)/pnr/seed$$seed; done
-	printf '%s\n' $(RELEASE_SEEDS) | xargs -P 2 -I{} sh -c \
-	  '$(PNR_RUN) $< {} $(BUILD)/pnr/seed{}; true'
-	passed=""; for seed in $(RELEASE_SEEDS); do \
-	  echo "== seed $$seed"; \
-	  python3 scripts/pnr_report.py $(BUILD)/pnr/seed$$seed/report.json $(BUILD)/pnr/seed$$seed/nextpnr.log \
-	    --require-hold $(addprefix --clock ,$(CLOCKS)) && \
-	  python3 scripts/crossing_check.py $(BUILD)/pnr/seed$$seed $< > $(BUILD)/pnr/seed$$seed/crossings.txt && \
-	    passed="$$passed $$seed" || true; \
+	for seed in $(RELEASE_SEEDS); do rm -rf $(BUILD)/pnr/seed$$seed; mkdir -p $(BUILD)/pnr/seed$$seed; done
+	printf '%s\n' $(RELEASE_SEEDS) | xargs -P 4 -I{} sh -c \
+	  'timeout $(SEED_HOURS)h $(PNR_RUN) $< {} $(BUILD)/pnr/seed{}; true'
+	status=0; \
+	python3 scripts/release_check.py --committed $(SEED) $(addprefix --clock ,$(CLOCKS)) \
+	  $(foreach seed,$(RELEASE_SEEDS),$(seed)=$(BUILD)/pnr/seed$(seed)) || status=1; \
+	for seed in $(RELEASE_SEEDS); do \
+	  python3 scripts/crossing_check.py $(BUILD)/pnr/seed$$seed $< > $(BUILD)/pnr/seed$$seed/crossings.txt || \
+	    { echo "seed $$seed: crossings fail, see $(BUILD)/pnr/seed$$seed/crossings.txt"; status=1; }; \
 	done; \
-	echo "seeds meeting every clock:$${passed:- none}"; \
-	committed=0; others=0; \
-	for seed in $$passed; do if [ $$seed = $(SEED) ]; then committed=1; else others=$$((others + 1)); fi; done; \
-	test $$committed -eq 1 && test $$others -ge 1
+	exit $$status
+
+# The release rule on seed folders made from the report excerpts: the
+# committed seed and one other passing, with a third failing and a fourth
+# failing on hold, pass. A failing committed seed, no other passing seed and
+# a seed without a report each fail with their own message.
+RELEASE_CASES := $(BUILD)/checks/release
+RELEASE_CHECK := python3 $(CURDIR)/scripts/release_check.py --committed 2 --clock core_clk
+
+release-check:
+	rm -rf $(RELEASE_CASES)
+	for run in routed routed_fail routed_hold; do \
+	  mkdir -p $(RELEASE_CASES)/$$run; \
+	  cp $(REPORT_CASES)/report.json $(RELEASE_CASES)/$$run/; \
+	  cp $(REPORT_CASES)/$$run.log $(RELEASE_CASES)/$$run/nextpnr.log; \
+	done
+	cd $(RELEASE_CASES) && $(RELEASE_CHECK) 1=routed_fail 2=routed 3=routed 4=routed_hold
+	cd $(RELEASE_CASES) && \
+	  for bad in "1=routed 2=routed_fail 3=routed 4=routed:the committed seed 2 does not meet" \
+	      "1=routed_fail 2=routed 3=routed_hold 4=routed_fail:no seed besides the committed" \
+	      "1=routed 2=routed 3=absent 4=routed:seeds not reported: 3"; do \
+	    if $(RELEASE_CHECK) $${bad%%:*} > bad.log 2>&1; then echo "release-check: $${bad%%:*} passed"; exit 1; fi; \
+	    grep -q "FAIL: $${bad#*:}" bad.log || { cat bad.log; exit 1; }; \
+	  done
+	@echo "release-check: 1 set of seeds passes, 3 bad sets fail"
 
 release: lint clocks model release-pnr
 	$(MAKE) -C tests/tb release

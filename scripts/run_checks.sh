@@ -52,13 +52,14 @@ COMMAND_device_fit="make ci-pack"
 COMMAND_flash_layout="make flash-bad"
 COMMAND_run_report="make report-check"
 COMMAND_crossings="make crossing-check"
+COMMAND_release_rule="make release-check"
 COMMAND_planted_faults="python3 scripts/mutate.py run"
 
 group synthesis device_fit --
 group testbench --
 group units --
 group planted_faults --
-group model_tests lint clocks pins flash_layout run_report crossings --
+group model_tests lint clocks pins flash_layout run_report crossings release_rule --
 wait
 
 passed=0
