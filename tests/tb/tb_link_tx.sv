@@ -17,6 +17,7 @@ module tb_link_tx #(
   real drift_ps = 400.0;
   int  drift_frames = 40;
   real base_ps;
+  real jitter_ps = 0.0;
 
   localparam byte FRAME_IDLE = 0, FRAME_WARM = 1, FRAME_VECTOR = 2;
 
@@ -111,15 +112,22 @@ module tb_link_tx #(
     return 0;
   endfunction
 
-  function automatic logic bit_at(longint n, int pair);
+  // bits of a hash of the bit index, for random bits and jitter
+  function automatic logic [63:0] mix(longint n, int pair, int salt);
+    logic [63:0] z = 64'(n) * 64'h9E37_79B9_7F4A_7C15
+                     + 64'(16 * salt + 8 * pair + LINK) * 64'hD6E8_FEB8_6659_FD93;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  function automatic logic link_bit(longint n, int pair);
     int frame = int'(n / 432);
     int position = int'(n % 432);
     int beat = position / 4;
     int order = position % 4;
     int slot = frame % 4;
     int s;
-    if (clock_lost(n)) return 1'b0;
-    if (LINK == hold_link && pair == hold_pair && n >= hold_first_bit && n < hold_end_bit) return hold_level;
     if (beat < 23) return order < 2;
 
     // a frame without a packet is idle throughout, start beat included
@@ -129,6 +137,29 @@ module tb_link_tx #(
     s = 20 * (beat - 24) + 4 * pair + order;
     if (s >= 1664) return 1'b0;
     return cache_words[slot][s / 64][63 - s % 64];
+  endfunction
+
+  // A packet counts as spoiled once the hold changes one of its bits, start
+  // beat included, because a level that matches the data changes nothing.
+  function automatic logic bit_at(longint n, int pair);
+    logic value, held;
+    int   index;
+    if (clock_lost(n)) return 1'b0;
+    value = link_bit(n, pair);
+    if (LINK != hold_link || n < hold_first_bit || n >= hold_end_bit) return value;
+    if (pair != hold_pair && hold_pair != HOLD_ALL_PAIRS) return value;
+    held = hold_level == HOLD_RANDOM ? mix(n, pair, 1)[32] : hold_level[0];
+    index = int'(n / 432) - vector_first_frame;
+    if (held != value && n % 432 >= 4 * 23 && index >= 0 && index < MAX_EVENTS) hold_spoiled[index] = 1;
+    return held;
+  endfunction
+
+  // uniform jitter of every data edge, and the eye's move after a hold
+  function automatic real data_offset(longint n, int pair);
+    real offset = 0.0;
+    if (jitter_ps > 0.0) offset = jitter_ps * (real'(mix(n, pair, 2)[31:0]) / 2147483648.0 - 1.0);
+    if (LINK == hold_link && n >= eye_move_bit) offset += eye_move_ps;
+    return offset;
   endfunction
 
   function automatic real drift_at(longint n);
@@ -144,12 +175,18 @@ module tb_link_tx #(
   initial begin
     int seed = 1, skew_permille = 300;
     real arrival;
-    string dir;
+    string dir, text;
     link_clk = 1'b0;
     link_data = '0;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("skew_permille=%d", skew_permille));
     void'($value$plusargs("drift_ps=%f", drift_ps));
+    if ($value$plusargs("jitter_ps=%s", text)) begin
+      int jitter = -1;
+      if ($sscanf(text, "%d", jitter) != 1 || $sformatf("%0d", jitter) != text || jitter < 0 || jitter > 400)
+        fail({"+jitter_ps=", text, ": expected a whole number of ps from 0 to 400"});
+      else jitter_ps = real'(jitter);
+    end
     seed = seed * 7919 + LINK * 104729;
     for (int p = 0; p < 5; p++)
       skew[p] = UI_PS * real'(int'($urandom(seed + p) % (2 * skew_permille + 1)) - skew_permille) / 1000.0;
@@ -158,9 +195,9 @@ module tb_link_tx #(
     if ($value$plusargs("vectors=%s", dir)) load(dir);
     arrival = real'(arrival_period[LINK]) * MACHINE_PS + arrival_fraction[LINK];
     base_ps = T0_PS + arrival - 431.5 * UI_PS - skew[0];
-    note($sformatf("link %0d: arrival %0d + %0.0f ps, skew %0.0f %0.0f %0.0f %0.0f %0.0f ps, drift %0.0f ps",
+    note($sformatf("link %0d: arrival %0d + %0.0f ps, skew %0.0f %0.0f %0.0f %0.0f %0.0f, drift %0.0f, jitter %0.0f ps",
                    LINK, arrival_period[LINK], arrival_fraction[LINK],
-                   skew[0], skew[1], skew[2], skew[3], skew[4], drift_ps));
+                   skew[0], skew[1], skew[2], skew[3], skew[4], drift_ps, jitter_ps));
   end
 
   // forwarded clock, rising at the start of every even bit
@@ -176,7 +213,7 @@ module tb_link_tx #(
     initial begin
       #2;
       for (longint n = 432; ; n++) begin
-        #(edge_time(n) + skew[p] - $realtime);
+        #(edge_time(n) + skew[p] + data_offset(n, p) - $realtime);
         link_data[p] = bit_at(n, p);
       end
     end

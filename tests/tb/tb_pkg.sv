@@ -65,13 +65,23 @@ package tb_pkg;
   int     clock_off_first = 0;
   int     clock_off_last = -1;
 
-  // one data pair held at a level over a range of bit indices, its clock
-  // and the other pairs running on
+  // one data pair, or all five, held at a level or sending random bits over
+  // a range of bit indices while the link's clock runs on
+  localparam int HOLD_ALL_PAIRS = 5;
+  localparam int HOLD_RANDOM    = 2;
   int     hold_link = -1;
   int     hold_pair = 0;
-  logic   hold_level = 1'b0;
+  int     hold_level = 0;
   longint hold_first_bit = 0;
   longint hold_end_bit = 0;
+
+  // event packets that the hold changed, by event index
+  bit     hold_spoiled [MAX_EVENTS];
+
+  // every data pair of the held link moved by this much from the end of
+  // the hold on, so that its eye is no longer where it was trained
+  real    eye_move_ps = 0.0;
+  longint eye_move_bit = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // clock loss windows, per link
   int     loss_count [4];

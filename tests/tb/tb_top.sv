@@ -843,9 +843,64 @@ module tb_top;
 
   // data pair held in mid-traffic
 
+  // +pair_hold=link,pair,level,event,offset_ns,length_ns[,move_ps]. Pair 5
+  // stands for all five pairs and level 2 for random bits. A move shifts
+  // every data pair of the link from the end of the hold on.
+  function automatic void parse_pair_hold(string text);
+    int    field [7];
+    int    count = 1;
+    string again;
+    for (int i = 0; i < text.len(); i++) if (text[i] == ",") count++;
+    if (count == 6)
+      void'($sscanf(text, "%d,%d,%d,%d,%d,%d", field[0], field[1], field[2], field[3], field[4], field[5]));
+    else if (count == 7)
+      void'($sscanf(text, "%d,%d,%d,%d,%d,%d,%d", field[0], field[1], field[2], field[3], field[4], field[5],
+                    field[6]));
+    again = $sformatf("%0d,%0d,%0d,%0d,%0d,%0d", field[0], field[1], field[2], field[3], field[4], field[5]);
+    if (count == 7) again = {again, $sformatf(",%0d", field[6])};
+
+    // The ranges are written out, because inside with a negative bound
+    // came out false in this simulator.
+    if (!(count inside {6, 7}) || again != text || field[0] < 0 || field[0] > 3 || field[1] < 0 || field[1] > 5
+        || field[2] < 0 || field[2] > 2 || field[3] < 0 || field[4] < 0 || field[4] > 899 || field[5] <= 0
+        || field[6] < -1200 || field[6] > 1200) begin
+      fail({"+pair_hold=", text, ": expected link 0-3, pair 0-5 (5 for all), level 0-2 (2 for random bits), ",
+            "event, offset_ns 0-899, length_ns above 0 and optionally move_ps from -1200 to 1200"});
+      return;
+    end
+    hold_link = field[0];
+    hold_pair = field[1];
+    hold_level = field[2];
+    hold_event = field[3];
+    hold_offset_ns = real'(field[4]);
+    hold_ns = real'(field[5]);
+    eye_move_ps = real'(field[6]);
+  endfunction
+
+  function automatic string fault_text();
+    string pairs = hold_pair == HOLD_ALL_PAIRS ? "all five pairs" : $sformatf("pair %0d", hold_pair);
+    if (hold_level == HOLD_RANDOM) return {pairs, " sending random bits"};
+    return $sformatf("%s held at %0d", pairs, hold_level);
+  endfunction
+
+  // DELAYS and DELAYS_HI of one link
+  task automatic read_delays(input int link, output int settings [5], output bit error);
+    logic [31:0] low, high;
+    bit          low_error, high_error;
+    reg_try_read(32'h205 + 32'h40 * link, low, low_error);
+    reg_try_read(32'h207 + 32'h40 * link, high, high_error);
+    for (int p = 0; p < 4; p++) settings[p] = int'(low[7 * p +: 7]);
+    settings[4] = int'(high[6:0]);
+    error = low_error || high_error;
+  endtask
+
+  localparam real DELAY_STEP_PS = 25.0;
+
   task automatic pair_hold_in_traffic();
     logic [31:0] value;
-    bit          error;
+    bit          error, error_after;
+    int          old_settings [5], new_settings [5];
+    real         moved;
     longint      first = longint'(vector_first_frame + hold_event) * 432 + longint'(hold_offset_ns * 1000.0 / UI_PS);
 
     disturbed_first = hold_event;
@@ -853,24 +908,62 @@ module tb_top;
     u_out.disturbed_to = u_out.disturbed_from + 36 * DISTURBED_EVENTS;
     hold_first_bit = first;
     hold_end_bit = first + longint'(hold_ns * 1000.0 / UI_PS);
-    note($sformatf("link %0d: pair %0d held at %0d for %0.0f ns from %0.0f ns into the frame of event %0d",
-                   hold_link, hold_pair, hold_level, hold_ns, hold_offset_ns, first_event + hold_event));
+    if (eye_move_ps != 0.0) eye_move_bit = hold_end_bit;
+    note($sformatf("link %0d: %s for %0.0f ns from %0.0f ns into the frame of event %0d", hold_link, fault_text(),
+                   hold_ns, hold_offset_ns, first_event + hold_event));
+    if (eye_move_ps != 0.0)
+      note($sformatf("link %0d: every data pair moved by %0.0f ps from the end of the fault", hold_link,
+                     eye_move_ps));
+    read_delays(hold_link, old_settings, error);
 
     wait_period((hold_end_bit / 432 + 2) * 36);
-    reg_try_read(32'h206 + 32'h40 * hold_link, value, error);
-    note($sformatf("link %0d: CONTROL %08h (err %0d) two events after the pair returned", hold_link, value, error));
+    reg_try_read(32'h206 + 32'h40 * hold_link, value, error_after);
+    note($sformatf("link %0d: CONTROL %08h (err %0d) two events after the data returned", hold_link, value,
+                   error_after));
+
+    // A setting less than a quarter of a bit time from its old one, modulo
+    // a bit time, would still sample the moved eye near its edge.
+    wait_period(trailer_period(vector_first_frame + events - 1));
+    read_delays(hold_link, new_settings, error_after);
+    note($sformatf("link %0d: delay settings %0d %0d %0d %0d %0d before the fault, %0d %0d %0d %0d %0d at the end",
+                   hold_link, old_settings[0], old_settings[1], old_settings[2], old_settings[3], old_settings[4],
+                   new_settings[0], new_settings[1], new_settings[2], new_settings[3], new_settings[4]));
+    if (error || error_after) fail($sformatf("link %0d: delay settings not read", hold_link));
+    else if (eye_move_ps != 0.0)
+      for (int p = 0; p < 5; p++) begin
+        moved = real'(new_settings[p] - old_settings[p]) * DELAY_STEP_PS;
+        moved = moved - UI_PS * $floor(moved / UI_PS);
+        if (moved < UI_PS / 4.0 || moved > 3.0 * UI_PS / 4.0)
+          fail($sformatf("link %0d: pair %0d at setting %0d after its eye moved, %0d before", hold_link, p,
+                         new_settings[p], old_settings[p]));
+      end
   endtask
 
-  // Events are counted from the one whose frame holds the pair's return,
-  // which counts as event 1, as for a clock that returns.
+  // Events are counted from the one whose frame holds the data's return,
+  // which counts as event 1, as for a clock that returns. A moved eye has
+  // no bound but must be good again within the set.
   function automatic void check_hold_rejoin();
     int returned = int'((hold_end_bit - 1) / 432) - vector_first_frame;
     int rejoined = -1;
+
+    if (eye_move_ps != 0.0 && events - returned < 300)
+      fail($sformatf("a moved eye needs 300 events after the return, the set leaves %0d", events - returned));
+
+    // every packet inside the fault spoiled, and each spoiled one flagged
+    for (int index = hold_event; index <= returned && index < events; index++) begin
+      if (index < returned && !hold_spoiled[index])
+        fail($sformatf("event %0d: the fault left the packet of link %0d unchanged", first_event + index, hold_link));
+      if (!hold_seen[index])
+        fail($sformatf("event %0d: no record while link %0d had %s", first_event + index, hold_link, fault_text()));
+      else if (hold_spoiled[index] && hold_flags[index][hold_link])
+        fail($sformatf("event %0d: link %0d good although its packet was spoiled", first_event + index, hold_link));
+    end
+
     for (int index = hold_event; index < events; index++) begin
       if (!hold_seen[index]) continue;
       if ((hold_flags[index] | 4'(1 << hold_link)) != 4'hF)
-        fail($sformatf("event %0d: links good %04b while pair %0d of link %0d was held", first_event + index,
-                       hold_flags[index], hold_pair, hold_link));
+        fail($sformatf("event %0d: links good %04b while link %0d had %s", first_event + index,
+                       hold_flags[index], hold_link, fault_text()));
       if (index < returned) continue;
       if (rejoined < 0 && hold_flags[index][hold_link]) rejoined = index;
       else if (rejoined >= 0 && !hold_flags[index][hold_link])
@@ -878,14 +971,14 @@ module tb_top;
                        hold_link, first_event + rejoined));
     end
     if (rejoined < 0)
-      fail($sformatf("link %0d not good in any of the %0d events after pair %0d returned in event %0d", hold_link,
-                     events - returned, hold_pair, first_event + returned));
+      fail($sformatf("link %0d not good in any of the %0d events after its data returned in event %0d", hold_link,
+                     events - returned, first_event + returned));
     else begin
-      note($sformatf("link %0d: pair %0d returned in event %0d, link good from event %0d, %0d events", hold_link,
-                     hold_pair, first_event + returned, first_event + rejoined, rejoined - returned + 1));
-      if (rejoined - returned + 1 > 16)
-        fail($sformatf("link %0d good again %0d events after pair %0d returned, more than 16", hold_link,
-                       rejoined - returned + 1, hold_pair));
+      note($sformatf("link %0d: data returned in event %0d, link good from event %0d, %0d events", hold_link,
+                     first_event + returned, first_event + rejoined, rejoined - returned + 1));
+      if (eye_move_ps == 0.0 && rejoined - returned + 1 > 16)
+        fail($sformatf("link %0d good again %0d events after its data returned, more than 16", hold_link,
+                       rejoined - returned + 1));
     end
   endfunction
 
@@ -1946,14 +2039,7 @@ module tb_top;
     void'($value$plusargs("latency=%d", latency_expected));
     void'($value$plusargs("phase_flips=%d", flip_count));
     void'($value$plusargs("phase_flip_step=%d", flip_step));
-    if ($value$plusargs("pair_hold=%s", text)) begin
-      int level, offset, length;
-      if ($sscanf(text, "%d,%d,%d,%d,%d,%d", hold_link, hold_pair, level, hold_event, offset, length) != 6)
-        fail({"+pair_hold=", text, ": expected link,pair,level,event,offset_ns,length_ns"});
-      hold_level = level[0];
-      hold_offset_ns = real'(offset);
-      hold_ns = real'(length);
-    end
+    if ($value$plusargs("pair_hold=%s", text)) parse_pair_hold(text);
     if ($value$plusargs("clock_stops=%s", text))
       if ($sscanf(text, "%d,%d", stop_first, stop_count) != 2)
         fail({"+clock_stops=", text, ": expected first,count"});
@@ -1980,6 +2066,11 @@ module tb_top;
     if (!$value$plusargs("vectors=%s", vector_dir)) fail("no +vectors=DIR");
     read_case(vector_dir);
     read_records(vector_dir);
+    if (hold_event >= events) begin
+      fail($sformatf("+pair_hold: event %0d outside the set of %0d", hold_event, events));
+      hold_event = -1;
+      hold_link = -1;
+    end
     if (playback_compare >= 0)
       for (int i = playback_compare; i < events; i++) has_expected[i] = 0;
     setup_arrivals();
