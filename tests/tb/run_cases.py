@@ -32,6 +32,8 @@ SETS = {
     "late_removals": ("late_removals", 100, 15, []),
     "phase_flips": ("reference", 110, 16, []),
     "mismatch":   ("smoke", 30, 17, []),
+    "bad_data":   ("reference", 80, 18, []),
+    "moved_eye":  ("reference", 420, 19, []),
 }
 
 # sets with one packet renumbered after the model wrote them: link, event
@@ -80,6 +82,20 @@ EARLY_LINKS = [(6, "27,25,22,21"), (10, "20,18,15,10"), (14, "38,36,33,24"), (17
 PAIR_HOLDS = [("short", 3, 4, 1, 4, 500, 300), ("medium", 1, 4, 0, 4, 100, 1600),
               ("long", 2, 2, 1, 4, 50, 4500), ("longer", 0, 1, 0, 4, 650, 5000)]
 
+# bad data with the link's clock running, in the same form: pair 5 stands for
+# all five pairs and level 2 for random bits. The long faults outlast the
+# verify window, the short ones last 1.0 to 1.2 us.
+BAD_DATA = [("noise", 1, 2, 2, 4, 300, 6000), ("low", 2, 5, 0, 4, 100, 6000),
+            ("high", 0, 5, 1, 4, 650, 6000), ("noise_short", 3, 0, 2, 4, 500, 1100),
+            ("low_short", 1, 5, 0, 4, 50, 1000), ("high_short", 2, 5, 1, 4, 700, 1200)]
+
+# Bad data after which every pair of the link comes back moved by half a bit
+# time, with the last field the move in ps. The data edges carry jitter, so
+# that the old settings sample where the moved eye is closed; without it a
+# sample on an edge reads one neighbour bit every time and passes its check.
+MOVED_EYE = [("low", 3, 5, 0, 4, 400, 6000, 1042), ("noise_short", 1, 3, 2, 4, 200, 1100, -1042)]
+EYE_JITTER_PS = 300
+
 
 def runs_of(case):
     """Runs of a case as (name, vector set, plusargs)."""
@@ -106,6 +122,15 @@ def runs_of(case):
         return [(f"stuck_pair_{name}", "sweep",
                  ["+host=force", f"+pair_hold={link},{pair},{level},{index},{offset},{length}"])
                 for name, link, pair, level, index, offset, length in PAIR_HOLDS]
+    if case == "bad_data":
+        return [(f"bad_data_{name}", "bad_data",
+                 ["+host=force", f"+pair_hold={link},{pair},{level},{index},{offset},{length}"])
+                for name, link, pair, level, index, offset, length in BAD_DATA]
+    if case == "moved_eye":
+        return [(f"moved_eye_{name}", "moved_eye",
+                 ["+host=force", f"+jitter_ps={EYE_JITTER_PS}",
+                  f"+pair_hold={link},{pair},{level},{index},{offset},{length},{move}"])
+                for name, link, pair, level, index, offset, length, move in MOVED_EYE]
     if case == "phase_flips":
         return [(f"phase_flips_{d}", "phase_flips", ["+menu=force", "+phase_flips=24", f"+phase_flip_step={d}",
                                                      f"+seed={60 + d}"])
