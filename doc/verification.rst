@@ -16,7 +16,7 @@ Structure
 File                      Contents
 ========================  ==============================================================
 ``tb_top.sv``             pins, register bus, run sequence, scoreboard, reset test
-``tb_link_tx.sv``         one input link: serializer, skew, drift, clock loss
+``tb_link_tx.sv``         one input link: serializer, skew, drift, jitter, faults
 ``tb_ttc.sv``             machine clock and command pair, with the BC0 schedule
 ``tb_out_rx.sv``          output deserializer, start pattern, record CRC-16
 ``tb_host.sv``            host on the RGMII pins: ARP, register protocol, reply checks
@@ -50,7 +50,9 @@ On top of this each pair has a fixed skew of up to 0.3 UI, and each link a
 slow triangular drift of ±400 ps against the machine clock with a period of
 40 to 61 frames. A clock loss stops the clock and the data at packet beat 42
 of the first lost event and restarts them at the frame start of the first
-event after the window.
+event after the window. With ``+jitter_ps=J`` every data edge moves by a
+random amount within ±J, so the eye closes by 2J, and the clock keeps its
+edges.
 
 Register access
 ---------------
@@ -156,6 +158,10 @@ latency                     ``L`` changes within a run or exceeds 80
 rejoin                      the change from alternate to model record happens
                             more than once, or later than 16 events after the
                             clock returns
+bad data                    a record shows the link good although the fault
+                            changed its packet, or the link is not good within
+                            16 events of the data's return, or fails again
+                            after it (Bad data cases)
 ARRIVAL                     a link reports a period other than the one sent
 vector set                  a packet's CRC disagrees with its status
 bus                         a write is refused or an access gets no answer
@@ -310,6 +316,13 @@ Target              Content                                                   Ev
 ``stuck_pair``      one data pair held at 0 or 1 for 0.3, 1.6, 4.5 and        4 x 40
                     5.0 us while its link runs on, the link good again
                     within 16 events of the pair's return
+``bad_data``        one data pair sending random bits, or all five held at    6 x 80
+                    0 or at 1, for 6.0 us and for 1.0 to 1.2 us while the
+                    link's clock runs, the link good again within 16 events
+                    of the data's return
+``moved_eye``       bad data after which every pair of the link comes back    2 x 420
+                    half a bit time later or earlier, with ±300 ps of
+                    jitter, the link swept and good again within the set
 ``phase_flips``     SLOT_PHASE stepped by 4, 5 or 6 periods and back, 24      3 x 110
                     times at random points of the frame
 ``clock_stops``     timing-system clock stopped for 1.5 us, 80 + 11j          4 x 20
@@ -463,6 +476,110 @@ that is on the line when the clock stops ends with the line held at 1 and
 counts as a CRC error inside the disturbed window, not as a cut frame.
 ``phase_write`` moves the phase two periods earlier, so its cut event now
 has no record, which the case checks (Slot phase write case).
+
+Bad data cases
+--------------
+
+``bad_data`` and ``moved_eye`` spoil the data of one link while its
+forwarded clock keeps running. They take the stuck pair case's
+``+pair_hold=link,pair,level,event,offset_ns,length_ns`` with two more
+values and one more field. Pair 5 stands for all five pairs, and level 2
+for random bits, a hash of the bit index that is new for every bit. An
+optional seventh field moves every data pair of the link by that many ps
+from the end of the fault on, so that the eye is no longer where the link
+was trained. A field out of range, a missing field or anything after the
+last one fails the run, and so does a ``+jitter_ps`` that is not a whole
+number from 0 to 400.
+
+Every fault starts in the frame of event 4 of its set.
+
+=========================  ====  ===================================  =======  ======
+Run                        Link  Fault                                From     Length
+=========================  ====  ===================================  =======  ======
+``bad_data_noise``         1     pair 2 sends random bits             300 ns   6.0 us
+``bad_data_low``           2     all five pairs held at 0             100 ns   6.0 us
+``bad_data_high``          0     all five pairs held at 1             650 ns   6.0 us
+``bad_data_noise_short``   3     pair 0 sends random bits             500 ns   1.1 us
+``bad_data_low_short``     1     all five pairs held at 0             50 ns    1.0 us
+``bad_data_high_short``    2     all five pairs held at 1             700 ns   1.2 us
+``moved_eye_low``          3     all five held at 0, then every       400 ns   6.0 us
+                                 pair 1,042 ps later
+``moved_eye_noise_short``  1     pair 3 sends random bits, then       200 ns   1.1 us
+                                 every pair 1,042 ps earlier
+=========================  ====  ===================================  =======  ======
+
+The event whose frame holds the data's return counts as event 1. Every
+event from the start of the fault to the return must have a record. Where
+the fault changed a bit of the event's packet, start beat included, the
+record must show the link not good, and every packet before the return
+must have been changed. The transmitter notes each changed bit, because a
+level that matches the data changes nothing. From the return on, the link
+must be good within 16 events and stay good to the end of the set, and the
+other links must be good throughout. The records after the fault are not
+compared, and the whole set is then sent again and must match the model
+with the same ``L``, as in the stuck pair case. Each run prints CONTROL two
+events after the return and the link's delay settings before the fault and
+at the end of the set.
+
+A moved eye has no bound in the requirements. Its runs need 300 events
+after the return and print the number of events that the link took. They
+run with ±300 ps of jitter on every link, because without jitter a sample
+on an edge reads the same neighbouring bit every time. The check at the
+kept settings then passes with a new bit phase, and the link comes back at
+its old settings, sampling on the edge of its eye, without a sweep. With the
+jitter the old settings sit where the moved eye is closed. A moved eye run
+also fails when any pair's setting at the end of the set lies within a
+quarter of a bit time of its old one, modulo a bit time (DELAYS and
+DELAYS_HI, 25 ps a setting).
+
+Results
+~~~~~~~
+
+The cases were run on the RTL of ``7f31f6f`` with the testbench of
+``2e1b33e`` (``make -C tests/tb bad_data``, ``moved_eye`` and
+``stuck_pair`` with ``JOBS=5``). The three long ``bad_data`` runs fail
+there, as they must until the link alignment is mended.
+
+=============================  ======  =====================================================  ======
+Run                            Result  Figures                                                Time
+=============================  ======  =====================================================  ======
+``bad_data_noise``, ``_low``,  fail    link good again 46 events after the data's return,     66 s
+``_high``                              CONTROL reads 1 (sweep) two events after the
+                                       return, settings the same after the sweep
+``bad_data_noise_short``,      pass    good 1 or 2 events after the return, CONTROL 0         65 s
+``_low_short``,
+``_high_short``
+``moved_eye_low``              pass    good 171 events after the return, CONTROL 1,           126 s
+                                       settings 48 56 17 35 65 before, 2 8 60 79 17 after
+``moved_eye_noise_short``      pass    good 134 events after the return, CONTROL 0,           128 s
+                                       settings 39 62 50 125 62 before, 81 16 9 80 16 after
+``stuck_pair`` (4 runs)        pass    good 1 or 2 events after the return, as before         58 s
+=============================  ======  =====================================================  ======
+
+Every run compared its second pass with ``L`` = 78 and no mismatch, and
+``make -C tests/tb smoke`` passes 4 of 4 on the same build. Each
+new check was seen failing once on the same build. A malformed
+``+pair_hold`` (pair 6, level 3) and ``+jitter_ps=30x`` fail at the start.
+``+pair_hold=0,3,0,4,898,100`` holds pad bits at their own level and fails
+because the packet of event 4 was not changed. ``moved_eye_noise_short``
+without jitter fails the settings check on all five pairs, with the link
+good 2 events after the return at its old settings. With ``read_crc_ok`` of
+link 1 forced to 1 in a scratch build outside the tree, a 300 ns burst of
+random bits on link 1 fails because the record shows the link good, and the
+same run passes without the force.
+
+On this RTL a moved eye costs far more than the 43 event periods of a
+sweep, most likely because every setting where the jitter closes the eye
+waits out its check. A probe of the alignment state in a scratch build showed the sweep
+after the fault taking 154 us in ``moved_eye_low`` and 115 us in
+``moved_eye_noise_short``, and the first training 53 to 64 us, against
+11 us without jitter. In ``moved_eye_noise_short`` the check at the kept
+settings passed on four of the five pairs before it gave up.
+
+Not run: the mended RTL, the ``full`` and ``coverage`` targets, other
+seeds, skews and jitter amounts in the case runs, jitter in the
+``bad_data`` runs, and the Ethernet register path (every run uses
+``+host=force``).
 
 Late removal case
 -----------------

@@ -510,3 +510,13 @@ Each entry gives its reason. Targets stay as the requirements set them.
     ends a run of unmatched events at an event in which no link delivered,
     unlike the board (`doc/model.rst`); no vector set sends an unmatched
     packet.
+26. **Rejoin after bad data.** A link whose data is bad for 6.0 us while
+    its clock runs (one pair sending random bits, or all five pairs held
+    at 0 or at 1) is good again only 46 events after the data returns,
+    against the 16 events that the requirements allow, so three runs of
+    `make -C tests/tb bad_data` fail (`bad_data_noise`, `bad_data_low`
+    and `bad_data_high`, see `doc/verification.rst`). The check at the kept
+    settings gives up after 4.3 us and starts a full sweep, and the stuck
+    pair rule keeps it from doing so only for a pair that reads constant
+    words on an idle quorum (`doc/link.rst`). The same faults of 1.0 to
+    1.2 us pass.
