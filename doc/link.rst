@@ -219,8 +219,9 @@ start beat the receiver delivers good packets from event 14 on, however
 long the fault lasted and whatever the data did. A fault shorter than the
 check at the kept settings costs one or two events as before. A moved eye
 is found by the sweep, which now spends a good part of its time going to
-and fro, so it takes several times as long as a sweep without a lock to
-return to. A retrain from the host forgets the last lock and runs a plain
+and fro, so it takes about twice as long as a sweep without a lock to
+return to (349 and 376 events in the testbench's moved eye runs, with
+300 ps of jitter on the data). A retrain from the host forgets the last lock and runs a plain
 sweep.
 
 Latency

@@ -456,7 +456,9 @@ Run                    Before ``60dd4d1``                                  On ``
 ``_14``, ``_17``       0111, late 1000)
 ``early_links_6``      pass (control)                                      pass
 ``stuck_pair_long``,   link not good in any of the 30 or 31 events after   link good 1 or 2 events after the
-``_longer``            the pair's return, CONTROL reads 1 (sweep)          return, CONTROL reads 0
+``_longer``            the pair's return, CONTROL reads 1 (sweep)          return, CONTROL reads 0 (5 or 6
+                                                                           events on ``98e641f``, see Bad
+                                                                           data cases)
 ``stuck_pair_short``,  pass (the hold ends inside the verify window)       good 2 events after the return
 ``_medium``
 ``phase_flips_4`` to   8 to 11 records cut by a new start pattern          0 cut frames, 111 records compared
@@ -535,30 +537,36 @@ DELAYS_HI, 25 ps a setting).
 Results
 ~~~~~~~
 
-The cases were run on the RTL of ``7f31f6f`` with the testbench of
-``2e1b33e`` (``make -C tests/tb bad_data``, ``moved_eye`` and
-``stuck_pair`` with ``JOBS=5``). The three long ``bad_data`` runs fail
-there, as they must until the link alignment is mended.
+The cases run with the testbench of ``2e1b33e`` (``make -C tests/tb
+bad_data``, ``moved_eye`` and ``stuck_pair`` with ``JOBS=5``). On the RTL
+of ``7f31f6f`` the three long ``bad_data`` runs fail: the link is good
+again only 46 events after the data's return, CONTROL reads 1 (sweep) two
+events after the return, and the settings are the same after the sweep.
+The link alignment's rejoin rule of ``98e641f`` (``doc/link.rst``, Resets,
+loss of clock and rejoin) mends them, and on that RTL every run passes.
 
 =============================  ======  =====================================================  ======
-Run                            Result  Figures                                                Time
+Run                            Result  On ``98e641f``                                         Time
 =============================  ======  =====================================================  ======
-``bad_data_noise``, ``_low``,  fail    link good again 46 events after the data's return,     66 s
-``_high``                              CONTROL reads 1 (sweep) two events after the
-                                       return, settings the same after the sweep
-``bad_data_noise_short``,      pass    good 1 or 2 events after the return, CONTROL 0         65 s
+``bad_data_noise``             pass    good 6 events after the return, CONTROL 1 two          63 s
+                                       events after it
+``bad_data_low``, ``_high``    pass    good 4 events after the return, CONTROL 1 two          63 s
+                                       events after it
+``bad_data_noise_short``,      pass    good 1 or 2 events after the return, CONTROL 0         63 s
 ``_low_short``,
 ``_high_short``
-``moved_eye_low``              pass    good 171 events after the return, CONTROL 1,           126 s
-                                       settings 48 56 17 35 65 before, 2 8 60 79 17 after
-``moved_eye_noise_short``      pass    good 134 events after the return, CONTROL 0,           128 s
-                                       settings 39 62 50 125 62 before, 81 16 9 80 16 after
-``stuck_pair`` (4 runs)        pass    good 1 or 2 events after the return, as before         58 s
+``moved_eye_low``              pass    good 349 events after the return (171 on               123 s
+                                       ``7f31f6f``)
+``moved_eye_noise_short``      pass    good 376 events after the return (134 on               125 s
+                                       ``7f31f6f``)
+``stuck_pair_short``,          pass    good 2 events after the return                         56 s
+``_medium``
+``stuck_pair_long``,           pass    good 5 or 6 events after the return                    56 s
+``_longer``
 =============================  ======  =====================================================  ======
 
-Every run compared its second pass with ``L`` = 78 and no mismatch, and
-``make -C tests/tb smoke`` passes 4 of 4 on the same build. Each
-new check was seen failing once on the same build. A malformed
+Every run compared its second pass with ``L`` = 78 and no mismatch. Each
+new check was seen failing once on the build of ``7f31f6f``. A malformed
 ``+pair_hold`` (pair 6, level 3) and ``+jitter_ps=30x`` fail at the start.
 ``+pair_hold=0,3,0,4,898,100`` holds pad bits at their own level and fails
 because the packet of event 4 was not changed. ``moved_eye_noise_short``
@@ -568,17 +576,17 @@ link 1 forced to 1 in a scratch build outside the tree, a 300 ns burst of
 random bits on link 1 fails because the record shows the link good, and the
 same run passes without the force.
 
-On this RTL a moved eye costs far more than the 43 event periods of a
-sweep, most likely because every setting where the jitter closes the eye
-waits out its check. A probe of the alignment state in a scratch build showed the sweep
+A moved eye costs far more than the 43 event periods of a sweep on idle
+data. With the jitter, every setting where the eye is closed waits out its
+check, and a probe of the alignment state on ``7f31f6f`` showed the sweep
 after the fault taking 154 us in ``moved_eye_low`` and 115 us in
 ``moved_eye_noise_short``, and the first training 53 to 64 us, against
-11 us without jitter. In ``moved_eye_noise_short`` the check at the kept
-settings passed on four of the five pairs before it gave up.
+11 us without jitter. The rejoin rule sends the sweep back to the last
+lock every 255 cycles of stepping, which about doubles that again (349 and
+376 events), and the set of 420 events leaves some 40 events to spare.
 
-Not run: the mended RTL, the ``full`` and ``coverage`` targets, other
-seeds, skews and jitter amounts in the case runs, jitter in the
-``bad_data`` runs, and the Ethernet register path (every run uses
+Not run: other seeds, skews and jitter amounts in the case runs, jitter in
+the ``bad_data`` runs, and the Ethernet register path (every run uses
 ``+host=force``).
 
 Late removal case
