@@ -272,8 +272,13 @@ def check_flow(makefile_path, failures):
             failures.append(f"Makefile has no {target} target")
         elif CLOCK_LIST not in recipes[target]:
             failures.append(f"{target} does not pass the clock list to pnr_report.py")
-    if HOLD_OPTION not in recipes.get("release-pnr", ""):
-        failures.append(f"release-pnr does not pass {HOLD_OPTION}")
+    # release-pnr judges its seeds with release_check.py, which runs
+    # pnr_report.py with the hold option
+    if "scripts/release_check.py" not in recipes.get("release-pnr", ""):
+        failures.append("release-pnr does not judge its seeds with scripts/release_check.py")
+    release_check = makefile_path.parent / "scripts" / "release_check.py"
+    if not release_check.is_file() or f'"{HOLD_OPTION}"' not in release_check.read_text():
+        failures.append(f"scripts/release_check.py does not pass {HOLD_OPTION} to pnr_report.py")
     if "scripts/pack_check.py" not in recipes.get("ci-pack", ""):
         failures.append("ci-pack does not check the device fit with pack_check.py")
 
