@@ -217,7 +217,7 @@ followed by a failed centre and the first step of a new sweep, adds up to
 return as event 1, that is within event 13, and with the wait for the next
 start beat the receiver delivers good packets from event 14 on, however
 long the fault lasted and whatever the data did. A fault shorter than the
-check at the kept settings costs one or two events as before. A moved eye
+check at the kept settings costs one or two events. A moved eye
 is found by the sweep, which now spends a good part of its time going to
 and fro, so it takes about twice as long as a sweep without a lock to
 return to (349 and 376 events in the testbench's moved eye runs, with
