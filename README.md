@@ -505,7 +505,11 @@ Each entry gives its reason. Targets stay as the requirements set them.
     to spare). The rejoin bound of `doc/link.rst` rests on an idle window
     in every frame, which the link format gives, and the alignment
     comparison shows the scorer equal under the rule, not the bound, which
-    the top-level cases measure (4 to 6 events). The testbench's loopback
+    the top-level cases measure (4 to 6 events). The host engine's
+    length and count checks, now a cycle ahead of CLASSIFY, were compared
+    with their direct formulas in a scratch copy on the 17 frames of the
+    host unit test, all of them well formed; no test sends a request with a
+    wrong length or count. The testbench's loopback
     stand-in marks a link aligned only on a start pattern, which idle
     frames have not carried since `5e27892`, so three entries of
     `make -C tests/tb selftest` are expected to fail on the link alignment
