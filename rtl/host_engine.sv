@@ -178,9 +178,9 @@ module host_engine
               && field16(36) == BOARD_PORT && checksum_ok && length_ok && count_ok;
   end
 
-  // The count is the last field, at bytes 46 and 47, and lands two cycles
-  // before CLASSIFY. So the sums take one register stage and the compares a
-  // second, which keeps an adder and a compare out of one cycle.
+  // The count (bytes 46, 47) is the last field read here and lands two cycles
+  // before CLASSIFY, ahead of the ignored zero field. The sums take one stage
+  // and the compares a second, keeping an adder and a compare apart.
   always_ff @(posedge clk) begin
     ip_frame_length <= {1'b0, ip_length} + 17'd18;
     udp_ip_length   <= udp_length + 16'd20;
