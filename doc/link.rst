@@ -508,6 +508,52 @@ expectation and runs these cases:
 ``make test-wrong`` runs the testbench against one wrong expected object
 and passes only if the testbench fails.
 
+``make rejoin`` runs ``tb_link_rejoin.sv``, which measures the rejoin
+after many faults in one run. Every data edge of every pair gets its own
+jitter, drawn uniformly within ``JITTER`` ps peak to peak, on a static skew
+of 0.15 to 0.85 ns after the clock edge per pair and seed. Packets with
+good CRC and consecutive event numbers are sent in about 80% of events.
+Once the link has trained from power-up, ``FAULTS`` faults follow, taking
+the letters of ``KINDS`` in turn:
+
+====  ==========================================================  =====
+Kind  Fault                                                       Bound
+====  ==========================================================  =====
+a     clock stopped for 3 to 5 us, eye in place on its return        16
+b     clock stopped for 3 to 5 us, every pair moved by half a        45
+      bit (1,042 ps within 40 ps, later or earlier at random)
+c     bad data for 1 to 6 us with the clock running (one pair        16
+      random, or all pairs held at 0 or at 1), eye in place
+d     as c, every pair moved by half a bit on the return             45
+e     retrain written to CONTROL, eye in place                       45
+====  ==========================================================  =====
+
+A pair that is already half a bit from its power-up place moves back to
+it, so no two pairs end up more than one bit plus their skew apart. We
+count events from the one in which the clock or the data returns, or in
+which CONTROL is written, as event 1. The link is good again at the first
+event whose packet it delivers with ``crc_ok`` while ``healthy``, provided
+that every later packet is delivered the same way and ``healthy`` never
+falls for 20 events. The next fault comes one to three events later. A
+fault fails when it takes longer than its bound, and one that takes more
+than 300 events counts as ``never``. A retrain also fails unless CONTROL
+reads 1 and the sweep is seen at setting 100 or above on pair 0. A link
+that is not good within 1,000 events is retrained once so that the run
+goes on, and the run stops if even that fails.
+
+The run prints a line per fault with the settings before and after, and
+the count, minimum, median and maximum for each kind. ``REJOIN_ARGS=+trace``
+adds the verdict of every event. Pair 4 carries bunch crossing bits 11 to
+8 in the first packet beat, and ``4'hA`` there repeats the start pattern,
+so the line also counts such packets that were missed after the first good
+one.
+
+``make rejoin-set`` runs every kind at 0, 60 and 300 ps of jitter side by
+side, ``SET_FAULTS`` faults each (40 by default, about 40 s on three
+cores), and fails if any of the three runs fails. ``REJOIN_SEED`` sets the
+seed of both targets. ``RTL_DIR`` points every target of the unit test at
+another ``rtl/`` folder, and the rejoin model is rebuilt when it changes.
+
 ``make align`` runs ``link_align`` beside the alignment of an earlier
 revision (``link_align_reference.sv``, written by ``make align-reference``
 from ``c402855`` with the rejoin rule of the current RTL added by

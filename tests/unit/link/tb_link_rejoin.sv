@@ -16,6 +16,7 @@ module tb_link_rejoin;
   // events after the previous one.
   int    seed = 1, jitter = 60, faults = 10, limit = 300, stay = 20, give_up = 1000;
   string kinds = "abcde";
+  bit    trace = 1'b0;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -24,6 +25,7 @@ module tb_link_rejoin;
     void'($value$plusargs("kinds=%s", kinds));
     void'($value$plusargs("limit=%d", limit));
     void'($value$plusargs("stay=%d", stay));
+    trace = $test$plusargs("trace");
     if (jitter < 0 || jitter > 1000) $fatal(1, "jitter %0d ps out of range", jitter);
     if (faults < 1 || kinds.len() == 0) $fatal(1, "no faults asked for");
     for (int k = 0; k < kinds.len(); k++)
@@ -272,13 +274,25 @@ module tb_link_rejoin;
     else text = $sformatf("%0d %0d %0d %0d %0d", low[6:0], low[13:7], low[20:14], low[27:21], high[6:0]);
   endtask
 
+  // Pair 4 sends bunch crossing bits [11:8] in the first packet beat, and
+  // 4'hA there reads as a second start pattern. Such packets missed after
+  // the first good one are counted apart, because they point at the word
+  // boundary search rather than the alignment.
+  int start_like_missed;
+
+  function automatic bit start_like(int frame);
+    return packet_word(frame, 0)[47:44] == 4'hA;
+  endfunction
+
   // Good again: the first event from the return on whose packet the link
   // delivers a good CRC while healthy, after which every packet sent is
   // delivered good and healthy never falls, for STAY events. Frame F is
   // judged 60 beats into frame F + 1, well after its trailer is through.
   task automatic settle(input int returned, input int cap, output int events);
     int candidate = -1;
+    bit delivering = 1'b0;
     events = -1;
+    start_like_missed = 0;
     for (int frame = returned; frame - returned < cap; frame++) begin
       wait_bit(longint'(frame + 1) * FRAME_BITS + 240);
       if (candidate >= 0 && last_unhealthy_frame > candidate) candidate = -1;
@@ -286,6 +300,12 @@ module tb_link_rejoin;
         if (!delivered_ok.exists(frame)) candidate = -1;
         else if (candidate < 0) candidate = frame;
       end
+      if (trace)
+        $display("  event %0d: %s, last unhealthy in %0d, candidate %0d", frame - returned + 1,
+                 !present(frame) ? "no packet" : delivered_ok.exists(frame) ? "good" : "missed",
+                 last_unhealthy_frame - returned + 1, candidate < 0 ? 0 : candidate - returned + 1);
+      if (present(frame) && delivered_ok.exists(frame)) delivering = 1'b1;
+      if (delivering && present(frame) && !delivered_ok.exists(frame) && start_like(frame)) start_like_missed++;
       if (candidate >= 0 && frame - candidate + 1 >= stay) begin
         events = candidate - returned + 1;
         return;
@@ -475,9 +495,10 @@ module tb_link_rejoin;
       if (kind == "e" && (!sweep_seen || sweep_reach < 100))
         fail($sformatf("retrain without a full sweep (seen %0d, reached setting %0d)", sweep_seen, sweep_reach));
       read_delays(delays_after);
-      $display("fault %0d: kind %s, jitter %0d ps, %s, moves%s, events %s, sweep %s, delays %s to %s",
-               f + 1, $sformatf("%c", kind), jitter, what, moves, events_text(events),
-               sweep_seen ? $sformatf("to %0d", sweep_reach) : "none", delays_before, delays_after);
+      $display("fault %0d: kind %c, jitter %0d ps, %s, moves%s, events %s, sweep %s, delays %s to %s, start-like packets missed %0d",
+               f + 1, kind, jitter, what, moves, events_text(events),
+               sweep_seen ? $sformatf("to %0d", sweep_reach) : "none", delays_before, delays_after,
+               start_like_missed);
       result_kind.push_back(kind);
       result_events.push_back(events);
 
