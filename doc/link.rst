@@ -551,8 +551,10 @@ one.
 ``make rejoin-set`` runs every kind at 0, 60 and 300 ps of jitter side by
 side, ``SET_FAULTS`` faults each (40 by default, about 40 s on three
 cores), and fails if any of the three runs fails. ``REJOIN_SEED`` sets the
-seed of both targets. ``RTL_DIR`` points every target of the unit test at
-another ``rtl/`` folder, and the rejoin model is rebuilt when it changes.
+seed of both targets. ``make rejoin-bad`` builds the testbench on a copy of
+the RTL whose CONTROL write never starts a sweep and passes only if the
+retrain check fails. ``RTL_DIR`` points every target of the unit test at
+another ``rtl/`` folder, and the models are rebuilt when it changes.
 
 ``make align`` runs ``link_align`` beside the alignment of an earlier
 revision (``link_align_reference.sv``, written by ``make align-reference``

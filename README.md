@@ -60,6 +60,7 @@ separate targets:
 | `make -C tests/tb coverage` | every case with line coverage of `rtl/` |
 | `make -C tests/tb gate`, `gate-plant`, `fourstate` | the smoke case on the synthesized netlist in Verilator (about 50 minutes from a clean tree on two cores), the same run against a planted wrong record, which must fail, and a four-state power-up run of the netlist in Icarus from the configuration start (`FOURSTATE_START=x` for every flip-flop at x) |
 | `make -C tests/unit/<unit> test` | a unit testbench (engine, cuts, link, output, host, board, spy, store), the pair lane against the lane of an earlier revision (lane), or the carry chain proofs (carry) |
+| `make -C tests/unit/link rejoin`, `rejoin-set` | link rejoin times over a run of clock stops, bad data, moved eyes and retrains under jitter (`JITTER`, `FAULTS`, `KINDS`, `REJOIN_SEED`, `RTL_DIR`), and the standard set at 0, 60 and 300 ps (`doc/link.rst`) |
 | `make -C tests/unit/host bringup` | bring-up check of the board control unit alone |
 | `make flash`, `make flash-bad` | the dual-boot flash layout from two bit files (`UPDATE`, `GOLDEN`, by default two pin check images) with its check, and the check seen rejecting three broken layouts |
 
@@ -523,3 +524,16 @@ Each entry gives its reason. Targets stay as the requirements set them.
     ends a run of unmatched events at an event in which no link delivered,
     unlike the board (`doc/model.rst`); no vector set sends an unmatched
     packet.
+26. **Link rejoin set fails.** `make -C tests/unit/link rejoin-set`
+    (seed 1, 40 faults at each of 0, 60 and 300 ps) fails on the RTL of
+    `c646aa8`. A link whose eye moved by half a bit (kinds b and d) is
+    not good again within 1,000 events in 8 of 16 faults at 60 ps and
+    takes 100 to 419 events in the others, and at 300 ps kind b takes 229
+    to 423 events and kind d 131 to 190, against about 45. A host retrain under 300 ps takes 57 to 73
+    events against 45, and one of 8 at 60 ps takes 51. Apart from the
+    alignment, a pair that lags the others by one link cycle lets a packet
+    whose pair 4 starts with the start pattern (bunch crossing 2,560 to
+    2,815) drop the packet and the alignment, which takes kind c to 32
+    events at 0 ps and 17 at 300 ps against 16, and kind b to 49 at 0 ps.
+    Kinds a and c alone pass at 0, 60 and 300 ps (20 faults each, at most
+    7 events).
