@@ -43,16 +43,28 @@ setting in 200 sweeps. It can only split a run, which moves the chosen
 setting off centre but keeps it inside the eye. A pair that sits on its own
 eye edge cannot stop the others.
 
-A sweep loads setting 0 and steps all pairs through the 128 settings. At
-each setting it waits three cycles for the delay to settle and then runs a
-check, which gives up after 255 cycles and then counts as "no value".
-Settings with the same value form runs, and a run ends where the value
-changes, so the changes are the eye edges. We score every run by its
+A pair on an edge also fails its check at once. Under jitter such a pair
+reads its rotation, the neighbouring one or a word in between, at random.
+So when a pair's word changes while three other pairs repeat theirs in the
+word before, the same word and the word after, the pair has failed. The
+three steady pairs show that the word lies in an idle window, even for a
+pair up to three bits ahead of or behind them, so packet data never fails a
+pair. A check ends as soon as every pair has passed or failed. Without this
+rule every setting near an edge would wait for the time-out, and under the
+300 ps of jitter that the I/O timing page budgets an edge is about 12
+settings wide.
+
+A sweep loads setting 0 and steps all pairs through settings 0, 3, 6 and so
+on up to 126. At each step it moves the delays by three settings, one MOVE
+pulse every other cycle, waits three cycles for the delay to settle and
+then runs a check, which gives up after 127 cycles and then counts as "no
+value". Settings with the same value form runs, and a run ends where the
+value changes, so the changes are the eye edges. We score every run by its
 margin to the nearest known edge:
 
 * a run with edges on both sides scores half its length and we sit in its
   middle
-* a run that reaches setting 0 or 127 has one known edge, so we sit half a
+* a run that reaches setting 0 or 126 has one known edge, so we sit half a
   bit time (42 settings of 25 ps) from it, or at the end of the range if
   the run is shorter
 * a run with no edge at all (a pair whose data never changes) scores 42 and
@@ -60,15 +72,27 @@ margin to the nearest known edge:
 
 The best run of each pair wins, the delays are reloaded and stepped to the
 chosen settings, and a final check at those settings records the bit
-phases. As an example, a pair whose eye spans settings 17 to 99 ends up at
-58, 41 settings from either edge.
+phases. As an example, a pair whose eye spans settings 18 to 99 ends up at
+58, some 40 settings from either edge. An eye is 83 settings wide, so a
+step of three still puts more than 20 steps into it, and the centre is
+within two settings of the middle.
+
+The final check, and every check of kept settings, asks for 12 equal words
+in a row instead of four, and a pair that fails on an edge fails it. The
+idle pattern changes level only at every other bit, so a pair that samples
+within the jitter of an edge still shows four equal words now and then,
+while its packet bits are read wrong. Twelve words, in an idle window of
+23 beats, keep such a setting from being locked.
 
 The range of 3.2 ns is 1.5 bit times, so every pair sees at least one edge
-and a full eye always fits. A step costs nine cycles when idle is on the
-link: the move, three cycles of settling and five of checking. Up to three
-steps fit in an idle window of 23 beats, and a sweep takes about 43 event
-periods (40 us) with packets on the link. A link that sends only idle is
-trained in about 10 us.
+and a full eye always fits. A step costs 15 cycles when idle is on the
+link: six cycles of moves, three of settling, five of checking and one to
+take the result. About one and a half steps fit in an idle window of 23
+beats and seven in an event without a packet, so with packets in 80% of
+events a sweep takes about 16 event periods (15 us), and a link that sends
+only idle is trained in about 6 us. Under 300 ps of jitter each pair spends
+four or five steps on each of its edges, which fail at once unless three
+pairs sit on edges in the same step.
 
 The five pairs share one scorer. A run's score depends only on where it
 started, whether it has a left edge and the setting at which it would end,
@@ -76,34 +100,41 @@ and the new value only decides whether the run ends at this step. So while
 the next setting settles we score each pair's open run as if it closed
 there, one pair a cycle through a four-stage pipeline (pick, measure,
 score, compare against the pair's best run). Pair 4 is done eight cycles
-after the step, one cycle before the next step can come. The step itself
-then only takes the scored candidate or keeps the best run. It decides
-from flags that are registered beforehand: the check notes as it ends
-whether its value differs from the open run, and the compare notes whether
-the open run has a rotation to close and whether the coming setting is the
-last. Neither changes before the step, and a retrain or reset in between
-leads to a new sweep, whose first step at setting 0 takes nothing. The open run at setting 127 gets a
-candidate of its own, scored against the end of the range, because a run
-that only starts at 127 has no length and wins only where nothing was
-found. The steps, the chosen settings and every output stay as they were
-with one scorer per pair, cycle for cycle, and ``make align`` compares the
-two (see Verification). A sweep that starts
-needs nothing cleared but the found flags, because its first step is at
-setting 0, where no run can close.
+after the step, and the next step comes 15 cycles later at the earliest.
+The step itself then only takes the scored candidate or keeps the best
+run. It decides from flags that are registered beforehand: the check notes
+as it ends whether its value differs from the open run, and the compare
+notes whether the open run has a rotation to close and whether the coming
+setting is the last. Neither changes before the step, and a retrain or
+reset in between leads to a new sweep, whose first step at setting 0 takes
+nothing. The open run at setting 126 gets a candidate of its own, scored
+against the end of the range, because a run that only starts at 126 has no
+length and wins only where nothing was found. The steps, the chosen
+settings and every output stay as they were with one scorer per pair,
+cycle for cycle, and ``make align`` compares the two (see Verification). A
+sweep that starts needs nothing cleared but the found flags, because its
+first step is at setting 0, where no run can close.
+
+A new lock is on trial until four packets have passed their CRC. If two
+fail first, the lock samples too close to an edge for packet data although
+it passed on idle. We drop it, forget its settings and run a sweep to its
+end.
 
 The word boundary is taken afresh from every start beat. Each pair's beat
 is cut from its last two IDDRX2F words at its bit phase. Between packets
-the deframer looks for ``1 0 1 0`` on every pair. Pairs with up to one bit
-time of skew may show it in two consecutive cycles, and the pairs that see
-it first are then delayed by one cycle. The packet beats follow, and the
-gearbox emits word ``w`` at packet beat ``ceil(64 (w + 1) / 20) - 1``, so
-word 24 leaves at beat 79 and the trailer at beat 83.
+the deframer looks for ``1 0 1 0`` after ``1 1 0 0`` on every pair. Pairs
+with up to one bit time of skew may show it in two consecutive cycles, and
+the pairs that see it first are then delayed by one cycle. Such a pair can
+show ``1 0 1 0`` again in its first packet beat, and only the idle beat
+before tells the start apart. The packet beats follow, and the gearbox
+emits word ``w`` at packet beat ``ceil(64 (w + 1) / 20) - 1``, so word 24
+leaves at beat 79 and the trailer at beat 83.
 
 While aligned, every beat between packets must be idle or start on all
 pairs. Four bad beats in a row drop the alignment and re-run the final
-check at the kept settings. A check that fails there starts a full sweep,
-which keeps going back to the settings of the last lock (see Resets, loss
-of clock and rejoin).
+check at the kept settings. A check that fails there starts a sweep, which
+may go back to the settings of the last lock (see Resets, loss of clock and
+rejoin).
 
 CRC and the trailer
 -------------------
@@ -163,11 +194,11 @@ Step                                        Worst case
 ==========================================  ==================
 32 heartbeat edges and their synchronizer   1.12 us
 link reset release (2 link cycles)          0.02 us
-settle, then a check on the next idle       0.94 us
+settle, then a check on the next idle       1.03 us
 aligned crosses to ``healthy``              0.03 us
 ==========================================  ==================
 
-The link is healthy at most 2.1 us after its clock returns. The next start
+The link is healthy at most 2.2 us after its clock returns. The next start
 beat can be up to one event period (0.9 us) later, so the first complete
 packet is at the latest the one of event 4, and its trailer event reaches
 the core within 0.9 us of its start beat. The receiver therefore delivers
@@ -179,50 +210,60 @@ follows as described next.
 The data can also go bad while the clock runs, with one pair carrying bit
 errors or every pair held at one level, for example. Four bad beats drop
 the alignment, and the check at the kept settings gives up after 511 link
-cycles (4.3 us). A sweep then starts, and since the link has been locked
-before, the sweep does not run to its end in one go. After every 255 link
-cycles spent stepping, it waits for the step under way and its scoring
-pass, moves the delays to the settings of the last lock and runs a check
-there that gives up after 127 cycles. That is long enough to hold a whole
-idle window, which comes every 108 cycles, so good data always passes it.
-If the check fails, the delays go back to where the sweep was and the
-sweep carries on. If it passes, the link is aligned again with those
-settings, and the bit phases are taken afresh.
+cycles (4.3 us), or as soon as a pair fails on an edge. A sweep then
+starts, and since the link has been locked before, it goes back to the
+settings of the last lock now and then. After every 255 link cycles spent
+stepping, it waits for the step under way and its scoring pass, moves the
+delays to the settings of the last lock and runs a check there that gives
+up after 127 cycles. That is long enough to hold 20 idle beats in a row, so
+good data always passes it. If the check fails, the delays go back to where
+the sweep was and the sweep carries on. If it passes, the link is aligned
+again with those settings, and the bit phases are taken afresh.
 
-The end of the sweep is such a round as well. Only when the last lock fails
-there too do we centre on what the sweep found, and that check also gives
-up after 127 cycles, because the sweep may have seen bad data for part of
-its range. If it fails, a new sweep starts and goes back to the last lock
-after its first step.
+The first step at which every pair passes shows that the data is good
+again, so the sweep goes back at once. If the last lock fails there, the
+eye has moved. We then start a sweep that never goes back and centre on
+what it finds, because the sweep so far may have seen bad data.
 
-The worst case is data that comes back just too late for one of these
-checks. Counted in link cycles of 8.33 ns:
+The end of a sweep that goes back is such a round as well. Only when the
+last lock fails there too do we centre on what the sweep found, and that
+check also gives up after 127 cycles, because the sweep may have seen bad
+data for part of its range. If it fails, a new sweep starts and goes back
+to the last lock after its first step.
+
+The worst case for data that comes back with its eye in place is data that
+returns just too late for one of these checks, followed by steps that never
+all pass. Counted in link cycles of 8.33 ns:
 
 ==============================================  ======  =======
 Step                                            Cycles  Time
 ==============================================  ======  =======
 check at the last lock that just misses            127  1.06 us
 move back to the sweep's setting                   257  2.14 us
-255 cycles of stepping, then the step under way    513  4.28 us
+255 cycles of stepping, then the step under way    392  3.27 us
 scoring pass of that step                            9  0.08 us
 move to the settings of the last lock              257  2.14 us
-settle, then a check on the next idle window       116  0.97 us
+settle, then a check on the next idle window       124  1.03 us
 aligned crosses to ``healthy``                              0.03 us
 ==============================================  ======  =======
 
 The other orders are shorter. A failed round at the end of the sweep,
 followed by a failed centre and the first step of a new sweep, adds up to
-1,152 cycles against the 1,279 above. So the link is healthy at most
-10.7 us after its data is good again. Counting the event period of the
-return as event 1, that is within event 13, and with the wait for the next
-start beat the receiver delivers good packets from event 14 on, however
-long the fault lasted and whatever the data did. A fault shorter than the
-check at the kept settings costs one or two events. A moved eye
-is found by the sweep, which now spends a good part of its time going to
-and fro, so it takes about twice as long as a sweep without a lock to
-return to (349 and 376 events in the testbench's moved eye runs, with
-300 ps of jitter on the data). A retrain from the host forgets the last lock and runs a plain
-sweep.
+1,033 cycles against the 1,166 above. So the link is healthy at most
+9.8 us after its data is good again. Counting the event period of the
+return as event 1, that is within event 12, and with the wait for the next
+start beat the receiver delivers good packets from event 13 on, however
+long the fault lasted and whatever the data did. In practice the first step
+that passes on every pair brings it back within a few events.
+
+A moved eye costs the check at the kept settings (at most 4.3 us), the
+first step at which every pair passes and its round at the last lock
+(about 3 us), a sweep (about 16 event periods under 300 ps of jitter), the
+centring (at most 2.1 us), the final check and the wait for the next start
+beat. That adds up to about 27 event periods from the return, and the
+testbench's moved eyes take 17 to 27 events (Verification). A lock that
+then fails its trial is forgotten, so the sweep that follows runs to its
+end. A retrain from the host forgets the last lock and runs a plain sweep.
 
 Latency
 -------
@@ -558,17 +599,19 @@ another ``rtl/`` folder, and the models are rebuilt when it changes.
 
 ``make align`` runs ``link_align`` beside the alignment of an earlier
 revision (``link_align_reference.sv``, written by ``make align-reference``
-from ``c402855`` with the rejoin rule of the current RTL added by
-``add_rejoin_rule.py``) for 10,000,000 link cycles and compares every
+from ``c402855``, with every other part taken from the current RTL by
+``add_rtl_parts.py``) for 10,000,000 link cycles and compares every
 output in every cycle. The two differ in the scorer only. Each pair gets a
 random eye of up to three edges with noise around them, some pairs never
 show idle or only near setting 127, packet bursts make checks time out,
 bad data now and then ends a lock for up to 3,400 cycles, after which the
-eye is either where it was or drawn anew, and retrains, link resets and
-idle errors come at random and within nine cycles of a step. The run fails
-unless sweeps were centred and repeated, the shortest step was nine
-cycles, the open run at setting 127 was taken and sweeps went back to the
-last lock, resumed and locked there. ``make align-bad`` plants a candidate that
+eye is either where it was or drawn anew, and retrains, link resets, idle
+errors and packet verdicts, one in eight bad, come at random and within
+nine cycles of a step. The run fails unless sweeps were centred and
+repeated, the shortest step was 15 cycles, the open run at the last
+setting was taken, sweeps went back to the last lock, resumed and locked
+there, checks failed on an edge, a sweep followed a moved eye and a lock
+failed its trial. ``make align-bad`` plants a candidate that
 also wins a tie and passes only if differences are found. ``make timing`` runs the timing run
 of the run records on seed 1, and ``make -j3 timing-seeds`` runs seeds 1 to 3
 side by side. Each seed also leaves a placement picture (``placement.py``)

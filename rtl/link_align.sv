@@ -1,28 +1,34 @@
 // Eye centring and bit phase of the five data pairs of one link.
-// A sweep steps every DELAYF through its 128 settings and checks each setting
-// on the idle pattern, which has period four, so a stable setting reports one
-// of four rotations. Runs of settings with the same rotation are the eyes. We
-// take the run with the most margin, sit in its middle and keep the rotation
-// as the pair's bit phase. The settings and phases have no reset, so after a
-// link reset we only re-check them on idle and sweep again if the check fails.
-// A sweep after a lost lock goes back to the settings of that lock every
-// RECHECK_EVERY cycles and tries them, so a link whose data returns with its
-// eye in place rejoins without waiting for the sweep to end.
+// A sweep steps every DELAYF through its 128 settings, SWEEP_STEP at a time,
+// and checks each step on the idle pattern, which has period four, so a
+// stable setting reports one of four rotations. Runs of settings with the
+// same rotation are the eyes. We take the run with the most margin, sit in
+// its middle and keep the rotation as the pair's bit phase. The settings and
+// phases have no reset, so after a link reset we only re-check them on idle
+// and sweep again if the check fails. A sweep after a lost lock goes back to
+// the settings of that lock now and then, so a link whose data returns with
+// its eye in place rejoins without waiting for the sweep to end.
 module link_align #(
   parameter int PAIRS       = 5,
   parameter int HALF_UI     = 42,   // settings in half a bit time at 25 ps
   parameter int RUN_LENGTH  = 4,    // equal idle words that make a check
   parameter int SETTLE      = 2,
-  parameter int TAP_WAIT    = 255,  // a sweep check gives up after this
+  parameter int SWEEP_STEP  = 3,    // settings per sweep step
+  parameter int TAP_WAIT    = 127,  // a sweep check gives up after this
+  parameter int VERIFY_RUN  = 12,   // equal idle words that make a lock
   parameter int VERIFY_WAIT = 511,
   parameter int RECHECK_EVERY = 255, // sweep cycles between tries of the last lock
-  parameter int RECHECK_WAIT  = 127  // a try gives up after this
+  parameter int RECHECK_WAIT  = 127, // a try gives up after this
+  parameter int TRIAL_GOOD    = 4,   // good packets that end a new lock's trial
+  parameter int TRIAL_BAD     = 2    // bad packets that end it with a sweep
 ) (
   input  logic                      clk,
   input  logic                      rst,
   input  logic [PAIRS-1:0][3:0]     raw,        // IDDRX2F words, bit 0 earliest
   input  logic                      retrain,
   input  logic                      idle_error,
+  input  logic                      packet_end,
+  input  logic                      packet_good,
   output logic                      loadn,
   output logic                      direction,
   output logic [PAIRS-1:0]          move,
@@ -32,7 +38,8 @@ module link_align #(
   output logic                      training
 );
 
-  localparam int LAST = 127;
+  localparam int LAST  = 127;
+  localparam int FINAL = LAST / SWEEP_STEP * SWEEP_STEP;   // last setting of a sweep
 
   typedef enum logic [3:0] {
     START, SWEEP_LOAD, SETTLE_WAIT, CHECK, RECORD, DECIDE,
@@ -52,6 +59,7 @@ module link_align #(
   logic [6:0]                     sweep_position;
   logic [$clog2(RECHECK_EVERY):0] sweep_time;
   logic                           recheck_due, recheck_timeout, rechecking, resuming, sweep_ended;
+  logic                           proving, moved;
 
   state_t      state;
   logic [9:0]  timer;
@@ -78,15 +86,21 @@ module link_align #(
 
   // Per pair check. A word counts only while at least three pairs show an
   // idle rotation, which keeps random packet data from passing a check, and a
-  // pair sitting on its eye edge does not hold up the others.
+  // pair sitting on its eye edge does not hold up the others. A sweep step
+  // takes RUN_LENGTH equal words, a lock VERIFY_RUN.
   logic [PAIRS-1:0]      idle_like;
   logic                  quorum;
   logic [PAIRS-1:0][2:0] last_rotation;
-  logic [PAIRS-1:0][$clog2(RUN_LENGTH):0] run;
+  logic [PAIRS-1:0][$clog2(VERIFY_RUN):0] run;
   logic [PAIRS-1:0]      done;
+  logic [PAIRS-1:0]      failed;
   logic [PAIRS-1:0][2:0] result;
   logic [PAIRS-1:0]      differs;
   logic                  checking;
+
+  if (VERIFY_RUN < RUN_LENGTH) begin : g_short_verify
+    $error("link_align: a lock needs at least as many equal words as a sweep step");
+  end
 
   // The rotations and the quorum are registered first, because the IDDRX2F
   // outputs have a long way to the fabric and the run counters sit behind.
@@ -105,6 +119,43 @@ module link_align #(
     if (rst) rotation_now <= '0;
     else for (int p = 0; p < PAIRS; p++) rotation_now[p] <= quorum ? rotation(raw[p]) : 3'b000;
 
+  // Edges. A pair whose word changes while three others repeat theirs on
+  // the word before, the same word and the word after sits on an edge of its
+  // eye, and fails the check at once instead of waiting for the time-out.
+  // Such a word lies inside an idle window even for a pair up to three bits
+  // ahead of or behind the others, so packet data never fails a pair. The
+  // steady words are taken three cycles late, and only from the check. The
+  // flag then comes in the cycle in which a run of four that started at the
+  // changed word would finish, and it wins.
+  logic [PAIRS-1:0] same, same_1, same_2, same_3, steady, edge_seen;
+  logic [3:0]       checked;
+
+  always_comb
+    for (int p = 0; p < PAIRS; p++) begin
+      same[p]   = rotation_now[p][2] && rotation_now[p] == last_rotation[p];
+      steady[p] = same_1[p] && same_2[p] && same_3[p];
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      same_1    <= '0;
+      same_2    <= '0;
+      same_3    <= '0;
+      checked   <= '0;
+      edge_seen <= '0;
+    end else begin
+      same_1  <= same;
+      same_2  <= same_1;
+      same_3  <= same_2;
+      checked <= {checked[2:0], checking};
+      for (int p = 0; p < PAIRS; p++) begin
+        int others;
+        others = 0;
+        for (int q = 0; q < PAIRS; q++) if (q != p && steady[q]) others++;
+        edge_seen[p] <= checking && checked == '1 && !same_2[p] && others >= 3;
+      end
+    end
+
   // The value of a check is compared with the open run as the check ends,
   // which takes the compare out of the RECORD cycle. The open run only
   // changes at RECORD, so it is final by then. Without a result the value is
@@ -114,24 +165,26 @@ module link_align #(
       last_rotation <= '0;
       run           <= '0;
       done          <= '0;
+      failed        <= '0;
       result        <= '0;
       differs       <= '0;
     end else begin
       for (int p = 0; p < PAIRS; p++) begin
         logic [2:0] now;
-        logic       same;
         now              = rotation_now[p];
-        same             = now[2] && now == last_rotation[p];
         last_rotation[p] <= now;
         if (!checking) begin
           run[p]     <= '0;
           done[p]    <= 1'b0;
+          failed[p]  <= 1'b0;
           differs[p] <= run_value[p][2];
-        end else if (!done[p]) begin
-          if (same && run[p] != 0) run[p] <= run[p] + 1'b1;
+        end else if (!done[p] && !failed[p]) begin
+          if (same[p] && run[p] != 0) run[p] <= run[p] + 1'b1;
           else run[p] <= now[2];
           differs[p] <= run_value[p][2];
-          if (same && run[p] == RUN_LENGTH - 1) begin
+          if (edge_seen[p]) begin
+            failed[p] <= 1'b1;
+          end else if (same[p] && run[p] == (state == VERIFY ? VERIFY_RUN : RUN_LENGTH) - 1) begin
             done[p]    <= 1'b1;
             result[p]  <= now;
             differs[p] <= now != run_value[p];
@@ -149,8 +202,13 @@ module link_align #(
   logic             timer_clear;
   logic             settle_done, check_timeout, verify_timeout;
   logic [PAIRS-1:0] at_target;
-  logic             at_last, at_zero;
+  logic             at_last, at_zero, coming_last;
   logic             recording;
+  logic             stepping;
+
+  // A sweep step moves the delays in SETTLE_WAIT, one MOVE pulse every
+  // other cycle, and settles after the last one.
+  localparam int STEP_SETTLE = SETTLE + 2 * SWEEP_STEP;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -161,29 +219,33 @@ module link_align #(
       at_last        <= 1'b0;
       at_zero        <= 1'b0;
     end else begin
-      settle_done    <= !timer_clear && timer == SETTLE - 1;
+      settle_done    <= !timer_clear && timer == (stepping ? STEP_SETTLE : SETTLE) - 1;
       check_timeout  <= !timer_clear && timer == TAP_WAIT - 1;
       verify_timeout <= !timer_clear && timer == VERIFY_WAIT - 1;
       for (int p = 0; p < PAIRS; p++) at_target[p] <= (setting[p] == goal[p]);
-      at_last        <= (setting[0] == LAST);
+      at_last        <= (setting[0] == FINAL);
       at_zero        <= (setting[0] == 0);
     end
 
   // Rejoin. Once the link has locked, a sweep leaves at a step boundary
   // after every RECHECK_EVERY cycles of stepping, moves the delays to the
   // settings of the last lock and verifies there for RECHECK_WAIT cycles,
-  // which always hold a whole idle window when the data is good. If that
+  // which always hold 20 idle beats in a row when the data is good. If that
   // fails it moves back and carries on where it left. Data that returns with
   // its eye in place is then locked again within one round, whatever it did
-  // meanwhile, and an eye that has moved is still found by the sweep.
+  // meanwhile. The end of such a sweep is a round too, and only if that
+  // fails do we centre on what the sweep found. That centre may come from
+  // data that was bad for part of the sweep, so its verify gets the short
+  // wait as well, and the sweep that follows a failure goes back after its
+  // first step.
   //
-  // The end of such a sweep is a round too, and only if that fails do we
-  // centre on what the sweep found. That centre may come from data that was
-  // bad for part of the sweep, so its verify gets the short wait as well,
-  // and the sweep that follows a failure goes back after its first step.
+  // The first step at which every pair passes shows that the data is good
+  // again, so the sweep goes back at once. If the last lock fails there, the
+  // eye has moved, and we start a sweep that neither goes back nor trusts
+  // what was found before (moved). It ends in its own centre.
   //
-  // A round leaves only after the scoring pass of its last step, because the
-  // pass reads at_last, which follows the delays.
+  // A round leaves only after the scoring pass of its last step, so the
+  // pass never overlaps a return.
   if (PAIRS + 3 > 8) begin : g_short_wait
     $error("link_align: the scoring pass of %0d pairs outlasts the return wait", PAIRS);
   end
@@ -197,13 +259,13 @@ module link_align #(
       recheck_timeout <= !timer_clear && timer == RECHECK_WAIT - 1;
       if (state == SWEEP_LOAD) begin
         sweep_time  <= '0;
-        recheck_due <= lock_known && sweep_ended;
+        recheck_due <= lock_known && sweep_ended && !moved;
       end else if (state == RESUME_LOAD) begin
         sweep_time  <= '0;
         recheck_due <= 1'b0;
       end else if (state == SETTLE_WAIT || state == CHECK) begin
         sweep_time <= sweep_time + 1'b1;
-        if (sweep_time == RECHECK_EVERY - 1) recheck_due <= lock_known;
+        if (sweep_time == RECHECK_EVERY - 1) recheck_due <= lock_known && !moved;
       end
     end
 
@@ -214,6 +276,8 @@ module link_align #(
       rechecking     <= 1'b0;
       resuming       <= 1'b0;
       sweep_ended    <= 1'b0;
+      proving        <= 1'b0;
+      moved          <= 1'b0;
     end else begin
       case (state)
         SWEEP_LOAD: begin
@@ -221,13 +285,18 @@ module link_align #(
           resuming    <= 1'b0;
           sweep_ended <= 1'b0;
         end
+        RECORD:
+          proving <= lock_known && !moved && &done;
         DECIDE:
           sweep_ended <= 1'b1;
         CENTRE_LOAD: begin
           goal       <= best_target;
           rechecking <= 1'b0;
           resuming   <= 1'b0;
+          moved      <= 1'b0;
         end
+        VERIFY:
+          if (rechecking && proving && !(&done) && (recheck_timeout || |failed)) moved <= 1'b1;
         RETURN_LOAD: begin
           goal           <= lock_setting;
           sweep_position <= setting[0];
@@ -243,6 +312,7 @@ module link_align #(
           rechecking  <= 1'b0;
           resuming    <= 1'b0;
           sweep_ended <= 1'b0;
+          moved       <= 1'b0;
         end
         default: ;
       endcase
@@ -253,11 +323,11 @@ module link_align #(
   // compare). A candidate depends only on the open run, the best run and
   // the setting, and the new value only decides at RECORD whether a run
   // closes. Pair 4 is written in the eighth cycle after RECORD, and a step
-  // takes at least nine cycles, so every candidate is ready in time.
+  // takes at least fifteen cycles, so every candidate is ready in time.
   //
-  // The closed run ends one below the coming setting, which is the setting
-  // taken at RECORD. The open run counts only at the last setting, so its
-  // candidate is scored against the end of the range.
+  // The closed run ends at the setting taken at RECORD, the last one below
+  // the coming setting. The open run counts only at the last setting, so
+  // its candidate is scored against the end of the range.
   //
   // The compare also folds in what the coming RECORD would otherwise decide
   // from final values: whether the open run has a rotation to close, and
@@ -294,6 +364,7 @@ module link_align #(
     if (rst) begin
       taken_setting       <= '0;
       far_target          <= '0;
+      coming_last         <= 1'b0;
       pass                <= '0;
       pick_first          <= '0;
       pick_margin         <= '0;
@@ -325,6 +396,7 @@ module link_align #(
       if (state == RECORD) begin
         taken_setting <= setting[0];
         far_target    <= setting[0] - 7'(HALF_UI);
+        coming_last   <= setting[0] == 7'(FINAL - SWEEP_STEP);
       end
 
       // pick
@@ -341,7 +413,7 @@ module link_align #(
       measure_margin      <= pick_margin;
       measure_left        <= pick_left;
       measure_found       <= pick_found;
-      measure_short_final <= ~pick_first < 7'(HALF_UI);
+      measure_short_final <= 7'(FINAL) - pick_first < 7'(HALF_UI);
 
       // score, the closed run has its right edge and the open run has none
       begin
@@ -350,8 +422,8 @@ module link_align #(
         if (measure_left) begin
           score_closed_margin <= measure_length >> 1;
           score_closed_target <= measure_middle;
-          score_final_margin  <= measure_short_final ? ~measure_first : 7'(HALF_UI);
-          score_final_target  <= measure_short_final ? 7'(LAST) : measure_reach;
+          score_final_margin  <= measure_short_final ? 7'(FINAL) - measure_first : 7'(HALF_UI);
+          score_final_target  <= measure_short_final ? 7'(FINAL) : measure_reach;
         end else begin
           score_closed_margin <= short_closed ? measure_length : 7'(HALF_UI);
           score_closed_target <= short_closed ? measure_first : far_target;
@@ -370,15 +442,15 @@ module link_align #(
           final_margin[p]  <= score_final_margin;
           final_target[p]  <= score_final_target;
           closed_better[p] <= run_value[p][2] && (!score_found || score_closed_margin > score_margin);
-          final_better[p]  <= at_last && (!score_found || score_final_margin > score_margin);
-          final_first[p]   <= at_last && !best_found[p];
+          final_better[p]  <= coming_last && (!score_found || score_final_margin > score_margin);
+          final_first[p]   <= coming_last && !best_found[p];
         end
     end
 
-  // A step lasts SETTLE + RUN_LENGTH + 3 cycles at the least, and the pass
-  // needs PAIRS + 4, so a shorter settle or check must fail here.
-  if (SETTLE + RUN_LENGTH < PAIRS + 1) begin : g_short_step
-    $error("link_align: a step of %0d cycles is shorter than the scoring pass", SETTLE + RUN_LENGTH + 3);
+  // A step lasts STEP_SETTLE + RUN_LENGTH + 3 cycles at the least, and the
+  // pass needs PAIRS + 4, so a shorter settle or check must fail here.
+  if (STEP_SETTLE + RUN_LENGTH < PAIRS + 1) begin : g_short_step
+    $error("link_align: a step of %0d cycles is shorter than the scoring pass", STEP_SETTLE + RUN_LENGTH + 3);
   end
 
   // Update at RECORD. A run that closes at the last setting leaves an open
@@ -386,7 +458,7 @@ module link_align #(
   // Such a run scores zero and wins only where nothing was found. A check
   // only finishes on an idle rotation, so done stands for bit 2 of the value.
   // Where nothing was found, a run that closes always wins, so the run that
-  // opens at 127 needs no done.
+  // opens at the last setting needs no done.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       run_value   <= '0;
@@ -402,7 +474,7 @@ module link_align #(
                                        : done[p] && final_better[p]);
         if (wins) begin
           best_margin[p] <= !differs[p] ? final_margin[p] : closed_better[p] ? closed_margin[p] : 7'd0;
-          best_target[p] <= !differs[p] ? final_target[p] : closed_better[p] ? closed_target[p] : 7'(LAST);
+          best_target[p] <= !differs[p] ? final_target[p] : closed_better[p] ? closed_target[p] : 7'(FINAL);
           best_found[p]  <= 1'b1;
         end
         if (at_zero || differs[p]) begin
@@ -420,6 +492,25 @@ module link_align #(
   // a new pass. A best margin is read only once its pair has found a run.
   assign recording = |pass[2:0];
 
+  // trial of a new lock
+  logic [$clog2(TRIAL_GOOD):0] trial_good;
+  logic [$clog2(TRIAL_BAD):0]  trial_bad;
+  logic                        trial_failed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      trial_good <= '0;
+      trial_bad  <= '0;
+    end else if (state != LOCKED) begin
+      trial_good <= '0;
+      trial_bad  <= '0;
+    end else if (packet_end && trial_good != TRIAL_GOOD) begin
+      if (packet_good) trial_good <= trial_good + 1'b1;
+      else             trial_bad  <= trial_bad + 1'b1;
+    end
+
+  assign trial_failed = trial_bad == TRIAL_BAD;
+
   // sequence
   state_t                 state_next;
   logic                   loadn_next, aligned_next, sweeping_next;
@@ -431,7 +522,7 @@ module link_align #(
     loadn_next = !(state == SWEEP_LOAD ||
                    ((state == CENTRE_LOAD || state == RETURN_LOAD || state == RESUME_LOAD) && !retrain));
     for (int p = 0; p < PAIRS; p++)
-      move_next[p] = !retrain && ((state == RECORD && !at_last) ||
+      move_next[p] = !retrain && ((state == SETTLE_WAIT && stepping && timer[0] && timer < 2 * SWEEP_STEP) ||
                                   (state == CENTRE && timer[0] && !at_target[p]));
   end
 
@@ -460,11 +551,12 @@ module link_align #(
         end
 
       CHECK:
-        if (&done || check_timeout) state_next = RECORD;
+        if (&(done | failed) || check_timeout) state_next = RECORD;
 
       RECORD: begin
         timer_clear = 1'b1;
-        state_next  = at_last ? DECIDE : recheck_due ? RETURN_WAIT : SETTLE_WAIT;
+        state_next  = at_last ? DECIDE :
+                      recheck_due || (lock_known && !moved && &done) ? RETURN_WAIT : SETTLE_WAIT;
       end
 
       RETURN_WAIT:
@@ -481,7 +573,7 @@ module link_align #(
       end
 
       DECIDE:
-        if (!recording) state_next = lock_known ? RETURN_WAIT : (&best_found) ? CENTRE_LOAD : SWEEP_LOAD;
+        if (!recording) state_next = lock_known && !moved ? RETURN_WAIT : (&best_found) ? CENTRE_LOAD : SWEEP_LOAD;
 
       CENTRE_LOAD: begin
         timer_clear = 1'b1;
@@ -511,14 +603,18 @@ module link_align #(
           aligned_next  = 1'b1;
           sweeping_next = 1'b0;
           state_next    = LOCKED;
-        end else if (rechecking && recheck_timeout) begin
-          state_next = !sweep_ended ? RESUME_LOAD : (&best_found) ? CENTRE_LOAD : SWEEP_LOAD;
-        end else if (!rechecking && (lock_known && sweep_ended ? recheck_timeout : verify_timeout)) begin
+        end else if (rechecking && (recheck_timeout || |failed)) begin
+          state_next = proving || sweep_ended && !(&best_found) ? SWEEP_LOAD :
+                       sweep_ended ? CENTRE_LOAD : RESUME_LOAD;
+        end else if (!rechecking && (|failed || (lock_known && sweep_ended ? recheck_timeout : verify_timeout))) begin
           state_next = SWEEP_LOAD;
         end
 
+      // A new lock is on trial until TRIAL_GOOD packets pass their CRC. One
+      // that fails TRIAL_BAD of them first samples near an edge although it
+      // passed on idle, so its settings are dropped and we sweep.
       LOCKED:
-        if (retrain) begin
+        if (retrain || trial_failed) begin
           aligned_next = 1'b0;
           state_next   = SWEEP_LOAD;
         end else if (idle_error) begin
@@ -547,6 +643,7 @@ module link_align #(
       move      <= '0;
       aligned   <= 1'b0;
       sweeping  <= 1'b0;
+      stepping  <= 1'b0;
     end else begin
       state     <= state_next;
       timer     <= timer_clear ? '0 : timer + 1'b1;
@@ -554,6 +651,7 @@ module link_align #(
       move      <= move_next;
       aligned   <= aligned_next;
       sweeping  <= sweeping_next;
+      stepping  <= state_next == SETTLE_WAIT && (state == SETTLE_WAIT ? stepping : state != SWEEP_LOAD);
     end
 
   // The settings follow the pulses from the same next-state values, so they
@@ -572,7 +670,7 @@ module link_align #(
         lock_setting <= setting_kept;
         for (int p = 0; p < PAIRS; p++) phase_kept[p] <= result[p][1:0];
       end
-      if (retrain) lock_known <= 1'b0;
+      if (retrain || (state == LOCKED && trial_failed)) lock_known <= 1'b0;
     end
 
   assign setting  = setting_kept;

@@ -44,9 +44,11 @@ module link_deframe #(
   logic [6:0]       beat_number;
   logic [2:0]       bad_run;
 
+  // A start beat counts only after an idle beat, because a pair that leads
+  // by a beat can show the start pattern again in its first packet beat.
   always_comb
     for (int p = 0; p < PAIRS; p++) begin
-      start_now[p] = (beat[p] == START);
+      start_now[p] = (beat[p] == START) && (beat_last[p] == IDLE);
       violation[p] = (beat[p] != START) && (beat[p] != IDLE);
     end
 

@@ -109,6 +109,22 @@ module link_rx import gt_pkg::*; #(
   logic [PAIRS-1:0][6:0] setting;
   logic [PAIRS-1:0][1:0] phase;
 
+  logic        word_valid, word_crc_ok, link_trailer;
+  logic [4:0]  word_index;
+  logic [63:0] word_data;
+
+  // CRC verdict of each packet for the alignment, from its trailer word
+  logic packet_end, packet_good;
+
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) begin
+      packet_end  <= 1'b0;
+      packet_good <= 1'b0;
+    end else begin
+      packet_end  <= word_valid && word_index == 5'd25;
+      packet_good <= word_crc_ok;
+    end
+
   // The retrain command comes from the register crossing and is registered
   // once more, beside the alignment, before it reaches the sweep state.
   logic retrain_command;
@@ -118,23 +134,21 @@ module link_rx import gt_pkg::*; #(
     else          retrain_command <= retrain;
 
   link_align #(.PAIRS(PAIRS)) align (
-    .clk        (link_clk),
-    .rst        (link_rst),
-    .raw        (raw),
-    .retrain    (retrain_command),
-    .idle_error (idle_error),
-    .loadn      (loadn),
-    .direction  (direction),
-    .move       (move),
-    .setting    (setting),
-    .phase      (phase),
-    .aligned    (aligned),
-    .training   (training)
+    .clk         (link_clk),
+    .rst         (link_rst),
+    .raw         (raw),
+    .retrain     (retrain_command),
+    .idle_error  (idle_error),
+    .packet_end  (packet_end),
+    .packet_good (packet_good),
+    .loadn       (loadn),
+    .direction   (direction),
+    .move        (move),
+    .setting     (setting),
+    .phase       (phase),
+    .aligned     (aligned),
+    .training    (training)
   );
-
-  logic        word_valid, word_crc_ok, link_trailer;
-  logic [4:0]  word_index;
-  logic [63:0] word_data;
 
   link_deframe #(.PAIRS(PAIRS)) deframe (
     .clk            (link_clk),
