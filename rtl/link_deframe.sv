@@ -26,15 +26,18 @@ module link_deframe #(
 
   // beats at the bit phase
   logic [PAIRS-1:0][3:0] raw_last, beat, beat_last;
+  logic [PAIRS-1:0]      idle_last;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       raw_last  <= '0;
       beat      <= '0;
       beat_last <= '0;
+      idle_last <= '0;
     end else begin
       raw_last  <= raw;
       beat_last <= beat;
+      for (int p = 0; p < PAIRS; p++) idle_last[p] <= (beat[p] == IDLE);
       for (int p = 0; p < PAIRS; p++) beat[p] <= 4'({raw[p], raw_last[p]} >> phase[p]);
     end
 
@@ -44,16 +47,17 @@ module link_deframe #(
   logic [6:0]       beat_number;
   logic [2:0]       bad_run;
 
-  // A start beat counts only after an idle beat, because a pair that leads
-  // by a beat can show the start pattern again in its first packet beat.
   always_comb
     for (int p = 0; p < PAIRS; p++) begin
-      start_now[p] = (beat[p] == START) && (beat_last[p] == IDLE);
+      start_now[p] = (beat[p] == START);
       violation[p] = (beat[p] != START) && (beat[p] != IDLE);
     end
 
+  // A pair that showed the start pattern after an idle beat has started,
+  // whatever it shows next, because a pair that leads by a beat can repeat
+  // the pattern in its first packet beat.
   assign found = aligned && !running && ((start_last | start_now) == '1) &&
-                 ((start_last & start_now) == '0) && (start_now != '0);
+                 ((start_now & ~start_last) != '0);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -64,7 +68,7 @@ module link_deframe #(
       bad_run     <= '0;
       idle_error  <= 1'b0;
     end else begin
-      start_last <= start_now;
+      start_last <= start_now & idle_last;
       idle_error <= 1'b0;
 
       if (found) begin
