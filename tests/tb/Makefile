@@ -36,7 +36,8 @@ SIM_COV  := $(BUILD)/obj_cov/Vtb_top
 RUN      := python3 run_cases.py --build $(BUILD) --jobs $(JOBS) --mask-check
 
 CASES := reference lowmass nonnested cleaned phase_sweep core_align swap linkerrors resets board \
-  playback spy phase_write late_removals early_links stuck_pair bad_data moved_eye phase_flips clock_stops mismatch
+  playback spy phase_write late_removals early_links stuck_pair bad_data moved_eye clock_moved_eye phase_flips \
+  clock_stops mismatch
 
 .PHONY: build smoke full release coverage selftest clean host plants $(CASES)
 

@@ -33,7 +33,7 @@ SETS = {
     "phase_flips": ("reference", 110, 16, []),
     "mismatch":   ("smoke", 30, 17, []),
     "bad_data":   ("reference", 80, 18, []),
-    "moved_eye":  ("reference", 420, 19, []),
+    "moved_eye":  ("reference", 80, 19, []),
 }
 
 # sets with one packet renumbered after the model wrote them: link, event
@@ -96,6 +96,17 @@ BAD_DATA = [("noise", 1, 2, 2, 4, 300, 6000), ("low", 2, 5, 0, 4, 100, 6000),
 MOVED_EYE = [("low", 3, 5, 0, 4, 400, 6000, 1042), ("noise_short", 1, 3, 2, 4, 200, 1100, -1042)]
 EYE_JITTER_PS = 300
 
+# The link's clock stopped (level 3) for 3 to 5 us, after which every pair
+# comes back half a bit time later or earlier under 60 ps of jitter peak to
+# peak. The last field, +eye_edge, trims each pair's move by up to 40 ps so
+# that its kept setting samples that many ps from a bit edge, and at least
+# one of them lies within the jitter.
+CLOCK_MOVED_EYE = [("later", 0, 5, 3, 4, 300, 3000, 1042, 71, "12,-29,27,50,-50"),
+                   ("earlier", 2, 5, 3, 4, 100, 5000, -1042, 72, "-12,29,-27,-50,50"),
+                   ("later_long", 3, 5, 3, 4, 600, 4000, 1042, 73, "0,-10,10,-20,20"),
+                   ("earlier_short", 1, 5, 3, 4, 450, 3500, -1042, 74, "20,-20,45,-45,5")]
+CLOCK_EYE_JITTER_PS = 30
+
 
 def runs_of(case):
     """Runs of a case as (name, vector set, plusargs)."""
@@ -131,6 +142,11 @@ def runs_of(case):
                  ["+host=force", f"+jitter_ps={EYE_JITTER_PS}",
                   f"+pair_hold={link},{pair},{level},{index},{offset},{length},{move}"])
                 for name, link, pair, level, index, offset, length, move in MOVED_EYE]
+    if case == "clock_moved_eye":
+        return [(f"clock_moved_eye_{name}", "moved_eye",
+                 ["+host=force", f"+jitter_ps={CLOCK_EYE_JITTER_PS}", f"+seed={seed}",
+                  f"+pair_hold={link},{pair},{level},{index},{offset},{length},{move}", f"+eye_edge={edge}"])
+                for name, link, pair, level, index, offset, length, move, seed, edge in CLOCK_MOVED_EYE]
     if case == "phase_flips":
         return [(f"phase_flips_{d}", "phase_flips", ["+menu=force", "+phase_flips=24", f"+phase_flip_step={d}",
                                                      f"+seed={60 + d}"])

@@ -17,7 +17,6 @@ module tb_link_tx #(
   real drift_ps = 400.0;
   int  drift_frames = 40;
   real base_ps;
-  real jitter_ps = 0.0;
 
   localparam byte FRAME_IDLE = 0, FRAME_WARM = 1, FRAME_VECTOR = 2;
 
@@ -103,6 +102,7 @@ module tb_link_tx #(
   function automatic bit clock_lost(longint n);
     longint stop, resume;
     if (LINK == clock_off_link && n / 432 >= clock_off_first && n / 432 <= clock_off_last) return 1;
+    if (LINK == hold_link && hold_level == HOLD_CLOCK && n >= hold_first_bit && n < hold_end_bit) return 1;
     for (int i = 0; i < loss_count[LINK]; i++) begin
       stop = longint'(vector_first_frame + loss_first[LINK][i] - first_event) * 432 + 4 * (24 + 42);
       resume = longint'(vector_first_frame + loss_first[LINK][i] - first_event
@@ -144,11 +144,14 @@ module tb_link_tx #(
   function automatic logic bit_at(longint n, int pair);
     logic value, held;
     int   index;
-    if (clock_lost(n)) return 1'b0;
+    bit   in_hold = LINK == hold_link && n >= hold_first_bit && n < hold_end_bit
+                    && (pair == hold_pair || hold_pair == HOLD_ALL_PAIRS);
+    if (clock_lost(n) && !(in_hold && hold_level == HOLD_CLOCK)) return 1'b0;
     value = link_bit(n, pair);
-    if (LINK != hold_link || n < hold_first_bit || n >= hold_end_bit) return value;
-    if (pair != hold_pair && hold_pair != HOLD_ALL_PAIRS) return value;
-    held = hold_level == HOLD_RANDOM ? mix(n, pair, 1)[32] : hold_level[0];
+    if (!in_hold) return value;
+    if (hold_level == HOLD_RANDOM) held = mix(n, pair, 1)[32];
+    else if (hold_level == HOLD_CLOCK) held = 1'b0;
+    else held = hold_level[0];
     index = int'(n / 432) - vector_first_frame;
     if (held != value && n % 432 >= 4 * 23 && index >= 0 && index < MAX_EVENTS) hold_spoiled[index] = 1;
     return held;
@@ -158,7 +161,7 @@ module tb_link_tx #(
   function automatic real data_offset(longint n, int pair);
     real offset = 0.0;
     if (jitter_ps > 0.0) offset = jitter_ps * (real'(mix(n, pair, 2)[31:0]) / 2147483648.0 - 1.0);
-    if (LINK == hold_link && n >= eye_move_bit) offset += eye_move_ps;
+    if (LINK == hold_link && n >= eye_move_bit) offset += eye_move_ps + eye_trim_ps[pair];
     return offset;
   endfunction
 
@@ -190,6 +193,7 @@ module tb_link_tx #(
     seed = seed * 7919 + LINK * 104729;
     for (int p = 0; p < 5; p++)
       skew[p] = UI_PS * real'(int'($urandom(seed + p) % (2 * skew_permille + 1)) - skew_permille) / 1000.0;
+    pair_skew_ps[LINK] = skew;
     drift_frames = 40 + 7 * LINK;
     #1;
     if ($value$plusargs("vectors=%s", dir)) load(dir);

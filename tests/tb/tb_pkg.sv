@@ -66,9 +66,11 @@ package tb_pkg;
   int     clock_off_last = -1;
 
   // one data pair, or all five, held at a level or sending random bits over
-  // a range of bit indices while the link's clock runs on
+  // a range of bit indices while the link's clock runs on, or the link's
+  // clock stopped with its data low
   localparam int HOLD_ALL_PAIRS = 5;
   localparam int HOLD_RANDOM    = 2;
+  localparam int HOLD_CLOCK     = 3;
   int     hold_link = -1;
   int     hold_pair = 0;
   int     hold_level = 0;
@@ -78,10 +80,17 @@ package tb_pkg;
   // event packets that the hold changed, by event index
   bit     hold_spoiled [MAX_EVENTS];
 
-  // every data pair of the held link moved by this much from the end of
-  // the hold on, so that its eye is no longer where it was trained
+  // every data pair of the held link moved by this much, plus a trim of its
+  // own, from the end of the hold on, so that its eye is no longer where it
+  // was trained
   real    eye_move_ps = 0.0;
+  real    eye_trim_ps [5] = '{0.0, 0.0, 0.0, 0.0, 0.0};
   longint eye_move_bit = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // data edge jitter (within plus or minus jitter_ps) and pair skews that
+  // the transmitters drew
+  real    jitter_ps = 0.0;
+  real    pair_skew_ps [4][5];
 
   // clock loss windows, per link
   int     loss_count [4];

@@ -164,6 +164,11 @@ module tb_top;
   bit         hold_seen [MAX_EVENTS];
   logic [3:0] hold_flags [MAX_EVENTS];
 
+  // where each pair's kept setting samples after a moved eye, in ps from a
+  // bit edge (positive after it)
+  bit         edge_placed = 0;
+  int         edge_target_ps [5];
+
   // SLOT_PHASE stepped by flip_step and back, flip_count times
   int     flip_count = 0;
   int     flip_step = 4;
@@ -844,8 +849,9 @@ module tb_top;
   // data pair held in mid-traffic
 
   // +pair_hold=link,pair,level,event,offset_ns,length_ns[,move_ps]. Pair 5
-  // stands for all five pairs and level 2 for random bits. A move shifts
-  // every data pair of the link from the end of the hold on.
+  // stands for all five pairs, level 2 for random bits and level 3, with
+  // pair 5 only, for the link's clock stopped. A move shifts every data pair
+  // of the link from the end of the hold on.
   function automatic void parse_pair_hold(string text);
     int    field [7];
     int    count = 1;
@@ -862,10 +868,12 @@ module tb_top;
     // The ranges are written out, because inside with a negative bound
     // came out false in this simulator.
     if (!(count inside {6, 7}) || again != text || field[0] < 0 || field[0] > 3 || field[1] < 0 || field[1] > 5
-        || field[2] < 0 || field[2] > 2 || field[3] < 0 || field[4] < 0 || field[4] > 899 || field[5] <= 0
+        || field[2] < 0 || field[2] > 3 || field[2] == HOLD_CLOCK && field[1] != HOLD_ALL_PAIRS
+        || field[3] < 0 || field[4] < 0 || field[4] > 899 || field[5] <= 0
         || field[6] < -1200 || field[6] > 1200) begin
-      fail({"+pair_hold=", text, ": expected link 0-3, pair 0-5 (5 for all), level 0-2 (2 for random bits), ",
-            "event, offset_ns 0-899, length_ns above 0 and optionally move_ps from -1200 to 1200"});
+      fail({"+pair_hold=", text, ": expected link 0-3, pair 0-5 (5 for all), level 0-3 (2 for random bits, ",
+            "3 with pair 5 for the clock stopped), event, offset_ns 0-899, length_ns above 0 and optionally ",
+            "move_ps from -1200 to 1200"});
       return;
     end
     hold_link = field[0];
@@ -877,8 +885,25 @@ module tb_top;
     eye_move_ps = real'(field[6]);
   endfunction
 
+  // +eye_edge=d0,d1,d2,d3,d4, each pair's target in ps from -200 to 200
+  function automatic void parse_eye_edge(string text);
+    int    count = 1;
+    string again;
+    for (int i = 0; i < text.len(); i++) if (text[i] == ",") count++;
+    if (count == 5)
+      void'($sscanf(text, "%d,%d,%d,%d,%d", edge_target_ps[0], edge_target_ps[1], edge_target_ps[2],
+                    edge_target_ps[3], edge_target_ps[4]));
+    again = $sformatf("%0d,%0d,%0d,%0d,%0d", edge_target_ps[0], edge_target_ps[1], edge_target_ps[2],
+                      edge_target_ps[3], edge_target_ps[4]);
+    edge_placed = count == 5 && again == text;
+    for (int p = 0; p < 5; p++)
+      if (edge_target_ps[p] < -200 || edge_target_ps[p] > 200) edge_placed = 0;
+    if (!edge_placed) fail({"+eye_edge=", text, ": expected five distances from a bit edge, -200 to 200 ps"});
+  endfunction
+
   function automatic string fault_text();
     string pairs = hold_pair == HOLD_ALL_PAIRS ? "all five pairs" : $sformatf("pair %0d", hold_pair);
+    if (hold_level == HOLD_CLOCK) return "its clock stopped";
     if (hold_level == HOLD_RANDOM) return {pairs, " sending random bits"};
     return $sformatf("%s held at %0d", pairs, hold_level);
   endfunction
@@ -895,6 +920,36 @@ module tb_top;
   endtask
 
   localparam real DELAY_STEP_PS = 25.0;
+  localparam real EDGE_TRIM_PS = 40.0;
+
+  // signed distance of a sample from the nearest bit edge
+  function automatic real edge_offset(real position);
+    return position + UI_PS / 2.0 - UI_PS * $floor((position + UI_PS / 2.0) / UI_PS) - UI_PS / 2.0;
+  endfunction
+
+  // A pair's data passes its DELAYF (25 ps a setting) and is sampled at the
+  // forwarded clock edge, so its kept setting samples (-skew - delay - move)
+  // modulo a bit time after a bit edge. With +eye_edge each pair's move is
+  // trimmed by up to 40 ps so that this lands at its target.
+  task automatic place_moved_eye(input int settings [5]);
+    real position, landed, nearest = UI_PS;
+    for (int p = 0; p < 5; p++) begin
+      position = -pair_skew_ps[hold_link][p] - real'(settings[p]) * DELAY_STEP_PS;
+      if (edge_placed) begin
+        eye_trim_ps[p] = edge_offset(position - eye_move_ps - real'(edge_target_ps[p]));
+        if (eye_trim_ps[p] > EDGE_TRIM_PS) eye_trim_ps[p] = EDGE_TRIM_PS;
+        if (eye_trim_ps[p] < -EDGE_TRIM_PS) eye_trim_ps[p] = -EDGE_TRIM_PS;
+      end
+      landed = edge_offset(position - eye_move_ps - eye_trim_ps[p]);
+      if ((landed < 0.0 ? -landed : landed) < (nearest < 0.0 ? -nearest : nearest)) nearest = landed;
+      note($sformatf("link %0d pair %0d: setting %0d samples %0.0f ps from the eye centre, moved by %0.0f ps it samples %0.0f ps from a bit edge",
+                     hold_link, p, settings[p], edge_offset(position + UI_PS / 2.0), eye_move_ps + eye_trim_ps[p],
+                     landed));
+    end
+    if (edge_placed && (nearest < 0.0 ? -nearest : nearest) >= jitter_ps)
+      fail($sformatf("link %0d: no kept setting within the jitter (%0.0f ps) of a bit edge after the move, nearest %0.0f ps",
+                     hold_link, jitter_ps, nearest));
+  endtask
 
   task automatic pair_hold_in_traffic();
     logic [31:0] value;
@@ -915,6 +970,7 @@ module tb_top;
       note($sformatf("link %0d: every data pair moved by %0.0f ps from the end of the fault", hold_link,
                      eye_move_ps));
     read_delays(hold_link, old_settings, error);
+    if (eye_move_ps != 0.0 && !error) place_moved_eye(old_settings);
 
     wait_period((hold_end_bit / 432 + 2) * 36);
     reg_try_read(32'h206 + 32'h40 * hold_link, value, error_after);
@@ -940,14 +996,19 @@ module tb_top;
   endtask
 
   // Events are counted from the one whose frame holds the data's return,
-  // which counts as event 1, as for a clock that returns. A moved eye has
-  // no bound but must be good again within the set.
+  // which counts as event 1, as for a clock that returns. A moved eye is
+  // allowed the 45 events of a sweep and the set must show 15 more.
+  localparam int REJOIN_EVENTS = 16;
+  localparam int MOVED_REJOIN_EVENTS = 45;
+
   function automatic void check_hold_rejoin();
     int returned = int'((hold_end_bit - 1) / 432) - vector_first_frame;
     int rejoined = -1;
+    int bound = eye_move_ps != 0.0 ? MOVED_REJOIN_EVENTS : REJOIN_EVENTS;
 
-    if (eye_move_ps != 0.0 && events - returned < 300)
-      fail($sformatf("a moved eye needs 300 events after the return, the set leaves %0d", events - returned));
+    if (eye_move_ps != 0.0 && events - returned < MOVED_REJOIN_EVENTS + 15)
+      fail($sformatf("a moved eye needs %0d events after the return, the set leaves %0d", MOVED_REJOIN_EVENTS + 15,
+                     events - returned));
 
     // every packet inside the fault spoiled, and each spoiled one flagged
     for (int index = hold_event; index <= returned && index < events; index++) begin
@@ -976,9 +1037,9 @@ module tb_top;
     else begin
       note($sformatf("link %0d: data returned in event %0d, link good from event %0d, %0d events", hold_link,
                      first_event + returned, first_event + rejoined, rejoined - returned + 1));
-      if (eye_move_ps == 0.0 && rejoined - returned + 1 > 16)
-        fail($sformatf("link %0d good again %0d events after its data returned, more than 16", hold_link,
-                       rejoined - returned + 1));
+      if (rejoined - returned + 1 > bound)
+        fail($sformatf("link %0d good again %0d events after its data returned, more than %0d", hold_link,
+                       rejoined - returned + 1, bound));
     end
   endfunction
 
@@ -2040,6 +2101,10 @@ module tb_top;
     void'($value$plusargs("phase_flips=%d", flip_count));
     void'($value$plusargs("phase_flip_step=%d", flip_step));
     if ($value$plusargs("pair_hold=%s", text)) parse_pair_hold(text);
+    if ($value$plusargs("eye_edge=%s", text)) begin
+      parse_eye_edge(text);
+      if (eye_move_ps == 0.0) fail("+eye_edge needs a +pair_hold with a move");
+    end
     if ($value$plusargs("clock_stops=%s", text))
       if ($sscanf(text, "%d,%d", stop_first, stop_count) != 2)
         fail({"+clock_stops=", text, ": expected first,count"});
