@@ -100,11 +100,13 @@ EYE_JITTER_PS = 300
 # comes back half a bit time later or earlier under 60 ps of jitter peak to
 # peak. The last field, +eye_edge, trims each pair's move by up to 40 ps so
 # that its kept setting samples that many ps from a bit edge, and at least
-# one of them lies within the jitter.
+# one of them lies within the jitter. The last run keeps the eye in place
+# and so has the 16-event bound.
 CLOCK_MOVED_EYE = [("later", 0, 5, 3, 4, 300, 3000, 1042, 71, "12,-29,27,50,-50"),
                    ("earlier", 2, 5, 3, 4, 100, 5000, -1042, 72, "-12,29,-27,-50,50"),
                    ("later_long", 3, 5, 3, 4, 600, 4000, 1042, 73, "0,-10,10,-20,20"),
-                   ("earlier_short", 1, 5, 3, 4, 450, 3500, -1042, 74, "20,-20,45,-45,5")]
+                   ("earlier_short", 1, 5, 3, 4, 450, 3500, -1042, 74, "20,-20,45,-45,5"),
+                   ("in_place", 2, 5, 3, 4, 250, 4000, 0, 75, None)]
 CLOCK_EYE_JITTER_PS = 30
 
 
@@ -145,7 +147,8 @@ def runs_of(case):
     if case == "clock_moved_eye":
         return [(f"clock_moved_eye_{name}", "moved_eye",
                  ["+host=force", f"+jitter_ps={CLOCK_EYE_JITTER_PS}", f"+seed={seed}",
-                  f"+pair_hold={link},{pair},{level},{index},{offset},{length},{move}", f"+eye_edge={edge}"])
+                  f"+pair_hold={link},{pair},{level},{index},{offset},{length}" + (f",{move}" if move else "")]
+                 + ([f"+eye_edge={edge}"] if edge else []))
                 for name, link, pair, level, index, offset, length, move, seed, edge in CLOCK_MOVED_EYE]
     if case == "phase_flips":
         return [(f"phase_flips_{d}", "phase_flips", ["+menu=force", "+phase_flips=24", f"+phase_flip_step={d}",
