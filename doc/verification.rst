@@ -160,8 +160,8 @@ rejoin                      the change from alternate to model record happens
                             clock returns
 bad data                    a record shows the link good although the fault
                             changed its packet, or the link is not good within
-                            16 events of the data's return, or fails again
-                            after it (Bad data cases)
+                            16 events of the data's return (45 with a moved
+                            eye), or fails again after it (Bad data cases)
 ARRIVAL                     a link reports a period other than the one sent
 vector set                  a packet's CRC disagrees with its status
 bus                         a write is refused or an access gets no answer
@@ -279,57 +279,62 @@ against the present ones, which it fails.
 Cases
 -----
 
-==================  ========================================================  ========
-Target              Content                                                   Events
-==================  ========================================================  ========
-``reference``       full-capacity reference menu, one event per frame         1,000
-``lowmass``         pairs at the edges of every mass window (DR-2)            143
-``nonnested``       multi-object conditions with non-nested legs (DR-6)       159
-``cleaned``         objects near every overlap removal (DR-10)                100
-``phase_sweep``     five runs, arrival periods from 0 to 36, ``P`` by the     5 x 40
-                    rule (DR-4), ``L`` equal in all
-``core_align``      ``+core_align=0`` to ``3``, ``L`` equal in all            4 x 40
-``swap``            menu swap in the middle of the run (DR-9)                 200
-``linkerrors``      CRC errors, absent packets, two clock losses with rejoin  200
-                    (DR-12)
-``resets``          each domain's reset alone in mid-traffic                  7 x 480
-``host``            the smoke set, then the host protocol checks below        20
-``smoke``           short runs of the reference set with the host checks,     4 runs
-                    the swap and link-error sets, one at core alignment 3
-                    with late arrivals
-``board``           board control registers over Ethernet with the flash and  3 runs
-                    PHY models on the pins, once with the machine clock
-                    stopped and once across an Ethernet reset (below)
-``playback``        32 events played on every link, outcomes where            4 x 40
-                    requests meet, a core reset (below)
-``spy``             capture of 32 live packets with CRC errors (below)        40
-``plants``          the spy and playback checks on wrong expectations,        3 runs
-                    each run must fail on every planted check
-``phase_write``     SLOT_PHASE written in mid-traffic, which cuts a slot      120
-                    short before its clean context (below)
-``late_removals``   reference image with the engines' removals moved to       100
-                    ops 4, 3, 2 and 1, a quarter of the events chosen so
-                    that a pair condition depends on a mask (below)
-``early_links``     link 3 arriving 6, 10, 14 and 17 periods before the       4 x 40
-                    latest link (the 14 wraps the circle), ``P`` by the
-                    rule, every link good, ``L`` = 78 in all
-``stuck_pair``      one data pair held at 0 or 1 for 0.3, 1.6, 4.5 and        4 x 40
-                    5.0 us while its link runs on, the link good again
-                    within 16 events of the pair's return
-``bad_data``        one data pair sending random bits, or all five held at    6 x 80
-                    0 or at 1, for 6.0 us and for 1.0 to 1.2 us while the
-                    link's clock runs, the link good again within 16 events
-                    of the data's return
-``moved_eye``       bad data after which every pair of the link comes back    2 x 420
-                    half a bit time later or earlier, with ±300 ps of
-                    jitter, the link swept and good again within the set
-``phase_flips``     SLOT_PHASE stepped by 4, 5 or 6 periods and back, 24      3 x 110
-                    times at random points of the frame
-``clock_stops``     timing-system clock stopped for 1.5 us, 80 + 11j          4 x 20
-                    periods before a BC0, j = 0 to 35 over the four runs
-``mismatch``        link 2's first packet numbered 9 above the others         30
-                    before acquisition, MISMATCH[2] must read 1
-==================  ========================================================  ========
+===================  ========================================================  ========
+Target               Content                                                   Events
+===================  ========================================================  ========
+``reference``        full-capacity reference menu, one event per frame         1,000
+``lowmass``          pairs at the edges of every mass window (DR-2)            143
+``nonnested``        multi-object conditions with non-nested legs (DR-6)       159
+``cleaned``          objects near every overlap removal (DR-10)                100
+``phase_sweep``      five runs, arrival periods from 0 to 36, ``P`` by the     5 x 40
+                     rule (DR-4), ``L`` equal in all
+``core_align``       ``+core_align=0`` to ``3``, ``L`` equal in all            4 x 40
+``swap``             menu swap in the middle of the run (DR-9)                 200
+``linkerrors``       CRC errors, absent packets, two clock losses with rejoin  200
+                     (DR-12)
+``resets``           each domain's reset alone in mid-traffic                  7 x 480
+``host``             the smoke set, then the host protocol checks below        20
+``smoke``            short runs of the reference set with the host checks,     4 runs
+                     the swap and link-error sets, one at core alignment 3
+                     with late arrivals
+``board``            board control registers over Ethernet with the flash and  3 runs
+                     PHY models on the pins, once with the machine clock
+                     stopped and once across an Ethernet reset (below)
+``playback``         32 events played on every link, outcomes where            4 x 40
+                     requests meet, a core reset (below)
+``spy``              capture of 32 live packets with CRC errors (below)        40
+``plants``           the spy and playback checks on wrong expectations,        3 runs
+                     each run must fail on every planted check
+``phase_write``      SLOT_PHASE written in mid-traffic, which cuts a slot      120
+                     short before its clean context (below)
+``late_removals``    reference image with the engines' removals moved to       100
+                     ops 4, 3, 2 and 1, a quarter of the events chosen so
+                     that a pair condition depends on a mask (below)
+``early_links``      link 3 arriving 6, 10, 14 and 17 periods before the       4 x 40
+                     latest link (the 14 wraps the circle), ``P`` by the
+                     rule, every link good, ``L`` = 78 in all
+``stuck_pair``       one data pair held at 0 or 1 for 0.3, 1.6, 4.5 and        4 x 40
+                     5.0 us while its link runs on, the link good again
+                     within 16 events of the pair's return
+``bad_data``         one data pair sending random bits, or all five held at    6 x 80
+                     0 or at 1, for 6.0 us and for 1.0 to 1.2 us while the
+                     link's clock runs, the link good again within 16 events
+                     of the data's return
+``moved_eye``        bad data after which every pair of the link comes back    2 x 80
+                     half a bit time later or earlier, with ±300 ps of
+                     jitter, the link swept and good again within 45 events
+``clock_moved_eye``  a link's clock stopped for 3.0 to 5.0 us, after which     5 x 80
+                     every pair comes back half a bit time later or earlier
+                     with ±30 ps of jitter, kept settings placed near bit
+                     edges, the link good again within 45 events, and once
+                     with the eye in place, good within 16 events
+``phase_flips``      SLOT_PHASE stepped by 4, 5 or 6 periods and back, 24      3 x 110
+                     times at random points of the frame
+``clock_stops``      timing-system clock stopped for 1.5 us, 80 + 11j          4 x 20
+                     periods before a BC0, j = 0 to 35 over the four runs
+``mismatch``         link 2's first packet numbered 9 above the others         30
+                     before acquisition, MISMATCH[2] must read 1
+===================  ========================================================  ========
 
 In every case the output checker takes every line byte between two records,
 which must be idle or a start pattern, so a record cut short by a new start
@@ -483,15 +488,17 @@ Bad data cases
 --------------
 
 ``bad_data`` and ``moved_eye`` spoil the data of one link while its
-forwarded clock keeps running. They take the stuck pair case's
-``+pair_hold=link,pair,level,event,offset_ns,length_ns`` with two more
-values and one more field. Pair 5 stands for all five pairs, and level 2
-for random bits, a hash of the bit index that is new for every bit. An
-optional seventh field moves every data pair of the link by that many ps
-from the end of the fault on, so that the eye is no longer where the link
-was trained. A field out of range, a missing field or anything after the
-last one fails the run, and so does a ``+jitter_ps`` that is not a whole
-number from 0 to 400.
+forwarded clock keeps running, and ``clock_moved_eye`` stops that clock.
+They take the stuck pair case's
+``+pair_hold=link,pair,level,event,offset_ns,length_ns`` with three more
+values and one more field. Pair 5 stands for all five pairs, level 2 for
+random bits, a hash of the bit index that is new for every bit, and level 3
+for the link's forwarded clock stopped with every data pair low, which is
+only allowed with pair 5. An optional seventh field moves every data pair
+of the link by that many ps from the end of the fault on, so that the eye
+is no longer where the link was trained. A field out of range, a missing
+field or anything after the last one fails the run, and so does a
+``+jitter_ps`` that is not a whole number from 0 to 400.
 
 Every fault starts in the frame of event 4 of its set.
 
@@ -508,6 +515,16 @@ Run                        Link  Fault                                From     L
                                  pair 1,042 ps later
 ``moved_eye_noise_short``  1     pair 3 sends random bits, then       200 ns   1.1 us
                                  every pair 1,042 ps earlier
+``clock_moved_eye_later``  0     clock stopped, then every pair       300 ns   3.0 us
+                                 1,042 ps later
+``clock_moved_eye_``       2     clock stopped, then every pair       100 ns   5.0 us
+``earlier``                      1,042 ps earlier
+``clock_moved_eye_``       3     clock stopped, then every pair       600 ns   4.0 us
+``later_long``                   1,042 ps later
+``clock_moved_eye_``       1     clock stopped, then every pair       450 ns   3.5 us
+``earlier_short``                1,042 ps earlier
+``clock_moved_eye_``       2     clock stopped, eye in place          250 ns   4.0 us
+``in_place``
 =========================  ====  ===================================  =======  ======
 
 The event whose frame holds the data's return counts as event 1. Every
@@ -516,23 +533,44 @@ the fault changed a bit of the event's packet, start beat included, the
 record must show the link not good, and every packet before the return
 must have been changed. The transmitter notes each changed bit, because a
 level that matches the data changes nothing. From the return on, the link
-must be good within 16 events and stay good to the end of the set, and the
-other links must be good throughout. The records after the fault are not
-compared, and the whole set is then sent again and must match the model
-with the same ``L``, as in the stuck pair case. Each run prints CONTROL two
-events after the return and the link's delay settings before the fault and
-at the end of the set.
+must be good within 16 events, or 45 after a moved eye, and stay good to
+the end of the set, and the other links must be good throughout. The
+records after the fault are not compared, and the whole set is then sent
+again and must match the model with the same ``L``, as in the stuck pair
+case. Each run prints CONTROL two events after the return and the link's
+delay settings before the fault and at the end of the set.
 
-A moved eye has no bound in the requirements. Its runs need 300 events
-after the return and print the number of events that the link took. They
-run with ±300 ps of jitter on every link, because without jitter a sample
-on an edge reads the same neighbouring bit every time. The check at the
-kept settings then passes with a new bit phase, and the link comes back at
-its old settings, sampling on the edge of its eye, without a sweep. With the
-jitter the old settings sit where the moved eye is closed. A moved eye run
-also fails when any pair's setting at the end of the set lies within a
-quarter of a bit time of its old one, modulo a bit time (DELAYS and
-DELAYS_HI, 25 ps a setting).
+A moved eye needs a sweep, which takes about 43 event periods with packets
+on the link (Link receiver, Alignment), so its runs allow 45 events from the
+return. They fail when the set leaves fewer than 60 events after the
+return, which gives 15 events to see the link stay good, and the sets of
+80 events leave 69 to 75. A moved eye run also fails when any pair's
+setting at the end of the set lies within a quarter of a bit time of its
+old one, modulo a bit time (DELAYS and DELAYS_HI, 25 ps a setting).
+
+The data edges carry jitter in every moved eye run, because without jitter
+a sample on an edge reads the same neighbouring bit every time. The check
+at the kept settings then passes with a new bit phase, and the link comes
+back at its old settings, sampling on the edge of its eye, without a sweep.
+``moved_eye`` runs with ±300 ps on every link, where the old settings sit
+in the closed part of the moved eye. That is 600 ps peak to peak, twice
+the transmitter jitter of the I/O timing budget. ``clock_moved_eye`` runs
+with ±30 ps (60 ps peak to peak) and places each pair's kept setting near a
+bit edge with ``+eye_edge=d0,d1,d2,d3,d4``, one distance in ps from -200 to
+200 per pair, positive after the edge. Such a pair still shows four equal idle
+words at most checks, because the idle pattern changes level only every
+other bit, but reads some packet bits wrong.
+
+A pair's data passes its DELAYF and is sampled at the forwarded clock edge,
+so the testbench knows where each kept setting samples from the pair's
+skew and its setting, which it reads before the fault. It trims each
+pair's move by up to ±40 ps so that the kept setting samples ``d`` ps from
+a bit edge after the move, and the run fails unless at least one pair ends
+closer to an edge than the jitter. An ``+eye_edge`` that is not five whole
+numbers in range, or comes without a move in ``+pair_hold``, fails the
+run. Every moved eye run prints, for each pair, how far its kept setting
+sampled from the eye centre before the fault and from a bit edge after the
+move.
 
 Results
 ~~~~~~~
@@ -583,11 +621,62 @@ after the fault taking 154 us in ``moved_eye_low`` and 115 us in
 ``moved_eye_noise_short``, and the first training 53 to 64 us, against
 11 us without jitter. The rejoin rule sends the sweep back to the last
 lock every 255 cycles of stepping, which about doubles that again (349 and
-376 events), and the set of 420 events leaves some 40 events to spare.
+376 events). These two runs passed under the rule of the time, which only
+asked for the link to be good within a set of 420 events. Under the
+45-event bound they fail (Moved eye results).
+
+Moved eye results
+~~~~~~~~~~~~~~~~~
+
+The testbench of ``d0d66b7`` was run on the RTL of ``c646aa8``
+(``make -C tests/tb clock_moved_eye``, ``moved_eye``, ``bad_data`` and
+``stuck_pair`` with ``JOBS=4``). Every moved eye run fails there. The
+second pass of each set starts 87 frames after the first, and its records
+show the link's flags. In ``clock_moved_eye_later``, ``_earlier``,
+``_earlier_short`` and both ``moved_eye`` runs the link was still not good
+in the last event of the second pass, 156 to 162 events after the return.
+
+==================================  ======  ==============================================  ======
+Run                                 Result  On ``c646aa8``                                  Time
+==================================  ======  ==============================================  ======
+``clock_moved_eye_later``           fail    not good in the 73 events after the return,     65 s
+                                            CONTROL 0 two events after it, settings
+                                            25 38 16 21 60 kept to the end
+``clock_moved_eye_earlier``         fail    not good in the 71 events after the return,     65 s
+                                            CONTROL 0, settings kept
+``clock_moved_eye_later_long``      fail    not good in the 71 events after the return,     65 s
+                                            good from event 64 of the second pass, about
+                                            142 events after the return
+``clock_moved_eye_earlier_short``   fail    not good in the 72 events after the return,     66 s
+                                            settings 9 9 9 9 5 at the end of the set
+``clock_moved_eye_in_place``        pass    good 3 events after the return, CONTROL 0,      68 s
+                                            settings kept
+``moved_eye_low``                   fail    not good in the 69 events after the return      64 s
+``moved_eye_noise_short``           fail    not good in the 75 events after the return      65 s
+``bad_data``, six runs              pass    good 1 to 6 events after the return, as on      64 s
+                                            ``98e641f``
+``stuck_pair``, four runs           pass    good 2, 2, 5 and 6 events after the return      57 s
+==================================  ======  ==============================================  ======
+
+In the ``clock_moved_eye`` runs the trained settings sampled 4 to 27 ps
+from the eye centre before the fault, and after the trimmed moves three to
+five pairs of each run sampled within 30 ps of a bit edge (0 to 50 ps for
+all twenty). In ``moved_eye`` they sampled 4 to 73 ps from the centre.
+
+The 45-event bound was seen failing by hand with the moved eye runs on a
+set of 420 events (seed 19), where the link was good 349 and 376 events
+after the return, because no moved eye comes back within the 80 events of
+the case sets on this RTL. ``+eye_edge=12,-29,27,50`` (four fields), an
+``+eye_edge`` with a ``+pair_hold`` that has no move, and
+``+pair_hold=0,2,3,4,300,3000,1042`` (level 3 with pair 2) fail at the
+start. ``+eye_edge=60,60,60,60,-60`` leaves every pair of link 0 51 to 60 ps
+from a bit edge and fails the placement check. Its link was good again at
+the kept settings 3 events after the return, so it also fails the settings
+check. That is why the case needs a pair within the jitter.
 
 Not run: other seeds, skews and jitter amounts in the case runs, jitter in
-the ``bad_data`` runs, and the Ethernet register path (every run uses
-``+host=force``).
+the ``bad_data`` runs, a moved eye with ±150 ps (the budget's 300 ps peak
+to peak), and the Ethernet register path (every run uses ``+host=force``).
 
 Late removal case
 -----------------
