@@ -247,7 +247,7 @@ SEED_HOURS    ?= 8
 release-pnr: $(BUILD)/synth/$(TOP)_fp.json
 	for seed in $(RELEASE_SEEDS); do rm -rf $(BUILD)/pnr/seed$$seed; mkdir -p $(BUILD)/pnr/seed$$seed; done
 	printf '%s\n' $(RELEASE_SEEDS) | xargs -P 4 -I{} sh -c \
-	  'timeout $(SEED_HOURS)h $(PNR_RUN) $< {} $(BUILD)/pnr/seed{}; true'
+	  'timeout $(SEED_HOURS)h env $(PNR_RUN) $< {} $(BUILD)/pnr/seed{}; true'
 	status=0; \
 	python3 scripts/release_check.py --committed $(SEED) $(addprefix --clock ,$(CLOCKS)) \
 	  $(foreach seed,$(RELEASE_SEEDS),$(seed)=$(BUILD)/pnr/seed$(seed)) || status=1; \

@@ -279,6 +279,10 @@ def check_flow(makefile_path, failures):
     release_check = makefile_path.parent / "scripts" / "release_check.py"
     if not release_check.is_file() or f'"{HOLD_OPTION}"' not in release_check.read_text():
         failures.append(f"scripts/release_check.py does not pass {HOLD_OPTION} to pnr_report.py")
+    # PNR_RUN starts with variable settings, which timeout cannot run itself
+    release_pnr = recipes.get("release-pnr", "")
+    if "timeout" in release_pnr and "env $(PNR_RUN)" not in release_pnr:
+        failures.append("release-pnr runs $(PNR_RUN) under timeout without env")
     if "scripts/pack_check.py" not in recipes.get("ci-pack", ""):
         failures.append("ci-pack does not check the device fit with pack_check.py")
 
