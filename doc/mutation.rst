@@ -89,9 +89,10 @@ the PLLs in ``gt_clocks.sv`` and the ``Makefile``. It fails when a port of
 an LVDS port is outside banks 2, 3, 6 and 7, or when a bank would need two
 supply voltages. It also works out every PLL output from the dividers and its
 reference and compares it with the clock plan, and it checks the nextpnr
-options, the clock lists handed to ``pnr_report.py`` and ``--require-hold``
-in ``release-pnr``. The Trellis pin database must be installed, or the check
-fails.
+options, the clock lists handed to ``pnr_report.py``, that ``release-pnr``
+judges its seeds with ``release_check.py``, which passes ``--require-hold``,
+and that it runs each seed through ``env`` under ``timeout``. The Trellis
+pin database must be installed, or the check fails.
 
 A Verilator lint catches nothing semantic, so it is used only to screen out
 mutants that do not build and never counts as a catch.
