@@ -60,6 +60,7 @@ module link_align #(
   logic [$clog2(RECHECK_EVERY):0] sweep_time;
   logic                           recheck_due, recheck_timeout, rechecking, resuming, sweep_ended;
   logic                           proving, moved;
+  logic [PAIRS-1:0]               passed;
 
   state_t      state;
   logic [9:0]  timer;
@@ -239,10 +240,11 @@ module link_align #(
   // wait as well, and the sweep that follows a failure goes back after its
   // first step.
   //
-  // The first step at which every pair passes shows that the data is good
-  // again, so the sweep goes back at once. If the last lock fails there, the
-  // eye has moved, and we start a sweep that neither goes back nor trusts
-  // what was found before (moved). It ends in its own centre.
+  // Once every pair has passed a step of the sweep, not always the same
+  // step, the data is good again, because a pair with bad data never
+  // passes. The sweep then goes back at once. If the last lock fails there,
+  // the eye has moved, and we start a sweep that neither goes back nor
+  // trusts what was found before (moved). It ends in its own centre.
   //
   // A round leaves only after the scoring pass of its last step, so the
   // pass never overlaps a return.
@@ -278,15 +280,19 @@ module link_align #(
       sweep_ended    <= 1'b0;
       proving        <= 1'b0;
       moved          <= 1'b0;
+      passed         <= '0;
     end else begin
       case (state)
         SWEEP_LOAD: begin
           rechecking  <= 1'b0;
           resuming    <= 1'b0;
           sweep_ended <= 1'b0;
+          passed      <= '0;
         end
-        RECORD:
-          proving <= lock_known && !moved && &done;
+        RECORD: begin
+          proving <= lock_known && !moved && &(passed | done);
+          passed  <= passed | done;
+        end
         DECIDE:
           sweep_ended <= 1'b1;
         CENTRE_LOAD: begin
@@ -556,7 +562,7 @@ module link_align #(
       RECORD: begin
         timer_clear = 1'b1;
         state_next  = at_last ? DECIDE :
-                      recheck_due || (lock_known && !moved && &done) ? RETURN_WAIT : SETTLE_WAIT;
+                      recheck_due || (lock_known && !moved && &(passed | done)) ? RETURN_WAIT : SETTLE_WAIT;
       end
 
       RETURN_WAIT:
