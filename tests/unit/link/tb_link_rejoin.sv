@@ -15,6 +15,7 @@ module tb_link_rejoin;
   // Faults come one at a time, each once the link has been good for STAY
   // events after the previous one.
   int    seed = 1, jitter = 60, faults = 10, limit = 300, stay = 20, give_up = 1000;
+  int    present_percent = 80;
   string kinds = "abcde";
   bit    trace = 1'b0;
 
@@ -25,6 +26,8 @@ module tb_link_rejoin;
     void'($value$plusargs("kinds=%s", kinds));
     void'($value$plusargs("limit=%d", limit));
     void'($value$plusargs("stay=%d", stay));
+    void'($value$plusargs("present=%d", present_percent));
+    if (present_percent < 1 || present_percent > 100) $fatal(1, "+present=%0d: expected 1 to 100", present_percent);
     trace = $test$plusargs("trace");
     if (jitter < 0 || jitter > 1000) $fatal(1, "jitter %0d ps out of range", jitter);
     if (faults < 1 || kinds.len() == 0) $fatal(1, "no faults asked for");
@@ -78,7 +81,7 @@ module tb_link_rejoin;
   endfunction
 
   function automatic bit present(int frame);
-    return draw(SALT_PRESENT, frame, 0) % 100 < 80;
+    return draw(SALT_PRESENT, frame, 0) % 100 < present_percent;
   endfunction
 
   function automatic logic [63:0] packet_word(int frame, int w);
@@ -408,8 +411,9 @@ module tb_link_rejoin;
       $display("%0d of %0d faults run", result_kind.size(), faults);
       failed = 1'b1;
     end
-    if (failed) $fatal(1, "FAIL, jitter %0d ps, seed %0d, %0d errors", jitter, seed, errors);
-    $display("PASS, jitter %0d ps, seed %0d", jitter, seed);
+    if (failed) $fatal(1, "FAIL, jitter %0d ps, packets in %0d%% of events, seed %0d, %0d errors", jitter,
+                       present_percent, seed, errors);
+    $display("PASS, jitter %0d ps, packets in %0d%% of events, seed %0d", jitter, present_percent, seed);
     $finish;
   endtask
 
