@@ -87,12 +87,13 @@ while its packet bits are read wrong. Twelve words, in an idle window of
 The range of 3.2 ns is 1.5 bit times, so every pair sees at least one edge
 and a full eye always fits. A step costs 15 cycles when idle is on the
 link: six cycles of moves, three of settling, five of checking and one to
-take the result. About one and a half steps fit in an idle window of 23
-beats and seven in an event without a packet, so with packets in 80% of
-events a sweep takes about 16 event periods (15 us), and a link that sends
-only idle is trained in about 6 us. Under 300 ps of jitter each pair spends
-four or five steps on each of its edges, which fail at once unless three
-pairs sit on edges in the same step.
+take the result. An idle window of 23 beats holds the check of a step whose
+delays moved during the packet and one more step, and an event without a
+packet holds seven. So a sweep of 43 steps takes about 22 event periods
+(20 us) with a packet in every event, about 16 with packets in 80% of
+events, and a link that sends only idle is trained in about 6 us. Under
+300 ps of jitter each pair spends four or five steps on each of its edges,
+which fail at once unless three pairs sit on edges in the same step.
 
 The five pairs share one scorer. A run's score depends only on where it
 started, whether it has a left edge and the setting at which it would end,
@@ -220,8 +221,10 @@ good data always passes it. If the check fails, the delays go back to where
 the sweep was and the sweep carries on. If it passes, the link is aligned
 again with those settings, and the bit phases are taken afresh.
 
-The first step at which every pair passes shows that the data is good
-again, so the sweep goes back at once. If the last lock fails there, the
+Once every pair has passed a step, not necessarily the same one, the data
+is good again, because a pair with bad data never passes. Random bits fail
+on their first changed word in an idle window, and a held pair never shows
+idle. The sweep then goes back at once. If the last lock fails there, the
 eye has moved. We then start a sweep that never goes back and centre on
 what it finds, because the sweep so far may have seen bad data.
 
@@ -253,17 +256,20 @@ followed by a failed centre and the first step of a new sweep, adds up to
 9.8 us after its data is good again. Counting the event period of the
 return as event 1, that is within event 12, and with the wait for the next
 start beat the receiver delivers good packets from event 13 on, however
-long the fault lasted and whatever the data did. In practice the first step
-that passes on every pair brings it back within a few events.
+long the fault lasted and whatever the data did. In practice the sweep goes
+back as soon as every pair has passed a step, within a few events.
 
 A moved eye costs the check at the kept settings (at most 4.3 us), the
-first step at which every pair passes and its round at the last lock
-(about 3 us), a sweep (about 16 event periods under 300 ps of jitter), the
-centring (at most 2.1 us), the final check and the wait for the next start
-beat. That adds up to about 27 event periods from the return, and the
-testbench's moved eyes take 17 to 27 events (Verification). A lock that
-then fails its trial is forgotten, so the sweep that follows runs to its
-end. A retrain from the host forgets the last lock and runs a plain sweep.
+steps until every pair has passed one and the round at the last lock
+(about 3 us), a sweep (about 22 event periods with a packet in every
+event), the centring (at most 2.1 us), the final check and the wait for
+the next start beat. That adds up to about 32 event periods from the
+return with full traffic, and about 26 with packets in 80% of events. The
+testbenches hold a moved eye to 45 events, and the measured figures are in
+Verification. A lock
+that then fails its trial is forgotten, so the sweep that follows runs to
+its end. A retrain from the host forgets the last lock and runs a plain
+sweep.
 
 Latency
 -------
@@ -589,10 +595,29 @@ adds the verdict of every event. Pair 4 carries bunch crossing bits 11 to
 so the line also counts such packets that were missed after the first good
 one.
 
-``make rejoin-set`` runs every kind at 0, 60 and 300 ps of jitter side by
-side, ``SET_FAULTS`` faults each (40 by default, about 40 s on three
-cores), and fails if any of the three runs fails. ``REJOIN_SEED`` sets the
-seed of both targets. ``make rejoin-bad`` builds the testbench on a copy of
+``make rejoin-set`` runs every kind at 0, 60 and 300 ps of jitter, and at
+300 ps with a packet in every event (``PRESENT`` sets the share for
+``make rejoin``, 80% by default), side by side, ``SET_FAULTS`` faults each
+(40 by default, about 50 s on four cores with the build), and fails if any
+of the four runs fails. ``REJOIN_SEED`` sets the seed of both targets.
+At ``1555470`` (seed 1, 40 faults, eight of each kind) it gave, in events:
+
+==========================  =======  =======  =======  ================
+Kind                        0 ps     60 ps    300 ps   300 ps, full
+==========================  =======  =======  =======  ================
+a, clock stop, in place     3 to 4   3 to 4   3 to 4   3 to 4
+b, clock stop, eye moved    3 to 4   3 to 22  16 to 26 27 to 29
+c, bad data, in place       2 to 3   2 to 4   2 to 7   2 to 4
+d, bad data, eye moved      2 to 5   2 to 25  20 to 27 27 to 32
+e, retrain                  12 to 24 13 to 19 12 to 20 24 to 25
+==========================  =======  =======  =======  ================
+
+Seeds 5, 6 and 7 with 40 faults at 0, 60 and 300 ps also pass, with a moved
+eye at most 31 events and an eye in place at most 6. Without jitter a moved
+eye often needs no sweep, because the simulated sampler reads an edge the
+same way every time. The RTL of ``c646aa8`` fails every set (20 faults
+each), with moved eyes good again after 49 to 260 events or not within
+300. ``make rejoin-bad`` builds the testbench on a copy of
 the RTL whose CONTROL write never starts a sweep and passes only if the
 retrain check fails. ``RTL_DIR`` points every target of the unit test at
 another ``rtl/`` folder, and the models are rebuilt when it changes.

@@ -540,9 +540,9 @@ again and must match the model with the same ``L``, as in the stuck pair
 case. Each run prints CONTROL two events after the return and the link's
 delay settings before the fault and at the end of the set.
 
-A moved eye needs a sweep, which takes about 43 event periods with packets
-on the link (Link receiver, Alignment), so its runs allow 45 events from the
-return. They fail when the set leaves fewer than 60 events after the
+A moved eye needs a sweep, which takes about 22 event periods with a
+packet in every event (Link receiver, Alignment), and its runs allow 45
+events from the return. They fail when the set leaves fewer than 60 events after the
 return, which gives 15 events to see the link stay good, and the sets of
 80 events leave 69 to 75. A moved eye run also fails when any pair's
 setting at the end of the set lies within a quarter of a bit time of its
@@ -575,108 +575,67 @@ move.
 Results
 ~~~~~~~
 
-The cases run with the testbench of ``2e1b33e`` (``make -C tests/tb
-bad_data``, ``moved_eye`` and ``stuck_pair`` with ``JOBS=5``). On the RTL
-of ``7f31f6f`` the three long ``bad_data`` runs fail: the link is good
-again only 46 events after the data's return, CONTROL reads 1 (sweep) two
-events after the return, and the settings are the same after the sweep.
-The link alignment's rejoin rule of ``98e641f`` (``doc/link.rst``, Resets,
-loss of clock and rejoin) mends them, and on that RTL every run passes.
+The cases ran with the testbench of ``faa7a39`` (``make -C tests/tb full``
+with ``JOBS=8``, every run at ``L`` = 78 with no mismatch) on the RTL of
+``77d5b88``, and the new and changed cases also on the RTL before the mend
+of the moved eye, ``c646aa8`` (``JOBS=4``). The bad data cases were added
+against the RTL of ``7f31f6f``, whose three long ``bad_data`` runs were
+good again only 46 events after the data's return, with CONTROL 1 two
+events after it.
 
-=============================  ======  =====================================================  ======
-Run                            Result  On ``98e641f``                                         Time
-=============================  ======  =====================================================  ======
-``bad_data_noise``             pass    good 6 events after the return, CONTROL 1 two          63 s
-                                       events after it
-``bad_data_low``, ``_high``    pass    good 4 events after the return, CONTROL 1 two          63 s
-                                       events after it
-``bad_data_noise_short``,      pass    good 1 or 2 events after the return, CONTROL 0         63 s
-``_low_short``,
-``_high_short``
-``moved_eye_low``              pass    good 349 events after the return (171 on               123 s
-                                       ``7f31f6f``)
-``moved_eye_noise_short``      pass    good 376 events after the return (134 on               125 s
-                                       ``7f31f6f``)
-``stuck_pair_short``,          pass    good 2 events after the return                         56 s
-``_medium``
-``stuck_pair_long``,           pass    good 5 or 6 events after the return                    56 s
-``_longer``
-=============================  ======  =====================================================  ======
-
-Every run compared its second pass with ``L`` = 78 and no mismatch. Each
-new check was seen failing once on the build of ``7f31f6f``. A malformed
-``+pair_hold`` (pair 6, level 3) and ``+jitter_ps=30x`` fail at the start.
-``+pair_hold=0,3,0,4,898,100`` holds pad bits at their own level and fails
-because the packet of event 4 was not changed. ``moved_eye_noise_short``
-without jitter fails the settings check on all five pairs, with the link
-good 2 events after the return at its old settings. With ``read_crc_ok`` of
-link 1 forced to 1 in a scratch build outside the tree, a 300 ns burst of
-random bits on link 1 fails because the record shows the link good, and the
-same run passes without the force.
-
-A moved eye costs far more than the 43 event periods of a sweep on idle
-data. With the jitter, every setting where the eye is closed waits out its
-check, and a probe of the alignment state on ``7f31f6f`` showed the sweep
-after the fault taking 154 us in ``moved_eye_low`` and 115 us in
-``moved_eye_noise_short``, and the first training 53 to 64 us, against
-11 us without jitter. The rejoin rule sends the sweep back to the last
-lock every 255 cycles of stepping, which about doubles that again (349 and
-376 events). These two runs passed under the rule of the time, which only
-asked for the link to be good within a set of 420 events. Under the
-45-event bound they fail (Moved eye results).
-
-Moved eye results
-~~~~~~~~~~~~~~~~~
-
-The testbench of ``d0d66b7`` was run on the RTL of ``c646aa8``
-(``make -C tests/tb clock_moved_eye``, ``moved_eye``, ``bad_data`` and
-``stuck_pair`` with ``JOBS=4``). Every moved eye run fails there. The
-second pass of each set starts 87 frames after the first, and its records
-show the link's flags. In ``clock_moved_eye_later``, ``_earlier``,
-``_earlier_short`` and both ``moved_eye`` runs the link was still not good
-in the last event of the second pass, 156 to 162 events after the return.
-
-==================================  ======  ==============================================  ======
-Run                                 Result  On ``c646aa8``                                  Time
-==================================  ======  ==============================================  ======
-``clock_moved_eye_later``           fail    not good in the 73 events after the return,     65 s
-                                            CONTROL 0 two events after it, settings
-                                            25 38 16 21 60 kept to the end
-``clock_moved_eye_earlier``         fail    not good in the 71 events after the return,     65 s
-                                            CONTROL 0, settings kept
-``clock_moved_eye_later_long``      fail    not good in the 71 events after the return,     65 s
-                                            good from event 64 of the second pass, about
-                                            142 events after the return
-``clock_moved_eye_earlier_short``   fail    not good in the 72 events after the return,     66 s
-                                            settings 9 9 9 9 5 at the end of the set
-``clock_moved_eye_in_place``        pass    good 3 events after the return, CONTROL 0,      68 s
-                                            settings kept
-``moved_eye_low``                   fail    not good in the 69 events after the return      64 s
-``moved_eye_noise_short``           fail    not good in the 75 events after the return      65 s
-``bad_data``, six runs              pass    good 1 to 6 events after the return, as on      64 s
-                                            ``98e641f``
-``stuck_pair``, four runs           pass    good 2, 2, 5 and 6 events after the return      57 s
-==================================  ======  ==============================================  ======
+==================================  ==========================  ==============================================  ======
+Run                                 On ``77d5b88``              On ``c646aa8``                                  Time
+==================================  ==========================  ==============================================  ======
+``clock_moved_eye_later``           good after 28 events,       fail, not good in the 73 events after the       69 s
+                                    CONTROL 1 two events after  return, CONTROL 0, settings 25 38 16 21 60
+                                                                kept to the end
+``clock_moved_eye_earlier``         good after 28 events        fail, not good in the 71 events after the       69 s
+                                                                return, settings kept
+``clock_moved_eye_later_long``      good after 33 events        fail, not good in the 71 events after the       68 s
+                                                                return, good about 142 events after it
+``clock_moved_eye_earlier_short``   good after 30 events        fail, not good in the 72 events after the       67 s
+                                                                return
+``clock_moved_eye_in_place``        good after 3 events         pass, good after 3 events                       70 s
+``moved_eye_low``                   good after 32 events        fail, not good in the 69 events after the       67 s
+                                                                return (349 events on a set of 420)
+``moved_eye_noise_short``           good after 32 events        fail, not good in the 75 events after the       65 s
+                                                                return (376 events on a set of 420)
+``bad_data_noise``, ``_low``,       good after 4 events         pass, 4 to 6 events                             66 s
+``_high``
+``bad_data_noise_short``,           good after 2 events         pass, 1 or 2 events                             68 s
+``_low_short``, ``_high_short``
+``stuck_pair``, four runs           good after 2 to 4 events    pass, 2 to 6 events                             59 s
+==================================  ==========================  ==============================================  ======
 
 In the ``clock_moved_eye`` runs the trained settings sampled 4 to 27 ps
 from the eye centre before the fault, and after the trimmed moves three to
 five pairs of each run sampled within 30 ps of a bit edge (0 to 50 ps for
 all twenty). In ``moved_eye`` they sampled 4 to 73 ps from the centre.
+On ``c646aa8`` the second pass of each set, which starts 87 frames after
+the first, still showed the link not good 156 to 162 events after the
+return in four of the moved eye runs.
 
-The 45-event bound was seen failing by hand with the moved eye runs on a
-set of 420 events (seed 19), where the link was good 349 and 376 events
-after the return, because no moved eye comes back within the 80 events of
-the case sets on this RTL. ``+eye_edge=12,-29,27,50`` (four fields), an
+Each new check was seen failing once on the build of ``7f31f6f`` (the
+16-event bound) or ``c646aa8`` (the 45-event bound, and by hand on the
+420-event sets of seed 19). A malformed ``+pair_hold`` (pair 6, level 3),
+``+jitter_ps=30x``, ``+eye_edge=12,-29,27,50`` (four fields), an
 ``+eye_edge`` with a ``+pair_hold`` that has no move, and
 ``+pair_hold=0,2,3,4,300,3000,1042`` (level 3 with pair 2) fail at the
-start. ``+eye_edge=60,60,60,60,-60`` leaves every pair of link 0 51 to 60 ps
-from a bit edge and fails the placement check. Its link was good again at
-the kept settings 3 events after the return, so it also fails the settings
-check. That is why the case needs a pair within the jitter.
+start. ``+pair_hold=0,3,0,4,898,100`` holds pad bits at their own level and
+fails because the packet of event 4 was not changed.
+``+eye_edge=60,60,60,60,-60`` leaves every pair of link 0 51 to 60 ps from
+a bit edge and fails the placement check, and ``moved_eye_noise_short``
+without jitter fails the settings check on all five pairs: in both the
+link was good at its old settings a few events after the return, which is
+why the cases need jitter and a pair within it. With ``read_crc_ok`` of
+link 1 forced to 1 in a scratch build outside the tree, a 300 ns burst of
+random bits on link 1 fails because the record shows the link good, and the
+same run passes without the force.
 
 Not run: other seeds, skews and jitter amounts in the case runs, jitter in
 the ``bad_data`` runs, a moved eye with ±150 ps (the budget's 300 ps peak
-to peak), and the Ethernet register path (every run uses ``+host=force``).
+to peak, which the link rejoin testbench runs, ``doc/link.rst``), and the
+Ethernet register path (every run uses ``+host=force``).
 
 Late removal case
 -----------------

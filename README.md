@@ -60,7 +60,7 @@ separate targets:
 | `make -C tests/tb coverage` | every case with line coverage of `rtl/` |
 | `make -C tests/tb gate`, `gate-plant`, `fourstate` | the smoke case on the synthesized netlist in Verilator (about 50 minutes from a clean tree on two cores), the same run against a planted wrong record, which must fail, and a four-state power-up run of the netlist in Icarus from the configuration start (`FOURSTATE_START=x` for every flip-flop at x) |
 | `make -C tests/unit/<unit> test` | a unit testbench (engine, cuts, link, output, host, board, spy, store), the pair lane against the lane of an earlier revision (lane), or the carry chain proofs (carry) |
-| `make -C tests/unit/link rejoin`, `rejoin-set` | link rejoin times over a run of clock stops, bad data, moved eyes and retrains under jitter (`JITTER`, `FAULTS`, `KINDS`, `REJOIN_SEED`, `RTL_DIR`), and the standard set at 0, 60 and 300 ps (`doc/link.rst`) |
+| `make -C tests/unit/link rejoin`, `rejoin-set`, `rejoin-bad` | link rejoin times over a run of clock stops, bad data, moved eyes and retrains under jitter (`JITTER`, `FAULTS`, `KINDS`, `PRESENT`, `REJOIN_SEED`, `RTL_DIR`), the standard set at 0, 60 and 300 ps and at 300 ps with a packet in every event (in `make units` with 20 faults each), and the retrain check seen failing on a link that never sweeps (`doc/link.rst`) |
 | `make -C tests/unit/host bringup` | bring-up check of the board control unit alone |
 | `make flash`, `make flash-bad` | the dual-boot flash layout from two bit files (`UPDATE`, `GOLDEN`, by default two pin check images) with its check, and the check seen rejecting three broken layouts |
 
@@ -499,14 +499,20 @@ Each entry gives its reason. Targets stay as the requirements set them.
     insertion were not read from the data sheet (`doc/io-timing.rst`). The
     on-chip 100 ohm termination of the LVDS inputs is set and checked
     (`check_constraints.py`), and its tolerance was not read either.
-25. **Weaknesses found and left.** A sweep that follows a lost lock
-    goes back to the last lock every 255 cycles of stepping, so a moved
-    eye takes about twice as long to find as a plain sweep (349 and 376
-    events in the `moved_eye` runs, whose sets of 420 events leave some 40
-    to spare). The rejoin bound of `doc/link.rst` rests on an idle window
-    in every frame, which the link format gives, and the alignment
-    comparison shows the scorer equal under the rule, not the bound, which
-    the top-level cases measure (4 to 6 events). The host engine's
+25. **Weaknesses found and left.** The rejoin bound of `doc/link.rst`
+    (good packets from event 13 after data that returns with its eye in
+    place) is derived from the timers and rests on an idle window in every
+    frame, which the link format gives; the testbenches measure 1 to 9
+    events. A fault that returns good for a moment, goes bad again and then
+    returns in place can cost a full sweep: the round at the last lock
+    after every pair has passed then fails on bad data, the link takes the
+    eye for moved and sweeps to the end without going back. A lock whose
+    first packets fail their CRC twice before four pass is dropped and
+    swept again, so a transmitter that sends bad CRC just after a lock
+    costs a sweep each time; no vector set does that. The top-level moved
+    eye runs use 60 ps and 600 ps of jitter peak to peak (`+jitter_ps` is
+    half of it), not the I/O timing page's 300 ps, which only the link
+    rejoin testbench runs. The host engine's
     length and count checks, now a cycle ahead of CLASSIFY, were compared
     with their direct formulas in a scratch copy on the 17 frames of the
     host unit test, all of them well formed; no test sends a request with a
@@ -524,16 +530,3 @@ Each entry gives its reason. Targets stay as the requirements set them.
     ends a run of unmatched events at an event in which no link delivered,
     unlike the board (`doc/model.rst`); no vector set sends an unmatched
     packet.
-26. **Link rejoin set fails.** `make -C tests/unit/link rejoin-set`
-    (seed 1, 40 faults at each of 0, 60 and 300 ps) fails on the RTL of
-    `c646aa8`. A link whose eye moved by half a bit (kinds b and d) is
-    not good again within 1,000 events in 8 of 16 faults at 60 ps and
-    takes 100 to 419 events in the others, and at 300 ps kind b takes 229
-    to 423 events and kind d 131 to 190, against about 45. A host retrain under 300 ps takes 57 to 73
-    events against 45, and one of 8 at 60 ps takes 51. Apart from the
-    alignment, a pair that lags the others by one link cycle lets a packet
-    whose pair 4 starts with the start pattern (bunch crossing 2,560 to
-    2,815) drop the packet and the alignment, which takes kind c to 32
-    events at 0 ps and 17 at 300 ps against 16, and kind b to 49 at 0 ps.
-    Kinds a and c alone pass at 0, 60 and 300 ps (20 faults each, at most
-    7 events).
