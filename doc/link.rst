@@ -235,8 +235,8 @@ data for part of its range. If it fails, a new sweep starts and goes back
 to the last lock after its first step.
 
 The worst case for data that comes back with its eye in place is data that
-returns just too late for one of these checks, followed by steps that never
-all pass. Counted in link cycles of 8.33 ns:
+returns just too late for one of these checks, with some pair still short
+of a passed step until the next round. Counted in link cycles of 8.33 ns:
 
 ==============================================  ======  =======
 Step                                            Cycles  Time
@@ -266,10 +266,9 @@ event), the centring (at most 2.1 us), the final check and the wait for
 the next start beat. That adds up to about 32 event periods from the
 return with full traffic, and about 26 with packets in 80% of events. The
 testbenches hold a moved eye to 45 events, and the measured figures are in
-Verification. A lock
-that then fails its trial is forgotten, so the sweep that follows runs to
-its end. A retrain from the host forgets the last lock and runs a plain
-sweep.
+Verification. A lock that then fails its trial is forgotten, so the sweep
+that follows runs to its end. A retrain from the host forgets the last lock
+and runs a plain sweep.
 
 Latency
 -------
