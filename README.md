@@ -81,9 +81,9 @@ names the run or command that made it.
 | Top-level testbench, every case at full length, registers reached over Ethernet | 62 of 62 runs of `make -C tests/tb full` pass on the tree of `77d5b88` (testbench of `faa7a39`), L = 78 on every run that compares records, with the new case `clock_moved_eye` (5 runs) and every moved eye held to 45 events: moved eyes good again after 28 to 33 events (`clock_moved_eye` at 60 ps and `moved_eye` at 600 ps of jitter peak to peak), the eye in place after 3, `bad_data` after 2 to 4, `stuck_pair` after 2 to 4; on `c646aa8` all six moved eye runs fail (not good within 69 to 75 events) (`doc/verification.rst`); before that 57 of 57 runs of `make -C tests/tb full` pass on the tree of `2892375` (RTL of `98e641f`, the netlist of run 28, testbench of `2e1b33e`), L = 78 on every run that compares records, with the new cases `bad_data` (6 runs) and `moved_eye` (2 runs), whose three 6.0 us `bad_data` runs fail on the RTL before `98e641f` (link good again 46 events after the data's return) and are good 4 to 6 events after it on `98e641f` (`doc/verification.rst`); the testbench before `2e1b33e` passes 49 of 49 on the same RTL; before that 49 of 49 runs of `make -C tests/tb full` pass at `3921357` (RTL of `5682792`, the netlist of run 27), L = 78 on every run that compares records, with the five pin-level fault cases `early_links`, `stuck_pair`, `phase_flips`, `clock_stops` and `mismatch` (13 runs, each failing on the RTL before `60dd4d1`, `doc/verification.rst`) and the output checker's frame rule in every case; before that 33 of 33 runs of `make -C tests/tb full` pass at `8798d5b` (RTL of `f583967`, whose algorithm unit text was put back to `03f8624`'s in `a14ccde`), L = 78 on the 30 runs that compare records; and at `bf4b229` (RTL of `03f8624`, with the store mask check bound beside the engine and cut array schedule checks, and the new `late_removals` case, whose removals in ops 2 to 4 reach the store with 1 cycle to spare), L = 78 on the 30 runs that compare records; before that 32 of 32 runs of `make -C tests/tb full` pass on the RTL of `c99f5fc` (the store's mask register, `runs/mask-register-1.md`), and before it at commit `601b32e` (RTL of `c402855`, with the engine and cut array schedule checks bound; also 32 of 32 on the RTL of `dbea35f`), among them `board` (3 runs), `playback` (4 runs, 32 played events on every link equal to the model's records bit for bit at the live L and output grid), `spy` and the new `phase_write` (a SLOT_PHASE write under traffic cuts the slot of event 20 short; MARKER_ERRORS, ERRORS bit 0 and record bit 28 checked, seen failing on the store before `ff71d9a`); the three planted playback and spy runs are caught (`plants`, at `6a009bc`) | `make -C tests/tb full`, `run_cases.py plants` |
 | Latency L | 78 machine periods on every event of every run, five arrival phases, four core alignments, link spreads of 6 to 17 periods, and on the played-back events (limit 80), on the RTL of `77d5b88` (`faa7a39`'s testbench); before on the RTL of `98e641f` (`2892375`); before on the RTL of `5682792` (`3921357`); before on the RTL of `03f8624` (`bf4b229`), and before at `601b32e` and on the RTL of `c99f5fc` | testbench, `doc/schedule.rst` |
 | Line coverage of `rtl/` | 94.1% (3,009 of 3,197 lines) against 90%, all 65 runs pass, on the tree of `3a93ab4` (RTL of `77d5b88`; `link_align.sv` 96.7%, `link_deframe.sv` 85.2%, `link_rx.sv` 93.9%); 94.0% (2,951 of 3,138 lines) against 90%, all 60 runs pass, on the tree of `2892375` (RTL of `98e641f`; `link_align.sv` 96.5%, `eth_rgmii_tx.sv` 98.3%, `host_engine.sv` 94.0%); 93.8% (2,893 of 3,083 lines), all 52 runs pass, at `3921357` (RTL of `5682792`); 93.0% (2,842 of 3,056 lines), all 36 runs pass, on the RTL of `03f8624` (tree of `c738ece`); 93.5% (2,805 of 3,000 lines), all 35 runs pass, at `1376824` (RTL of `c402855`; 93.5% at `c0a99ba`, 93.7% at `66ad52b`) | `make -C tests/tb coverage` |
-| Unit testbenches (engine, lane, cuts, link, output, host, board, spy, store) and the carry chain proofs | the link rejoin testbench's `rejoin-set` (now in `make units`, 20 faults a run) passes at `1555470` with 40 faults in each of its four runs: a moved eye good again after 3 to 32 events, an eye in place after 2 to 7, a retrain after 12 to 25, and fails on the RTL of `c646aa8`; `rejoin-bad` is caught; the link alignment comparison now runs against `c402855`'s scorer with every other part taken from the RTL (`add_rtl_parts.py`), 10,000,000 cycles, 0 differences, 3,979 returns to the last lock, 260 sweeps after a moved eye, 992 packets that ended a lock's trial, at `77d5b88`, and `align-bad` is caught; before that `make units` passes in the clean-clone `make test` at `0c2dd18`; the link alignment comparison runs against `c402855`'s alignment with the rejoin rule added to it (`add_rejoin_rule.py`), 10,000,000 cycles, 0 differences, 2,233 returns to the last lock, 2,061 resumed and 147 locked there, at `98e641f`, and `align-bad` is caught (3,981 differences); before that `make units` passes in the clean-clone `make test` at `bae44ce`; before that `make units` passes in the clean-clone `make test` at `9c761f8` (527 s), with the store unit test's mask bit and kept-engine checks and its six planted failures; the link alignment comparison (`make -C tests/unit/link align`, 10,000,000 cycles against the alignment of `c402855`), the cut array comparison (`make -C tests/unit/cuts equal`, 1,000,000 cycles against the array of `ea1d923`) and the output unit lockstep (`make -C tests/unit/output lockstep`, 20,000 frames) are separate targets, each seen failing on a planted difference; before that `make units` passes from a clean clone at `c7f7564` (8 min 25 s), which added the schedule check demonstrations to it (`test-early-reduction`, `test-desc-write`, `check-demo`, `runs/schedule-checks-1.md`), and in the clean-clone `make test` at `1138cbb`; with the mask deadline demonstration `test-mask-late` and the store unit test with its `fail-demo` it passes from a clean clone at `1f94af3` (10 min 21 s, beside a place run; `runs/mask-register-1.md`); each test is seen failing on a planted wrong expectation or a corrupted netlist; the engine and cut array logs are byte-identical to those before the area changes on seeds 1 to 3, the lane test compares the lane with that of `b32abd2` for 2,000,000 cycles (`runs/lane-area-1.md`), and the cut array's trace also equals the RTL's on its `synth_ecp5` netlist (`make -C tests/unit/cuts netlist`); the carry check `test-synth` proves the cut unit's three compare chains after `synth_ecp5` | `make units` |
-| Planted faults | 10 of 10 caught in the clean-clone run at `0c2dd18` (287 s); at `2cc12e4` the group failed its unmodified base, because `check_constraints.py` still looked for the hold option in the recipe of `make release-pnr`, which now leaves it to `release_check.py` (mended in `0c2dd18`); 10 of 10 caught in the clean-clone run at `9c761f8` (310 s) and at `1138cbb` (M008 and M009 only after the link testbench was extended; M009 follows its status line, rewritten with the spy registers, and M005 its descriptor write line, rewritten in `c402855`) | `python3 scripts/mutate.py run` |
-| `make test` from a clean clone | 13 passed, 0 failed, no listed miss, 18 min 5 s, at `0c2dd18` (beside five routing runs and the coverage run), with the new `release-rule` check; at `2cc12e4` 12 passed and 1 failed (the planted-fault group, see above); before that 12 passed, 0 failed, no listed miss, 16 min 20 s, at `bae44ce` (beside two routing runs), with the new `crossings` check; at `90b7072` 11 passed and 1 failed (the host unit testbench lacked the new DELAYG model, mended in `bae44ce`); before that 11 passed, 0 failed, no listed miss, 17 min 25 s, commit `a14ccde` (run beside two routing runs), with the new `run-report` check; 10 passed, 16 min 42 s, at `9c761f8`; 17 min 47 s at `1138cbb`; the run before it, at `a6ebe4d`, failed the planted-fault group because row M005's line had been rewritten in `c402855`, and the row now follows the new line (18 min 56 s at `c0a99ba`) | `make test` |
+| Unit testbenches (engine, lane, cuts, link, output, host, board, spy, store) and the carry chain proofs | `make units` passes in the clean-clone `make test` at `3a93ab4`; the link rejoin testbench's `rejoin-set` (now in `make units`, 20 faults a run) passes at `1555470` with 40 faults in each of its four runs: a moved eye good again after 3 to 32 events, an eye in place after 2 to 7, a retrain after 12 to 25, and fails on the RTL of `c646aa8`; `rejoin-bad` is caught; the link alignment comparison now runs against `c402855`'s scorer with every other part taken from the RTL (`add_rtl_parts.py`), 10,000,000 cycles, 0 differences, 3,979 returns to the last lock, 260 sweeps after a moved eye, 992 packets that ended a lock's trial, at `77d5b88`, and `align-bad` is caught; before that `make units` passes in the clean-clone `make test` at `0c2dd18`; the link alignment comparison runs against `c402855`'s alignment with the rejoin rule added to it (`add_rejoin_rule.py`), 10,000,000 cycles, 0 differences, 2,233 returns to the last lock, 2,061 resumed and 147 locked there, at `98e641f`, and `align-bad` is caught (3,981 differences); before that `make units` passes in the clean-clone `make test` at `bae44ce`; before that `make units` passes in the clean-clone `make test` at `9c761f8` (527 s), with the store unit test's mask bit and kept-engine checks and its six planted failures; the link alignment comparison (`make -C tests/unit/link align`, 10,000,000 cycles against the alignment of `c402855`), the cut array comparison (`make -C tests/unit/cuts equal`, 1,000,000 cycles against the array of `ea1d923`) and the output unit lockstep (`make -C tests/unit/output lockstep`, 20,000 frames) are separate targets, each seen failing on a planted difference; before that `make units` passes from a clean clone at `c7f7564` (8 min 25 s), which added the schedule check demonstrations to it (`test-early-reduction`, `test-desc-write`, `check-demo`, `runs/schedule-checks-1.md`), and in the clean-clone `make test` at `1138cbb`; with the mask deadline demonstration `test-mask-late` and the store unit test with its `fail-demo` it passes from a clean clone at `1f94af3` (10 min 21 s, beside a place run; `runs/mask-register-1.md`); each test is seen failing on a planted wrong expectation or a corrupted netlist; the engine and cut array logs are byte-identical to those before the area changes on seeds 1 to 3, the lane test compares the lane with that of `b32abd2` for 2,000,000 cycles (`runs/lane-area-1.md`), and the cut array's trace also equals the RTL's on its `synth_ecp5` netlist (`make -C tests/unit/cuts netlist`); the carry check `test-synth` proves the cut unit's three compare chains after `synth_ecp5` | `make units` |
+| Planted faults | 10 of 10 caught in the clean-clone run at `3a93ab4` (259 s); 10 of 10 caught in the clean-clone run at `0c2dd18` (287 s); at `2cc12e4` the group failed its unmodified base, because `check_constraints.py` still looked for the hold option in the recipe of `make release-pnr`, which now leaves it to `release_check.py` (mended in `0c2dd18`); 10 of 10 caught in the clean-clone run at `9c761f8` (310 s) and at `1138cbb` (M008 and M009 only after the link testbench was extended; M009 follows its status line, rewritten with the spy registers, and M005 its descriptor write line, rewritten in `c402855`) | `python3 scripts/mutate.py run` |
+| `make test` from a clean clone | 13 passed, 0 failed, no listed miss, 16 min 42 s, at `3a93ab4` (beside six routing runs), with the link rejoin set in `make units`, and its synthesis wrote run 29's netlist byte for byte (`cmp`); before that 13 passed, 0 failed, no listed miss, 18 min 5 s, at `0c2dd18` (beside five routing runs and the coverage run), with the new `release-rule` check; at `2cc12e4` 12 passed and 1 failed (the planted-fault group, see above); before that 12 passed, 0 failed, no listed miss, 16 min 20 s, at `bae44ce` (beside two routing runs), with the new `crossings` check; at `90b7072` 11 passed and 1 failed (the host unit testbench lacked the new DELAYG model, mended in `bae44ce`); before that 11 passed, 0 failed, no listed miss, 17 min 25 s, commit `a14ccde` (run beside two routing runs), with the new `run-report` check; 10 passed, 16 min 42 s, at `9c761f8`; 17 min 47 s at `1138cbb`; the run before it, at `a6ebe4d`, failed the planted-fault group because row M005's line had been rewritten in `c402855`, and the row now follows the new line (18 min 56 s at `c0a99ba`) | `make test` |
 | Out-of-context timing of the units (each against a third over its clock) | link receiver with the mended alignment 167.2 to 174.9 MHz on seeds 1 to 3 at `77d5b88` (160; 153.2 on seed 3 with the first form of the start beat rule, mended in the next commit); engine 116.04, 115.31 and 115.57 MHz after routing on seeds 1 to 3 at `7b45f5a` (target 93; 104.14 to 111.04 before the area changes), cut array 96.97 and 105.11 MHz after router1 on seeds 1 and 2 at `66ad52b` (`runs/cuts-ooc-8.md`) and 122.16 MHz on seed 1 after the area changes (`runs/cuts-area-1.md`, target 93) and 107.91 MHz after router1 on seed 1 at `d687a56` (`runs/cuts-area-2.md`; its placement estimate spreads from 92.01 to 123.15 MHz over two seeds), link receiver with its memories 171.9 to 182.9 MHz on seeds 1 to 3 at `9d2e979` (160; 163.6 to 176.5 with the first shared scorer, 165.0 to 175.0 at `c402855`, `runs/link-area-1.md`), output frame 165.0 MHz on seed 1 and 169.7 on seed 2 at `9512f37` (160; 164.8 and 162.2 at `a71d99d`), host port with board control 164.8 MHz on seed 1 at `9c43f42` (167; 148.6 on the same seed before it, 157.2 at `4141a16`), link receiver with the rejoin rule 168.5 MHz on seed 1 at `98e641f` (160); the engine of `c402855` (the RTL in the tree) made 114.90, 113.01 and 114.53 MHz after routing on seeds 1 to 3 (`runs/engine-area-2.md`) | `make -f tests/unit/engine/Makefile ooc RUN=9`, `runs/link-area-1.md`, `runs/cuts-area-2.md`, `runs/engine-area-2.md`, `runs/cuts-ooc-8.md`, `runs/cuts-area-1.md`, `runs/link-2.md`, `runs/output-4.md`, `runs/output-5.md`, `runs/host-1.md`, `runs/host-2.md` |
 | Board control (flash master, reconfiguration hold, watchdog, MDIO, PHY reset) | 13 of 13 unit cases pass with a flash model whose erase and program take time and an MDIO PHY model, seen failing on a planted read-back byte; top-level `board`, `board_no_machine_clock` and `board_eth_reset` pass over the RGMII pins | `make -C tests/unit/board test fail-demo`, `make -C tests/tb board`, `doc/verification.rst` |
 | Flash layout | `make flash` writes and checks it (update at 0x100, golden at 0x400100, jump to 0x400000 at 0xFFFF20); `make flash-bad` rejects a moved golden image, a wrong jump target and swapped images | `make flash-bad` |
