@@ -87,8 +87,8 @@ names the run or command that made it.
 | Out-of-context timing of the units (each against a third over its clock) | link receiver with the mended alignment 167.2 to 174.9 MHz on seeds 1 to 3 at `77d5b88` (160; 153.2 on seed 3 with the first form of the start beat rule, mended in the next commit); engine 116.04, 115.31 and 115.57 MHz after routing on seeds 1 to 3 at `7b45f5a` (target 93; 104.14 to 111.04 before the area changes), cut array 96.97 and 105.11 MHz after router1 on seeds 1 and 2 at `66ad52b` (`runs/cuts-ooc-8.md`) and 122.16 MHz on seed 1 after the area changes (`runs/cuts-area-1.md`, target 93) and 107.91 MHz after router1 on seed 1 at `d687a56` (`runs/cuts-area-2.md`; its placement estimate spreads from 92.01 to 123.15 MHz over two seeds), link receiver with its memories 171.9 to 182.9 MHz on seeds 1 to 3 at `9d2e979` (160; 163.6 to 176.5 with the first shared scorer, 165.0 to 175.0 at `c402855`, `runs/link-area-1.md`), output frame 165.0 MHz on seed 1 and 169.7 on seed 2 at `9512f37` (160; 164.8 and 162.2 at `a71d99d`), host port with board control 164.8 MHz on seed 1 at `9c43f42` (167; 148.6 on the same seed before it, 157.2 at `4141a16`), link receiver with the rejoin rule 168.5 MHz on seed 1 at `98e641f` (160); the engine of `c402855` (the RTL in the tree) made 114.90, 113.01 and 114.53 MHz after routing on seeds 1 to 3 (`runs/engine-area-2.md`) | `make -f tests/unit/engine/Makefile ooc RUN=9`, `runs/link-area-1.md`, `runs/cuts-area-2.md`, `runs/engine-area-2.md`, `runs/cuts-ooc-8.md`, `runs/cuts-area-1.md`, `runs/link-2.md`, `runs/output-4.md`, `runs/output-5.md`, `runs/host-1.md`, `runs/host-2.md` |
 | Board control (flash master, reconfiguration hold, watchdog, MDIO, PHY reset) | 13 of 13 unit cases pass with a flash model whose erase and program take time and an MDIO PHY model, seen failing on a planted read-back byte; top-level `board`, `board_no_machine_clock` and `board_eth_reset` pass over the RGMII pins | `make -C tests/unit/board test fail-demo`, `make -C tests/tb board`, `doc/verification.rst` |
 | Flash layout | `make flash` writes and checks it (update at 0x100, golden at 0x400100, jump to 0x400000 at 0xFFFF20); `make flash-bad` rejects a moved golden image, a wrong jump target and swapped images | `make flash-bad` |
-| Whole design on the device | Run 29, the netlist of the RTL of `77d5b88` (`make release-pnr`, `runs/top-29.md`): **every clock met, hold clean, on the committed seed 2 and seeds 1 and 3**, so the release rule holds; **seed 4 misses Ethernet** (124.73 MHz against 125, board control's PHY counter, a path this change did not touch), every other clock met there; seed 2 (router1 10,681 s) core 82.16 MHz against 70, output frame 142.23 against 120, Ethernet 134.63 against 125, links 140.49 to 152.65 against 120.02, machine 137.02, output serial 540.25; over seeds 1 to 4 core 79.74 to 82.16, output frame 138.35 to 142.23, Ethernet 124.73 to 142.29, worst link 131.56 to 140.49 (router1 9,150 to 11,641 s); `ecppack` packs seeds 1 to 3. The crossing check passes 90 of 91 rows on every seed and fails the hold side of the frame markers (known issue 23). Run 28, the netlist of the RTL of `98e641f` (`make pnr` configuration, `runs/top-28.md`): **every clock met, hold clean, on all four release seeds, the committed seed 2 and seeds 1, 3 and 4, and on the spare seeds 5 and 6**; seed 2 (router1 10,460 s) core 84.61 MHz against 70, output frame 128.50 against 120, Ethernet 145.03 against 125, links 141.26 to 165.95 against 120.02, machine 128.93, output serial 491.88; over the six seeds core 80.97 to 88.14, output frame 128.50 to 155.04, Ethernet 135.03 to 145.03, worst link 137.51 to 151.56 (router1 8,942 to 10,460 s); `scripts/release_check.py` passes on seeds 1 to 4 and `ecppack` packs all four. The crossing check passes 90 of 91 rows on every seed and fails the hold side of the frame markers (known issue 23). Run 27 before it, the netlist of the RTL of `5682792` (`make pnr` configuration, `runs/top-27.md`): **every clock met, hold clean, on the committed seed 2** (router1 12,746 s): core 80.12 MHz against 70, output frame 147.45 against 120, Ethernet 128.57 against 125, links 143.76 to 175.62 against 120.02, machine 133.94, output serial 554.94; `pnr_report.py --require-hold` passes and `ecppack` packs it. **Ethernet missed on seeds 1 and 4** (123.56 and 120.19 MHz, on the transmitter's byte counter into its state enable; every other clock met, hold clean; router1 10,329 and 14,205 s). Seed 3 stalled in the static placer's strict legaliser and was stopped after 86 minutes. The spare seed 5 meets every clock with hold clean and packs (router1 12,304 s; core 85.45, output frame 150.13, Ethernet 128.65, links 139.74 to 166.92). So of the release seeds 1 to 4 only the committed one meets every clock (known issue 1). The crossing check passes 90 of 91 rows on every routed seed and fails the hold side of the frame markers (known issue 23). Run 26 before it: **every clock met, hold clean, on all four release seeds, the committed seed 2 and seeds 1, 3 and 4** (release netlist of `03f8624`, which `make synth` writes byte for byte at `a14ccde`; `make pnr` configuration with the link and frame regions of `ba9c3f1`): seed 2 (run 25, router1 8,866 s) core 87.02 MHz against 70, output frame 150.33 against 120, Ethernet 129.58 against 125, links 150.40 to 166.56 against 120.02, machine 142.07, output serial 545.85; seed 1 (run 26, 12,644 s) core 87.88, output frame 150.99, Ethernet 133.10, links 143.43 to 159.03; seed 3 (run 26, 12,728 s) core 88.58, output frame 146.65, Ethernet 135.91, links 137.80 to 165.92; seed 4 (run 26, 15,860 s) core 90.70, output frame 150.35, Ethernet 132.64, links 140.90 to 163.91; `pnr_report.py --require-hold` passes and `ecppack` packs all four (`runs/top-25.md`, `top-26.md`). The netlist of `8798d5b` (same logic, other cells) met every clock on seeds 1 and 3 and missed Ethernet on seed 2 (121.88 MHz, `runs/top-26.md`). With run 24's regions seeds 1 to 4 routed in 12,822 to 16,499 s, all clocks met on seeds 1 and 4, output frame 118.18 and 117.69 MHz on seeds 2 and 3, hold clean on all four. Before: earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); routes not finished on four seeds after up to 13,200 s, best 60,879 arcs short (`runs/top-16.md`, `top-17.md`). RTL of `7b45f5a` (79.6% of the logic): placed on three seeds with 688,184 to 695,533 of wire, estimates core 52.95 to 54.19, output frame 103.31 to 108.90, Ethernet 110.79 to 127.81 MHz, worst link 109.45 to 125.45 (`runs/top-18.md`). The static placer legalises that netlist with 642,291 to 657,863 of wire; router1 on its placements reached in 3,700 s the arcs left that HeAP's reached in 7,400 s, and was 35,068 arcs short after 13,785 s with timing weights, not finished (`runs/top-20.md`). RTL of `c402855` (register writes and slot marker registered from the placed-path walk): core estimated at 58.91 to 65.21 MHz on seeds 1 to 6 with the static placer and timing weights, against 50.64 to 54.37 on seeds 1 to 4 before; output frame 59.90 to 93.07, Ethernet 92.10 to 113.65, worst link 84.16 to 128.80 (`runs/top-21.md`); not routed. RTL of `c99f5fc` (removal masks registered at the store): core 63.42 to 67.65 MHz on seeds 1 to 3, output frame 81.79 to 89.52, Ethernet 103.62 to 105.16, worst link 122.04 to 133.71 (`runs/mask-register-1.md`); not routed. Router2 on two of run 21's placements bottomed at 55,950 overused wires after six iterations and rose again, with half the overuse in the cut array band Y38 to Y57 (`runs/top-22.md`). RTL of `03f8624` (this round's unit changes, link memories beside their links, small synchronous resets in LUTs, 76.2% of the logic) with the host port held beside the RGMII pins: **core estimated at 75.04 to 76.96 MHz** on seeds 1 to 4, **Ethernet 125.69 to 136.91** (both above target on every seed, before routing), output frame 88.14 to 95.90, links 0 and 1 above target, links 2 and 3 101.86 to 123.33; without the region core 69.15 to 74.47 and Ethernet 89.03 to 93.15 (`runs/top-23.md`, `top-24.md`); not routed | `runs/top-11.md` to `top-28.md` |
-| Clock crossings | 91 rows (`scripts/crossings.txt`, `doc/clocks.rst`) bounded from the routed SDF on run 29's seeds 1 to 4: every row has its paths and no crossing is unlisted; all pass except the hold side of the frame markers (smallest 0.85 to 0.97 ns against 1.31 ns; known issue 23); slot marker 1.34 to 1.65 ns against 3.22 and 1.07 to 1.32 against 0.62, event result toggle 1.34 to 2.08 against 9.51, link FIFO memory at most 5.71 against 28.57; before on run 28's six seeds: every row has its paths and no crossing is unlisted; all pass except the hold side of the frame markers (smallest 0.85 to 1.18 ns against 1.31 ns, with 1.5 ns of assumed skew; known issue 23); slot marker 0.90 to 1.63 ns against 3.22 and 0.72 to 1.31 against 0.62, event result toggle 1.30 to 1.82 against 9.51, link FIFO memory at most 5.81 against 28.57; before on run 27's seeds 1, 2, 4 and 5: every row has its paths and no crossing is unlisted; all pass except the hold side of the frame markers (smallest 0.71 to 1.06 ns against 1.31 ns, with 1.5 ns of assumed skew; known issue 23); slot marker 1.39 to 1.88 ns against 3.22 and 1.10 to 1.50 against 0.62, event result toggle 0.90 to 2.08 against 9.51, link FIFO memory at most 5.26 against 28.57; `make crossing-check` passes its excerpt and fails 13 bad ones | `make pnr`, `make crossing-check`, `runs/top-28.md`, `runs/top-27.md` |
+| Whole design on the device | Run 29, the netlist of the RTL of `77d5b88` (`make release-pnr`, `runs/top-29.md`): **every clock met, hold clean, on the committed seed 2, seeds 1 and 3 and the spare seeds 5 and 6**, so the release rule holds; **seed 4 misses Ethernet** (124.73 MHz against 125, board control's PHY counter, a path this change did not touch), every other clock met there; seed 2 (router1 10,681 s) core 82.16 MHz against 70, output frame 142.23 against 120, Ethernet 134.63 against 125, links 140.49 to 152.65 against 120.02, machine 137.02, output serial 540.25; over seeds 1 to 4 core 79.74 to 82.16, output frame 138.35 to 142.23, Ethernet 124.73 to 142.29, worst link 131.56 to 140.49 (router1 9,150 to 11,641 s); `ecppack` packs seeds 1 to 3. The crossing check passes 90 of 91 rows on every seed and fails the hold side of the frame markers (known issue 23). Run 28, the netlist of the RTL of `98e641f` (`make pnr` configuration, `runs/top-28.md`): **every clock met, hold clean, on all four release seeds, the committed seed 2 and seeds 1, 3 and 4, and on the spare seeds 5 and 6**; seed 2 (router1 10,460 s) core 84.61 MHz against 70, output frame 128.50 against 120, Ethernet 145.03 against 125, links 141.26 to 165.95 against 120.02, machine 128.93, output serial 491.88; over the six seeds core 80.97 to 88.14, output frame 128.50 to 155.04, Ethernet 135.03 to 145.03, worst link 137.51 to 151.56 (router1 8,942 to 10,460 s); `scripts/release_check.py` passes on seeds 1 to 4 and `ecppack` packs all four. The crossing check passes 90 of 91 rows on every seed and fails the hold side of the frame markers (known issue 23). Run 27 before it, the netlist of the RTL of `5682792` (`make pnr` configuration, `runs/top-27.md`): **every clock met, hold clean, on the committed seed 2** (router1 12,746 s): core 80.12 MHz against 70, output frame 147.45 against 120, Ethernet 128.57 against 125, links 143.76 to 175.62 against 120.02, machine 133.94, output serial 554.94; `pnr_report.py --require-hold` passes and `ecppack` packs it. **Ethernet missed on seeds 1 and 4** (123.56 and 120.19 MHz, on the transmitter's byte counter into its state enable; every other clock met, hold clean; router1 10,329 and 14,205 s). Seed 3 stalled in the static placer's strict legaliser and was stopped after 86 minutes. The spare seed 5 meets every clock with hold clean and packs (router1 12,304 s; core 85.45, output frame 150.13, Ethernet 128.65, links 139.74 to 166.92). So of the release seeds 1 to 4 only the committed one meets every clock (known issue 1). The crossing check passes 90 of 91 rows on every routed seed and fails the hold side of the frame markers (known issue 23). Run 26 before it: **every clock met, hold clean, on all four release seeds, the committed seed 2 and seeds 1, 3 and 4** (release netlist of `03f8624`, which `make synth` writes byte for byte at `a14ccde`; `make pnr` configuration with the link and frame regions of `ba9c3f1`): seed 2 (run 25, router1 8,866 s) core 87.02 MHz against 70, output frame 150.33 against 120, Ethernet 129.58 against 125, links 150.40 to 166.56 against 120.02, machine 142.07, output serial 545.85; seed 1 (run 26, 12,644 s) core 87.88, output frame 150.99, Ethernet 133.10, links 143.43 to 159.03; seed 3 (run 26, 12,728 s) core 88.58, output frame 146.65, Ethernet 135.91, links 137.80 to 165.92; seed 4 (run 26, 15,860 s) core 90.70, output frame 150.35, Ethernet 132.64, links 140.90 to 163.91; `pnr_report.py --require-hold` passes and `ecppack` packs all four (`runs/top-25.md`, `top-26.md`). The netlist of `8798d5b` (same logic, other cells) met every clock on seeds 1 and 3 and missed Ethernet on seed 2 (121.88 MHz, `runs/top-26.md`). With run 24's regions seeds 1 to 4 routed in 12,822 to 16,499 s, all clocks met on seeds 1 and 4, output frame 118.18 and 117.69 MHz on seeds 2 and 3, hold clean on all four. Before: earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); routes not finished on four seeds after up to 13,200 s, best 60,879 arcs short (`runs/top-16.md`, `top-17.md`). RTL of `7b45f5a` (79.6% of the logic): placed on three seeds with 688,184 to 695,533 of wire, estimates core 52.95 to 54.19, output frame 103.31 to 108.90, Ethernet 110.79 to 127.81 MHz, worst link 109.45 to 125.45 (`runs/top-18.md`). The static placer legalises that netlist with 642,291 to 657,863 of wire; router1 on its placements reached in 3,700 s the arcs left that HeAP's reached in 7,400 s, and was 35,068 arcs short after 13,785 s with timing weights, not finished (`runs/top-20.md`). RTL of `c402855` (register writes and slot marker registered from the placed-path walk): core estimated at 58.91 to 65.21 MHz on seeds 1 to 6 with the static placer and timing weights, against 50.64 to 54.37 on seeds 1 to 4 before; output frame 59.90 to 93.07, Ethernet 92.10 to 113.65, worst link 84.16 to 128.80 (`runs/top-21.md`); not routed. RTL of `c99f5fc` (removal masks registered at the store): core 63.42 to 67.65 MHz on seeds 1 to 3, output frame 81.79 to 89.52, Ethernet 103.62 to 105.16, worst link 122.04 to 133.71 (`runs/mask-register-1.md`); not routed. Router2 on two of run 21's placements bottomed at 55,950 overused wires after six iterations and rose again, with half the overuse in the cut array band Y38 to Y57 (`runs/top-22.md`). RTL of `03f8624` (this round's unit changes, link memories beside their links, small synchronous resets in LUTs, 76.2% of the logic) with the host port held beside the RGMII pins: **core estimated at 75.04 to 76.96 MHz** on seeds 1 to 4, **Ethernet 125.69 to 136.91** (both above target on every seed, before routing), output frame 88.14 to 95.90, links 0 and 1 above target, links 2 and 3 101.86 to 123.33; without the region core 69.15 to 74.47 and Ethernet 89.03 to 93.15 (`runs/top-23.md`, `top-24.md`); not routed | `runs/top-11.md` to `top-28.md` |
+| Clock crossings | 91 rows (`scripts/crossings.txt`, `doc/clocks.rst`) bounded from the routed SDF on run 29's six seeds: every row has its paths and no crossing is unlisted; all pass except the hold side of the frame markers (smallest 0.85 to 0.97 ns against 1.31 ns; known issue 23); slot marker 1.29 to 1.65 ns against 3.22 and 1.02 to 1.32 against 0.62, event result toggle 0.90 to 2.08 against 9.51, link FIFO memory at most 5.71 against 28.57; before on run 28's six seeds: every row has its paths and no crossing is unlisted; all pass except the hold side of the frame markers (smallest 0.85 to 1.18 ns against 1.31 ns, with 1.5 ns of assumed skew; known issue 23); slot marker 0.90 to 1.63 ns against 3.22 and 0.72 to 1.31 against 0.62, event result toggle 1.30 to 1.82 against 9.51, link FIFO memory at most 5.81 against 28.57; before on run 27's seeds 1, 2, 4 and 5: every row has its paths and no crossing is unlisted; all pass except the hold side of the frame markers (smallest 0.71 to 1.06 ns against 1.31 ns, with 1.5 ns of assumed skew; known issue 23); slot marker 1.39 to 1.88 ns against 3.22 and 1.10 to 1.50 against 0.62, event result toggle 0.90 to 2.08 against 9.51, link FIFO memory at most 5.26 against 28.57; `make crossing-check` passes its excerpt and fails 13 bad ones | `make pnr`, `make crossing-check`, `runs/top-28.md`, `runs/top-27.md` |
 | Device fit of the complete design (spy and playback, board control, bus stages) | 65,017 of 83,640 logic positions (77.7%), 56,656 flip-flops (67.7%), 201 of 208 DP16KD, 96 MULT18X18D, routed in run 29 (RTL of `77d5b88`); 64,270 of 83,640 logic positions (76.8%), 56,420 flip-flops (67.5%), 201 of 208 DP16KD, 96 MULT18X18D, 3 PLLs, 51 I/O, 5 DELAYG, routed in run 28 (RTL of `98e641f`); 63,877 (76.4%) and 56,087 (67.1%) in run 27 (RTL of `5682792`); 63,721 (76.2%) and 55,981 (66.9%) on the RTL of `03f8624` (66,161 and 56,523 at `c99f5fc`, 66,544 and 56,455 at `c402855`, 66,595 and 55,845 at `7b45f5a`, 85.0% and 68.7% at `66ad52b`); above the working limits of 72% and 65% | `make ci-pack`, `runs/top-24.md`, `runs/top-21.md`, `runs/mask-register-1.md` |
 | Four-state power-up run of the netlist | **passes** on the complete design (netlist of the RTL of `77d5b88`, run 29's, at `3a93ab4`: every reset ended by 1.632 us; before on netlist of the RTL of `98e641f`, run 28's, at `dc879be`: every reset ended by 1.632 us; before on run 27's, at `3921357`; before on the netlist of the RTL of `03f8624`, run at `8ea715b`; also on those of `c402855` and `dbea35f`) from the configuration start (every flip-flop at its REGSET value, RAM contents as the bitstream loads them): all eight resets end by 1.632 us, no output pin x or z to the end of the run; the stricter start with every flip-flop at x, run on the netlist of `6a009bc`, fails on 13 outputs (known issue 4), registers that rely on their configuration value by design | `make -C tests/tb fourstate`, `FOURSTATE_START=x`, `doc/verification.rst` |
 | Smoke case on the synthesized netlist | 4 of 4 `smoke` runs pass on the netlist of the RTL of `77d5b88` (run 29's, at `3a93ab4`), L = 78, and the planted wrong record fails as it must (312 s); before, 4 of 4 `smoke` runs pass on the netlist of the RTL of `98e641f` (run 28's, at `dc879be`), L = 78, and the planted wrong record fails as it must (380 s); before, 4 of 4 on run 27's netlist (RTL of `5682792`) and the planted record caught (420 s); before, 4 of 4 on the netlist of the RTL of `03f8624` (synthesized with `dfflegalize -minsrst 8`), and before on those of `c402855` and `b0335bd`, 124 records compared bit for bit with the model each time, L = 78; the run against a planted wrong record fails as it must on the netlist of `03f8624` (328 s) and of `b0335bd` | `make -C tests/tb gate`, `gate-plant` |
@@ -101,13 +101,15 @@ Each entry gives its reason. Targets stay as the requirements set them.
 1. **Clock margins of the complete design.** On the netlist of this
    commit's RTL (`77d5b88`, which `make synth` writes byte for byte; run
    29, `runs/top-29.md`) every clock meets its target with hold clean on
-   the committed seed 2 and on seeds 1 and 3, so the release rule holds
+   the committed seed 2, on seeds 1 and 3 and on the spare seeds 5 and 6,
+   so the release rule holds
    (`make release-pnr`, `scripts/release_check.py`). **Seed 4 misses
    Ethernet by 0.2%** (124.73 MHz) on board control's PHY counter into the
    MDIO frame enable (eight LUTs, 8.02 ns, mostly routing), a path that
-   the link repair did not touch; every other clock meets on it. Ethernet
-   has 7.7 to 13.8% on seeds 1 to 3, the output frame 15.3 to 18.5%, the
-   core 13.9 to 17.4% (79.74 to 82.16 MHz) and the links 12.7 to 27.2%.
+   the link repair did not touch; every other clock meets on it. On the
+   five seeds that meet, Ethernet has 2.9 to 13.8% (128.70 to 142.29
+   MHz, the least on spare seed 5), the output frame 15.3 to 18.7%, the
+   core 13.9 to 20.8% (79.74 to 84.55 MHz) and the links 10.5 to 34.6%.
    On run 28's netlist (`98e641f`) every clock met on seeds 1 to 6, with
    Ethernet at 8 to 16% of margin (135.03 to 145.03 MHz), since the transmitter's end-of-data
    compare and the host engine's length and count checks take their

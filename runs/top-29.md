@@ -62,10 +62,11 @@ brackets.
 | 2 (committed) | 10,681 s | 82.16 | 142.23 | 134.63 | 140.75 / 147.25 / 140.49 / 152.65 | 137.02 | 540.25 | 188.29 | none | pass |
 | 3 | 10,129 s | 80.98 | 138.35 | 135.63 | 137.74 / 142.73 / 135.26 / 141.60 | 132.87 | 536.77 | 206.91 | none | pass |
 | 4 | 9,150 s | 80.45 | 138.85 | **124.73** | 131.56 / 145.54 / 140.39 / 144.15 | 136.35 | 568.18 | 196.43 | none | fail (Ethernet) |
-SPARES
+| 5 (spare) | 12,268 s | 83.71 | 138.54 | 128.70 | 132.61 / 139.14 / 139.39 / 161.58 | 143.93 | 566.25 | 188.54 | none | pass |
+| 6 (spare) | 12,762 s | 84.55 | 142.45 | 133.82 | 134.43 / 152.30 / 132.66 / 138.64 | 145.37 | 540.25 | 192.42 | none | pass |
 
-Seeds 1, 2 and 3 meet every clock with hold clean, and ecppack packs all
-three. Seed 4 misses Ethernet by 0.2% on board control's PHY counter into
+Seeds 1, 2 and 3 and the spares 5 and 6 meet every clock with hold clean,
+and ecppack packs seeds 1 to 3. Seed 4 misses Ethernet by 0.2% on board control's PHY counter into
 the MDIO frame enable (`phy_count` to `u_mdio.frame`, eight LUTs, 8.02 ns
 of which 5.9 ns is routing), a path that run 28 named as Ethernet's
 longest (6.89 to 7.28 ns there) and that this change did not touch. The
@@ -108,8 +109,9 @@ all clocks meet their targets
 
 ## Clock crossings
 
-`scripts/crossing_check.py` on seeds 1 to 4, from `make release-pnr`:
-91 rows, each with its paths, and no unlisted crossing. As in runs 27 and
+`scripts/crossing_check.py` on seeds 1 to 4, from `make release-pnr`, and
+by hand on the spares: 91 rows, each with its paths, and no unlisted
+crossing. As in runs 27 and
 28, every row passes except the hold side of the frame markers, so the
 target ends with an error. Seed 2 (ns):
 
@@ -122,13 +124,13 @@ result                             core     frame      234     4.12   25.99     
 FAIL: frame-markers: smallest delay 0.90 ns into u_algo.start_sample_TRELLIS_FF_Q.M is under its bound 1.31 ns (0.00 plus hold 0.27, clock skew +1.04: two-plls, routed -0.46, assumed +1.50)
 ```
 
-| Crossing | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Bound |
-|---|---|---|---|---|---|
-| slot marker, largest / smallest | 1.60 / 1.29 | 1.65 / 1.32 | 1.41 / 1.13 | 1.34 / 1.07 | 3.22 / 0.62 |
-| `result_tg`, largest | 1.56 | 2.08 | 1.34 | 1.76 | 9.51 |
-| `result`, largest | 4.67 | 4.12 | 4.31 | 4.35 | 25.99 |
-| link FIFO memory, largest of four | 5.39 | 5.71 | 5.18 | 5.51 | 28.57 |
-| frame markers, largest / smallest | 2.42 / **0.86** | 2.51 / **0.90** | 2.10 / **0.97** | 2.06 / **0.85** | 7.28 / 1.31 |
+| Crossing | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 | Bound |
+|---|---|---|---|---|---|---|---|
+| slot marker, largest / smallest | 1.60 / 1.29 | 1.65 / 1.32 | 1.41 / 1.13 | 1.34 / 1.07 | 1.33 / 1.07 | 1.29 / 1.02 | 3.22 / 0.62 |
+| `result_tg`, largest | 1.56 | 2.08 | 1.34 | 1.76 | 1.61 | 0.90 | 9.51 |
+| `result`, largest | 4.67 | 4.12 | 4.31 | 4.35 | 4.34 | 4.55 | 25.99 |
+| link FIFO memory, largest of four | 5.39 | 5.71 | 5.18 | 5.51 | 5.44 | 5.49 | 28.57 |
+| frame markers, largest / smallest | 2.42 / **0.86** | 2.51 / **0.90** | 2.10 / **0.97** | 2.06 / **0.85** | 2.27 / **0.88** | 2.04 / **0.97** | 7.28 / 1.31 |
 
 The frame-marker miss is README known issue 23.
 
@@ -152,6 +154,8 @@ Seed 2 after routing (`scripts/placement_png.py`).
 
 ## Not done
 
+- The spares 5 and 6 were run by hand with `pnr_run.sh` beside the target
+  and were not packed.
 - No netlist from the routed design was simulated. The netlist smoke case
   (4 of 4), the planted record and the four-state run are on the
   synthesized netlist of this run.
