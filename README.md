@@ -522,7 +522,10 @@ Each entry gives its reason. Targets stay as the requirements set them.
     costs a sweep each time; no vector set does that. The top-level moved
     eye runs use 60 ps and 600 ps of jitter peak to peak (`+jitter_ps` is
     half of it), not the I/O timing page's 300 ps, which only the link
-    rejoin testbench runs. The host engine's
+    rejoin testbench runs. In run 29 the link clocks' longest paths run
+    from the alignment's state into its kept settings, 6.9 to 7.6 ns of
+    which about three quarters is routing (9.6% of margin at worst, link 0
+    on seed 4). The host engine's
     length and count checks, now a cycle ahead of CLASSIFY, were compared
     with their direct formulas in a scratch copy on the 17 frames of the
     host unit test, all of them well formed; no test sends a request with a
