@@ -116,10 +116,14 @@ cycle for cycle, and ``make align`` compares the two (see Verification). A
 sweep that starts needs nothing cleared but the found flags, because its
 first step is at setting 0, where no run can close.
 
-A new lock is on trial until four packets have passed their CRC. If two
-fail first, the lock samples too close to an edge for packet data although
-it passed on idle. We drop it, forget its settings and run a sweep to its
-end.
+A lock that samples too close to an edge can pass on idle and still fail
+packet data. Between packets it shows slips, one to three bad beats
+followed by four good ones. Bad data instead goes on until four bad beats
+in a row drop the alignment, and a packet sent with a bad CRC shows no slip
+at all. Two slips less than 1,023 link cycles (8.5 us) apart drop the lock.
+We then forget its settings and run a sweep to its end. The CRC plays no
+part in this, so a packet with a bad CRC flags only its own event, wherever
+it comes after a lock.
 
 The word boundary is taken afresh from every start beat. Each pair's beat
 is cut from its last two IDDRX2F words at its bit phase. Between packets
@@ -224,9 +228,13 @@ again with those settings, and the bit phases are taken afresh.
 Once every pair has passed a step, not necessarily the same one, the data
 is good again, because a pair with bad data never passes. Random bits fail
 on their first changed word in an idle window, and a held pair never shows
-idle. The sweep then goes back at once. If the last lock fails there, the
-eye has moved. We then start a sweep that never goes back and centre on
-what it finds, because the sweep so far may have seen bad data.
+idle. The sweep then goes back at once, and we call that check a proof. A
+proof that fails cannot tell a moved eye from data that went bad again
+during its check, so the sweep carries on with its rounds, and every pair
+must pass a step once more before the next proof. A moved eye does that at
+the next step. If the second proof fails too, the eye has moved. We then
+start a sweep that never goes back and centre on what it finds, because the
+sweep so far may have seen bad data.
 
 The end of a sweep that goes back is such a round as well. Only when the
 last lock fails there too do we centre on what the sweep found, and that
@@ -256,18 +264,20 @@ followed by a failed centre and the first step of a new sweep, adds up to
 9.8 us after its data is good again. Counting the event period of the
 return as event 1, that is within event 12, and with the wait for the next
 start beat the receiver delivers good packets from event 13 on, however
-long the fault lasted and whatever the data did. In practice the sweep goes
-back as soon as every pair has passed a step, within a few events.
+long the fault lasted and whatever the data did, as long as it did not go
+bad again during two proofs in a row. In practice the sweep goes back as
+soon as every pair has passed a step, within a few events.
 
 A moved eye costs the check at the kept settings (at most 4.3 us), the
-steps until every pair has passed one and the round at the last lock
-(about 3 us), a sweep (about 22 event periods with a packet in every
-event), the centring (at most 2.1 us), the final check and the wait for
-the next start beat. That adds up to about 32 event periods from the
-return with full traffic, and about 26 with packets in 80% of events. The
+steps until every pair has passed one and the proof (about 3 us), a second
+proof after the next step (about 3 us more), a sweep (about 22 event
+periods with a packet in every event), the centring (at most 2.1 us), the
+final check and the wait for the next start beat. That adds up to about 35
+event periods from the return with full traffic, and about 29 with packets
+in 80% of events. The
 testbenches hold a moved eye to 45 events, and the measured figures are in
-Verification. A lock that then fails its trial is forgotten, so the sweep
-that follows runs to its end. A retrain from the host forgets the last lock
+Verification. A lock that then slips is forgotten, so the sweep that
+follows runs to its end. A retrain from the host forgets the last lock
 and runs a plain sweep.
 
 Latency
@@ -630,12 +640,12 @@ random eye of up to three edges with noise around them, some pairs never
 show idle or only near setting 127, packet bursts make checks time out,
 bad data now and then ends a lock for up to 3,400 cycles, after which the
 eye is either where it was or drawn anew, and retrains, link resets, idle
-errors and packet verdicts, one in eight bad, come at random and within
+errors and slips come at random and within
 nine cycles of a step. The run fails unless sweeps were centred and
 repeated, the shortest step was 15 cycles, the open run at the last
 setting was taken, sweeps went back to the last lock, resumed and locked
-there, checks failed on an edge, a sweep followed a moved eye and a lock
-failed its trial. ``make align-bad`` plants a candidate that
+there, checks failed on an edge, a sweep followed a moved eye and two
+slips ended a lock. ``make align-bad`` plants a candidate that
 also wins a tie and passes only if differences are found. ``make timing`` runs the timing run
 of the run records on seed 1, and ``make -j3 timing-seeds`` runs seeds 1 to 3
 side by side. Each seed also leaves a placement picture (``placement.py``)

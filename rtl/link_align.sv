@@ -19,16 +19,14 @@ module link_align #(
   parameter int VERIFY_WAIT = 511,
   parameter int RECHECK_EVERY = 255, // sweep cycles between tries of the last lock
   parameter int RECHECK_WAIT  = 127, // a try gives up after this
-  parameter int TRIAL_GOOD    = 4,   // good packets that end a new lock's trial
-  parameter int TRIAL_BAD     = 2    // bad packets that end it with a sweep
+  parameter int SLIP_WINDOW   = 1023  // two idle slips this close end a lock
 ) (
   input  logic                      clk,
   input  logic                      rst,
   input  logic [PAIRS-1:0][3:0]     raw,        // IDDRX2F words, bit 0 earliest
   input  logic                      retrain,
   input  logic                      idle_error,
-  input  logic                      packet_end,
-  input  logic                      packet_good,
+  input  logic                      idle_slip,
   output logic                      loadn,
   output logic                      direction,
   output logic [PAIRS-1:0]          move,
@@ -59,7 +57,7 @@ module link_align #(
   logic [6:0]                     sweep_position;
   logic [$clog2(RECHECK_EVERY):0] sweep_time;
   logic                           recheck_due, recheck_timeout, rechecking, resuming, sweep_ended;
-  logic                           proving, moved;
+  logic                           proof_due, proving, doubted, moved;
   logic [PAIRS-1:0]               passed;
 
   state_t      state;
@@ -242,9 +240,13 @@ module link_align #(
   //
   // Once every pair has passed a step of the sweep, not always the same
   // step, the data is good again, because a pair with bad data never
-  // passes. The sweep then goes back at once. If the last lock fails there,
-  // the eye has moved, and we start a sweep that neither goes back nor
-  // trusts what was found before (moved). It ends in its own centre.
+  // passes. The sweep then goes back at once (a proof). A proof that fails
+  // may only have met data that went bad again, so we carry on (doubted),
+  // and every pair must pass a step once more before the next proof. If
+  // that one fails too, the eye has moved, and we start a sweep that neither
+  // goes back nor trusts what was found before (moved). It ends in its own
+  // centre. A moved eye passes the next step at once, so the second proof
+  // costs it about one round.
   //
   // A round leaves only after the scoring pass of its last step, so the
   // pass never overlaps a return.
@@ -279,6 +281,7 @@ module link_align #(
       resuming       <= 1'b0;
       sweep_ended    <= 1'b0;
       proving        <= 1'b0;
+      doubted        <= 1'b0;
       moved          <= 1'b0;
       passed         <= '0;
     end else begin
@@ -287,10 +290,11 @@ module link_align #(
           rechecking  <= 1'b0;
           resuming    <= 1'b0;
           sweep_ended <= 1'b0;
+          doubted     <= 1'b0;
           passed      <= '0;
         end
         RECORD: begin
-          proving <= lock_known && !moved && &(passed | done);
+          proving <= proof_due;
           passed  <= passed | done;
         end
         DECIDE:
@@ -299,10 +303,15 @@ module link_align #(
           goal       <= best_target;
           rechecking <= 1'b0;
           resuming   <= 1'b0;
+          doubted    <= 1'b0;
           moved      <= 1'b0;
         end
         VERIFY:
-          if (rechecking && proving && !(&done) && (recheck_timeout || |failed)) moved <= 1'b1;
+          if (rechecking && proving && !(&done) && (recheck_timeout || |failed)) begin
+            doubted <= 1'b1;
+            moved   <= doubted;
+            passed  <= '0;
+          end
         RETURN_LOAD: begin
           goal           <= lock_setting;
           sweep_position <= setting[0];
@@ -318,11 +327,14 @@ module link_align #(
           rechecking  <= 1'b0;
           resuming    <= 1'b0;
           sweep_ended <= 1'b0;
+          doubted     <= 1'b0;
           moved       <= 1'b0;
         end
         default: ;
       endcase
     end
+
+  assign proof_due = lock_known && !moved && &(passed | done);
 
   // The candidates of the next step are scored while its setting settles,
   // one pair a cycle through one four-stage pipeline (pick, measure, score,
@@ -498,24 +510,17 @@ module link_align #(
   // a new pass. A best margin is read only once its pair has found a run.
   assign recording = |pass[2:0];
 
-  // trial of a new lock
-  logic [$clog2(TRIAL_GOOD):0] trial_good;
-  logic [$clog2(TRIAL_BAD):0]  trial_bad;
-  logic                        trial_failed;
+  // slips of a lock
+  logic [$clog2(SLIP_WINDOW):0] slip_time;
+  logic                         slipping;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      trial_good <= '0;
-      trial_bad  <= '0;
-    end else if (state != LOCKED) begin
-      trial_good <= '0;
-      trial_bad  <= '0;
-    end else if (packet_end && trial_good != TRIAL_GOOD) begin
-      if (packet_good) trial_good <= trial_good + 1'b1;
-      else             trial_bad  <= trial_bad + 1'b1;
-    end
+    if (rst)                 slip_time <= '0;
+    else if (state != LOCKED) slip_time <= '0;
+    else if (idle_slip)      slip_time <= SLIP_WINDOW[$clog2(SLIP_WINDOW):0];
+    else if (slip_time != 0) slip_time <= slip_time - 1'b1;
 
-  assign trial_failed = trial_bad == TRIAL_BAD;
+  assign slipping = idle_slip && slip_time != 0;
 
   // sequence
   state_t                 state_next;
@@ -562,7 +567,7 @@ module link_align #(
       RECORD: begin
         timer_clear = 1'b1;
         state_next  = at_last ? DECIDE :
-                      recheck_due || (lock_known && !moved && &(passed | done)) ? RETURN_WAIT : SETTLE_WAIT;
+                      recheck_due || proof_due ? RETURN_WAIT : SETTLE_WAIT;
       end
 
       RETURN_WAIT:
@@ -610,17 +615,18 @@ module link_align #(
           sweeping_next = 1'b0;
           state_next    = LOCKED;
         end else if (rechecking && (recheck_timeout || |failed)) begin
-          state_next = proving || sweep_ended && !(&best_found) ? SWEEP_LOAD :
+          state_next = proving && doubted || sweep_ended && !(&best_found) ? SWEEP_LOAD :
                        sweep_ended ? CENTRE_LOAD : RESUME_LOAD;
         end else if (!rechecking && (|failed || (lock_known && sweep_ended ? recheck_timeout : verify_timeout))) begin
           state_next = SWEEP_LOAD;
         end
 
-      // A new lock is on trial until TRIAL_GOOD packets pass their CRC. One
-      // that fails TRIAL_BAD of them first samples near an edge although it
-      // passed on idle, so its settings are dropped and we sweep.
+      // A lock that shows two idle slips within SLIP_WINDOW cycles samples
+      // near an edge although it passed on idle, so its settings are dropped
+      // and we sweep. The CRC plays no part, because a packet that the
+      // transmitter sent with a bad CRC must flag only its own event.
       LOCKED:
-        if (retrain || trial_failed) begin
+        if (retrain || slipping) begin
           aligned_next = 1'b0;
           state_next   = SWEEP_LOAD;
         end else if (idle_error) begin
@@ -676,7 +682,7 @@ module link_align #(
         lock_setting <= setting_kept;
         for (int p = 0; p < PAIRS; p++) phase_kept[p] <= result[p][1:0];
       end
-      if (retrain || (state == LOCKED && trial_failed)) lock_known <= 1'b0;
+      if (retrain || (state == LOCKED && slipping)) lock_known <= 1'b0;
     end
 
   assign setting  = setting_kept;

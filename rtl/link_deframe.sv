@@ -13,6 +13,7 @@ module link_deframe #(
   input  logic [PAIRS-1:0][1:0] phase,
   input  logic                  aligned,
   output logic                  idle_error,
+  output logic                  idle_slip,
   output logic                  trailer_toggle,
   output logic                  word_valid,
   output logic [4:0]            word_index,
@@ -87,6 +88,36 @@ module link_deframe #(
         idle_error <= 1'b1;
       end else begin
         bad_run <= bad_run + 1'b1;
+      end
+    end
+
+  // Slips. One to three bad beats between packets that are followed by four
+  // good ones come from sampling near an edge. Bad data goes on and ends in
+  // an idle error, and a packet with a bad CRC never shows here. The beat of
+  // a start is left out, because a pair that leads by a beat shows its first
+  // packet beat there.
+  logic       slip_open;
+  logic [1:0] good_run;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      slip_open <= 1'b0;
+      good_run  <= '0;
+      idle_slip <= 1'b0;
+    end else begin
+      idle_slip <= 1'b0;
+      if (!aligned || running || found || (bad_run == 3 && violation != '0)) begin
+        slip_open <= 1'b0;
+        good_run  <= '0;
+      end else if (violation != '0) begin
+        slip_open <= 1'b1;
+        good_run  <= '0;
+      end else if (slip_open) begin
+        good_run <= good_run + 1'b1;
+        if (good_run == 3) begin
+          slip_open <= 1'b0;
+          idle_slip <= 1'b1;
+        end
       end
     end
 

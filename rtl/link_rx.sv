@@ -105,25 +105,13 @@ module link_rx import gt_pkg::*; #(
     else          link_running <= 1'b1;
 
   // alignment and words
-  logic                  retrain, idle_error, aligned, training;
+  logic                  retrain, idle_error, idle_slip, aligned, training;
   logic [PAIRS-1:0][6:0] setting;
   logic [PAIRS-1:0][1:0] phase;
 
   logic        word_valid, word_crc_ok, link_trailer;
   logic [4:0]  word_index;
   logic [63:0] word_data;
-
-  // CRC verdict of each packet for the alignment, from its trailer word
-  logic packet_end, packet_good;
-
-  always_ff @(posedge link_clk or posedge link_rst)
-    if (link_rst) begin
-      packet_end  <= 1'b0;
-      packet_good <= 1'b0;
-    end else begin
-      packet_end  <= word_valid && word_index == 5'd25;
-      packet_good <= word_crc_ok;
-    end
 
   // The retrain command comes from the register crossing and is registered
   // once more, beside the alignment, before it reaches the sweep state.
@@ -139,8 +127,7 @@ module link_rx import gt_pkg::*; #(
     .raw         (raw),
     .retrain     (retrain_command),
     .idle_error  (idle_error),
-    .packet_end  (packet_end),
-    .packet_good (packet_good),
+    .idle_slip   (idle_slip),
     .loadn       (loadn),
     .direction   (direction),
     .move        (move),
@@ -157,6 +144,7 @@ module link_rx import gt_pkg::*; #(
     .phase          (phase),
     .aligned        (aligned),
     .idle_error     (idle_error),
+    .idle_slip      (idle_slip),
     .trailer_toggle (link_trailer),
     .word_valid     (word_valid),
     .word_index     (word_index),

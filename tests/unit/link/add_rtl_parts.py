@@ -17,7 +17,7 @@ PARTS = [
      "  // Per pair check.", "  // Comparisons registered a cycle ahead."),
     ("  logic             timer_clear;", "  // The candidates of the next step",
      "  logic             timer_clear;", "  // Results go through a four-stage pipeline"),
-    ("  // trial of a new lock", None, "  // sequence", None),
+    ("  // slips of a lock", None, "  // sequence", None),
 ]
 
 # The earlier scorer closes a run one setting below the coming one, and a

@@ -13,8 +13,7 @@ module tb_align_equal;
   logic [PAIRS-1:0][3:0] raw = '0;
   logic                  retrain = 1'b0;
   logic                  idle_error = 1'b0;
-  logic                  packet_end = 1'b0;
-  logic                  packet_good = 1'b0;
+  logic                  idle_slip = 1'b0;
 
   logic                  loadn_old, direction_old, aligned_old, training_old;
   logic                  loadn_new, direction_new, aligned_new, training_new;
@@ -23,13 +22,13 @@ module tb_align_equal;
   logic [PAIRS-1:0][1:0] phase_old, phase_new;
 
   link_align_reference #(.PAIRS(PAIRS)) old_align (
-    .clk, .rst, .raw, .retrain, .idle_error, .packet_end, .packet_good,
+    .clk, .rst, .raw, .retrain, .idle_error, .idle_slip,
     .loadn(loadn_old), .direction(direction_old), .move(move_old), .setting(setting_old),
     .phase(phase_old), .aligned(aligned_old), .training(training_old)
   );
 
   link_align #(.PAIRS(PAIRS)) new_align (
-    .clk, .rst, .raw, .retrain, .idle_error, .packet_end, .packet_good,
+    .clk, .rst, .raw, .retrain, .idle_error, .idle_slip,
     .loadn(loadn_new), .direction(direction_new), .move(move_new), .setting(setting_new),
     .phase(phase_new), .aligned(aligned_new), .training(training_new)
   );
@@ -91,7 +90,7 @@ module tb_align_equal;
   int     retrains = 0, retrains_in_pass = 0, resets = 0, resets_in_pass = 0, idle_errors = 0;
   int     open_taken = 0, open_at_last = 0;
   int     rechecks = 0, resumes = 0, rejoins = 0;
-  int     edge_fails = 0, moves_seen = 0, trials_failed = 0, packets = 0;
+  int     edge_fails = 0, moves_seen = 0, slip_ends = 0, slips = 0;
   logic   moved_last = 1'b0;
   logic [PAIRS-1:0] failed_last = '0;
   int     since_record = 1000, shortest_step = 1000;
@@ -135,10 +134,9 @@ module tb_align_equal;
       end
       idle_errors += idle_error;
 
-      // packet verdicts, now and then a run of bad ones
-      packet_end  = $urandom % 108 == 0;
-      packet_good = burst == 0 && $urandom % 8 != 0;
-      packets += packet_end;
+      // slips, more of them during bad data
+      idle_slip = $urandom % (burst == 0 ? 1500 : 200) == 0;
+      slips += idle_slip;
 
       if (state == RECORD && reset_at < 0 && $urandom % 3000 == 0) reset_at = 1 + $urandom % 8;
       if (reset_left > 0) reset_left--;
@@ -169,7 +167,7 @@ module tb_align_equal;
       if (old_align.moved && !moved_last) moves_seen++;
       failed_last = old_align.failed;
       moved_last  = old_align.moved;
-      if (state == LOCKED && old_align.trial_failed) trials_failed++;
+      if (state == LOCKED && old_align.slipping) slip_ends++;
       if (old_align.compared)
         for (int p = 0; p < PAIRS; p++)
           if (old_align.closed_wins[p] ? old_align.final_open[p] && old_align.final_beats_closed[p]
@@ -197,13 +195,13 @@ module tb_align_equal;
              retrains, retrains_in_pass, resets, resets_in_pass, idle_errors);
     $display("open run taken %0d times, %0d of them opened at the last setting", open_taken, open_at_last);
     $display("%0d returns to the last lock in a sweep, %0d resumed, %0d locked", rechecks, resumes, rejoins);
-    $display("%0d checks of a pair failed on an edge, %0d sweeps after a moved eye, %0d of %0d packets ended a lock's trial",
-             edge_fails, moves_seen, trials_failed, packets);
+    $display("%0d checks of a pair failed on an edge, %0d sweeps after a moved eye, %0d of %0d slips ended a lock",
+             edge_fails, moves_seen, slip_ends, slips);
     $display("%0d differences", errors);
     if (errors != 0 || centred == 0 || repeated == 0 || locks == 0 || retrains_in_pass == 0 ||
         resets_in_pass == 0 || shortest_step != 15 || open_taken == 0 || open_at_last == 0 ||
         rechecks == 0 || resumes == 0 || rejoins == 0 || edge_fails == 0 || moves_seen == 0 ||
-        trials_failed == 0)
+        slip_ends == 0)
       $fatal(1, "FAIL");
     $display("PASS");
     $finish;
