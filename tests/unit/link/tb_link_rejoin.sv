@@ -16,7 +16,7 @@ module tb_link_rejoin;
   // events after the previous one.
   int    seed = 1, jitter = 60, faults = 10, limit = 300, stay = 20, give_up = 1000;
   int    present_percent = 80;
-  string kinds = "abcde";
+  string kinds = "abcdefg";
   bit    trace = 1'b0;
 
   initial begin
@@ -32,7 +32,7 @@ module tb_link_rejoin;
     if (jitter < 0 || jitter > 1000) $fatal(1, "jitter %0d ps out of range", jitter);
     if (faults < 1 || kinds.len() == 0) $fatal(1, "no faults asked for");
     for (int k = 0; k < kinds.len(); k++)
-      if (kinds[k] < "a" || kinds[k] > "e") $fatal(1, "unknown fault kind '%s'", kinds[k]);
+      if (kinds[k] < "a" || kinds[k] > "g") $fatal(1, "unknown fault kind '%s'", kinds[k]);
     give_up = limit + 700;
   end
 
@@ -40,7 +40,7 @@ module tb_link_rejoin;
   // Every draw of the stimulus is a hash of the seed and its place, so the
   // bits and edges do not depend on the order in which processes run.
   localparam longint unsigned SALT_PRESENT = 1, SALT_PACKET = 2, SALT_JITTER = 3,
-                              SALT_NOISE = 4, SALT_SKEW = 5, SALT_PLAN = 6;
+                              SALT_NOISE = 4, SALT_SKEW = 5, SALT_PLAN = 6, SALT_CRC = 7;
 
   function automatic longint unsigned mix(longint unsigned x);
     x += 64'h9E37_79B9_7F4A_7C15;
@@ -70,9 +70,13 @@ module tb_link_rejoin;
   endfunction
 
   // packets
+  // A frame in crc_bad is sent with a wrong CRC field and its header,
+  // objects and trailer number right. Entries are only ever made for frames
+  // not yet sent, because the words are cached.
   logic [31:0] first_number;
   logic [63:0] cache_word [4][26];
   int          cache_frame [4] = '{-1, -1, -1, -1};
+  bit          crc_bad [int];
 
   function automatic logic [31:0] crc_step(logic [31:0] crc, logic bit_in);
     logic feedback = crc[31] ^ bit_in;
@@ -94,6 +98,7 @@ module tb_link_rejoin;
       for (int i = 0; i < 25; i++)
         for (int b = 63; b >= 0; b--) crc = crc_step(crc, cache_word[slot][i][b]);
       for (int b = 31; b >= 0; b--) crc = crc_step(crc, number[b]);
+      if (crc_bad.exists(frame)) crc ^= 32'(draw(SALT_CRC, frame, 1)) | 32'h1;
       cache_word[slot][25] = {number, crc};
       cache_frame[slot] = frame;
     end
@@ -112,11 +117,14 @@ module tb_link_rejoin;
   end
 
   // fault plan, read by the serializer bit by bit
-  localparam int NONE = 0, CLOCK_STOP = 1, NOISE_PAIR = 2, HELD_LOW = 3, HELD_HIGH = 4;
+  // The data is good again from between_first to between_end inside a
+  // fault, which is empty unless the data fails twice.
+  localparam int NONE = 0, CLOCK_STOP = 1, NOISE_PAIR = 2, HELD_LOW = 3, HELD_HIGH = 4, BAD_BEATS = 5;
 
   int     fault_mode = NONE;
   int     noise_pair = 0;
   longint fault_first = 0, fault_end = 0;
+  longint between_first = 0, between_end = 0;
   longint move_at = 64'h7FFF_FFFF_FFFF_FFFF;
   real    skew [5];
   real    offset_before [5] = '{0.0, 0.0, 0.0, 0.0, 0.0};
@@ -126,7 +134,16 @@ module tb_link_rejoin;
     for (int p = 0; p < 5; p++) skew[p] = 150.0 + 700.0 * fraction(draw(SALT_SKEW, p, 0));
 
   function automatic bit in_fault(longint n);
-    return n >= fault_first && n < fault_end;
+    return n >= fault_first && n < fault_end && !(n >= between_first && n < between_end);
+  endfunction
+
+  // one of the 14 beats that are neither idle (1 1 0 0) nor start (1 0 1 0),
+  // first bit on top
+  function automatic logic [3:0] bad_beat(longint n);
+    logic [3:0] value = 4'(draw(SALT_NOISE, 7, n / 4) % 14);
+    if (value >= 4'b1010) value++;
+    if (value >= 4'b1100) value++;
+    return value;
   endfunction
 
   function automatic bit clock_stopped(longint n);
@@ -143,6 +160,7 @@ module tb_link_rejoin;
         HELD_LOW:   return 1'b0;
         HELD_HIGH:  return 1'b1;
         NOISE_PAIR: if (p == noise_pair) return draw(SALT_NOISE, p, n) & 1;
+        BAD_BEATS:  if (p == noise_pair) return bad_beat(n)[3 - i];
         default: ;
       endcase
     if (!present(frame) || beat < 23) return (i < 2);
@@ -223,10 +241,12 @@ module tb_link_rejoin;
   endtask
 
   // delivered packets
-  int errors = 0;
-  bit delivered_ok [int];
-  int last_unhealthy_frame = -1;
-  int good_trailers = 0, bad_trailers = 0;
+  int      errors = 0;
+  bit      delivered_ok [int];
+  bit      delivered_bad [int];
+  int      last_unhealthy_frame = -1;
+  realtime last_unhealthy_time = 0.0;
+  int      good_trailers = 0, bad_trailers = 0;
 
   task automatic fail(string message);
     errors++;
@@ -235,14 +255,24 @@ module tb_link_rejoin;
 
   always @(posedge core_clk) begin
     if (!core_rst) begin
-      if (!healthy) last_unhealthy_frame = frame_now();
-      if (evt.trl_valid && !evt.crc_ok) bad_trailers++;
+      if (!healthy) begin
+        last_unhealthy_frame = frame_now();
+        last_unhealthy_time  = $realtime;
+      end
+      if (evt.trl_valid && !evt.crc_ok) begin
+        int frame;
+        frame = int'(evt.event_number - first_number);
+        bad_trailers++;
+        if (healthy && crc_bad.exists(frame)) delivered_bad[frame] = 1'b1;
+      end
       if (evt.trl_valid && evt.crc_ok) begin
         int frame;
         frame = int'(evt.event_number - first_number);
         good_trailers++;
         if (frame < 0 || frame >= frame_now() || !present(frame))
           fail($sformatf("good CRC on event %h, which was not sent", evt.event_number));
+        else if (crc_bad.exists(frame))
+          fail($sformatf("good CRC on event %h, which was sent with a bad one", evt.event_number));
         else if (healthy)
           delivered_ok[frame] = 1'b1;
       end
@@ -283,14 +313,20 @@ module tb_link_rejoin;
   // boundary search rather than the alignment.
   int start_like_missed;
 
+  // packets sent with a bad CRC in the events that settle judged, and those
+  // of them delivered without crc_ok while healthy
+  int crc_bad_judged = 0, crc_bad_flagged = 0;
+
   function automatic bit start_like(int frame);
     return packet_word(frame, 0)[47:44] == 4'hA;
   endfunction
 
   // Good again: the first event from the return on whose packet the link
   // delivers a good CRC while healthy, after which every packet sent is
-  // delivered good and healthy never falls, for STAY events. Frame F is
-  // judged 60 beats into frame F + 1, well after its trailer is through.
+  // delivered good and healthy never falls, for STAY events. A packet sent
+  // with a bad CRC must then be delivered as a trailer without crc_ok, and
+  // it neither starts nor ends the count. Frame F is judged 60 beats into
+  // frame F + 1, well after its trailer is through.
   task automatic settle(input int returned, input int cap, output int events);
     int candidate = -1;
     bit delivering = 1'b0;
@@ -299,16 +335,23 @@ module tb_link_rejoin;
     for (int frame = returned; frame - returned < cap; frame++) begin
       wait_bit(longint'(frame + 1) * FRAME_BITS + 240);
       if (candidate >= 0 && last_unhealthy_frame > candidate) candidate = -1;
-      if (present(frame)) begin
+      if (present(frame) && crc_bad.exists(frame)) begin
+        crc_bad_judged++;
+        if (delivered_bad.exists(frame)) crc_bad_flagged++;
+        else candidate = -1;
+      end else if (present(frame)) begin
         if (!delivered_ok.exists(frame)) candidate = -1;
         else if (candidate < 0) candidate = frame;
       end
       if (trace)
         $display("  event %0d: %s, last unhealthy in %0d, candidate %0d", frame - returned + 1,
-                 !present(frame) ? "no packet" : delivered_ok.exists(frame) ? "good" : "missed",
+                 !present(frame) ? "no packet" :
+                 crc_bad.exists(frame) ? (delivered_bad.exists(frame) ? "bad CRC, flagged" : "bad CRC, missed") :
+                 delivered_ok.exists(frame) ? "good" : "missed",
                  last_unhealthy_frame - returned + 1, candidate < 0 ? 0 : candidate - returned + 1);
       if (present(frame) && delivered_ok.exists(frame)) delivering = 1'b1;
-      if (delivering && present(frame) && !delivered_ok.exists(frame) && start_like(frame)) start_like_missed++;
+      if (delivering && present(frame) && !crc_bad.exists(frame) && !delivered_ok.exists(frame) && start_like(frame))
+        start_like_missed++;
       if (candidate >= 0 && frame - candidate + 1 >= stay) begin
         events = candidate - returned + 1;
         return;
@@ -340,7 +383,7 @@ module tb_link_rejoin;
 
   // fault kinds
   function automatic int bound(byte kind);
-    return (kind == "a" || kind == "c") ? 16 : 45;
+    return (kind == "b" || kind == "d" || kind == "e") ? 45 : 16;
   endfunction
 
   function automatic string kind_name(byte kind);
@@ -349,9 +392,95 @@ module tb_link_rejoin;
       "b": return "clock stop, eye moved";
       "c": return "bad data, eye in place";
       "d": return "bad data, eye moved";
-      default: return "host retrain";
+      "e": return "host retrain";
+      "f": return "bad CRC after a return, eye in place";
+      default: return "data bad again, eye in place";
     endcase
   endfunction
+
+  function automatic string data_fault_text();
+    case (fault_mode)
+      NOISE_PAIR: return $sformatf("pair %0d random", noise_pair);
+      HELD_LOW:   return "pairs held at 0";
+      default:    return "pairs held at 1";
+    endcase
+  endfunction
+
+  task automatic plan_clock_stop(input longint first, output string what);
+    real away;
+    away        = plan_uniform(3.0e6, 5.0e6);
+    fault_mode  = CLOCK_STOP;
+    fault_first = first;
+    fault_end   = first + longint'(away / UI);
+    what = $sformatf("clock stopped %.2f us", away / 1.0e6);
+  endtask
+
+  task automatic plan_bad_data(input longint first, input bit one_pair, output string what);
+    real away;
+    away        = plan_uniform(1.0e6, 6.0e6);
+    fault_mode  = one_pair ? NOISE_PAIR : NOISE_PAIR + plan_pick(3);
+    noise_pair  = plan_pick(5);
+    fault_first = first;
+    fault_end   = first + longint'(away / UI);
+    what = $sformatf("%s for %.2f us", data_fault_text(), away / 1.0e6);
+  endtask
+
+  // bad for about 6 us, good for a while, then bad again
+  task automatic plan_data_again(input longint first, output string what);
+    real away, between, again;
+    away          = plan_uniform(5.5e6, 6.5e6);
+    between       = plan_uniform(0.3e6, 4.0e6);
+    again         = plan_uniform(1.0e6, 3.0e6);
+    fault_mode    = NOISE_PAIR + plan_pick(3);
+    noise_pair    = plan_pick(5);
+    fault_first   = first;
+    between_first = first + longint'(away / UI);
+    between_end   = between_first + longint'(between / UI);
+    fault_end     = between_end + longint'(again / UI);
+    what = $sformatf("%s for %.2f us, good for %.2f us, bad again for %.2f us", data_fault_text(),
+                     away / 1.0e6, between / 1.0e6, again / 1.0e6);
+  endtask
+
+  // Four to six bad beats on one pair in the idle window of a frame, at
+  // least one idle beat before its start beat
+  task automatic plan_bad_beats(input int frame, output string what);
+    int beats, start;
+    beats       = 4 + plan_pick(3);
+    start       = 2 + plan_pick(21 - beats);
+    fault_mode  = BAD_BEATS;
+    noise_pair  = plan_pick(5);
+    fault_first = longint'(frame) * FRAME_BITS + 4 * start;
+    fault_end   = fault_first + 4 * beats;
+    what = $sformatf("%0d bad idle beats on pair %0d from beat %0d", beats, noise_pair, start);
+  endtask
+
+  // The packets after the return are those whose start beat (bit 92 of the
+  // frame) comes after the end of the fault. Either the first one to six of
+  // them carry a bad CRC, or about one in four from the frame of the fault
+  // on, until the link has settled. Events are counted from the first good
+  // packet after the return.
+  task automatic plan_bad_crc(input bit every_fourth, output int first_good, output string what);
+    int after;
+    after = int'(fault_end / FRAME_BITS) + (fault_end % FRAME_BITS > 92 ? 1 : 0);
+    if (every_fourth) begin
+      for (int frame = int'(fault_first / FRAME_BITS); frame < after + give_up + 60; frame++)
+        if (present(frame) && draw(SALT_CRC, frame, 0) % 4 == 0) crc_bad[frame] = 1'b1;
+      what = ", one packet in four with a bad CRC";
+    end else begin
+      int count, left;
+      count = 1 + plan_pick(6);
+      left  = count;
+      for (int frame = after; left > 0; frame++)
+        if (present(frame)) begin
+          crc_bad[frame] = 1'b1;
+          left--;
+        end
+      what = $sformatf(", then %0d %s with a bad CRC", count, count == 1 ? "packet" : "packets");
+    end
+    first_good = after;
+    while (!present(first_good) || crc_bad.exists(first_good)) first_good++;
+    what = {what, $sformatf(", first good packet in event %0d", first_good - int'(fault_end / FRAME_BITS) + 1)};
+  endtask
 
   // Each pair moves by half a bit, later or earlier at random, except that
   // a pair already half a bit away from its power-up place moves back, so
@@ -364,6 +493,13 @@ module tb_link_rejoin;
       offset_after[p] = offset_before[p] + step;
       text = {text, $sformatf(" %s%0d", step < 0.0 ? "-" : "+", int'(step < 0.0 ? -step : step))};
     end
+  endtask
+
+  // bad CRCs end with their fault, from the frame given on
+  task automatic drop_bad_crc(input int from);
+    int later [$];
+    foreach (crc_bad[frame]) if (frame >= from) later.push_back(frame);
+    foreach (later[i]) crc_bad.delete(later[i]);
   endtask
 
   // results
@@ -386,7 +522,7 @@ module tb_link_rejoin;
     bit failed = errors != 0;
     $display("");
     $display("kind  faults   min  median    max  bound  over");
-    for (byte kind = "a"; kind <= "e"; kind++) begin
+    for (byte kind = "a"; kind <= "g"; kind++) begin
       int    values [$];
       int    over = 0;
       int    middle;
@@ -407,6 +543,9 @@ module tb_link_rejoin;
     end
     $display("never: not good again within %0d events; trailers with good CRC %0d, bad %0d",
              limit, good_trailers, bad_trailers);
+    if (crc_bad_judged != 0)
+      $display("bad CRC: %0d packets in the events counted, %0d of them delivered without crc_ok while healthy",
+               crc_bad_judged, crc_bad_flagged);
     if (result_kind.size() != faults) begin
       $display("%0d of %0d faults run", result_kind.size(), faults);
       failed = 1'b1;
@@ -419,10 +558,12 @@ module tb_link_rejoin;
 
   // run
   initial begin
-    int    events, returned, frame;
-    string moves, what, delays_before, delays_after;
+    int    events, returned, frame, first_good, crc_faults, judged, flagged;
+    string moves, what, crc_text, delays_before, delays_after;
     logic [31:0] value;
     bit    err;
+
+    crc_faults = 0;
 
     repeat (20) @(posedge core_clk);
     core_rst <= 1'b0;
@@ -439,33 +580,28 @@ module tb_link_rejoin;
     for (int f = 0; f < faults; f++) begin
       byte    kind;
       longint first;
-      real    away;
       kind = kinds[f % kinds.len()];
       read_delays(delays_before);
       frame = frame_now() + 1 + plan_pick(3);
       first = longint'(frame) * FRAME_BITS + plan_pick(FRAME_BITS);
       moves = " none";
 
+      // Kind f takes its fault and its pattern of bad CRCs in turn, so six
+      // of them run each of the three faults with both patterns.
       case (kind)
-        "a", "b": begin
-          away = plan_uniform(3.0e6, 5.0e6);
-          fault_mode  = CLOCK_STOP;
-          fault_first = first;
-          fault_end   = first + longint'(away / UI);
-          what = $sformatf("clock stopped %.2f us", away / 1.0e6);
-        end
-        "c", "d": begin
-          away = plan_uniform(1.0e6, 6.0e6);
-          fault_mode  = NOISE_PAIR + plan_pick(3);
-          noise_pair  = plan_pick(5);
-          fault_first = first;
-          fault_end   = first + longint'(away / UI);
-          case (fault_mode)
-            NOISE_PAIR: what = $sformatf("pair %0d random for %.2f us", noise_pair, away / 1.0e6);
-            HELD_LOW:   what = $sformatf("pairs held at 0 for %.2f us", away / 1.0e6);
-            default:    what = $sformatf("pairs held at 1 for %.2f us", away / 1.0e6);
+        "a", "b": plan_clock_stop(first, what);
+        "c", "d": plan_bad_data(first, 1'b0, what);
+        "f": begin
+          case (crc_faults % 3)
+            0:       plan_clock_stop(first, what);
+            1:       plan_bad_data(first, 1'b1, what);
+            default: plan_bad_beats(frame, what);
           endcase
+          plan_bad_crc(crc_faults / 3 % 2 == 1, first_good, crc_text);
+          what = {what, crc_text};
+          crc_faults++;
         end
+        "g": plan_data_again(first, what);
         default: begin
           fault_mode  = NONE;
           fault_first = first;
@@ -477,7 +613,7 @@ module tb_link_rejoin;
         draw_moves(moves);
         move_at = fault_end;
       end
-      returned = int'(fault_end / FRAME_BITS);
+      returned = kind == "f" ? first_good : int'(fault_end / FRAME_BITS);
 
       if (kind == "e") begin
         wait_bit(first);
@@ -486,6 +622,8 @@ module tb_link_rejoin;
         if (err) fail("CONTROL write refused");
       end
 
+      judged  = crc_bad_judged;
+      flagged = crc_bad_flagged;
       polling = 1'b1;
       fork
         begin
@@ -498,6 +636,10 @@ module tb_link_rejoin;
 
       if (kind == "e" && (!sweep_seen || sweep_reach < 100))
         fail($sformatf("retrain without a full sweep (seen %0d, reached setting %0d)", sweep_seen, sweep_reach));
+      if (fault_mode == BAD_BEATS && last_unhealthy_time < START + fault_first * UI)
+        fail($sformatf("fault %0d: the bad idle beats left the link healthy", f + 1));
+      if (kind == "f")
+        what = {what, $sformatf(" (%0d counted, %0d flagged)", crc_bad_judged - judged, crc_bad_flagged - flagged)};
       read_delays(delays_after);
       $display("fault %0d: kind %c, jitter %0d ps, %s, moves%s, events %s, sweep %s, delays %s to %s, start-like packets missed %0d",
                f + 1, kind, jitter, what, moves, events_text(events),
@@ -507,8 +649,11 @@ module tb_link_rejoin;
       result_events.push_back(events);
 
       for (int p = 0; p < 5; p++) offset_before[p] = offset_after[p];
-      move_at    = 64'h7FFF_FFFF_FFFF_FFFF;
-      fault_mode = NONE;
+      move_at       = 64'h7FFF_FFFF_FFFF_FFFF;
+      fault_mode    = NONE;
+      between_first = 0;
+      between_end   = 0;
+      drop_bad_crc(frame_now() + 1);
 
       // A link that stays bad is retrained from the host before the next
       // fault, so one lost link does not end the statistics.
