@@ -227,7 +227,7 @@ units:
 	$(MAKE) -f tests/unit/lane/Makefile test test-bad
 	$(MAKE) -C tests/unit/cuts test check-demo
 	$(MAKE) -C tests/unit/link test-all
-	$(MAKE) -C tests/unit/link rejoin-set SET_FAULTS=20
+	$(MAKE) -C tests/unit/link rejoin-set
 	$(MAKE) -C tests/unit/output test
 	$(MAKE) -C tests/unit/host test bringup
 	$(MAKE) -C tests/unit/board test fail-demo
