@@ -572,20 +572,37 @@ c     bad data for 1 to 6 us with the clock running (one pair        16
       random, or all pairs held at 0 or at 1), eye in place
 d     as c, every pair moved by half a bit on the return             45
 e     retrain written to CONTROL, eye in place                       45
+f     as a, as c with one pair random, or 4 to 6 bad idle beats      16
+      on one pair that drop the alignment, then the next 1 to 6
+      packets with a bad CRC field, or one packet in four with a
+      bad CRC from the fault on
+g     bad data as in c for 5.5 to 6.5 us, good for 0.3 to 4 us,      16
+      bad again for 1 to 3 us, eye in place
 ====  ==========================================================  =====
 
 A pair that is already half a bit from its power-up place moves back to
-it, so no two pairs end up more than one bit plus their skew apart. We
-count events from the one in which the clock or the data returns, or in
-which CONTROL is written, as event 1. The link is good again at the first
-event whose packet it delivers with ``crc_ok`` while ``healthy``, provided
-that every later packet is delivered the same way and ``healthy`` never
-falls for 20 events. The next fault comes one to three events later. A
-fault fails when it takes longer than its bound, and one that takes more
-than 300 events counts as ``never``. A retrain also fails unless CONTROL
-reads 1 and the sweep is seen at setting 100 or above on pair 0. A link
-that is not good within 1,000 events is retrained once so that the run
-goes on, and the run stops if even that fails.
+it, so no two pairs end up more than one bit plus their skew apart. A
+packet with a bad CRC in kind f has its header, objects and trailer event
+number right, and only its CRC field is wrong. Kind f takes its three
+faults and its two patterns of bad CRCs in turn, so every six faults of
+kind f run each fault with both patterns.
+
+We count events from the one in which the clock or the data returns, or
+in which CONTROL is written, as event 1. Kind f counts from the first
+packet after the return that carries a good CRC, and kind g from the last
+return. The link is good again at the first event whose packet it
+delivers with ``crc_ok`` while ``healthy``, provided that every later
+packet is delivered the same way and ``healthy`` never falls for 20
+events. A packet sent with a bad CRC counts only as its own event. It must
+arrive as a trailer without ``crc_ok`` while ``healthy``, and it neither
+starts nor ends the count. A ``crc_ok`` on such a packet is an error, and
+so are bad idle beats that leave the link healthy. The next fault comes
+one to three events later. A fault fails when it takes longer than its
+bound, and one that takes more than 300 events counts as ``never``. A
+retrain also fails unless CONTROL reads 1 and the sweep is seen at setting
+100 or above on pair 0. A link that is not good within 1,000 events is
+retrained once so that the run goes on, and the run stops if even that
+fails.
 
 The run prints a line per fault with the settings before and after, and
 the count, minimum, median and maximum for each kind. ``REJOIN_ARGS=+trace``
@@ -594,32 +611,42 @@ adds the verdict of every event. Pair 4 carries bunch crossing bits 11 to
 so the line also counts such packets that were missed after the first good
 one.
 
-``make rejoin-set`` runs every kind at 0, 60 and 300 ps of jitter, and at
-300 ps with a packet in every event (``PRESENT`` sets the share for
-``make rejoin``, 80% by default), side by side, ``SET_FAULTS`` faults each
-(40 by default, about 50 s on four cores with the build), and fails if any
-of the four runs fails. ``REJOIN_SEED`` sets the seed of both targets.
-At ``1555470`` (seed 1, 40 faults, eight of each kind) it gave, in events:
+``make rejoin-set`` runs all seven kinds (``SET_KINDS``) at 0, 60 and
+300 ps of jitter, and at 300 ps with a packet in every event (``PRESENT``
+sets the share for ``make rejoin``, 80% by default), side by side,
+``SET_FAULTS`` faults each, and fails if any of the four runs fails. The
+default of 84 faults gives 12 of each kind and takes about 80 s on three
+cores with the build (``SET_JOBS``), and ``make units`` runs it so.
+``REJOIN_SEED`` sets the seed of both targets. On the RTL of ``941e90d``
+(seed 1) it gave, in events, with the number of faults over the bound in
+parentheses:
 
-==========================  =======  =======  =======  ================
-Kind                        0 ps     60 ps    300 ps   300 ps, full
-==========================  =======  =======  =======  ================
-a, clock stop, in place     3 to 4   3 to 4   3 to 4   3 to 4
-b, clock stop, eye moved    3 to 4   3 to 22  16 to 26 27 to 29
-c, bad data, in place       2 to 3   2 to 4   2 to 7   2 to 4
-d, bad data, eye moved      2 to 5   2 to 25  20 to 27 27 to 32
-e, retrain                  12 to 24 13 to 19 12 to 20 24 to 25
-==========================  =======  =======  =======  ================
+============================  ===========  ===========  ===========  ============
+Kind                          0 ps         60 ps        300 ps       300 ps, full
+============================  ===========  ===========  ===========  ============
+a, clock stop, in place       3 to 4       3 to 4       3 to 6       3 to 4
+b, clock stop, eye moved      3 to 4       3 to 26      5 to 30      3 to 33
+c, bad data, in place         1 to 4       1 to 4       1 to 4       1 to 4
+d, bad data, eye moved        1 to 6       2 to 25      4 to 29      2 to 34
+e, retrain                    14 to 23     14 to 21     14 to 24     24 to 26
+f, bad CRC after a return     1 to 25 (3)  1 to 42 (3)  1 to 89 (7)  1 to 85 (7)
+g, data bad again             2 to 21 (2)  2 to 21 (2)  2 to 24 (2)  2 to 26 (5)
+============================  ===========  ===========  ===========  ============
 
-Seeds 5, 6 and 7 with 40 faults at 0, 60 and 300 ps also pass, with a moved
-eye at most 31 events and an eye in place at most 6. Without jitter a moved
-eye often needs no sweep, because the simulated sampler reads an edge the
-same way every time. The RTL of ``c646aa8`` fails every set (20 faults
-each), with moved eyes good again after 49 to 260 events or not within
-300. ``make rejoin-bad`` builds the testbench on a copy of
-the RTL whose CONTROL write never starts a sweep and passes only if the
-retrain check fails. ``RTL_DIR`` points every target of the unit test at
-another ``rtl/`` folder, and the models are rebuilt when it changes.
+Kinds f and g fail every run there. A lock whose first packets fail their
+CRC twice before four pass is dropped and swept from setting 0, and a check
+at the last lock that fails because the data went bad again is taken for a
+moved eye, so each costs a full sweep. Seeds 2 to 5 give the same picture,
+with kinds a to e within their bounds (a moved eye at most 35 events, an
+eye in place at most 6, a retrain at most 27) and 39 of the 40 rows of f
+and g over theirs. Without jitter a moved eye often needs no sweep, because
+the simulated sampler reads an edge the same way every time. The RTL of
+``c646aa8`` fails every set of kinds a to e (20 faults each), with moved
+eyes good again after 49 to 260 events or not within 300.
+``make rejoin-bad`` builds the testbench on a copy of the RTL whose CONTROL
+write never starts a sweep and passes only if the retrain check fails.
+``RTL_DIR`` points every target of the unit test at another ``rtl/``
+folder, and the models are rebuilt when it changes.
 
 ``make align`` runs ``link_align`` beside the alignment of an earlier
 revision (``link_align_reference.sv``, written by ``make align-reference``

@@ -635,7 +635,10 @@ same run passes without the force.
 Not run: other seeds, skews and jitter amounts in the case runs, jitter in
 the ``bad_data`` runs, a moved eye with ±150 ps (the budget's 300 ps peak
 to peak, which the link rejoin testbench runs, ``doc/link.rst``), and the
-Ethernet register path (every run uses ``+host=force``).
+Ethernet register path (every run uses ``+host=force``). The link rejoin
+testbench also runs bad CRCs after a return and data that fails again
+before it returns for good, at 0, 60 and 300 ps (Link receiver,
+Verification).
 
 Late removal case
 -----------------

@@ -60,7 +60,7 @@ separate targets:
 | `make -C tests/tb coverage` | every case with line coverage of `rtl/` |
 | `make -C tests/tb gate`, `gate-plant`, `fourstate` | the smoke case on the synthesized netlist in Verilator (about 50 minutes from a clean tree on two cores), the same run against a planted wrong record, which must fail, and a four-state power-up run of the netlist in Icarus from the configuration start (`FOURSTATE_START=x` for every flip-flop at x) |
 | `make -C tests/unit/<unit> test` | a unit testbench (engine, cuts, link, output, host, board, spy, store), the pair lane against the lane of an earlier revision (lane), or the carry chain proofs (carry) |
-| `make -C tests/unit/link rejoin`, `rejoin-set`, `rejoin-bad` | link rejoin times over a run of clock stops, bad data, moved eyes and retrains under jitter (`JITTER`, `FAULTS`, `KINDS`, `PRESENT`, `REJOIN_SEED`, `RTL_DIR`), the standard set at 0, 60 and 300 ps and at 300 ps with a packet in every event (in `make units` with 20 faults each), and the retrain check seen failing on a link that never sweeps (`doc/link.rst`) |
+| `make -C tests/unit/link rejoin`, `rejoin-set`, `rejoin-bad` | link rejoin times over a run of clock stops, bad data, moved eyes, retrains, bad CRCs after a return and data that fails again under jitter (`JITTER`, `FAULTS`, `KINDS`, `PRESENT`, `REJOIN_SEED`, `RTL_DIR`), the standard set of all seven kinds at 0, 60 and 300 ps and at 300 ps with a packet in every event (84 faults each, also in `make units`), and the retrain check seen failing on a link that never sweeps (`doc/link.rst`) |
 | `make -C tests/unit/host bringup` | bring-up check of the board control unit alone |
 | `make flash`, `make flash-bad` | the dual-boot flash layout from two bit files (`UPDATE`, `GOLDEN`, by default two pin check images) with its check, and the check seen rejecting three broken layouts |
 
