@@ -246,17 +246,17 @@ The worst case for data that comes back with its eye in place is data that
 returns just too late for one of these checks, with some pair still short
 of a passed step until the next round. Counted in link cycles of 8.33 ns:
 
-==============================================  ======  =======
-Step                                            Cycles  Time
-==============================================  ======  =======
-check at the last lock that just misses            127  1.06 us
-move back to the sweep's setting                   257  2.14 us
-255 cycles of stepping, then the step under way    392  3.27 us
-scoring pass of that step                            9  0.08 us
-move to the settings of the last lock              257  2.14 us
-settle, then a check on the next idle window       124  1.03 us
-aligned crosses to ``healthy``                              0.03 us
-==============================================  ======  =======
+=================================================  ======  =======
+Step                                               Cycles  Time
+=================================================  ======  =======
+check at the last lock that just misses               127  1.06 us
+move back to the sweep's setting                      257  2.14 us
+255 cycles of stepping, then the step under way       392  3.27 us
+scoring pass of that step                               9  0.08 us
+move to the settings of the last lock                 257  2.14 us
+settle, then a check on the next idle window          124  1.03 us
+aligned crosses to ``healthy``                                 0.03 us
+=================================================  ======  =======
 
 The other orders are shorter. A failed round at the end of the sweep,
 followed by a failed centre and the first step of a new sweep, adds up to
@@ -627,32 +627,39 @@ sets the share for ``make rejoin``, 80% by default), side by side,
 ``SET_FAULTS`` faults each, and fails if any of the four runs fails. The
 default of 84 faults gives 12 of each kind and takes about 80 s on three
 cores with the build (``SET_JOBS``), and ``make units`` runs it so.
-``REJOIN_SEED`` sets the seed of both targets. On the RTL of ``941e90d``
-(seed 1) it gave, in events, with the number of faults over the bound in
-parentheses:
+``REJOIN_SEED`` sets the seed of both targets. On the RTL of ``eb38618``
+(seed 1) it gave, in events:
 
 ============================  ===========  ===========  ===========  ============
 Kind                          0 ps         60 ps        300 ps       300 ps, full
 ============================  ===========  ===========  ===========  ============
-a, clock stop, in place       3 to 4       3 to 4       3 to 6       3 to 4
-b, clock stop, eye moved      3 to 4       3 to 26      5 to 30      3 to 33
-c, bad data, in place         1 to 4       1 to 4       1 to 4       1 to 4
-d, bad data, eye moved        1 to 6       2 to 25      4 to 29      2 to 34
-e, retrain                    14 to 23     14 to 21     14 to 24     24 to 26
-f, bad CRC after a return     1 to 25 (3)  1 to 42 (3)  1 to 89 (7)  1 to 85 (7)
-g, data bad again             2 to 21 (2)  2 to 21 (2)  2 to 24 (2)  2 to 26 (5)
+a, clock stop, in place       3 to 4       3 to 4       3 to 4       3 to 4
+b, clock stop, eye moved      3 to 4       3 to 27      20 to 29     3 to 36
+c, bad data, in place         1 to 4       1 to 5       1 to 5       1 to 4
+d, bad data, eye moved        2 to 5       2 to 25      24 to 32     2 to 36
+e, retrain                    15 to 21     15 to 19     13 to 22     24 to 27
+f, bad CRC after a return     1 to 2       1 to 4       1 to 5       1 to 3
+g, data bad again             2 to 4       2 to 3       2 to 6       2 to 5
 ============================  ===========  ===========  ===========  ============
 
-Kinds f and g fail every run there. A lock whose first packets fail their
-CRC twice before four pass is dropped and swept from setting 0, and a check
-at the last lock that fails because the data went bad again is taken for a
-moved eye, so each costs a full sweep. Seeds 2 to 5 give the same picture,
-with kinds a to e within their bounds (a moved eye at most 35 events, an
-eye in place at most 6, a retrain at most 27) and 39 of the 40 rows of f
-and g over theirs. Without jitter a moved eye often needs no sweep, because
-the simulated sampler reads an edge the same way every time. The RTL of
-``c646aa8`` fails every set of kinds a to e (20 faults each), with moved
-eyes good again after 49 to 260 events or not within 300.
+Seeds 2 to 5 also pass, with a moved eye at most 41 events (seed 2, clock
+stop at 300 ps with a packet in every event), an eye in place at most 7, a
+retrain at most 27, kind f at most 7 and kind g at most 6. The second
+proof of a moved eye costs about three events, so its margin to the bound
+is thin. A bad-CRC packet that arrives before the link is healthy again
+is not delivered, and such packets make up the few that the summary line
+counts but that were not flagged.
+
+On the RTL of ``941e90d`` (seed 1) kinds f and g fail every run, f at 1 to
+89 events (3 to 7 faults over the bound per run) and g at 2 to 26 (2 to
+5), and seeds 2 to 5 fail 39 of the 40 rows of f and g. A lock whose first
+packets failed their CRC twice before four passed was dropped and swept
+from setting 0, and a check at the last lock that failed because the data
+went bad again was taken for a moved eye, so each cost a full sweep.
+Without jitter a moved eye often needs no sweep, because the simulated
+sampler reads an edge the same way every time. The RTL of ``c646aa8``
+fails every set of kinds a to e (20 faults each), with moved eyes good
+again after 49 to 260 events or not within 300.
 ``make rejoin-bad`` builds the testbench on a copy of the RTL whose CONTROL
 write never starts a sweep and passes only if the retrain check fails.
 ``RTL_DIR`` points every target of the unit test at another ``rtl/``
