@@ -145,6 +145,31 @@ Vector sets
 ``tests/cases/menus/swap.yaml``) and ``--swap-at`` (the index of the first
 bank-0 event, default the middle). A directed case may hold more events than
 asked, so that every directed event fits with random events between them.
+Every case also takes these options for the link faults of the testbench.
+
+==================================================  ==========================================
+Option                                              Effect
+==================================================  ==========================================
+``--bad-crc PCT``                                   from the second event on, each packet of
+                                                    every link has a bad CRC with this chance
+``--present PCT``                                   from the second event on, each link sends
+                                                    its packet with this chance, else
+                                                    ``absent``
+``--clock-stop LINK,INDEX,FRAMES,STOP_NS,BAD,B``    the link's clock stops ``STOP_NS`` into the
+                                                    frame of event index ``INDEX`` and is back
+                                                    at the start of frame ``INDEX + FRAMES``,
+                                                    and its first ``BAD`` packets after that
+                                                    carry a bad CRC
+``--bad-beats LINK,INDEX,BEAT,COUNT,BAD,B``         ``COUNT`` idle beats from ``BEAT`` on are
+                                                    bad in the frame of ``INDEX``, and the
+                                                    link's packets of that frame and the next
+                                                    ``BAD - 1`` carry a bad CRC
+==================================================  ==========================================
+
+After a clock stop the link may be late up to event ``B - 1``, counting the
+frame of its return as event 1, and after bad beats from their frame up to
+event ``B - 1``, counting its first good packet as event 1. Random bad CRCs
+and absent packets leave those events alone.
 
 ===================  ==========================================================
 File                 Contents
@@ -174,6 +199,15 @@ Event numbers are decimal and consecutive from ``E0``. The board sees event
                                              before word 24 is complete, and
                                              is back before the frame of
                                              event ``FIRST + NUM``
+``clock_loss LINK FIRST NUM STOP_NS``        the same, stopping ``STOP_NS``
+                                             into the frame of ``FIRST``
+``bad_beats LINK EVENT BEAT COUNT``          idle beats ``BEAT`` to
+                                             ``BEAT + COUNT - 1`` of the
+                                             event's frame are low on every
+                                             pair
+``rejoin LINK FIRST FROM BOUND``             ALT is given from ``FIRST`` up to
+                                             event ``BOUND - 1``, counting
+                                             ``FROM`` as event 1
 ``deadtime FIRST LAST``                      dead time asserted for these
                                              events' records
 ``upgrade 0|1``                              menu needs the field upgrade
@@ -193,6 +227,10 @@ ALT to R to happen once, and requires R from the 16th event after the clock
 returns. The generator makes the returning link's objects invalid in those
 15 events, and the writer checks that every possible rejoin event gives the
 same records afterwards, so that the prescale state cannot depend on it.
+The faults of ``--clock-stop`` and ``--bad-beats`` are written with a
+``rejoin`` line instead, and their window takes the place of the 15 events.
+There the testbench requires the link's good and late bits of R from event
+``BOUND`` on.
 
 The sets for the testbench are written by these commands (from ``model/``,
 into the build folder).

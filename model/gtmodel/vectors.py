@@ -6,6 +6,7 @@ Run as ``python3 -m gtmodel.vectors --menu M.yaml --case NAME --events N
 import argparse
 import copy
 import os
+import random
 import sys
 
 import numpy as np
@@ -130,6 +131,72 @@ def plan_link_errors(generator, statuses, contents):
     return losses
 
 
+def parse_fault(text, names):
+    """Comma-separated whole numbers of a fault option, one per name."""
+    try:
+        values = [int(v) for v in text.split(",")]
+    except ValueError:
+        values = []
+    if len(values) != len(names):
+        raise CaseError(f"'{text}': expected {','.join(names)}")
+    return dict(zip(names, values))
+
+
+CLOCK_STOP_FIELDS = ("link", "index", "frames", "stop_ns", "bad", "bound")
+BAD_BEATS_FIELDS = ("link", "index", "beat", "count", "bad", "bound")
+
+
+def plan_faults(args, statuses):
+    """Clock stops and bad idle beats of one link, each followed by packets
+    with a bad CRC, and the rejoins that they allow as (link, first, start,
+    bound): the link may be late from index first up to event bound - 1,
+    counting index start as event 1."""
+    count = len(statuses)
+    rejoins = []
+    stops, beats = [], []
+    for text in args.clock_stop or []:
+        stop = parse_fault(text, CLOCK_STOP_FIELDS)
+        back = stop["index"] + stop["frames"]
+        if not (0 <= stop["link"] < 4 and 1 <= stop["index"] and stop["frames"] >= 1
+                and 0 <= stop["stop_ns"] < 900 and stop["bad"] >= 0 and stop["bound"] >= 1
+                and back + stop["bad"] + stop["bound"] < count):
+            raise CaseError(f"--clock-stop {text}: out of range for {count} events")
+        for index in range(stop["index"], back):
+            statuses[index][stop["link"]] = "lost"
+        for index in range(back, back + stop["bad"]):
+            statuses[index][stop["link"]] = "crc"
+        stops.append(stop)
+        rejoins.append((stop["link"], back, back, stop["bound"]))
+    for text in args.bad_beats or []:
+        fault = parse_fault(text, BAD_BEATS_FIELDS)
+        good = fault["index"] + fault["bad"]
+        if not (0 <= fault["link"] < 4 and 1 <= fault["index"] and 0 <= fault["beat"]
+                and fault["count"] >= 1 and fault["beat"] + fault["count"] <= 23 and fault["bad"] >= 0
+                and fault["bound"] >= 1 and good + fault["bound"] < count):
+            raise CaseError(f"--bad-beats {text}: out of range for {count} events")
+        for index in range(fault["index"], good):
+            statuses[index][fault["link"]] = "crc"
+        beats.append(fault)
+        rejoins.append((fault["link"], fault["index"], good, fault["bound"]))
+    return stops, beats, rejoins
+
+
+def plan_random_statuses(args, statuses, rejoins):
+    """Bad CRCs and absent packets at random on every link, outside the
+    rejoin windows."""
+    rng = random.Random(7919 * args.seed + 1)
+    quiet = {(link, index) for link, first, start, bound in rejoins
+             for index in range(first, start + bound)}
+    for index in range(1, len(statuses)):
+        for link in range(4):
+            if (link, index) in quiet or statuses[index][link] != "ok":
+                continue
+            if rng.random() * 100 >= args.present:
+                statuses[index][link] = "absent"
+            elif rng.random() * 100 < args.bad_crc:
+                statuses[index][link] = "crc"
+
+
 def frames_for(link, event_number, bx, event, status):
     words = packets.build_packet(link, event_number, bx, event[2 * link], event[2 * link + 1],
                                  bad_crc=status == "crc")
@@ -161,6 +228,11 @@ def write_set(args):
         configs[0] = read_image(image0)[1]
         swap_event = first + (args.swap_at if args.swap_at is not None else count // 2)
     losses = plan_link_errors(generator, statuses, contents) if args.case == "linkerrors" else []
+    if not (0 <= args.bad_crc <= 100 and 0 < args.present <= 100):
+        raise CaseError("--bad-crc must lie from 0 to 100 and --present above 0 up to 100")
+    stops, beats, rejoins = plan_faults(args, statuses)
+    if args.bad_crc > 0 or args.present < 100:
+        plan_random_statuses(args, statuses, rejoins)
 
     # dead time windows
     deadtime = []
@@ -178,6 +250,13 @@ def write_set(args):
             for side in (2 * link, 2 * link + 1):
                 contents[index][side] = [w & ~1 for w in contents[index][side]]
         windows.append((link, window))
+    for link, first_index, start, bound in rejoins:
+        window = list(range(first_index, start + bound - 1))
+        for index in window:
+            for side in (2 * link, 2 * link + 1):
+                contents[index][side] = [w & ~1 for w in contents[index][side]]
+        if window:
+            windows.append((link, window))
 
     events = []
     for index, event in enumerate(contents):
@@ -202,6 +281,12 @@ def write_set(args):
         out.write(f"swap_event {swap_event}\n")
         for link, start, length in losses:
             out.write(f"clock_loss {link} {first + start} {length}\n")
+        for stop in stops:
+            out.write(f"clock_loss {stop['link']} {first + stop['index']} {stop['frames']} {stop['stop_ns']}\n")
+        for fault in beats:
+            out.write(f"bad_beats {fault['link']} {first + fault['index']} {fault['beat']} {fault['count']}\n")
+        for link, first_index, start, bound in rejoins:
+            out.write(f"rejoin {link} {first + first_index} {first + start} {bound}\n")
         for lo, hi in deadtime:
             out.write(f"deadtime {lo} {hi}\n")
         out.write(f"upgrade {int(upgrade)}\n")
@@ -259,6 +344,14 @@ def main(argv=None):
     parser.add_argument("--out", required=True)
     parser.add_argument("--swap-menu", help="menu for bank 0 in the swap case")
     parser.add_argument("--swap-at", type=int, help="index of the first bank-0 event")
+    parser.add_argument("--bad-crc", type=float, default=0.0,
+                        help="percent of packets on every link with a bad CRC, at random")
+    parser.add_argument("--present", type=float, default=100.0,
+                        help="percent of events in which every link sends a packet")
+    parser.add_argument("--clock-stop", action="append", metavar=",".join(CLOCK_STOP_FIELDS).upper(),
+                        help="a clock stop, its bad CRCs after the return and its rejoin bound")
+    parser.add_argument("--bad-beats", action="append", metavar=",".join(BAD_BEATS_FIELDS).upper(),
+                        help="bad idle beats, the bad CRCs from that frame on and the rejoin bound")
     args = parser.parse_args(argv)
     try:
         compiled, results, records = write_set(args)

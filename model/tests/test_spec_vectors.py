@@ -20,11 +20,11 @@ def write(tmp_path_factory, case, events, seed):
 
 
 def read_case(out):
-    case = {"clock_loss": [], "deadtime": []}
+    case = {"clock_loss": [], "deadtime": [], "bad_beats": [], "rejoin": []}
     for line in (out / "case.txt").read_text().splitlines():
         key, *values = line.split()
         values = [int(v) for v in values]
-        if key in ("clock_loss", "deadtime"):
+        if key in ("clock_loss", "deadtime", "bad_beats", "rejoin"):
             case[key].append(values)
         else:
             assert len(values) == 1, line
@@ -180,3 +180,60 @@ def test_late_removals_events_depend_on_masks():
     assert len(chosen) == 10
     with pytest.raises(vectors.CaseError):
         vectors.mask_sensitive_events(vectors.Generator(15), compiled.config, 10, candidates=1)
+
+
+def test_clock_stop_and_bad_beats(tmp_path_factory):
+    out = tmp_path_factory.mktemp("faults")
+    code = vectors.main(["--menu", os.path.join(MENUS, "reference.yaml"), "--case", "reference",
+                         "--events", "40", "--seed", "3", "--out", str(out),
+                         "--clock-stop", "3,5,4,40,5,4", "--bad-beats", "2,20,9,5,3,16"])
+    assert code == 0
+    case = read_case(out)
+    first = case["first_event"]
+    assert case["clock_loss"] == [[3, first + 5, 4, 40]]
+    assert case["bad_beats"] == [[2, first + 20, 9, 5]]
+    assert case["rejoin"] == [[3, first + 9, first + 9, 4], [2, first + 20, first + 23, 16]]
+
+    links = read_links(out, 40)
+    for link in range(4):
+        for index, (_, status, _) in enumerate(links[link]):
+            if link == 3:
+                want = "lost" if 5 <= index < 9 else "crc" if 9 <= index < 14 else "ok"
+            elif link == 2:
+                want = "crc" if 20 <= index < 23 else "ok"
+            else:
+                want = "ok"
+            assert status == want, (link, index)
+
+    # ALT only before the bound event, with that link late
+    windows = {index: 3 for index in range(9, 12)} | {index: 2 for index in range(20, 38)}
+    for index, (number, versions) in enumerate(read_records(out, 40)):
+        assert (len(versions) == 2) == (index in windows), index
+        if len(versions) == 2:
+            alt = record_fields(versions[1])
+            assert alt["late"][windows[index]] == 1 and alt["good"][windows[index]] == 0
+
+
+def test_random_bad_crc_and_absent_packets(tmp_path_factory):
+    out = tmp_path_factory.mktemp("shares")
+    code = vectors.main(["--menu", os.path.join(MENUS, "reference.yaml"), "--case", "reference",
+                         "--events", "200", "--seed", "4", "--out", str(out),
+                         "--bad-crc", "25", "--present", "80"])
+    assert code == 0
+    links = read_links(out, 200)
+    statuses = [status for rows in links for _, status, _ in rows[1:]]
+    assert all(rows[0][1] == "ok" for rows in links)
+    absent = statuses.count("absent") / len(statuses)
+    bad = statuses.count("crc") / (len(statuses) - statuses.count("absent"))
+    assert 0.15 < absent < 0.25 and 0.2 < bad < 0.3
+    assert set(statuses) == {"ok", "crc", "absent"}
+
+
+def test_fault_option_out_of_range(tmp_path_factory):
+    out = tmp_path_factory.mktemp("range")
+    base = ["--menu", os.path.join(MENUS, "reference.yaml"), "--case", "reference",
+            "--events", "20", "--seed", "3", "--out", str(out)]
+    assert vectors.main(base + ["--clock-stop", "3,5,4,40,5"]) == 1
+    assert vectors.main(base + ["--clock-stop", "3,5,4,40,5,16"]) == 1
+    assert vectors.main(base + ["--bad-beats", "3,5,20,4,3,4"]) == 1
+    assert vectors.main(base + ["--bad-crc", "101"]) == 1
