@@ -181,6 +181,7 @@ def model_sources():
     model = os.path.join(ROOT, "model", "gtmodel")
     files += [os.path.join(model, f) for f in os.listdir(model) if f.endswith(".py")]
     files.append(os.path.join(HERE, "renumber_vectors.py"))
+    files.append(os.path.abspath(__file__))
     return files
 
 

@@ -89,6 +89,7 @@ module tb_link_tx #(
     cache_kind[slot] = frame_kind(frame);
     if (cache_kind[slot] == FRAME_WARM) begin
       warm_packet(warm_base + frame - warm_first_frame, w);
+      if (warm_crc_bad(LINK, warm_base + frame - warm_first_frame)) w[25][16] = ~w[25][16];
       cache_words[slot] = w;
     end else if (cache_kind[slot] == FRAME_VECTOR && frame - vector_first_frame < live_blank_events) begin
       warm_packet(first_event + frame - vector_first_frame, w);
@@ -98,13 +99,21 @@ module tb_link_tx #(
     end
   endfunction
 
+  // inside the hold, less its good spell
+  function automatic bit in_hold_time(longint n);
+    return LINK == hold_link && n >= hold_first_bit && n < hold_end_bit
+           && !(n >= hold_gap_first_bit && n < hold_gap_end_bit);
+  endfunction
+
   // clock stopped for bit index n (frame * 432 + bit in frame)
   function automatic bit clock_lost(longint n);
     longint stop, resume;
+    if (n / 432 < links_on_frame) return 1;
     if (LINK == clock_off_link && n / 432 >= clock_off_first && n / 432 <= clock_off_last) return 1;
-    if (LINK == hold_link && hold_level == HOLD_CLOCK && n >= hold_first_bit && n < hold_end_bit) return 1;
+    if (hold_level == HOLD_CLOCK && in_hold_time(n)) return 1;
     for (int i = 0; i < loss_count[LINK]; i++) begin
-      stop = longint'(vector_first_frame + loss_first[LINK][i] - first_event) * 432 + 4 * (24 + 42);
+      stop = longint'(vector_first_frame + loss_first[LINK][i] - first_event) * 432
+             + (loss_stop_ns[LINK][i] >= 0 ? longint'(real'(loss_stop_ns[LINK][i]) * 1000.0 / UI_PS) : 4 * (24 + 42));
       resume = longint'(vector_first_frame + loss_first[LINK][i] - first_event
                         + loss_frames[LINK][i]) * 432;
       if (n >= stop && n < resume) return 1;
@@ -144,9 +153,13 @@ module tb_link_tx #(
   function automatic logic bit_at(longint n, int pair);
     logic value, held;
     int   index;
-    bit   in_hold = LINK == hold_link && n >= hold_first_bit && n < hold_end_bit
-                    && (pair == hold_pair || hold_pair == HOLD_ALL_PAIRS);
+    bit   in_hold = in_hold_time(n) && (pair == hold_pair || hold_pair == HOLD_ALL_PAIRS);
     if (clock_lost(n) && !(in_hold && hold_level == HOLD_CLOCK)) return 1'b0;
+
+    // bad idle beats, every pair low
+    if (LINK == bad_beat_link && n / 432 == longint'(vector_first_frame + bad_beat_event - first_event)
+        && n % 432 >= 4 * bad_beat_first && n % 432 < 4 * (bad_beat_first + bad_beat_count)) return 1'b0;
+
     value = link_bit(n, pair);
     if (!in_hold) return value;
     if (hold_level == HOLD_RANDOM) held = mix(n, pair, 1)[32];

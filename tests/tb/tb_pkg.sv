@@ -55,6 +55,7 @@ package tb_pkg;
   int     warm_first_frame = 1 << 30;
   int     warm_events = 0;
   int     warm_base = 0;
+  localparam int WARM_FIRST_NUMBER = 32'h4000_0000;
   int     first_event = 0;
 
   // vector events that the live links send blank, because playback replaces them
@@ -64,6 +65,10 @@ package tb_pkg;
   int     clock_off_link = -1;
   int     clock_off_first = 0;
   int     clock_off_last = -1;
+
+  // every link's clock held off before this frame, so that the links power
+  // up when the sequence lets them
+  int     links_on_frame = 0;
 
   // one data pair, or all five, held at a level or sending random bits over
   // a range of bit indices while the link's clock runs on, or the link's
@@ -76,6 +81,10 @@ package tb_pkg;
   int     hold_level = 0;
   longint hold_first_bit = 0;
   longint hold_end_bit = 0;
+
+  // good data again from the first to the end bit, inside the hold
+  longint hold_gap_first_bit = 0;
+  longint hold_gap_end_bit = 0;
 
   // event packets that the hold changed, by event index
   bit     hold_spoiled [MAX_EVENTS];
@@ -92,14 +101,38 @@ package tb_pkg;
   real    jitter_ps = 0.0;
   real    pair_skew_ps [4][5];
 
-  // clock loss windows, per link
+  // clock loss windows, per link, with the stop in ns into the first frame
+  // or -1 for packet beat 66
   int     loss_count [4];
   int     loss_first [4][8];
   int     loss_frames [4][8];
+  int     loss_stop_ns [4][8];
+
+  // bad idle beats, every pair low, in the frame of one event
+  int     bad_beat_link = -1;
+  int     bad_beat_event = 0;
+  int     bad_beat_first = 0;
+  int     bad_beat_count = 0;
+
+  // warm-up packets with a bad CRC, at random in this percentage on every
+  // link, and on one link first good, bad, good, bad
+  int     warm_bad_share = 0;
+  int     warm_bad_link = -1;
+  int     warm_bad_seed = 1;
 
   // arrival of each link: machine period in frame and fraction in ps
   int     arrival_period [4];
   real    arrival_fraction [4];
+
+  function automatic bit warm_crc_bad(int link, int number);
+    int index = number - WARM_FIRST_NUMBER;
+    logic [31:0] z;
+    if (link == warm_bad_link && index >= 0 && index < 4) return index % 2 == 1;
+    z = 32'(number) * 32'h9E37_79B9 + 32'(warm_bad_seed * 4 + link) * 32'h85EB_CA6B;
+    z = (z ^ (z >> 15)) * 32'h2C1B_3C6D;
+    z = z ^ (z >> 12);
+    return int'(z % 100) < warm_bad_share;
+  endfunction
 
   function automatic longint period_at(real t);
     if (t < T0_PS) return -1;

@@ -169,6 +169,23 @@ module tb_top;
   bit         edge_placed = 0;
   int         edge_target_ps [5];
 
+  // rejoins that the vector set allows, each with its link, the first event
+  // that may show the link late, the event counted as 1 and the event from
+  // which the model's record must hold
+  int         rejoin_link [$];
+  int         rejoin_first [$];
+  int         rejoin_from [$];
+  int         rejoin_bound [$];
+  logic [7:0] record_flags [MAX_EVENTS];
+
+  // warm-up records checked for their link flags, and where the first
+  // warm-up packet ends after the last link aligned
+  bit         warm_flags_checked = 0;
+  int         warm_flag_records = 0;
+  int         warm_late [4] = '{0, 0, 0, 0};
+  int         warm_wrong [4] = '{0, 0, 0, 0};
+  int         lock_idle_us = -1;
+
   // SLOT_PHASE stepped by flip_step and back, flip_count times
   int     flip_count = 0;
   int     flip_step = 4;
@@ -192,7 +209,7 @@ module tb_top;
   endfunction
 
   function automatic void read_case(string dir);
-    int fd, a, b, c;
+    int fd, a, b, c, d;
     string line, key;
     fd = $fopen({dir, "/case.txt"}, "r");
     if (fd == 0) begin
@@ -205,7 +222,8 @@ module tb_top;
       a = -1;
       b = -1;
       c = -1;
-      void'($sscanf(line, "%s %d %d %d", key, a, b, c));
+      d = -1;
+      void'($sscanf(line, "%s %d %d %d %d", key, a, b, c, d));
       case (key)
         "events":      events = a;
         "first_event": first_event = a;
@@ -216,7 +234,20 @@ module tb_top;
         "clock_loss":  begin
           loss_first[a][loss_count[a]] = b;
           loss_frames[a][loss_count[a]] = c;
+          loss_stop_ns[a][loss_count[a]] = word_count(line) == 5 ? d : -1;
           loss_count[a]++;
+        end
+        "bad_beats":   begin
+          bad_beat_link = a;
+          bad_beat_event = b;
+          bad_beat_first = c;
+          bad_beat_count = d;
+        end
+        "rejoin":      begin
+          rejoin_link.push_back(a);
+          rejoin_first.push_back(b);
+          rejoin_from.push_back(c);
+          rejoin_bound.push_back(d);
         end
         default: fail({"case.txt: unknown key ", key});
       endcase
@@ -424,6 +455,28 @@ module tb_top;
     wait_period(trailer_period(first + count - 1) + 120);
   endtask
 
+  // The first warm-up frame is chosen so that its packet ends lock_idle_us
+  // after the last link was seen aligned. SLOT_PHASE is set beforehand from
+  // the arrivals that the links send, so that the link flags of every
+  // warm-up record can be checked.
+  longint links_aligned_period = -1;
+  int     warm_events_first = 6;
+
+  task automatic idle_after_lock();
+    longint target;
+    int     first;
+    int     arrivals [4];
+    links_aligned_period = machine_period;
+    for (int n = 0; n < 4; n++) arrivals[n] = arrival_period[n] % 36;
+    slot_phase = slot_phase_forced >= 0 ? slot_phase_forced : slot_phase_rule(arrivals, slot_margin);
+    reg_write(32'h100, slot_phase);
+    note($sformatf("slot phase P = %0d from the arrivals sent, before the first packet", slot_phase));
+    target = links_aligned_period + longint'(lock_idle_us) * 40;
+    first = int'((target - latest_arrival() + 35) / 36);
+    if (first < current_frame() + 3) fail($sformatf("+lock_idle_us=%0d: too short for the warm-up", lock_idle_us));
+    else wait_period(longint'(first - 3) * 36);
+  endtask
+
   // the latest stamp in the circular sense, plus the margin
   function automatic int slot_phase_rule(int stamps [4], int margin);
     int latest = stamps[0];
@@ -494,6 +547,7 @@ module tb_top;
       warm_start_offset = last_period - start_period;
       warm_grid = int'(start_period % 36);
       warm_seen++;
+      if (warm_flags_checked) check_warm_flags(number, record);
       return;
     end
     if (index < 0 || index >= events || !has_expected[index]) begin
@@ -516,6 +570,7 @@ module tb_top;
     end
 
     seen[index]++;
+    record_flags[index] = record[37:30];
     if (seen[index] > 1) fail($sformatf("event %0d: record received %0d times", number, seen[index]));
     if (index == l_shift_event) begin
       latency++;
@@ -585,6 +640,60 @@ module tb_top;
         if (switched - back > 16)
           fail($sformatf("link %0d rejoined %0d events after its clock returned", link, switched - back));
       end
+  endfunction
+
+  // A rejoin of the vector set holds once the link's good and late flags
+  // equal the model's record to the end of the set. The flags alone are
+  // compared, because the decisions after a late rejoin differ anyway.
+  function automatic void check_rejoin_bounds();
+    int link, first, from, final_from, last_seen, count;
+    for (int r = 0; r < rejoin_link.size(); r++) begin
+      link = rejoin_link[r];
+      first = rejoin_first[r] - first_event;
+      from = rejoin_from[r] - first_event;
+      final_from = first;
+      last_seen = -1;
+      for (int index = first; index < events && index < disturbed_first; index++) begin
+        if (seen[index] == 0 || !has_expected[index]) continue;
+        last_seen = index;
+        if (record_flags[index][4 + link] !== expected[index][34 + link]
+            || record_flags[index][link] !== expected[index][30 + link])
+          final_from = index + 1;
+      end
+      count = final_from - from + 1;
+      if (last_seen < from + rejoin_bound[r] - 1) begin
+        fail($sformatf("link %0d: no records to judge the rejoin from event %0d", link, rejoin_from[r]));
+        continue;
+      end
+      note($sformatf("link %0d: flags as the model's from event %0d, event %0d counting event %0d as 1 (bound %0d)",
+                     link, first_event + final_from, count, rejoin_from[r], rejoin_bound[r]));
+      if (final_from > last_seen)
+        fail($sformatf("link %0d: flags differ from the model's to the end of the set, %0d events after event %0d",
+                       link, last_seen - from + 1, rejoin_from[r]));
+      else if (count > rejoin_bound[r])
+        fail($sformatf("link %0d: flags as the model's only from event %0d counting event %0d as 1, bound %0d",
+                       link, count, rejoin_from[r], rejoin_bound[r]));
+    end
+  endfunction
+
+  // Each link's flags in a warm-up record follow its own packet, good
+  // exactly when its CRC was, and never late.
+  function automatic void check_warm_flags(int number, logic [383:0] record);
+    bit    bad;
+    string crc;
+    warm_flag_records++;
+    for (int link = 0; link < 4; link++) begin
+      bad = warm_crc_bad(link, number);
+      crc = bad ? "a bad" : "a good";
+      if (record[30 + link]) begin
+        warm_late[link]++;
+        fail($sformatf("warm-up event %08h: link %0d late, its packet had %s CRC", number, link, crc));
+      end else if (record[34 + link] == bad) begin
+        warm_wrong[link]++;
+        fail($sformatf("warm-up event %08h: link %0d %sgood, its packet had %s CRC", number, link,
+                       bad ? "" : "not ", crc));
+      end
+    end
   endfunction
 
   // dead time and the output grid
@@ -885,6 +994,19 @@ module tb_top;
     eye_move_ps = real'(field[6]);
   endfunction
 
+  // +hold_again=good_ns,bad_ns: after the hold the data is good for
+  // good_ns and then bad again for bad_ns in the same way
+  int hold_again_good_ns = 0, hold_again_bad_ns = 0;
+
+  function automatic void parse_hold_again(string text);
+    if ($sscanf(text, "%d,%d", hold_again_good_ns, hold_again_bad_ns) != 2
+        || $sformatf("%0d,%0d", hold_again_good_ns, hold_again_bad_ns) != text
+        || hold_again_good_ns <= 0 || hold_again_bad_ns <= 0 || hold_event < 0) begin
+      fail({"+hold_again=", text, ": expected good_ns and bad_ns above 0, after a +pair_hold"});
+      hold_again_bad_ns = 0;
+    end
+  endfunction
+
   // +eye_edge=d0,d1,d2,d3,d4, each pair's target in ps from -200 to 200
   function automatic void parse_eye_edge(string text);
     int    count = 1;
@@ -963,9 +1085,17 @@ module tb_top;
     u_out.disturbed_to = u_out.disturbed_from + 36 * DISTURBED_EVENTS;
     hold_first_bit = first;
     hold_end_bit = first + longint'(hold_ns * 1000.0 / UI_PS);
-    if (eye_move_ps != 0.0) eye_move_bit = hold_end_bit;
     note($sformatf("link %0d: %s for %0.0f ns from %0.0f ns into the frame of event %0d", hold_link, fault_text(),
                    hold_ns, hold_offset_ns, first_event + hold_event));
+    if (hold_again_bad_ns > 0) begin
+      hold_gap_first_bit = hold_end_bit;
+      hold_gap_end_bit = hold_end_bit + longint'(real'(hold_again_good_ns) * 1000.0 / UI_PS);
+      hold_end_bit = hold_gap_end_bit + longint'(real'(hold_again_bad_ns) * 1000.0 / UI_PS);
+      note($sformatf("link %0d: good data for %0d ns, then the same fault for %0d ns, back for good %0.0f ns into the frame of event %0d",
+                     hold_link, hold_again_good_ns, hold_again_bad_ns, real'(hold_end_bit % 432) * UI_PS / 1000.0,
+                     first_event + int'(hold_end_bit / 432) - vector_first_frame));
+    end
+    if (eye_move_ps != 0.0) eye_move_bit = hold_end_bit;
     if (eye_move_ps != 0.0)
       note($sformatf("link %0d: every data pair moved by %0.0f ps from the end of the fault", hold_link,
                      eye_move_ps));
@@ -1001,6 +1131,19 @@ module tb_top;
   localparam int REJOIN_EVENTS = 16;
   localparam int MOVED_REJOIN_EVENTS = 45;
 
+  // A frame whose packet beats lie wholly in the good spell of +hold_again
+  function automatic bit in_hold_gap(int index);
+    longint start = longint'(vector_first_frame + index) * 432 + 4 * 23;
+    return start >= hold_gap_first_bit && start + 432 - 4 * 23 <= hold_gap_end_bit;
+  endfunction
+
+  // links whose packet of an event was sent with a good CRC
+  function automatic logic [3:0] sent_ok(int index);
+    logic [3:0] links;
+    for (int link = 0; link < 4; link++) links[link] = sent_status(link, index) == ST_OK;
+    return links;
+  endfunction
+
   function automatic void check_hold_rejoin();
     int returned = int'((hold_end_bit - 1) / 432) - vector_first_frame;
     int rejoined = -1;
@@ -1012,7 +1155,7 @@ module tb_top;
 
     // every packet inside the fault spoiled, and each spoiled one flagged
     for (int index = hold_event; index <= returned && index < events; index++) begin
-      if (index < returned && !hold_spoiled[index])
+      if (index < returned && !hold_spoiled[index] && !in_hold_gap(index))
         fail($sformatf("event %0d: the fault left the packet of link %0d unchanged", first_event + index, hold_link));
       if (!hold_seen[index])
         fail($sformatf("event %0d: no record while link %0d had %s", first_event + index, hold_link, fault_text()));
@@ -1022,10 +1165,10 @@ module tb_top;
 
     for (int index = hold_event; index < events; index++) begin
       if (!hold_seen[index]) continue;
-      if ((hold_flags[index] | 4'(1 << hold_link)) != 4'hF)
+      if ((hold_flags[index] | 4'(1 << hold_link)) != (sent_ok(index) | 4'(1 << hold_link)))
         fail($sformatf("event %0d: links good %04b while link %0d had %s", first_event + index,
                        hold_flags[index], hold_link, fault_text()));
-      if (index < returned) continue;
+      if (index < returned || !sent_ok(index)[hold_link]) continue;
       if (rejoined < 0 && hold_flags[index][hold_link]) rejoined = index;
       else if (rejoined >= 0 && !hold_flags[index][hold_link])
         fail($sformatf("event %0d: link %0d bad again after it rejoined in event %0d", first_event + index,
@@ -1042,6 +1185,30 @@ module tb_top;
                        rejoined - returned + 1, bound));
     end
   endfunction
+
+  // +align_trace notes when each link gains or loses its alignment and when
+  // a sweep starts or ends
+
+`ifdef TB_RTL
+  bit align_trace = 0;
+
+  // the link's own frame, which ends at its arrival period
+  function automatic string frame_text(int link);
+    int frame = int'((machine_period - arrival_period[link] + 35) / 36);
+    int index = frame - vector_first_frame;
+    if (index >= 0 && index < vector_events) return $sformatf("in the frame of event %0d", first_event + index);
+    return $sformatf("in frame %0d", frame);
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : g_align_trace
+    always @(dut.g_link[n].u_link.aligned)
+      if (align_trace) note($sformatf("link %0d %s %s", n, dut.g_link[n].u_link.aligned ? "aligned" : "not aligned",
+                                      frame_text(n)));
+    always @(dut.g_link[n].u_link.training)
+      if (align_trace) note($sformatf("link %0d %s %s", n, dut.g_link[n].u_link.training ? "sweep starts" : "sweep ends",
+                                      frame_text(n)));
+  end
+`endif
 
   // SLOT_PHASE stepped in mid-traffic
 
@@ -1995,13 +2162,23 @@ module tb_top;
     if (value != 1) fail($sformatf("BAD_COMMANDS %0d after one unknown code", value));
     if (swap_event >= 0) load_image({vector_dir, "/image_bank0.txt"});
 
-    // links aligned
+    // links aligned, powered up only now with +lock_idle_us
+    if (lock_idle_us >= 0) begin
+      links_on_frame = current_frame() + 1;
+      note($sformatf("links powered up in frame %0d", links_on_frame));
+    end
     for (int n = 0; n < 4; n++)
       poll(32'h200 + 32'h40 * n, 32'h3, 32'h3, 400, $sformatf("link %0d alignment", n));
+    if (lock_idle_us >= 0) idle_after_lock();
+    warm_flags_checked = (warm_bad_share > 0 || warm_bad_link >= 0) && lock_idle_us >= 0;
 
     // slot phase from the arrival stamps, then the latency at that phase
-    warm_up(6, 32'h4000_0000);
+    warm_up(warm_events_first, WARM_FIRST_NUMBER);
+    if (lock_idle_us >= 0)
+      note($sformatf("first warm-up packet ends %0.2f us after the links were seen aligned",
+                     real'(trailer_period(warm_first_frame) - links_aligned_period) * MACHINE_PS / 1.0e6));
     set_slot_phase();
+    warm_flags_checked = warm_bad_share > 0 || warm_bad_link >= 0;
     warm_up(4, 32'h4000_0100);
     if (warm_seen == 0 || latency_warm < 0) fail("no acquired record in the warm-up");
     note($sformatf("warm-up: L = %0d, start pattern %0d periods before the last bit",
@@ -2105,6 +2282,26 @@ module tb_top;
       parse_eye_edge(text);
       if (eye_move_ps == 0.0) fail("+eye_edge needs a +pair_hold with a move");
     end
+    if ($value$plusargs("lock_idle_us=%d", lock_idle_us)) begin
+      if (lock_idle_us >= 1 && lock_idle_us <= 100) links_on_frame = 1 << 30;
+      else begin
+        fail($sformatf("+lock_idle_us=%0d: expected 1 to 100", lock_idle_us));
+        lock_idle_us = -1;
+      end
+    end
+    void'($value$plusargs("warm_events=%d", warm_events_first));
+    if (warm_events_first < 1 || warm_events_first > 64) fail($sformatf("+warm_events=%0d: expected 1 to 64", warm_events_first));
+    if ($value$plusargs("warm_bad_crc=%s", text)) begin
+      void'($value$plusargs("seed=%d", warm_bad_seed));
+      if ($sscanf(text, "%d,%d", warm_bad_share, warm_bad_link) != 2
+          || $sformatf("%0d,%0d", warm_bad_share, warm_bad_link) != text
+          || warm_bad_share < 0 || warm_bad_share > 100 || warm_bad_link < -1 || warm_bad_link > 3)
+        fail({"+warm_bad_crc=", text, ": expected a percentage 0-100 and a link 0-3 (-1 for none)"});
+    end
+    if ($value$plusargs("hold_again=%s", text)) parse_hold_again(text);
+`ifdef TB_RTL
+    align_trace = $test$plusargs("align_trace");
+`endif
     if ($value$plusargs("clock_stops=%s", text))
       if ($sscanf(text, "%d,%d", stop_first, stop_count) != 2)
         fail({"+clock_stops=", text, ": expected first,count"});
@@ -2178,6 +2375,12 @@ module tb_top;
   function automatic void finish();
     if (board_mode == "" && stop_count == 0) check_missing();
     check_rejoin();
+    check_rejoin_bounds();
+    if (warm_flags_checked && warm_flag_records == 0) fail("no warm-up record to check the link flags on");
+    else if (warm_flags_checked)
+      note($sformatf("%0d warm-up records checked, links 0 to 3 late in %0d %0d %0d %0d, good flag wrong in %0d %0d %0d %0d",
+                     warm_flag_records, warm_late[0], warm_late[1], warm_late[2], warm_late[3],
+                     warm_wrong[0], warm_wrong[1], warm_wrong[2], warm_wrong[3]));
     if (latency_expected >= 0 && latency_run != latency_expected)
       fail($sformatf("L = %0d, expected %0d", latency_run, latency_expected));
     if (!host_force)
