@@ -28,8 +28,8 @@ File                      Contents
 
 Vector sets are written by ``python3 -m gtmodel.vectors`` from
 ``tests/cases/menus/reference.yaml`` (and ``swap.yaml`` for bank 0 of the
-swap case) into ``build/tb/vectors/``. They are remade when a menu or a
-model source is newer than the set.
+swap case) into ``build/tb/vectors/``. They are remade when a menu, a
+model source or ``run_cases.py`` is newer than the set.
 
 Stimulus
 --------
@@ -162,6 +162,11 @@ bad data                    a record shows the link good although the fault
                             changed its packet, or the link is not good within
                             16 events of the data's return (45 with a moved
                             eye), or fails again after it (Bad data cases)
+rejoin bound                a link's good and late bits differ from the
+                            model's record after the event that a ``rejoin``
+                            line of the set allows (Lock and return cases)
+warm-up flags               with ``+warm_bad_crc``, a warm-up record shows a
+                            link late, or good against its packet's CRC
 ARRIVAL                     a link reports a period other than the one sent
 vector set                  a packet's CRC disagrees with its status
 bus                         a write is refused or an access gets no answer
@@ -334,7 +339,21 @@ Target               Content                                                   E
                      periods before a BC0, j = 0 to 35 over the four runs
 ``mismatch``         link 2's first packet numbered 9 above the others         30
                      before acquisition, MISMATCH[2] must read 1
+``lock_crc``         links locked on idle at power-up, then 25% or 8% of the   2 x 134
+                     packets of every link with a bad CRC, no link ever late
+                     and each flagged only in its own bad events
+``clock_stop_crc``   link 3's clock stopped for 3.5 us, the first five         60
+                     packets after the return with a bad CRC, the link's
+                     flags as the model's from event 4
+``idle_beats``       4, 5 or 6 bad idle beats on link 3 and three packets      3 x 60
+                     with a bad CRC, the link's flags as the model's within
+                     16 events of its first good packet
+``bad_again``        link 3's data bad for 6.23 us, good for 0.3 to 4 us and   8 x 80
+                     bad again for 1 to 3 us, packets in 80% of events, the
+                     link good again within 16 events of the last return
 ===================  ========================================================  ========
+
+``make -C tests/tb rejoin-faults`` runs the last four cases alone.
 
 In every case the output checker takes every line byte between two records,
 which must be idle or a start pattern, so a record cut short by a new start
@@ -636,6 +655,133 @@ Not run: other seeds, skews and jitter amounts in the case runs, jitter in
 the ``bad_data`` runs, a moved eye with ±150 ps (the budget's 300 ps peak
 to peak, which the link rejoin testbench runs, ``doc/link.rst``), and the
 Ethernet register path (every run uses ``+host=force``).
+
+Lock and return cases
+---------------------
+
+These cases hold link 3 to the rejoin rule of the link page when packets
+with a bad CRC follow a new lock, and when its data fails again while the
+link returns to its last lock. A bad packet has only its trailer's CRC field
+wrong (bit 16 flipped, as the model writes it), so its header, objects and
+event numbers are right, and the model expects the link on time and not good
+in that event. The links carry random traffic with consecutive event
+numbers, one frame per event period, without jitter, and only the named
+link is disturbed. ``+align_trace`` notes when each link gains or loses its
+alignment and when a sweep starts or ends, labelled with the link's own
+frame.
+
+``lock_crc`` holds every link's clock off until the menu is loaded
+(``+lock_idle_us=10``), so the links power up then and lock on idle.
+SLOT_PHASE is set by the rule from the arrivals that the links send, and the
+first of 30 warm-up packets (``+warm_events=30``) ends 10 us after the last
+link was seen aligned. With ``+warm_bad_crc=S,3`` each warm-up packet has a
+bad CRC with a chance of ``S`` percent, drawn from a hash of the seed, link
+and event number, and link 3's first four packets are good, bad, good and
+bad. The set has the same share of bad packets on every link (``--bad-crc``
+of the vector writer). In every warm-up record each link must be on time
+and good exactly when its own packet's CRC was, and every record of the set
+must equal the model's.
+
+``clock_stop_crc`` stops link 3's clock 100 ns into the frame of event 10
+of the set, in the idle gap before its packet, and brings it back with the
+eye in place at the start of the frame of event 14, 3.5 us later
+(``--clock-stop 3,10,4,100,5,4``). The first five packets after the return
+carry a bad CRC. We count the frame of the return as event 1, as the link
+page does for a clock that returns, so the first good packet is in event 6.
+The link's good and late bits must equal the model's from event 4 on, which
+leaves it free to be late in events 1 to 3 only. From event 4 its bad
+packets must be flagged for their CRC alone and its good packets must be
+good.
+
+``idle_beats`` drives every pair of link 3 low for 4, 5 or 6 beats of the
+idle gap in the frame of event 10 (beats 2 to 5, 9 to 13 and 17 to 22,
+``--bad-beats``), which drops its alignment, and the packets of that frame
+and the next two carry a bad CRC. Counting the first good packet as event
+1, the link's good and late bits must equal the model's from event 16 on
+at the latest.
+
+The vector writer gives these two faults a ``rejoin`` line, with the
+alternate record (link late and not good) only before the bound event, and
+the testbench finds the first event from which the link's two bits equal
+the model's to the end of the set. The decision bits are left out of that
+search, because after a late rejoin they differ anyway, but every record
+must still equal the model's or its alternate.
+
+``bad_again`` spoils link 3's data while its clock runs, with ``+pair_hold``
+for the first bad spell and ``+hold_again=good_ns,bad_ns`` for a good spell
+and a second bad spell of the same kind. Then the data stays good with the
+eye in place. Each link sends a packet in 80% of the events
+(``--present 80``, seed 46). That seed leaves link 3 without a packet in
+only 2 of the 22 events from the return on, because a sweep runs quicker
+with fewer packets and could then hide a missed return. The run is judged
+as a bad data run, counted from the last return. Events without a packet
+are left out, and a packet wholly inside the good spell may pass or fail.
+Every fault starts 600 ns into the frame of event 4 and its first spell
+lasts 6.23 us.
+
+=============================  ========================================  ======  ======
+Run                            Fault                                     Good    Bad
+=============================  ========================================  ======  ======
+``bad_again_noise``            pair 1 sends random bits                  1.35    1.41
+``bad_again_noise_good_300``   pair 1 sends random bits                  0.3     2.0
+``bad_again_noise_bad_3000``   pair 1 sends random bits                  1.0     3.0
+``bad_again_noise_good_2000``  pair 1 sends random bits                  2.0     1.0
+``bad_again_noise_good_4000``  pair 1 sends random bits                  4.0     3.0
+``bad_again_low``              all five pairs held at 0                  1.35    1.41
+``bad_again_high``             all five pairs held at 1                  0.3     2.0
+``bad_again_high_good_2000``   all five pairs held at 1                  2.0     3.0
+=============================  ========================================  ======  ======
+
+The good and second bad spells are given in us. A ``+hold_again`` without a
+``+pair_hold``, or with a field that is not a whole number above 0, fails
+the run, and so do ``+warm_bad_crc``, ``+warm_events`` and ``+lock_idle_us``
+out of range.
+
+Results
+~~~~~~~
+
+The cases were run with ``make -C tests/tb rejoin-faults`` (``JOBS=6``, 2 min
+57 s) on the RTL of ``941e90d``, which locks each new lock on trial and
+sweeps after two bad CRCs among its first packets, and sets the moved flag
+when the check at the last lock fails. They are meant to pass on an
+alignment that meets the link page. 11 of the 14 runs fail on ``941e90d``.
+
+================================  ===================================================  ======
+Run                               On ``941e90d``                                       Time
+================================  ===================================================  ======
+``lock_crc_quarter``              fail, link 3 late in the 23 warm-up events after     40 s
+                                  its fourth packet (links 0 and 1 in 23 and 25)
+``lock_crc_eighth``               fail, link 3 late in 23 warm-up events (link 0 in    41 s
+                                  23)
+``clock_stop_crc``                fail, flags as the model's only from event 28        53 s
+                                  (event 23 counting the first good packet as 1)
+``idle_beats_4``, ``_5``, ``_6``  fail, flags as the model's only from event 23, 24    52 to
+                                  and 24                                               54 s
+``bad_again_noise``,              fail, good again 19 events after the return          63 s,
+``_noise_good_300``                                                                    65 s
+``bad_again_noise_bad_3000``      fail, 17 events                                      68 s
+``bad_again_low``,                fail, 20 events                                      65 s,
+``bad_again_high``                                                                     64 s
+``bad_again_noise_good_2000``,    pass, 4 and 3 events (the check at the last lock     65 s,
+``_noise_good_4000``              passes inside the good spell)                        64 s
+``bad_again_high_good_2000``      pass, 2 events                                       66 s
+================================  ===================================================  ======
+
+In the lock cases the alignment trace shows link 3 leaving its lock at the
+end of its fourth warm-up packet and locking again after a sweep of 20.8 us.
+Every record of both sets then equals the model's, because the new lock's
+trial ended in the warm-up. In ``clock_stop_crc`` the link locks in the
+frame of event 3, fails its trial as event 4's packet ends and locks
+again in event 28. A scratch build that also traced the alignment's states
+showed the cause of the failing ``bad_again`` runs: the check at the last
+lock, which the sweep starts when every pair has passed a step in the good
+spell, meets the second bad spell and sets the moved flag, and the sweep
+that follows runs to its end. With 80% of packets the same fault (seed 35, 5 of the 9 events from the
+return on without a packet on link 3) costs only 11 to 13 events, so it
+passes on ``941e90d``.
+
+Not run: the cases on a mended alignment, other seeds and skews, jitter,
+and the Ethernet register path (every run uses ``+host=force``).
 
 Late removal case
 -----------------

@@ -35,11 +35,12 @@ SIM_LOOP := $(BUILD)/obj_loop/Vtb_top
 SIM_COV  := $(BUILD)/obj_cov/Vtb_top
 RUN      := python3 run_cases.py --build $(BUILD) --jobs $(JOBS) --mask-check
 
+REJOIN_CASES := lock_crc clock_stop_crc idle_beats bad_again
 CASES := reference lowmass nonnested cleaned phase_sweep core_align swap linkerrors resets board \
   playback spy phase_write late_removals early_links stuck_pair bad_data moved_eye clock_moved_eye phase_flips \
-  clock_stops mismatch
+  clock_stops mismatch $(REJOIN_CASES)
 
-.PHONY: build smoke full release coverage selftest clean host plants $(CASES)
+.PHONY: build smoke full release coverage selftest clean host plants rejoin-faults $(CASES)
 
 build: $(SIM)
 
@@ -68,6 +69,10 @@ $(CASES): $(SIM)
 # resend, out-of-sequence and core-reset requests; smoke runs it too
 host: $(SIM)
 	$(RUN) --sim $(SIM) host
+
+# the link's lock through bad CRCs, and data that fails again during a return
+rejoin-faults: $(SIM)
+	$(RUN) --sim $(SIM) $(REJOIN_CASES)
 
 # spy and playback checks on planted wrong expectations
 plants: $(SIM)

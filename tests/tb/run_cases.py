@@ -34,6 +34,13 @@ SETS = {
     "mismatch":   ("smoke", 30, 17, []),
     "bad_data":   ("reference", 80, 18, []),
     "moved_eye":  ("reference", 80, 19, []),
+    "lock_crc_quarter": ("reference", 100, 30, ["--bad-crc", "25"]),
+    "lock_crc_eighth": ("reference", 100, 30, ["--bad-crc", "8"]),
+    "clock_stop_crc": ("reference", 60, 31, ["--clock-stop", "3,10,4,100,5,4"]),
+    "idle_beats_4": ("reference", 60, 32, ["--bad-beats", "3,10,2,4,3,16"]),
+    "idle_beats_5": ("reference", 60, 33, ["--bad-beats", "3,10,9,5,3,16"]),
+    "idle_beats_6": ("reference", 60, 34, ["--bad-beats", "3,10,17,6,3,16"]),
+    "bad_again":  ("reference", 80, 46, ["--present", "80"]),
 }
 
 # sets with one packet renumbered after the model wrote them: link, event
@@ -109,6 +116,21 @@ CLOCK_MOVED_EYE = [("later", 0, 5, 3, 4, 300, 3000, 1042, 71, "12,-29,27,50,-50"
                    ("in_place", 2, 5, 3, 4, 250, 4000, 0, 75, None)]
 CLOCK_EYE_JITTER_PS = 30
 
+# Bad CRCs from power-up on, every link's lock made on idle 10 us before
+# the first packet: the share of bad packets, at random on every link, with
+# link 3's first four packets good, bad, good and bad
+LOCK_CRC = [("quarter", 25), ("eighth", 8)]
+
+# Bad data on link 3 that fails again while the link returns: pair (5 for
+# all), level (2 for random bits), offset into the frame of event 4, and the
+# lengths of the first bad spell, the good spell and the second bad spell
+# in ns. The set's seed leaves few events without a packet after the data's
+# return, so that a sweep that runs to its end costs more than 16 events.
+BAD_AGAIN = [("noise", 1, 2, 600, 6230, 1350, 1410), ("noise_good_300", 1, 2, 600, 6230, 300, 2000),
+             ("noise_bad_3000", 1, 2, 600, 6230, 1000, 3000), ("noise_good_2000", 1, 2, 600, 6230, 2000, 1000),
+             ("noise_good_4000", 1, 2, 600, 6230, 4000, 3000), ("low", 5, 0, 600, 6230, 1350, 1410),
+             ("high", 5, 1, 600, 6230, 300, 2000), ("high_good_2000", 5, 1, 600, 6230, 2000, 3000)]
+
 
 def runs_of(case):
     """Runs of a case as (name, vector set, plusargs)."""
@@ -150,6 +172,20 @@ def runs_of(case):
                   f"+pair_hold={link},{pair},{level},{index},{offset},{length}" + (f",{move}" if move else "")]
                  + ([f"+eye_edge={edge}"] if edge else []))
                 for name, link, pair, level, index, offset, length, move, seed, edge in CLOCK_MOVED_EYE]
+    if case == "lock_crc":
+        return [(f"lock_crc_{name}", f"lock_crc_{name}",
+                 ["+host=force", "+lock_idle_us=10", "+warm_events=30", f"+warm_bad_crc={share},3", "+align_trace"])
+                for name, share in LOCK_CRC]
+    if case == "clock_stop_crc":
+        return [("clock_stop_crc", "clock_stop_crc", ["+host=force", "+align_trace"])]
+    if case == "idle_beats":
+        return [(f"idle_beats_{count}", f"idle_beats_{count}", ["+host=force", "+align_trace"])
+                for count in (4, 5, 6)]
+    if case == "bad_again":
+        return [(f"bad_again_{name}", "bad_again",
+                 ["+host=force", "+align_trace", f"+pair_hold=3,{pair},{level},4,{offset},{first}",
+                  f"+hold_again={good},{bad}"])
+                for name, pair, level, offset, first, good, bad in BAD_AGAIN]
     if case == "phase_flips":
         return [(f"phase_flips_{d}", "phase_flips", ["+menu=force", "+phase_flips=24", f"+phase_flip_step={d}",
                                                      f"+seed={60 + d}"])
