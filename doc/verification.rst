@@ -328,7 +328,7 @@ Target               Content                                                   E
 ``moved_eye``        bad data after which every pair of the link comes back    2 x 80
                      half a bit time later or earlier, with ±300 ps of
                      jitter, the link swept and good again within 45 events
-``clock_moved_eye``  a link's clock stopped for 3.0 to 5.0 us, after which     5 x 80
+``clock_moved_eye``  a link's clock stopped for 3.0 to 5.0 us, after which     6 x 80
                      every pair comes back half a bit time later or earlier
                      with ±30 ps of jitter, kept settings placed near bit
                      edges, the link good again within 45 events, and once
@@ -542,6 +542,9 @@ Run                        Link  Fault                                From     L
 ``later_long``                   1,042 ps later
 ``clock_moved_eye_``       1     clock stopped, then every pair       450 ns   3.5 us
 ``earlier_short``                1,042 ps earlier
+``clock_moved_eye_``       3     clock stopped, then every pair       450 ns   3.5 us
+``near_edge``                    1,042 ps earlier, pairs 0 and 4
+                                 28 ps from an edge
 ``clock_moved_eye_``       2     clock stopped, eye in place          250 ns   4.0 us
 ``in_place``
 =========================  ====  ===================================  =======  ======
@@ -594,30 +597,32 @@ move.
 Results
 ~~~~~~~
 
-The cases ran with the testbench of ``faa7a39`` (``make -C tests/tb full``
-with ``JOBS=8``, every run at ``L`` = 78 with no mismatch) on the RTL of
-``77d5b88``, and the new and changed cases also on the RTL before the mend
-of the moved eye, ``c646aa8`` (``JOBS=4``). The bad data cases were added
+The cases ran with ``make -C tests/tb full`` (``JOBS=7``, 77 of 77 runs
+pass, every run that compares records at ``L`` = 78 with no mismatch) on
+the RTL of ``eb38618``, and the moved eye cases also on the RTL before the
+mend of the moved eye, ``c646aa8`` (``JOBS=4``, testbench of ``faa7a39``,
+without ``clock_moved_eye_near_edge``). The bad data cases were added
 against the RTL of ``7f31f6f``, whose three long ``bad_data`` runs were
 good again only 46 events after the data's return, with CONTROL 1 two
 events after it.
 
 ==================================  ==========================  ==============================================  ======
-Run                                 On ``77d5b88``              On ``c646aa8``                                  Time
+Run                                 On ``eb38618``              On ``c646aa8``                                  Time
 ==================================  ==========================  ==============================================  ======
-``clock_moved_eye_later``           good after 28 events,       fail, not good in the 73 events after the       69 s
+``clock_moved_eye_later``           good after 30 events,       fail, not good in the 73 events after the       69 s
                                     CONTROL 1 two events after  return, CONTROL 0, settings 25 38 16 21 60
                                                                 kept to the end
-``clock_moved_eye_earlier``         good after 28 events        fail, not good in the 71 events after the       69 s
+``clock_moved_eye_earlier``         good after 30 events        fail, not good in the 71 events after the       69 s
                                                                 return, settings kept
-``clock_moved_eye_later_long``      good after 33 events        fail, not good in the 71 events after the       68 s
+``clock_moved_eye_later_long``      good after 35 events        fail, not good in the 71 events after the       68 s
                                                                 return, good about 142 events after it
-``clock_moved_eye_earlier_short``   good after 30 events        fail, not good in the 72 events after the       67 s
+``clock_moved_eye_earlier_short``   good after 34 events        fail, not good in the 72 events after the       67 s
                                                                 return
+``clock_moved_eye_near_edge``       good after 27 events        not run                                         67 s
 ``clock_moved_eye_in_place``        good after 3 events         pass, good after 3 events                       70 s
-``moved_eye_low``                   good after 32 events        fail, not good in the 69 events after the       67 s
+``moved_eye_low``                   good after 33 events        fail, not good in the 69 events after the       67 s
                                                                 return (349 events on a set of 420)
-``moved_eye_noise_short``           good after 32 events        fail, not good in the 75 events after the       65 s
+``moved_eye_noise_short``           good after 36 events        fail, not good in the 75 events after the       65 s
                                                                 return (376 events on a set of 420)
 ``bad_data_noise``, ``_low``,       good after 4 events         pass, 4 to 6 events                             66 s
 ``_high``
@@ -628,8 +633,9 @@ Run                                 On ``77d5b88``              On ``c646aa8``  
 
 In the ``clock_moved_eye`` runs the trained settings sampled 4 to 27 ps
 from the eye centre before the fault, and after the trimmed moves three to
-five pairs of each run sampled within 30 ps of a bit edge (0 to 50 ps for
-all twenty). In ``moved_eye`` they sampled 4 to 73 ps from the centre.
+five pairs of each of the first four runs sampled within 30 ps of a bit
+edge (0 to 50 ps for all twenty), and two in ``near_edge``, 28 ps from it.
+In ``moved_eye`` they sampled 4 to 73 ps from the centre.
 On ``c646aa8`` the second pass of each set, which starts 87 frames after
 the first, still showed the link not good 156 to 162 events after the
 return in four of the moved eye runs.
@@ -743,48 +749,53 @@ out of range.
 Results
 ~~~~~~~
 
-The cases were run with ``make -C tests/tb rejoin-faults`` (``JOBS=6``, 2 min
-57 s) on the RTL of ``941e90d``, which locks each new lock on trial and
-sweeps after two bad CRCs among its first packets, and sets the moved flag
-when the check at the last lock fails. They are meant to pass on an
-alignment that meets the link page. 11 of the 14 runs fail on ``941e90d``.
+The cases were run with ``make -C tests/tb rejoin-faults`` on the RTL of
+``941e90d``, which put each new lock on trial and swept after two bad CRCs
+among its first packets, and set the moved flag when the check at the last
+lock failed, and on the RTL of ``eb38618`` (``JOBS=7``, 2 min 46 s). 11 of
+the 14 runs fail on ``941e90d``, and all 14 pass on ``eb38618``.
 
-================================  ===================================================  ======
-Run                               On ``941e90d``                                       Time
-================================  ===================================================  ======
-``lock_crc_quarter``              fail, link 3 late in the 23 warm-up events after     40 s
-                                  its fourth packet (links 0 and 1 in 23 and 25)
-``lock_crc_eighth``               fail, link 3 late in 23 warm-up events (link 0 in    41 s
+================================  ===================================================  ============================
+Run                               On ``941e90d``                                       On ``eb38618``
+================================  ===================================================  ============================
+``lock_crc_quarter``              fail, link 3 late in the 23 warm-up events after     pass, no link late in the
+                                  its fourth packet (links 0 and 1 in 23 and 25)       34 warm-up records
+``lock_crc_eighth``               fail, link 3 late in 23 warm-up events (link 0 in    pass, no link late
                                   23)
-``clock_stop_crc``                fail, flags as the model's only from event 28        53 s
+``clock_stop_crc``                fail, flags as the model's only from event 28        pass, from event 3
                                   (event 23 counting the first good packet as 1)
-``idle_beats_4``, ``_5``, ``_6``  fail, flags as the model's only from event 23, 24    52 to
-                                  and 24                                               54 s
-``bad_again_noise``,              fail, good again 19 events after the return          63 s,
-``_noise_good_300``                                                                    65 s
-``bad_again_noise_bad_3000``      fail, 17 events                                      68 s
-``bad_again_low``,                fail, 20 events                                      65 s,
-``bad_again_high``                                                                     64 s
-``bad_again_noise_good_2000``,    pass, 4 and 3 events (the check at the last lock     65 s,
-``_noise_good_4000``              passes inside the good spell)                        64 s
-``bad_again_high_good_2000``      pass, 2 events                                       66 s
-================================  ===================================================  ======
+``idle_beats_4``, ``_5``, ``_6``  fail, flags as the model's only from event 23, 24    pass, before the first good
+                                  and 24                                               packet
+``bad_again_noise``,              fail, good again 19 events after the return          pass, 4 and 3 events
+``_noise_good_300``
+``bad_again_noise_bad_3000``      fail, 17 events                                      pass, 3 events
+``bad_again_low``,                fail, 20 events                                      pass, 4 events
+``bad_again_high``
+``bad_again_noise_good_2000``,    pass, 4 and 3 events (the check at the last lock     pass, 4 and 3 events
+``_noise_good_4000``              passes inside the good spell)
+``bad_again_high_good_2000``      pass, 2 events                                       pass, 2 events
+================================  ===================================================  ============================
 
-In the lock cases the alignment trace shows link 3 leaving its lock at the
-end of its fourth warm-up packet and locking again after a sweep of 20.8 us.
-Every record of both sets then equals the model's, because the new lock's
-trial ended in the warm-up. In ``clock_stop_crc`` the link locks in the
-frame of event 3, fails its trial as event 4's packet ends and locks
-again in event 28. A scratch build that also traced the alignment's states
-showed the cause of the failing ``bad_again`` runs: the check at the last
-lock, which the sweep starts when every pair has passed a step in the good
-spell, meets the second bad spell and sets the moved flag, and the sweep
-that follows runs to its end. With 80% of packets the same fault (seed 35, 5 of the 9 events from the
-return on without a packet on link 3) costs only 11 to 13 events, so it
-passes on ``941e90d``.
+On ``941e90d`` the alignment trace of the lock cases shows link 3 leaving
+its lock at the end of its fourth warm-up packet and locking again after a
+sweep of 20.8 us, and in ``clock_stop_crc`` the link locks in the frame of
+event 3, fails its trial as event 4's packet ends and locks again in event
+28. A scratch build that also traced the alignment's states showed the
+cause of the failing ``bad_again`` runs: the check at the last lock, which
+the sweep starts when every pair has passed a step in the good spell,
+meets the second bad spell and sets the moved flag, and the sweep that
+follows runs to its end. With 80% of packets the same fault (seed 35, 5 of
+the 9 events from the return on without a packet on link 3) costs only 11
+to 13 events, so it passes on ``941e90d``.
 
-Not run: the cases on a mended alignment, other seeds and skews, jitter,
-and the Ethernet register path (every run uses ``+host=force``).
+``clock_moved_eye_near_edge`` (Bad data cases) holds the other side of the
+rule. Its kept settings can lock while packet bits are read wrong, and on a
+scratch copy of ``eb38618`` with the slip rule tied off the link was good
+again after the return and then bad again in every later event, while on
+``eb38618`` it is good after 27 events.
+
+Not run: other seeds and skews, jitter in these four cases, and the
+Ethernet register path (every run uses ``+host=force``).
 
 Late removal case
 -----------------

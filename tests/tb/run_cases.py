@@ -107,12 +107,15 @@ EYE_JITTER_PS = 300
 # comes back half a bit time later or earlier under 60 ps of jitter peak to
 # peak. The last field, +eye_edge, trims each pair's move by up to 40 ps so
 # that its kept setting samples that many ps from a bit edge, and at least
-# one of them lies within the jitter. The last run keeps the eye in place
-# and so has the 16-event bound.
+# one of them lies within the jitter. In near_edge only pairs 0 and 4 do,
+# 28 ps from an edge, so the kept settings can pass their check and lock
+# while packet bits are read wrong. The last run keeps the eye in place and
+# so has the 16-event bound.
 CLOCK_MOVED_EYE = [("later", 0, 5, 3, 4, 300, 3000, 1042, 71, "12,-29,27,50,-50"),
                    ("earlier", 2, 5, 3, 4, 100, 5000, -1042, 72, "-12,29,-27,-50,50"),
                    ("later_long", 3, 5, 3, 4, 600, 4000, 1042, 73, "0,-10,10,-20,20"),
                    ("earlier_short", 1, 5, 3, 4, 450, 3500, -1042, 74, "20,-20,45,-45,5"),
+                   ("near_edge", 3, 5, 3, 4, 450, 3500, -1042, 84, "28,-36,37,-38,35"),
                    ("in_place", 2, 5, 3, 4, 250, 4000, 0, 75, None)]
 CLOCK_EYE_JITTER_PS = 30
 
