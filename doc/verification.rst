@@ -776,11 +776,21 @@ again in event 28. A scratch build that also traced the alignment's states
 showed the cause of the failing ``bad_again`` runs: the check at the last
 lock, which the sweep starts when every pair has passed a step in the good
 spell, meets the second bad spell and sets the moved flag, and the sweep
-that follows runs to its end. With 80% of packets the same fault (seed 35, 5 of the 9 events from the
-return on without a packet on link 3) costs only 11 to 13 events, so it
-passes on ``941e90d``.
+that follows runs to its end. In a set with more events without a packet
+(seed 35, 5 of the 9 events from the return on without a packet on link 3)
+the same fault costs only 11 to 13 events, so it passes on ``941e90d``.
+``make -C tests/tb full`` on ``941e90d`` passes 65 of its 76 runs (30 min
+57 s, ``JOBS=6``), every earlier case as before.
 
-Not run: the cases on a mended alignment, other seeds and skews, jitter,
+The same 14 runs pass on the alignment of ``eb38618`` (its ``rtl/`` in a
+scratch copy of this tree, ``JOBS=6``). There no link is late in any
+warm-up record of ``lock_crc``, ``clock_stop_crc`` has the model's flags
+from event 3, ``idle_beats`` from the event of the bad beats (4 beats) or
+the one after it (5 and 6 beats), and ``bad_again`` is good again after 2
+to 4 events. ``bad_data``, ``stuck_pair``, ``moved_eye``,
+``clock_moved_eye`` and ``linkerrors`` pass there as well.
+
+Not run: the other cases on ``eb38618``, other seeds and skews, jitter,
 and the Ethernet register path (every run uses ``+host=force``).
 
 Late removal case
