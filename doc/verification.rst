@@ -786,7 +786,10 @@ the sweep starts when every pair has passed a step in the good spell,
 meets the second bad spell and sets the moved flag, and the sweep that
 follows runs to its end. With 80% of packets the same fault (seed 35, 5 of
 the 9 events from the return on without a packet on link 3) costs only 11
-to 13 events, so it passes on ``941e90d``.
+to 13 events, so it passes on ``941e90d``. Every record of the two lock
+sets equals the model's there, because the new lock's trial ended in the
+warm-up. ``make -C tests/tb full`` on ``941e90d`` passes 65 of its 76 runs
+(30 min 57 s, ``JOBS=6``), every earlier case as before.
 
 ``clock_moved_eye_near_edge`` (Bad data cases) holds the other side of the
 rule. Its kept settings can lock while packet bits are read wrong, and on a
