@@ -78,20 +78,20 @@ names the run or command that made it.
 | Model tests (format, semantics, budgets, image, mass error, table INITVAL, vector cases) | 154 pass at `9c761f8` | `make test` |
 | Mass error of the lane arithmetic | 0.65% worst for pT from 3 GeV, M from 1 GeV, abs(Δη) up to 5; 1.23% up to 10 | `doc/model.rst` |
 | Murphi models (store slots, slot control with the RTL's swap rule, host replay) | 3 pass, 20 counterexample runs stop on their errors; the slot control also passes with the latest mask in the store's flags at `t = 86`, the last cycle the reduction context takes, and stops one cycle later (`slot_control_mask_deadline`, `slot_control_late_mask`) | `runs/model-1.md` to `model-4.md`, `runs/mask-register-1.md` |
-| Top-level testbench, every case at full length, registers reached over Ethernet | 62 of 62 runs of `make -C tests/tb full` pass on the tree of `77d5b88` (testbench of `faa7a39`), L = 78 on every run that compares records, with the new case `clock_moved_eye` (5 runs) and every moved eye held to 45 events: moved eyes good again after 28 to 33 events (`clock_moved_eye` at 60 ps and `moved_eye` at 600 ps of jitter peak to peak), the eye in place after 3, `bad_data` after 2 to 4, `stuck_pair` after 2 to 4; on `c646aa8` all six moved eye runs fail (not good within 69 to 75 events) (`doc/verification.rst`); before that 57 of 57 runs of `make -C tests/tb full` pass on the tree of `2892375` (RTL of `98e641f`, the netlist of run 28, testbench of `2e1b33e`), L = 78 on every run that compares records, with the new cases `bad_data` (6 runs) and `moved_eye` (2 runs), whose three 6.0 us `bad_data` runs fail on the RTL before `98e641f` (link good again 46 events after the data's return) and are good 4 to 6 events after it on `98e641f` (`doc/verification.rst`); the testbench before `2e1b33e` passes 49 of 49 on the same RTL; before that 49 of 49 runs of `make -C tests/tb full` pass at `3921357` (RTL of `5682792`, the netlist of run 27), L = 78 on every run that compares records, with the five pin-level fault cases `early_links`, `stuck_pair`, `phase_flips`, `clock_stops` and `mismatch` (13 runs, each failing on the RTL before `60dd4d1`, `doc/verification.rst`) and the output checker's frame rule in every case; before that 33 of 33 runs of `make -C tests/tb full` pass at `8798d5b` (RTL of `f583967`, whose algorithm unit text was put back to `03f8624`'s in `a14ccde`), L = 78 on the 30 runs that compare records; and at `bf4b229` (RTL of `03f8624`, with the store mask check bound beside the engine and cut array schedule checks, and the new `late_removals` case, whose removals in ops 2 to 4 reach the store with 1 cycle to spare), L = 78 on the 30 runs that compare records; before that 32 of 32 runs of `make -C tests/tb full` pass on the RTL of `c99f5fc` (the store's mask register, `runs/mask-register-1.md`), and before it at commit `601b32e` (RTL of `c402855`, with the engine and cut array schedule checks bound; also 32 of 32 on the RTL of `dbea35f`), among them `board` (3 runs), `playback` (4 runs, 32 played events on every link equal to the model's records bit for bit at the live L and output grid), `spy` and the new `phase_write` (a SLOT_PHASE write under traffic cuts the slot of event 20 short; MARKER_ERRORS, ERRORS bit 0 and record bit 28 checked, seen failing on the store before `ff71d9a`); the three planted playback and spy runs are caught (`plants`, at `6a009bc`) | `make -C tests/tb full`, `run_cases.py plants` |
-| Latency L | 78 machine periods on every event of every run, five arrival phases, four core alignments, link spreads of 6 to 17 periods, and on the played-back events (limit 80), on the RTL of `77d5b88` (`faa7a39`'s testbench); before on the RTL of `98e641f` (`2892375`); before on the RTL of `5682792` (`3921357`); before on the RTL of `03f8624` (`bf4b229`), and before at `601b32e` and on the RTL of `c99f5fc` | testbench, `doc/schedule.rst` |
+| Top-level testbench, every case at full length, registers reached over Ethernet | 77 of 77 runs of `make -C tests/tb full` pass on the RTL of `eb38618` (testbench of `f7db52b`), L = 78 on every run that compares records, with the new lock and return cases (`lock_crc`, `clock_stop_crc`, `idle_beats`, `bad_again`, 14 runs, `make -C tests/tb rejoin-faults`; 11 of them fail on `941e90d`) and `clock_moved_eye_near_edge`: bad CRCs after a lock flag only their own events, the link good again after 2 to 4 events when its data fails again, moved eyes good after 27 to 36 events, the eye in place after 3, `bad_data` after 2 to 4, `stuck_pair` after 2 to 4; before that 62 of 62 runs of `make -C tests/tb full` pass on the tree of `77d5b88` (testbench of `faa7a39`), L = 78 on every run that compares records, with the new case `clock_moved_eye` (5 runs) and every moved eye held to 45 events: moved eyes good again after 28 to 33 events (`clock_moved_eye` at 60 ps and `moved_eye` at 600 ps of jitter peak to peak), the eye in place after 3, `bad_data` after 2 to 4, `stuck_pair` after 2 to 4; on `c646aa8` all six moved eye runs fail (not good within 69 to 75 events) (`doc/verification.rst`); before that 57 of 57 runs of `make -C tests/tb full` pass on the tree of `2892375` (RTL of `98e641f`, the netlist of run 28, testbench of `2e1b33e`), L = 78 on every run that compares records, with the new cases `bad_data` (6 runs) and `moved_eye` (2 runs), whose three 6.0 us `bad_data` runs fail on the RTL before `98e641f` (link good again 46 events after the data's return) and are good 4 to 6 events after it on `98e641f` (`doc/verification.rst`); the testbench before `2e1b33e` passes 49 of 49 on the same RTL; before that 49 of 49 runs of `make -C tests/tb full` pass at `3921357` (RTL of `5682792`, the netlist of run 27), L = 78 on every run that compares records, with the five pin-level fault cases `early_links`, `stuck_pair`, `phase_flips`, `clock_stops` and `mismatch` (13 runs, each failing on the RTL before `60dd4d1`, `doc/verification.rst`) and the output checker's frame rule in every case; before that 33 of 33 runs of `make -C tests/tb full` pass at `8798d5b` (RTL of `f583967`, whose algorithm unit text was put back to `03f8624`'s in `a14ccde`), L = 78 on the 30 runs that compare records; and at `bf4b229` (RTL of `03f8624`, with the store mask check bound beside the engine and cut array schedule checks, and the new `late_removals` case, whose removals in ops 2 to 4 reach the store with 1 cycle to spare), L = 78 on the 30 runs that compare records; before that 32 of 32 runs of `make -C tests/tb full` pass on the RTL of `c99f5fc` (the store's mask register, `runs/mask-register-1.md`), and before it at commit `601b32e` (RTL of `c402855`, with the engine and cut array schedule checks bound; also 32 of 32 on the RTL of `dbea35f`), among them `board` (3 runs), `playback` (4 runs, 32 played events on every link equal to the model's records bit for bit at the live L and output grid), `spy` and the new `phase_write` (a SLOT_PHASE write under traffic cuts the slot of event 20 short; MARKER_ERRORS, ERRORS bit 0 and record bit 28 checked, seen failing on the store before `ff71d9a`); the three planted playback and spy runs are caught (`plants`, at `6a009bc`) | `make -C tests/tb full`, `run_cases.py plants` |
+| Latency L | 78 machine periods on every run of `make -C tests/tb full` that compares records on the RTL of `eb38618` (`f7db52b`'s testbench); before 78 machine periods on every event of every run, five arrival phases, four core alignments, link spreads of 6 to 17 periods, and on the played-back events (limit 80), on the RTL of `77d5b88` (`faa7a39`'s testbench); before on the RTL of `98e641f` (`2892375`); before on the RTL of `5682792` (`3921357`); before on the RTL of `03f8624` (`bf4b229`), and before at `601b32e` and on the RTL of `c99f5fc` | testbench, `doc/schedule.rst` |
 | Line coverage of `rtl/` | 94.1% (3,009 of 3,197 lines) against 90%, all 65 runs pass, on the tree of `3a93ab4` (RTL of `77d5b88`; `link_align.sv` 96.7%, `link_deframe.sv` 85.2%, `link_rx.sv` 93.9%); 94.0% (2,951 of 3,138 lines) against 90%, all 60 runs pass, on the tree of `2892375` (RTL of `98e641f`; `link_align.sv` 96.5%, `eth_rgmii_tx.sv` 98.3%, `host_engine.sv` 94.0%); 93.8% (2,893 of 3,083 lines), all 52 runs pass, at `3921357` (RTL of `5682792`); 93.0% (2,842 of 3,056 lines), all 36 runs pass, on the RTL of `03f8624` (tree of `c738ece`); 93.5% (2,805 of 3,000 lines), all 35 runs pass, at `1376824` (RTL of `c402855`; 93.5% at `c0a99ba`, 93.7% at `66ad52b`) | `make -C tests/tb coverage` |
-| Unit testbenches (engine, lane, cuts, link, output, host, board, spy, store) and the carry chain proofs | `make units` passes in the clean-clone `make test` at `3a93ab4`; the link rejoin testbench's `rejoin-set` (now in `make units`, 20 faults a run) passes at `1555470` with 40 faults in each of its four runs: a moved eye good again after 3 to 32 events, an eye in place after 2 to 7, a retrain after 12 to 25, and fails on the RTL of `c646aa8`; `rejoin-bad` is caught; the link alignment comparison now runs against `c402855`'s scorer with every other part taken from the RTL (`add_rtl_parts.py`), 10,000,000 cycles, 0 differences, 3,979 returns to the last lock, 260 sweeps after a moved eye, 992 packets that ended a lock's trial, at `77d5b88`, and `align-bad` is caught; before that `make units` passes in the clean-clone `make test` at `0c2dd18`; the link alignment comparison runs against `c402855`'s alignment with the rejoin rule added to it (`add_rejoin_rule.py`), 10,000,000 cycles, 0 differences, 2,233 returns to the last lock, 2,061 resumed and 147 locked there, at `98e641f`, and `align-bad` is caught (3,981 differences); before that `make units` passes in the clean-clone `make test` at `bae44ce`; before that `make units` passes in the clean-clone `make test` at `9c761f8` (527 s), with the store unit test's mask bit and kept-engine checks and its six planted failures; the link alignment comparison (`make -C tests/unit/link align`, 10,000,000 cycles against the alignment of `c402855`), the cut array comparison (`make -C tests/unit/cuts equal`, 1,000,000 cycles against the array of `ea1d923`) and the output unit lockstep (`make -C tests/unit/output lockstep`, 20,000 frames) are separate targets, each seen failing on a planted difference; before that `make units` passes from a clean clone at `c7f7564` (8 min 25 s), which added the schedule check demonstrations to it (`test-early-reduction`, `test-desc-write`, `check-demo`, `runs/schedule-checks-1.md`), and in the clean-clone `make test` at `1138cbb`; with the mask deadline demonstration `test-mask-late` and the store unit test with its `fail-demo` it passes from a clean clone at `1f94af3` (10 min 21 s, beside a place run; `runs/mask-register-1.md`); each test is seen failing on a planted wrong expectation or a corrupted netlist; the engine and cut array logs are byte-identical to those before the area changes on seeds 1 to 3, the lane test compares the lane with that of `b32abd2` for 2,000,000 cycles (`runs/lane-area-1.md`), and the cut array's trace also equals the RTL's on its `synth_ecp5` netlist (`make -C tests/unit/cuts netlist`); the carry check `test-synth` proves the cut unit's three compare chains after `synth_ecp5` | `make units` |
-| Planted faults | 10 of 10 caught in the clean-clone run at `3a93ab4` (259 s); 10 of 10 caught in the clean-clone run at `0c2dd18` (287 s); at `2cc12e4` the group failed its unmodified base, because `check_constraints.py` still looked for the hold option in the recipe of `make release-pnr`, which now leaves it to `release_check.py` (mended in `0c2dd18`); 10 of 10 caught in the clean-clone run at `9c761f8` (310 s) and at `1138cbb` (M008 and M009 only after the link testbench was extended; M009 follows its status line, rewritten with the spy registers, and M005 its descriptor write line, rewritten in `c402855`) | `python3 scripts/mutate.py run` |
-| `make test` from a clean clone | 13 passed, 0 failed, no listed miss, 16 min 42 s, at `3a93ab4` (beside six routing runs), with the link rejoin set in `make units`, and its synthesis wrote run 29's netlist byte for byte (`cmp`); before that 13 passed, 0 failed, no listed miss, 18 min 5 s, at `0c2dd18` (beside five routing runs and the coverage run), with the new `release-rule` check; at `2cc12e4` 12 passed and 1 failed (the planted-fault group, see above); before that 12 passed, 0 failed, no listed miss, 16 min 20 s, at `bae44ce` (beside two routing runs), with the new `crossings` check; at `90b7072` 11 passed and 1 failed (the host unit testbench lacked the new DELAYG model, mended in `bae44ce`); before that 11 passed, 0 failed, no listed miss, 17 min 25 s, commit `a14ccde` (run beside two routing runs), with the new `run-report` check; 10 passed, 16 min 42 s, at `9c761f8`; 17 min 47 s at `1138cbb`; the run before it, at `a6ebe4d`, failed the planted-fault group because row M005's line had been rewritten in `c402855`, and the row now follows the new line (18 min 56 s at `c0a99ba`) | `make test` |
-| Out-of-context timing of the units (each against a third over its clock) | link receiver with the mended alignment 167.2 to 174.9 MHz on seeds 1 to 3 at `77d5b88` (160; 153.2 on seed 3 with the first form of the start beat rule, mended in the next commit); engine 116.04, 115.31 and 115.57 MHz after routing on seeds 1 to 3 at `7b45f5a` (target 93; 104.14 to 111.04 before the area changes), cut array 96.97 and 105.11 MHz after router1 on seeds 1 and 2 at `66ad52b` (`runs/cuts-ooc-8.md`) and 122.16 MHz on seed 1 after the area changes (`runs/cuts-area-1.md`, target 93) and 107.91 MHz after router1 on seed 1 at `d687a56` (`runs/cuts-area-2.md`; its placement estimate spreads from 92.01 to 123.15 MHz over two seeds), link receiver with its memories 171.9 to 182.9 MHz on seeds 1 to 3 at `9d2e979` (160; 163.6 to 176.5 with the first shared scorer, 165.0 to 175.0 at `c402855`, `runs/link-area-1.md`), output frame 165.0 MHz on seed 1 and 169.7 on seed 2 at `9512f37` (160; 164.8 and 162.2 at `a71d99d`), host port with board control 164.8 MHz on seed 1 at `9c43f42` (167; 148.6 on the same seed before it, 157.2 at `4141a16`), link receiver with the rejoin rule 168.5 MHz on seed 1 at `98e641f` (160); the engine of `c402855` (the RTL in the tree) made 114.90, 113.01 and 114.53 MHz after routing on seeds 1 to 3 (`runs/engine-area-2.md`) | `make -f tests/unit/engine/Makefile ooc RUN=9`, `runs/link-area-1.md`, `runs/cuts-area-2.md`, `runs/engine-area-2.md`, `runs/cuts-ooc-8.md`, `runs/cuts-area-1.md`, `runs/link-2.md`, `runs/output-4.md`, `runs/output-5.md`, `runs/host-1.md`, `runs/host-2.md` |
+| Unit testbenches (engine, lane, cuts, link, output, host, board, spy, store) and the carry chain proofs | the link rejoin testbench's `rejoin-set` (now 84 faults a run, all seven kinds, in `make units`) passes on the RTL of `eb38618` on seeds 1 to 5, with kinds f (bad CRCs after a return) and g (data bad again) at most 7 and 6 events against 16, a moved eye at most 41 against 45, an eye in place at most 7, and kinds f and g fail every run on `941e90d`; the alignment comparison runs 10,000,000 cycles with 0 differences at `eb38618` (2,252 of 13,905 slips ended a lock); before that `make units` passes in the clean-clone `make test` at `3a93ab4`; the link rejoin testbench's `rejoin-set` (now in `make units`, 20 faults a run) passes at `1555470` with 40 faults in each of its four runs: a moved eye good again after 3 to 32 events, an eye in place after 2 to 7, a retrain after 12 to 25, and fails on the RTL of `c646aa8`; `rejoin-bad` is caught; the link alignment comparison now runs against `c402855`'s scorer with every other part taken from the RTL (`add_rtl_parts.py`), 10,000,000 cycles, 0 differences, 3,979 returns to the last lock, 260 sweeps after a moved eye, 992 packets that ended a lock's trial, at `77d5b88`, and `align-bad` is caught; before that `make units` passes in the clean-clone `make test` at `0c2dd18`; the link alignment comparison runs against `c402855`'s alignment with the rejoin rule added to it (`add_rejoin_rule.py`), 10,000,000 cycles, 0 differences, 2,233 returns to the last lock, 2,061 resumed and 147 locked there, at `98e641f`, and `align-bad` is caught (3,981 differences); before that `make units` passes in the clean-clone `make test` at `bae44ce`; before that `make units` passes in the clean-clone `make test` at `9c761f8` (527 s), with the store unit test's mask bit and kept-engine checks and its six planted failures; the link alignment comparison (`make -C tests/unit/link align`, 10,000,000 cycles against the alignment of `c402855`), the cut array comparison (`make -C tests/unit/cuts equal`, 1,000,000 cycles against the array of `ea1d923`) and the output unit lockstep (`make -C tests/unit/output lockstep`, 20,000 frames) are separate targets, each seen failing on a planted difference; before that `make units` passes from a clean clone at `c7f7564` (8 min 25 s), which added the schedule check demonstrations to it (`test-early-reduction`, `test-desc-write`, `check-demo`, `runs/schedule-checks-1.md`), and in the clean-clone `make test` at `1138cbb`; with the mask deadline demonstration `test-mask-late` and the store unit test with its `fail-demo` it passes from a clean clone at `1f94af3` (10 min 21 s, beside a place run; `runs/mask-register-1.md`); each test is seen failing on a planted wrong expectation or a corrupted netlist; the engine and cut array logs are byte-identical to those before the area changes on seeds 1 to 3, the lane test compares the lane with that of `b32abd2` for 2,000,000 cycles (`runs/lane-area-1.md`), and the cut array's trace also equals the RTL's on its `synth_ecp5` netlist (`make -C tests/unit/cuts netlist`); the carry check `test-synth` proves the cut unit's three compare chains after `synth_ecp5` | `make units` |
+| Planted faults | 10 of 10 caught in the clean-clone run at `f7db52b` (279 s); 10 of 10 caught in the clean-clone run at `3a93ab4` (259 s); 10 of 10 caught in the clean-clone run at `0c2dd18` (287 s); at `2cc12e4` the group failed its unmodified base, because `check_constraints.py` still looked for the hold option in the recipe of `make release-pnr`, which now leaves it to `release_check.py` (mended in `0c2dd18`); 10 of 10 caught in the clean-clone run at `9c761f8` (310 s) and at `1138cbb` (M008 and M009 only after the link testbench was extended; M009 follows its status line, rewritten with the spy registers, and M005 its descriptor write line, rewritten in `c402855`) | `python3 scripts/mutate.py run` |
+| `make test` from a clean clone | 13 passed, 0 failed, no listed miss, 16 min 22 s, at `f7db52b` (beside four routing runs), with the seven-kind link rejoin set in `make units` (518 s for the group), and its synthesis wrote run 30's netlist byte for byte (sha256); before that 13 passed, 0 failed, no listed miss, 16 min 42 s, at `3a93ab4` (beside six routing runs), with the link rejoin set in `make units`, and its synthesis wrote run 29's netlist byte for byte (`cmp`); before that 13 passed, 0 failed, no listed miss, 18 min 5 s, at `0c2dd18` (beside five routing runs and the coverage run), with the new `release-rule` check; at `2cc12e4` 12 passed and 1 failed (the planted-fault group, see above); before that 12 passed, 0 failed, no listed miss, 16 min 20 s, at `bae44ce` (beside two routing runs), with the new `crossings` check; at `90b7072` 11 passed and 1 failed (the host unit testbench lacked the new DELAYG model, mended in `bae44ce`); before that 11 passed, 0 failed, no listed miss, 17 min 25 s, commit `a14ccde` (run beside two routing runs), with the new `run-report` check; 10 passed, 16 min 42 s, at `9c761f8`; 17 min 47 s at `1138cbb`; the run before it, at `a6ebe4d`, failed the planted-fault group because row M005's line had been rewritten in `c402855`, and the row now follows the new line (18 min 56 s at `c0a99ba`) | `make test` |
+| Out-of-context timing of the units (each against a third over its clock) | link receiver with the slip rule 161.1 to 169.8 MHz on seeds 1 to 3 at `eb38618` (160); before that link receiver with the mended alignment 167.2 to 174.9 MHz on seeds 1 to 3 at `77d5b88` (160; 153.2 on seed 3 with the first form of the start beat rule, mended in the next commit); engine 116.04, 115.31 and 115.57 MHz after routing on seeds 1 to 3 at `7b45f5a` (target 93; 104.14 to 111.04 before the area changes), cut array 96.97 and 105.11 MHz after router1 on seeds 1 and 2 at `66ad52b` (`runs/cuts-ooc-8.md`) and 122.16 MHz on seed 1 after the area changes (`runs/cuts-area-1.md`, target 93) and 107.91 MHz after router1 on seed 1 at `d687a56` (`runs/cuts-area-2.md`; its placement estimate spreads from 92.01 to 123.15 MHz over two seeds), link receiver with its memories 171.9 to 182.9 MHz on seeds 1 to 3 at `9d2e979` (160; 163.6 to 176.5 with the first shared scorer, 165.0 to 175.0 at `c402855`, `runs/link-area-1.md`), output frame 165.0 MHz on seed 1 and 169.7 on seed 2 at `9512f37` (160; 164.8 and 162.2 at `a71d99d`), host port with board control 164.8 MHz on seed 1 at `9c43f42` (167; 148.6 on the same seed before it, 157.2 at `4141a16`), link receiver with the rejoin rule 168.5 MHz on seed 1 at `98e641f` (160); the engine of `c402855` (the RTL in the tree) made 114.90, 113.01 and 114.53 MHz after routing on seeds 1 to 3 (`runs/engine-area-2.md`) | `make -f tests/unit/engine/Makefile ooc RUN=9`, `runs/link-area-1.md`, `runs/cuts-area-2.md`, `runs/engine-area-2.md`, `runs/cuts-ooc-8.md`, `runs/cuts-area-1.md`, `runs/link-2.md`, `runs/output-4.md`, `runs/output-5.md`, `runs/host-1.md`, `runs/host-2.md` |
 | Board control (flash master, reconfiguration hold, watchdog, MDIO, PHY reset) | 13 of 13 unit cases pass with a flash model whose erase and program take time and an MDIO PHY model, seen failing on a planted read-back byte; top-level `board`, `board_no_machine_clock` and `board_eth_reset` pass over the RGMII pins | `make -C tests/unit/board test fail-demo`, `make -C tests/tb board`, `doc/verification.rst` |
 | Flash layout | `make flash` writes and checks it (update at 0x100, golden at 0x400100, jump to 0x400000 at 0xFFFF20); `make flash-bad` rejects a moved golden image, a wrong jump target and swapped images | `make flash-bad` |
-| Whole design on the device | Run 29, the netlist of the RTL of `77d5b88` (`make release-pnr`, `runs/top-29.md`): **every clock met, hold clean, on the committed seed 2, seeds 1 and 3 and the spare seeds 5 and 6**, so the release rule holds; **seed 4 misses Ethernet** (124.73 MHz against 125, board control's PHY counter, a path this change did not touch), every other clock met there; seed 2 (router1 10,681 s) core 82.16 MHz against 70, output frame 142.23 against 120, Ethernet 134.63 against 125, links 140.49 to 152.65 against 120.02, machine 137.02, output serial 540.25; over seeds 1 to 4 core 79.74 to 82.16, output frame 138.35 to 142.23, Ethernet 124.73 to 142.29, worst link 131.56 to 140.49 (router1 9,150 to 11,641 s); `ecppack` packs seeds 1 to 3. The crossing check passes 90 of 91 rows on every seed and fails the hold side of the frame markers (known issue 23). Run 28, the netlist of the RTL of `98e641f` (`make pnr` configuration, `runs/top-28.md`): **every clock met, hold clean, on all four release seeds, the committed seed 2 and seeds 1, 3 and 4, and on the spare seeds 5 and 6**; seed 2 (router1 10,460 s) core 84.61 MHz against 70, output frame 128.50 against 120, Ethernet 145.03 against 125, links 141.26 to 165.95 against 120.02, machine 128.93, output serial 491.88; over the six seeds core 80.97 to 88.14, output frame 128.50 to 155.04, Ethernet 135.03 to 145.03, worst link 137.51 to 151.56 (router1 8,942 to 10,460 s); `scripts/release_check.py` passes on seeds 1 to 4 and `ecppack` packs all four. The crossing check passes 90 of 91 rows on every seed and fails the hold side of the frame markers (known issue 23). Run 27 before it, the netlist of the RTL of `5682792` (`make pnr` configuration, `runs/top-27.md`): **every clock met, hold clean, on the committed seed 2** (router1 12,746 s): core 80.12 MHz against 70, output frame 147.45 against 120, Ethernet 128.57 against 125, links 143.76 to 175.62 against 120.02, machine 133.94, output serial 554.94; `pnr_report.py --require-hold` passes and `ecppack` packs it. **Ethernet missed on seeds 1 and 4** (123.56 and 120.19 MHz, on the transmitter's byte counter into its state enable; every other clock met, hold clean; router1 10,329 and 14,205 s). Seed 3 stalled in the static placer's strict legaliser and was stopped after 86 minutes. The spare seed 5 meets every clock with hold clean and packs (router1 12,304 s; core 85.45, output frame 150.13, Ethernet 128.65, links 139.74 to 166.92). So of the release seeds 1 to 4 only the committed one meets every clock (known issue 1). The crossing check passes 90 of 91 rows on every routed seed and fails the hold side of the frame markers (known issue 23). Run 26 before it: **every clock met, hold clean, on all four release seeds, the committed seed 2 and seeds 1, 3 and 4** (release netlist of `03f8624`, which `make synth` writes byte for byte at `a14ccde`; `make pnr` configuration with the link and frame regions of `ba9c3f1`): seed 2 (run 25, router1 8,866 s) core 87.02 MHz against 70, output frame 150.33 against 120, Ethernet 129.58 against 125, links 150.40 to 166.56 against 120.02, machine 142.07, output serial 545.85; seed 1 (run 26, 12,644 s) core 87.88, output frame 150.99, Ethernet 133.10, links 143.43 to 159.03; seed 3 (run 26, 12,728 s) core 88.58, output frame 146.65, Ethernet 135.91, links 137.80 to 165.92; seed 4 (run 26, 15,860 s) core 90.70, output frame 150.35, Ethernet 132.64, links 140.90 to 163.91; `pnr_report.py --require-hold` passes and `ecppack` packs all four (`runs/top-25.md`, `top-26.md`). The netlist of `8798d5b` (same logic, other cells) met every clock on seeds 1 and 3 and missed Ethernet on seed 2 (121.88 MHz, `runs/top-26.md`). With run 24's regions seeds 1 to 4 routed in 12,822 to 16,499 s, all clocks met on seeds 1 and 4, output frame 118.18 and 117.69 MHz on seeds 2 and 3, hold clean on all four. Before: earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); routes not finished on four seeds after up to 13,200 s, best 60,879 arcs short (`runs/top-16.md`, `top-17.md`). RTL of `7b45f5a` (79.6% of the logic): placed on three seeds with 688,184 to 695,533 of wire, estimates core 52.95 to 54.19, output frame 103.31 to 108.90, Ethernet 110.79 to 127.81 MHz, worst link 109.45 to 125.45 (`runs/top-18.md`). The static placer legalises that netlist with 642,291 to 657,863 of wire; router1 on its placements reached in 3,700 s the arcs left that HeAP's reached in 7,400 s, and was 35,068 arcs short after 13,785 s with timing weights, not finished (`runs/top-20.md`). RTL of `c402855` (register writes and slot marker registered from the placed-path walk): core estimated at 58.91 to 65.21 MHz on seeds 1 to 6 with the static placer and timing weights, against 50.64 to 54.37 on seeds 1 to 4 before; output frame 59.90 to 93.07, Ethernet 92.10 to 113.65, worst link 84.16 to 128.80 (`runs/top-21.md`); not routed. RTL of `c99f5fc` (removal masks registered at the store): core 63.42 to 67.65 MHz on seeds 1 to 3, output frame 81.79 to 89.52, Ethernet 103.62 to 105.16, worst link 122.04 to 133.71 (`runs/mask-register-1.md`); not routed. Router2 on two of run 21's placements bottomed at 55,950 overused wires after six iterations and rose again, with half the overuse in the cut array band Y38 to Y57 (`runs/top-22.md`). RTL of `03f8624` (this round's unit changes, link memories beside their links, small synchronous resets in LUTs, 76.2% of the logic) with the host port held beside the RGMII pins: **core estimated at 75.04 to 76.96 MHz** on seeds 1 to 4, **Ethernet 125.69 to 136.91** (both above target on every seed, before routing), output frame 88.14 to 95.90, links 0 and 1 above target, links 2 and 3 101.86 to 123.33; without the region core 69.15 to 74.47 and Ethernet 89.03 to 93.15 (`runs/top-23.md`, `top-24.md`); not routed | `runs/top-11.md` to `top-28.md` |
-| Clock crossings | 91 rows (`scripts/crossings.txt`, `doc/clocks.rst`) bounded from the routed SDF on run 29's six seeds: every row has its paths and no crossing is unlisted; all pass except the hold side of the frame markers (smallest 0.85 to 0.97 ns against 1.31 ns; known issue 23); slot marker 1.29 to 1.65 ns against 3.22 and 1.02 to 1.32 against 0.62, event result toggle 0.90 to 2.08 against 9.51, link FIFO memory at most 5.71 against 28.57; before on run 28's six seeds: every row has its paths and no crossing is unlisted; all pass except the hold side of the frame markers (smallest 0.85 to 1.18 ns against 1.31 ns, with 1.5 ns of assumed skew; known issue 23); slot marker 0.90 to 1.63 ns against 3.22 and 0.72 to 1.31 against 0.62, event result toggle 1.30 to 1.82 against 9.51, link FIFO memory at most 5.81 against 28.57; before on run 27's seeds 1, 2, 4 and 5: every row has its paths and no crossing is unlisted; all pass except the hold side of the frame markers (smallest 0.71 to 1.06 ns against 1.31 ns, with 1.5 ns of assumed skew; known issue 23); slot marker 1.39 to 1.88 ns against 3.22 and 1.10 to 1.50 against 0.62, event result toggle 0.90 to 2.08 against 9.51, link FIFO memory at most 5.26 against 28.57; `make crossing-check` passes its excerpt and fails 13 bad ones | `make pnr`, `make crossing-check`, `runs/top-28.md`, `runs/top-27.md` |
-| Device fit of the complete design (spy and playback, board control, bus stages) | 65,017 of 83,640 logic positions (77.7%), 56,656 flip-flops (67.7%), 201 of 208 DP16KD, 96 MULT18X18D, routed in run 29 (RTL of `77d5b88`); 64,270 of 83,640 logic positions (76.8%), 56,420 flip-flops (67.5%), 201 of 208 DP16KD, 96 MULT18X18D, 3 PLLs, 51 I/O, 5 DELAYG, routed in run 28 (RTL of `98e641f`); 63,877 (76.4%) and 56,087 (67.1%) in run 27 (RTL of `5682792`); 63,721 (76.2%) and 55,981 (66.9%) on the RTL of `03f8624` (66,161 and 56,523 at `c99f5fc`, 66,544 and 56,455 at `c402855`, 66,595 and 55,845 at `7b45f5a`, 85.0% and 68.7% at `66ad52b`); above the working limits of 72% and 65% | `make ci-pack`, `runs/top-24.md`, `runs/top-21.md`, `runs/mask-register-1.md` |
-| Four-state power-up run of the netlist | **passes** on the complete design (netlist of the RTL of `77d5b88`, run 29's, at `3a93ab4`: every reset ended by 1.632 us; before on netlist of the RTL of `98e641f`, run 28's, at `dc879be`: every reset ended by 1.632 us; before on run 27's, at `3921357`; before on the netlist of the RTL of `03f8624`, run at `8ea715b`; also on those of `c402855` and `dbea35f`) from the configuration start (every flip-flop at its REGSET value, RAM contents as the bitstream loads them): all eight resets end by 1.632 us, no output pin x or z to the end of the run; the stricter start with every flip-flop at x, run on the netlist of `6a009bc`, fails on 13 outputs (known issue 4), registers that rely on their configuration value by design | `make -C tests/tb fourstate`, `FOURSTATE_START=x`, `doc/verification.rst` |
-| Smoke case on the synthesized netlist | 4 of 4 `smoke` runs pass on the netlist of the RTL of `77d5b88` (run 29's, at `3a93ab4`), L = 78, and the planted wrong record fails as it must (312 s); before, 4 of 4 `smoke` runs pass on the netlist of the RTL of `98e641f` (run 28's, at `dc879be`), L = 78, and the planted wrong record fails as it must (380 s); before, 4 of 4 on run 27's netlist (RTL of `5682792`) and the planted record caught (420 s); before, 4 of 4 on the netlist of the RTL of `03f8624` (synthesized with `dfflegalize -minsrst 8`), and before on those of `c402855` and `b0335bd`, 124 records compared bit for bit with the model each time, L = 78; the run against a planted wrong record fails as it must on the netlist of `03f8624` (328 s) and of `b0335bd` | `make -C tests/tb gate`, `gate-plant` |
+| Whole design on the device | Run 30, the netlist of the RTL of `eb38618` (`make release-pnr`, `runs/top-30.md`): **every clock met, hold clean, on the committed seed 2 and on seed 3**, so the release rule holds; **seeds 1 and 4 miss link 0** (118.06 and 116.36 MHz against 120.02, the alignment's sequence into `trained` and into the `lock_known` enable, 72% and 83% routing), every other clock met there, hold clean; seed 2 (router1 14,117 s) core 85.57 MHz against 70, output frame 136.02 against 120, Ethernet 132.42 against 125, links 130.86 to 139.92 against 120.02, machine 138.48, output serial 554.94; over seeds 1 to 4 core 80.07 to 91.95, output frame 131.25 to 145.39, Ethernet 131.94 to 134.14, worst link 116.36 to 130.86 (router1 11,044 to 15,004 s); `ecppack` packs seeds 2 and 3. The crossing check passes 90 of 91 rows on seeds 1 to 4 and fails the hold side of the frame markers (known issue 23). Run 29, the netlist of the RTL of `77d5b88` (`make release-pnr`, `runs/top-29.md`): **every clock met, hold clean, on the committed seed 2, seeds 1 and 3 and the spare seeds 5 and 6**, so the release rule holds; **seed 4 misses Ethernet** (124.73 MHz against 125, board control's PHY counter, a path this change did not touch), every other clock met there; seed 2 (router1 10,681 s) core 82.16 MHz against 70, output frame 142.23 against 120, Ethernet 134.63 against 125, links 140.49 to 152.65 against 120.02, machine 137.02, output serial 540.25; over seeds 1 to 4 core 79.74 to 82.16, output frame 138.35 to 142.23, Ethernet 124.73 to 142.29, worst link 131.56 to 140.49 (router1 9,150 to 11,641 s); `ecppack` packs seeds 1 to 3. The crossing check passes 90 of 91 rows on every seed and fails the hold side of the frame markers (known issue 23). Run 28, the netlist of the RTL of `98e641f` (`make pnr` configuration, `runs/top-28.md`): **every clock met, hold clean, on all four release seeds, the committed seed 2 and seeds 1, 3 and 4, and on the spare seeds 5 and 6**; seed 2 (router1 10,460 s) core 84.61 MHz against 70, output frame 128.50 against 120, Ethernet 145.03 against 125, links 141.26 to 165.95 against 120.02, machine 128.93, output serial 491.88; over the six seeds core 80.97 to 88.14, output frame 128.50 to 155.04, Ethernet 135.03 to 145.03, worst link 137.51 to 151.56 (router1 8,942 to 10,460 s); `scripts/release_check.py` passes on seeds 1 to 4 and `ecppack` packs all four. The crossing check passes 90 of 91 rows on every seed and fails the hold side of the frame markers (known issue 23). Run 27 before it, the netlist of the RTL of `5682792` (`make pnr` configuration, `runs/top-27.md`): **every clock met, hold clean, on the committed seed 2** (router1 12,746 s): core 80.12 MHz against 70, output frame 147.45 against 120, Ethernet 128.57 against 125, links 143.76 to 175.62 against 120.02, machine 133.94, output serial 554.94; `pnr_report.py --require-hold` passes and `ecppack` packs it. **Ethernet missed on seeds 1 and 4** (123.56 and 120.19 MHz, on the transmitter's byte counter into its state enable; every other clock met, hold clean; router1 10,329 and 14,205 s). Seed 3 stalled in the static placer's strict legaliser and was stopped after 86 minutes. The spare seed 5 meets every clock with hold clean and packs (router1 12,304 s; core 85.45, output frame 150.13, Ethernet 128.65, links 139.74 to 166.92). So of the release seeds 1 to 4 only the committed one meets every clock (known issue 1). The crossing check passes 90 of 91 rows on every routed seed and fails the hold side of the frame markers (known issue 23). Run 26 before it: **every clock met, hold clean, on all four release seeds, the committed seed 2 and seeds 1, 3 and 4** (release netlist of `03f8624`, which `make synth` writes byte for byte at `a14ccde`; `make pnr` configuration with the link and frame regions of `ba9c3f1`): seed 2 (run 25, router1 8,866 s) core 87.02 MHz against 70, output frame 150.33 against 120, Ethernet 129.58 against 125, links 150.40 to 166.56 against 120.02, machine 142.07, output serial 545.85; seed 1 (run 26, 12,644 s) core 87.88, output frame 150.99, Ethernet 133.10, links 143.43 to 159.03; seed 3 (run 26, 12,728 s) core 88.58, output frame 146.65, Ethernet 135.91, links 137.80 to 165.92; seed 4 (run 26, 15,860 s) core 90.70, output frame 150.35, Ethernet 132.64, links 140.90 to 163.91; `pnr_report.py --require-hold` passes and `ecppack` packs all four (`runs/top-25.md`, `top-26.md`). The netlist of `8798d5b` (same logic, other cells) met every clock on seeds 1 and 3 and missed Ethernet on seed 2 (121.88 MHz, `runs/top-26.md`). With run 24's regions seeds 1 to 4 routed in 12,822 to 16,499 s, all clocks met on seeds 1 and 4, output frame 118.18 and 117.69 MHz on seeds 2 and 3, hold clean on all four. Before: earlier design (netlist of `844bf90`, without the spy and playback memories and the board control unit): **routed once, timing not met**, placement e2, router1 without timing weights, 3 h 54 min; 82.1% of the logic, 73.8% of the flip-flops; core 40.32 MHz against 70, output frame 65.80 against 120, output serial 219.44 against 240.04, Ethernet 85.84 against 125, links 98.38 to 118.23 against 120.02; machine and Ethernet receive clocks met (`runs/top-11.md`). Same netlist with timing weights: routes not finished in over four hours (`runs/top-12.md`). Complete design (RTL of `19a6ad8`): not legalised by the static placer on three seeds, placed by HeAP with the core estimated at 54.79 to 72.52 MHz before routing on four placements; router1 with and without timing weights still 167,000 to 197,000 arcs short after 3.2 h and stopped (`runs/top-13.md`, `top-14.md`). RTL of `66ad52b` with the algorithm unit beside the output pins (`aee88d7`): placed in 274 s with 706,000 of wire, estimates core 66.67, output frame 93.72, Ethernet 91.98 MHz, every link above target (`runs/top-15.md`); routes not finished on four seeds after up to 13,200 s, best 60,879 arcs short (`runs/top-16.md`, `top-17.md`). RTL of `7b45f5a` (79.6% of the logic): placed on three seeds with 688,184 to 695,533 of wire, estimates core 52.95 to 54.19, output frame 103.31 to 108.90, Ethernet 110.79 to 127.81 MHz, worst link 109.45 to 125.45 (`runs/top-18.md`). The static placer legalises that netlist with 642,291 to 657,863 of wire; router1 on its placements reached in 3,700 s the arcs left that HeAP's reached in 7,400 s, and was 35,068 arcs short after 13,785 s with timing weights, not finished (`runs/top-20.md`). RTL of `c402855` (register writes and slot marker registered from the placed-path walk): core estimated at 58.91 to 65.21 MHz on seeds 1 to 6 with the static placer and timing weights, against 50.64 to 54.37 on seeds 1 to 4 before; output frame 59.90 to 93.07, Ethernet 92.10 to 113.65, worst link 84.16 to 128.80 (`runs/top-21.md`); not routed. RTL of `c99f5fc` (removal masks registered at the store): core 63.42 to 67.65 MHz on seeds 1 to 3, output frame 81.79 to 89.52, Ethernet 103.62 to 105.16, worst link 122.04 to 133.71 (`runs/mask-register-1.md`); not routed. Router2 on two of run 21's placements bottomed at 55,950 overused wires after six iterations and rose again, with half the overuse in the cut array band Y38 to Y57 (`runs/top-22.md`). RTL of `03f8624` (this round's unit changes, link memories beside their links, small synchronous resets in LUTs, 76.2% of the logic) with the host port held beside the RGMII pins: **core estimated at 75.04 to 76.96 MHz** on seeds 1 to 4, **Ethernet 125.69 to 136.91** (both above target on every seed, before routing), output frame 88.14 to 95.90, links 0 and 1 above target, links 2 and 3 101.86 to 123.33; without the region core 69.15 to 74.47 and Ethernet 89.03 to 93.15 (`runs/top-23.md`, `top-24.md`); not routed | `runs/top-11.md` to `top-30.md` |
+| Clock crossings | 91 rows (`scripts/crossings.txt`, `doc/clocks.rst`) bounded from the routed SDF on run 30's seeds 1 to 4: every row has its paths and no crossing is unlisted; all pass except the hold side of the frame markers (smallest 0.85 to 1.08 ns against 1.31 ns; known issue 23); slot marker 1.17 to 1.96 ns against 3.22 and 0.93 to 1.57 against 0.62, event result toggle 0.90 to 1.81 against 9.51, link FIFO memory at most 5.43 against 28.57; before on run 29's six seeds: every row has its paths and no crossing is unlisted; all pass except the hold side of the frame markers (smallest 0.85 to 0.97 ns against 1.31 ns; known issue 23); slot marker 1.29 to 1.65 ns against 3.22 and 1.02 to 1.32 against 0.62, event result toggle 0.90 to 2.08 against 9.51, link FIFO memory at most 5.71 against 28.57; before on run 28's six seeds: every row has its paths and no crossing is unlisted; all pass except the hold side of the frame markers (smallest 0.85 to 1.18 ns against 1.31 ns, with 1.5 ns of assumed skew; known issue 23); slot marker 0.90 to 1.63 ns against 3.22 and 0.72 to 1.31 against 0.62, event result toggle 1.30 to 1.82 against 9.51, link FIFO memory at most 5.81 against 28.57; before on run 27's seeds 1, 2, 4 and 5: every row has its paths and no crossing is unlisted; all pass except the hold side of the frame markers (smallest 0.71 to 1.06 ns against 1.31 ns, with 1.5 ns of assumed skew; known issue 23); slot marker 1.39 to 1.88 ns against 3.22 and 1.10 to 1.50 against 0.62, event result toggle 0.90 to 2.08 against 9.51, link FIFO memory at most 5.26 against 28.57; `make crossing-check` passes its excerpt and fails 13 bad ones | `make release-pnr`, `make crossing-check`, `runs/top-30.md`, `runs/top-29.md` |
+| Device fit of the complete design (spy and playback, board control, bus stages) | 65,186 of 83,640 logic positions (77.9%), 56,692 flip-flops (67.8%), 201 of 208 DP16KD, 96 MULT18X18D, routed in run 30 (RTL of `eb38618`); 65,017 (77.7%) and 56,656 (67.7%) in run 29 (RTL of `77d5b88`); 64,270 of 83,640 logic positions (76.8%), 56,420 flip-flops (67.5%), 201 of 208 DP16KD, 96 MULT18X18D, 3 PLLs, 51 I/O, 5 DELAYG, routed in run 28 (RTL of `98e641f`); 63,877 (76.4%) and 56,087 (67.1%) in run 27 (RTL of `5682792`); 63,721 (76.2%) and 55,981 (66.9%) on the RTL of `03f8624` (66,161 and 56,523 at `c99f5fc`, 66,544 and 56,455 at `c402855`, 66,595 and 55,845 at `7b45f5a`, 85.0% and 68.7% at `66ad52b`); above the working limits of 72% and 65% | `make ci-pack`, `runs/top-24.md`, `runs/top-21.md`, `runs/mask-register-1.md` |
+| Four-state power-up run of the netlist | **passes** on the netlist of the RTL of `eb38618` (the one routed in run 30, at `671739a`): every reset ended by 1.632 us; before that **passes** on the complete design (netlist of the RTL of `77d5b88`, run 29's, at `3a93ab4`: every reset ended by 1.632 us; before on netlist of the RTL of `98e641f`, run 28's, at `dc879be`: every reset ended by 1.632 us; before on run 27's, at `3921357`; before on the netlist of the RTL of `03f8624`, run at `8ea715b`; also on those of `c402855` and `dbea35f`) from the configuration start (every flip-flop at its REGSET value, RAM contents as the bitstream loads them): all eight resets end by 1.632 us, no output pin x or z to the end of the run; the stricter start with every flip-flop at x, run on the netlist of `6a009bc`, fails on 13 outputs (known issue 4), registers that rely on their configuration value by design | `make -C tests/tb fourstate`, `FOURSTATE_START=x`, `doc/verification.rst` |
+| Smoke case on the synthesized netlist | 4 of 4 `smoke` runs pass on the netlist of the RTL of `eb38618` (run 30's, at `671739a`), L = 78, and the planted wrong record fails as it must (364 s); before, 4 of 4 `smoke` runs pass on the netlist of the RTL of `77d5b88` (run 29's, at `3a93ab4`), L = 78, and the planted wrong record fails as it must (312 s); before, 4 of 4 `smoke` runs pass on the netlist of the RTL of `98e641f` (run 28's, at `dc879be`), L = 78, and the planted wrong record fails as it must (380 s); before, 4 of 4 on run 27's netlist (RTL of `5682792`) and the planted record caught (420 s); before, 4 of 4 on the netlist of the RTL of `03f8624` (synthesized with `dfflegalize -minsrst 8`), and before on those of `c402855` and `b0335bd`, 124 records compared bit for bit with the model each time, L = 78; the run against a planted wrong record fails as it must on the netlist of `03f8624` (328 s) and of `b0335bd` | `make -C tests/tb gate`, `gate-plant` |
 
 
 ## Known issues
@@ -99,15 +99,26 @@ names the run or command that made it.
 Each entry gives its reason. Targets stay as the requirements set them.
 
 1. **Clock margins of the complete design.** On the netlist of this
-   commit's RTL (`77d5b88`, which `make synth` writes byte for byte; run
-   29, `runs/top-29.md`) every clock meets its target with hold clean on
-   the committed seed 2, on seeds 1 and 3 and on the spare seeds 5 and 6,
-   so the release rule holds
+   commit's RTL (`eb38618`, which `make synth` writes byte for byte; run
+   30, `runs/top-30.md`) every clock meets its target with hold clean on
+   the committed seed 2 and on seed 3, so the release rule holds
    (`make release-pnr`, `scripts/release_check.py`). **Seed 4 misses
+   link 0 by 3.0%** (116.36 MHz) on a path from the alignment's check
+   registers through its sequence into the `lock_known` enable (8.59 ns,
+   7.09 ns of it routing), which the slip rule feeds; every other clock
+   meets on it. **Seed 1 misses link 0 by 1.6%** (118.06 MHz) on a path from
+   `lock_known` through the sequence into `trained` (8.47 ns, 72% routing),
+   with every other clock met. On seeds 2 and 3 Ethernet has 5.9 and 7.0%, the
+   output frame 13.3 and 9.4%, the core 22.2 and 31.4% and the links 5.9
+   to 21.8% (link 0 on seed 3). The link clocks' longest paths run from
+   the alignment's state into its kept settings, `trained` and
+   `lock_known`, 70 to 83% routing; a mend needs RTL and a new layout.
+   On run 29's netlist (`77d5b88`) every clock met with hold clean on
+   seeds 1, 2, 3, 5 and 6, and **seed 4 missed
    Ethernet by 0.2%** (124.73 MHz) on board control's PHY counter into the
    MDIO frame enable (eight LUTs, 8.02 ns, mostly routing), a path that
-   the link repair did not touch; every other clock meets on it. On the
-   five seeds that meet, Ethernet has 2.9 to 13.8% (128.70 to 142.29
+   the link repair did not touch; every other clock met on it. On the
+   five seeds that met, Ethernet had 2.9 to 13.8% (128.70 to 142.29
    MHz, the least on spare seed 5), the output frame 15.3 to 18.7%, the
    core 13.9 to 20.8% (79.74 to 84.55 MHz) and the links 10.5 to 34.6%.
    On run 28's netlist (`98e641f`) every clock met on seeds 1 to 6, with
@@ -228,12 +239,12 @@ Each entry gives its reason. Targets stay as the requirements set them.
    or run 27's four and run 28's six routed runs (`runs/top-27.md`,
    `top-28.md`). Run 11's
    report, against 12 MHz, listed none.
-4. **Release runs.** The release seeds of run 29 were routed by
+4. **Release runs.** The release seeds of run 30 were routed by
    `make release-pnr`, which judged them with `release_check.py` and
    checked their crossings (it ends with an error on the frame markers,
    issue 23); `make release` was not run as a whole. The netlist smoke
    case, the planted record and the four-state run from the configuration
-   start were run on the synthesized netlist of `77d5b88`, the one routed; no
+   start were run on the synthesized netlist of `eb38618`, the one routed; no
    netlist was taken from the routed design for simulation. The crossing
    check now gives the shortest routed delays of every crossing, but the
    pad delays of the `ttc_cmd` and flash budgets and the I/O buffer
@@ -344,10 +355,11 @@ Each entry gives its reason. Targets stay as the requirements set them.
     testbench's spy and playback procedures, and the one 55 MB file of
     timed testbench code is compiled at -O0, since at -Os it took 56
     minutes.
-16. **Unit sizes.** Routed in run 29 (`77d5b88`) the complete design
-    takes 77.7% of the logic positions and 67.7% of the flip-flops, 747
-    positions more than run 28 for the link alignment's edge rule, sweep
-    step and lock trial in four receivers. Before, it packed into 79.1% of the logic
+16. **Unit sizes.** Routed in run 30 (`eb38618`) the complete design
+    takes 77.9% of the logic positions and 67.8% of the flip-flops, 169
+    positions more than run 29 for the slip rule and the second proof in
+    four receivers (run 29 had 747 more than run 28 for the edge rule,
+    sweep step and lock trial). Before, it packed into 79.1% of the logic
     positions and 67.6% of the flip-flops (`make ci-pack`, `c99f5fc`;
     79.6% and 67.5% at `c402855`, 79.6% and 66.8% at `7b45f5a`, 85.0% and 68.7% at `66ad52b`), against the working limits of 72% and 65% and the
     customer's estimates, which come to about 65%. From the synthesized
@@ -486,12 +498,12 @@ Each entry gives its reason. Targets stay as the requirements set them.
     with them every clock meets its target after routing on the four
     release seeds (`runs/top-25.md`, `top-26.md`).
 23. **Hold side of the frame markers.** The crossing check bounds all 91
-    crossings of run 29 from the routed SDF (`runs/top-29.md`). Every row
+    crossings of run 30 from the routed SDF (`runs/top-30.md`). Every row
     passes on every routed seed except the hold side of `out_frame`,
     `out_dead`, `out_start` and `out_ls_end`, which machine-clock flops
     launch and output-frame flops take directly: the smallest delay is
-    0.85 to 0.97 ns against a bound of 1.31 ns, and was 0.85 to 1.18 ns in
-    run 28 and 0.71 to 1.06 ns in run 27. The bound is the hold of 0.27 ns and a latest skew of +1.04 ns,
+    0.85 to 1.08 ns against a bound of 1.31 ns, and was 0.85 to 0.97 ns in run
+    29, 0.85 to 1.18 ns in run 28 and 0.71 to 1.06 ns in run 27. The bound is the hold of 0.27 ns and a latest skew of +1.04 ns,
     of which -0.46 ns is routed and 1.5 ns assumed. The
     assumed part holds up to 1.0 ns of the frame clock's global insertion,
     which the output PLL's feedback on general routing does not cancel
@@ -513,27 +525,38 @@ Each entry gives its reason. Targets stay as the requirements set them.
     (good packets from event 13 after data that returns with its eye in
     place) is derived from the timers and rests on an idle window in every
     frame, which the link format gives; the testbenches measure 1 to 9
-    events. A fault that returns good for a moment, goes bad again and then
-    returns in place can cost a full sweep: the round at the last lock
-    after every pair has passed then fails on bad data, the link takes the
-    eye for moved and sweeps to the end without going back. A lock whose
-    first packets fail their CRC twice before four pass is dropped and
-    swept again, so a transmitter that sends bad CRC just after a lock
-    costs a sweep each time; no vector set does that. The top-level moved
+    events. Data that goes bad again during two proofs in a row (the
+    returns to the last lock once every pair has passed a step) is taken
+    for a moved eye and costs a full sweep; the vector sets and the link
+    rejoin testbench's kind g make it go bad again once. Two glitches of
+    one to three bad idle beats less than 8.5 us apart on a locked link
+    look like slips and also cost a full sweep; no vector set does that.
+    The slip rule catches a lock near an edge only as fast as its slips
+    come, so a lock with a low error rate can deliver packets with bad CRC
+    for longer before it is swept; `clock_moved_eye_near_edge`, with two
+    pairs 28 ps from an edge under 60 ps of jitter peak to peak, is good
+    after 27 events. A moved eye now pays a second proof, and the link rejoin set
+    measured up to 41 events against the bound of 45 (seed 2, clock stop,
+    300 ps with a packet in every event). The top-level moved
     eye runs use 60 ps and 600 ps of jitter peak to peak (`+jitter_ps` is
     half of it), not the I/O timing page's 300 ps, which only the link
-    rejoin testbench runs. In run 29 the link clocks' longest paths run
-    from the alignment's state into its kept settings, 6.9 to 7.6 ns of
-    which about three quarters is routing (9.6% of margin at worst, link 0
-    on seed 4). The host engine's
+    rejoin testbench runs. In run 30 the link clocks' longest paths run
+    from the alignment's state into its kept settings, 7.3 to 8.6 ns of
+    which 70 to 83% is routing, and link 0 misses on seed 4 (known issue
+    1). The host engine's
     length and count checks, now a cycle ahead of CLASSIFY, were compared
     with their direct formulas in a scratch copy on the 17 frames of the
     host unit test, all of them well formed; no test sends a request with a
     wrong length or count. The testbench's loopback
     stand-in marks a link aligned only on a start pattern, which idle
     frames have not carried since `5e27892`, so three entries of
-    `make -C tests/tb selftest` are expected to fail on the link alignment
-    polls; this was found by reading the code and not run. `sent_bank`
+    `make -C tests/tb selftest` fail on the link alignment polls (run on
+    the testbench of `1c20f8d`: "clean", "link errors and rejoin" and
+    "swept arrival" time out, the other 13 pass). The top-level
+    testbench's `check_rejoin` fails a link only when it switches more
+    than 16 events after the return, so with the return counted as event
+    1 it accepts event 17 (found by reading; `check_hold_rejoin` and the
+    new cases' rejoin bound count strictly). `sent_bank`
     and `sent_tg` pass separate synchronizers, so the store can see the
     bank one core edge after the toggle, and a swap may then complete one
     record later (read, not simulated). `scripts/carry_chains.py` numbers
