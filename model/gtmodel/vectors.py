@@ -242,21 +242,17 @@ def write_set(args):
 
     # rejoin windows: the rejoining link's objects are made invalid there so that the
     # prescale state after the window cannot depend on the event at which it rejoins
+    spans = [(link, range(start + length, min(count, start + length + REJOIN_WINDOW)))
+             for link, start, length in losses]
+    spans += [(link, range(first_index, start + bound - 1))
+              for link, first_index, start, bound in rejoins if start + bound - 1 > first_index]
     windows = []
-    for link, start, length in losses:
-        back = start + length
-        window = list(range(back, min(count, back + REJOIN_WINDOW)))
+    for link, span in spans:
+        window = list(span)
         for index in window:
             for side in (2 * link, 2 * link + 1):
                 contents[index][side] = [w & ~1 for w in contents[index][side]]
         windows.append((link, window))
-    for link, first_index, start, bound in rejoins:
-        window = list(range(first_index, start + bound - 1))
-        for index in window:
-            for side in (2 * link, 2 * link + 1):
-                contents[index][side] = [w & ~1 for w in contents[index][side]]
-        if window:
-            windows.append((link, window))
 
     events = []
     for index, event in enumerate(contents):

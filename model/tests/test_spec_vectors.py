@@ -11,10 +11,10 @@ REJOIN_WINDOW = 15
 STATUSES = {"ok", "crc", "absent", "lost"}
 
 
-def write(tmp_path_factory, case, events, seed):
+def write(tmp_path_factory, case, events, seed, options=()):
     out = tmp_path_factory.mktemp(case)
     code = vectors.main(["--menu", os.path.join(MENUS, "reference.yaml"), "--case", case,
-                         "--events", str(events), "--seed", str(seed), "--out", str(out)])
+                         "--events", str(events), "--seed", str(seed), "--out", str(out), *options])
     assert code == 0
     return out
 
@@ -183,11 +183,8 @@ def test_late_removals_events_depend_on_masks():
 
 
 def test_clock_stop_and_bad_beats(tmp_path_factory):
-    out = tmp_path_factory.mktemp("faults")
-    code = vectors.main(["--menu", os.path.join(MENUS, "reference.yaml"), "--case", "reference",
-                         "--events", "40", "--seed", "3", "--out", str(out),
-                         "--clock-stop", "3,5,4,40,5,4", "--bad-beats", "2,20,9,5,3,16"])
-    assert code == 0
+    out = write(tmp_path_factory, "reference", 40, 3,
+                ["--clock-stop", "3,5,4,40,5,4", "--bad-beats", "2,20,9,5,3,16"])
     case = read_case(out)
     first = case["first_event"]
     assert case["clock_loss"] == [[3, first + 5, 4, 40]]
@@ -215,11 +212,7 @@ def test_clock_stop_and_bad_beats(tmp_path_factory):
 
 
 def test_random_bad_crc_and_absent_packets(tmp_path_factory):
-    out = tmp_path_factory.mktemp("shares")
-    code = vectors.main(["--menu", os.path.join(MENUS, "reference.yaml"), "--case", "reference",
-                         "--events", "200", "--seed", "4", "--out", str(out),
-                         "--bad-crc", "25", "--present", "80"])
-    assert code == 0
+    out = write(tmp_path_factory, "reference", 200, 4, ["--bad-crc", "25", "--present", "80"])
     links = read_links(out, 200)
     statuses = [status for rows in links for _, status, _ in rows[1:]]
     assert all(rows[0][1] == "ok" for rows in links)
